@@ -1,0 +1,575 @@
+Interface of the uplink PDU pre-assembler
+==========================================
+
+The ``ulpa`` block takes PDCP SDUs from the L2 fabric, ciphers them with the
+keystream from the cipher engine, stores them as RLC AM PDUs in per-channel
+rings, and builds one MAC PDU for every grant from the PHY. This document is
+what a testbench needs: every port, every packet format, and the outcome
+wherever two requests meet on one resource. The reasons behind the choices
+are in the plan.
+
+All multi-byte fields inside a beat are little-endian by bit position: byte
+``k`` of a beat is ``data[8k+7:8k]``, and a field given as ``[a:b]`` is that
+bit range of ``data``. Fields of the 3GPP headers that the block builds are
+big-endian byte strings, as the standards define them, and are written byte
+by byte into the stream.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 
+     - Core clock, 1.000 ns.
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core-domain reset, active low.
+   * - ``clk_grant``
+     - in
+     - 
+     - Grant clock from the PHY, 1.3563 ns (737.28 MHz), asynchronous to
+       ``clk_core``.
+   * - ``rst_grant_n``
+     - in
+     - async
+     - Grant-domain reset, active low.
+   * - ``sdu_valid``, ``sdu_ready``
+     - in, out
+     - clk_core
+     - Handshake of the SDU and configuration stream.
+   * - ``sdu_data[127:0]``
+     - in
+     - clk_core
+     - Sixteen bytes of SDU or configuration packet.
+   * - ``sdu_first``, ``sdu_last``
+     - in
+     - clk_core
+     - First and last beat of a packet.
+   * - ``sdu_empty[3:0]``
+     - in
+     - clk_core
+     - On the last beat, the number of unused bytes at the top of the beat.
+   * - ``sdu_kind``
+     - in
+     - clk_core
+     - On the first beat: 0 for an SDU, 1 for a configuration packet.
+   * - ``sdu_channel[4:0]``
+     - in
+     - clk_core
+     - On the first beat: the logical channel (staging channel index).
+   * - ``sdu_length[13:0]``
+     - in
+     - clk_core
+     - On the first beat of an SDU: its length in bytes.
+   * - ``sdu_pdcp_sn[17:0]``
+     - in
+     - clk_core
+     - On the first beat of an SDU: its PDCP sequence number.
+   * - ``ks_valid``, ``ks_ready``
+     - in, out
+     - clk_core
+     - Handshake of the keystream.
+   * - ``ks_data[127:0]``
+     - in
+     - clk_core
+     - Sixteen keystream bytes.
+   * - ``ks_first``
+     - in
+     - clk_core
+     - Marks the keystream beat that belongs to the first beat of an SDU.
+   * - ``pdu_valid``, ``pdu_ready``
+     - out, in
+     - clk_core
+     - Handshake of the MAC PDU and status stream to the uplink encoder.
+   * - ``pdu_data[127:0]``
+     - out
+     - clk_core
+     - Sixteen bytes of MAC PDU or status packet.
+   * - ``pdu_first``, ``pdu_last``
+     - out
+     - clk_core
+     - First and last beat of a packet.
+   * - ``pdu_empty[3:0]``
+     - out
+     - clk_core
+     - On the last beat, the number of unused bytes at the top of the beat;
+       0 on every other beat.
+   * - ``pdu_kind``
+     - out
+     - clk_core
+     - 0 for a MAC PDU beat, 1 for a status beat.
+   * - ``grant_valid``
+     - in
+     - clk_grant
+     - A grant, one cycle wide. There is no ready.
+   * - ``grant_bytes[17:0]``
+     - in
+     - clk_grant
+     - Transport block size in bytes.
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable.
+   * - ``test_mode``
+     - in
+     - static
+     - Test mode. 0 in functional operation.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - both
+     - Scan chains 0 to 14 on ``clk_core``, chain 15 on ``clk_grant``.
+
+A transfer happens on a rising edge of ``clk_core`` where valid and ready
+are both high. Valid never depends on ready. ``sdu_ready`` and ``ks_ready``
+may depend on the other stream's valid and sideband in the same cycle (see
+`Pairing of SDU and keystream beats`_). The functional mode holds
+``test_mode`` and ``scan_en`` at 0.
+
+SDU stream
+----------
+
+An SDU occupies ``ceil(length / 16)`` beats. Byte ``i`` of the SDU is byte
+``i mod 16`` of beat ``i / 16``. The last beat has ``sdu_last`` high and
+``sdu_empty = 16 * beats - length``. ``sdu_kind``, ``sdu_channel``,
+``sdu_length`` and ``sdu_pdcp_sn`` are read on the first beat only.
+``sdu_length`` lies from 1 to 9,000. The fabric must send exactly the number
+of beats that the length gives; the block allocates from ``sdu_length`` and
+ends the SDU at ``sdu_last``, and it never checks the two against each other.
+
+Every SDU beat is paired with one keystream beat. SDU byte ``i`` is XORed
+with keystream byte ``i mod 16`` of the keystream beat paired with SDU beat
+``i / 16``. The first beat of an SDU is paired with a keystream beat that has
+``ks_first`` high, and no other SDU beat is. Configuration packets take no
+keystream.
+
+Pairing of SDU and keystream beats
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Data beats of an SDU and their keystream beats transfer in the same cycle,
+never one without the other. This keeps the two streams at the same beat
+when the core domain is reset, so that the realignment below always works,
+whatever the two senders were doing. In each cycle, with ``open`` meaning
+that ingress can take a beat:
+
+* a configuration beat (``sdu_first`` and ``sdu_kind`` high) transfers
+  alone: ``sdu_ready = open``, and ``ks_ready`` is low for it;
+* an SDU data beat transfers only with a keystream beat:
+  ``sdu_ready = open & ks_valid`` and ``ks_ready = open & sdu_valid``;
+* a beat that ingress is discarding after a core reset (see `Resets`_)
+  transfers alone with its own ready at ``open``.
+
+``open`` is registered. It is low while the core domain is in reset and
+while the ingress pipeline or the configuration path is full.
+
+SDU header building
+~~~~~~~~~~~~~~~~~~~
+
+For every SDU that it accepts, ingress builds one RLC AM data PDU and stores
+it in the channel's ring. The PDU is the RLC header, the PDCP header and the
+ciphered SDU, in that order. Its length is ``sdu_length + H_rlc + H_pdcp``.
+
+.. list-table:: Headers built at ingress (bytes in stream order)
+   :header-rows: 1
+
+   * - Header
+     - Size
+     - Bytes
+   * - PDCP, 12-bit SN
+     - 2
+     - ``1000 SN[11:8]``, ``SN[7:0]``
+   * - PDCP, 18-bit SN
+     - 3
+     - ``100000 SN[17:16]``, ``SN[15:8]``, ``SN[7:0]``
+   * - RLC AM, 12-bit SN
+     - 2
+     - ``1 P SI[1:0] SN[11:8]``, ``SN[7:0]``
+   * - RLC AM, 18-bit SN
+     - 3
+     - ``1 P SI[1:0] 00 SN[17:16]``, ``SN[15:8]``, ``SN[7:0]``
+
+The PDCP SN is ``sdu_pdcp_sn`` taken modulo the channel's SN size. The RLC
+SN comes from the channel's RLC SN counter, which advances by one for every
+stored PDU and wraps at its SN size. The stored RLC header has ``P = 0`` and
+``SI = 00``; the trimmer rewrites both when it sends the PDU.
+
+Keystream stream
+----------------
+
+One keystream beat belongs to every SDU beat. ``ks_first`` marks the beat
+that belongs to an SDU's first beat. The cipher engine keyed that keystream
+with the SDU's COUNT, which is why the PDCP SN travels with the SDU.
+
+Configuration packets
+---------------------
+
+A configuration packet is one beat with ``sdu_first``, ``sdu_last`` and
+``sdu_kind`` high. ``sdu_channel`` names the channel, and ``data[3:0]`` is
+the operation. Other operation codes are ignored. Reserved bits should be 0
+and are ignored.
+
+.. list-table:: Operation 0, channel settings
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[8]``
+     - enable
+     - The channel takes SDUs and takes part in grants.
+   * - ``[9]``
+     - pdcp_sn18
+     - 1 for an 18-bit PDCP SN, 0 for 12 bits.
+   * - ``[10]``
+     - rlc_sn18
+     - 1 for an 18-bit RLC SN, 0 for 12 bits.
+   * - ``[21:16]``
+     - lcid
+     - LCID written into the channel's MAC subheaders.
+   * - ``[27:24]``
+     - priority
+     - Logical channel priority; 0 is the highest.
+   * - ``[30:28]``
+     - lcg
+     - Logical channel group for buffer status.
+   * - ``[47:32]``
+     - pbr_step
+     - Bytes added to Bj at every grant.
+   * - ``[67:48]``
+     - bucket_size
+     - Largest value of Bj, in bytes.
+   * - ``[79:72]``
+     - poll_pdu
+     - PDUs between polls; 0 turns the PDU count off.
+   * - ``[99:80]``
+     - poll_byte
+     - Bytes between polls; 0 turns the byte count off.
+
+The SN sizes may change only while the channel is empty (no PDU allocated,
+stored or in flight); otherwise the old sizes are kept and the other fields
+are applied.
+
+.. list-table:: Operation 1, channel geometry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[23:16]``
+     - ring_base
+     - First line of the ring, in units of 8 lines.
+   * - ``[31:24]``
+     - ring_size
+     - Ring size in units of 8 lines (0 to 255).
+   * - ``[38:32]``
+     - desc_base
+     - First descriptor, in units of 8 descriptors.
+   * - ``[46:40]``
+     - desc_size
+     - Descriptor ring size in units of 8 descriptors (0 to 127).
+   * - ``[65:48]``
+     - rlc_sn_next
+     - RLC SN of the next stored PDU.
+
+Geometry is applied only while the channel is disabled and empty; otherwise
+the packet is ignored. Applying it sets every ring pointer to the base and
+clears the buffered bytes, the segment offset and the poll counters. The
+running totals of the status packet are not cleared. Rings of different
+channels must not overlap; the block does not check this.
+
+Operation 2 asks for a status packet (see `Status packets`_).
+
+A configuration packet is applied only while no grant is being trimmed,
+so priority, PBR and bucket changes take effect at the next grant. Until
+it is applied, ingress holds it and takes no further beat.
+
+Staging
+-------
+
+Staging holds 2,048 lines of 16 bytes in eight banks; line ``L`` lies in
+bank ``L mod 8``, row ``L / 8``. A channel's ring is the lines
+``8 * ring_base`` to ``8 * (ring_base + ring_size) - 1``, taken modulo
+2,048. Every PDU starts on a new line and takes ``ceil(length / 16)`` lines.
+The descriptor RAM holds 1,024 descriptors; a channel's descriptor ring is
+descriptors ``8 * desc_base`` to ``8 * (desc_base + desc_size) - 1``,
+modulo 1,024, and holds one descriptor per stored PDU.
+
+.. list-table:: Descriptor word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[10:0]``
+     - first line of the PDU, counted from the ring base
+   * - ``[24:11]``
+     - PDU length in bytes
+   * - ``[42:25]``
+     - PDCP SN
+   * - ``[60:43]``
+     - RLC SN
+   * - ``[63:61]``
+     - 0
+
+Admission and drops
+~~~~~~~~~~~~~~~~~~~
+
+At the first beat of an SDU, ingress needs ``lines = ceil((sdu_length +
+H_rlc + H_pdcp) / 16)`` free lines and one free descriptor in the channel.
+It drops the SDU when the channel is disabled, ``sdu_length`` is 0 or over
+9,000, or either ring lacks room. A dropped SDU is still taken from both
+streams, with its keystream. It counts in the channel's drop counter, and its
+lines and its descriptor count as released at once, so the credit totals
+below stay exact. A dropped SDU takes no RLC SN.
+
+Free lines are ``8 * ring_size - (allocated lines - released lines)``, and
+free descriptors likewise. A PDU's lines and descriptor are allocated at its
+first beat and released when the assembler has read the PDU's last line out
+of staging, never earlier.
+
+A PDU becomes visible to grants (published) only after its last line has
+been written into staging and its descriptor into the descriptor RAM. Its
+bytes count in buffered bytes from then on. A channel's buffered bytes are
+the lengths of its published PDUs that are not yet wholly taken, less the
+segment offset of its head PDU; they fall when the trimmer takes or cuts.
+
+A channel number at or above ``NUM_CHANNELS`` reads as disabled: its SDUs
+are dropped without a count, and configuration packets for it are ignored.
+After a core reset every channel is disabled, its geometry, Bj, counters and
+RLC SN counter are 0, and its SN sizes are 12 bits.
+
+Credits for the fabric
+~~~~~~~~~~~~~~~~~~~~~~
+
+The status packet reports, for every channel, running totals of lines
+released and descriptors released, each a 16-bit counter that wraps. The
+fabric keeps its own totals of lines and descriptors sent (including SDUs
+that were dropped). For a channel with ``N`` lines,
+
+``free lines = N - (lines sent - lines released) mod 65536``
+
+is a safe bound at any moment, however late the packet arrives, because
+the totals only grow. The fabric must not send an SDU that needs more lines
+or descriptors than this bound. An SDU sent within the bound is never
+dropped for lack of room.
+
+Grants
+------
+
+A grant is one ``clk_grant`` cycle with ``grant_valid`` high. It asks for
+one MAC PDU of exactly ``grant_bytes`` bytes. A grant of 0 bytes is
+discarded. Grants cross to the core domain through a four-entry FIFO. A
+grant that finds the FIFO full is lost and counted (``grant drops`` in the
+status packet); a grant presented while the grant domain is in reset is lost
+and not counted.
+
+Logical channel prioritization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the start of every grant, each enabled channel's Bj grows by its
+``pbr_step`` and is then limited to ``bucket_size``. Bj is a signed count of
+bytes and never falls below -2^20.
+
+The trimmer then fills the grant in two rounds. Channels are visited in
+priority order, 0 first, and channels of equal priority in increasing
+channel number.
+
+1. Round one visits every enabled channel that has a published PDU and a
+   Bj above 0, and takes its PDUs while its Bj stays above 0.
+2. Round two visits every enabled channel that has a published PDU left,
+   and takes its PDUs while it has any.
+
+Bj decreases by the size of every RLC PDU or segment taken (the ``L`` of its
+subheader), in either round. A disabled channel's Bj does not grow. A PDU
+published during a grant may or may not be seen by that grant.
+
+Taking, cutting and stopping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trimmer keeps ``R``, the bytes left in the grant, and decides one PDU
+per cycle. For the head PDU of the current channel, let ``S`` be its RLC SDU
+bytes not yet sent (the PDU length less ``H_rlc`` less the channel's segment
+offset ``SO``), ``h`` the RLC header size (``H_rlc``, plus 2 for the SO field
+when ``SO > 0``), and ``m(L)`` the MAC subheader size for an RLC PDU of ``L``
+bytes: 2 when ``L <= 255`` and 3 otherwise.
+
+* **take**: when ``R >= m(h + S) + h + S``, the rest of the PDU is sent
+  whole (``SI = 00`` if ``SO = 0``, else ``SI = 10``), ``R`` falls by that
+  amount, and the channel's next PDU becomes its head.
+* **cut**: otherwise, when ``R >= m + h + 1`` with ``m = 2`` if
+  ``R - 2 <= 255`` and 3 otherwise, a segment of ``n = R - m - h`` data
+  bytes is sent (``SI = 01`` if ``SO = 0``, else ``SI = 11``), ``SO`` grows
+  by ``n``, and ``R`` becomes 0.
+* **stop**: otherwise the grant ends, and ``R`` bytes of padding follow.
+
+The grant also ends when no channel is left to visit. Note that a stop ends
+the whole grant: a smaller PDU of a later channel is not tried.
+
+Polling
+~~~~~~~
+
+Each channel counts RLC PDUs and segments sent since its last poll, and
+their RLC SDU bytes. ``P`` is set in the RLC header of a PDU or segment when,
+counting it, the PDU count reaches ``poll_pdu`` (if not 0) or the byte count
+reaches ``poll_byte`` (if not 0), or when it leaves the channel with no
+published PDU and no byte unsent. Setting ``P`` clears both counters, and the
+RLC SN of that PDU becomes the channel's last polled SN.
+
+MAC PDU format
+--------------
+
+A MAC PDU is a sequence of subPDUs followed by padding, exactly
+``grant_bytes`` long, over ``ceil(grant_bytes / 16)`` beats with
+``pdu_kind = 0``. Byte 0 of the MAC PDU is ``pdu_data[7:0]`` of its first
+beat. The last beat carries ``pdu_empty = 16 * beats - grant_bytes``.
+
+.. list-table:: A subPDU, in byte order
+   :header-rows: 1
+
+   * - Part
+     - Bytes
+     - Content
+   * - MAC subheader
+     - 2 or 3
+     - ``0 F LCID[5:0]``, then ``L`` in 8 bits (``F = 0``, ``L <= 255``)
+       or 16 bits (``F = 1``)
+   * - RLC header
+     - 2 or 3
+     - as stored, with ``P`` and ``SI`` set by the trimmer
+   * - SO
+     - 0 or 2
+     - ``SO[15:8]``, ``SO[7:0]``, present when ``SI`` is 10 or 11
+   * - data
+     - ``S`` or ``n``
+     - RLC SDU bytes from ``SO`` on: PDCP header and ciphered SDU
+
+``L`` counts the RLC header, the SO field and the data. When ``R > 0`` after
+the last subPDU, the padding is one byte 0x3F (the padding subheader,
+LCID 63) and ``R - 1`` bytes of 0.
+
+Status packets
+--------------
+
+A status packet has ``NUM_CHANNELS / 2 + 2`` beats with ``pdu_kind = 1``,
+``pdu_empty = 0``, ``pdu_first`` on its first beat and ``pdu_last`` on its
+last. One is sent after every grant has been trimmed, and one for every
+status request; requests that arrive while one is waiting are merged into
+it. Every field is sampled when its beat is sent.
+
+.. list-table:: Beat 0: buffer status
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[16g+15:16g]``
+     - Buffered bytes of all channels in LCG ``g``, ``g = 0`` to 7, limited
+       to 65,535
+
+.. list-table:: Beat 1: global counters
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - Grants lost to a full grant FIFO, wrapping
+   * - ``[31:16]``
+     - Status packet sequence number, wrapping; the first after a core
+       reset is 0
+   * - ``[127:32]``
+     - Spare, read 0
+
+.. list-table:: Beats 2 onwards: two channels a beat, channel ``2k`` in ``[63:0]`` and ``2k + 1`` in ``[127:64]`` of beat ``k + 2``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - Lines released, wrapping
+   * - ``[31:16]``
+     - Descriptors released, wrapping
+   * - ``[43:32]``
+     - SDUs dropped, wrapping
+   * - ``[61:44]``
+     - Last polled RLC SN
+   * - ``[63:62]``
+     - Spare, read 0
+
+Output order
+~~~~~~~~~~~~
+
+MAC PDUs leave in grant order, whole. A status beat leaves only when no MAC
+PDU is in progress and none is ready to start. A MAC PDU may start between
+two beats of a status packet, which then resumes after the MAC PDU's last
+beat. So the encoder sees status beats (``pdu_kind = 1``) and MAC PDU beats
+(``pdu_kind = 0``) as two streams, each in order, and a status packet never
+delays a grant by more than one beat.
+
+Bank collisions
+~~~~~~~~~~~~~~~
+
+Each staging bank takes one access a cycle. The assembler reads up to two
+lines a cycle, in different banks, and ingress writes one. A read wins over
+a write to the same bank; the write waits. The descriptor RAM gives its
+single write priority over a read. None of this changes what the ports show,
+only when.
+
+Throughput and latency
+----------------------
+
+**Throughput.** Inside a MAC PDU the block sends one beat in every cycle in
+which ``pdu_ready`` is high, while every subPDU is 16 bytes or more. A
+subPDU shorter than 16 bytes can leave a bubble, because the trimmer
+decides one PDU a cycle. The workload reports ``FIGURE pdu_bytes_per_cycle``:
+16 times the MAC PDU beats, divided by the cycles with ``pdu_ready`` high
+from each MAC PDU's first beat to its last, both included.
+
+**Latency.** For a grant sampled at ``clk_grant`` edge G0 that finds the
+grant FIFO empty, the trimmer idle and the output holding no MAC PDU beat,
+with ``pdu_ready`` high, the first beat of its MAC PDU transfers on one of
+the first 12 rising edges of ``clk_core`` after G0, when no bank collision
+delays the read of its first line. A status packet in progress can take one
+of these cycles. The latency run reports ``FIGURE grant_latency_cycles``,
+the largest number of ``clk_core`` edges after G0 up to and including the
+first beat's transfer.
+
+Resets
+------
+
+Each reset pin is synchronized in its own domain; a domain is in reset from
+two of its clock edges after the pin falls to two edges after it rises.
+
+**Core reset alone.** All core-domain state returns to its reset value:
+every channel is disabled with zero geometry, staged PDUs are lost, and the
+counters, sequence number and last polled SNs are 0. ``sdu_ready``,
+``ks_ready`` and ``pdu_valid`` are low in reset. A MAC PDU in progress ends
+without its last beat, and the encoder must drop it. Grants waiting in the
+grant FIFO are lost, without a count. After the reset, ingress discards SDU
+beats up to the next ``sdu_first`` and keystream beats up to the next
+``ks_first``, each stream alone, and then pairs the two again.
+
+**Grant reset alone.** The grant FIFO is emptied on both sides, and the
+grant drop count on the grant side is cleared; the count already reported
+in status stays. Grants in the FIFO are lost without a count. A grant
+presented while the grant domain is in reset is lost. The core domain is
+not reset: a grant being trimmed or sent completes.
+
+In both cases the block accepts a transfer on the first cycle after its
+domain leaves reset: an SDU or configuration beat after a core reset, a
+grant after a grant reset.
+
+Test mode
+---------
+
+With ``test_mode`` high, each synchronized reset follows its pin directly,
+every SRAM read-capture register loads its bank's write-data register in
+place of the macro's output, and every clock gate is opened by ``scan_en``.
+Chains 0 to 14 hold ``clk_core`` flops and chain 15 ``clk_grant`` flops. The
+scan flops invert, so a chain's output is its input inverted once for every
+flop that the chain holds.

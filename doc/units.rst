@@ -1,0 +1,194 @@
+Units and their interfaces
+==========================
+
+The block is one flat level. Every unit below is one module in ``rtl/``, and
+the top ``ulpa`` only instantiates and connects them. Signals in this
+document are named as in ``rtl/ulpa.sv``. ``rst`` inside a unit is the
+synchronized, active-high reset of its domain. ``CH_W`` is 5. Ring lines are
+counted from the ring base (``line``) unless called global (``global line =
+(8 * ring_base + line) mod 2048``). All valid/ready pairs transfer on a
+rising edge where both are high.
+
+Wrappers
+--------
+
+``ulpa_sram``
+  One fakeram_256x64 with its input registers and read-capture register. A
+  request (``req``, ``we``, ``addr``, ``wdata``) presented in cycle ``t`` is
+  registered at edge ``t+1``, the macro samples it at ``t+2``, and read data
+  is in ``rdata`` with ``rvalid`` high during cycle ``t+3``. The macro clock
+  is gated by the registered request. With ``test_mode`` high the capture
+  register loads the write-data register instead of the macro output.
+
+``ulpa_clock_gate``
+  The kit's ICG cell. ``enable`` must include the domain's reset, so that a
+  gated register still sees the reset.
+
+``ulpa_sync``
+  Two flops, for Gray pointers and level signals.
+
+``ulpa_reset_sync``
+  Two flops that load 1 while the pin is low. In test mode the reset
+  follows the pin.
+
+Ingress (``ulpa_ingress``)
+--------------------------
+
+Pairs SDU and keystream beats as the interface document says, XORs them,
+builds the headers, shifts the SDU behind them, and writes 16-byte lines.
+
+Configuration packets go to ``ulpa_config`` over ``cfg_valid``,
+``cfg_channel``, ``cfg_data`` and ``cfg_ready`` (a valid/ready pair). Ingress
+takes no further beat until the packet has been taken.
+
+Channel view. Ingress drives ``view_channel`` from a register (the channel of
+the SDU whose first beat it is judging). ``ulpa_context`` answers in the same
+cycle, combinationally from its flops, with that channel's ``view_*`` fields.
+``view_free_lines`` and ``view_free_descs`` already subtract what is
+allocated and not released. ``view_ring_tail`` and ``view_desc_tail`` are the
+ring-relative positions of the next line and descriptor to allocate, and
+``view_rlc_sn`` the RLC SN of the next stored PDU. A channel number at or
+above ``NUM_CHANNELS`` reads as disabled.
+
+Events, each a one-cycle pulse that the context applies at the next edge, so
+that the view of the following cycle already shows it:
+
+* ``alloc_valid``, ``alloc_channel``, ``alloc_lines``: an admitted SDU. The
+  context advances the ring tail by ``alloc_lines`` (modulo the ring size),
+  the descriptor tail by one, the allocated totals, and the RLC SN counter by
+  one (modulo the SN size).
+* ``drop_valid``, ``drop_channel``, ``drop_lines``: a dropped SDU. The
+  context adds one to the channel's drop counter, and ``drop_lines`` lines
+  and one descriptor to both the allocated and the released totals.
+* ``pub_valid``, ``pub_channel``, ``pub_length``, ``pub_line``,
+  ``pub_rlc_sn``: a PDU whose last line staging has accepted. Ingress
+  writes its descriptor (``dwr_*``) in the same cycle. The context makes it
+  visible to grants from the next cycle on and adds ``pub_length`` to the
+  buffered bytes. Publishes come in allocation order, at most one a cycle.
+
+Staging writes: ``wr_valid``, ``wr_line`` (global), ``wr_data``, and
+``wr_accept``, which staging drives combinationally and which is low when an
+assembler read takes the same bank in that cycle. A write holds until
+accepted. Lines of one PDU are written in order.
+
+Descriptor writes: ``dwr_valid``, ``dwr_index`` (global), ``dwr_word``. A
+write is always taken.
+
+Descriptor RAM (``ulpa_desc``)
+------------------------------
+
+Four ``ulpa_sram``; descriptor ``d`` lies in macro ``d mod 4``, row ``d /
+4``. A read (``drd_valid``, ``drd_row``) fetches the four descriptors ``4 *
+drd_row`` to ``4 * drd_row + 3`` at once. ``drd_accept`` is low in a cycle
+with a write, and the read then has to be presented again. An accepted read
+in cycle ``t`` returns ``drd_words`` (descriptor ``4 * row + k`` in bits
+``[64k+63:64k]``) with ``drd_words_valid`` in cycle ``t+3``.
+
+Grant crossing (``ulpa_grant_cdc``)
+-----------------------------------
+
+Four entries from ``clk_grant`` to ``clk_core``. The grant pins load an
+entry and the Gray write pointer directly. On the core side ``g_valid`` and
+``g_bytes`` show the oldest grant, straight from the entry and the
+synchronized pointer, and ``g_pop`` removes it. A count of grants dropped on
+a full FIFO travels as a marked entry, which the core side takes by itself
+and reports as ``gdrop_valid`` with ``gdrop_count``. Either domain's reset
+empties both sides, in the order that keeps the read side from seeing a
+pointer jump: the read side is held in reset no later than the write side
+changes its pointer.
+
+Trimmer to assembler (``cmd_*``)
+--------------------------------
+
+One command per subPDU, then one end command per MAC PDU, over a valid/ready
+pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``cmd_end``
+     - 0: a subPDU. 1: the MAC PDU ends with ``cmd_pad`` bytes of padding
+       (0 allowed).
+   * - ``cmd_first``
+     - First command of a MAC PDU.
+   * - ``cmd_channel``
+     - Channel of the subPDU.
+   * - ``cmd_prefix``, ``cmd_prefix_len``
+     - Bytes the assembler sends before the data: MAC subheader, RLC
+       header with P and SI set, and SO when present (4 to 8 bytes; byte 0
+       in ``[7:0]``).
+   * - ``cmd_ring_base``, ``cmd_ring_size``
+     - The channel's ring, for the line wrap.
+   * - ``cmd_line``, ``cmd_byte``
+     - Ring-relative line and byte offset of the first data byte.
+   * - ``cmd_data_len``
+     - Data bytes from the ring, 1 or more. Lines follow one another in
+       the ring, wrapping at ``8 * cmd_ring_size``.
+   * - ``cmd_release``, ``cmd_release_lines``
+     - The subPDU ends its PDU, whose ``cmd_release_lines`` lines the
+       assembler releases once it has read the last of them.
+   * - ``cmd_pad``
+     - With ``cmd_end``: padding bytes, the first of them 0x3F.
+
+Releases (``rel_*``)
+--------------------
+
+``rel_valid``, ``rel_channel``, ``rel_lines``: one pulse a cycle at most. The
+context adds ``rel_lines`` to the channel's released lines and one to its
+released descriptors. The assembler sends it only after the PDU's last line
+has left staging.
+
+Status beats (``st_*``)
+-----------------------
+
+``ulpa_status`` offers the beats of a status packet over ``st_valid``,
+``st_ready``, ``st_data``, ``st_first`` and ``st_last``. The assembler takes
+a beat only when it holds no MAC PDU beat and has no MAC PDU to start, so a
+grant waits behind at most one status beat.
+
+Staging reads (``rd_*``)
+------------------------
+
+Two read ports. ``rd_valid[p]`` with ``rd_line0`` or ``rd_line1`` (global)
+in cycle ``t`` returns ``rd_data0`` or ``rd_data1`` with ``rd_data_valid[p]``
+in cycle ``t+3``, straight from the banks' capture registers through the
+read mux, so the assembler registers it at edge ``t+4``. Two reads in one
+cycle must be in different banks. A read always wins its bank.
+
+Grant latency budget
+--------------------
+
+The bound of 12 cycles holds only if the units keep to these edges, for a
+grant sampled at G0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - What loads
+   * - C1, C2
+     - the two synchronizer stages of the write pointer
+   * - C3
+     - the trimmer's first decision, from ``g_valid``, ``g_bytes`` and the
+       run-ahead copy, into its command register (``cmd_valid`` high after
+       C3)
+   * - C4
+     - the bank's input registers, with the read that the assembler
+       presents combinationally from ``cmd_*`` in the cycle after C3
+   * - C5
+     - the macro
+   * - C6
+     - the capture register
+   * - C7
+     - the assembler's line buffer
+   * - C8
+     - the merged beat
+   * - C9
+     - the output register (``pdu_valid`` high after C9)
+   * - C10
+     - the encoder takes the beat
+
+C1 comes at most one core period and a setup time after G0, so the first
+beat transfers at most 11 core edges after G0, or 12 behind a status beat.
