@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and who had only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults that they
+could show, each with its failing case. The plan was then fixed as the
+table says. A second review of the fixed plan added the cases S1 to S5,
+which the interface specification now settles.
+
+A serious fault misses a target or loses or corrupts data. A minor one is a
+wrong figure or count that would have misled later work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Traced edge by edge, a grant that lands just after a core edge
+       reached its first beat 11.1 to 12.4 cycles after the grant edge. The
+       first edge table had merged the macro's sampling and capture edges
+       and stopped at the output register. A register in front of the
+       grant FIFO or a first PDU shorter than a beat pushed it past 12.
+     - serious
+     - The grant pins load the FIFO entry and Gray pointer directly, the
+       first decision comes from the FIFO head and the run-ahead lengths,
+       and the output FIFO writes through when empty. The bound holds for a
+       grant that finds the FIFO empty, the trimmer idle and the output
+       idle, and the edge table counts each edge.
+     - ``latency`` run
+   * - R2
+     - Bubbles inside a MAC PDU with no ingress traffic: a channel switch
+       whose next line shares a bank with the last one, a beat that needs
+       three new lines, and a second PDU whose descriptor is read only after
+       the grant (30-byte PDUs gave 15.6 bytes a cycle).
+     - serious
+     - A line buffer of about four lines ahead of the rotators, reads
+       running ahead on both ports, the run-ahead lengths, and a merge of up
+       to three subPDUs a beat. SubPDUs under 16 bytes go at one a cycle, as
+       the specification says.
+     - ``workload`` and ``short`` runs
+   * - R3
+     - Status gave buffered bytes per LCG only. With two channels in one
+       LCG, the fabric sent an SDU to the full one, and the block dropped it
+       after its PDCP SN and keystream were spent.
+     - serious
+     - Status carries credits per channel, and a drop is counted per
+       channel. S4 later changed the form of the credits.
+     - ``overflow`` run
+   * - R4
+     - The context held no LCID, so a DRB on LCID 29 could not be staged
+       with 24 channels.
+     - serious
+     - A 6-bit LCID per channel, set by configuration.
+     - ``workload`` run, with LCIDs unrelated to channel numbers
+   * - R5
+     - Nothing set the RLC poll bit, so a 12-bit-SN bearer at 1 Gbit/s
+       would fill its window in about 25 ms and stop.
+     - serious
+     - PDU and byte counters per channel against pollPDU and pollByte. P is
+       set when a counter reaches its limit or the channel's staging
+       empties, and status reports the last polled SN.
+     - ``poll`` run
+   * - R6
+     - After a core reset alone, a keystream beat held in a pin register
+       left the cipher engine one beat ahead, and each later SDU was XORed
+       one beat off.
+     - serious
+     - ``ks_first`` marks the keystream beat of an SDU's first beat, and
+       after a reset ingress discards each stream up to its first marker.
+       S1 made the realignment exact.
+     - ``core_reset`` run
+   * - R7
+     - A context clock gate enabled only by channel updates stayed closed
+       through reset, and a channel kept 4,000 buffered bytes and stale
+       pointers.
+     - serious
+     - The synchronized reset is ORed into each gate enable, and spare
+       flops sit on ungated leaves.
+     - ``core_reset`` run with all channels holding data, and the
+       four-state simulation
+   * - R8
+     - The padding rule adds two gate levels to the trimmer's choice path,
+       about 80 ps at SS before wire and over 100 ps from a spare group
+       25 um away, against 60 ps reserved.
+     - serious
+     - The trimmer loop keeps 130 ps of setup slack at SS after routing,
+       and two spare groups stand within 10 um of its choice logic.
+     - the base run record (loop slack) and the respin's sign-off
+   * - R9
+     - Scan, spares and 8 to 24% growth take the cells to 9,600 to
+       11,000 um2, so an outline of 300 x 150 um would be 53 to 56% full.
+     - serious
+     - Trial outline 300 x 160 um, fixed at RTL freeze from the cell area
+       after routing.
+     - the utilization script on the first full pass
+   * - R10
+     - Rows stop 2 um short of a macro, so a 16 um channel had 12 um rows,
+       which get no tap, and a register stood 86 um from a tap against a
+       limit of 30 um.
+     - serious
+     - 18 um channels. The floorplan check counts the taps in each channel
+       row.
+     - ``signoff run --early`` on the placed design, and the floorplan
+       check in CI
+   * - R11
+     - A 35 um grid of 1.6 um2 spare groups gave 0.5 to 0.7% of the cell
+       area. With channels every 49 um, at least two channels had no grid
+       column, leaving cells more than 33 um from a group.
+     - serious
+     - About 120 groups, two in each macro channel and an 18 um pitch
+       elsewhere.
+     - the spare-cell map script (area share and largest distance)
+   * - R12
+     - The SDU group has 174 pins and the MAC PDU group 137, so the north
+       edge carries 442 pins with ``ks_first``, not the figure first given.
+     - minor
+     - Port table and pin order corrected.
+     - the pin check in CI
+   * - R13
+     - The macro Liberty charges 2.7 mW at 1 GHz on an ungated clock, and
+       the sign-off adds 2.0 mW, about 94 mW for twenty macros that the
+       power plan did not hold.
+     - minor
+     - Each bank clock is gated by its access enable, and the grid is sized
+       for both parts.
+     - the sign-off's power and IR checks
+   * - R14
+     - The ``clk_grant`` domain has about 90 flops, so the 15 core chains
+       hold about 850 each, not the lengths first given.
+     - minor
+     - Chain lengths corrected in the plan.
+     - the scan shift simulation through each chain
+   * - R15
+     - Grants lost to a core reset could not be counted, since only the
+       grant side knows them and no crossing carried a count.
+     - minor
+     - Grants lost to a reset are not counted. A grant that finds the FIFO
+       full is counted on the grant side, and the count crosses as a marked
+       FIFO entry.
+     - ``grant_reset`` run, with a full-FIFO case
+   * - S1
+     - The keystream beat of SDU B's first beat was taken while the SDU
+       stream was idle, and a core reset then lost it. Realigning on
+       ``ks_first`` paired B with C's keystream from then on.
+     - serious
+     - SDU data beats and their keystream beats transfer only together in
+       one cycle, with combinational readies from a registered ``open``
+       flag. Both streams are then at the same beat when a reset hits, and
+       the realignment on the first markers is exact.
+     - ``core_reset`` run
+   * - S2
+     - With two grants queued, committing the first freed ring lines that
+       the assembler had not read yet. Status reported them free and the
+       fabric overwrote them.
+     - serious
+     - Lines and descriptors are released only when the assembler has read
+       a PDU's last line out of staging, at a release position kept apart
+       from the trimmer's head.
+     - ``release`` run
+   * - S3
+     - A PDU became visible to grants before its last line was in SRAM,
+       and in a bank collision the read beat the write.
+     - serious
+     - A PDU is published (descriptor, buffered bytes and run-ahead copy)
+       only after staging has accepted its last line.
+     - ``release`` run
+   * - S4
+     - Credits reported as free space were ambiguous while SDUs were in
+       flight, because the fabric could not tell which of its SDUs a figure
+       already counted.
+     - minor
+     - Status reports running totals of lines and descriptors released,
+       16 bits wide and wrapping, with a dropped SDU counted as released at
+       once. The fabric subtracts them from its own totals sent.
+     - ``overflow`` run
+   * - S5
+     - A status packet on the output could hold a grant's first beat past
+       12 cycles.
+     - serious
+     - A MAC PDU may start between two status beats, and status beats
+       never queue ahead in the output FIFO, so a grant waits behind at
+       most one status beat.
+     - ``latency`` run with a status packet in progress, and the ``status``
+       run
