@@ -1,0 +1,2336 @@
+// Self-checking testbench of the uplink PDU pre-assembler.
+//
+// The drivers play the L2 fabric, the cipher engine, the PHY and the uplink
+// encoder. On every clk_core edge the monitor checks the pairing and reset
+// rules of the input streams, rebuilds every MAC PDU and compares it byte by
+// byte with the reference model, and checks each field of every status beat
+// against the range that the model allows. Each +test= name selects one run.
+
+module ulpa_tb;
+  import ulpa_model_pkg::*;
+
+  localparam longint WATCHDOG_CYCLES = 150000;
+  localparam int GIVE_UP_CYCLES = 400;
+  localparam int STATUS_WAIT_CYCLES = 300;
+  localparam int MAX_ERRORS = 20;
+
+  // Ports of the block
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         clk_grant;
+  logic         rst_grant_n;
+  logic         sdu_valid;
+  logic         sdu_ready;
+  logic [127:0] sdu_data;
+  logic         sdu_first;
+  logic         sdu_last;
+  logic [3:0]   sdu_empty;
+  logic         sdu_kind;
+  logic [4:0]   sdu_channel;
+  logic [13:0]  sdu_length;
+  logic [17:0]  sdu_pdcp_sn;
+  logic         ks_valid;
+  logic         ks_ready;
+  logic [127:0] ks_data;
+  logic         ks_first;
+  logic         pdu_valid;
+  logic         pdu_ready;
+  logic [127:0] pdu_data;
+  logic         pdu_first;
+  logic         pdu_last;
+  logic [3:0]   pdu_empty;
+  logic         pdu_kind;
+  logic         grant_valid;
+  logic [17:0]  grant_bytes;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  // Values for the inputs, computed by the bench and copied to the pins by
+  // module code, because the simulator does not wake logic on writes made
+  // inside class methods
+  logic         sdu_valid_d = 1'b0;
+  logic [127:0] sdu_data_d;
+  logic         sdu_first_d = 1'b0;
+  logic         sdu_last_d = 1'b0;
+  logic [3:0]   sdu_empty_d;
+  logic         sdu_kind_d = 1'b0;
+  logic [4:0]   sdu_channel_d;
+  logic [13:0]  sdu_length_d;
+  logic [17:0]  sdu_pdcp_sn_d;
+  logic         ks_valid_d = 1'b0;
+  logic [127:0] ks_data_d;
+  logic         ks_first_d = 1'b0;
+  logic         pdu_ready_d = 1'b0;
+  logic         grant_valid_d = 1'b0;
+  logic [17:0]  grant_bytes_d;
+  bit           core_reset_hold = 1'b1;
+  bit           grant_reset_hold = 1'b1;
+
+  ulpa dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_grant   (clk_grant),
+    .rst_grant_n (rst_grant_n),
+    .sdu_valid   (sdu_valid),
+    .sdu_ready   (sdu_ready),
+    .sdu_data    (sdu_data),
+    .sdu_first   (sdu_first),
+    .sdu_last    (sdu_last),
+    .sdu_empty   (sdu_empty),
+    .sdu_kind    (sdu_kind),
+    .sdu_channel (sdu_channel),
+    .sdu_length  (sdu_length),
+    .sdu_pdcp_sn (sdu_pdcp_sn),
+    .ks_valid    (ks_valid),
+    .ks_ready    (ks_ready),
+    .ks_data     (ks_data),
+    .ks_first    (ks_first),
+    .pdu_valid   (pdu_valid),
+    .pdu_ready   (pdu_ready),
+    .pdu_data    (pdu_data),
+    .pdu_first   (pdu_first),
+    .pdu_last    (pdu_last),
+    .pdu_empty   (pdu_empty),
+    .pdu_kind    (pdu_kind),
+    .grant_valid (grant_valid),
+    .grant_bytes (grant_bytes),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Stream items
+
+  typedef struct {
+    logic [127:0] data;
+    bit           first;
+    bit           last;
+    logic [3:0]   empty;
+    bit           kind;
+    logic [4:0]   channel;
+    logic [13:0]  length;
+    logic [17:0]  pdcp_sn;
+    int           id;
+    int           beat;
+  } sdu_beat_t;
+
+  typedef struct {
+    logic [127:0] data;
+    bit           first;
+    int           id;
+    int           beat;
+  } ks_beat_t;
+
+  typedef struct {
+    int bytes;
+    int gap;
+    int phase_bin;
+    bit measure;
+    bit may_drop;
+  } grant_request_t;
+
+  typedef struct {
+    int     bytes;
+    longint g0_cycle;
+    real    phase;
+    bit     measure;
+    bit     behind_status;
+    bit     may_drop_full;
+    bit     may_drop_reset;
+  } grant_record_t;
+
+  typedef struct {
+    int channel;
+    int lcid;
+    int level;
+    int lcg;
+    int pbr;
+    int bucket;
+    bit pdcp_sn18;
+    bit rlc_sn18;
+    int ring_units;
+    int desc_units;
+    int sn_next;
+    int poll_pdu;
+    int poll_byte;
+  } plan_t;
+
+  class sdu_record;
+    int      id;
+    int      channel;
+    int      length;
+    int      pdcp_sn;
+    int      lines;
+    octets_t data;
+    octets_t keystream;
+    bit      admitted;
+    ulpa_pdu pdu;
+  endclass
+
+  // Run state
+  string     test_name;
+  bit        verbose;
+  real       core_half;
+  real       grant_half;
+  longint    cycle;
+  int        errors;
+  ulpa_model model;
+  int        num_channels;
+  bit        channels_known;
+
+  // Drivers
+  sdu_beat_t      sdu_queue[$];
+  sdu_beat_t      sdu_current;
+  bit             sdu_presenting;
+  bit             sdu_taken;
+  bit             sdu_withdraw;
+  int             sdu_valid_percent;
+  ks_beat_t       ks_queue[$];
+  ks_beat_t       ks_current;
+  bit             ks_presenting;
+  bit             ks_taken;
+  bit             ks_pause;
+  int             ks_valid_percent;
+  int             pdu_ready_percent;
+  longint         ready_hold_until;
+  grant_request_t grant_queue[$];
+  grant_request_t grant_current;
+  bit             grant_presenting;
+  int             grant_wait;
+
+  // Reset tracking, by the synchronizer rule of the specification
+  bit     core_sync1;
+  bit     core_sync2;
+  bit     core_resetting;
+  longint core_edges;
+  longint core_reset_end_cycle;
+  longint first_access_cycle;
+  longint core_fall_edge;
+  bit     core_pin_was_high;
+  bit     grant_sync1;
+  bit     grant_sync2;
+  bit     grant_resetting;
+  longint grant_edges;
+  longint grant_reset_end_edge;
+  bit     sdu_discarding;
+  bit     ks_discarding;
+
+  // Output tracking
+  bit        mac_active;
+  octets_t   mac_bytes;
+  longint    mac_first_cycle;
+  int        mac_beats_now;
+  int        mac_ready_now;
+  bit        status_active;
+  int        status_index;
+  logic [127:0] status_buffer[$];
+  longint    status_seen;
+  longint    status_expected;
+  int        seq_expected;
+  bit        requests_merge;
+  longint    grants_completed;
+  longint    total_mac_beats;
+  longint    total_mac_ready_cycles;
+  int        bubble_pdus;
+  int        mac_mismatches;
+  bit        check_bubbles;
+  int        idle_ready_cycles;
+  longint    output_free_cycle;
+  longint    last_status_cycle;
+  int        watch_channel;
+  int        watch_hold;
+
+  // Grants
+  grant_record_t pending_grants[$];
+  longint    gdrop_counted;
+  longint    gdrop_low;
+  int        gdrop_last_seen;
+  int        grants_lost_in_reset;
+  int        grants_surviving;
+  int        latency_max;
+  int        latency_max_plain;
+  int        latency_max_status;
+  int        latency_count;
+  int        phase_bins[10];
+
+  // Fabric view
+  sdu_record sdu_records[int];
+  int        next_sdu_id;
+  int        pending_lines[CHANNEL_SLOTS];
+  int        pending_descs[CHANNEL_SLOTS];
+  longint    lines_sent[CHANNEL_SLOTS];
+  longint    descs_sent[CHANNEL_SLOTS];
+  int        status_lines[CHANNEL_SLOTS];
+  int        status_descs[CHANNEL_SLOTS];
+  plan_t     plans[CHANNEL_SLOTS];
+  int        ring_cursor;
+  int        desc_cursor;
+  int        lcid_pool[$];
+
+  // Random numbers of our own, so that every simulator sees the same stimulus.
+  // Each process that draws has its own stream, because the order in which
+  // processes wake at one time step differs between simulators.
+  class random_stream;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed;
+    endfunction
+
+    function int unsigned next32();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[31:0];
+    endfunction
+
+    function int pick(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(next32() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next32() % 100) < percent;
+    endfunction
+
+    function logic [127:0] next128();
+      logic [127:0] word;
+      word[31:0] = next32();
+      word[63:32] = next32();
+      word[95:64] = next32();
+      word[127:96] = next32();
+      return word;
+    endfunction
+  endclass
+
+  // Everything the bench does is in one class, so that each method is built once
+  class ulpa_bench;
+    random_stream stimulus = new(64'h9e37_79b9_7f4a_7c15);
+    random_stream drivers = new(64'h2545_f491_4f6c_dd1d);
+    random_stream grants = new(64'hd1b5_4a32_d192_ed03);
+
+    function int unsigned random32();
+      return stimulus.next32();
+    endfunction
+
+    function int pick(int low, int high);
+      return stimulus.pick(low, high);
+    endfunction
+
+    function bit chance(int percent);
+      return stimulus.chance(percent);
+    endfunction
+
+    function logic [127:0] random128();
+      return stimulus.next128();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= MAX_ERRORS)
+        $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+      if (errors == MAX_ERRORS) begin
+        $display("BENCH FAIL: stopped after %0d errors", MAX_ERRORS);
+        $finish;
+      end
+    endfunction
+
+    // Core edge checks and bookkeeping
+
+    function void core_edge();
+      bit in_reset;
+      cycle++;
+      if (cycle == WATCHDOG_CYCLES) begin
+        fail("watchdog: the run did not finish");
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+      core_edges++;
+      in_reset = core_sync2;
+      core_sync2 = core_sync1;
+      core_sync1 = !rst_core_n;
+      if (!rst_core_n && core_pin_was_high)
+        core_fall_edge = core_edges;
+      core_pin_was_high = rst_core_n;
+      sdu_taken = 0;
+      ks_taken = 0;
+
+      // The initial reset acts on the third edge, and nothing earlier is judged
+      if (core_edges < 4)
+        return;
+
+      if ($isunknown({pdu_valid, sdu_ready, ks_ready}))
+        fail("pdu_valid, sdu_ready or ks_ready is unknown");
+
+      if (in_reset) begin
+        if (!core_resetting) begin
+          core_resetting = 1;
+          core_reset_begins();
+        end
+        if (sdu_ready === 1'b1 || ks_ready === 1'b1 || pdu_valid === 1'b1)
+          fail($sformatf("sdu_ready %0b, ks_ready %0b, pdu_valid %0b on edge %0d after the pin fell, with the core domain in reset",
+                         sdu_ready, ks_ready, pdu_valid, core_edges - core_fall_edge + 1));
+        return;
+      end
+      if (core_resetting) begin
+        core_resetting = 0;
+        core_reset_end_cycle = cycle;
+        first_access_cycle = 0;
+      end
+
+      ingress_edge();
+      output_edge();
+
+      // Grants that never show up
+      if (pending_grants.size() > 0 && !mac_active && idle_ready_cycles > GIVE_UP_CYCLES) begin
+        while (pending_grants.size() > 0) begin
+          grant_record_t g;
+          g = pending_grants.pop_front();
+          if (g.may_drop_full || g.may_drop_reset)
+            grant_lost(g);
+          else
+            fail($sformatf("the grant of %0d bytes sampled after cycle %0d gave no MAC PDU",
+                           g.bytes, g.g0_cycle));
+        end
+      end
+    endfunction
+
+    function void core_reset_begins();
+      model.reset();
+      pending_grants.delete();
+      mac_active = 0;
+      mac_bytes.delete();
+      status_active = 0;
+      status_buffer.delete();
+      status_seen = 0;
+      status_expected = 0;
+      seq_expected = 0;
+      gdrop_counted = 0;
+      gdrop_low = 0;
+      gdrop_last_seen = 0;
+      sdu_discarding = 1;
+      ks_discarding = 1;
+      for (int c = 0; c < CHANNEL_SLOTS; c++) begin
+        lines_sent[c] = 0;
+        descs_sent[c] = 0;
+        status_lines[c] = 0;
+        status_descs[c] = 0;
+      end
+    endfunction
+
+    // Input streams
+
+    function void ingress_edge();
+      sdu_beat_t s;
+      ks_beat_t  k;
+      bit s_transfer;
+      bit k_transfer;
+      bit s_discard;
+      bit k_discard;
+      bit s_config;
+      bit s_data;
+      bit k_data;
+
+      s = sdu_current;
+      k = ks_current;
+      s_transfer = sdu_presenting && sdu_ready === 1'b1;
+      k_transfer = ks_presenting && ks_ready === 1'b1;
+      s_discard = sdu_presenting && sdu_discarding && !s.first;
+      k_discard = ks_presenting && ks_discarding && !k.first;
+      s_config = sdu_presenting && !s_discard && s.first && s.kind;
+      s_data = sdu_presenting && !s_discard && !s_config;
+      k_data = ks_presenting && !k_discard;
+
+      // Ready rules of the pairing, outside the realignment after a reset
+      if (!sdu_discarding && !ks_discarding) begin
+        if (s_data && k_data && sdu_ready !== ks_ready)
+          fail($sformatf("sdu_ready %0b and ks_ready %0b differ for an SDU beat and a keystream beat",
+                         sdu_ready, ks_ready));
+        if (s_data && !ks_presenting && sdu_ready === 1'b1)
+          fail("sdu_ready high for an SDU data beat without ks_valid");
+        if (k_data && !sdu_presenting && ks_ready === 1'b1)
+          fail("ks_ready high without sdu_valid");
+        if (s_config && ks_presenting && ks_ready === 1'b1)
+          fail("ks_ready high while a configuration beat is offered");
+      end
+
+      // Data beats and keystream beats move together
+      if (s_transfer && s_data && !(k_transfer && k_data))
+        fail($sformatf("SDU %0d beat %0d transferred without a keystream beat", s.id, s.beat));
+      if (k_transfer && k_data && !(s_transfer && s_data))
+        fail($sformatf("keystream beat %0d of SDU %0d transferred without its SDU beat", k.beat, k.id));
+      if (s_transfer && s_data && k_transfer && k_data && (s.id != k.id || s.beat != k.beat))
+        fail($sformatf("SDU %0d beat %0d paired with keystream beat %0d of SDU %0d",
+                       s.id, s.beat, k.beat, k.id));
+
+      if (sdu_presenting && s.first)
+        sdu_discarding = 0;
+      if (ks_presenting && k.first)
+        ks_discarding = 0;
+
+      sdu_taken = s_transfer;
+      ks_taken = k_transfer;
+      if (s_transfer && first_access_cycle == 0)
+        first_access_cycle = cycle;
+
+      if (s_transfer && s_config)
+        configuration_taken(s);
+      if (s_transfer && s_data && k_transfer && k_data)
+        sdu_beat_taken(s);
+    endfunction
+
+    function void configuration_taken(sdu_beat_t s);
+      if (verbose)
+        $display("configuration at cycle %0d: channel %0d word %h", cycle, s.channel, s.data);
+      if (s.data[3:0] != OP_STATUS && pending_grants.size() > 0)
+        fail("bench fault: channel settings changed with a grant in flight");
+      if (s.data[3:0] == OP_STATUS && s.channel < num_channels && !requests_merge)
+        status_expected++;
+      model.configure(int'(s.channel), s.data);
+    endfunction
+
+    function void sdu_beat_taken(sdu_beat_t s);
+      sdu_record r;
+      if (!sdu_records.exists(s.id))
+        return;
+      r = sdu_records[s.id];
+      if (s.first) begin
+        admission_t verdict;
+        verdict = model.judge(r.channel, r.length, pending_grants.size() > 0);
+        if (verbose)
+          $display("SDU %0d of %0d bytes on channel %0d at cycle %0d: %s, %0d lines, %0d free, %0d released, %0d reported",
+                   r.id, r.length, r.channel, cycle, verdict.name(), r.lines, model.channel[r.channel].free_lines(),
+                   model.channel[r.channel].lines_released, model.channel[r.channel].lines_reported);
+        pending_lines[r.channel] -= r.lines;
+        pending_descs[r.channel] -= 1;
+        case (verdict)
+          ADMIT: begin
+            r.pdu = model.admit(r.channel, r.id, r.length, r.pdcp_sn, cipher(r.data, r.keystream));
+            r.admitted = 1;
+          end
+          DROP:
+            model.drop(r.channel, r.length, cycle);
+          UNDECIDED:
+            fail($sformatf("bench fault: SDU %0d sent to channel %0d beyond its known room", r.id, r.channel));
+          default: ;
+        endcase
+      end
+      if (s.last) begin
+        if (r.admitted)
+          r.pdu.stored_cycle = cycle;
+        sdu_records.delete(s.id);
+      end
+    endfunction
+
+    // Output stream
+
+    function void output_edge();
+      bit transfer;
+      longint earliest;
+      transfer = pdu_valid === 1'b1 && pdu_ready === 1'b1;
+      earliest = output_free_cycle - 1;
+      if (pdu_valid !== 1'b1 || transfer)
+        output_free_cycle = cycle;
+      if (transfer && pdu_kind === 1'b0 && !mac_active)
+        mac_ready_now = 0;
+      if (pdu_ready === 1'b1 && (mac_active || (transfer && pdu_kind === 1'b0)))
+        mac_ready_now++;
+      if (!transfer) begin
+        if (pdu_ready === 1'b1)
+          idle_ready_cycles++;
+        return;
+      end
+      idle_ready_cycles = 0;
+
+      if ($isunknown({pdu_first, pdu_last, pdu_empty, pdu_kind}))
+        fail("pdu_first, pdu_last, pdu_empty or pdu_kind is unknown on a transfer");
+      if (!pdu_last && pdu_empty != 0)
+        fail($sformatf("pdu_empty is %0d on a beat that is not the last", pdu_empty));
+      if (pdu_kind)
+        status_beat(earliest);
+      else
+        mac_beat();
+    endfunction
+
+    function void mac_beat();
+      int used;
+      if (!mac_active) begin
+        if (!pdu_first)
+          fail("MAC PDU beat without pdu_first after the previous packet ended");
+        mac_active = 1;
+        mac_bytes.delete();
+        mac_first_cycle = cycle;
+        mac_beats_now = 0;
+      end else if (pdu_first) begin
+        fail("pdu_first inside a MAC PDU");
+      end
+      used = pdu_last ? 16 - pdu_empty : 16;
+      for (int i = 0; i < used; i++) begin
+        if ($isunknown(pdu_data[8 * i +: 8]))
+          fail($sformatf("MAC PDU byte %0d is unknown", mac_bytes.size()));
+        mac_bytes.push_back(pdu_data[8 * i +: 8]);
+      end
+      mac_beats_now++;
+      if (pdu_last) begin
+        mac_active = 0;
+        mac_finished();
+      end
+    endfunction
+
+    function void mac_finished();
+      grant_record_t g;
+      octets_t expected;
+      int size;
+      size = mac_bytes.size();
+      while (pending_grants.size() > 0 && pending_grants[0].bytes != size
+             && (pending_grants[0].may_drop_full || pending_grants[0].may_drop_reset))
+        grant_lost(pending_grants.pop_front());
+      if (pending_grants.size() == 0 || pending_grants[0].bytes != size) begin
+        fail($sformatf("MAC PDU of %0d bytes in %0d beats matches no grant (next grant: %0d bytes)",
+                       size, mac_beats_now, pending_grants.size() > 0 ? pending_grants[0].bytes : -1));
+        return;
+      end
+      g = pending_grants.pop_front();
+      grants_surviving++;
+
+      if (g.measure) begin
+        int latency;
+        latency = int'(mac_first_cycle - g.g0_cycle);
+        latency_count++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (g.behind_status) begin
+          if (latency > latency_max_status)
+            latency_max_status = latency;
+        end else if (latency > latency_max_plain) begin
+          latency_max_plain = latency;
+        end
+        phase_bins[int'(g.phase * 10.0) % 10]++;
+        if (latency > 12)
+          fail($sformatf("grant of %0d bytes at phase %0.3f: first beat %0d core edges after the grant edge",
+                         g.bytes, g.phase, latency));
+      end
+
+      expected = model.trim(g.bytes, g.g0_cycle, cycle, mac_bytes);
+      compare_mac(g, expected);
+      grants_completed++;
+      status_expected++;
+      total_mac_beats += mac_beats_now;
+      total_mac_ready_cycles += mac_ready_now;
+
+      if (mac_ready_now > mac_beats_now) begin
+        bit long_subpdus;
+        observed_subpdu_t list[$];
+        model.parse(mac_bytes, list);
+        long_subpdus = 1;
+        foreach (list[i]) begin
+          int end_at;
+          end_at = (i + 1 < list.size()) ? list[i + 1].offset : -1;
+          if (end_at < 0) begin
+            end_at = list[i].offset + list[i].length + ((mac_bytes[list[i].offset] & 8'h40) ? 3 : 2);
+          end
+          if (end_at - list[i].offset < 16)
+            long_subpdus = 0;
+        end
+        if (long_subpdus) begin
+          bubble_pdus++;
+          if (check_bubbles)
+            fail($sformatf("MAC PDU of %0d bytes with subPDUs of 16 bytes or more took %0d ready cycles for %0d beats",
+                           size, mac_ready_now, mac_beats_now));
+        end
+      end
+    endfunction
+
+    function void compare_mac(grant_record_t g, octets_t expected);
+      int limit;
+      limit = (expected.size() < mac_bytes.size()) ? expected.size() : mac_bytes.size();
+      for (int i = 0; i < limit; i++)
+        if (mac_bytes[i] != expected[i]) begin
+          fail($sformatf("MAC PDU of %0d bytes (grant after cycle %0d): byte %0d is %02h, expected %02h",
+                         g.bytes, g.g0_cycle, i, mac_bytes[i], expected[i]));
+          show_trace(i);
+          return;
+        end
+      if (expected.size() != mac_bytes.size()) begin
+        fail($sformatf("MAC PDU has %0d bytes, the model %0d", mac_bytes.size(), expected.size()));
+        show_trace(-1);
+      end
+    endfunction
+
+    function void show_trace(int offset);
+      int first_byte;
+      mac_mismatches++;
+      if (mac_mismatches > 3)
+        return;
+      first_byte = (offset > 8) ? offset - 8 : 0;
+      $display("  observed from byte %0d:", first_byte);
+      for (int i = first_byte; i < first_byte + 24 && i < mac_bytes.size(); i++)
+        $write(" %02h", mac_bytes[i]);
+      $display("");
+      $display("  model decisions:");
+      foreach (model.trace[i])
+        if (i < 40)
+          $display("    %s", model.trace[i]);
+    endfunction
+
+    function void grant_lost(grant_record_t g);
+      if (g.may_drop_full && !g.may_drop_reset)
+        gdrop_counted++;
+    endfunction
+
+    // A status beat may have been sampled when it entered the output stage,
+    // that is after the last cycle in which the output was free
+    function void status_beat(longint earliest);
+      int beats;
+      last_status_cycle = cycle;
+      if (mac_active)
+        fail("status beat inside a MAC PDU");
+      if (!status_active) begin
+        if (!pdu_first)
+          fail("status beat without pdu_first after the previous packet ended");
+        status_active = 1;
+        status_index = 0;
+        status_buffer.delete();
+      end else if (pdu_first) begin
+        fail("pdu_first inside a status packet");
+      end
+      if ($isunknown(pdu_data))
+        fail($sformatf("status beat %0d has unknown bits", status_index));
+      beats = num_channels / 2 + 2;
+      if (channels_known) begin
+        if (pdu_last != (status_index == beats - 1))
+          fail($sformatf("pdu_last is %0b on status beat %0d of %0d", pdu_last, status_index, beats));
+        check_status_beat(status_index, pdu_data, earliest);
+      end else begin
+        status_buffer.push_back(pdu_data);
+      end
+      status_index++;
+      if (pdu_last || (channels_known && status_index == beats)) begin
+        if (!channels_known)
+          learn_channels();
+        status_active = 0;
+        status_seen++;
+        seq_expected = (seq_expected + 1) & 16'hffff;
+      end
+    endfunction
+
+    // The first status packet tells NUM_CHANNELS by its length
+    function void learn_channels();
+      int beats;
+      beats = status_buffer.size();
+      num_channels = 2 * (beats - 2);
+      if (num_channels < 24 || num_channels > 32) begin
+        fail($sformatf("the first status packet has %0d beats, so NUM_CHANNELS would be %0d", beats, num_channels));
+        num_channels = 32;
+      end
+      model.num_channels = num_channels;
+      channels_known = 1;
+      $display("status packets have %0d beats: NUM_CHANNELS is %0d", beats, num_channels);
+      foreach (status_buffer[i])
+        check_status_beat(i, status_buffer[i], cycle);
+    endfunction
+
+    function void check_status_beat(int index, logic [127:0] data, longint earliest);
+      if (index == 1) begin
+        int value;
+        longint span;
+        longint unsure;
+        value = int'(data[15:0]);
+        unsure = 0;
+        foreach (pending_grants[i])
+          if (pending_grants[i].may_drop_full)
+            unsure++;
+        span = gdrop_counted + unsure - gdrop_low;
+        if (((value - gdrop_low) & 16'hffff) > span)
+          fail($sformatf("status grant drops are %0d, expected %0d to %0d", value, gdrop_low, gdrop_counted + unsure));
+        if (((value - gdrop_last_seen) & 16'hffff) > 16'h7fff)
+          fail($sformatf("status grant drops went back from %0d to %0d", gdrop_last_seen, value));
+        gdrop_last_seen = value;
+        if (int'(data[31:16]) != seq_expected)
+          fail($sformatf("status sequence number is %0d, expected %0d", data[31:16], seq_expected));
+        if (data[127:32] != 0)
+          fail($sformatf("status beat 1 spare bits are %h", data[127:32]));
+      end else begin
+        status_field_t fields[$];
+        longint in_flight;
+        in_flight = 0;
+        foreach (pending_grants[i])
+          in_flight += pending_grants[i].bytes;
+        model.status_fields(index, earliest, cycle, pending_grants.size() > 0, in_flight, fields);
+        if (verbose && index == 0) begin
+          $write("status beat 0 at cycle %0d:", cycle);
+          foreach (fields[i])
+            $write(" %0d [%0d %0d]", data[16 * i +: 16], fields[i].low, fields[i].high);
+          $display("");
+        end
+        foreach (fields[i]) begin
+          string problem;
+          problem = ulpa_model::check_field(fields[i], data);
+          if (problem != "")
+            fail($sformatf("status beat %0d: %s", index, problem));
+        end
+        if (index >= 2)
+          for (int half = 0; half < 2; half++) begin
+            int c;
+            c = 2 * (index - 2) + half;
+            status_lines[c] = int'(data[64 * half +: 16]);
+            status_descs[c] = int'(data[64 * half + 16 +: 16]);
+            model.note_credits(c, status_lines[c], status_descs[c]);
+            if (c == watch_channel && watch_hold > 0)
+              ready_hold_until = cycle + watch_hold;
+          end
+      end
+    endfunction
+
+    function void grant_edge();
+      bit in_reset;
+      bit pin_low;
+      grant_record_t g;
+      grant_edges++;
+      in_reset = grant_sync2;
+      pin_low = !rst_grant_n;
+      grant_sync2 = grant_sync1;
+      grant_sync1 = pin_low;
+      if (in_reset && !grant_resetting) begin
+        grant_resetting = 1;
+        foreach (pending_grants[i])
+          if (!(i == 0 && mac_active))
+            pending_grants[i].may_drop_reset = 1;
+      end
+      if (!in_reset && grant_resetting) begin
+        grant_resetting = 0;
+        grant_reset_end_edge = grant_edges;
+      end
+
+      if (!grant_presenting || grant_edges < 4)
+        return;
+      if (grant_current.bytes == 0)
+        return;
+      if (in_reset) begin
+        grants_lost_in_reset++;
+        return;
+      end
+      g.bytes = grant_current.bytes;
+      g.g0_cycle = cycle;
+      g.phase = ($realtime - core_half) / (2.0 * core_half);
+      g.phase = g.phase - $floor(g.phase);
+      g.measure = grant_current.measure;
+      g.behind_status = status_active;
+      g.may_drop_full = grant_current.may_drop;
+      g.may_drop_reset = pin_low || core_resetting || core_sync1 || core_sync2
+                         || (cycle < core_reset_end_cycle + 20);
+      pending_grants.push_back(g);
+      idle_ready_cycles = 0;
+    endfunction
+
+    function void drive_sdu();
+      if ($realtime == 0)
+        return;
+      if (sdu_withdraw) begin
+        sdu_presenting = 0;
+        sdu_withdraw = 0;
+      end else if (!sdu_presenting || sdu_taken) begin
+        sdu_presenting = 0;
+        if (sdu_queue.size() > 0 && drivers.chance(sdu_valid_percent)) begin
+          sdu_current = sdu_queue.pop_front();
+          sdu_presenting = 1;
+        end
+      end
+      sdu_taken = 0;
+      sdu_valid_d = sdu_presenting;
+      if (sdu_presenting) begin
+        sdu_data_d = sdu_current.data;
+        sdu_first_d = sdu_current.first;
+        sdu_last_d = sdu_current.last;
+        sdu_empty_d = sdu_current.empty;
+        sdu_kind_d = sdu_current.kind;
+        sdu_channel_d = sdu_current.channel;
+        sdu_length_d = sdu_current.length;
+        sdu_pdcp_sn_d = sdu_current.pdcp_sn;
+      end else begin
+        logic [127:0] noise;
+        noise = drivers.next128();
+        sdu_data_d = drivers.next128();
+        sdu_first_d = noise[0];
+        sdu_last_d = noise[1];
+        sdu_empty_d = noise[5:2];
+        sdu_kind_d = noise[6];
+        sdu_channel_d = noise[11:7];
+        sdu_length_d = noise[25:12];
+        sdu_pdcp_sn_d = noise[43:26];
+      end
+    endfunction
+
+    function void drive_ks();
+      if ($realtime == 0)
+        return;
+      if (ks_pause && ks_presenting && !ks_taken) begin
+        ks_queue.push_front(ks_current);
+        ks_presenting = 0;
+      end else if (!ks_presenting || ks_taken) begin
+        ks_presenting = 0;
+        if (!ks_pause && ks_queue.size() > 0 && drivers.chance(ks_valid_percent)) begin
+          ks_current = ks_queue.pop_front();
+          ks_presenting = 1;
+        end
+      end
+      ks_taken = 0;
+      ks_valid_d = ks_presenting;
+      if (ks_presenting) begin
+        ks_data_d = ks_current.data;
+        ks_first_d = ks_current.first;
+      end else begin
+        logic [31:0] noise;
+        noise = drivers.next32();
+        ks_data_d = drivers.next128();
+        ks_first_d = noise[0];
+      end
+    endfunction
+
+    function void drive_pdu_ready();
+      if ($realtime == 0)
+        return;
+      pdu_ready_d = (cycle >= ready_hold_until) && drivers.chance(pdu_ready_percent);
+    endfunction
+
+    function void drive_grant();
+      if ($realtime == 0)
+        return;
+      grant_valid_d = 0;
+      grant_bytes_d = 18'(grants.next32());
+      grant_presenting = 0;
+      if (grant_queue.size() == 0) begin
+        grant_wait = -1;
+        return;
+      end
+      if (grant_wait < 0)
+        grant_wait = grant_queue[0].gap;
+      if (grant_wait > 0) begin
+        grant_wait--;
+        return;
+      end
+      if (grant_queue[0].phase_bin >= 0) begin
+        real phase;
+        phase = ($realtime + grant_half - core_half) / (2.0 * core_half);
+        phase = phase - $floor(phase);
+        if (int'($floor(phase * 10.0)) != grant_queue[0].phase_bin)
+          return;
+      end
+      grant_current = grant_queue.pop_front();
+      grant_valid_d = 1;
+      grant_bytes_d = 18'(grant_current.bytes);
+      grant_presenting = 1;
+      grant_wait = -1;
+    endfunction
+
+    // Stimulus
+
+    // Test steps resume just after an edge, once the monitors have seen it
+    task tick(int count = 1);
+      repeat (count) @(posedge clk_core);
+      #(0.1);
+    endtask
+
+    task grant_tick(int count = 1);
+      repeat (count) @(posedge clk_grant);
+      #(0.1);
+    endtask
+
+    function void send_config(int channel, logic [127:0] word);
+      sdu_beat_t b;
+      b.data = word;
+      b.first = 1;
+      b.last = 1;
+      b.empty = 0;
+      b.kind = 1;
+      b.channel = 5'(channel);
+      b.length = 14'(random32());
+      b.pdcp_sn = 18'(random32());
+      b.id = -1;
+      b.beat = 0;
+      sdu_queue.push_back(b);
+    endfunction
+
+    function void request_status();
+      send_config(0, status_request_word());
+    endfunction
+
+    function int plan_lines(int channel, int length);
+      if (channel >= CHANNEL_SLOTS)
+        return 0;
+      return lines_for(pdu_length(length, plans[channel].pdcp_sn18, plans[channel].rlc_sn18));
+    endfunction
+
+    function int send_sdu(int channel, int length, int pdcp_sn = -1);
+      sdu_record r;
+      int beats;
+      r = new();
+      r.id = next_sdu_id++;
+      r.channel = channel;
+      r.length = length;
+      r.pdcp_sn = (pdcp_sn < 0) ? int'(random32() & 18'h3ffff) : pdcp_sn;
+      r.lines = plan_lines(channel, length);
+      r.admitted = 0;
+      beats = (length == 0) ? 1 : beats_for(length);
+      for (int b = 0; b < beats; b++) begin
+        sdu_beat_t s;
+        ks_beat_t k;
+        logic [127:0] word;
+        logic [127:0] key;
+        logic [127:0] noise;
+        word = random128();
+        key = random128();
+        noise = random128();
+        for (int i = 0; i < 16; i++)
+          if (16 * b + i < length) begin
+            r.data.push_back(word[8 * i +: 8]);
+            r.keystream.push_back(key[8 * i +: 8]);
+          end
+        s.data = word;
+        s.first = (b == 0);
+        s.last = (b == beats - 1);
+        s.empty = s.last ? 4'((16 * beats - length) & 15) : noise[3:0];
+        s.kind = s.first ? 1'b0 : noise[4];
+        s.channel = s.first ? 5'(channel) : noise[9:5];
+        s.length = s.first ? 14'(length) : noise[23:10];
+        s.pdcp_sn = s.first ? 18'(r.pdcp_sn) : noise[41:24];
+        s.id = r.id;
+        s.beat = b;
+        sdu_queue.push_back(s);
+        k.data = key;
+        k.first = (b == 0);
+        k.id = r.id;
+        k.beat = b;
+        ks_queue.push_back(k);
+      end
+      pending_lines[channel] += r.lines;
+      pending_descs[channel] += 1;
+      lines_sent[channel] += r.lines;
+      descs_sent[channel] += 1;
+      sdu_records[r.id] = r;
+      return r.id;
+    endfunction
+
+    // Room that the model knows of, less what is already on its way
+    function bit fits(int channel, int length);
+      ulpa_channel c;
+      c = model.channel[channel];
+      return c.enable && plan_lines(channel, length) <= c.free_lines() - pending_lines[channel]
+             && c.free_descs() - pending_descs[channel] >= 1;
+    endfunction
+
+    // Room by the credit rule, from the last status packet alone
+    function bit credit_fits(int channel, int length);
+      longint free_lines;
+      longint free_descs;
+      free_lines = 8 * plans[channel].ring_units - ((lines_sent[channel] - status_lines[channel]) & 16'hffff);
+      free_descs = 8 * plans[channel].desc_units - ((descs_sent[channel] - status_descs[channel]) & 16'hffff);
+      return plan_lines(channel, length) <= free_lines && free_descs >= 1;
+    endfunction
+
+    function void push_grant(int bytes, int gap = 0, int phase_bin = -1,
+                                       bit measure = 0, bit may_drop = 0);
+      grant_request_t g;
+      g.bytes = bytes;
+      g.gap = gap;
+      g.phase_bin = phase_bin;
+      g.measure = measure;
+      g.may_drop = may_drop;
+      grant_queue.push_back(g);
+    endfunction
+
+    function bit idle();
+      return sdu_queue.size() == 0 && !sdu_presenting && ks_queue.size() == 0 && !ks_presenting
+             && grant_queue.size() == 0 && !grant_presenting && pending_grants.size() == 0
+             && !mac_active && !status_active;
+    endfunction
+
+    // Streams, grants and MAC PDUs first, then the status packets owed
+    task wait_idle(string label, int limit = 20000);
+      int waited;
+      waited = 0;
+      while (!idle()) begin
+        tick();
+        waited++;
+        if (waited >= limit) begin
+          // A stuck block would only burn the time of every later step
+          fail($sformatf("%s: still busy after %0d cycles (SDU beats %0d, keystream beats %0d, grants %0d+%0d)",
+                         label, limit, sdu_queue.size(), ks_queue.size(), grant_queue.size(),
+                         pending_grants.size()));
+          $display("BENCH FAIL: %0d errors", errors);
+          $finish;
+        end
+      end
+      waited = 0;
+      while (status_seen < status_expected || !idle()) begin
+        tick();
+        waited++;
+        if (last_status_cycle + STATUS_WAIT_CYCLES < cycle && waited >= STATUS_WAIT_CYCLES && idle()) begin
+          fail($sformatf("%s: %0d status packets after %0d grants and requests",
+                         label, status_seen, status_expected));
+          status_expected = status_seen;
+          return;
+        end
+      end
+    endtask
+
+    // Loops that wait for the block count their cycles here
+    function void count_wait(string label, inout int waited);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("%s: gave up after %0d cycles", label, waited));
+        $display("BENCH FAIL: %0d errors", errors);
+        $finish;
+      end
+    endfunction
+
+    task wait_sdu_queue();
+      while (sdu_queue.size() > 0 || sdu_presenting)
+        tick();
+    endtask
+
+    // With everything stored, published and reported, the status packet is exact
+    task checkpoint(string label);
+      if (verbose)
+        $display("checkpoint at cycle %0d: %s", cycle, label);
+      wait_idle(label);
+      tick(int'(PUBLISH_MARGIN) + 4);
+      gdrop_low = gdrop_counted;
+      request_status();
+      wait_idle(label);
+      if (status_seen != status_expected) begin
+        fail($sformatf("%s: %0d status packets, expected %0d", label, status_seen, status_expected));
+        status_expected = status_seen;
+      end
+    endtask
+
+    task finish_run();
+      checkpoint("end of run");
+      $display("run %s: %0d grants, %0d status packets, %0d SDUs, %0d core cycles",
+               test_name, grants_completed, status_seen, next_sdu_id, cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    endtask
+
+    // Channel set-up
+
+    function int take_lcid();
+      if (lcid_pool.size() == 0)
+        for (int i = 1; i < 63; i++)
+          lcid_pool.push_back(i);
+      for (int i = lcid_pool.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = pick(0, i);
+        swap = lcid_pool[i];
+        lcid_pool[i] = lcid_pool[j];
+        lcid_pool[j] = swap;
+      end
+      return lcid_pool.pop_front();
+    endfunction
+
+    function plan_t basic_plan(int channel, int ring_units, int desc_units);
+      plan_t p;
+      p.channel = channel;
+      p.lcid = take_lcid();
+      p.level = pick(0, 7);
+      p.lcg = pick(0, 7);
+      p.pbr = pick(100, 3000);
+      p.bucket = p.pbr * pick(1, 8);
+      p.pdcp_sn18 = chance(50);
+      p.rlc_sn18 = chance(50);
+      p.ring_units = ring_units;
+      p.desc_units = desc_units;
+      p.sn_next = int'(random32() & sn_mask(p.rlc_sn18));
+      p.poll_pdu = 0;
+      p.poll_byte = 0;
+      return p;
+    endfunction
+
+    function logic [127:0] plan_settings(plan_t p, bit enable);
+      return settings_word(enable, p.pdcp_sn18, p.rlc_sn18, p.lcid, p.level, p.lcg, p.pbr,
+                           p.bucket, p.poll_pdu, p.poll_byte);
+    endfunction
+
+    // Settings while disabled, geometry, then enable
+    function void configure_channel(plan_t p);
+      send_config(p.channel, plan_settings(p, 0));
+      send_config(p.channel, geometry_word(ring_cursor, p.ring_units, desc_cursor, p.desc_units, p.sn_next));
+      send_config(p.channel, plan_settings(p, 1));
+      ring_cursor = (ring_cursor + p.ring_units) % 256;
+      desc_cursor = (desc_cursor + p.desc_units) % 128;
+      plans[p.channel] = p;
+    endfunction
+
+    function void channel_list(int count, output int list[$]);
+      int all[$];
+      for (int c = 0; c < num_channels; c++)
+        all.push_back(c);
+      for (int i = all.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = pick(0, i);
+        swap = all[i];
+        all[i] = all[j];
+        all[j] = swap;
+      end
+      list.delete();
+      for (int i = 0; i < count && i < all.size(); i++)
+        list.push_back(all[i]);
+    endfunction
+
+    // Fill channels while there is room, up to `count` SDUs each
+    task fill(int list[$], int count, int min_length, int max_length);
+      foreach (list[i])
+        for (int k = 0; k < count; k++) begin
+          int length;
+          length = pick(min_length, max_length);
+          if (fits(list[i], length))
+            void'(send_sdu(list[i], length));
+        end
+    endtask
+
+    function int sdu_size(int min_length, int max_length);
+      int roll;
+      roll = pick(0, 99);
+      if (roll < 50)
+        return pick(min_length, min_length + (max_length - min_length) / 8);
+      if (roll < 80)
+        return pick(min_length, min_length + (max_length - min_length) / 2);
+      return pick(min_length, max_length);
+    endfunction
+
+    // Background traffic
+
+    task sdu_traffic(int list[$], int min_length, int max_length, longint stop_cycle, int depth);
+      while (cycle < stop_cycle) begin
+        if (sdu_queue.size() < depth) begin
+          for (int attempt = 0; attempt < 4; attempt++) begin
+            int c;
+            int length;
+            c = list[pick(0, list.size() - 1)];
+            length = sdu_size(min_length, max_length);
+            if (fits(c, length)) begin
+              void'(send_sdu(c, length));
+              break;
+            end
+          end
+        end
+        tick();
+      end
+    endtask
+
+    task grant_traffic(int min_bytes, int max_bytes, longint stop_cycle, int max_pending, int max_gap);
+      while (cycle < stop_cycle) begin
+        if (pending_grants.size() + grant_queue.size() + int'(grant_presenting) < max_pending) begin
+          int roll;
+          int bytes;
+          roll = grants.pick(0, 99);
+          if (roll < 30)
+            bytes = grants.pick(min_bytes, min_bytes + (max_bytes - min_bytes) / 16);
+          else if (roll < 80)
+            bytes = grants.pick(min_bytes, min_bytes + (max_bytes - min_bytes) / 3);
+          else
+            bytes = grants.pick(min_bytes, max_bytes);
+          push_grant(bytes, grants.pick(0, max_gap));
+        end
+        grant_tick();
+      end
+    endtask
+
+    task core_reset_pulse(int low_cycles);
+      core_reset_hold = 1;
+      @(negedge clk_core);
+      #(core_half / 2.0 + 0.001);
+      tick(low_cycles);
+      core_reset_hold = 0;
+      @(negedge clk_core);
+      #(core_half / 2.0 + 0.001);
+      ring_cursor = 0;
+      desc_cursor = 0;
+    endtask
+
+    // Runs
+
+    task run_workload();
+      int list[$];
+      int count;
+      count = 16;
+      channel_list(count, list);
+      foreach (list[i]) begin
+        plan_t p;
+        p = basic_plan(list[i], 256 / count, 128 / count);
+        p.poll_pdu = chance(50) ? 0 : pick(4, 40);
+        p.poll_byte = chance(50) ? 0 : pick(5000, 60000);
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+      sdu_valid_percent = 95;
+      ks_valid_percent = 95;
+      pdu_ready_percent = 92;
+      for (int phase = 0; phase < 3; phase++) begin
+        longint stop_cycle;
+        stop_cycle = cycle + 600;
+        sdu_traffic(list, 40, 1500, stop_cycle, 8);
+        stop_cycle = cycle + 5000;
+        fork
+          sdu_traffic(list, 40, 1500, stop_cycle, 8);
+          grant_traffic(20, 6000, stop_cycle, 3, 40);
+        join
+        checkpoint($sformatf("workload phase %0d", phase));
+      end
+      $display("FIGURE pdu_bytes_per_cycle %0.3f",
+               (total_mac_ready_cycles > 0) ? 16.0 * total_mac_beats / total_mac_ready_cycles : 0.0);
+      $display("workload: %0d MAC PDU beats in %0d ready cycles, %0d MAC PDUs with a bubble and no subPDU under 16 bytes",
+               total_mac_beats, total_mac_ready_cycles, bubble_pdus);
+    endtask
+
+    task run_latency();
+      int waited;
+      int list[$];
+      plan_t fast;
+      plan_t wide;
+      plan_t slow;
+      int bins_hit;
+      channel_list(3, list);
+      fast = basic_plan(list[0], 16, 8);
+      fast.level = 0;
+      fast.pdcp_sn18 = 0;
+      fast.rlc_sn18 = 0;
+      fast.pbr = 2000;
+      fast.bucket = 20000;
+      wide = basic_plan(list[1], 16, 8);
+      wide.level = 1;
+      wide.pdcp_sn18 = 1;
+      wide.rlc_sn18 = 1;
+      slow = basic_plan(list[2], 16, 8);
+      slow.level = 2;
+      configure_channel(fast);
+      configure_channel(wide);
+      configure_channel(slow);
+      pdu_ready_percent = 100;
+      wait_idle("latency set-up");
+
+      for (int round = 0; round < 48; round++) begin
+        int variant;
+        int bytes;
+        variant = round % 6;
+
+        // Data for the next grant: short first PDUs, long ones, or none
+        if (variant == 0 || variant == 3) begin
+          repeat (pick(1, 3))
+            if (fits(fast.channel, 12))
+              void'(send_sdu(fast.channel, pick(1, 11)));
+          if (fits(wide.channel, 200))
+            void'(send_sdu(wide.channel, pick(20, 200)));
+        end else if (variant != 5) begin
+          if (fits(fast.channel, 700))
+            void'(send_sdu(fast.channel, pick(16, 700)));
+          if (fits(slow.channel, 300))
+            void'(send_sdu(slow.channel, pick(40, 300)));
+        end
+        wait_idle("latency refill");
+        tick(int'(PUBLISH_MARGIN) + 20);
+
+        bytes = (variant == 5) ? pick(1, 40) : pick(8, 400);
+        if (variant == 2 || variant == 4) begin
+          // A status packet in progress when the grant comes
+          longint seen;
+          seen = status_seen;
+          request_status();
+          waited = 0;
+          while (!status_active && status_seen == seen) begin
+            tick();
+            count_wait("status packet for the latency grant", waited);
+          end
+          tick(pick(0, 6));
+          push_grant(bytes, 0, -1, 1);
+        end else begin
+          push_grant(bytes, 0, round % 10, 1);
+        end
+        wait_idle("latency grant");
+
+        // Drain everything now and then, so that some grants find no data
+        if (variant == 4)
+          push_grant(20000);
+      end
+      wait_idle("latency end");
+
+      bins_hit = 0;
+      foreach (phase_bins[i])
+        if (phase_bins[i] > 0)
+          bins_hit++;
+      $display("latency: %0d grants over %0d of 10 phase bins, largest %0d without and %0d behind a status packet",
+               latency_count, bins_hit, latency_max_plain, latency_max_status);
+      if (bins_hit < 10)
+        fail($sformatf("grant phases covered only %0d of 10 bins of a core period", bins_hit));
+      $display("FIGURE grant_latency_cycles %0d", latency_max);
+    endtask
+
+    // Reset of the core domain alone, three ways
+    task run_core_reset();
+      int waited;
+      int list[$];
+      int victim;
+      int units;
+
+      units = 256 / num_channels;
+      for (int c = 0; c < num_channels; c++) begin
+        plan_t p;
+        p = basic_plan(c, units, 128 / num_channels);
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+      channel_list(num_channels, list);
+      fill(list, 3, 20, 160);
+      checkpoint("every channel holding data");
+
+      // First reset, mid-SDU and mid-MAC PDU. The fabric restarts with a
+      // configuration beat in the first cycle and the keystream runs ahead.
+      victim = list[0];
+      while (!fits(victim, 900)) begin
+        push_grant(2000);
+        wait_idle("core reset room");
+      end
+      pdu_ready_percent = 60;
+      push_grant(3000);
+      void'(send_sdu(victim, 900));
+      waited = 0;
+      while (!mac_active || sdu_current.beat < 20) begin
+        tick();
+        count_wait("first core reset", waited);
+      end
+      core_reset_pulse(6);
+      sdu_queue.delete();
+      sdu_withdraw = 1;
+      tick(2);
+      send_config(victim, geometry_word(0, 8, 0, 4, 100));
+      tick(2);
+      if (first_access_cycle != core_reset_end_cycle)
+        fail($sformatf("configuration beat offered in the first cycle after the core reset moved at cycle %0d, first cycle was %0d",
+                       first_access_cycle, core_reset_end_cycle));
+      plans[victim].ring_units = 8;
+      plans[victim].desc_units = 4;
+      plans[victim].sn_next = 100;
+      send_config(victim, plan_settings(plans[victim], 1));
+      ring_cursor = 8;
+      desc_cursor = 4;
+      pdu_ready_percent = 90;
+      for (int i = 1; i < 6; i++) begin
+        plan_t p;
+        p = basic_plan(list[i], 16, 8);
+        configure_channel(p);
+      end
+      void'(send_sdu(victim, 37));
+      void'(send_sdu(victim, 100));
+      for (int i = 1; i < 6; i++)
+        void'(send_sdu(list[i], pick(30, 300)));
+      checkpoint("after the first core reset");
+      push_grant(400);
+      push_grant(900);
+      checkpoint("first core reset, data after it");
+
+      // Second reset, the fabric goes on with the cut SDU while the keystream stalls
+      fill(list[0:5], 2, 40, 200);
+      wait_idle("second core reset fill");
+      push_grant(2500);
+      victim = list[1];
+      void'(send_sdu(victim, 240));
+      void'(send_sdu(list[2], 60));
+      waited = 0;
+      while (sdu_current.id != next_sdu_id - 2 || sdu_current.beat < 4) begin
+        tick();
+        count_wait("second core reset", waited);
+      end
+      ks_pause = 1;
+      core_reset_pulse(4);
+      tick(2);
+      if (first_access_cycle != core_reset_end_cycle)
+        fail($sformatf("discarded SDU beat offered in the first cycle after the core reset moved at cycle %0d, first cycle was %0d",
+                       first_access_cycle, core_reset_end_cycle));
+      for (int i = 0; i < 4; i++) begin
+        plan_t p;
+        p = basic_plan(list[i], 16, 8);
+        configure_channel(p);
+      end
+      tick(30);
+      ks_pause = 0;
+      for (int i = 0; i < 4; i++)
+        void'(send_sdu(list[i], pick(1, 400)));
+      checkpoint("after the second core reset");
+      push_grant(700);
+      checkpoint("second core reset, data after it");
+
+      // Third reset, with a status packet waiting and a MAC PDU cut short,
+      // then a status request in the first cycle
+      fill(list[0:3], 3, 100, 300);
+      wait_idle("third core reset fill");
+      pdu_ready_percent = 0;
+      push_grant(1500);
+      request_status();
+      tick(60);
+      pdu_ready_percent = 50;
+      waited = 0;
+      while (!mac_active) begin
+        tick();
+        count_wait("MAC PDU start", waited);
+      end
+      tick(5);
+      core_reset_pulse(3);
+      tick(2);
+      request_status();
+      tick(4);
+      if (first_access_cycle != core_reset_end_cycle)
+        fail($sformatf("status request offered in the first cycle after the core reset moved at cycle %0d, first cycle was %0d",
+                       first_access_cycle, core_reset_end_cycle));
+      pdu_ready_percent = 100;
+      wait_idle("status after the third core reset");
+
+      // Channels are disabled now, so an SDU is dropped and counted
+      plans[list[0]].pdcp_sn18 = 0;
+      plans[list[0]].rlc_sn18 = 0;
+      void'(send_sdu(list[0], 50));
+      configure_channel(basic_plan(list[1], 16, 8));
+      void'(send_sdu(list[1], 80));
+      wait_idle("third core reset set-up");
+      tick(int'(PUBLISH_MARGIN) + 4);
+      push_grant(200);
+      checkpoint("third core reset");
+    endtask
+
+    // Reset of the grant domain alone
+    task run_grant_reset();
+      int waited;
+      int list[$];
+      longint drops_before;
+      longint base;
+      channel_list(6, list);
+      foreach (list[i])
+        configure_channel(basic_plan(list[i], 32, 16));
+      wait_sdu_queue();
+      fill(list, 8, 40, 400);
+      wait_idle("grant reset fill");
+
+      // A burst into a stalled output fills the FIFO
+      base = grants_surviving;
+      pdu_ready_percent = 0;
+      for (int i = 0; i < 14; i++)
+        push_grant(300 + 37 * i, 0, -1, 0, 1);
+      tick(150);
+      pdu_ready_percent = 100;
+      wait_idle("burst");
+      checkpoint("burst into a full FIFO");
+      $display("grant reset: %0d of 14 grants of the burst lost to a full FIFO", gdrop_counted);
+      if (gdrop_counted < 1)
+        fail("no grant of the burst found the FIFO full");
+      if (grants_surviving - base < 4)
+        fail($sformatf("only %0d grants of the burst survived a four-entry FIFO", grants_surviving - base));
+      drops_before = gdrop_counted;
+
+      // Reset with a MAC PDU in flight and grants queued behind it
+      fill(list, 6, 40, 400);
+      wait_idle("grant reset refill");
+      pdu_ready_percent = 70;
+      push_grant(4000);
+      waited = 0;
+      while (!mac_active) begin
+        tick();
+        count_wait("MAC PDU start", waited);
+      end
+      push_grant(555, 1);
+      push_grant(666, 1);
+      while (grant_queue.size() > 0 || grant_presenting)
+        tick();
+      grant_reset_hold = 1;
+      @(negedge clk_grant);
+      #(grant_half / 2.0 + 0.001);
+      grant_tick(3);
+      push_grant(777);
+      push_grant(888, 2);
+      grant_tick(8);
+      grant_reset_hold = 0;
+      @(negedge clk_grant);
+      #(grant_half / 2.0 + 0.001);
+      grant_tick(2);
+      push_grant(999);
+      grant_tick(2);
+      if (grant_reset_end_edge == 0 || pending_grants.size() == 0 || pending_grants[$].bytes != 999)
+        fail("the grant in the first clk_grant cycle after the grant reset was not taken");
+      fork
+        sdu_traffic(list, 40, 400, cycle + 3000, 6);
+        grant_traffic(40, 2000, cycle + 3000, 3, 30);
+      join
+      checkpoint("after the grant reset");
+      if (gdrop_counted != drops_before)
+        fail("grant drops counted across the grant reset changed");
+
+      // A second burst adds to the count that status already showed
+      fill(list, 6, 40, 400);
+      wait_idle("second burst fill");
+      pdu_ready_percent = 0;
+      for (int i = 0; i < 12; i++)
+        push_grant(320 + 41 * i, 0, -1, 0, 1);
+      tick(150);
+      pdu_ready_percent = 100;
+      checkpoint("second burst");
+      if (gdrop_counted == drops_before)
+        fail("no grant of the second burst found the FIFO full");
+    endtask
+
+    task run_overflow();
+      int list[$];
+      plan_t tight_lines;
+      plan_t tight_descs;
+      plan_t open_plan;
+      plan_t off_plan;
+      longint drops_before;
+      channel_list(4, list);
+      tight_lines = basic_plan(list[0], 1, 8);
+      tight_lines.pdcp_sn18 = 0;
+      tight_lines.rlc_sn18 = 0;
+      tight_descs = basic_plan(list[1], 16, 1);
+      open_plan = basic_plan(list[2], 80, 16);
+      off_plan = basic_plan(list[3], 8, 4);
+      configure_channel(tight_lines);
+      configure_channel(tight_descs);
+      configure_channel(open_plan);
+      send_config(off_plan.channel, plan_settings(off_plan, 0));
+      send_config(off_plan.channel, geometry_word(ring_cursor, 8, desc_cursor, 4, 0));
+      plans[off_plan.channel] = off_plan;
+      wait_idle("overflow set-up");
+
+      // Eight lines: two PDUs of three lines fit, a third does not, two lines do
+      void'(send_sdu(tight_lines.channel, 40));
+      void'(send_sdu(tight_lines.channel, 40));
+      void'(send_sdu(tight_lines.channel, 40));
+      void'(send_sdu(tight_lines.channel, 20));
+      void'(send_sdu(tight_lines.channel, 1));
+
+      // Eight descriptors, ten short SDUs
+      repeat (10)
+        void'(send_sdu(tight_descs.channel, 30));
+
+      // Lengths out of range and a disabled channel
+      void'(send_sdu(open_plan.channel, 0));
+      void'(send_sdu(open_plan.channel, 9001));
+      void'(send_sdu(open_plan.channel, 9000));
+      void'(send_sdu(off_plan.channel, 64));
+      if (num_channels < CHANNEL_SLOTS)
+        void'(send_sdu(CHANNEL_SLOTS - 1, 64));
+      checkpoint("overflow");
+      if (model.channel[tight_lines.channel].drops != 2 || model.channel[tight_descs.channel].drops != 2
+          || model.channel[open_plan.channel].drops != 2 || model.channel[off_plan.channel].drops != 1)
+        fail("bench fault: the overflow stimulus did not give the drops it was built for");
+
+      // The fabric now follows the status credits alone, with grants running
+      drops_before = 0;
+      foreach (list[i])
+        drops_before += model.channel[list[i]].drops;
+      push_grant(12000);
+      checkpoint("overflow drained");
+      fork
+        begin
+          longint stop_cycle;
+          stop_cycle = cycle + 6000;
+          while (cycle < stop_cycle) begin
+            for (int i = 0; i < 3; i++) begin
+              int length;
+              length = pick(1, 200);
+              if (sdu_queue.size() < 6 && credit_fits(list[i], length))
+                void'(send_sdu(list[i], length));
+            end
+            tick();
+          end
+        end
+        grant_traffic(30, 800, cycle + 6000, 3, 10);
+      join
+      checkpoint("overflow with credits");
+      foreach (list[i])
+        drops_before -= model.channel[list[i]].drops;
+      if (drops_before != 0)
+        fail("an SDU sent within the status credits was dropped");
+    endtask
+
+    task run_poll();
+      int list[$];
+      int bytes;
+      plan_t p;
+      channel_list(6, list);
+      p = basic_plan(list[0], 16, 8);
+      p.poll_pdu = 3;
+      configure_channel(p);
+      p = basic_plan(list[1], 16, 8);
+      p.poll_byte = 700;
+      configure_channel(p);
+      p = basic_plan(list[2], 16, 8);
+      p.poll_pdu = 5;
+      p.poll_byte = 2000;
+      configure_channel(p);
+      p = basic_plan(list[3], 16, 8);
+      configure_channel(p);
+      p = basic_plan(list[4], 16, 8);
+      p.rlc_sn18 = 1;
+      p.sn_next = 18'h3fffd;
+      p.poll_pdu = 2;
+      configure_channel(p);
+      p = basic_plan(list[5], 16, 8);
+      p.rlc_sn18 = 0;
+      p.sn_next = 12'hffd;
+      p.poll_byte = 300;
+      configure_channel(p);
+      wait_sdu_queue();
+
+      for (int round = 0; round < 40; round++) begin
+        fill(list, pick(0, 2), 1, 600);
+        if (round % 2 == 0) begin
+          wait_idle("poll quiet fill");
+          tick(int'(PUBLISH_MARGIN) + 4);
+          push_grant(pick(5, 3000));
+          wait_idle("poll grant");
+        end else begin
+          bytes = pick(5, 2000);
+          push_grant(bytes, pick(0, 10));
+          fill(list, 1, 1, 300);
+        end
+        if (round % 8 == 7)
+          checkpoint("poll");
+      end
+    endtask
+
+    task run_short();
+      int list[$];
+      int bytes;
+      check_bubbles = 1;
+      channel_list(6, list);
+      foreach (list[i]) begin
+        plan_t p;
+        p = basic_plan(list[i], 16, 16);
+        p.level = i;
+        p.pdcp_sn18 = 0;
+        p.rlc_sn18 = 0;
+        p.pbr = 60000;
+        p.bucket = 600000;
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+
+      // SubPDUs of exactly 16 bytes back to back
+      for (int round = 0; round < 6; round++) begin
+        foreach (list[i])
+          repeat (pick(2, 5))
+            if (fits(list[i], 10))
+              void'(send_sdu(list[i], 10));
+        wait_idle("short fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        bytes = 16 * pick(3, 40);
+        push_grant(bytes + pick(0, 15));
+        wait_idle("short grant");
+      end
+
+      // Channel switches and cut remainders, all subPDUs 16 bytes or more
+      pdu_ready_percent = 80;
+      for (int round = 0; round < 30; round++) begin
+        foreach (list[i])
+          repeat (pick(0, 3))
+            if (fits(list[i], 60))
+              void'(send_sdu(list[i], pick(10, 60)));
+        wait_idle("short mixed fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        push_grant(pick(40, 600));
+        wait_idle("short mixed grant");
+      end
+
+      // Short PDUs too: only the bytes are checked
+      check_bubbles = 0;
+      for (int round = 0; round < 20; round++) begin
+        foreach (list[i])
+          repeat (pick(0, 4))
+            if (fits(list[i], 30))
+              void'(send_sdu(list[i], pick(1, 30)));
+        wait_idle("short tiny fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        push_grant(pick(5, 300));
+        wait_idle("short tiny grant");
+      end
+      check_bubbles = 1;
+      push_grant(4000);
+      wait_idle("short drain");
+    endtask
+
+    task run_config();
+      int list[$];
+      plan_t p;
+      channel_list(8, list);
+      foreach (list[i]) begin
+        p = basic_plan(list[i], 16, 8);
+        p.pbr = pick(0, 400);
+        p.bucket = pick(0, 1200);
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+
+      for (int round = 0; round < 36; round++) begin
+        int c;
+        c = list[pick(0, list.size() - 1)];
+        p = plans[c];
+        case (round % 9)
+          0: p.level = pick(0, 15);
+          1: p.pbr = pick(0, 2000);
+          2: p.bucket = pick(0, 3000);
+          3: begin
+            // Disable a channel with data, which stops its Bj and drops its SDUs
+            send_config(c, plan_settings(p, 0));
+            void'(send_sdu(c, 40));
+          end
+          4: begin
+            // Geometry is ignored while enabled, or while holding data
+            send_config(c, geometry_word(130 + 2 * round, 2, 70 + round, 1, 5));
+            send_config(c, plan_settings(p, 0));
+            send_config(c, geometry_word(130 + 2 * round, 2, 70 + round, 1, 5));
+          end
+          5: begin
+            // SN sizes change only when empty
+            p.pdcp_sn18 = !p.pdcp_sn18;
+            p.rlc_sn18 = !p.rlc_sn18;
+            if (!model.channel[c].is_empty()) begin
+              p.pdcp_sn18 = plans[c].pdcp_sn18;
+              p.rlc_sn18 = plans[c].rlc_sn18;
+              send_config(c, settings_word(1, !p.pdcp_sn18, !p.rlc_sn18, p.lcid, p.level, p.lcg,
+                                           p.pbr, p.bucket, 0, 0));
+            end
+          end
+          6: begin
+            // Unknown operations and reserved bits
+            logic [127:0] word;
+            word = random128();
+            word[3:0] = 4'(pick(3, 15));
+            send_config(c, word);
+            word = plan_settings(p, 1);
+            word[7:4] = 4'hf;
+            word[15:11] = 5'h1f;
+            word[23:22] = 2'b11;
+            word[31] = 1'b1;
+            word[71:68] = 4'hf;
+            word[127:100] = 28'hfffffff;
+            send_config(c, word);
+          end
+          7: begin
+            // Drain a channel, then move its ring while it is disabled and empty
+            send_config(c, plan_settings(p, 0));
+            wait_idle("config disable");
+            if (model.channel[c].pdus.size() > 0) begin
+              send_config(c, plan_settings(p, 1));
+              wait_idle("config enable");
+              tick(10);
+              while (model.channel[c].pdus.size() > 0) begin
+                push_grant(4000);
+                wait_idle("config drain");
+              end
+              send_config(c, plan_settings(p, 0));
+            end
+            p.sn_next = pick(0, 4000);
+            p.ring_units = 4;
+            p.desc_units = 2;
+            send_config(c, geometry_word(240 + 4 * (round % 4), 4, 120 + 2 * (round % 4), 2, p.sn_next));
+          end
+          default: ;
+        endcase
+        plans[c] = p;
+        if (round % 9 != 3)
+          send_config(c, plan_settings(p, 1));
+        if (num_channels < CHANNEL_SLOTS)
+          send_config(CHANNEL_SLOTS - 1, settings_word(1, 0, 0, 7, 0, 0, 100, 100, 0, 0));
+        wait_idle("config change");
+
+        fill(list, pick(1, 3), 1, 500);
+        wait_idle("config fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        push_grant(pick(10, 2500));
+        wait_idle("config grant");
+        if (round % 6 == 5)
+          checkpoint("config");
+      end
+    endtask
+
+    task run_segment();
+      int list[$];
+      plan_t narrow;
+      plan_t wide;
+      int exact_sizes[$];
+      channel_list(2, list);
+      narrow = basic_plan(list[0], 64, 16);
+      narrow.level = 0;
+      narrow.pdcp_sn18 = 0;
+      narrow.rlc_sn18 = 0;
+      narrow.pbr = 300;
+      narrow.bucket = 300;
+      wide = basic_plan(list[1], 64, 16);
+      wide.level = 1;
+      wide.pdcp_sn18 = 1;
+      wide.rlc_sn18 = 1;
+      wide.pbr = 300;
+      wide.bucket = 300;
+      configure_channel(narrow);
+      configure_channel(wide);
+      wait_sdu_queue();
+
+      // R around 255 to 258, first on a fresh PDU, then on its segments
+      exact_sizes = '{1, 2, 3, 4, 5, 258, 6, 7, 257, 256, 255, 259, 260, 8, 9};
+      void'(send_sdu(narrow.channel, 1200));
+      void'(send_sdu(wide.channel, 1200));
+      wait_idle("segment fill");
+      tick(int'(PUBLISH_MARGIN) + 4);
+      foreach (exact_sizes[i]) begin
+        push_grant(exact_sizes[i]);
+        wait_idle("segment edge grant");
+        push_grant(0);
+        tick(40);
+      end
+
+      // PDUs of exactly 255 and 256 bytes against grants one byte either side
+      for (int length = 251; length <= 252; length++)
+        for (int delta = -1; delta <= 1; delta++) begin
+          push_grant(20000);
+          wait_idle("segment drain");
+          void'(send_sdu(narrow.channel, length));
+          void'(send_sdu(narrow.channel, 30));
+          wait_idle("segment exact fill");
+          tick(int'(PUBLISH_MARGIN) + 4);
+          push_grant(mac_subheader_bytes(length + 4) + length + 4 + delta);
+          wait_idle("segment exact grant");
+        end
+
+      // Grants sized against the head PDU's remainder
+      for (int round = 0; round < 60; round++) begin
+        int c;
+        int unsent;
+        int header;
+        int bytes;
+        ulpa_channel state;
+        if (round % 5 == 0) begin
+          void'(send_sdu(narrow.channel, pick(1, 1500)));
+          void'(send_sdu(wide.channel, pick(1, 1500)));
+          wait_idle("segment refill");
+          tick(int'(PUBLISH_MARGIN) + 4);
+        end
+        c = list[round % 2];
+        state = model.channel[c];
+        if (state.pdus.size() == 0) begin
+          push_grant(pick(1, 20));
+        end else begin
+          unsent = state.pdus[0].rlc_sdu.size() - state.segment_offset;
+          header = rlc_header_bytes(state.rlc_sn18) + ((state.segment_offset > 0) ? 2 : 0);
+          case (pick(0, 5))
+            0: bytes = mac_subheader_bytes(unsent + header) + unsent + header + pick(-1, 1);
+            1: bytes = 2 + header + pick(0, 1);
+            2: bytes = pick(254, 260);
+            3: bytes = pick(1, 8);
+            default: bytes = pick(1, 900);
+          endcase
+          if (bytes < 1)
+            bytes = 1;
+          push_grant(bytes);
+        end
+        wait_idle("segment grant");
+        if (round % 7 == 3)
+          push_grant(0);
+      end
+
+      // Far more than there is
+      push_grant(10000);
+      push_grant(0);
+      push_grant(66000);
+      checkpoint("segment end");
+    endtask
+
+    task run_backpressure();
+      int list[$];
+      channel_list(8, list);
+      foreach (list[i])
+        configure_channel(basic_plan(list[i], 24, 12));
+      wait_sdu_queue();
+      sdu_valid_percent = 45;
+      ks_valid_percent = 40;
+      pdu_ready_percent = 35;
+      for (int phase = 0; phase < 2; phase++) begin
+        longint stop_cycle;
+        stop_cycle = cycle + 5000;
+        fork
+          sdu_traffic(list, 1, 700, stop_cycle, 10);
+          grant_traffic(1, 3000, stop_cycle, 3, 60);
+        join
+        checkpoint("backpressure");
+        sdu_valid_percent = 80;
+        ks_valid_percent = 30;
+        pdu_ready_percent = 60;
+      end
+    endtask
+
+    task run_release();
+      int waited;
+      int list[$];
+      plan_t tight;
+      plan_t other;
+      channel_list(2, list);
+
+      // The tight ring's status beat comes late in the packet
+      tight = basic_plan(num_channels - 1, 2, 2);
+      tight.level = 0;
+      tight.pbr = 60000;
+      tight.bucket = 600000;
+      other = basic_plan(list[0] == num_channels - 1 ? list[1] : list[0], 64, 32);
+      other.level = 1;
+      configure_channel(tight);
+      configure_channel(other);
+      wait_sdu_queue();
+
+      // Two grants queued behind a stalled encoder, then credits used at once
+      for (int round = 0; round < 14; round++) begin
+        int first_bytes;
+        int rest;
+        rest = 0;
+        while (credit_fits(tight.channel, 60) && sdu_queue.size() < 40)
+          void'(send_sdu(tight.channel, pick(10, 60)));
+        wait_idle("release fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        foreach (model.channel[tight.channel].pdus[i])
+          rest += model.channel[tight.channel].pdus[i].length + 2;
+        first_bytes = pick(20, rest / 2 + 20);
+        pdu_ready_percent = 0;
+        push_grant(first_bytes);
+        rest = pick(20, rest);
+        push_grant(rest, pick(0, 3 * round));
+        tick(60);
+        watch_channel = tight.channel;
+        watch_hold = 150;
+        pdu_ready_percent = 100;
+        fork
+          begin
+            longint stop_cycle;
+            longint seen;
+            stop_cycle = cycle + 400;
+            seen = status_seen;
+            while (cycle < stop_cycle) begin
+              int length;
+              length = pick(10, 60);
+              if (status_seen != seen && sdu_queue.size() < 8 && credit_fits(tight.channel, length))
+                void'(send_sdu(tight.channel, length));
+              tick();
+            end
+          end
+        join
+        watch_hold = 0;
+        push_grant(3000);
+        wait_idle("release round");
+      end
+      checkpoint("release credits");
+
+      // A PDU published while egress reads keep its bank busy
+      for (int round = 0; round < 24; round++) begin
+        repeat (6)
+          if (fits(other.channel, 1000))
+            void'(send_sdu(other.channel, pick(600, 1000)));
+        wait_idle("release stream fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        pdu_ready_percent = 100;
+        push_grant(4000);
+        waited = 0;
+        while (!mac_active) begin
+          tick();
+          count_wait("MAC PDU start", waited);
+        end
+        tick(pick(0, 30));
+        if (fits(tight.channel, 40))
+          void'(send_sdu(tight.channel, pick(1, 40)));
+        tick(pick(0, 12));
+        push_grant(pick(10, 120));
+        wait_idle("release publish round");
+      end
+      checkpoint("release publish");
+    endtask
+
+    task run_status();
+      int waited;
+      int list[$];
+      longint requests;
+      longint earlier;
+      channel_list(6, list);
+      foreach (list[i])
+        configure_channel(basic_plan(list[i], 32, 16));
+      wait_sdu_queue();
+
+      // Requests and grants at every offset, with a hesitant encoder
+      requests_merge = 1;
+      requests = 0;
+      earlier = status_seen - grants_completed;
+      pdu_ready_percent = 75;
+      for (int round = 0; round < 30; round++) begin
+        fill(list, 1, 20, 600);
+        wait_idle("status fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        request_status();
+        requests++;
+        tick(round % 26);
+        push_grant(pick(16, 900));
+        if (round % 3 == 0) begin
+          tick(pick(0, 20));
+          request_status();
+          requests++;
+        end
+        wait_idle("status round");
+        tick(80);
+      end
+      if (status_seen - grants_completed - earlier < 1 || status_seen - grants_completed - earlier > requests)
+        fail($sformatf("%0d status packets for %0d grants and %0d requests",
+                       status_seen - earlier, grants_completed, requests));
+      status_expected = status_seen;
+      requests_merge = 0;
+      checkpoint("status interleaved");
+
+      // Requests while a grant's packet waits behind its MAC PDU are merged
+      for (int round = 0; round < 4; round++) begin
+        fill(list, 4, 200, 600);
+        wait_idle("status merge fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        pdu_ready_percent = 100;
+        earlier = status_seen;
+        push_grant(3000);
+        waited = 0;
+        while (!mac_active) begin
+          tick();
+          count_wait("MAC PDU start", waited);
+        end
+        tick(40);
+        requests_merge = 1;
+        repeat (3)
+          request_status();
+        wait_idle("status merge");
+        tick(60);
+        requests_merge = 0;
+        if (status_seen - earlier != 1)
+          fail($sformatf("grant and three requests during its MAC PDU gave %0d status packets, expected 1",
+                         status_seen - earlier));
+        status_expected = status_seen;
+      end
+      checkpoint("status merge");
+    endtask
+
+  endclass
+
+  ulpa_bench bench = new();
+
+  // Clocks and resets
+
+  initial begin
+    real period;
+    period = 1.0;
+    void'($value$plusargs("period_ns=%f", period));
+    core_half = $floor(period * 500.0 + 0.5) / 1000.0;
+    grant_half = $floor(period * 1.3563 * 500.0 + 0.5) / 1000.0;
+    clk_core = 0;
+    clk_grant = 0;
+    fork
+      forever #(core_half) clk_core = ~clk_core;
+      begin
+        // An odd picosecond offset keeps grant edges off core edges
+        #(0.111);
+        forever #(grant_half) clk_grant = ~clk_grant;
+      end
+    join
+  end
+
+  initial begin
+    rst_core_n = 0;
+    rst_grant_n = 0;
+    core_reset_hold = 1;
+    grant_reset_hold = 1;
+    sdu_valid = 0;
+    ks_valid = 0;
+    pdu_ready = 0;
+    grant_valid = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+  end
+
+  // Monitors sample on rising edges, drivers change on falling edges. A
+  // four-state clock that starts from X may show an edge at time 0, which the
+  // bench ignores so that all simulators draw the same numbers.
+
+  always @(posedge clk_core)
+    if ($realtime > 0)
+      bench.core_edge();
+
+  always @(posedge clk_grant)
+    if ($realtime > 0)
+      bench.grant_edge();
+
+  always @(negedge clk_core) begin
+    bench.drive_sdu();
+    bench.drive_ks();
+    bench.drive_pdu_ready();
+    sdu_valid = sdu_valid_d;
+    sdu_data = sdu_data_d;
+    sdu_first = sdu_first_d;
+    sdu_last = sdu_last_d;
+    sdu_empty = sdu_empty_d;
+    sdu_kind = sdu_kind_d;
+    sdu_channel = sdu_channel_d;
+    sdu_length = sdu_length_d;
+    sdu_pdcp_sn = sdu_pdcp_sn_d;
+    ks_valid = ks_valid_d;
+    ks_data = ks_data_d;
+    ks_first = ks_first_d;
+  end
+
+  // The encoder's ready moves on its own, late in the cycle, so that a
+  // pdu_valid that follows it shows up
+  always @(negedge clk_core) begin
+    logic valid_before;
+    #(core_half * 0.75);
+    valid_before = pdu_valid;
+    pdu_ready = pdu_ready_d;
+    #(0.001);
+    if (pdu_valid !== valid_before && !$isunknown(valid_before))
+      bench.fail("pdu_valid changed with pdu_ready");
+  end
+
+  always @(negedge clk_grant) begin
+    bench.drive_grant();
+    grant_valid = grant_valid_d;
+    grant_bytes = grant_bytes_d;
+  end
+
+  // Reset pins move a quarter period after a falling edge, away from every sampling edge
+
+  always @(negedge clk_core) begin
+    #(core_half / 2.0);
+    rst_core_n = !core_reset_hold;
+  end
+
+  always @(negedge clk_grant) begin
+    #(grant_half / 2.0);
+    rst_grant_n = !grant_reset_hold;
+  end
+
+  // Main sequence
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    num_channels = CHANNEL_SLOTS;
+    channels_known = 0;
+    model = new(CHANNEL_SLOTS);
+    sdu_presenting = 0;
+    sdu_taken = 0;
+    sdu_withdraw = 0;
+    ks_presenting = 0;
+    ks_taken = 0;
+    ks_pause = 0;
+    grant_presenting = 0;
+    grant_wait = -1;
+    sdu_valid_percent = 100;
+    ks_valid_percent = 100;
+    pdu_ready_percent = 100;
+    ready_hold_until = 0;
+    core_sync1 = 1;
+    core_sync2 = 1;
+    core_resetting = 0;
+    core_edges = 0;
+    core_fall_edge = 0;
+    core_pin_was_high = 1;
+    core_reset_end_cycle = 0;
+    first_access_cycle = 0;
+    grant_sync1 = 1;
+    grant_sync2 = 1;
+    grant_resetting = 0;
+    grant_edges = 0;
+    grant_reset_end_edge = 0;
+    sdu_discarding = 0;
+    ks_discarding = 0;
+    mac_active = 0;
+    status_active = 0;
+    status_seen = 0;
+    status_expected = 0;
+    seq_expected = 0;
+    requests_merge = 0;
+    grants_completed = 0;
+    total_mac_beats = 0;
+    total_mac_ready_cycles = 0;
+    bubble_pdus = 0;
+    mac_mismatches = 0;
+    check_bubbles = 0;
+    idle_ready_cycles = 0;
+    output_free_cycle = 0;
+    last_status_cycle = -10;
+    watch_channel = -1;
+    watch_hold = 0;
+    gdrop_counted = 0;
+    gdrop_low = 0;
+    gdrop_last_seen = 0;
+    grants_lost_in_reset = 0;
+    grants_surviving = 0;
+    latency_max = 0;
+    latency_max_plain = 0;
+    latency_max_status = 0;
+    latency_count = 0;
+    foreach (phase_bins[i])
+      phase_bins[i] = 0;
+    next_sdu_id = 0;
+    for (int c = 0; c < CHANNEL_SLOTS; c++) begin
+      pending_lines[c] = 0;
+      pending_descs[c] = 0;
+      lines_sent[c] = 0;
+      descs_sent[c] = 0;
+      status_lines[c] = 0;
+      status_descs[c] = 0;
+      plans[c] = '{default: 0};
+    end
+    ring_cursor = 0;
+    desc_cursor = 0;
+    sdu_valid_d = 0;
+    ks_valid_d = 0;
+    grant_valid_d = 0;
+    pdu_ready_d = 0;
+
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // Both resets, then the first status packet tells the channel count
+    bench.tick(10);
+    core_reset_hold = 0;
+    grant_reset_hold = 0;
+    bench.tick(6);
+    bench.request_status();
+    bench.wait_idle("first status packet", 2000);
+    if (!channels_known)
+      bench.fail("no status packet answered the first status request");
+
+    case (test_name)
+      "workload":     bench.run_workload();
+      "latency":      bench.run_latency();
+      "core_reset":   bench.run_core_reset();
+      "grant_reset":  bench.run_grant_reset();
+      "overflow":     bench.run_overflow();
+      "poll":         bench.run_poll();
+      "short":        bench.run_short();
+      "config":       bench.run_config();
+      "segment":      bench.run_segment();
+      "backpressure": bench.run_backpressure();
+      "release":      bench.run_release();
+      "status":       bench.run_status();
+      default:        bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench.finish_run();
+  end
+
+endmodule
