@@ -1,0 +1,104 @@
+# Layout settings of ulpa
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Files
+set design ulpa
+set netlist [setting NETLIST build/ulpa/synth/ulpa.v]
+set sdc_files [setting SDC constraints/ulpa_func.sdc]
+set layout_dir [setting LAYOUT_DIR build/ulpa/layout]
+set report_dir $layout_dir/reports
+file mkdir $layout_dir $report_dir
+set threads [setting THREADS 8]
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_master fakeram_256x64
+set macro_lefs [list $platform_dir/lef/$macro_master.lef]
+set site asap7sc7p5t
+set rc_file $platform_dir/setRC.tcl
+
+# Corners
+set lib_dir $platform_dir/lib/NLDM
+set corner_tags {SS FF}
+foreach corner $corner_tags {
+  set libs($corner) {}
+  foreach vt {RVT LVT SLVT} {
+    lappend libs($corner) \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # The macro has a typical view only, read at both corners
+  lappend libs($corner) $lib_dir/$macro_master.lib
+}
+set timing_corner SS
+
+# Cells the flow adds
+set tap_master TAPCELL_ASAP7_75t_R
+set buffer_master BUFx2_ASAP7_75t_R
+
+# Placement repair takes RVT and LVT cells. SLVT waits for the paths that
+# need it after the clock tree, and DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# Layers
+set bottom_layer M1
+set top_layer M7
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+
+# Outline
+# A trial outline until the cell area after routing fixes it
+set die_width [setting DIE_WIDTH 300.0]
+set die_height [setting DIE_HEIGHT 160.0]
+set core_margin 1.08
+set target_utilization 52
+
+# Macro columns
+set macro_width 16.72
+set macro_height 42.0
+set channel_width 18.0
+set macro_halo 2.0
+set staging_pattern {u_staging*}
+set descriptor_pattern {u_desc*}
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set rail_strap_pitch [setting RAIL_STRAP_PITCH 2.7]
+set cross_strap_pitch [setting CROSS_STRAP_PITCH 5.4]
+set supply_pin_pitch [setting SUPPLY_PIN_PITCH 10.8]
+
+# Placement
+# On a 358 x 180 um outline the worst slack was -301 ps with a density
+# target of 0.60, -114 ps with 0.70 and -86 ps with 0.80. We keep 0.70 until
+# the router has seen the denser one.
+set place_density [setting PLACE_DENSITY 0.70]
+set pin_blockage_depth 12.0
+set pin_blockage_density 50
+
+# Scan
+set core_chain_count 15
+set sync_first_stage_pattern {*stage1*}
+set scan_chain_file $layout_dir/scan_chains.txt
+
+# Spares
+set spare_pitch 18.0
+set trimmer_loop_pattern {u_trimmer.*remaining*}
