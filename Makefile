@@ -1,0 +1,120 @@
+# ulpa from RTL to GDS on ASAP7
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+TOP := ulpa
+CONFIG := signoff/$(TOP).toml
+FUNC_SDC := constraints/$(TOP)_func.sdc
+
+# build/ is a link into a cache that a fresh machine may not have yet
+BUILD := $(shell folder=$$(readlink -m build); mkdir -p "$$folder" && echo "$$folder")
+STAMPS := build/$(TOP)/stamps
+
+# Design
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_CHANNELS := $(shell sed -n 's/.*parameter int NUM_CHANNELS *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+
+# Trial syntheses of other channel counts go to folders of their own
+NUM_CHANNELS ?= $(RTL_CHANNELS)
+ifeq ($(NUM_CHANNELS),$(RTL_CHANNELS))
+SYNTH_DIR := build/$(TOP)/synth
+else
+SYNTH_DIR := build/$(TOP)/synth_$(NUM_CHANNELS)
+endif
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_DIR := build/$(TOP)/layout
+PLACED_NETLIST := $(LAYOUT_DIR)/2_place.v
+PLACED_DEF := $(LAYOUT_DIR)/2_place.def
+
+# Content stamps
+# A stamp holds the hashes of its inputs and is rewritten only when they
+# change, so a stage reruns on new content and not on a newer date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+$(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call content_stamp,NUM_CHANNELS=$(NUM_CHANNELS) $(TOOL_VERSIONS))
+
+include tools/tools.mk
+-include flow/layout.mk
+-include model/model.mk
+
+# The layout starts from the synthesized netlist and writes its views beside
+# the placed database.
+$(LAYOUT_DIR)/floorplan.sum: $(SYNTH_NETLIST)
+$(LAYOUT_DIR)/place.sum: $(LAYOUT_DIR)/1_floorplan.odb
+$(PLACED_NETLIST) $(PLACED_DEF): $(LAYOUT_DIR)/2_place.odb ;
+
+# Synthesis
+.PHONY: synth synth-trials
+synth: $(SYNTH_NETLIST)
+
+TRIAL_CHANNELS := 24 28 32
+
+synth-trials:
+	@for channels in $(TRIAL_CHANNELS); do $(MAKE) --no-print-directory synth NUM_CHANNELS=$$channels || exit 1; done
+	@for channels in $(TRIAL_CHANNELS); do \
+	  folder=build/$(TOP)/synth_$$channels; \
+	  if [ $$channels = $(RTL_CHANNELS) ]; then folder=build/$(TOP)/synth; fi; \
+	  echo "NUM_CHANNELS=$$channels"; sed 's/^/  /' $$folder/summary.rpt; \
+	done
+
+# Equivalence
+.PHONY: equiv equiv-placed
+equiv: $(EQUIV_DIR)/$(notdir $(SYNTH_DIR))/passed
+equiv-placed: $(EQUIV_DIR)/placed/passed
+
+# Sign-off runs
+.PHONY: bench early early-synth signoff
+bench:
+	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) -j 8 --early $(PLACED_DEF) --out build/signoff/early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) -j 8 --early $(SYNTH_NETLIST) --out build/signoff/early_synth
+
+# The project's own checks run beside the sign-off command, and a failure of
+# either fails the target.
+SIGNOFF_SCRIPTS := check-floorplan
+
+signoff: final
+	@status=0; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
+	signoff run $(CONFIG) || status=1; \
+	exit $$status
+
+# Continuous integration
+# Mutants join the checks once the testbench passes.
+CI_CHECKS ?= lock,design,bench
+CI_STEPS := ci-checks synth place equiv-placed early check-floorplan
+
+.PHONY: ci ci-checks
+ci-checks:
+	signoff run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step failed"; \
+	  fi; \
+	done; \
+	mkdir -p build/ci; \
+	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
+	test $$failed -eq 0
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/$(TOP) $(BUILD)/signoff
