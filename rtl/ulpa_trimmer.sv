@@ -1,0 +1,1621 @@
+// Trimmer. Between grants it keeps the first channels of the logical channel
+// prioritization order loaded: a pipeline ranks the enabled channels with
+// staged PDUs, a producer hands them out in order, and a loader reads each
+// one's context into a register slot, so the first decision of a grant comes
+// straight from the grant FIFO head. During a grant the remaining-byte loop
+// takes, cuts or stops one PDU a cycle; everything it compares against R is
+// precomputed when a PDU enters the two-entry decision queue, which is fed
+// from the run-ahead table and from the trimmer's own descriptor fetches.
+// Each decision becomes one assembler command, and leaving a channel hands
+// its new state to status, which commits it to the context.
+module ulpa_trimmer #(
+  parameter int NUM_CHANNELS = 32,
+  parameter int CH_W         = 5
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+
+  // Grants
+  input  logic                         g_valid,
+  input  logic [17:0]                  g_bytes,
+  output logic                         g_pop,
+
+  // Configuration
+  output logic                         cfg_allow,
+  input  logic                         cfg_applied,
+  input  logic                         priority_changed,
+
+  // Channel vectors from the context
+  input  logic [NUM_CHANNELS-1:0]      chan_enable,
+  input  logic [NUM_CHANNELS-1:0]      chan_staged,
+  input  logic [NUM_CHANNELS-1:0]      chan_credit,
+  input  logic [NUM_CHANNELS-1:0][3:0] chan_priority,
+  output logic                         grant_start,
+
+  // Channel load
+  output logic [NUM_CHANNELS-1:0]      load_select,
+  input  logic [5:0]                   load_lcid,
+  input  logic                         load_rlc_sn18,
+  input  logic [7:0]                   load_ring_base,
+  input  logic [7:0]                   load_ring_size,
+  input  logic [6:0]                   load_desc_base,
+  input  logic [6:0]                   load_desc_size,
+  input  logic [7:0]                   load_poll_pdu,
+  input  logic [19:0]                  load_poll_byte,
+  input  logic [20:0]                  load_bj,
+  input  logic                         load_bj_capped,
+  input  logic [15:0]                  load_pbr_step,
+  input  logic [19:0]                  load_bucket_size,
+  input  logic [9:0]                   load_staged,
+  input  logic [2:0]                   load_table_count,
+  input  logic [3:0][13:0]             load_table_len,
+  input  logic [10:0]                  load_head_line,
+  input  logic [17:0]                  load_head_sn,
+  input  logic [13:0]                  load_so,
+  input  logic [9:0]                   load_desc_head,
+  input  logic [7:0]                   load_poll_pdu_count,
+  input  logic [19:0]                  load_poll_byte_count,
+
+  // Publishes
+  input  logic                         pub_valid,
+  input  logic [CH_W-1:0]              pub_channel,
+
+  // Hand-off to status when leaving a channel
+  output logic                         leave_valid,
+  output logic [CH_W-1:0]              leave_channel,
+  output logic [9:0]                   leave_taken,
+  output logic [15:0]                  leave_bytes,
+  output logic [10:0]                  leave_head_line,
+  output logic [17:0]                  leave_head_sn,
+  output logic [13:0]                  leave_so,
+  output logic [9:0]                   leave_desc_head,
+  output logic [24:0]                  leave_bj,
+  output logic [7:0]                   leave_poll_pdu_count,
+  output logic [19:0]                  leave_poll_byte_count,
+  output logic                         leave_polled,
+  output logic [17:0]                  leave_polled_sn,
+  input  logic                         commit_valid,
+  input  logic [CH_W-1:0]              commit_channel,
+
+  // Descriptor fetches
+  output logic                         fetch_valid,
+  output logic [7:0]                   fetch_row,
+  input  logic                         fetch_accept,
+  input  logic [255:0]                 drd_words,
+  input  logic                         drd_words_valid,
+
+  // Commands to the assembler
+  output logic                         cmd_valid,
+  input  logic                         cmd_ready,
+  output logic                         cmd_end,
+  output logic                         cmd_first,
+  output logic [CH_W-1:0]              cmd_channel,
+  output logic [63:0]                  cmd_prefix,
+  output logic [3:0]                   cmd_prefix_len,
+  output logic [7:0]                   cmd_ring_base,
+  output logic [7:0]                   cmd_ring_size,
+  output logic [10:0]                  cmd_line,
+  output logic [3:0]                   cmd_byte,
+  output logic [13:0]                  cmd_data_len,
+  output logic                         cmd_release,
+  output logic [10:0]                  cmd_release_lines,
+  output logic [17:0]                  cmd_pad,
+
+  // Status packet after every grant
+  output logic                         grant_done
+);
+
+  localparam int NC = NUM_CHANNELS;
+
+  // A PDU in the decision queue, with everything the loop compares to R
+  typedef struct packed {
+    logic [13:0] len;
+    logic [13:0] size;
+    logic [13:0] total;
+    logic [13:0] data;
+    logic [9:0]  lines;
+    logic [2:0]  header;
+    logic        segment;
+    logic        long_size;
+  } entry_t;
+
+  // Entry for a PDU, or for the rest of the head PDU when so is not 0
+  function automatic entry_t make_entry(input logic [13:0] len, input logic [13:0] offset,
+                                        input logic sn18);
+    entry_t     e;
+    logic [2:0] rlc;
+    rlc         = sn18 ? 3'd3 : 3'd2;
+    e.len       = len;
+    e.segment   = offset != '0;
+    e.size      = len - offset + (e.segment ? 14'd2 : 14'd0);
+    e.long_size = e.size > 14'd255;
+    e.total     = e.size + (e.long_size ? 14'd3 : 14'd2);
+    e.data      = len - {11'd0, rlc} - offset;
+    e.lines     = 10'((len + 14'd15) >> 4);
+    e.header    = rlc + (e.segment ? 3'd2 : 3'd0);
+    return e;
+  endfunction
+
+  function automatic logic [10:0] ring_add(input logic [10:0] position, input logic [10:0] step,
+                                           input logic [7:0] size);
+    logic [11:0] sum;
+    logic [11:0] over;
+    sum  = {1'b0, position} + {1'b0, step};
+    over = sum - {1'b0, size, 3'b000};
+    ring_add = over[11] ? sum[10:0] : over[10:0];
+  endfunction
+
+  function automatic logic [9:0] desc_add(input logic [9:0] index, input logic [9:0] step,
+                                          input logic [6:0] size);
+    logic [10:0] sum;
+    logic [10:0] over;
+    sum  = {1'b0, index} + {1'b0, step};
+    over = sum - {1'b0, size, 3'b000};
+    desc_add = over[10] ? sum[9:0] : over[9:0];
+  endfunction
+
+  // Lowest set bit, through a log-depth prefix OR of the bits below
+  function automatic logic [NC-1:0] lowest(input logic [NC-1:0] mask);
+    logic [NC-1:0] below;
+    below = mask << 1;
+    for (int step = 1; step < NC; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return mask & ~below;
+  endfunction
+
+  function automatic logic [CH_W-1:0] encode(input logic [NC-1:0] onehot);
+    logic [CH_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < NC; i++) begin
+      index |= CH_W'(i) & {CH_W{onehot[i]}};
+    end
+    return index;
+  endfunction
+
+  // Channel order
+
+  // order[r] is the channel of rank r: priority first, then channel number.
+  // A priority change re-ranks every channel, one a cycle.
+  logic [NC-1:0][CH_W-1:0] order;
+  logic                    sort_run;
+  logic [CH_W-1:0]         sort_channel;
+  logic                    sort_load;
+  logic [CH_W-1:0]         sort_load_channel;
+  logic [NC-1:0]           sort_less;
+  logic                    sort_key_valid;
+  logic [CH_W-1:0]         sort_key_channel;
+  logic [3:0]              sort_key;
+  logic                    sort_busy;
+  logic [CH_W:0]           sort_rank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sort_run     <= 1'b0;
+      sort_channel <= '0;
+    end else if (priority_changed) begin
+      sort_run     <= 1'b1;
+      sort_channel <= '0;
+    end else if (sort_run) begin
+      sort_run     <= sort_channel != CH_W'(NC - 1);
+      sort_channel <= sort_channel + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sort_key_valid    <= 1'b0;
+      sort_key_channel  <= '0;
+      sort_key          <= '0;
+      sort_load         <= 1'b0;
+      sort_load_channel <= '0;
+      sort_less         <= '0;
+    end else begin
+      sort_key_valid    <= sort_run & ~priority_changed;
+      sort_key_channel  <= sort_channel;
+      sort_key          <= chan_priority[sort_channel];
+      sort_load         <= sort_key_valid & ~priority_changed;
+      sort_load_channel <= sort_key_channel;
+      for (int d = 0; d < NC; d++) begin
+        sort_less[d] <= (chan_priority[d] < sort_key)
+                      | ((chan_priority[d] == sort_key) & (CH_W'(d) < sort_key_channel));
+      end
+    end
+  end
+
+  always_comb begin
+    sort_rank = '0;
+    for (int d = 0; d < NC; d++) begin
+      sort_rank = sort_rank + (CH_W+1)'(sort_less[d]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int r = 0; r < NC; r++) begin
+        order[r] <= CH_W'(r);
+      end
+    end else if (sort_load) begin
+      for (int r = 0; r < NC; r++) begin
+        if (sort_rank == (CH_W+1)'(r)) begin
+          order[r] <= sort_load_channel;
+        end
+      end
+    end
+  end
+
+  assign sort_busy = sort_run | sort_key_valid | sort_load | priority_changed;
+
+  // First-choice pipeline
+
+  // Stage 1: channels that can take part
+  logic [NC-1:0] credit_vec;
+  logic [NC-1:0] staged_vec;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_vec <= '0;
+      staged_vec <= '0;
+    end else begin
+      credit_vec <= chan_enable & chan_credit;
+      staged_vec <= chan_enable & chan_staged;
+    end
+  end
+
+  // Stage 2: the same, in rank order
+  logic [NC-1:0] credit_rank;
+  logic [NC-1:0] staged_rank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_rank <= '0;
+      staged_rank <= '0;
+    end else begin
+      for (int r = 0; r < NC; r++) begin
+        credit_rank[r] <= credit_vec[order[r]];
+        staged_rank[r] <= staged_vec[order[r]];
+      end
+    end
+  end
+
+  // Stage 3: first ranks. The first channel with credit and whether it has
+  // staged data are kept on their own registers, because the first choice
+  // is taken from them whenever that channel is staged.
+  logic [NC-1:0]   round1_rank;
+  logic [NC-1:0]   first_credit_onehot;
+  logic [NC-1:0]   snap_round1;
+  logic [NC-1:0]   snap_round2;
+  logic [CH_W-1:0] first_credit;
+  logic            first_credit_valid;
+  logic            first_credit_staged;
+  logic [CH_W-1:0] first_round1;
+  logic [CH_W-1:0] first_round2;
+  logic            any_round1;
+  logic            any_round2;
+
+  assign round1_rank         = credit_rank & staged_rank;
+  assign first_credit_onehot = lowest(credit_rank);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_round1         <= '0;
+      snap_round2         <= '0;
+      first_credit        <= '0;
+      first_credit_valid  <= 1'b0;
+      first_credit_staged <= 1'b0;
+      first_round1        <= '0;
+      first_round2        <= '0;
+      any_round1          <= 1'b0;
+      any_round2          <= 1'b0;
+    end else begin
+      snap_round1         <= round1_rank;
+      snap_round2         <= staged_rank;
+      first_credit        <= encode(first_credit_onehot);
+      first_credit_valid  <= credit_rank != '0;
+      first_credit_staged <= (first_credit_onehot & staged_rank) != '0;
+      first_round1        <= encode(lowest(round1_rank));
+      first_round2        <= encode(lowest(staged_rank));
+      any_round1          <= round1_rank != '0;
+      any_round2          <= staged_rank != '0;
+    end
+  end
+
+  logic [CH_W-1:0] choice_rank;
+  logic            choice_round1;
+  logic            choice_valid;
+
+  assign choice_round1 = (first_credit_valid & first_credit_staged) | any_round1;
+  assign choice_valid  = choice_round1 | any_round2;
+  assign choice_rank   = (first_credit_valid & first_credit_staged) ? first_credit
+                       : any_round1          ? first_round1
+                       : first_round2;
+
+  // Control state
+
+  typedef enum logic [1:0] {
+    IDLE,
+    RUN,
+    FINISH
+  } state_t;
+
+  state_t     state;
+  logic       idle;
+  logic       start;
+  logic       rearm;
+  logic [2:0] rearm_wait;
+  logic       restart;
+  logic       armed;
+  logic       armed_any;
+  logic       cmd_room;
+  logic [17:0] remaining;
+  logic       end_pending;
+  logic       first_pending;
+  logic       finish_exit;
+
+  // New command
+  logic        cmd_new_push;
+  logic        cmd_new_end;
+  logic [63:0] cmd_new_prefix;
+  logic [3:0]  cmd_new_prefix_len;
+  logic [10:0] cmd_new_line;
+  logic [3:0]  cmd_new_byte;
+  logic [13:0] cmd_new_data_len;
+  logic [17:0] cmd_new_pad;
+  logic [13:0] cut_data_size;
+
+  // Producer and loader
+
+  // Publishes reach the context a cycle after their pulse, and the slots
+  // and the visit count them at the same time.
+  logic            seen_valid;
+  logic [CH_W-1:0] seen_channel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_valid   <= 1'b0;
+      seen_channel <= '0;
+    end else begin
+      seen_valid   <= pub_valid;
+      seen_channel <= pub_channel;
+    end
+  end
+
+  // A channel's context as read for a visit
+  typedef struct packed {
+    logic [CH_W-1:0]  channel;
+    logic [CH_W-1:0]  rank;
+    logic             round2;
+    logic             grow;
+    logic [5:0]       lcid;
+    logic             sn18;
+    logic [7:0]       ring_base;
+    logic [7:0]       ring_size;
+    logic [6:0]       desc_base;
+    logic [6:0]       desc_size;
+    logic [7:0]       poll_pdu;
+    logic [19:0]      poll_byte;
+    logic [20:0]      bj;
+    logic             bj_capped;
+    logic [15:0]      pbr_step;
+    logic [19:0]      bucket_size;
+    logic [9:0]       staged;
+    logic [2:0]       table_count;
+    logic [3:0][13:0] table_len;
+    logic [10:0]      line;
+    logic [17:0]      sn;
+    logic [13:0]      so;
+    logic [9:0]       desc_head;
+    logic [7:0]       pdu_count;
+    logic [19:0]      byte_count;
+  } read_t;
+
+  // A channel to read
+  typedef struct packed {
+    logic [NC-1:0]   select;
+    logic [CH_W-1:0] channel;
+    logic [CH_W-1:0] rank;
+    logic            round2;
+  } next_t;
+
+  logic            prod_round2;
+  logic [NC-1:0]   prod_mask;
+  logic [NC-1:0]   round2_mask;
+  logic [CH_W-1:0] prod_last;
+  logic [NC-1:0]   armed_round1;
+  logic [NC-1:0]   armed_round2;
+
+  // Channels to read, oldest first, and the one the producer found
+  logic [1:0]      next_valid;
+  next_t [1:0]     next_queue;
+  next_t           prod_next;
+  logic [CH_W-1:0] next_channel;
+  logic [CH_W-1:0] next_rank;
+  logic            next_round2;
+
+  // Read channels, oldest first; the visit enters the oldest
+  logic [1:0]      slot_full;
+  read_t [1:0]     slot_queue;
+  read_t           slot;
+  read_t           load_read;
+
+  // Visited channel
+  logic            visit;
+  logic [CH_W-1:0] visit_channel;
+  logic [CH_W-1:0] visit_rank;
+  logic            visit_round2;
+  logic [1:0]      visit_tag;
+  logic [5:0]      visit_lcid;
+  logic            visit_sn18;
+  logic [7:0]      visit_ring_base;
+  logic [7:0]      visit_ring_size;
+  logic [6:0]      visit_desc_base;
+  logic [6:0]      visit_desc_size;
+  logic [7:0]      visit_poll_pdu_last;
+  logic            visit_poll_pdu_on;
+  logic [19:0]     visit_poll_byte;
+  logic [24:0]     visit_bj;
+  logic [9:0]      visit_staged;
+  logic [9:0]      visit_left;
+  logic [10:0]     visit_line;
+  logic [17:0]     visit_sn;
+  logic [13:0]     visit_so;
+  logic [10:0]     visit_data_line;
+  logic [3:0]      visit_data_byte;
+  logic [9:0]      visit_desc_rel;
+  logic [1:0]      visit_head_low;
+  logic [7:0]      visit_pdu_count;
+  logic [19:0]     visit_byte_count;
+  logic [20:0]     visit_poll_room;
+  logic [21:0]     visit_poll_limit;
+  logic            visit_polled;
+  logic [17:0]     visit_polled_sn;
+  logic [9:0]      visit_taken;
+  logic [15:0]     visit_bytes;
+
+  // Descriptor fetches in flight
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] tag;
+    logic [1:0] row;
+    logic [3:0] words;
+    logic [9:0] to;
+  } fetch_t;
+
+  fetch_t          fetch_pipe [3];
+  logic            fetch_return;
+
+  // Decision queue and window
+  logic            cur_valid;
+  entry_t          cur;
+  logic            nxt_valid;
+  entry_t          nxt;
+  logic [9:0]      head_pos;
+  logic [9:0]      read_pos;
+  logic [9:0]      known;
+  logic [15:0][13:0] window;
+
+  // Channel movement
+  logic            take;
+  logic            cut;
+  logic            stop;
+  logic            stay;
+  logic            leave;
+  logic            promote;
+  logic            switch_in;
+  logic            cont_ok;
+  logic            cont_in;
+  logic            nothing_more;
+  logic            slot_valid;
+  logic            slot_empty;
+  logic            slot_drop;
+  logic            slot_pop;
+  logic            load_go;
+  logic            next_pop;
+  logic            prod_issue;
+  logic            prod_turn;
+  logic            prod_hold;
+  logic            prod_ready;
+  logic            prod_push;
+  logic            merge_fresh;
+  logic            next_head_dead;
+  logic [NC-1:0]   prod_onehot;
+  logic            visit_empties;
+  logic            empties_valid;
+  logic [CH_W-1:0] empties_rank;
+  logic            pub_visit;
+  logic [1:0]      pub_slot;
+  logic            pub_load;
+
+  assign slot         = slot_queue[0];
+  assign slot_valid   = slot_full[0];
+  assign next_channel = next_queue[0].channel;
+  assign next_rank    = next_queue[0].rank;
+  assign next_round2  = next_queue[0].round2;
+
+  assign pub_visit   = seen_valid & visit & (seen_channel == visit_channel);
+  assign pub_slot[0] = seen_valid & slot_full[0] & (seen_channel == slot_queue[0].channel);
+  assign pub_slot[1] = seen_valid & slot_full[1] & (seen_channel == slot_queue[1].channel);
+  assign pub_load    = seen_valid & (seen_channel == next_channel);
+
+  // A channel is read only after its last commit has applied, and never
+  // while an earlier read of it is still on its way to the visit.
+  logic next_hazard;
+  logic next_same;
+
+  assign next_same   = visit & (next_channel == visit_channel);
+  assign next_hazard = next_same
+                     | (slot_full[0] & (next_channel == slot_queue[0].channel))
+                     | (slot_full[1] & (next_channel == slot_queue[1].channel))
+                     | (commit_valid & (next_channel == commit_channel));
+
+  // When the channel that follows the visit in round one is the same
+  // channel in round two, the visit goes on instead of leaving and coming
+  // back; its round-two entry is taken off the queue.
+  assign cont_ok = next_valid[0] & next_same & next_round2 & ~visit_round2 & (slot_full == '0);
+
+  // Reads go into the queue while it had room at the start of the cycle,
+  // and the producer fills its queue the same way, so neither waits on the
+  // decision of the cycle.
+  assign load_go   = next_valid[0] & ~next_head_dead & ~slot_full[1] & ~next_hazard & ~restart;
+  assign next_pop  = load_go | cont_in | (next_head_dead & ~restart);
+
+  // A read that finds its channel empty is dropped at the head of the queue
+  assign slot_empty = slot.staged == '0;
+  assign slot_drop  = slot_valid & slot_empty;
+  assign slot_pop   = switch_in | slot_drop;
+
+  assign load_select = next_queue[0].select;
+
+  // Producer: the next rank of the current round
+  assign prod_onehot = lowest(prod_mask);
+  assign prod_issue  = (~prod_ready | prod_push) & (prod_mask != '0) & ~restart & ~prod_hold;
+  assign prod_turn   = ~prod_round2 & (prod_mask == '0) & ~restart & ~prod_hold;
+
+  // Channels emptied in this grant
+  // Their round-two entries may already be queued. They are passed over
+  // without a read, and a grant whose queue holds nothing else ends at once
+  // instead of reading them one by one.
+  logic [NC-1:0] emptied;
+  logic [NC-1:0] emptied_rank;
+  logic [NC-1:0] dying;
+  logic [NC-1:0] dying_rank;
+  logic [1:0]    next_dead;
+  logic          prod_dead;
+  logic          slot_dead;
+
+  assign dying      = emptied | (visit_empties ? (NC'(1) << visit_channel) : '0);
+  assign dying_rank = emptied_rank | (visit_empties ? (NC'(1) << visit_rank) : '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      emptied      <= '0;
+      emptied_rank <= '0;
+    end else if (restart | finish_exit) begin
+      emptied      <= '0;
+      emptied_rank <= '0;
+    end else begin
+      emptied      <= dying;
+      emptied_rank <= dying_rank;
+    end
+  end
+
+  assign next_head_dead = next_valid[0] & ((next_queue[0].select & emptied) != '0);
+  assign next_dead[0]   = ~next_valid[0] | ((next_queue[0].select & dying) != '0);
+  assign next_dead[1]   = ~next_valid[1] | ((next_queue[1].select & dying) != '0);
+  assign prod_dead      = ~prod_ready | ((prod_next.select & dying) != '0);
+  assign slot_dead      = (~slot_full[0] | (slot_queue[0].staged == '0))
+                        & (~slot_full[1] | (slot_queue[1].staged == '0));
+
+  assign nothing_more = slot_dead & (next_dead == 2'b11) & prod_dead & prod_round2
+                      & ((prod_mask & ~dying_rank) == '0);
+
+  // Between visits nothing is emptied in the cycle, so the registered sets
+  // serve, and the end command does not wait on the decision of the cycle.
+  logic nothing_left;
+
+  assign nothing_left = (~slot_full[0] | (slot_queue[0].staged == '0))
+                      & (~slot_full[1] | (slot_queue[1].staged == '0))
+                      & (~next_valid[0] | ((next_queue[0].select & emptied) != '0))
+                      & (~next_valid[1] | ((next_queue[1].select & emptied) != '0))
+                      & (~prod_ready | ((prod_next.select & emptied) != '0))
+                      & prod_round2 & ((prod_mask & ~emptied_rank) == '0);
+
+  // Read queue
+  always_comb begin
+    load_read             = '0;
+    load_read.channel     = next_channel;
+    load_read.rank        = next_rank;
+    load_read.round2      = next_round2;
+    load_read.grow        = state == IDLE;
+    load_read.lcid        = load_lcid;
+    load_read.sn18        = load_rlc_sn18;
+    load_read.ring_base   = load_ring_base;
+    load_read.ring_size   = load_ring_size;
+    load_read.desc_base   = load_desc_base;
+    load_read.desc_size   = load_desc_size;
+    load_read.poll_pdu    = load_poll_pdu;
+    load_read.poll_byte   = load_poll_byte;
+    load_read.bj          = load_bj;
+    load_read.bj_capped   = load_bj_capped;
+    load_read.pbr_step    = load_pbr_step;
+    load_read.bucket_size = load_bucket_size;
+    load_read.staged      = load_staged + (pub_load ? 10'd1 : 10'd0);
+    load_read.table_count = load_table_count;
+    load_read.table_len   = load_table_len;
+    load_read.line        = load_head_line;
+    load_read.sn          = load_head_sn;
+    load_read.so          = load_so;
+    load_read.desc_head   = load_desc_head;
+    load_read.pdu_count   = load_poll_pdu_count;
+    load_read.byte_count  = load_poll_byte_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_full  <= '0;
+      slot_queue <= '0;
+    end else if (restart | finish_exit) begin
+      slot_full <= '0;
+    end else begin
+      logic    push;
+      read_t   held;
+      push = load_go;
+      held = slot_queue[1];
+      held.staged = held.staged + (pub_slot[1] ? 10'd1 : 10'd0);
+      if (slot_pop) begin
+        if (slot_full[1]) begin
+          slot_queue[0] <= held;
+          slot_full[1]  <= push;
+          slot_queue[1] <= load_read;
+        end else begin
+          slot_full[0]  <= push;
+          slot_queue[0] <= load_read;
+        end
+      end else begin
+        slot_queue[0].staged <= slot_queue[0].staged + (pub_slot[0] ? 10'd1 : 10'd0);
+        slot_queue[1].staged <= held.staged;
+        if (push & slot_full[0]) begin
+          slot_full[1]  <= 1'b1;
+          slot_queue[1] <= load_read;
+        end else if (push) begin
+          slot_full[0]  <= 1'b1;
+          slot_queue[0] <= load_read;
+        end
+      end
+    end
+  end
+
+  // The head of a cut PDU needs a subtraction of so, which is too slow for
+  // the switch. It is worked out a cycle ahead for the oldest read whenever
+  // that read was already queued; a read that goes straight to the head has
+  // its head PDU worked out a cycle after entry, from the window.
+  entry_t segment_head;
+  logic   segment_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_head  <= '0;
+      segment_ready <= 1'b0;
+    end else if (slot_pop & slot_full[1]) begin
+      segment_head  <= make_entry(slot_queue[1].table_len[slot_queue[1].desc_head[1:0]], slot_queue[1].so,
+                                  slot_queue[1].sn18);
+      segment_ready <= ~restart & ~finish_exit;
+    end else if (slot_pop | ~slot_full[0]) begin
+      segment_ready <= 1'b0;
+    end else begin
+      segment_head  <= make_entry(slot.table_len[slot.desc_head[1:0]], slot.so, slot.sn18);
+      segment_ready <= ~restart & ~finish_exit;
+    end
+  end
+
+  // Values the visit starts from, worked out from the oldest read
+  logic [2:0]  slot_rlc;
+  logic [10:0] slot_so_lines;
+  logic [10:0] slot_data_line;
+  logic [3:0]  slot_data_byte;
+  logic [9:0]  slot_fetch_rel;
+  logic [20:0] slot_poll_room;
+  logic [24:0] slot_bj;
+  logic [9:0]  slot_staged;
+  logic        slot_segment;
+  logic [9:0]  slot_read_pos;
+  entry_t      slot_head;
+  entry_t      slot_second;
+  entry_t      slot_first;
+  logic        slot_first_ok;
+
+  assign slot_rlc        = slot.sn18 ? 3'd3 : 3'd2;
+  assign slot_so_lines   = 11'(({11'd0, slot_rlc} + {1'b0, slot.so}) >> 4);
+  assign slot_data_line  = ring_add(slot.line, slot_so_lines, slot.ring_size);
+  assign slot_data_byte  = {1'b0, slot_rlc} + slot.so[3:0];
+  assign slot_fetch_rel  = desc_add(slot.desc_head, {7'd0, slot.table_count}, slot.desc_size);
+  assign slot_poll_room  = {1'b0, slot.poll_byte} - {1'b0, slot.byte_count};
+  assign slot_staged     = slot.staged + (pub_slot[0] ? 10'd1 : 10'd0);
+  assign slot_segment    = slot.so != '0;
+  assign slot_head       = make_entry(slot.table_len[slot.desc_head[1:0]], 14'd0, slot.sn18);
+  assign slot_second     = make_entry(slot.table_len[2'(slot.desc_head[1:0] + 2'd1)], 14'd0, slot.sn18);
+
+  // The head PDU of a cut is worked out a cycle after entry, from the window
+  assign slot_read_pos = (slot.table_count > 3'd1) ? 10'd2
+                       : slot_segment ? 10'd1
+                       : {7'd0, slot.table_count};
+  assign slot_first    = (slot_segment & segment_ready) ? segment_head : slot_head;
+  assign slot_first_ok = (slot.table_count != '0) & (~slot_segment | segment_ready);
+
+  // Bj grows at the start of a grant; a read made before it grows here
+  always_comb begin
+    logic signed [21:0] sum;
+    sum     = $signed({slot.bj[20], slot.bj}) + $signed({6'd0, slot.pbr_step});
+    slot_bj = {{4{slot.bj[20]}}, slot.bj};
+    if (slot.grow) begin
+      slot_bj = slot.bj_capped ? {5'd0, slot.bucket_size} : {{3{sum[21]}}, sum};
+    end
+  end
+
+  // Changes of the first-choice snapshot between grants
+  // Channels that became staged behind the producer join the order in
+  // place, and any other change reloads it. Both are decided a cycle ahead
+  // from registers, and the producer holds still in the cycle of the merge.
+  logic [NC-1:0] new_round1;
+  logic [NC-1:0] new_round2;
+  logic [NC-1:0] after_last;
+  logic          snap_changed;
+  logic          snap_merge;
+  logic          merge_cond;
+  logic          reload_cond;
+  logic          reload_due;
+  logic          merge_due;
+  logic          merge;
+  logic [NC-1:0] merge_mask;
+  logic [NC-1:0] merge_round1;
+  logic [NC-1:0] merge_round2;
+  logic          merge_round2_flag;
+
+  always_comb begin
+    for (int r = 0; r < NC; r++) begin
+      after_last[r] = CH_W'(r) > prod_last;
+    end
+  end
+
+  assign new_round1   = snap_round1 & ~armed_round1;
+  assign new_round2   = snap_round2 & ~armed_round2;
+  assign snap_changed = (snap_round1 != armed_round1) | (snap_round2 != armed_round2);
+  assign snap_merge   = armed_any
+                      & ((armed_round1 & ~snap_round1) == '0)
+                      & ((armed_round2 & ~snap_round2) == '0)
+                      & (prod_round2 ? ((new_round1 == '0) & ((new_round2 & ~after_last) == '0))
+                                     : ((new_round1 & ~after_last) == '0));
+
+  assign merge_cond  = (state == IDLE) & ~rearm & snap_changed & snap_merge;
+  assign reload_cond = (state == IDLE) & ~sort_busy & ~cfg_applied & (rearm_wait == '0)
+                     & (rearm | (snap_changed & ~snap_merge));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reload_due   <= 1'b0;
+      merge_due    <= 1'b0;
+      merge_mask   <= '0;
+      merge_round1 <= '0;
+      merge_round2 <= '0;
+      merge_round2_flag <= 1'b0;
+    end else begin
+      reload_due   <= (reload_cond | (merge_due & ~merge_fresh & (state == IDLE))) & ~restart & ~merge;
+      merge_due    <= merge_cond & ~restart & ~merge;
+      merge_mask   <= prod_round2 ? (new_round2 & after_last) : new_round1;
+      merge_round1 <= new_round1;
+      merge_round2 <= new_round2;
+      merge_round2_flag <= prod_round2;
+    end
+  end
+
+  // A merge decided while the producer handed out a later rank, or across
+  // its turn to round two, becomes a reload in the next cycle.
+  assign merge_fresh = ((merge_mask & ~after_last) == '0) & (merge_round2_flag == prod_round2);
+  assign restart     = reload_due & (state == IDLE) & ~start & ~sort_busy & ~cfg_applied;
+  assign merge       = merge_due & merge_fresh & (state == IDLE) & ~start & ~reload_due & ~sort_busy & ~cfg_applied;
+  assign prod_hold   = merge_due;
+
+  // An emptied channel leaves round two a cycle later; if the producer hands
+  // it out meanwhile, the read finds it empty and drops it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empties_valid <= 1'b0;
+      empties_rank  <= '0;
+    end else begin
+      empties_valid <= visit_empties;
+      empties_rank  <= visit_rank;
+    end
+  end
+
+  // The rank search result is registered before it is turned into a
+  // channel for the queue.
+  logic [NC-1:0]   prod_pick;
+  logic            prod_pick_round2;
+  logic [CH_W-1:0] prod_pick_rank;
+
+  assign prod_pick_rank    = encode(prod_pick);
+  assign prod_next.channel = order[prod_pick_rank];
+  assign prod_next.select  = NC'(1) << prod_next.channel;
+  assign prod_next.rank    = prod_pick_rank;
+  assign prod_next.round2  = prod_pick_round2;
+  assign prod_push         = prod_ready & ~next_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prod_ready       <= 1'b0;
+      prod_pick        <= '0;
+      prod_pick_round2 <= 1'b0;
+    end else if (restart | finish_exit) begin
+      prod_ready <= 1'b0;
+    end else if (prod_issue) begin
+      prod_ready       <= 1'b1;
+      prod_pick        <= prod_onehot;
+      prod_pick_round2 <= prod_round2;
+    end else if (prod_push) begin
+      prod_ready <= 1'b0;
+    end
+  end
+
+  // Producer registers
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prod_round2  <= 1'b1;
+      prod_mask    <= '0;
+      round2_mask  <= '0;
+      prod_last    <= '0;
+      armed_round1 <= '0;
+      armed_round2 <= '0;
+      armed_any    <= 1'b0;
+      next_valid   <= '0;
+      next_queue   <= '0;
+    end else if (restart) begin
+      prod_round2          <= ~choice_round1;
+      prod_mask            <= (choice_round1 ? snap_round1 : snap_round2) & ~(NC'(1) << choice_rank);
+      round2_mask          <= snap_round2;
+      prod_last            <= choice_rank;
+      armed_round1         <= snap_round1;
+      armed_round2         <= snap_round2;
+      armed_any            <= choice_valid;
+      next_valid           <= {1'b0, choice_valid};
+      next_queue[0].select  <= NC'(1) << order[choice_rank];
+      next_queue[0].channel <= order[choice_rank];
+      next_queue[0].rank    <= choice_rank;
+      next_queue[0].round2  <= ~choice_round1;
+    end else if (finish_exit) begin
+      next_valid <= '0;
+      prod_mask  <= '0;
+    end else begin
+      logic [NC-1:0] mask;
+      logic [NC-1:0] second;
+      mask   = prod_mask;
+      second = round2_mask;
+      if (prod_issue) begin
+        mask = mask & ~prod_onehot;
+      end
+      if (merge) begin
+        mask   = mask | merge_mask;
+        second = second | merge_round2;
+      end
+      if (empties_valid) begin
+        mask   = mask & ~(prod_round2 ? (NC'(1) << empties_rank) : '0);
+        second = second & ~(NC'(1) << empties_rank);
+      end
+      if (prod_turn) begin
+        mask = second;
+      end
+      prod_mask   <= mask;
+      round2_mask <= second;
+      if (prod_turn) begin
+        prod_round2 <= 1'b1;
+      end
+      if (merge) begin
+        armed_round1 <= armed_round1 | merge_round1;
+        armed_round2 <= armed_round2 | merge_round2;
+      end
+      if (prod_issue) begin
+        prod_last <= encode(prod_onehot);
+      end
+
+      // Queue of channels to read
+      if (next_pop) begin
+        next_queue[0] <= next_valid[1] ? next_queue[1] : prod_next;
+        next_queue[1] <= prod_next;
+        next_valid[0] <= next_valid[1] | prod_push;
+        next_valid[1] <= next_valid[1] & prod_push;
+      end else if (prod_push & next_valid[0]) begin
+        next_queue[1] <= prod_next;
+        next_valid[1] <= 1'b1;
+      end else if (prod_push) begin
+        next_queue[0] <= prod_next;
+        next_valid[0] <= 1'b1;
+      end
+    end
+  end
+
+  // Remaining-byte loop
+
+  logic [17:0] r_in;
+  logic        decide;
+  logic        fits;
+  logic        cut_fits;
+  logic        cut_long;
+  logic [17:0] r_take;
+  logic        bj_left;
+  logic        limit_ready;
+  logic        more;
+
+  assign r_in     = idle ? g_bytes : remaining;
+  assign decide   = (start | (state == RUN)) & visit & cur_valid & cmd_room;
+  assign fits     = r_in >= {4'd0, cur.total};
+  assign cut_fits = r_in >= {15'd0, cur.header} + 18'd3;
+  assign cut_long = r_in > 18'd257;
+  assign r_take   = r_in - {4'd0, cur.total};
+  assign bj_left  = $signed(visit_bj) > $signed({11'd0, cur.size});
+  assign more     = visit_left > 10'd1;
+
+  assign take  = decide & fits;
+  assign cut   = decide & ~fits & cut_fits & limit_ready;
+  assign stop  = (decide & ~fits & ~cut_fits) | ((start | (state == RUN)) & ~visit & nothing_left & cmd_room);
+  assign stay  = take & more & (visit_round2 | bj_left | cont_ok);
+  assign leave = take & ~stay;
+
+  assign cont_in   = take & more & ~visit_round2 & ~bj_left & cont_ok;
+  assign promote   = (state != FINISH) & ~visit & slot_valid & ~slot_empty;
+  assign finish_exit = (state == FINISH) & (~end_pending | cmd_room);
+  assign switch_in = (leave & slot_valid & ~slot_empty) | promote;
+
+  assign visit_empties = leave & ~more;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remaining <= '0;
+    end else if (take) begin
+      remaining <= r_take;
+    end else if (cut) begin
+      remaining <= '0;
+    end else if (start) begin
+      remaining <= g_bytes;
+    end
+  end
+
+  // Polling
+
+  logic        poll_count_due;
+  logic        poll_take;
+  logic        poll_cut;
+  logic        poll;
+  logic [21:0] data_signed;
+  logic [21:0] r_signed;
+
+  assign data_signed    = {8'd0, cur.data};
+  assign r_signed       = {4'd0, r_in};
+  assign poll_count_due = visit_poll_pdu_on & (visit_pdu_count >= visit_poll_pdu_last);
+  assign poll_take = poll_count_due
+                   | ((visit_poll_byte != '0)
+                      & ($signed(data_signed) >= $signed({visit_poll_room[20], visit_poll_room})))
+                   | (visit_left == 10'd1);
+  assign poll_cut  = poll_count_due
+                   | ((visit_poll_byte != '0) & (cut_long ? ($signed(r_signed) > $signed(visit_poll_limit))
+                                                          : ($signed(r_signed) >= $signed(visit_poll_limit))));
+  assign poll      = fits ? poll_take : poll_cut;
+
+  // Visit state after a take
+
+  logic [10:0] after_line;
+  logic [17:0] after_sn;
+  logic [9:0]  after_desc_rel;
+  logic [24:0] after_bj;
+  logic [7:0]  after_pdu_count;
+  logic [19:0] after_byte_count;
+  logic [20:0] after_poll_room;
+  logic [21:0] after_poll_limit;
+  logic [15:0] after_bytes;
+  logic [17:0] after_polled_sn;
+  logic [2:0]  rlc_size;
+
+  assign rlc_size         = visit_sn18 ? 3'd3 : 3'd2;
+  assign after_line       = ring_add(visit_line, {1'b0, cur.lines}, visit_ring_size);
+  assign after_sn         = visit_sn18 ? visit_sn + 18'd1 : {6'd0, visit_sn[11:0] + 12'd1};
+  assign after_desc_rel   = desc_add(visit_desc_rel, 10'd1, visit_desc_size);
+  assign after_bj         = visit_bj - {11'd0, cur.size};
+  assign after_bytes      = visit_bytes + {2'b00, cur.len} - {2'b00, visit_so};
+  assign after_polled_sn  = poll_take ? visit_sn : visit_polled_sn;
+
+  always_comb begin
+    logic [20:0] count;
+    count            = {1'b0, visit_byte_count} + {7'd0, cur.data};
+    after_pdu_count  = poll_take ? 8'd0 : ((visit_pdu_count == 8'hFF) ? 8'hFF : visit_pdu_count + 8'd1);
+    after_byte_count = poll_take ? 20'd0 : (count[20] ? 20'hFFFFF : count[19:0]);
+    after_poll_room  = poll_take ? {1'b0, visit_poll_byte} : visit_poll_room - {7'd0, cur.data};
+    after_poll_limit = poll_take ? ({2'b00, visit_poll_byte} + {19'd0, rlc_size} + 22'd2)
+                                 : (visit_poll_limit - {8'd0, cur.size} + {19'd0, rlc_size});
+  end
+
+  // Decision queue
+
+  logic [3:0]  read_index;
+  logic [3:0]  head_index;
+  logic        push_ready;
+  logic        fix_ready;
+  entry_t      push_entry;
+  entry_t      fix_entry;
+
+  // A length that is returning from the descriptor RAM in this cycle goes
+  // to the decision queue at once, without waiting for the window. Returns
+  // come in position order, so the one in flight is the one after known.
+  logic        push_bypass;
+  logic [13:0] push_len;
+
+  assign read_index  = {2'b00, visit_head_low} + read_pos[3:0];
+  assign head_index  = {2'b00, visit_head_low};
+  assign push_bypass = fetch_return & (known <= read_pos) & (read_pos < fetch_pipe[2].to);
+  assign push_len    = push_bypass ? drd_words[64*read_index[1:0]+11 +: 14] : window[read_index];
+  assign push_ready  = visit & ((known > read_pos) | push_bypass) & ~((read_pos == '0) & (visit_so != '0));
+  assign fix_ready   = visit & ~cur_valid & (head_pos == '0) & (known != '0) & (visit_so != '0);
+  assign push_entry  = make_entry(push_len, 14'd0, visit_sn18);
+  assign fix_entry  = make_entry(window[head_index], visit_so, visit_sn18);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_valid <= 1'b0;
+      nxt_valid <= 1'b0;
+      cur       <= '0;
+      nxt       <= '0;
+      head_pos  <= '0;
+      read_pos  <= '0;
+    end else if (restart | finish_exit | (leave & ~switch_in)) begin
+      cur_valid <= 1'b0;
+      nxt_valid <= 1'b0;
+    end else if (switch_in) begin
+      cur_valid <= slot_first_ok;
+      nxt_valid <= slot.table_count > 3'd1;
+      cur       <= slot_first;
+      nxt       <= slot_second;
+      head_pos  <= '0;
+      read_pos  <= slot_read_pos;
+    end else if (visit) begin
+      if (~cur_valid) begin
+        if (fix_ready) begin
+          cur_valid <= 1'b1;
+          cur       <= fix_entry;
+        end else if (push_ready & ~((head_pos == '0) & (visit_so != '0))) begin
+          cur_valid <= 1'b1;
+          cur       <= push_entry;
+          read_pos  <= read_pos + 10'd1;
+        end
+      end else if (stay) begin
+        head_pos <= head_pos + 10'd1;
+        if (nxt_valid) begin
+          cur       <= nxt;
+          nxt_valid <= push_ready;
+          nxt       <= push_entry;
+        end else begin
+          cur_valid <= push_ready;
+          cur       <= push_entry;
+        end
+        if (push_ready) begin
+          read_pos <= read_pos + 10'd1;
+        end
+      end else if (~nxt_valid & push_ready) begin
+        nxt_valid <= 1'b1;
+        nxt       <= push_entry;
+        read_pos  <= read_pos + 10'd1;
+      end
+    end
+  end
+
+  // Visit registers
+
+  logic        cut_done;
+  logic        cut_poll;
+  logic [13:0] cut_data;
+  logic [13:0] cut_size;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      visit        <= 1'b0;
+      visit_tag    <= '0;
+      visit_round2 <= 1'b0;
+    end else if (restart | finish_exit) begin
+      visit     <= 1'b0;
+      visit_tag <= visit_tag + 2'd1;
+    end else if (switch_in) begin
+      visit        <= 1'b1;
+      visit_tag    <= visit_tag + 2'd1;
+      visit_round2 <= slot.round2;
+    end else if (leave) begin
+      visit     <= 1'b0;
+      visit_tag <= visit_tag + 2'd1;
+    end else if (cont_in) begin
+      visit_round2 <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      visit_channel       <= '0;
+      visit_rank          <= '0;
+      visit_lcid          <= '0;
+      visit_sn18          <= 1'b0;
+      visit_ring_base     <= '0;
+      visit_ring_size     <= '0;
+      visit_desc_base     <= '0;
+      visit_desc_size     <= '0;
+      visit_poll_pdu_last <= '0;
+      visit_poll_pdu_on   <= 1'b0;
+      visit_poll_byte     <= '0;
+      visit_head_low      <= '0;
+      visit_data_line     <= '0;
+      visit_data_byte     <= '0;
+    end else if (switch_in) begin
+      visit_channel       <= slot.channel;
+      visit_rank          <= slot.rank;
+      visit_lcid          <= slot.lcid;
+      visit_sn18          <= slot.sn18;
+      visit_ring_base     <= slot.ring_base;
+      visit_ring_size     <= slot.ring_size;
+      visit_desc_base     <= slot.desc_base;
+      visit_desc_size     <= slot.desc_size;
+      visit_poll_pdu_last <= slot.poll_pdu - 8'd1;
+      visit_poll_pdu_on   <= slot.poll_pdu != '0;
+      visit_poll_byte     <= slot.poll_byte;
+      visit_head_low      <= slot.desc_head[1:0];
+      visit_data_line     <= slot_data_line;
+      visit_data_byte     <= slot_data_byte;
+    end
+  end
+
+  // Running state of the visit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      visit_bj         <= '0;
+      visit_staged     <= '0;
+      visit_left       <= '0;
+      visit_line       <= '0;
+      visit_sn         <= '0;
+      visit_so         <= '0;
+      visit_desc_rel   <= '0;
+      visit_pdu_count  <= '0;
+      visit_byte_count <= '0;
+      visit_poll_room  <= '0;
+      visit_polled     <= 1'b0;
+      visit_polled_sn  <= '0;
+      visit_taken      <= '0;
+      visit_bytes      <= '0;
+    end else if (switch_in) begin
+      visit_bj         <= slot_bj;
+      visit_staged     <= slot_staged;
+      visit_left       <= slot_staged;
+      visit_line       <= slot.line;
+      visit_sn         <= slot.sn;
+      visit_so         <= slot.so;
+      visit_desc_rel   <= slot.desc_head;
+      visit_pdu_count  <= slot.pdu_count;
+      visit_byte_count <= slot.byte_count;
+      visit_poll_room  <= slot_poll_room;
+      visit_polled     <= 1'b0;
+      visit_polled_sn  <= '0;
+      visit_taken      <= '0;
+      visit_bytes      <= '0;
+    end else begin
+      if (take) begin
+        visit_bj         <= after_bj;
+        visit_line       <= after_line;
+        visit_sn         <= after_sn;
+        visit_so         <= '0;
+        visit_desc_rel   <= after_desc_rel;
+        visit_pdu_count  <= after_pdu_count;
+        visit_byte_count <= after_byte_count;
+        visit_poll_room  <= after_poll_room;
+        visit_polled     <= visit_polled | poll_take;
+        visit_polled_sn  <= after_polled_sn;
+        visit_taken      <= visit_taken + 10'd1;
+        visit_bytes      <= after_bytes;
+      end
+      visit_staged <= visit_staged + (pub_visit ? 10'd1 : 10'd0);
+      visit_left   <= visit_left - (take ? 10'd1 : 10'd0) + (pub_visit ? 10'd1 : 10'd0);
+    end
+  end
+
+  // Cut threshold of byte polling, R at which a cut's data reaches the poll
+  // limit. A new visit forms it in a cycle without a take, and a cut waits
+  // for it; takes carry it on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      limit_ready      <= 1'b0;
+      visit_poll_limit <= '0;
+    end else if (switch_in | ~visit) begin
+      limit_ready <= 1'b0;
+    end else if (take) begin
+      visit_poll_limit <= after_poll_limit;
+    end else if (~limit_ready) begin
+      limit_ready      <= 1'b1;
+      visit_poll_limit <= {visit_poll_room[20], visit_poll_room} + {19'd0, rlc_size}
+                        + ((visit_so != '0) ? 22'd4 : 22'd2);
+    end
+  end
+
+  // A cut ends the grant; its effect on the visit is applied in FINISH
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cut_done <= 1'b0;
+      cut_poll <= 1'b0;
+      cut_data <= '0;
+      cut_size <= '0;
+    end else if (cut) begin
+      cut_done <= 1'b1;
+      cut_poll <= poll_cut;
+      cut_data <= cmd_new_data_len;
+      cut_size <= cut_data_size;
+    end else if (finish_exit) begin
+      cut_done <= 1'b0;
+    end
+  end
+
+  // Descriptor fetches of the visit
+
+  logic [9:0]  fetch_pos;
+  logic [9:0]  fetch_rel;
+  logic [9:0]  fetch_end;
+  logic [9:0]  fetch_to;
+  logic [2:0]  fetch_room;
+  logic [9:0]  fetch_global;
+  logic [4:0]  fetch_ahead;
+  logic [7:0]  fetch_row_up;
+  logic [9:0]  fetch_next_row;
+  logic        fetch_issue;
+
+  fetch_t     fetch_new;
+
+  assign fetch_room   = 3'd4 - {1'b0, fetch_rel[1:0]};
+  assign fetch_end    = fetch_pos + {7'd0, fetch_room};
+  assign fetch_to     = (fetch_end < visit_staged) ? fetch_end : visit_staged;
+  assign fetch_global = {visit_desc_base, 3'b000} + fetch_rel;
+
+  // The ring holds whole rows, so the next row either follows or wraps to 0
+  assign fetch_row_up   = fetch_rel[9:2] + 8'd1;
+  assign fetch_next_row = (fetch_row_up == {visit_desc_size, 1'b0}) ? 10'd0 : {fetch_row_up, 2'b00};
+  assign fetch_valid  = visit & (fetch_pos < visit_staged) & ({1'b0, fetch_ahead} + {2'b00, fetch_room} <= 6'd16);
+  assign fetch_row    = fetch_global[9:2];
+  assign fetch_issue  = fetch_valid & fetch_accept;
+
+  always_comb begin
+    logic [3:0] first_word;
+    logic [3:0] last_word;
+    first_word       = {2'b00, fetch_rel[1:0]};
+    last_word        = first_word + 4'(fetch_to - fetch_pos);
+    fetch_new.valid  = fetch_issue;
+    fetch_new.tag    = visit_tag;
+    fetch_new.row    = 2'(({2'b00, visit_head_low} + fetch_pos[3:0] - first_word) >> 2);
+    fetch_new.to     = fetch_to;
+    for (int k = 0; k < 4; k++) begin
+      fetch_new.words[k] = (4'(k) >= first_word) & (4'(k) < last_word);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_pipe[0] <= '0;
+      fetch_pipe[1] <= '0;
+      fetch_pipe[2] <= '0;
+    end else begin
+      fetch_pipe[0] <= fetch_new;
+      fetch_pipe[1] <= fetch_pipe[0];
+      fetch_pipe[2] <= fetch_pipe[1];
+    end
+  end
+
+  assign fetch_return = fetch_pipe[2].valid & drd_words_valid & visit & ~switch_in
+                      & (fetch_pipe[2].tag == visit_tag);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_ahead <= '0;
+      fetch_pos <= '0;
+      fetch_rel <= '0;
+      known     <= '0;
+    end else if (switch_in) begin
+      fetch_ahead <= {2'b00, slot.table_count};
+      fetch_pos <= {7'd0, slot.table_count};
+      fetch_rel <= slot_fetch_rel;
+      known     <= {7'd0, slot.table_count};
+    end else begin
+      fetch_ahead <= fetch_ahead + (fetch_issue ? 5'(fetch_to - fetch_pos) : 5'd0) - (stay ? 5'd1 : 5'd0);
+      if (fetch_issue) begin
+        fetch_pos <= fetch_to;
+        fetch_rel <= (fetch_to == fetch_end) ? fetch_next_row
+                   : {fetch_rel[9:2], fetch_rel[1:0] + 2'(fetch_to - fetch_pos)};
+      end
+      if (fetch_return) begin
+        known <= fetch_pipe[2].to;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window <= '0;
+    end else if (switch_in) begin
+      window[3:0] <= slot.table_len;
+      window[7:4] <= slot.table_len;
+    end else if (fetch_return) begin
+      for (int k = 0; k < 4; k++) begin
+        if (fetch_pipe[2].words[k]) begin
+          window[{fetch_pipe[2].row, 2'(k)}] <= drd_words[64*k+24 -: 14];
+        end
+      end
+    end
+  end
+
+  // Grant control
+
+  assign armed = (state == IDLE) & ~rearm & (rearm_wait == '0) & ~sort_busy & ~cfg_applied
+               & (armed_any ? (visit & cur_valid & limit_ready) : 1'b1);
+  assign start = g_valid & armed & cmd_room;
+
+  assign g_pop       = start;
+  assign grant_start = start;
+  assign cfg_allow   = (state == IDLE) & ~g_valid & ~commit_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= (state == IDLE) ? ~start : finish_exit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start & (stop | cut | (leave & ~switch_in & nothing_more))) begin
+            state <= FINISH;
+          end else if (start) begin
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (stop | cut | (leave & ~switch_in & nothing_more)) begin
+            state <= FINISH;
+          end
+        end
+        default: begin
+          if (~end_pending | cmd_room) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The first command of a grant carries cmd_first even when its decision
+  // had to wait a cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_pending <= 1'b0;
+    end else if (cmd_new_push) begin
+      first_pending <= 1'b0;
+    end else if (start) begin
+      first_pending <= 1'b1;
+    end
+  end
+
+  // An end command is still owed after a cut or a final take; a stop
+  // sends it in its own cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_pending <= 1'b0;
+    end else if (cut | (leave & ~switch_in & nothing_more)) begin
+      end_pending <= 1'b1;
+    end else if (stop) begin
+      end_pending <= 1'b0;
+    end else if ((state == FINISH) & cmd_room) begin
+      end_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rearm      <= 1'b1;
+      rearm_wait <= 3'd5;
+    end else if (cfg_applied | sort_busy | finish_exit) begin
+      rearm      <= 1'b1;
+      rearm_wait <= 3'd5;
+    end else begin
+      if (rearm_wait != '0) begin
+        rearm_wait <= rearm_wait - 3'd1;
+      end
+      if (restart) begin
+        rearm <= 1'b0;
+      end
+    end
+  end
+
+  assign grant_done = finish_exit;
+
+  // Hand-off to status
+
+  // A take that leaves the channel hands over the state after that take.
+  // A cut or a stop ends the grant, and the visit is handed over in FINISH.
+  logic finish_visit;
+
+  assign finish_visit = finish_exit & visit;
+
+  always_comb begin
+    logic [20:0] count;
+    count                 = {1'b0, visit_byte_count} + {7'd0, cut_data};
+    leave_valid           = 1'b0;
+    leave_channel         = visit_channel;
+    leave_taken           = visit_taken;
+    leave_bytes           = visit_bytes;
+    leave_head_line       = visit_line;
+    leave_head_sn         = visit_sn;
+    leave_so              = visit_so;
+    leave_desc_head       = visit_desc_rel;
+    leave_bj              = visit_bj;
+    leave_poll_pdu_count  = visit_pdu_count;
+    leave_poll_byte_count = visit_byte_count;
+    leave_polled          = visit_polled;
+    leave_polled_sn       = visit_polled_sn;
+    if (leave) begin
+      leave_valid           = 1'b1;
+      leave_taken           = visit_taken + 10'd1;
+      leave_bytes           = after_bytes;
+      leave_head_line       = after_line;
+      leave_head_sn         = after_sn;
+      leave_so              = '0;
+      leave_desc_head       = after_desc_rel;
+      leave_bj              = after_bj;
+      leave_poll_pdu_count  = after_pdu_count;
+      leave_poll_byte_count = after_byte_count;
+      leave_polled          = visit_polled | poll_take;
+      leave_polled_sn       = after_polled_sn;
+    end else if (finish_visit) begin
+      leave_valid = 1'b1;
+      if (cut_done) begin
+        leave_bytes           = visit_bytes + {2'b00, cut_data};
+        leave_so              = visit_so + cut_data;
+        leave_bj              = visit_bj - {11'd0, cut_size};
+        leave_poll_pdu_count  = cut_poll ? 8'd0 : ((visit_pdu_count == 8'hFF) ? 8'hFF : visit_pdu_count + 8'd1);
+        leave_poll_byte_count = cut_poll ? 20'd0 : (count[20] ? 20'hFFFFF : count[19:0]);
+        leave_polled          = visit_polled | cut_poll;
+        leave_polled_sn       = cut_poll ? visit_sn : visit_polled_sn;
+      end
+    end
+  end
+
+  // Commands
+
+  // Prefix: MAC subheader, RLC header with P and SI, then SO
+  always_comb begin
+    logic        mac_long;
+    logic [15:0] mac_size;
+    logic [1:0]  si;
+    logic [7:0]  mac0;
+    logic [7:0]  rlc0;
+    logic [23:0] mac;
+    logic [23:0] rlc;
+    logic [15:0] offset;
+    logic [63:0] bytes;
+    logic [17:0] cut_size_wide;
+
+    mac_long      = fits ? cur.long_size : cut_long;
+    cut_size_wide = r_in - (cut_long ? 18'd3 : 18'd2);
+    cut_data_size = cut_size_wide[13:0];
+    mac_size      = fits ? {2'b00, cur.size} : cut_size_wide[15:0];
+    si            = {cur.segment, ~fits};
+    mac0          = {1'b0, mac_long, visit_lcid};
+    mac           = mac_long ? {mac_size[7:0], mac_size[15:8], mac0} : {8'd0, mac_size[7:0], mac0};
+    rlc0          = visit_sn18 ? {1'b1, poll, si, 2'b00, visit_sn[17:16]} : {1'b1, poll, si, visit_sn[11:8]};
+    rlc           = visit_sn18 ? {visit_sn[7:0], visit_sn[15:8], rlc0} : {8'd0, visit_sn[7:0], rlc0};
+    offset        = cur.segment ? {visit_so[7:0], 2'b00, visit_so[13:8]} : 16'd0;
+    case ({mac_long, visit_sn18})
+      2'b00:   bytes = {16'd0, offset, rlc[15:0], mac[15:0]};
+      2'b01:   bytes = {8'd0, offset, rlc, mac[15:0]};
+      2'b10:   bytes = {8'd0, offset, rlc[15:0], mac};
+      default: bytes = {offset, rlc, mac};
+    endcase
+    cmd_new_prefix     = bytes;
+    cmd_new_prefix_len = (mac_long ? 4'd3 : 4'd2) + {1'b0, rlc_size} + (cur.segment ? 4'd2 : 4'd0);
+    cmd_new_data_len   = fits ? cur.data : (cut_data_size - {11'd0, cur.header});
+  end
+
+  assign cmd_new_line = cur.segment ? visit_data_line : visit_line;
+  assign cmd_new_byte = cur.segment ? visit_data_byte : {1'b0, rlc_size};
+  assign cmd_new_end  = stop | (state == FINISH);
+  assign cmd_new_pad  = (state == FINISH) ? remaining : r_in;
+  assign cmd_new_push = take | cut | stop | ((state == FINISH) & end_pending & cmd_room);
+
+  // Output register with one more entry behind it. A decision needs the
+  // spare entry free, so cmd_ready never reaches back into the loop.
+  logic cmd_skid_valid;
+  logic cmd_pop;
+
+  typedef struct packed {
+    logic             end_cmd;
+    logic             first;
+    logic [CH_W-1:0]  channel;
+    logic [63:0]      prefix;
+    logic [3:0]       prefix_len;
+    logic [7:0]       ring_base;
+    logic [7:0]       ring_size;
+    logic [10:0]      line;
+    logic [3:0]       first_byte;
+    logic [13:0]      data_len;
+    logic             release_pdu;
+    logic [10:0]      release_lines;
+    logic [17:0]      pad;
+  } command_t;
+
+  command_t cmd_new;
+  command_t cmd_out;
+  command_t cmd_skid;
+
+  always_comb begin
+    cmd_new               = '0;
+    cmd_new.end_cmd       = cmd_new_end;
+    cmd_new.first         = start | first_pending;
+    if (cmd_new_end) begin
+      cmd_new.pad = cmd_new_pad;
+    end else begin
+      cmd_new.channel       = visit_channel;
+      cmd_new.prefix        = cmd_new_prefix;
+      cmd_new.prefix_len    = cmd_new_prefix_len;
+      cmd_new.ring_base     = visit_ring_base;
+      cmd_new.ring_size     = visit_ring_size;
+      cmd_new.line          = cmd_new_line;
+      cmd_new.first_byte    = cmd_new_byte;
+      cmd_new.data_len      = cmd_new_data_len;
+      cmd_new.release_pdu   = fits;
+      cmd_new.release_lines = {1'b0, cur.lines};
+    end
+  end
+
+  assign cmd_room      = ~cmd_skid_valid;
+  assign cmd_pop       = cmd_valid & cmd_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_valid      <= 1'b0;
+      cmd_skid_valid <= 1'b0;
+      cmd_out        <= '0;
+      cmd_skid       <= '0;
+    end else begin
+      if (cmd_skid_valid) begin
+        if (cmd_pop) begin
+          cmd_out        <= cmd_skid;
+          cmd_skid_valid <= 1'b0;
+        end
+      end else if (cmd_new_push) begin
+        if (~cmd_valid | cmd_pop) begin
+          cmd_out   <= cmd_new;
+          cmd_valid <= 1'b1;
+        end else begin
+          cmd_skid       <= cmd_new;
+          cmd_skid_valid <= 1'b1;
+        end
+      end else if (cmd_pop) begin
+        cmd_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign cmd_end           = cmd_out.end_cmd;
+  assign cmd_first         = cmd_out.first;
+  assign cmd_channel       = cmd_out.channel;
+  assign cmd_prefix        = cmd_out.prefix;
+  assign cmd_prefix_len    = cmd_out.prefix_len;
+  assign cmd_ring_base     = cmd_out.ring_base;
+  assign cmd_ring_size     = cmd_out.ring_size;
+  assign cmd_line          = cmd_out.line;
+  assign cmd_byte          = cmd_out.first_byte;
+  assign cmd_data_len      = cmd_out.data_len;
+  assign cmd_release       = cmd_out.release_pdu;
+  assign cmd_release_lines = cmd_out.release_lines;
+  assign cmd_pad           = cmd_out.pad;
+
+endmodule
