@@ -1,7 +1,7 @@
 // Uplink PDU pre-assembler: ciphers SDUs into per-channel staging rings and
 // builds one MAC PDU per grant by logical channel prioritization.
 module ulpa #(
-  parameter int NUM_CHANNELS = 32
+  parameter int NUM_CHANNELS = 24
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
