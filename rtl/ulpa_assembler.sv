@@ -55,11 +55,13 @@ module ulpa_assembler #(
   // Every line read gets the next number of a 12-bit sequence, and its
   // buffer slot is that number mod 16. Sequence numbers are compared mod
   // 4096, which is far more than the lines that can be outstanding.
-  localparam int SEQ_W     = 12;
-  localparam int BUF_LINES = 16;
-  localparam int CMD_DEPTH = 8;
-  localparam int OUT_DEPTH = 3;
-  localparam int REL_DEPTH = 8;
+  localparam int SEQ_W      = 12;
+  localparam int BUF_LINES  = 16;
+  localparam int CMD_DEPTH  = 8;
+  localparam int OUT_DEPTH  = 3;
+  localparam int OUT_GROUPS = 8;
+  localparam int SEL_GROUPS = OUT_GROUPS + 1;
+  localparam int REL_DEPTH  = 8;
 
   // A command as the planner reads it
   typedef struct packed {
@@ -97,10 +99,10 @@ module ulpa_assembler #(
     global_line = {row, line[2:0]};
   endfunction
 
-  // Thermometer of the byte positions from low up to, not including, high
-  function automatic logic [15:0] byte_range(input logic [4:0] low, input logic [4:0] high);
+  // Thermometer of the byte positions below a count of up to 16
+  function automatic logic [15:0] below(input logic [4:0] count);
     for (int k = 0; k < 16; k++) begin
-      byte_range[k] = (5'(k) >= low) & (5'(k) < high);
+      below[k] = 5'(k) < count;
     end
   endfunction
 
@@ -110,18 +112,27 @@ module ulpa_assembler #(
     end
   endfunction
 
+  // Sixteen bytes from a pair of lines, from the byte that a one-hot select
+  // names on
+  function automatic logic [127:0] shift_bytes(input logic [255:0] pair, input logic [15:0] select);
+    shift_bytes = '0;
+    for (int r = 0; r < 16; r++) begin
+      shift_bytes |= pair[8*r +: 128] & {128{select[r]}};
+    end
+  endfunction
+
   function automatic logic seq_before(input logic [SEQ_W-1:0] seq, input logic [SEQ_W-1:0] mark);
     logic [SEQ_W-1:0] gap;
     gap = mark - seq - 1'b1;
     seq_before = ~gap[SEQ_W-1];
   endfunction
 
-  logic [SEQ_W-1:0] issue_seq;
   logic [1:0]       taken_reads;
+  logic [SEQ_W-1:0] issued_seq;
   logic [SEQ_W-1:0] oldest_seq;
-  logic [SEQ_W-1:0] issue_seq_d1;
   logic [SEQ_W-1:0] landed_seq;
   logic [5:0]       merge_seq;
+  logic [SEQ_W-1:0] oldest_next;
 
   // Offered command. Its line count is the upper data length bits plus 0,
   // 1 or 2 from the low bits, so that the incrementers start at the inputs.
@@ -138,20 +149,20 @@ module ulpa_assembler #(
   assign cmd_second_line = ring_ahead(cmd_line, cmd_ring_size, 2'd1);
 
   // Read issue
+  // The reads go to the banks' input registers in the same cycle, through
+  // the write arbitration of staging, so they are decided from flags that
+  // were worked out a cycle ahead: whether one, two or more lines of the
+  // command are left, and whether the line buffer has room for one or two.
   logic [10:0]      pend_lines;
-  logic [10:0]      pend_line;
-  logic             pend_skip;
-  logic [10:0]      pend_next;
-  logic [7:0]       pend_base;
-  logic [7:0]       pend_size;
-  logic [10:0]      pend_second_line;
-  logic [10:0]      pend_third_line;
-  logic [SEQ_W-1:0] credit;
-  logic             credit_one;
-  logic             credit_two;
   logic             pend_any;
   logic             pend_many;
   logic             pend_single;
+  logic             credit_one;
+  logic             credit_two;
+  logic [10:0]      pend_next;
+  logic [10:0]      pend_second;
+  logic [7:0]       pend_base;
+  logic [7:0]       pend_size;
   logic             cmd_room;
   logic             rel_room;
   logic             take;
@@ -163,23 +174,7 @@ module ulpa_assembler #(
   logic             read_cmd1;
   logic [1:0]       issued_pend;
   logic [1:0]       issued_cmd;
-
-  // A command that issued two lines at once keeps its second line here with
-  // pend_skip set, so the third line is not computed on the path from cmd_*
-  assign pend_next        = pend_skip ? ring_ahead(pend_line, pend_size, 2'd1) : pend_line;
-  assign pend_second_line = pend_skip ? ring_ahead(pend_line, pend_size, 2'd2) : ring_ahead(pend_line, pend_size, 2'd1);
-  assign pend_third_line  = pend_skip ? ring_ahead(pend_line, pend_size, 2'd3) : ring_ahead(pend_line, pend_size, 2'd2);
-
-  // The lines that a command read in the cycle it was taken are held in
-  // taken_reads and added to issue_seq and taken off pend_lines a cycle
-  // later, which keeps the two-line test and a subtraction off the paths
-  // from cmd_*
-  assign credit      = oldest_seq + SEQ_W'(BUF_LINES) - issue_seq;
-  assign credit_one  = credit > SEQ_W'(taken_reads);
-  assign credit_two  = credit > SEQ_W'(taken_reads) + SEQ_W'(1);
-  assign pend_any    = pend_lines > 11'(taken_reads);
-  assign pend_many   = pend_lines > 11'(taken_reads) + 11'd1;
-  assign pend_single = pend_lines == 11'(taken_reads) + 11'd1;
+  logic [1:0]       issued;
 
   assign cmd_ready  = ~rst & cmd_room & rel_room & (~pend_any | (pend_single & credit_one));
   assign take       = cmd_valid & cmd_ready;
@@ -198,59 +193,125 @@ module ulpa_assembler #(
 
   assign rd_line0 = pend_any  ? global_line(pend_base, pend_next)
                   : global_line(cmd_ring_base, cmd_line);
-  assign rd_line1 = pend_many ? global_line(pend_base, pend_second_line)
+  assign rd_line1 = pend_many ? global_line(pend_base, pend_second)
                   : pend_any  ? global_line(cmd_ring_base, cmd_line)
                   : global_line(cmd_ring_base, cmd_second_line);
 
   assign issued_pend = {1'b0, read_pend0} + {1'b0, read_pend1};
   assign issued_cmd  = {1'b0, read_cmd0} + {1'b0, read_cmd1 | read_switch1};
+  assign issued      = {1'b0, rd_valid[0]} + {1'b0, rd_valid[1]};
+
+  // The lines that a command read in the cycle it was taken are held in
+  // taken_reads and taken off pend_lines a cycle later, which keeps the
+  // two-line test and a subtraction off the paths from cmd_*. The sequence
+  // number of the next read is chosen from its three possible values.
+  logic [SEQ_W-1:0] issued_seq_one;
+  logic [SEQ_W-1:0] issued_seq_two;
+
+  assign issued_seq_one = issued_seq + SEQ_W'(1);
+  assign issued_seq_two = issued_seq + SEQ_W'(2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_lines  <= '0;
-      pend_line   <= '0;
-      pend_skip   <= 1'b0;
       pend_base   <= '0;
       pend_size   <= '0;
-      issue_seq   <= '0;
+      issued_seq  <= '0;
       taken_reads <= '0;
     end else begin
-      issue_seq   <= issue_seq + SEQ_W'(taken_reads) + SEQ_W'(issued_pend);
+      issued_seq  <= rd_valid[1] ? issued_seq_two : rd_valid[0] ? issued_seq_one : issued_seq;
       taken_reads <= issued_cmd;
       if (take_lines) begin
         pend_lines <= cmd_lines;
         pend_base  <= cmd_ring_base;
         pend_size  <= cmd_ring_size;
-        pend_line  <= (read_cmd0 | read_switch1) ? cmd_second_line : cmd_line;
-        pend_skip  <= read_cmd1;
       end else begin
         pend_lines <= pend_lines - 11'(taken_reads) - 11'(issued_pend);
-        pend_skip  <= 1'b0;
-        case (issued_pend)
-          2'd0:    pend_line <= pend_next;
-          2'd1:    pend_line <= pend_second_line;
-          default: pend_line <= pend_third_line;
-        endcase
       end
+    end
+  end
+
+  // Next two lines to read. They are worked out for every number of reads
+  // in this cycle, and the reads only choose.
+  logic [10:0] cmd_ahead [4];
+  logic [10:0] pend_ahead [4];
+  logic [10:0] next_line;
+  logic [10:0] second_line;
+
+  for (genvar k = 0; k < 4; k++) begin : g_ahead
+    assign cmd_ahead[k] = ring_ahead(cmd_line, cmd_ring_size, 2'(k));
+  end
+
+  assign pend_ahead[0] = pend_next;
+  assign pend_ahead[1] = pend_second;
+  assign pend_ahead[2] = ring_ahead(pend_second, pend_size, 2'd1);
+  assign pend_ahead[3] = ring_ahead(pend_second, pend_size, 2'd2);
+
+  assign next_line   = take_lines ? cmd_ahead[issued_cmd] : pend_ahead[issued_pend];
+  assign second_line = take_lines ? cmd_ahead[2'(issued_cmd + 2'd1)] : pend_ahead[2'(issued_pend + 2'd1)];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_next   <= '0;
+      pend_second <= '0;
+    end else begin
+      pend_next   <= next_line;
+      pend_second <= second_line;
+    end
+  end
+
+  // Lines left after this cycle, as flags. Each count is compared with
+  // every number of reads that it can lose at once, ahead of the reads. A
+  // fresh command loses one line for each credit flag, since it reads a
+  // second line only when it has one.
+  logic [3:0] cmd_lines_above;
+  logic [3:0] pend_lines_above;
+  logic [3:0] taken_above;
+  logic [3:0] left_above;
+  logic [1:0] fresh_reads;
+  logic [2:0] cmd_low_lines;
+
+  assign cmd_low_lines = {1'b0, cmd_data_len[5:4]} + {1'b0, cmd_low_span[5:4]};
+
+  for (genvar k = 0; k < 4; k++) begin : g_lines_above
+    assign cmd_lines_above[k]  = (cmd_data_len[13:6] != '0) | (cmd_low_lines > 3'(k));
+    assign pend_lines_above[k] = pend_lines > 11'(taken_reads) + 11'(k);
+  end
+
+  assign fresh_reads = {1'b0, credit_one} + {1'b0, credit_two};
+  assign taken_above = pend_any ? cmd_lines_above >> read_switch1 : cmd_lines_above >> fresh_reads;
+  assign left_above  = take_lines ? taken_above : pend_lines_above >> issued_pend;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_any    <= 1'b0;
+      pend_many   <= 1'b0;
+      pend_single <= 1'b0;
+    end else begin
+      pend_any    <= left_above[0];
+      pend_many   <= left_above[1];
+      pend_single <= left_above[0] & ~left_above[1];
     end
   end
 
   // Landing in the line buffer. Lines below landed_seq have been captured
   // in the banks, and lines below merge_seq are in the buffer for this
   // cycle's merge. merge_seq is also the number of the line that port 0
-  // returns now, since it trails issue_seq by the three read cycles.
+  // returns now, since it trails issued_seq by the three read cycles.
   logic [3:0] slot0;
   logic [3:0] slot1;
 
+  logic [SEQ_W-1:0] issued_seq_d1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_seq_d1 <= '0;
-      landed_seq   <= '0;
-      merge_seq    <= '0;
+      issued_seq_d1 <= '0;
+      landed_seq    <= '0;
+      merge_seq     <= '0;
     end else begin
-      issue_seq_d1 <= issue_seq + SEQ_W'(taken_reads);
-      landed_seq   <= issue_seq_d1;
-      merge_seq    <= landed_seq[5:0];
+      issued_seq_d1 <= issued_seq;
+      landed_seq    <= issued_seq_d1;
+      merge_seq     <= landed_seq[5:0];
     end
   end
 
@@ -282,7 +343,7 @@ module ulpa_assembler #(
   logic [CH_W-1:0]  in_channel;
   logic [63:0]      in_prefix;
   logic [3:0]       in_prefix_len;
-  logic [17:0]      in_count;
+  logic [17:0]      in_length;
   logic [3:0]       in_start;
   logic [10:0]      in_lines;
   logic             in_release;
@@ -298,7 +359,7 @@ module ulpa_assembler #(
       in_channel       <= '0;
       in_prefix        <= '0;
       in_prefix_len    <= '0;
-      in_count         <= '0;
+      in_length        <= '0;
       in_start         <= '0;
       in_lines         <= '0;
       in_release       <= 1'b0;
@@ -310,7 +371,7 @@ module ulpa_assembler #(
       in_channel       <= cmd_channel;
       in_prefix        <= cmd_end ? 64'h3F : cmd_prefix;
       in_prefix_len    <= cmd_end ? {3'd0, cmd_pad != '0} : cmd_prefix_len;
-      in_count         <= cmd_end ? cmd_pad : 18'(cmd_data_len);
+      in_length        <= cmd_end ? cmd_pad : 18'(cmd_data_len) + 18'(cmd_prefix_len);
       in_start         <= cmd_byte;
       in_lines         <= cmd_end ? 11'd0 : cmd_lines;
       in_release       <= ~cmd_end & cmd_release;
@@ -325,10 +386,10 @@ module ulpa_assembler #(
 
   always_comb begin
     cmd_in.is_end     = in_end;
-    cmd_in.bare_end   = in_end & (in_count == '0);
+    cmd_in.bare_end   = in_end & (in_length == '0);
     cmd_in.prefix     = in_prefix;
     cmd_in.prefix_len = in_prefix_len;
-    cmd_in.length     = in_end ? in_count : in_count + 18'(in_prefix_len);
+    cmd_in.length     = in_length;
     cmd_in.skew       = 6'(in_start) - 6'(in_prefix_len);
     cmd_in.first_seq  = alloc_seq;
     cmd_in.end_seq    = alloc_end;
@@ -340,21 +401,35 @@ module ulpa_assembler #(
   command_t   entry0;
   command_t   entry1;
   command_t   entry2;
-  logic [2:0] cmd_rp;
   logic [2:0] cmd_wp;
   logic [3:0] cmd_count;
   logic [1:0] pop;
 
+  // The planner reads its three entries through one-hot read pointers, one
+  // register for each entry, so that no adder or decoder stands in front of
+  // the read muxes in the planner's loop
+  logic [CMD_DEPTH-1:0] entry_select [3];
+
   assign cmd_room = (cmd_count + 4'(in_valid)) < 4'(CMD_DEPTH);
-  assign entry0   = cmd_fifo[cmd_rp];
-  assign entry1   = cmd_fifo[3'(cmd_rp + 3'd1)];
-  assign entry2   = cmd_fifo[3'(cmd_rp + 3'd2)];
+
+  always_comb begin
+    entry0 = '0;
+    entry1 = '0;
+    entry2 = '0;
+    for (int i = 0; i < CMD_DEPTH; i++) begin
+      entry0 |= cmd_fifo[i] & {$bits(command_t){entry_select[0][i]}};
+      entry1 |= cmd_fifo[i] & {$bits(command_t){entry_select[1][i]}};
+      entry2 |= cmd_fifo[i] & {$bits(command_t){entry_select[2][i]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_rp    <= '0;
       cmd_wp    <= '0;
       cmd_count <= '0;
+      for (int k = 0; k < 3; k++) begin
+        entry_select[k] <= CMD_DEPTH'(1) << k;
+      end
       for (int i = 0; i < CMD_DEPTH; i++) begin
         cmd_fifo[i] <= '0;
       end
@@ -363,7 +438,9 @@ module ulpa_assembler #(
         cmd_fifo[cmd_wp] <= cmd_in;
         cmd_wp           <= cmd_wp + 3'd1;
       end
-      cmd_rp    <= cmd_rp + 3'(pop);
+      for (int k = 0; k < 3; k++) begin
+        entry_select[k] <= CMD_DEPTH'({entry_select[k], entry_select[k]} >> (CMD_DEPTH - 32'(pop)));
+      end
       cmd_count <= cmd_count + 4'(in_valid) - 4'(pop);
     end
   end
@@ -422,11 +499,13 @@ module ulpa_assembler #(
   logic [SEQ_W-1:0] head_low;
   logic [SEQ_W-1:0] head_end_seq;
   logic [3:0]       fill;
+  logic             fill_empty;
   logic             starting;
   logic [5:0]       fresh_offset;
 
   // Planner
-  logic [4:0]       room0;
+  logic [5:0]       head_end;
+  logic [5:0]       entry_end;
   logic             fits0;
   logic [4:0]       end0;
   logic [4:0]       prefix_end0;
@@ -436,7 +515,6 @@ module ulpa_assembler #(
   logic [SEQ_W-1:0] need0;
   logic             slot1_on;
   logic [4:0]       start1;
-  logic [4:0]       room1;
   logic [5:0]       offset1;
   logic [SEQ_W-1:0] low1;
   logic [SEQ_W-1:0] low1_next;
@@ -463,31 +541,45 @@ module ulpa_assembler #(
   logic             plan_last;
   logic [3:0]       plan_empty;
   logic [2:0]       out_count;
-  logic [SEQ_W-1:0] popped_end;
+  logic [1:0]       oldest_choice;
 
   assign fresh_offset = entry0.skew - {2'b00, fill};
 
-  assign room0         = 5'd16 - {1'b0, fill};
-  assign fits0         = head_left <= 18'(room0);
-  assign end0          = fits0 ? ({1'b0, fill} + head_left[4:0]) : 5'd16;
+  // Byte positions are summed from the registers directly, three at a time,
+  // so that no sum waits for another
+  assign head_end      = 6'(fill) + 6'(head_left[4:0]);
+  assign fits0         = (head_left[17:5] == '0) & (head_end <= 6'd16);
+  assign end0          = fits0 ? head_end[4:0] : 5'd16;
   assign prefix_end0   = {1'b0, fill} + {1'b0, head_prefix_left};
   assign has_data0     = ~head_pad & (prefix_end0 < end0);
   assign head_next_low = head_low + 1'b1;
   assign head_at_end   = head_next_low == head_end_seq;
   assign need0         = head_at_end ? head_low : head_next_low;
 
-  // The next command starts where the head ends
+  // What is left of the head, or of the next command, after this beat
+  logic [17:0] head_left_after;
+  logic [5:0]  head_prefix_after;
+  logic [17:0] entry_left_after;
+  logic [5:0]  entry_prefix_after;
+
+  assign head_left_after    = head_left + 18'(fill) - 18'd16;
+  assign head_prefix_after  = 6'(head_prefix_left) + 6'(fill) - 6'd16;
+  assign entry_left_after   = entry1.length + 18'(fill) + 18'(head_left[4:0]) - 18'd16;
+  assign entry_prefix_after = 6'(entry1.prefix_len) + 6'(fill) + 6'(head_left[4:0]) - 6'd16;
+
+  // The next command starts where the head ends. Its values only count
+  // while the head fits.
   assign slot1_on    = fits0 & ~head_pad;
-  assign start1      = end0;
-  assign room1       = 5'd16 - start1;
-  assign offset1     = entry1.skew - {1'b0, start1};
+  assign start1      = head_end[4:0];
+  assign offset1     = entry1.skew - 6'(fill) - 6'(head_left[4:0]);
   assign low1        = entry1.first_seq + {{(SEQ_W-2){offset1[5]}}, offset1[5:4]};
   assign low1_next   = ~offset1[5] ? entry1.first_seq + 1'b1
                      : offset1[4]  ? entry1.first_seq
                      : entry1.first_seq - 1'b1;
-  assign fits1       = entry1.length <= 18'(room1);
-  assign end1        = fits1 ? (start1 + entry1.length[4:0]) : 5'd16;
-  assign prefix_end1 = start1 + {1'b0, entry1.prefix_len};
+  assign entry_end   = 6'(fill) + 6'(head_left[4:0]) + 6'(entry1.length[4:0]);
+  assign fits1       = (entry1.length[17:5] == '0) & (entry_end <= 6'd16);
+  assign end1        = fits1 ? entry_end[4:0] : 5'd16;
+  assign prefix_end1 = 5'(fill) + head_left[4:0] + 5'(entry1.prefix_len);
   assign has_data1   = slot1_on & ~entry1.is_end & (prefix_end1 < end1);
   assign need1       = (~offset1[5] & entry1.two_lines) ? entry1.first_seq + 1'b1 : entry1.first_seq;
 
@@ -530,7 +622,57 @@ module ulpa_assembler #(
     end
   end
 
-  assign popped_end = (case_end0 | case_next) ? head_end_seq : entry1.end_seq;
+  // Oldest line still needed: kept, the head's next line, or the end of
+  // the commands that the plan pops
+  always_comb begin
+    if (~head_ready | ~plan_go) begin
+      oldest_choice = 2'd0;
+    end else if (case_continue) begin
+      oldest_choice = (~head_pad & seq_before(oldest_seq, head_next_low)) ? 2'd1 : 2'd0;
+    end else if (case_end0 | case_next) begin
+      oldest_choice = 2'd2;
+    end else begin
+      oldest_choice = 2'd3;
+    end
+  end
+
+  always_comb begin
+    case (oldest_choice)
+      2'd0:    oldest_next = oldest_seq;
+      2'd1:    oldest_next = head_next_low;
+      2'd2:    oldest_next = head_end_seq;
+      default: oldest_next = entry1.end_seq;
+    endcase
+  end
+
+  // Room in the line buffer after this cycle, for each oldest line that the
+  // planner may choose. The room is compared and the reads of this cycle
+  // are taken off ahead of the choice, which comes last.
+  logic [SEQ_W-1:0] room [4];
+  logic [1:0]       credit_choice [4];
+  logic [1:0]       credit_next;
+
+  assign room[0] = oldest_seq + SEQ_W'(BUF_LINES) - issued_seq;
+  assign room[1] = head_low + SEQ_W'(BUF_LINES + 1) - issued_seq;
+  assign room[2] = head_end_seq + SEQ_W'(BUF_LINES) - issued_seq;
+  assign room[3] = entry1.end_seq + SEQ_W'(BUF_LINES) - issued_seq;
+
+  for (genvar c = 0; c < 4; c++) begin : g_room
+    assign credit_choice[c][0] = room[c] > SEQ_W'(issued);
+    assign credit_choice[c][1] = room[c] > SEQ_W'(issued) + SEQ_W'(1);
+  end
+
+  assign credit_next = credit_choice[oldest_choice];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_one <= 1'b1;
+      credit_two <= 1'b1;
+    end else begin
+      credit_one <= credit_next[0];
+      credit_two <= credit_next[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -543,8 +685,8 @@ module ulpa_assembler #(
       head_low         <= '0;
       head_end_seq     <= '0;
       fill             <= '0;
+      fill_empty       <= 1'b1;
       starting         <= 1'b1;
-      oldest_seq       <= '0;
     end else if (~head_ready) begin
       if (cmd_count != '0) begin
         head_ready       <= 1'b1;
@@ -559,28 +701,32 @@ module ulpa_assembler #(
     end else if (plan_go) begin
       head_ready <= case_continue | case_next;
       fill       <= case_gather ? end1[3:0] : 4'd0;
+      fill_empty <= ~case_gather;
       if (plan_emit) begin
         starting <= plan_last;
       end
       if (case_continue) begin
-        head_left        <= head_left - 18'(room0);
-        head_prefix_left <= ({1'b0, head_prefix_left} > room0) ? 4'({1'b0, head_prefix_left} - room0) : 4'd0;
+        head_left        <= head_left_after;
+        head_prefix_left <= head_prefix_after[5] ? 4'd0 : head_prefix_after[3:0];
         head_low         <= head_next_low;
-        if (~head_pad & seq_before(oldest_seq, head_next_low)) begin
-          oldest_seq <= head_next_low;
-        end
-      end else begin
-        oldest_seq <= popped_end;
       end
       if (case_next) begin
         head_pad         <= entry1.is_end;
-        head_left        <= entry1.length - 18'(room1);
-        head_prefix_left <= ({1'b0, entry1.prefix_len} > room1) ? 4'({1'b0, entry1.prefix_len} - room1) : 4'd0;
+        head_left        <= entry_left_after;
+        head_prefix_left <= entry_prefix_after[5] ? 4'd0 : entry_prefix_after[3:0];
         head_data_rot    <= offset1[3:0];
         head_prefix_rot  <= 4'(5'd0 - start1);
         head_low         <= low1_next;
         head_end_seq     <= entry1.end_seq;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest_seq <= '0;
+    end else begin
+      oldest_seq <= oldest_next;
     end
   end
 
@@ -603,24 +749,30 @@ module ulpa_assembler #(
   logic [15:0]  data_bytes1;
   logic [63:0]  prefix0;
   logic [63:0]  prefix1;
-  logic [3:0]   prefix_rot0;
-  logic [3:0]   prefix_rot1;
-  logic [3:0]   data_rot0;
-  logic [3:0]   data_rot1;
-  logic [1:0]   bank_sel0;
-  logic [1:0]   bank_sel1;
-  logic [7:0]   depth_sel;
-  logic [7:0]   depth_next;
 
-  // The window holds lines head_low to head_low + 3, one in each bank
+  // The window holds lines head_low to head_low + 3. Rotations and buffer
+  // slots are kept one-hot, each select flop driving one 128-bit AND, because
+  // the merge has no time left for decoders.
+  logic [15:0]  prefix_rot0;
+  logic [15:0]  prefix_rot1;
+  logic [15:0]  data_rot0;
+  logic [15:0]  data_rot1;
+  logic [15:0]  window_sel [4];
+  logic [3:0]   pair1_sel;
 
-  for (genvar j = 0; j < 4; j++) begin : g_depth
-    logic [1:0] offset;
-    logic [3:0] slot;
-    assign offset = 2'(j) - head_low[1:0];
-    assign slot   = head_low[3:0] + {2'b00, offset};
-    assign depth_next[2*j +: 2] = slot[3:2];
-  end
+  // Byte masks of the plan. A field of n bytes that starts at byte s covers
+  // the thermometer of n shifted up by s, which needs no adder.
+  logic [15:0] fill_below;
+  logic [15:0] end0_below;
+  logic [15:0] end1_below;
+  logic [15:0] prefix_place0;
+  logic [15:0] prefix_place1;
+
+  assign fill_below    = below({1'b0, fill});
+  assign prefix_place0 = 16'(below({1'b0, head_prefix_left}) << fill);
+  assign end0_below    = fits0 ? fill_below | 16'(below(head_left[4:0]) << fill) : 16'hFFFF;
+  assign prefix_place1 = 16'(below({1'b0, entry1.prefix_len}) << start1);
+  assign end1_below    = fits1 ? end0_below | 16'(below(entry1.length[4:0]) << start1) : 16'hFFFF;
 
   // The needed line lies at most 10 lines ahead of merge_seq and at most 16
   // behind it, so six bits of the sequence decide the wait
@@ -644,13 +796,14 @@ module ulpa_assembler #(
       data_bytes1   <= '0;
       prefix0       <= '0;
       prefix1       <= '0;
-      prefix_rot0   <= '0;
-      prefix_rot1   <= '0;
-      data_rot0     <= '0;
-      data_rot1     <= '0;
-      bank_sel0     <= '0;
-      bank_sel1     <= '0;
-      depth_sel     <= '0;
+      prefix_rot0   <= 16'd1;
+      prefix_rot1   <= 16'd1;
+      data_rot0     <= 16'd1;
+      data_rot1     <= 16'd1;
+      pair1_sel     <= 4'd1;
+      for (int d = 0; d < 4; d++) begin
+        window_sel[d] <= 16'd1 << d;
+      end
     end else if (plan_free) begin
       plan_valid    <= plan_go;
       plan_need_any <= need_any;
@@ -659,20 +812,21 @@ module ulpa_assembler #(
       plan_first_q  <= starting;
       plan_last_q   <= plan_last;
       plan_empty_q  <= plan_empty;
-      keep_bytes    <= byte_range(5'd0, {1'b0, fill});
-      prefix_bytes0 <= byte_range({1'b0, fill}, prefix_end0);
-      data_bytes0   <= head_pad ? 16'd0 : byte_range(prefix_end0, end0);
-      prefix_bytes1 <= slot1_on ? byte_range(start1, prefix_end1) : 16'd0;
-      data_bytes1   <= (slot1_on & ~entry1.is_end) ? byte_range(prefix_end1, end1) : 16'd0;
+      keep_bytes    <= fill_below;
+      prefix_bytes0 <= prefix_place0;
+      data_bytes0   <= head_pad ? 16'd0 : end0_below & ~(fill_below | prefix_place0);
+      prefix_bytes1 <= slot1_on ? prefix_place1 : 16'd0;
+      data_bytes1   <= (slot1_on & ~entry1.is_end) ? end1_below & ~(end0_below | prefix_place1) : 16'd0;
       prefix0       <= entry0.prefix;
       prefix1       <= entry1.prefix;
-      prefix_rot0   <= head_prefix_rot;
-      prefix_rot1   <= 4'(5'd0 - start1);
-      data_rot0     <= head_data_rot;
-      data_rot1     <= offset1[3:0];
-      bank_sel0     <= head_low[1:0];
-      bank_sel1     <= low1[1:0];
-      depth_sel     <= depth_next;
+      prefix_rot0   <= 16'd1 << head_prefix_rot;
+      prefix_rot1   <= 16'd1 << 4'(5'd0 - start1);
+      data_rot0     <= 16'd1 << head_data_rot;
+      data_rot1     <= 16'd1 << offset1[3:0];
+      pair1_sel     <= 4'd1 << 2'(low1[1:0] - head_low[1:0]);
+      for (int d = 0; d < 4; d++) begin
+        window_sel[d] <= 16'd1 << 4'(head_low[3:0] + 4'(d));
+      end
     end
   end
 
@@ -693,18 +847,29 @@ module ulpa_assembler #(
   logic         beat_last;
   logic [3:0]   beat_empty;
 
-  for (genvar j = 0; j < 4; j++) begin : g_window
-    assign window[j] = line_buf[{depth_sel[2*j +: 2], 2'(j)}];
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      window[d] = '0;
+      for (int i = 0; i < BUF_LINES; i++) begin
+        window[d] |= line_buf[i] & {128{window_sel[d][i]}};
+      end
+    end
   end
 
-  assign pair0           = {window[2'(bank_sel0 + 2'd1)], window[bank_sel0]};
-  assign pair1           = {window[2'(bank_sel1 + 2'd1)], window[bank_sel1]};
-  assign data_rotated0   = 128'(pair0 >> {data_rot0, 3'b000});
-  assign data_rotated1   = 128'(pair1 >> {data_rot1, 3'b000});
+  always_comb begin
+    pair1 = '0;
+    for (int d = 0; d < 4; d++) begin
+      pair1 |= {window[(d + 1) % 4], window[d]} & {256{pair1_sel[d]}};
+    end
+  end
+
+  assign pair0           = {window[1], window[0]};
+  assign data_rotated0   = shift_bytes(pair0, data_rot0);
+  assign data_rotated1   = shift_bytes(pair1, data_rot1);
   assign prefix_pair0    = {64'd0, prefix0, 64'd0, prefix0};
   assign prefix_pair1    = {64'd0, prefix1, 64'd0, prefix1};
-  assign prefix_rotated0 = 128'(prefix_pair0 >> {prefix_rot0, 3'b000});
-  assign prefix_rotated1 = 128'(prefix_pair1 >> {prefix_rot1, 3'b000});
+  assign prefix_rotated0 = shift_bytes(prefix_pair0, prefix_rot0);
+  assign prefix_rotated1 = shift_bytes(prefix_pair1, prefix_rot1);
 
   assign merged = (byte_mask(keep_bytes) & beat_data)
                 | (byte_mask(prefix_bytes0) & prefix_rotated0)
@@ -747,6 +912,8 @@ module ulpa_assembler #(
   logic         store_read;
   logic         status_take;
   logic         out_load;
+  logic [1:0]   store_rp_next;
+  logic [1:0]   store_count_next;
 
   // The output register still holds a beat in the first cycle of a reset,
   // so the reset itself masks pdu_valid
@@ -760,10 +927,13 @@ module ulpa_assembler #(
 
   assign out_count = 3'(plan_valid & plan_emit_q) + 3'(beat_valid) + 3'(store_count) + 3'(out_valid);
 
+  assign store_rp_next    = ~store_read ? store_rp : (store_rp == 2'(OUT_DEPTH - 1)) ? 2'd0 : store_rp + 2'd1;
+  assign store_count_next = store_count + 2'(store_write) - 2'(store_read);
+
   // Status beats only between MAC PDUs, with nothing of a MAC PDU held or
   // offered, so they never queue ahead of one
   assign st_ready = ~rst & ~out_valid & (store_count == '0) & ~beat_valid & ~plan_valid
-                  & starting & ~in_valid & (cmd_count == '0) & (fill == '0) & ~cmd_valid;
+                  & starting & ~in_valid & (cmd_count == '0) & fill_empty & ~cmd_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -788,41 +958,63 @@ module ulpa_assembler #(
       if (store_write) begin
         store_wp <= (store_wp == 2'(OUT_DEPTH - 1)) ? 2'd0 : store_wp + 2'd1;
       end
-      if (store_read) begin
-        store_rp <= (store_rp == 2'(OUT_DEPTH - 1)) ? 2'd0 : store_rp + 2'd1;
-      end
-      store_count <= store_count + 2'(store_write) - 2'(store_read);
+      store_rp    <= store_rp_next;
+      store_count <= store_count_next;
     end
   end
 
-  // The next beat and the held one are chosen from registers alone, so that
-  // pdu_ready only selects between them at the output register
-  logic [127:0] next_data;
-  logic         next_first;
-  logic         next_last;
-  logic [3:0]   next_empty;
-  logic         next_kind;
-  logic [127:0] hold_data;
-  logic         hold_first;
-  logic         hold_last;
-  logic [3:0]   hold_empty;
-  logic         hold_kind;
+  // The next beat, from a copy of the selecting registers for each group of
+  // the output register, because their fan-out to all 135 bits would cost
+  // more than the choice itself
+  logic [1:0]            group_rp [SEL_GROUPS];
+  logic [SEL_GROUPS-1:0] group_stored;
+  logic [SEL_GROUPS-1:0] group_beat;
+  logic [127:0]          next_data;
+  logic                  next_first;
+  logic                  next_last;
+  logic [3:0]            next_empty;
+  logic                  next_kind;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int g = 0; g < SEL_GROUPS; g++) begin
+        group_rp[g] <= '0;
+      end
+      group_stored <= '0;
+      group_beat   <= '0;
+    end else begin
+      for (int g = 0; g < SEL_GROUPS; g++) begin
+        group_rp[g] <= store_rp_next;
+      end
+      group_stored <= {SEL_GROUPS{store_count_next != '0}};
+      group_beat   <= {SEL_GROUPS{merge_go & plan_emit_q}};
+    end
+  end
 
   always_comb begin
-    if (store_count != '0) begin
-      next_data  = store_data[store_rp];
-      next_first = store_first[store_rp];
-      next_last  = store_last[store_rp];
-      next_empty = store_last[store_rp] ? store_empty[store_rp] : 4'd0;
+    for (int g = 0; g < OUT_GROUPS; g++) begin
+      if (group_stored[g]) begin
+        next_data[16*g +: 16] = store_data[group_rp[g]][16*g +: 16];
+      end else if (group_beat[g]) begin
+        next_data[16*g +: 16] = beat_data[16*g +: 16];
+      end else begin
+        next_data[16*g +: 16] = st_data[16*g +: 16];
+      end
+    end
+  end
+
+  always_comb begin
+    if (group_stored[OUT_GROUPS]) begin
+      next_first = store_first[group_rp[OUT_GROUPS]];
+      next_last  = store_last[group_rp[OUT_GROUPS]];
+      next_empty = store_last[group_rp[OUT_GROUPS]] ? store_empty[group_rp[OUT_GROUPS]] : 4'd0;
       next_kind  = 1'b0;
-    end else if (beat_valid) begin
-      next_data  = beat_data;
+    end else if (group_beat[OUT_GROUPS]) begin
       next_first = beat_first;
       next_last  = beat_last;
       next_empty = beat_last ? beat_empty : 4'd0;
       next_kind  = 1'b0;
     end else begin
-      next_data  = st_data;
       next_first = st_first;
       next_last  = st_last;
       next_empty = 4'd0;
@@ -830,27 +1022,45 @@ module ulpa_assembler #(
     end
   end
 
-  assign hold_data  = out_valid ? pdu_data : next_data;
-  assign hold_first = out_valid ? pdu_first : next_first;
-  assign hold_last  = out_valid ? pdu_last : next_last;
-  assign hold_empty = out_valid ? pdu_empty : next_empty;
-  assign hold_kind  = out_valid ? pdu_kind : next_kind;
+  // Output register. pdu_ready arrives late and would have to drive all of
+  // its 135 flops, so it only drives one select for each group of 16 data
+  // bits, next to a copy of out_valid of that group's own.
+  logic [SEL_GROUPS-1:0] out_held;
+  logic [SEL_GROUPS-1:0] out_move;
+
+  assign out_move = {SEL_GROUPS{pdu_ready}} | ~out_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      pdu_data  <= '0;
+      out_held  <= '0;
+    end else begin
+      out_valid <= out_free ? out_load : 1'b1;
+      out_held  <= {SEL_GROUPS{out_free ? out_load : 1'b1}};
+    end
+  end
+
+  for (genvar g = 0; g < OUT_GROUPS; g++) begin : g_out
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pdu_data[16*g +: 16] <= '0;
+      end else if (out_move[g]) begin
+        pdu_data[16*g +: 16] <= next_data[16*g +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       pdu_first <= 1'b0;
       pdu_last  <= 1'b0;
       pdu_empty <= '0;
       pdu_kind  <= 1'b0;
-    end else begin
-      out_valid <= out_free ? out_load : 1'b1;
-      pdu_data  <= pdu_ready ? next_data : hold_data;
-      pdu_first <= pdu_ready ? next_first : hold_first;
-      pdu_last  <= pdu_ready ? next_last : hold_last;
-      pdu_empty <= pdu_ready ? next_empty : hold_empty;
-      pdu_kind  <= pdu_ready ? next_kind : hold_kind;
+    end else if (out_move[OUT_GROUPS]) begin
+      pdu_first <= next_first;
+      pdu_last  <= next_last;
+      pdu_empty <= next_empty;
+      pdu_kind  <= next_kind;
     end
   end
 

@@ -1,9 +1,10 @@
-// Ingress takes SDU beats together with their keystream beats, XORs them into
-// the pin register and judges each SDU at its first beat against the channel's
-// free lines and descriptors. An admitted SDU gets its RLC and PDCP headers and
-// is shifted behind them into 16-byte lines, which wait in a two-line queue
-// for the staging write port. A PDU is published, with its descriptor written,
-// in the cycle after staging took its last line.
+// Ingress takes SDU beats together with their keystream beats and XORs them
+// into the pin register. The channel view of an SDU's first beat is
+// registered from the pin register, and the SDU is judged a cycle later in
+// the beat register, where admitted beats get their RLC and PDCP headers and
+// are shifted behind them into 16-byte lines for a two-line write queue. A PDU
+// is published, with its descriptor written, in the cycle after staging took
+// its last line.
 module ulpa_ingress #(
   parameter int NUM_CHANNELS = 32
 ) (
@@ -77,38 +78,102 @@ module ulpa_ingress #(
   localparam int          CH_W       = 5;
   localparam logic [13:0] MAX_LENGTH = 14'd9000;
 
-  // Pairing
-  logic            open_q;
-  logic            sdu_discard_q;
-  logic            ks_discard_q;
-  logic            ready_open;
-  logic            config_beat;
-  logic            sdu_discard;
-  logic            ks_discard;
-  logic            sdu_take;
-  logic            ks_take;
-  logic            beat_take;
+  // Ring arithmetic, as the context does it
+  function automatic logic [10:0] ring_add(input logic [10:0] position, input logic [10:0] step,
+                                           input logic [11:0] size);
+    logic [12:0] sum;
+    logic [12:0] over;
+    sum      = {2'b00, position} + {2'b00, step};
+    over     = sum - {1'b0, size};
+    ring_add = over[12] ? sum[10:0] : over[10:0];
+  endfunction
 
-  assign ready_open  = open_q & ~rst;
+  function automatic logic [9:0] desc_add(input logic [9:0] index, input logic [9:0] step,
+                                          input logic [10:0] size);
+    logic [11:0] sum;
+    logic [11:0] over;
+    sum      = {2'b00, index} + {2'b00, step};
+    over     = sum - {1'b0, size};
+    desc_add = over[11] ? sum[9:0] : over[9:0];
+  endfunction
+
+  // Pairing
+  // The readies are one choice and one gate from the pins, because the
+  // keystream leaves only 70 ps from ks_first to ks_ready and 120 ps between
+  // the streams. Each product of open_q with a discard state is a flop of its
+  // own, so that only the reset joins them in the cycle.
+  logic open_q;
+  logic sdu_discard_q;
+  logic ks_discard_q;
+  logic sdu_alone_q;
+  logic ks_alone_q;
+  logic sdu_paired_q;
+  logic ks_paired_q;
+  logic config_beat;
+  logic sdu_discard;
+  logic sdu_take;
+  logic ks_take;
+  logic beat_take;
+  logic open_now;
+  logic sdu_alone_now;
+  logic ks_alone_now;
+  logic sdu_paired_now;
+  logic ks_paired_now;
+  logic sdu_pair_choice;
+  logic ks_pair_choice;
+  logic sdu_alone_choice;
+
+  assign open_now       = open_q & ~rst;
+  assign sdu_alone_now  = sdu_alone_q & ~rst;
+  assign ks_alone_now   = ks_alone_q & ~rst;
+  assign sdu_paired_now = sdu_paired_q & ~rst;
+  assign ks_paired_now  = ks_paired_q & ~rst;
+
+  assign sdu_pair_choice  = sdu_first ? open_now & ~sdu_kind : sdu_paired_now;
+  assign ks_pair_choice   = ks_first ? open_now : ks_paired_now;
+  assign sdu_alone_choice = sdu_first ? open_now & sdu_kind : sdu_alone_now;
+
+  assign sdu_ready = ks_valid & ks_pair_choice | sdu_alone_choice;
+  assign ks_ready  = ks_alone_now & ~ks_first | sdu_valid & sdu_pair_choice;
+
   assign config_beat = sdu_first & sdu_kind;
   assign sdu_discard = sdu_discard_q & ~sdu_first;
-  assign ks_discard  = ks_discard_q & ~ks_first;
-  assign sdu_ready   = ready_open & (sdu_discard | config_beat | ks_valid & ~ks_discard);
-  assign ks_ready    = ready_open & (ks_discard | sdu_valid & ~sdu_discard & ~config_beat);
   assign sdu_take    = sdu_valid & sdu_ready;
   assign ks_take     = ks_valid & ks_ready;
   assign beat_take   = sdu_take & ~sdu_discard;
 
   // After a reset each stream is dropped up to its own first marker
+  logic sdu_discard_next;
+  logic ks_discard_next;
+  logic open_next;
+
+  assign sdu_discard_next = sdu_discard_q & ~(sdu_take & sdu_first);
+  assign ks_discard_next  = ks_discard_q & ~(ks_take & ks_first);
+
+  // The pins reach open_q only through beat_take and the configuration
+  // beat, as the last choice
+  logic open_taken;
+  logic open_held;
+
+  assign open_next = beat_take ? open_taken : open_held;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      open_q        <= 1'b1;
       sdu_discard_q <= 1'b1;
       ks_discard_q  <= 1'b1;
+      sdu_alone_q   <= 1'b1;
+      ks_alone_q    <= 1'b1;
+      sdu_paired_q  <= 1'b0;
+      ks_paired_q   <= 1'b0;
     end else begin
-      if (sdu_take & sdu_first)
-        sdu_discard_q <= 1'b0;
-      if (ks_take & ks_first)
-        ks_discard_q <= 1'b0;
+      open_q        <= open_next;
+      sdu_discard_q <= sdu_discard_next;
+      ks_discard_q  <= ks_discard_next;
+      sdu_alone_q   <= open_next & sdu_discard_next;
+      ks_alone_q    <= open_next & ks_discard_next;
+      sdu_paired_q  <= open_next & ~sdu_discard_next;
+      ks_paired_q   <= open_next & ~ks_discard_next;
     end
   end
 
@@ -175,126 +240,163 @@ module ulpa_ingress #(
     end
   end
 
-  // Channel view and header size
-  logic [1:0]  header_extra;
-  logic [2:0]  header_size;
+  // Registered view
+  // The view of the pin register's channel is registered in every cycle and
+  // judged in the next. The context may not show an allocation of this
+  // cycle or the one before, so tails, free counts and RLC SN of that channel
+  // are then taken from our own sums after it. The context also shifts a
+  // view that stays on one channel by an allocation of another, so such a
+  // view is not taken and the registered one is kept.
+  logic            seen_enable;
+  logic            seen_pdcp_sn18;
+  logic            seen_rlc_sn18;
+  logic [7:0]      seen_ring_base;
+  logic [7:0]      seen_ring_size;
+  logic [6:0]      seen_desc_base;
+  logic [6:0]      seen_desc_size;
+  logic [10:0]     seen_ring_tail;
+  logic [11:0]     seen_free_lines;
+  logic [9:0]      seen_desc_tail;
+  logic [10:0]     seen_free_descs;
+  logic [17:0]     seen_rlc_sn;
+  logic [10:0]     after_ring_tail;
+  logic [11:0]     after_free_lines;
+  logic [9:0]      after_desc_tail;
+  logic [10:0]     after_free_descs;
+  logic [17:0]     after_rlc_sn;
+  logic [10:0]     after_ring_tail_q;
+  logic [11:0]     after_free_lines_q;
+  logic [9:0]      after_desc_tail_q;
+  logic [10:0]     after_free_descs_q;
+  logic [17:0]     after_rlc_sn_q;
+  logic            alloc_q;
+  logic [CH_W-1:0] alloc_channel_q;
+  logic [CH_W-1:0] view_channel_q;
+  logic            view_own;
+  logic            view_late;
+  logic            view_kept;
 
   assign view_channel = p0_channel;
-  assign header_extra = {1'b0, view_rlc_sn18} + {1'b0, view_pdcp_sn18};
-  assign header_size  = 3'd4 + {1'b0, header_extra};
 
-  // Line count and admission. Both line counts come from the length alone, so
-  // the channel's SN sizes only pick one.
-  logic [10:0] lines_short;
-  logic [10:0] lines_long;
-  logic        tail_over;
-  logic        extra_line;
-  logic [10:0] lines;
-  logic        length_ok;
-  logic        channel_ok;
-  logic        room;
-  logic        admit;
-  logic        judge;
-
-  assign lines_short = {1'b0, p0_length[13:4]} + 11'd1;
-  assign lines_long  = {1'b0, p0_length[13:4]} + 11'd2;
-  assign tail_over   = {1'b0, p0_length[3:0]} + {2'b00, header_size} > 5'd16;
-  assign extra_line  = (p0_length[3:0] == 4'd0) | tail_over;
-  assign lines       = tail_over ? lines_long : lines_short;
-  assign length_ok   = (p0_length != 14'd0) & (p0_length <= MAX_LENGTH);
-  assign channel_ok  = 32'(p0_channel) < NUM_CHANNELS;
-  assign room        = ({1'b0, lines} <= view_free_lines) & (view_free_descs != 11'd0);
-  assign admit       = channel_ok & view_enable & length_ok & room;
-  assign judge       = p0_advance & p0_first;
-
-  assign alloc_valid   = judge & admit;
-  assign alloc_channel = p0_channel;
-  assign alloc_lines   = lines;
-  assign drop_valid    = judge & channel_ok & ~admit;
-  assign drop_channel  = p0_channel;
-  assign drop_lines    = lines;
-
-  // Header bytes, byte 0 in the low bits
-  logic [23:0] rlc_header;
-  logic [23:0] pdcp_header;
-  logic [47:0] header;
-  logic [17:0] pdcp_sn;
-
-  always_comb begin
-    if (view_rlc_sn18)
-      rlc_header = {view_rlc_sn[7:0], view_rlc_sn[15:8], 6'b100000, view_rlc_sn[17:16]};
-    else
-      rlc_header = {8'h00, view_rlc_sn[7:0], 4'b1000, view_rlc_sn[11:8]};
-  end
-
-  always_comb begin
-    if (view_pdcp_sn18)
-      pdcp_header = {p0_pdcp_sn[7:0], p0_pdcp_sn[15:8], 6'b100000, p0_pdcp_sn[17:16]};
-    else
-      pdcp_header = {8'h00, p0_pdcp_sn[7:0], 4'b1000, p0_pdcp_sn[11:8]};
-  end
-
-  assign header  = view_rlc_sn18 ? {pdcp_header, rlc_header} : {8'h00, pdcp_header, rlc_header[15:0]};
-  assign pdcp_sn = view_pdcp_sn18 ? p0_pdcp_sn : {6'd0, p0_pdcp_sn[11:0]};
-
-  // PDU length, with the sums formed ahead of the header size
-  logic [13:0] pdu_length;
-
-  always_comb begin
-    case (header_extra)
-      2'd0:    pdu_length = p0_length + 14'd4;
-      2'd1:    pdu_length = p0_length + 14'd5;
-      default: pdu_length = p0_length + 14'd6;
-    endcase
-  end
-
-  // SDU state, loaded when the first beat is judged
-  logic            sdu_drop_q;
-  logic            sdu_extra_q;
-  logic [1:0]      sdu_header_extra_q;
-  logic [7:0]      sdu_ring_base_q;
-  logic [7:0]      sdu_ring_size_q;
-  logic [CH_W-1:0] sdu_channel_q;
-  logic [9:0]      sdu_desc_index_q;
-  logic [60:0]     sdu_word_q;
+  assign view_own  = alloc_valid & (alloc_channel == p0_channel);
+  assign view_late = alloc_q & (alloc_channel_q == p0_channel);
+  assign view_kept = alloc_q & (view_channel_q == p0_channel);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sdu_drop_q         <= 1'b1;
-      sdu_extra_q        <= 1'b0;
-      sdu_header_extra_q <= '0;
-      sdu_ring_base_q    <= '0;
-      sdu_ring_size_q    <= '0;
-      sdu_channel_q      <= '0;
-      sdu_desc_index_q   <= '0;
-      sdu_word_q         <= '0;
-    end else if (judge) begin
-      sdu_drop_q         <= ~admit;
-      sdu_extra_q        <= extra_line;
-      sdu_header_extra_q <= header_extra;
-      sdu_ring_base_q    <= view_ring_base;
-      sdu_ring_size_q    <= view_ring_size;
-      sdu_channel_q      <= p0_channel;
-      sdu_desc_index_q   <= {view_desc_base, 3'b000} + view_desc_tail;
-      sdu_word_q         <= {view_rlc_sn, pdcp_sn, pdu_length, view_ring_tail};
+      seen_enable     <= 1'b0;
+      seen_pdcp_sn18  <= 1'b0;
+      seen_rlc_sn18   <= 1'b0;
+      seen_ring_base  <= '0;
+      seen_ring_size  <= '0;
+      seen_desc_base  <= '0;
+      seen_desc_size  <= '0;
+      seen_ring_tail  <= '0;
+      seen_free_lines <= '0;
+      seen_desc_tail  <= '0;
+      seen_free_descs <= '0;
+      seen_rlc_sn     <= '0;
+    end else begin
+      seen_enable    <= view_enable;
+      seen_pdcp_sn18 <= view_pdcp_sn18;
+      seen_rlc_sn18  <= view_rlc_sn18;
+      seen_ring_base <= view_ring_base;
+      seen_ring_size <= view_ring_size;
+      seen_desc_base <= view_desc_base;
+      seen_desc_size <= view_desc_size;
+      if (view_own) begin
+        seen_ring_tail  <= after_ring_tail;
+        seen_free_lines <= after_free_lines;
+        seen_desc_tail  <= after_desc_tail;
+        seen_free_descs <= after_free_descs;
+        seen_rlc_sn     <= after_rlc_sn;
+      end else if (view_late) begin
+        seen_ring_tail  <= after_ring_tail_q;
+        seen_free_lines <= after_free_lines_q;
+        seen_desc_tail  <= after_desc_tail_q;
+        seen_free_descs <= after_free_descs_q;
+        seen_rlc_sn     <= after_rlc_sn_q;
+      end else if (~view_kept) begin
+        seen_ring_tail  <= view_ring_tail;
+        seen_free_lines <= view_free_lines;
+        seen_desc_tail  <= view_desc_tail;
+        seen_free_descs <= view_free_descs;
+        seen_rlc_sn     <= view_rlc_sn;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      after_ring_tail_q  <= '0;
+      after_free_lines_q <= '0;
+      after_desc_tail_q  <= '0;
+      after_free_descs_q <= '0;
+      after_rlc_sn_q     <= '0;
+      alloc_q            <= 1'b0;
+      alloc_channel_q    <= '0;
+      view_channel_q     <= '0;
+    end else begin
+      after_ring_tail_q  <= after_ring_tail;
+      after_free_lines_q <= after_free_lines;
+      after_desc_tail_q  <= after_desc_tail;
+      after_free_descs_q <= after_free_descs;
+      after_rlc_sn_q     <= after_rlc_sn;
+      alloc_q            <= alloc_valid;
+      alloc_channel_q    <= alloc_channel;
+      view_channel_q     <= p0_channel;
+    end
+  end
+
+  // First-beat values of the beat register, from the length alone
+  logic [10:0]     p0_lines_short;
+  logic [10:0]     p0_lines_long;
+  logic [2:0]      p0_tail_over;
+  logic            p0_length_ok;
+  logic            p0_channel_ok;
+  logic [1:0]      view_header_extra;
+  logic            view_extra_line;
+
+  assign p0_lines_short  = {1'b0, p0_length[13:4]} + 11'd1;
+  assign p0_lines_long   = {1'b0, p0_length[13:4]} + 11'd2;
+  assign p0_length_ok    = (p0_length != 14'd0) & (p0_length <= MAX_LENGTH);
+  assign p0_channel_ok   = 32'(p0_channel) < NUM_CHANNELS;
+
+  // Bit e: the length's last bytes and a header of 4 + e bytes pass 16
+  assign p0_tail_over[0] = p0_length[3:0] > 4'd12;
+  assign p0_tail_over[1] = p0_length[3:0] > 4'd11;
+  assign p0_tail_over[2] = p0_length[3:0] > 4'd10;
+
+  // The extra line of the first beat entering the beat register, for open_q
+  assign view_header_extra = {1'b0, view_rlc_sn18} + {1'b0, view_pdcp_sn18};
+  assign view_extra_line   = (p0_length[3:0] == 4'd0) | (view_header_extra[1] ? p0_tail_over[2] : p0_tail_over[view_header_extra[0]]);
+
   // Beat register
   logic            p1_valid;
-  logic            p1_drop;
+  logic            p1_judge;
   logic            p1_last;
   logic            p1_extra_phase;
   logic [127:0]    p1_data;
+  logic [CH_W-1:0] p1_channel;
+  logic [13:0]     p1_length;
+  logic [17:0]     p1_pdcp_sn;
+  logic [10:0]     p1_lines_short;
+  logic [10:0]     p1_lines_long;
+  logic [2:0]      p1_tail_over;
+  logic            p1_low_zero;
+  logic            p1_length_ok;
+  logic            p1_channel_ok;
   logic            line_pending;
   logic            queue_room;
   logic            push;
   logic            p1_done;
   logic            p1_free;
+  logic            sdu_drop;
+  logic            sdu_extra;
 
-  assign line_pending = p1_last & sdu_extra_q & ~p1_extra_phase;
-  assign push         = p1_valid & ~p1_drop & queue_room;
-  assign p1_done      = p1_valid & (p1_drop | queue_room & ~line_pending);
+  assign line_pending = p1_last & sdu_extra & ~p1_extra_phase;
+  assign push         = p1_valid & ~sdu_drop & queue_room;
+  assign p1_done      = p1_valid & (sdu_drop | queue_room & ~line_pending);
   assign p1_free      = ~p1_valid | p1_done;
   assign p0_advance   = p0_valid & ~p0_config & p1_free;
   assign p0_free      = ~p0_valid | p0_advance | config_sent & cfg_ready;
@@ -302,19 +404,21 @@ module ulpa_ingress #(
   always_ff @(posedge clk) begin
     if (rst) begin
       p1_valid       <= 1'b0;
-      p1_drop        <= 1'b1;
+      p1_judge       <= 1'b0;
       p1_last        <= 1'b0;
       p1_extra_phase <= 1'b0;
-    end else if (p0_advance) begin
-      p1_valid       <= 1'b1;
-      p1_drop        <= p0_first ? ~admit : sdu_drop_q;
-      p1_last        <= p0_last;
-      p1_extra_phase <= 1'b0;
-    end else if (p1_done) begin
-      p1_valid       <= 1'b0;
-      p1_extra_phase <= 1'b0;
-    end else if (push & line_pending) begin
-      p1_extra_phase <= 1'b1;
+    end else begin
+      p1_judge <= p0_advance & p0_first;
+      if (p0_advance) begin
+        p1_valid       <= 1'b1;
+        p1_last        <= p0_last;
+        p1_extra_phase <= 1'b0;
+      end else if (p1_done) begin
+        p1_valid       <= 1'b0;
+        p1_extra_phase <= 1'b0;
+      end else if (push & line_pending) begin
+        p1_extra_phase <= 1'b1;
+      end
     end
   end
 
@@ -326,33 +430,173 @@ module ulpa_ingress #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p1_channel     <= '0;
+      p1_length      <= '0;
+      p1_pdcp_sn     <= '0;
+      p1_lines_short <= '0;
+      p1_lines_long  <= '0;
+      p1_tail_over   <= '0;
+      p1_low_zero    <= 1'b0;
+      p1_length_ok   <= 1'b0;
+      p1_channel_ok  <= 1'b0;
+    end else if (p0_advance & p0_first) begin
+      p1_channel     <= p0_channel;
+      p1_length      <= p0_length;
+      p1_pdcp_sn     <= p0_pdcp_sn;
+      p1_lines_short <= p0_lines_short;
+      p1_lines_long  <= p0_lines_long;
+      p1_tail_over   <= p0_tail_over;
+      p1_low_zero    <= p0_length[3:0] == 4'd0;
+      p1_length_ok   <= p0_length_ok;
+      p1_channel_ok  <= p0_channel_ok;
+    end
+  end
+
+  // Judgment, in the first cycle of a first beat in the beat register.
+  // Both line counts come from the length alone, so the channel's SN sizes
+  // only pick one, and every sum with them is formed for both.
+  logic [1:0]  header_extra;
+  logic        tail_over;
+  logic        extra_line;
+  logic [10:0] lines;
+  logic [12:0] room_short;
+  logic [12:0] room_long;
+  logic        lines_fit;
+  logic        admit;
+
+  assign header_extra = {1'b0, seen_rlc_sn18} + {1'b0, seen_pdcp_sn18};
+  assign tail_over    = header_extra[1] ? p1_tail_over[2] : p1_tail_over[header_extra[0]];
+  assign extra_line   = p1_low_zero | tail_over;
+  assign lines        = tail_over ? p1_lines_long : p1_lines_short;
+  assign room_short   = {1'b0, seen_free_lines} - {2'b00, p1_lines_short};
+  assign room_long    = {1'b0, seen_free_lines} - {2'b00, p1_lines_long};
+  assign lines_fit    = tail_over ? ({1'b0, p1_lines_short} < seen_free_lines) : ({1'b0, p1_lines_short} <= seen_free_lines);
+  assign admit        = p1_channel_ok & seen_enable & p1_length_ok & lines_fit & (seen_free_descs != 11'd0);
+
+  assign alloc_valid   = p1_judge & admit;
+  assign alloc_channel = p1_channel;
+  assign alloc_lines   = lines;
+  assign drop_valid    = p1_judge & p1_channel_ok & ~admit;
+  assign drop_channel  = p1_channel;
+  assign drop_lines    = lines;
+
+  // Channel state after this SDU's allocation
+  assign after_ring_tail  = tail_over ? ring_add(seen_ring_tail, p1_lines_long, {1'b0, seen_ring_size, 3'b000})
+                          : ring_add(seen_ring_tail, p1_lines_short, {1'b0, seen_ring_size, 3'b000});
+  assign after_free_lines = tail_over ? room_long[11:0] : room_short[11:0];
+  assign after_desc_tail  = desc_add(seen_desc_tail, 10'd1, {1'b0, seen_desc_size, 3'b000});
+  assign after_free_descs = seen_free_descs - 11'd1;
+  assign after_rlc_sn     = seen_rlc_sn18 ? seen_rlc_sn + 18'd1 : {6'd0, seen_rlc_sn[11:0] + 12'd1};
+
+  // Header bytes, byte 0 in the low bits
+  logic [23:0] rlc_header;
+  logic [23:0] pdcp_header;
+  logic [47:0] header;
+  logic [17:0] pdcp_sn;
+
+  always_comb begin
+    if (seen_rlc_sn18)
+      rlc_header = {seen_rlc_sn[7:0], seen_rlc_sn[15:8], 6'b100000, seen_rlc_sn[17:16]};
+    else
+      rlc_header = {8'h00, seen_rlc_sn[7:0], 4'b1000, seen_rlc_sn[11:8]};
+  end
+
+  always_comb begin
+    if (seen_pdcp_sn18)
+      pdcp_header = {p1_pdcp_sn[7:0], p1_pdcp_sn[15:8], 6'b100000, p1_pdcp_sn[17:16]};
+    else
+      pdcp_header = {8'h00, p1_pdcp_sn[7:0], 4'b1000, p1_pdcp_sn[11:8]};
+  end
+
+  assign header  = seen_rlc_sn18 ? {pdcp_header, rlc_header} : {8'h00, pdcp_header, rlc_header[15:0]};
+  assign pdcp_sn = seen_pdcp_sn18 ? p1_pdcp_sn : {6'd0, p1_pdcp_sn[11:0]};
+
+  // PDU length, with the sums formed ahead of the header size
+  logic [13:0] pdu_length;
+
+  always_comb begin
+    case (header_extra)
+      2'd0:    pdu_length = p1_length + 14'd4;
+      2'd1:    pdu_length = p1_length + 14'd5;
+      default: pdu_length = p1_length + 14'd6;
+    endcase
+  end
+
+  // SDU state. The judging cycle uses the new values directly, and the
+  // registers keep them for the SDU's later beats.
+  logic            sdu_drop_q;
+  logic            sdu_extra_q;
+  logic [1:0]      sdu_header_extra_q;
+  logic [7:0]      sdu_ring_base_q;
+  logic [7:0]      sdu_ring_size_q;
+  logic [9:0]      sdu_desc_index_q;
+  logic [60:0]     sdu_word_q;
+  logic [1:0]      sdu_header_extra;
+  logic [7:0]      sdu_ring_base;
+  logic [7:0]      sdu_ring_size;
+  logic [9:0]      sdu_desc_index;
+  logic [60:0]     sdu_word;
+
+  assign sdu_drop         = p1_judge ? ~admit : sdu_drop_q;
+  assign sdu_extra        = p1_judge ? extra_line : sdu_extra_q;
+  assign sdu_header_extra = p1_judge ? header_extra : sdu_header_extra_q;
+  assign sdu_ring_base    = p1_judge ? seen_ring_base : sdu_ring_base_q;
+  assign sdu_ring_size    = p1_judge ? seen_ring_size : sdu_ring_size_q;
+  assign sdu_desc_index   = p1_judge ? {seen_desc_base, 3'b000} + seen_desc_tail : sdu_desc_index_q;
+  assign sdu_word         = p1_judge ? {seen_rlc_sn, pdcp_sn, pdu_length, seen_ring_tail} : sdu_word_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sdu_drop_q         <= 1'b1;
+      sdu_extra_q        <= 1'b0;
+      sdu_header_extra_q <= '0;
+      sdu_ring_base_q    <= '0;
+      sdu_ring_size_q    <= '0;
+      sdu_desc_index_q   <= '0;
+      sdu_word_q         <= '0;
+    end else begin
+      sdu_drop_q         <= sdu_drop;
+      sdu_extra_q        <= sdu_extra;
+      sdu_header_extra_q <= sdu_header_extra;
+      sdu_ring_base_q    <= sdu_ring_base;
+      sdu_ring_size_q    <= sdu_ring_size;
+      sdu_desc_index_q   <= sdu_desc_index;
+      sdu_word_q         <= sdu_word;
+    end
+  end
+
   // Header shift. The front bytes are the headers for a first line and the
   // top of the previous beat for every other line.
   logic [47:0]  front_q;
+  logic [47:0]  front;
   logic [47:0]  tail;
   logic [127:0] line_data;
 
+  assign front = p1_judge ? header : front_q;
+
   always_comb begin
-    line_data[31:0] = front_q[31:0];
-    case (sdu_header_extra_q)
+    line_data[31:0] = front[31:0];
+    case (sdu_header_extra)
       2'd0: begin
         line_data[47:32]  = p1_data[15:0];
         line_data[127:48] = p1_data[95:16];
       end
       2'd1: begin
-        line_data[39:32]  = front_q[39:32];
+        line_data[39:32]  = front[39:32];
         line_data[47:40]  = p1_data[7:0];
         line_data[127:48] = p1_data[87:8];
       end
       default: begin
-        line_data[47:32]  = front_q[47:32];
+        line_data[47:32]  = front[47:32];
         line_data[127:48] = p1_data[79:0];
       end
     endcase
   end
 
   always_comb begin
-    case (sdu_header_extra_q)
+    case (sdu_header_extra)
       2'd0:    tail = {p1_data[127:112], p1_data[127:96]};
       2'd1:    tail = {p1_data[127:120], p1_data[127:88]};
       default: tail = p1_data[127:80];
@@ -362,35 +606,39 @@ module ulpa_ingress #(
   always_ff @(posedge clk) begin
     if (rst) begin
       front_q <= '0;
-    end else if (judge) begin
-      front_q <= header;
     end else if (push & ~p1_extra_phase) begin
       front_q <= tail;
+    end else begin
+      front_q <= front;
     end
   end
 
   // Ring position of the next line
   logic [10:0] line_q;
   logic [10:0] global_line_q;
+  logic [10:0] line;
+  logic [10:0] global_line;
   logic [10:0] line_next;
   logic        line_wrap;
 
-  assign line_next = line_q + 11'd1;
-  assign line_wrap = line_next == {sdu_ring_size_q, 3'b000};
+  assign line        = p1_judge ? seen_ring_tail : line_q;
+  assign global_line = p1_judge ? {seen_ring_base, 3'b000} + seen_ring_tail : global_line_q;
+  assign line_next   = line + 11'd1;
+  assign line_wrap   = line_next == {sdu_ring_size, 3'b000};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       line_q        <= '0;
       global_line_q <= '0;
-    end else if (judge) begin
-      line_q        <= view_ring_tail;
-      global_line_q <= {view_ring_base, 3'b000} + view_ring_tail;
     end else if (push & line_wrap) begin
       line_q        <= '0;
-      global_line_q <= {sdu_ring_base_q, 3'b000};
+      global_line_q <= {sdu_ring_base, 3'b000};
     end else if (push) begin
       line_q        <= line_next;
-      global_line_q <= global_line_q + 11'd1;
+      global_line_q <= global_line + 11'd1;
+    end else begin
+      line_q        <= line;
+      global_line_q <= global_line;
     end
   end
 
@@ -438,11 +686,11 @@ module ulpa_ingress #(
       end
     end else if (push) begin
       queue_data[queue_tail]       <= line_data;
-      queue_line[queue_tail]       <= global_line_q;
-      queue_last[queue_tail]       <= p1_last & (~sdu_extra_q | p1_extra_phase);
-      queue_channel[queue_tail]    <= sdu_channel_q;
-      queue_desc_index[queue_tail] <= sdu_desc_index_q;
-      queue_word[queue_tail]       <= sdu_word_q;
+      queue_line[queue_tail]       <= global_line;
+      queue_last[queue_tail]       <= p1_last & (~sdu_extra | p1_extra_phase);
+      queue_channel[queue_tail]    <= p1_channel;
+      queue_desc_index[queue_tail] <= sdu_desc_index;
+      queue_word[queue_tail]       <= sdu_word;
     end
   end
 
@@ -478,10 +726,10 @@ module ulpa_ingress #(
 
   // Readiness for the next cycle. The pin register must be free in any cycle
   // in which open_q is high, so we work out the next state of both stages.
-  // A dropped first beat is counted as one that writes, which only costs a
-  // cycle when the queue is full.
+  // A first beat is counted as one that writes, which only costs a cycle
+  // when the queue is full.
   logic [1:0] queue_count_next;
-  logic       p0_valid_next;
+  logic       p0_held;
   logic       p0_config_next;
   logic       p1_valid_next;
   logic       p1_drop_next;
@@ -489,23 +737,19 @@ module ulpa_ingress #(
   logic       p1_phase_next;
   logic       extra_next;
   logic       p1_done_next;
+  logic       p1_free_next;
 
   assign queue_count_next = queue_count + {1'b0, push} - {1'b0, pop};
-  assign p0_valid_next    = beat_take | p0_valid & ~p0_free;
+  assign p0_held          = p0_valid & ~p0_free;
   assign p0_config_next   = open_q ? config_beat : p0_config;
   assign p1_valid_next    = p0_advance | p1_valid & ~p1_done;
-  assign p1_drop_next     = p0_advance ? ~p0_first & sdu_drop_q : p1_drop;
+  assign p1_drop_next     = p0_advance ? ~p0_first & sdu_drop : sdu_drop;
   assign p1_last_next     = p0_advance ? p0_last : p1_last;
   assign p1_phase_next    = ~p0_advance & (p1_extra_phase | push & line_pending);
-  assign extra_next       = judge ? extra_line : sdu_extra_q;
+  assign extra_next       = p0_advance & p0_first ? view_extra_line : sdu_extra;
   assign p1_done_next     = p1_drop_next | (queue_count_next != 2'd2) & ~(p1_last_next & extra_next & ~p1_phase_next);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      open_q <= 1'b1;
-    end else begin
-      open_q <= ~p0_valid_next | ~p0_config_next & (~p1_valid_next | p1_done_next);
-    end
-  end
+  assign p1_free_next     = ~p1_valid_next | p1_done_next;
+  assign open_taken       = ~config_beat & p1_free_next;
+  assign open_held        = ~p0_held | ~p0_config_next & p1_free_next;
 
 endmodule
