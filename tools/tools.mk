@@ -105,3 +105,63 @@ $(EQUIV_DIR)/placed/passed: $(PLACED_NETLIST) $(REFERENCE_DIR)/$(TOP)_functional
 	  --remove-port scan_out --constant scan_en=0 --hints $(SYNTH_DIR)/stages
 	$(call run_equivalence,$(@D))
 	@touch $@
+
+# Project simulations
+# The kit's cell models come in RVT only; the LVT and SLVT cells have the
+# same functions, so their models are the RVT ones renamed.
+PLATFORM_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+RVT_MODELS := $(wildcard $(PLATFORM_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+PHYSICAL_MODELS := $(PLATFORM_VERILOG)/stdcell/empty.v
+SIM_DIR := build/$(TOP)/sim
+CELL_MODELS := $(SIM_DIR)/cells.v
+
+$(CELL_MODELS): $(RVT_MODELS) $(PHYSICAL_MODELS)
+	@mkdir -p $(@D)
+	@cat $(RVT_MODELS) > $@.new
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(RVT_MODELS) >> $@.new
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(RVT_MODELS) >> $@.new
+	@cat $(PHYSICAL_MODELS) >> $@.new
+	@mv $@.new $@
+
+SIM_RUN := $(SIMULATOR) sim --timescale 1ns/1ps --seed 1 -nospecify
+
+.PHONY: xcheck xcheck-fault scan-sim scan-sim-fault
+
+# Four-state check of the RTL
+xcheck: $(CELL_MODELS)
+	@mkdir -p $(SIM_DIR)
+	@$(SIM_RUN) $(PLATFORM_VERILOG)/fakeram_256x64.v $(CELL_MODELS) $(RTL_FILES) tests/ulpa_xcheck_tb.sv \
+	  --top ulpa_xcheck_tb > $(SIM_DIR)/xcheck.log 2>&1 || true
+	@grep '^XCHECK' $(SIM_DIR)/xcheck.log | tail -n 3
+	@grep -q '^XCHECK PASS' $(SIM_DIR)/xcheck.log
+
+# The same check on a copy with the reset synchronizer broken must fail
+xcheck-fault: $(CELL_MODELS)
+	@rm -rf $(SIM_DIR)/fault && mkdir -p $(SIM_DIR)/fault
+	@cp --parents $(RTL_FILES) tests/ulpa_xcheck_tb.sv tests/faults/no_reset.patch $(SIM_DIR)/fault/
+	@cd $(SIM_DIR)/fault && patch -s -p1 < tests/faults/no_reset.patch
+	@cd $(SIM_DIR)/fault && $(SIM_RUN) $(PLATFORM_VERILOG)/fakeram_256x64.v $(abspath $(CELL_MODELS)) $(RTL_FILES) \
+	  tests/ulpa_xcheck_tb.sv --top ulpa_xcheck_tb > xcheck.log 2>&1 || true
+	@grep '^XCHECK' $(SIM_DIR)/fault/xcheck.log | tail -n 1
+	@if grep -q '^XCHECK PASS' $(SIM_DIR)/fault/xcheck.log; then echo "xcheck-fault: the broken reset passed"; exit 1; fi
+	@grep -q '^XCHECK FAIL' $(SIM_DIR)/fault/xcheck.log
+
+# Scan shift through every chain of the placed netlist
+SCAN_NETLIST ?= $(LAYOUT_DIR)/2_place.v
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+
+scan-sim: $(CELL_MODELS)
+	@mkdir -p $(SIM_DIR)
+	@$(SIM_RUN) $(PLATFORM_VERILOG)/fakeram_256x64.v $(CELL_MODELS) $(SCAN_NETLIST) tests/ulpa_scan_tb.sv \
+	  --top ulpa_scan_tb $$(awk '$$1 == "chain" { printf "+chain%d=%d ", $$2, $$4 }' $(SCAN_CHAINS)) \
+	  > $(SIM_DIR)/scan.log 2>&1 || true
+	@grep '^SCAN' $(SIM_DIR)/scan.log | tail -n 18
+	@grep -q '^SCAN PASS' $(SIM_DIR)/scan.log
+
+# With chain 0 given one flop short, the shift must show mismatches
+scan-sim-fault: $(CELL_MODELS)
+	@mkdir -p $(SIM_DIR)
+	@$(SIM_RUN) $(PLATFORM_VERILOG)/fakeram_256x64.v $(CELL_MODELS) $(SCAN_NETLIST) tests/ulpa_scan_tb.sv \
+	  --top ulpa_scan_tb $$(awk '$$1 == "chain" { printf "+chain%d=%d ", $$2, $$4 - ($$2 == 0) }' $(SCAN_CHAINS)) \
+	  > $(SIM_DIR)/scan_fault.log 2>&1 || true
+	@grep '^SCAN FAIL' $(SIM_DIR)/scan_fault.log || { echo "scan-sim-fault: a wrong chain length passed"; exit 1; }
