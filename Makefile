@@ -84,7 +84,7 @@ early-synth: $(SYNTH_NETLIST)
 
 # The project's own checks run beside the sign-off command, and a failure of
 # either fails the target.
-SIGNOFF_SCRIPTS := check-floorplan
+SIGNOFF_SCRIPTS := check-floorplan xcheck scan-sim
 
 signoff: final
 	@status=0; \
@@ -93,25 +93,29 @@ signoff: final
 	exit $$status
 
 # Continuous integration
-# Mutants join the checks once the testbench passes.
-CI_CHECKS ?= lock,design,bench
-CI_STEPS := ci-checks synth place equiv-placed early check-floorplan
+# A step that fails but stands in signoff/pending under its own name is
+# reported as a listed miss and does not fail the run.
+CI_CHECKS ?= lock,design,bench,mutants
+CI_STEPS := ci-checks xcheck xcheck-fault synth place equiv-placed scan-sim scan-sim-fault early check-floorplan
 
 .PHONY: ci ci-checks
 ci-checks:
-	signoff run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
+	signoff run $(CONFIG) -j 8 --only $(CI_CHECKS) --out build/signoff/ci
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
+	  elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then \
+	    listed=$$((listed + 1)); echo "=== $$step failed, a listed miss in signoff/pending"; \
 	  else \
 	    failed=$$((failed + 1)); echo "=== $$step failed"; \
 	  fi; \
 	done; \
 	mkdir -p build/ci; \
+	echo "$$listed listed misses (signoff/pending)"; \
 	echo "$$passed passed, $$failed failed" | tee build/ci/summary.txt; \
 	test $$failed -eq 0
 

@@ -9,14 +9,14 @@ import re
 import sys
 
 # Targets and tolerances
-# Core chains hold about 850 flops each and the grant chain about 90. The
-# margins cover any channel count from 24 to 32.
+# With 24 channels the core chains hold about 1,450 flops each and the grant
+# chain about 110 (the plan, section Test).
 UTILIZATION_TOLERANCE = 3.0
 EDGE_TOLERANCE = 0.05
-CORE_CHAIN_LENGTH = 850
-GRANT_CHAIN_LENGTH = 90
-CORE_CHAIN_TOLERANCE = 0.25
-GRANT_CHAIN_TOLERANCE = 0.30
+CORE_CHAIN_LENGTH = 1450
+GRANT_CHAIN_LENGTH = 110
+CORE_CHAIN_TOLERANCE = 0.15
+GRANT_CHAIN_TOLERANCE = 0.20
 TAP_REACH = 30.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 

@@ -460,8 +460,10 @@ Status packets
 A status packet has ``NUM_CHANNELS / 2 + 2`` beats with ``pdu_kind = 1``,
 ``pdu_empty = 0``, ``pdu_first`` on its first beat and ``pdu_last`` on its
 last. One is sent after every grant has been trimmed, and one for every
-status request; requests that arrive while one is waiting are merged into
-it. Every field is sampled when its beat is sent.
+status request. A request that arrives while a packet is waiting for its
+first beat is merged into that packet. A grant of 0 bytes is not trimmed
+and brings no packet. Every field is sampled in the cycle its beat enters
+the output register, or later up to its transfer.
 
 .. list-table:: Beat 0: buffer status
    :header-rows: 1
@@ -543,7 +545,13 @@ Resets
 ------
 
 Each reset pin is synchronized in its own domain; a domain is in reset from
-two of its clock edges after the pin falls to two edges after it rises.
+two of its clock edges after the pin falls to two edges after it rises. A
+reset pin must stay low for at least 16 cycles of its own clock, with both
+clocks running, because the grant FIFO clears both of its sides through a
+request and acknowledge handshake across the two domains. The FIFO takes no
+grant until that handshake ends: after a grant reset of 16 cycles or more
+it has ended when the grant domain leaves reset, and after a core reset it
+ends about 12 ``clk_grant`` cycles after the core domain leaves reset.
 
 **Core reset alone.** All core-domain state returns to its reset value:
 every channel is disabled with zero geometry, staged PDUs are lost, and the
@@ -562,7 +570,8 @@ not reset: a grant being trimmed or sent completes.
 
 In both cases the block accepts a transfer on the first cycle after its
 domain leaves reset: an SDU or configuration beat after a core reset, a
-grant after a grant reset.
+grant after a grant reset. Grants sampled while the grant FIFO finishes its
+clear after a core reset are lost, like grants during a reset.
 
 Test mode
 ---------

@@ -20,8 +20,8 @@ A grant of 600 bytes that finds it at the head of the highest-priority
 channel takes a segment of 600 - 3 - 3 = 594 bytes (a 3-byte MAC subheader
 and the RLC header), and the next grant sends the rest with an SO field.
 
-The block is built flat on ASAP7 at 1.0 GHz, with about 52,000 cells and
-twenty fakeram_256x64 macros. What the ports show is specified in the
+The block is built flat on ASAP7 at 1.0 GHz, with about 99,000 cells (the
+estimate was 52,000) and twenty fakeram_256x64 macros. What the ports show is specified in the
 interface specification, and the unit boundaries with their signals and
 latency edges in the unit interfaces document. Both are binding, and this
 plan gives the sizes, reasons and physical design behind them.
@@ -92,12 +92,15 @@ Sizing
 ------
 
 The channel count ``NUM_CHANNELS`` sets most of the flop count, because the
-context holds a few hundred bits per channel. It is 32 as planned, and 24
-to 32 are allowed. We set it after the first synthesis. It stays at 32
-unless the synthesized cell area, taken through scan, spares and 24% growth,
-exceeds the 11,000 um2 of the floorplan below, and then it falls in steps
-of two until it fits. It must be even, because the status packet carries
-two channels a beat (``NUM_CHANNELS / 2 + 2`` beats, 18 at 32 channels).
+context holds a few hundred bits per channel. 24 to 32 are allowed, and it
+is set from the first synthesis to the value whose cell count comes nearest
+the estimate of 52,000. That synthesis gave 99,230 cells at 24 channels,
+110,617 at 28 and 117,344 at 32 (about 2,260 cells and 455 flops a
+channel, on a fixed part of about 45,000 cells), so ``NUM_CHANNELS`` is 24.
+Every count is near twice the estimate, and the rest of the plan is sized
+from the measured figure, not the estimate. The count must be even, because
+the status packet carries two channels a beat (``NUM_CHANNELS / 2 + 2``
+beats, 14 at 24 channels).
 Throughput and the grant latency do not depend on it. ``sdu_channel`` keeps
 its five bits, and a channel number at or above ``NUM_CHANNELS`` reads as
 disabled.
@@ -240,19 +243,19 @@ Area and outline
 Item                   Derivation                                          Area (um2)
 =====================  ==================================================  ====================
 Macros                 20 x 16.72 x 42.0 um                                14,045
-Cells, synthesis       52,000 x 0.15 um2                                   7,800
-Scan                   about 12,800 flops x 0.07 um2 (SDFHx1 over          900
-                       DFFHQNx1)
-Spares                 120 groups x 1.6 um2                                190
-Growth to routing      8 to 24% of 8,890 um2, as designs on this kit show  710 to 2,130
-Cells, routed          synthesis, scan and spares, plus growth             9,600 to 11,000
+Cells, synthesis       24 channels, measured                               14,400
+Growth to placement    scan flops, taps, spares and repair, 23% as placed  3,300
+                       at 32 channels
+Cells, placed          synthesis and growth                                17,700
 =====================  ==================================================  ====================
 
-At 52% utilization of the core, counting cells, taps and macros, the core
-needs (14,045 + 11,000) / 0.52 = 48,200 um2. A rectangle near 2:1 gives the
-trial outline of 300 x 160 um (48,000 um2, 1.9:1), which is 49 to 52% full
-over the growth range. The outline is fixed at RTL freeze from the cell area
-measured after routing in the first full pass.
+The macros' own placement area is 13,760 um2 in the layout's count. At 52%
+utilization of the core, counting cells, taps and macros, the core needs
+(13,760 + 17,700) / 0.52 = 60,500 um2. A rectangle near 2:1 gives the trial
+outline of 348 x 174 um (60,550 um2). The estimate of 52,000 cells would
+have given 300 x 160 um; the design did not come out at that size, and we
+neither padded nor cut it. The outline is fixed at RTL freeze from the cell
+area measured after routing in the first full pass.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -363,13 +366,15 @@ Test
 ----
 
 There are 16 scan chains, shifted at 100 MHz in the ``shift`` mode. Chains
-never mix clocks, and none ends on the first stage of a synchronizer.
+never mix clocks, and none ends on the first stage of a synchronizer. With
+24 channels the core domain has about 21,700 flops, so each core chain holds
+about 1,450.
 
 =========  =============  ===============
 Chains     Clock          Flops per chain
 =========  =============  ===============
-0 to 14    ``clk_core``   about 850
-15         ``clk_grant``  about 90
+0 to 14    ``clk_core``   about 1,450
+15         ``clk_grant``  about 110
 =========  =============  ===============
 
 The scan flops are SDFH cells, whose only output is QN, so a chain inverts
