@@ -482,6 +482,7 @@ module ulpa_trimmer #(
   } fetch_t;
 
   fetch_t          fetch_pipe [3];
+  logic            fetch_arrive;
   logic            fetch_return;
 
   // Decision queue and window
@@ -827,30 +828,28 @@ module ulpa_trimmer #(
     end
   end
 
-  // The rank search result is registered before it is turned into a
-  // channel for the queue.
-  logic [NC-1:0]   prod_pick;
-  logic            prod_pick_round2;
+  // The rank search result is turned into a channel before it is
+  // registered. The order changes only while a sort runs, and the reload
+  // after every sort drops what the producer handed out meanwhile.
   logic [CH_W-1:0] prod_pick_rank;
+  logic [CH_W-1:0] prod_pick_channel;
 
-  assign prod_pick_rank    = encode(prod_pick);
-  assign prod_next.channel = order[prod_pick_rank];
-  assign prod_next.select  = NC'(1) << prod_next.channel;
-  assign prod_next.rank    = prod_pick_rank;
-  assign prod_next.round2  = prod_pick_round2;
+  assign prod_pick_rank    = encode(prod_onehot);
+  assign prod_pick_channel = order[prod_pick_rank];
   assign prod_push         = prod_ready & ~next_valid[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      prod_ready       <= 1'b0;
-      prod_pick        <= '0;
-      prod_pick_round2 <= 1'b0;
+      prod_ready <= 1'b0;
+      prod_next  <= '0;
     end else if (restart | finish_exit) begin
       prod_ready <= 1'b0;
     end else if (prod_issue) begin
-      prod_ready       <= 1'b1;
-      prod_pick        <= prod_onehot;
-      prod_pick_round2 <= prod_round2;
+      prod_ready        <= 1'b1;
+      prod_next.select  <= NC'(1) << prod_pick_channel;
+      prod_next.channel <= prod_pick_channel;
+      prod_next.rank    <= prod_pick_rank;
+      prod_next.round2  <= prod_round2;
     end else if (prod_push) begin
       prod_ready <= 1'b0;
     end
@@ -914,7 +913,7 @@ module ulpa_trimmer #(
         armed_round2 <= armed_round2 | merge_round2;
       end
       if (prod_issue) begin
-        prod_last <= encode(prod_onehot);
+        prod_last <= prod_pick_rank;
       end
 
       // Queue of channels to read
@@ -935,7 +934,13 @@ module ulpa_trimmer #(
 
   // Remaining-byte loop
 
+  // R less the total of the head entry is kept in a register beside R, so
+  // a take in a running grant is decided by its sign alone, and R itself
+  // only ever loads a finished value. The first decision of a grant
+  // compares the grant with the head entry.
   logic [17:0] r_in;
+  logic [18:0] margin;
+  logic [17:0] r_hold;
   logic        decide;
   logic        fits;
   logic        cut_fits;
@@ -946,11 +951,12 @@ module ulpa_trimmer #(
   logic        more;
 
   assign r_in     = idle ? g_bytes : remaining;
+  assign r_hold   = start ? g_bytes : remaining;
   assign decide   = (start | (state == RUN)) & visit & cur_valid & cmd_room;
-  assign fits     = r_in >= {4'd0, cur.total};
+  assign fits     = idle ? (g_bytes >= {4'd0, cur.total}) : ~margin[18];
   assign cut_fits = r_in >= {15'd0, cur.header} + 18'd3;
   assign cut_long = r_in > 18'd257;
-  assign r_take   = r_in - {4'd0, cur.total};
+  assign r_take   = idle ? g_bytes - {4'd0, cur.total} : margin[17:0];
   assign bj_left  = $signed(visit_bj) > $signed({11'd0, cur.size});
   assign more     = visit_left > 10'd1;
 
@@ -967,15 +973,14 @@ module ulpa_trimmer #(
 
   assign visit_empties = leave & ~more;
 
+  // A cut leaves R as it was; the end command after it pads nothing
   always_ff @(posedge clk) begin
     if (rst) begin
       remaining <= '0;
     end else if (take) begin
       remaining <= r_take;
-    end else if (cut) begin
-      remaining <= '0;
-    end else if (start) begin
-      remaining <= g_bytes;
+    end else begin
+      remaining <= r_hold;
     end
   end
 
@@ -1049,12 +1054,91 @@ module ulpa_trimmer #(
 
   assign read_index  = {2'b00, visit_head_low} + read_pos[3:0];
   assign head_index  = {2'b00, visit_head_low};
-  assign push_bypass = fetch_return & (known <= read_pos) & (read_pos < fetch_pipe[2].to);
+  assign push_bypass = fetch_arrive & (known <= read_pos) & (read_pos < fetch_pipe[2].to);
   assign push_len    = push_bypass ? drd_words[64*read_index[1:0]+11 +: 14] : window[read_index];
   assign push_ready  = visit & ((known > read_pos) | push_bypass) & ~((read_pos == '0) & (visit_so != '0));
   assign fix_ready   = visit & ~cur_valid & (head_pos == '0) & (known != '0) & (visit_so != '0);
   assign push_entry  = make_entry(push_len, 14'd0, visit_sn18);
   assign fix_entry  = make_entry(window[head_index], visit_so, visit_sn18);
+
+  // Next state of the queue, for a take and for none. The take chooses
+  // last, and the margin follows the new head.
+  typedef struct packed {
+    logic       cur_valid;
+    logic       nxt_valid;
+    entry_t     cur;
+    entry_t     nxt;
+    logic [9:0] head_pos;
+    logic [9:0] read_pos;
+  } queue_t;
+
+  queue_t       queue_now;
+  queue_t [1:0] queue_next;
+  logic         stay_if_take;
+  logic         switch_if_take;
+
+  assign stay_if_take   = more & (visit_round2 | bj_left | cont_ok);
+  assign switch_if_take = ~stay_if_take & slot_valid & ~slot_empty;
+
+  assign queue_now.cur_valid = cur_valid;
+  assign queue_now.nxt_valid = nxt_valid;
+  assign queue_now.cur       = cur;
+  assign queue_now.nxt       = nxt;
+  assign queue_now.head_pos  = head_pos;
+  assign queue_now.read_pos  = read_pos;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      logic   to_slot;
+      logic   ends;
+      logic   moves;
+      queue_t q;
+      to_slot = (t == 1) ? switch_if_take : promote;
+      ends    = (t == 1) & ~stay_if_take & ~switch_if_take;
+      moves   = (t == 1) & stay_if_take;
+      q       = queue_now;
+      if (restart | finish_exit | ends) begin
+        q.cur_valid = 1'b0;
+        q.nxt_valid = 1'b0;
+      end else if (to_slot) begin
+        q.cur_valid = slot_first_ok;
+        q.nxt_valid = slot.table_count > 3'd1;
+        q.cur       = slot_first;
+        q.nxt       = slot_second;
+        q.head_pos  = '0;
+        q.read_pos  = slot_read_pos;
+      end else if (visit) begin
+        if (~cur_valid) begin
+          if (fix_ready) begin
+            q.cur_valid = 1'b1;
+            q.cur       = fix_entry;
+          end else if (push_ready & ~((head_pos == '0) & (visit_so != '0))) begin
+            q.cur_valid = 1'b1;
+            q.cur       = push_entry;
+            q.read_pos  = read_pos + 10'd1;
+          end
+        end else if (moves) begin
+          q.head_pos = head_pos + 10'd1;
+          if (nxt_valid) begin
+            q.cur       = nxt;
+            q.nxt_valid = push_ready;
+            q.nxt       = push_entry;
+          end else begin
+            q.cur_valid = push_ready;
+            q.cur       = push_entry;
+          end
+          if (push_ready) begin
+            q.read_pos = read_pos + 10'd1;
+          end
+        end else if (~nxt_valid & push_ready) begin
+          q.nxt_valid = 1'b1;
+          q.nxt       = push_entry;
+          q.read_pos  = read_pos + 10'd1;
+        end
+      end
+      queue_next[t] = q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1064,44 +1148,13 @@ module ulpa_trimmer #(
       nxt       <= '0;
       head_pos  <= '0;
       read_pos  <= '0;
-    end else if (restart | finish_exit | (leave & ~switch_in)) begin
-      cur_valid <= 1'b0;
-      nxt_valid <= 1'b0;
-    end else if (switch_in) begin
-      cur_valid <= slot_first_ok;
-      nxt_valid <= slot.table_count > 3'd1;
-      cur       <= slot_first;
-      nxt       <= slot_second;
-      head_pos  <= '0;
-      read_pos  <= slot_read_pos;
-    end else if (visit) begin
-      if (~cur_valid) begin
-        if (fix_ready) begin
-          cur_valid <= 1'b1;
-          cur       <= fix_entry;
-        end else if (push_ready & ~((head_pos == '0) & (visit_so != '0))) begin
-          cur_valid <= 1'b1;
-          cur       <= push_entry;
-          read_pos  <= read_pos + 10'd1;
-        end
-      end else if (stay) begin
-        head_pos <= head_pos + 10'd1;
-        if (nxt_valid) begin
-          cur       <= nxt;
-          nxt_valid <= push_ready;
-          nxt       <= push_entry;
-        end else begin
-          cur_valid <= push_ready;
-          cur       <= push_entry;
-        end
-        if (push_ready) begin
-          read_pos <= read_pos + 10'd1;
-        end
-      end else if (~nxt_valid & push_ready) begin
-        nxt_valid <= 1'b1;
-        nxt       <= push_entry;
-        read_pos  <= read_pos + 10'd1;
-      end
+      margin    <= '0;
+    end else if (take) begin
+      {cur_valid, nxt_valid, cur, nxt, head_pos, read_pos} <= queue_next[1];
+      margin <= {1'b0, r_take} - {5'd0, queue_next[1].cur.total};
+    end else begin
+      {cur_valid, nxt_valid, cur, nxt, head_pos, read_pos} <= queue_next[0];
+      margin <= {1'b0, r_hold} - {5'd0, queue_next[0].cur.total};
     end
   end
 
@@ -1306,8 +1359,10 @@ module ulpa_trimmer #(
     end
   end
 
-  assign fetch_return = fetch_pipe[2].valid & drd_words_valid & visit & ~switch_in
-                      & (fetch_pipe[2].tag == visit_tag);
+  // The queue reads a return only while the visit goes on, so it takes it
+  // before the switch is known.
+  assign fetch_arrive = fetch_pipe[2].valid & drd_words_valid & visit & (fetch_pipe[2].tag == visit_tag);
+  assign fetch_return = fetch_arrive & ~switch_in;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1527,7 +1582,7 @@ module ulpa_trimmer #(
   assign cmd_new_line = cur.segment ? visit_data_line : visit_line;
   assign cmd_new_byte = cur.segment ? visit_data_byte : {1'b0, rlc_size};
   assign cmd_new_end  = stop | (state == FINISH);
-  assign cmd_new_pad  = (state == FINISH) ? remaining : r_in;
+  assign cmd_new_pad  = (state != FINISH) ? r_in : cut_done ? 18'd0 : remaining;
   assign cmd_new_push = take | cut | stop | ((state == FINISH) & end_pending & cmd_room);
 
   // Output register with one more entry behind it. A decision needs the
