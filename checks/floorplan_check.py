@@ -401,8 +401,8 @@ def check_chains(chains, netlist, settings):
         if cell.startswith("SDFH"):
             scan_flops.add(name)
             si_loads.setdefault(pins.get("SI"), []).append(name)
-        elif re.match(r"(BUF|HB|INV)", cell) and "A" in pins and "Y" in pins:
-            inverting = 1 if cell.startswith("INV") else 0
+        elif re.match(r"(BUF|HB|INV|CKINV)", cell) and "A" in pins and "Y" in pins:
+            inverting = 1 if "INV" in cell else 0
             buffer_loads.setdefault(pins["A"], []).append((pins["Y"], inverting))
             driver_input[pins["Y"]] = (pins["A"], inverting)
         elif cell.startswith("ICG") and "GCLK" in pins:

@@ -251,11 +251,13 @@ Cells, placed          synthesis and growth                                17,70
 
 The macros' own placement area is 13,760 um2 in the layout's count. At 52%
 utilization of the core, counting cells, taps and macros, the core needs
-(13,760 + 17,700) / 0.52 = 60,500 um2. A rectangle near 2:1 gives the trial
-outline of 348 x 174 um (60,550 um2). The estimate of 52,000 cells would
-have given 300 x 160 um; the design did not come out at that size, and we
-neither padded nor cut it. The outline is fixed at RTL freeze from the cell
-area measured after routing in the first full pass.
+(13,760 + 17,700) / 0.52 = 60,500 um2, which gave a first trial outline of
+348 x 174 um. Placement there measured 32,850 um2 of cells, taps and
+macros (55.3%), so the trial outline is now 358 x 180 um: a core of
+355.8 x 177.8 um = 63,280 um2, 51.9% full. The estimate of 52,000 cells
+would have given 300 x 160 um; the design did not come out at that size,
+and we neither padded nor cut it. The outline is fixed at RTL freeze from
+the cell area measured after routing in the first full pass.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -41,17 +41,21 @@ Configuration packets go to ``ulpa_config`` over ``cfg_valid``,
 ``cfg_channel``, ``cfg_data`` and ``cfg_ready`` (a valid/ready pair). Ingress
 takes no further beat until the packet has been taken.
 
-Channel view. Ingress drives ``view_channel`` from a register (the channel of
-the SDU whose first beat it is judging). ``ulpa_context`` answers in the same
-cycle, combinationally from its flops, with that channel's ``view_*`` fields.
-``view_free_lines`` and ``view_free_descs`` already subtract what is
-allocated and not released. ``view_ring_tail`` and ``view_desc_tail`` are the
-ring-relative positions of the next line and descriptor to allocate, and
+Channel view. Ingress drives ``view_channel`` from its pin register (the
+channel of the SDU whose first beat it holds). ``ulpa_context`` answers
+combinationally from its flops with that channel's ``view_*`` fields, and
+ingress registers the answer and judges the SDU a cycle later, from its beat
+register. ``view_free_lines`` and ``view_free_descs`` already subtract what
+is allocated and not released. ``view_ring_tail`` and ``view_desc_tail`` are
+the ring-relative positions of the next line and descriptor to allocate, and
 ``view_rlc_sn`` the RLC SN of the next stored PDU. A channel number at or
-above ``NUM_CHANNELS`` reads as disabled.
+above ``NUM_CHANNELS`` reads as disabled. Because the registered view can
+miss an allocation of the last two cycles, ingress keeps its own tails, free
+counts and RLC SN for back-to-back SDUs of one channel and uses them in
+place of the view.
 
-Events, each a one-cycle pulse that the context applies at the next edge, so
-that the view of the following cycle already shows it:
+Events are one-cycle pulses. The context registers each one and applies it
+at the following edge, so it shows in the view two cycles after the pulse:
 
 * ``alloc_valid``, ``alloc_channel``, ``alloc_lines``: an admitted SDU. The
   context advances the ring tail by ``alloc_lines`` (modulo the ring size),
@@ -62,9 +66,9 @@ that the view of the following cycle already shows it:
   and one descriptor to both the allocated and the released totals.
 * ``pub_valid``, ``pub_channel``, ``pub_length``, ``pub_line``,
   ``pub_rlc_sn``: a PDU whose last line staging has accepted. Ingress
-  writes its descriptor (``dwr_*``) in the same cycle. The context makes it
-  visible to grants from the next cycle on and adds ``pub_length`` to the
-  buffered bytes. Publishes come in allocation order, at most one a cycle.
+  writes its descriptor (``dwr_*``) in the same cycle. The trimmer and the
+  descriptor fetches see it two cycles after the pulse, and the context
+  adds ``pub_length`` to the buffered bytes. Publishes come in allocation order, at most one a cycle.
 
 Staging writes: ``wr_valid``, ``wr_line`` (global), ``wr_data``, and
 ``wr_accept``, which staging drives combinationally and which is low when an

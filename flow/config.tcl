@@ -65,11 +65,10 @@ set vertical_pin_layer M5
 
 # Outline
 # A trial outline until the cell area after routing fixes it. With 24
-# channels synthesis gives 14,400 um2 of cells, and placement grew 32
-# channels by 23% (scan, taps, spares, repair), so cells and macros take
-# about 17,700 + 13,760 um2, which at 52% needs about 60,500 um2 of core.
-set die_width [setting DIE_WIDTH 348.0]
-set die_height [setting DIE_HEIGHT 174.0]
+# channels placement holds 32,850 um2 of cells, taps and macros, which at 52%
+# needs about 63,200 um2 of core.
+set die_width [setting DIE_WIDTH 358.0]
+set die_height [setting DIE_HEIGHT 180.0]
 set core_margin 1.08
 set target_utilization 52
 
