@@ -67,6 +67,7 @@ module ulpa_tb;
   logic [17:0]  grant_bytes_d;
   bit           core_reset_hold = 1'b1;
   bit           grant_reset_hold = 1'b1;
+  logic         test_mode_d = 1'b0;
 
   ulpa dut (
     .clk_core    (clk_core),
@@ -249,6 +250,7 @@ module ulpa_tb;
   longint    gdrop_low;
   int        gdrop_last_seen;
   int        grants_lost_in_reset;
+  bit        fifo_loss_certain;
   int        grants_surviving;
   int        latency_max;
   int        latency_max_plain;
@@ -624,14 +626,17 @@ module ulpa_tb;
 
       if (mac_ready_now > mac_beats_now) begin
         bit long_subpdus;
+        int padding_at;
         observed_subpdu_t list[$];
         model.parse(mac_bytes, list);
         long_subpdus = 1;
+        padding_at = 0;
         foreach (list[i]) begin
           int end_at;
           end_at = (i + 1 < list.size()) ? list[i + 1].offset : -1;
           if (end_at < 0) begin
             end_at = list[i].offset + list[i].length + ((mac_bytes[list[i].offset] & 8'h40) ? 3 : 2);
+            padding_at = end_at;
           end
           if (end_at - list[i].offset < 16)
             long_subpdus = 0;
@@ -639,8 +644,9 @@ module ulpa_tb;
         if (long_subpdus) begin
           bubble_pdus++;
           if (check_bubbles)
-            fail($sformatf("MAC PDU of %0d bytes with subPDUs of 16 bytes or more took %0d ready cycles for %0d beats",
-                           size, mac_ready_now, mac_beats_now));
+            fail($sformatf("MAC PDU of %0d bytes with %0d subPDUs of 16 bytes or more and %0d bytes of padding took %0d ready cycles for %0d beats",
+                           size, list.size(), size - padding_at, mac_ready_now, mac_beats_now));
+          show_trace(0);
         end
       end
     endfunction
@@ -795,11 +801,20 @@ module ulpa_tb;
       pin_low = !rst_grant_n;
       grant_sync2 = grant_sync1;
       grant_sync1 = pin_low;
+      if (test_mode === 1'b1)
+        in_reset = pin_low;
       if (in_reset && !grant_resetting) begin
         grant_resetting = 1;
         foreach (pending_grants[i])
           if (!(i == 0 && mac_active))
             pending_grants[i].may_drop_reset = 1;
+
+        // The bench held the trimmer in the oldest grant, so the rest wait in the FIFO
+        if (fifo_loss_certain)
+          while (pending_grants.size() > 1) begin
+            grants_lost_in_reset++;
+            void'(pending_grants.pop_back());
+          end
       end
       if (!in_reset && grant_resetting) begin
         grant_resetting = 0;
@@ -1299,6 +1314,8 @@ module ulpa_tb;
       plan_t wide;
       plan_t slow;
       int bins_hit;
+      int held;
+      int plain_before;
       channel_list(3, list);
       fast = basic_plan(list[0], 16, 8);
       fast.level = 0;
@@ -1371,6 +1388,43 @@ module ulpa_tb;
                latency_count, bins_hit, latency_max_plain, latency_max_status);
       if (bins_hit < 10)
         fail($sformatf("grant phases covered only %0d of 10 bins of a core period", bins_hit));
+
+      // A core reset while a grant is being trimmed, then grants on each of
+      // the lowest channels
+      held = fast.channel;
+      plain_before = latency_max_plain;
+      latency_max_plain = 0;
+      for (int round = 0; round < 4; round++) begin
+        plan_t p;
+        fill('{held}, 10, 1, 40);
+        wait_idle("latency reset fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        pdu_ready_percent = 0;
+        push_grant(2000);
+        while (grant_queue.size() > 0 || grant_presenting)
+          tick();
+        tick(10 + 5 * round);
+        core_reset_pulse(4);
+        pdu_ready_percent = 100;
+        tick(30);
+        p = basic_plan(round, 16, 8);
+        p.level = 0;
+        p.pbr = 2000;
+        p.bucket = 20000;
+        configure_channel(p);
+        wait_sdu_queue();
+        held = round;
+        repeat (3) begin
+          void'(send_sdu(held, pick(1, 300)));
+          wait_idle("latency after reset refill");
+          tick(int'(PUBLISH_MARGIN) + 20);
+          push_grant(pick(8, 400), 0, -1, 1);
+          wait_idle("latency after reset grant");
+        end
+      end
+      $display("latency: largest %0d after a core reset during trimming", latency_max_plain);
+      if (plain_before > latency_max_plain)
+        latency_max_plain = plain_before;
       $display("FIGURE grant_latency_cycles %0d", latency_max);
     endtask
 
@@ -1503,6 +1557,54 @@ module ulpa_tb;
       tick(int'(PUBLISH_MARGIN) + 4);
       push_grant(200);
       checkpoint("third core reset");
+
+      // Resets in the middle of a grant being trimmed, each followed by grants
+      // on fresh channels that the model checks exactly
+      for (int round = 0; round < 4; round++) begin
+        core_reset_pulse(4);
+        pdu_ready_percent = 100;
+        tick(20);
+        for (int i = 0; i < 6; i++)
+          configure_channel(basic_plan(list[i], 16, 8));
+        wait_sdu_queue();
+        fill(list[0:5], 10, 1, 50);
+        wait_idle("trimming reset fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        pdu_ready_percent = (round % 2 == 0) ? 0 : 40;
+        push_grant(pick(1500, 3000));
+        while (grant_queue.size() > 0 || grant_presenting)
+          tick();
+        tick(12 + 9 * round);
+        core_reset_pulse(3 + round);
+        pdu_ready_percent = 100;
+        tick(20);
+        for (int i = 0; i < 6; i++) begin
+          plan_t p;
+          p = basic_plan(list[i], 16, 8);
+          if (i == round) begin
+            p.level = 0;
+            p.pbr = 60000;
+            p.bucket = 600000;
+          end else begin
+            p.level = pick(1, 15);
+          end
+          configure_channel(p);
+        end
+        wait_sdu_queue();
+        tick(30);
+        if (round % 2 == 0) begin
+          push_grant(pick(5, 100));
+          wait_idle("empty grant after a trimming reset");
+        end
+        fill(list[round:round], 10, 1, 40);
+        fill(list[0:5], 2, 1, 300);
+        wait_idle("after a trimming reset fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        push_grant(pick(1200, 2000));
+        repeat (2)
+          push_grant(pick(30, 1200));
+        checkpoint("after a reset during trimming");
+      end
     endtask
 
     // Reset of the grant domain alone
@@ -1571,6 +1673,44 @@ module ulpa_tb;
       if (gdrop_counted != drops_before)
         fail("grant drops counted across the grant reset changed");
 
+      // Reset with the trimmer held in a grant of many short PDUs by a stalled
+      // encoder: the grants behind it wait in the FIFO and are lost, as are
+      // the grants presented during the reset
+      for (int round = 0; round < 2; round++) begin
+        fill(list, 10, 10, 70);
+        wait_idle("grant reset short fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        pdu_ready_percent = 0;
+        push_grant(4000);
+        while (grant_queue.size() > 0 || grant_presenting)
+          tick();
+        tick(60);
+        push_grant(410 + round, 1);
+        push_grant(520 + round, 1);
+        while (grant_queue.size() > 0 || grant_presenting)
+          tick();
+        grant_tick(6);
+        fifo_loss_certain = 1;
+        grant_reset_hold = 1;
+        @(negedge clk_grant);
+        #(grant_half / 2.0 + 0.001);
+        grant_tick(4);
+        push_grant(630 + round);
+        push_grant(740 + round, 3);
+        grant_tick(14);
+        grant_reset_hold = 0;
+        @(negedge clk_grant);
+        #(grant_half / 2.0 + 0.001);
+        grant_tick(3);
+        fifo_loss_certain = 0;
+        if (pending_grants.size() != 1 || pending_grants[0].bytes != 4000)
+          fail("bench fault: the grants behind the held grant were not all in the FIFO at the grant reset");
+        push_grant(850 + round);
+        grant_tick(4);
+        pdu_ready_percent = 100;
+        checkpoint("grants in the FIFO at a grant reset");
+      end
+
       // A second burst adds to the count that status already showed
       fill(list, 6, 40, 400);
       wait_idle("second burst fill");
@@ -1582,6 +1722,38 @@ module ulpa_tb;
       checkpoint("second burst");
       if (gdrop_counted == drops_before)
         fail("no grant of the second burst found the FIFO full");
+
+      // Test mode with scan idle and every channel empty: the grant-domain
+      // reset follows its pin, so a grant on the first edge with the pin low
+      // is lost and one on the first edge after it rises is taken
+      for (int round = 0; round < 8; round++) begin
+        bit left;
+        left = 0;
+        foreach (list[i])
+          if (model.channel[list[i]].pdus.size() > 0)
+            left = 1;
+        if (!left)
+          break;
+        push_grant(20000);
+        wait_idle("test mode drain");
+      end
+      test_mode_d = 1;
+      tick(4);
+      for (int round = 0; round < 2; round++) begin
+        grant_reset_hold = 1;
+        @(negedge clk_grant);
+        #(grant_half / 2.0 + 0.001);
+        push_grant(33 + round);
+        grant_tick(18);
+        grant_reset_hold = 0;
+        @(negedge clk_grant);
+        #(grant_half / 2.0 + 0.001);
+        push_grant(44 + round);
+        grant_tick(4);
+        checkpoint("grant reset in test mode");
+      end
+      test_mode_d = 0;
+      tick(4);
     endtask
 
     task run_overflow();
@@ -1760,14 +1932,139 @@ module ulpa_tb;
         push_grant(pick(5, 300));
         wait_idle("short tiny grant");
       end
-      check_bubbles = 1;
       push_grant(4000);
       wait_idle("short drain");
+
+      // Grants that are all padding, or whose padding starts on a beat
+      // boundary, back to back with MAC PDUs that carry data
+      check_bubbles = 1;
+      for (int round = 0; round < 24; round++) begin
+        int c;
+        int length;
+        c = list[pick(0, list.size() - 1)];
+        length = 16 * pick(1, 6) - 6;
+        repeat (pick(0, 4))
+          if (fits(c, length))
+            void'(send_sdu(c, length));
+        wait_idle("padding fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        pdu_ready_percent = (round % 3 == 0) ? 40 : 100;
+        for (int k = 0; k < 4; k++) begin
+          if (k == 2) begin
+            repeat (pick(0, 3))
+              if (fits(c, length))
+                void'(send_sdu(c, length));
+            tick(pick(0, 120));
+          end
+          case (pick(0, 3))
+            0: push_grant(16 * pick(1, 6));
+            1: push_grant(pick(1, 4));
+            2: push_grant(pick(5, 20));
+            default: push_grant(16 * pick(1, 6) + pick(1, 15));
+          endcase
+        end
+        wait_idle("padding grants");
+      end
+      check_bubbles = 1;
+      pdu_ready_percent = 100;
+      push_grant(4000);
+      wait_idle("short drain");
+    endtask
+
+    // Every channel at once: geometry of all channels before any is enabled,
+    // settings that differ on every channel, SNs near their wrap, and then a
+    // ring moved while the other channels are disabled and empty
+    task run_every_channel();
+      int units;
+      int descs;
+      int moved;
+      int sizes[CHANNEL_SLOTS];
+      units = 256 / (num_channels + 1);
+      descs = 128 / (num_channels + 1);
+      moved = pick(0, num_channels - 1);
+      for (int pass = 0; pass < 2; pass++) begin
+        plan_t p;
+
+        // Settings while disabled
+        for (int c = 0; c < num_channels; c++) begin
+          if (pass == 0) begin
+            p = basic_plan(c, units, descs);
+            p.sn_next = sn_mask(p.rlc_sn18) - pick(0, 12);
+          end else begin
+            p = plans[c];
+          end
+          p.level = pick(0, 15);
+          p.lcg = c % 8;
+          p.pbr = pick(20, 60);
+          p.bucket = p.pbr * pick(1, 2) + 3 * c + 1;
+          p.poll_pdu = 0;
+          p.poll_byte = 0;
+          if (pass == 0) begin
+            p.poll_pdu = pick(17, 24);
+          end else begin
+            sizes[c] = pick(21, 61);
+            if ((sizes[c] + pdcp_header_bytes(p.pdcp_sn18)) % 2 == 0)
+              sizes[c]++;
+            p.poll_byte = (sizes[c] + pdcp_header_bytes(p.pdcp_sn18)) * pick(3, 5);
+          end
+          plans[c] = p;
+          send_config(c, plan_settings(p, 0));
+        end
+
+        // Geometry of every channel, or of one channel alone
+        if (pass == 0) begin
+          for (int c = 0; c < num_channels; c++)
+            send_config(c, geometry_word(units * c, units, descs * c, descs, plans[c].sn_next));
+        end else begin
+          plans[moved].sn_next = (model.channel[moved].rlc_sn_next + 2048 + pick(0, 1000)) & sn_mask(plans[moved].rlc_sn18);
+          send_config(moved, geometry_word(units * num_channels, units, descs * num_channels, descs,
+                                           plans[moved].sn_next));
+        end
+
+        for (int c = 0; c < num_channels; c++)
+          send_config(c, plan_settings(plans[c], 1));
+        wait_sdu_queue();
+
+        // Rounds of short PDUs and grants, checked exactly
+        for (int round = 0; round < 10; round++) begin
+          for (int c = 0; c < num_channels; c++)
+            for (int k = model.channel[c].pdus.size(); k < 16; k++)
+              if (fits(c, 60))
+                void'(send_sdu(c, (pass == 0) ? pick(1, 20) : sizes[c]));
+          wait_idle("every channel fill");
+          tick(int'(PUBLISH_MARGIN) + 4);
+          repeat (3)
+            push_grant(pick(200, (pass == 0) ? 1400 : 1000));
+          if (round % 3 == 2)
+            checkpoint("every channel");
+          else
+            wait_idle("every channel grants");
+        end
+
+        // Drain and disable
+        for (int round = 0; round < 8; round++) begin
+          bit left;
+          left = 0;
+          for (int c = 0; c < num_channels; c++)
+            if (model.channel[c].pdus.size() > 0)
+              left = 1;
+          if (!left)
+            break;
+          push_grant(9000);
+          wait_idle("every channel drain");
+        end
+        for (int c = 0; c < num_channels; c++)
+          send_config(c, plan_settings(plans[c], 0));
+        checkpoint("every channel drained");
+      end
+      ring_cursor = 0;
+      desc_cursor = 0;
     endtask
 
     task run_config();
       int list[$];
       plan_t p;
+      run_every_channel();
       channel_list(8, list);
       foreach (list[i]) begin
         p = basic_plan(list[i], 16, 8);
@@ -2177,6 +2474,7 @@ module ulpa_tb;
     bench.drive_sdu();
     bench.drive_ks();
     bench.drive_pdu_ready();
+    test_mode = test_mode_d;
     sdu_valid = sdu_valid_d;
     sdu_data = sdu_data_d;
     sdu_first = sdu_first_d;
@@ -2277,6 +2575,7 @@ module ulpa_tb;
     gdrop_low = 0;
     gdrop_last_seen = 0;
     grants_lost_in_reset = 0;
+    fifo_loss_certain = 0;
     grants_surviving = 0;
     latency_max = 0;
     latency_max_plain = 0;
