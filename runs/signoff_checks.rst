@@ -35,6 +35,19 @@ sit in the context's per-channel selects (poll counters of channels 6 and
 the trimmer's reset values and the assembler's padding flag. Each needs a
 directed test. They stand in signoff/pending.
 
+M2: mutants with the directed tests
+-----------------------------------
+
+The same check on 02c05b0, after the config, reset and padding tests were
+added, 12 minutes with eight cores::
+
+    OPEN  mutants      1 of 2 items passed, 705 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The control draw passed with 19 of 20. Survivors: the assembler's padding
+flag, the trimmer's ``slot_full`` and visit reset values and ``choice_valid``
+on restart, and the grant FIFO's core-side flush (control).
+
 E1: early checks on the placed design
 -------------------------------------
 
