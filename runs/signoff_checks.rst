@@ -45,7 +45,7 @@ added, 12 minutes with eight cores::
             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
 The control draw passed with 19 of 20. Survivors: the assembler's padding
-flag, the trimmer's ``slot_full`` and visit reset values and ``choice_valid``
+flag, the trimmer's ``cfg_applied`` (set by a settings packet), the trimmer's ``slot_full`` and visit reset values and ``choice_valid``
 on restart, and the grant FIFO's core-side flush (control).
 
 E1: early checks on the placed design
