@@ -200,58 +200,65 @@ module ulpa_context #(
   // Event registers
   // Allocations, drops, publishes and releases are applied one cycle after
   // their pulse. Ingress raises its valids late in the cycle, so they are
-  // registered alone and the channel decode is registered beside them.
+  // registered alone and the channel decode is registered beside them; the
+  // reads of the channel's fields take the decode alone.
   // The trimmer follows publishes with the same delay.
-  logic          alloc_seen;
-  logic          drop_seen;
-  logic          rel_seen;
-  logic [NC-1:0] alloc_match;
-  logic [NC-1:0] drop_match;
-  logic [NC-1:0] rel_match;
-  logic [NC-1:0] alloc_sel;
-  logic [NC-1:0] drop_sel;
-  logic [NC-1:0] rel_sel;
-  logic [NC-1:0] pub_sel;
-  logic [10:0]   alloc_step;
-  logic [10:0]   drop_step;
-  logic [10:0]   rel_step;
-  logic [13:0]   pub_step;
-  logic          alloc_rel_match;
-  logic          drop_rel_match;
-  logic          alloc_rel_same;
-  logic          drop_rel_same;
+  logic            alloc_seen;
+  logic            drop_seen;
+  logic            rel_seen;
+  logic [NC-1:0]   alloc_match;
+  logic [NC-1:0]   drop_match;
+  logic [NC-1:0]   rel_match;
+  logic [NC-1:0]   alloc_sel;
+  logic [NC-1:0]   drop_sel;
+  logic [NC-1:0]   rel_sel;
+  logic [NC-1:0]   pub_sel;
+  logic            pub_seen;
+  logic [CH_W-1:0] pub_seen_channel;
+  logic [10:0]     alloc_step;
+  logic [10:0]     drop_step;
+  logic [10:0]     rel_step;
+  logic [13:0]     pub_step;
+  logic            alloc_rel_match;
+  logic            drop_rel_match;
+  logic            alloc_rel_same;
+  logic            drop_rel_same;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      alloc_seen      <= 1'b0;
-      drop_seen       <= 1'b0;
-      rel_seen        <= 1'b0;
-      alloc_match     <= '0;
-      drop_match      <= '0;
-      rel_match       <= '0;
-      pub_sel         <= '0;
-      alloc_step      <= '0;
-      drop_step       <= '0;
-      rel_step        <= '0;
-      pub_step        <= '0;
-      alloc_rel_match <= 1'b0;
-      drop_rel_match  <= 1'b0;
+      alloc_seen       <= 1'b0;
+      drop_seen        <= 1'b0;
+      rel_seen         <= 1'b0;
+      alloc_match      <= '0;
+      drop_match       <= '0;
+      rel_match        <= '0;
+      pub_sel          <= '0;
+      pub_seen         <= 1'b0;
+      pub_seen_channel <= '0;
+      alloc_step       <= '0;
+      drop_step        <= '0;
+      rel_step         <= '0;
+      pub_step         <= '0;
+      alloc_rel_match  <= 1'b0;
+      drop_rel_match   <= 1'b0;
     end else begin
-      alloc_seen <= alloc_valid;
-      drop_seen  <= drop_valid;
-      rel_seen   <= rel_valid;
+      alloc_seen       <= alloc_valid;
+      drop_seen        <= drop_valid;
+      rel_seen         <= rel_valid;
+      pub_seen         <= pub_valid;
+      pub_seen_channel <= pub_channel;
       for (int c = 0; c < NC; c++) begin
         alloc_match[c] <= alloc_channel == CH_W'(c);
         drop_match[c]  <= drop_channel == CH_W'(c);
         rel_match[c]   <= rel_channel == CH_W'(c);
         pub_sel[c]     <= pub_valid & (pub_channel == CH_W'(c));
       end
-      alloc_step      <= alloc_lines;
-      drop_step       <= drop_lines;
-      rel_step        <= rel_lines;
-      pub_step        <= pub_length;
-      alloc_rel_match <= alloc_channel == rel_channel;
-      drop_rel_match  <= drop_channel == rel_channel;
+      alloc_step       <= alloc_lines;
+      drop_step        <= drop_lines;
+      rel_step         <= rel_lines;
+      pub_step         <= pub_length;
+      alloc_rel_match  <= alloc_channel == rel_channel;
+      drop_rel_match   <= drop_channel == rel_channel;
     end
   end
 
@@ -278,6 +285,14 @@ module ulpa_context #(
     sum  = {2'b00, index} + {2'b00, step};
     over = sum - {1'b0, size};
     desc_add = over[11] ? sum[9:0] : over[9:0];
+  endfunction
+
+  // The descriptor after index, which is in the ring: it wraps only where
+  // the sum meets the size, so an equality stands in for the subtraction
+  function automatic logic [9:0] desc_next(input logic [9:0] index, input logic [6:0] size);
+    logic [10:0] sum;
+    sum       = {1'b0, index} + 11'd1;
+    desc_next = (sum == {1'b0, size, 3'b000}) ? 10'd0 : sum[9:0];
   endfunction
 
   // Emptiness and the grown bucket
@@ -341,14 +356,14 @@ module ulpa_context #(
   logic [9:0]  view_desc_tail_old;
   logic [10:0] view_free_descs_old;
   logic [17:0] view_rlc_sn_old;
-  logic [10:0] seen_ring_tail;
-  logic [11:0] seen_free_lines;
-  logic [9:0]  seen_desc_tail;
-  logic [10:0] seen_free_descs;
-  logic [17:0] seen_rlc_sn;
-  logic [7:0]  seen_ring_size;
-  logic [6:0]  seen_desc_size;
-  logic        seen_sn18;
+  logic [10:0]     seen_ring_tail;
+  logic [11:0]     seen_free_lines;
+  logic [9:0]      seen_desc_tail;
+  logic [10:0]     seen_free_descs;
+  logic [17:0]     seen_rlc_sn;
+  logic [7:0]      seen_ring_size;
+  logic [6:0]      seen_desc_size;
+  logic            seen_sn18;
   logic [CH_W-1:0] seen_channel;
 
   always_ff @(posedge clk) begin
@@ -379,8 +394,7 @@ module ulpa_context #(
   assign view_ring_tail  = view_pending ? ring_add(seen_ring_tail, alloc_step, {1'b0, seen_ring_size, 3'b000})
                          : view_ring_tail_old;
   assign view_free_lines = view_pending ? seen_free_lines - {1'b0, alloc_step} : view_free_lines_old;
-  assign view_desc_tail  = view_pending ? desc_add(seen_desc_tail, 10'd1, {1'b0, seen_desc_size, 3'b000})
-                         : view_desc_tail_old;
+  assign view_desc_tail  = view_pending ? desc_next(seen_desc_tail, seen_desc_size) : view_desc_tail_old;
   assign view_free_descs = view_pending ? seen_free_descs - 11'd1 : view_free_descs_old;
   assign view_rlc_sn     = ~view_pending ? view_rlc_sn_old
                          : seen_sn18     ? seen_rlc_sn + 18'd1
@@ -444,7 +458,7 @@ module ulpa_context #(
   end
 
   assign alloc_tail_next      = ring_add(alloc_tail, alloc_step, {1'b0, alloc_ring_size, 3'b000});
-  assign alloc_desc_tail_next = desc_add(alloc_desc_tail, 10'd1, {1'b0, alloc_desc_size, 3'b000});
+  assign alloc_desc_tail_next = desc_next(alloc_desc_tail, alloc_desc_size);
   assign alloc_sn_next        = alloc_sn18 ? alloc_sn + 18'd1 : {6'd0, alloc_sn[11:0] + 12'd1};
 
   // Free lines and descriptors: allocation takes, release gives back
@@ -465,8 +479,8 @@ module ulpa_context #(
     for (int c = 0; c < NC; c++) begin
       alloc_free_lines |= free_lines[c] & {12{alloc_match[c]}};
       alloc_free_descs |= free_descs[c] & {11{alloc_match[c]}};
-      rel_free_lines   |= free_lines[c] & {12{rel_sel[c]}};
-      rel_free_descs   |= free_descs[c] & {11{rel_sel[c]}};
+      rel_free_lines   |= free_lines[c] & {12{rel_match[c]}};
+      rel_free_descs   |= free_descs[c] & {11{rel_match[c]}};
     end
   end
 
@@ -494,11 +508,11 @@ module ulpa_context #(
     rel_released_lines  = '0;
     rel_released_descs  = '0;
     for (int c = 0; c < NC; c++) begin
-      drop_released_lines |= released_lines[c] & {16{drop_sel[c]}};
-      drop_released_descs |= released_descs[c] & {16{drop_sel[c]}};
-      drop_count          |= drops[c] & {12{drop_sel[c]}};
-      rel_released_lines  |= released_lines[c] & {16{rel_sel[c]}};
-      rel_released_descs  |= released_descs[c] & {16{rel_sel[c]}};
+      drop_released_lines |= released_lines[c] & {16{drop_match[c]}};
+      drop_released_descs |= released_descs[c] & {16{drop_match[c]}};
+      drop_count          |= drops[c] & {12{drop_match[c]}};
+      rel_released_lines  |= released_lines[c] & {16{rel_match[c]}};
+      rel_released_descs  |= released_descs[c] & {16{rel_match[c]}};
     end
   end
 
@@ -579,7 +593,7 @@ module ulpa_context #(
       set_lcg_old  |= lcg[c] & {3{set_sel[c]}};
       set_buffered |= buffered[c] & {16{set_sel[c]}};
     end
-    if ((pub_sel & set_sel) != '0) begin
+    if (pub_seen & set_valid & (pub_seen_channel == set_channel)) begin
       pub_lcg = set_lcg;
     end
   end
@@ -914,26 +928,66 @@ module ulpa_context #(
 
   assign bj_floor = ($signed(commit_bj) < -25'sd1048576) ? 21'h100000 : commit_bj[20:0];
 
+  // Geometry packets
+  // A packet is judged in the cycle of its pulse and applied at the next
+  // edge from registers, so that the emptiness compare does not reach the
+  // loads of a whole channel. A disabled, empty channel sees no other change
+  // in between, and the next packet applies two edges later at the soonest.
+  logic [NC-1:0] geo_apply;
+  logic [7:0]    geo_ring_base_q;
+  logic [7:0]    geo_ring_size_q;
+  logic [6:0]    geo_desc_base_q;
+  logic [6:0]    geo_desc_size_q;
+  logic [17:0]   geo_rlc_sn_next_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      geo_apply         <= '0;
+      geo_ring_base_q   <= '0;
+      geo_ring_size_q   <= '0;
+      geo_desc_base_q   <= '0;
+      geo_desc_size_q   <= '0;
+      geo_rlc_sn_next_q <= '0;
+    end else begin
+      geo_apply         <= geo_sel & ~enable & empty;
+      geo_ring_base_q   <= geo_ring_base;
+      geo_ring_size_q   <= geo_ring_size;
+      geo_desc_base_q   <= geo_desc_base;
+      geo_desc_size_q   <= geo_desc_size;
+      geo_rlc_sn_next_q <= geo_rlc_sn_next;
+    end
+  end
+
   // Channel registers
+  // Each channel takes its reset through a register of its own, which cuts
+  // the reset net into small trees. The channel's registers hold their reset
+  // values from the first reset edge on, and nothing reaches them in the
+  // first cycle after the reset, so the edge of delay does not show.
   for (genvar c = 0; c < NC; c++) begin : g_channel
+    logic channel_rst;
     logic set_clk;
     logic geo_clk;
-    logic geo_apply;
 
-    assign geo_apply = geo_sel[c] & ~enable[c] & empty[c];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        channel_rst <= 1'b1;
+      end else begin
+        channel_rst <= 1'b0;
+      end
+    end
 
     // Settings and geometry change rarely, so each group has its own gate.
     // The reset opens every gate.
     ulpa_clock_gate u_set_gate (
       .clk     (clk),
-      .enable  (set_sel[c] | rst),
+      .enable  (set_sel[c] | channel_rst),
       .scan_en (scan_en),
       .gclk    (set_clk)
     );
 
     ulpa_clock_gate u_geo_gate (
       .clk     (clk),
-      .enable  (geo_apply | rst),
+      .enable  (geo_apply[c] | channel_rst),
       .scan_en (scan_en),
       .gclk    (geo_clk)
     );
@@ -951,7 +1005,7 @@ module ulpa_context #(
     logic [19:0] poll_byte_q;
 
     always_ff @(posedge set_clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         enable_q      <= 1'b0;
         pdcp_sn18_q   <= 1'b0;
         rlc_sn18_q    <= 1'b0;
@@ -996,16 +1050,16 @@ module ulpa_context #(
     logic [6:0] desc_size_q;
 
     always_ff @(posedge geo_clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         ring_base_q <= '0;
         ring_size_q <= '0;
         desc_base_q <= '0;
         desc_size_q <= '0;
-      end else if (geo_apply) begin
-        ring_base_q <= geo_ring_base;
-        ring_size_q <= geo_ring_size;
-        desc_base_q <= geo_desc_base;
-        desc_size_q <= geo_desc_size;
+      end else if (geo_apply[c]) begin
+        ring_base_q <= geo_ring_base_q;
+        ring_size_q <= geo_ring_size_q;
+        desc_base_q <= geo_desc_base_q;
+        desc_size_q <= geo_desc_size_q;
       end
     end
 
@@ -1016,14 +1070,14 @@ module ulpa_context #(
 
     // Allocation side
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         ring_tail[c] <= '0;
         desc_tail[c] <= '0;
         rlc_sn[c]    <= '0;
-      end else if (geo_apply) begin
+      end else if (geo_apply[c]) begin
         ring_tail[c] <= '0;
         desc_tail[c] <= '0;
-        rlc_sn[c]    <= rlc_sn18[c] ? geo_rlc_sn_next : {6'd0, geo_rlc_sn_next[11:0]};
+        rlc_sn[c]    <= rlc_sn18[c] ? geo_rlc_sn_next_q : {6'd0, geo_rlc_sn_next_q[11:0]};
       end else if (alloc_sel[c]) begin
         ring_tail[c] <= alloc_tail_next;
         desc_tail[c] <= alloc_desc_tail_next;
@@ -1032,12 +1086,12 @@ module ulpa_context #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         free_lines[c] <= '0;
         free_descs[c] <= '0;
-      end else if (geo_apply) begin
-        free_lines[c] <= {1'b0, geo_ring_size, 3'b000};
-        free_descs[c] <= {1'b0, geo_desc_size, 3'b000};
+      end else if (geo_apply[c]) begin
+        free_lines[c] <= {1'b0, geo_ring_size_q, 3'b000};
+        free_descs[c] <= {1'b0, geo_desc_size_q, 3'b000};
       end else if (alloc_sel[c]) begin
         free_lines[c] <= alloc_free_lines_next;
         free_descs[c] <= alloc_free_descs_next;
@@ -1049,7 +1103,7 @@ module ulpa_context #(
 
     // Running totals
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         released_lines[c] <= '0;
         released_descs[c] <= '0;
       end else if (drop_sel[c]) begin
@@ -1062,7 +1116,7 @@ module ulpa_context #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         drops[c] <= '0;
       end else if (drop_sel[c]) begin
         drops[c] <= drop_count + 12'd1;
@@ -1071,9 +1125,9 @@ module ulpa_context #(
 
     // Staged PDUs and buffered bytes
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         staged[c] <= '0;
-      end else if (geo_apply) begin
+      end else if (geo_apply[c]) begin
         staged[c] <= '0;
       end else if (pub_sel[c]) begin
         staged[c] <= pub_staged_next;
@@ -1083,9 +1137,9 @@ module ulpa_context #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         buffered[c] <= '0;
-      end else if (geo_apply) begin
+      end else if (geo_apply[c]) begin
         buffered[c] <= '0;
       end else if (pub_sel[c]) begin
         buffered[c] <= pub_buffered_next;
@@ -1100,9 +1154,9 @@ module ulpa_context #(
     assign table_hit = table_return & table_sel[c];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         table_count[c] <= '0;
-      end else if (geo_apply) begin
+      end else if (geo_apply[c]) begin
         table_count[c] <= '0;
       end else if (table_hit) begin
         table_count[c] <= table_count_return;
@@ -1115,7 +1169,7 @@ module ulpa_context #(
 
     for (genvar k = 0; k < 4; k++) begin : g_slot
       always_ff @(posedge clk) begin
-        if (rst) begin
+        if (channel_rst) begin
           table_len[c][k] <= '0;
         end else if (table_hit & table_fill[k]) begin
           table_len[c][k] <= drd_words[64*k+24:64*k+11];
@@ -1127,16 +1181,16 @@ module ulpa_context #(
 
     // Head PDU, bucket and polling: the trimmer's commits
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         head_line[c]       <= '0;
         head_sn[c]         <= '0;
         so[c]              <= '0;
         desc_head[c]       <= '0;
         poll_pdu_count[c]  <= '0;
         poll_byte_count[c] <= '0;
-      end else if (geo_apply) begin
+      end else if (geo_apply[c]) begin
         head_line[c]       <= '0;
-        head_sn[c]         <= rlc_sn18[c] ? geo_rlc_sn_next : {6'd0, geo_rlc_sn_next[11:0]};
+        head_sn[c]         <= rlc_sn18[c] ? geo_rlc_sn_next_q : {6'd0, geo_rlc_sn_next_q[11:0]};
         so[c]              <= '0;
         desc_head[c]       <= '0;
         poll_pdu_count[c]  <= '0;
@@ -1152,7 +1206,7 @@ module ulpa_context #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         polled_sn[c] <= '0;
       end else if (commit_sel[c] & commit_polled) begin
         polled_sn[c] <= commit_polled_sn;
@@ -1160,7 +1214,7 @@ module ulpa_context #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (channel_rst) begin
         bj[c] <= '0;
       end else if (commit_sel[c]) begin
         bj[c] <= bj_floor;

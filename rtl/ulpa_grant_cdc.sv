@@ -196,30 +196,9 @@ module ulpa_grant_cdc (
     end
   end
 
-  // Head registers
-  // The entry at the read pointer and the one behind it are sampled at every
-  // edge, and a pop switches to the second, so the trimmer's first decision
-  // starts from flops. A sample is used only once the synchronized write
-  // pointer covers its entry: the entry was written with that pointer, and
-  // the one-period bound on the crossing settles it by the edge at which the
-  // second synchronizer stage shows the pointer.
-  logic [18:0] head_first;
-  logic [18:0] head_second;
-  logic        popped;
-
-  always_ff @(posedge clk_core) begin
-    if (rst_core) begin
-      head_first  <= '0;
-      head_second <= '0;
-      popped      <= 1'b0;
-    end else begin
-      head_first  <= entry[read_count[1:0]];
-      head_second <= entry[2'(read_count[1:0] + 2'd1)];
-      popped      <= read_pop;
-    end
-  end
-
-  assign head            = popped ? head_second : head_first;
+  // The entry registers are written in the grant domain and read here only
+  // after the synchronized write pointer has covered them.
+  assign head            = entry[read_count[1:0]];
   assign head_ready      = ~read_blocked & (read_gray != write_gray_sync);
   assign g_valid         = head_ready & ~head[18];
   assign g_bytes         = head[17:0];

@@ -129,7 +129,8 @@ module ulpa_status #(
   // packet past its first beat runs to its last before the next one starts.
   logic              running;
   logic [15:0]       owed;
-  logic [15:0]       owed_left;
+  logic [15:0]       owed_kept;
+  logic [15:0]       owed_sent;
   logic [BEAT_W-1:0] beat;
   logic              beat_taken;
   logic              first_taken;
@@ -139,7 +140,20 @@ module ulpa_status #(
   assign st_last     = beat == BEAT_W'(BEATS - 1);
   assign beat_taken  = st_valid & st_ready;
   assign first_taken = beat_taken & ~running;
-  assign owed_left   = owed - (first_taken ? 16'd1 : 16'd0);
+
+  // Count without and with a first beat taken; the beat chooses last, as
+  // st_ready comes late. A first beat needs owed above 0, so a trigger in
+  // its cycle keeps the count.
+  always_comb begin
+    if (grant_done) begin
+      owed_kept = (owed == 16'hFFFF) ? owed : owed + 16'd1;
+    end else if (status_request & (owed == '0)) begin
+      owed_kept = 16'd1;
+    end else begin
+      owed_kept = owed;
+    end
+    owed_sent = (grant_done | (status_request & (owed == 16'd1))) ? owed : owed - 16'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -159,13 +173,7 @@ module ulpa_status #(
         end
       end
 
-      if (grant_done) begin
-        owed <= (owed_left == 16'hFFFF) ? owed_left : owed_left + 16'd1;
-      end else if (status_request & (owed_left == '0)) begin
-        owed <= 16'd1;
-      end else begin
-        owed <= owed_left;
-      end
+      owed <= first_taken ? owed_sent : owed_kept;
     end
   end
 

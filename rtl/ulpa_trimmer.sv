@@ -3,9 +3,11 @@
 // staged PDUs, a producer hands them out in order, and a loader reads each
 // one's context into a register slot, so the first decision of a grant comes
 // straight from the grant FIFO head. During a grant the remaining-byte loop
-// takes, cuts or stops one PDU a cycle; everything it compares against R is
-// precomputed when a PDU enters the two-entry decision queue, which is fed
-// from the run-ahead table and from the trimmer's own descriptor fetches.
+// takes, cuts or stops one PDU a cycle; a take follows from the sign of R
+// less the head entry's total, which is kept in a register beside R, and the
+// entries are worked out when they enter the two-entry decision queue, which
+// is fed from the run-ahead table and from the trimmer's own descriptor
+// fetches.
 // Each decision becomes one assembler command, and leaving a channel hands
 // its new state to status, which commits it to the context.
 module ulpa_trimmer #(
@@ -119,7 +121,9 @@ module ulpa_trimmer #(
     logic        long_size;
   } entry_t;
 
-  // Entry for a PDU, or for the rest of the head PDU when so is not 0
+  // Entry for a PDU, or for the rest of the head PDU when so is not 0. The
+  // size check is formed beside the size, not from it, so the total waits on
+  // one sum only.
   function automatic entry_t make_entry(input logic [13:0] len, input logic [13:0] offset,
                                         input logic sn18);
     entry_t     e;
@@ -128,8 +132,8 @@ module ulpa_trimmer #(
     e.len       = len;
     e.segment   = offset != '0;
     e.size      = len - offset + (e.segment ? 14'd2 : 14'd0);
-    e.long_size = e.size > 14'd255;
-    e.total     = e.size + (e.long_size ? 14'd3 : 14'd2);
+    e.long_size = {2'b00, len} + (e.segment ? 16'd2 : 16'd0) > {2'b00, offset} + 16'd255;
+    e.total     = len - offset + (e.segment ? 14'd4 : 14'd2) + {13'd0, e.long_size};
     e.data      = len - {11'd0, rlc} - offset;
     e.lines     = 10'((len + 14'd15) >> 4);
     e.header    = rlc + (e.segment ? 3'd2 : 3'd0);
@@ -154,6 +158,14 @@ module ulpa_trimmer #(
     desc_add = over[10] ? sum[9:0] : over[9:0];
   endfunction
 
+  // The descriptor after index, which is in the ring: it wraps only where
+  // the sum meets the size, so an equality stands in for the subtraction
+  function automatic logic [9:0] desc_next(input logic [9:0] index, input logic [6:0] size);
+    logic [10:0] sum;
+    sum       = {1'b0, index} + 11'd1;
+    desc_next = (sum == {1'b0, size, 3'b000}) ? 10'd0 : sum[9:0];
+  endfunction
+
   // Lowest set bit, through a log-depth prefix OR of the bits below
   function automatic logic [NC-1:0] lowest(input logic [NC-1:0] mask);
     logic [NC-1:0] below;
@@ -176,7 +188,8 @@ module ulpa_trimmer #(
   // Channel order
 
   // order[r] is the channel of rank r: priority first, then channel number.
-  // A priority change re-ranks every channel, one a cycle.
+  // A priority change re-ranks every channel, one a cycle, in a pipeline that
+  // compares, counts and then writes.
   logic [NC-1:0][CH_W-1:0] order;
   logic                    sort_run;
   logic [CH_W-1:0]         sort_channel;
@@ -188,6 +201,9 @@ module ulpa_trimmer #(
   logic [3:0]              sort_key;
   logic                    sort_busy;
   logic [CH_W:0]           sort_rank;
+  logic                    sort_store;
+  logic [CH_W-1:0]         sort_store_channel;
+  logic [NC-1:0]           sort_store_rank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -232,19 +248,33 @@ module ulpa_trimmer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      sort_store         <= 1'b0;
+      sort_store_channel <= '0;
+      sort_store_rank    <= '0;
+    end else begin
+      sort_store         <= sort_load;
+      sort_store_channel <= sort_load_channel;
+      for (int r = 0; r < NC; r++) begin
+        sort_store_rank[r] <= sort_rank == (CH_W+1)'(r);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       for (int r = 0; r < NC; r++) begin
         order[r] <= CH_W'(r);
       end
-    end else if (sort_load) begin
+    end else if (sort_store) begin
       for (int r = 0; r < NC; r++) begin
-        if (sort_rank == (CH_W+1)'(r)) begin
-          order[r] <= sort_load_channel;
+        if (sort_store_rank[r]) begin
+          order[r] <= sort_store_channel;
         end
       end
     end
   end
 
-  assign sort_busy = sort_run | sort_key_valid | sort_load | priority_changed;
+  assign sort_busy = sort_run | sort_key_valid | sort_load | sort_store | priority_changed;
 
   // First-choice pipeline
 
@@ -401,6 +431,8 @@ module ulpa_trimmer #(
     logic [9:0]       staged;
     logic [2:0]       table_count;
     logic [3:0][13:0] table_len;
+    logic [13:0]      head_len;
+    logic [13:0]      second_len;
     logic [10:0]      line;
     logic [17:0]      sn;
     logic [13:0]      so;
@@ -420,7 +452,6 @@ module ulpa_trimmer #(
   logic            prod_round2;
   logic [NC-1:0]   prod_mask;
   logic [NC-1:0]   round2_mask;
-  logic [CH_W-1:0] prod_last;
   logic [NC-1:0]   armed_round1;
   logic [NC-1:0]   armed_round2;
 
@@ -643,6 +674,8 @@ module ulpa_trimmer #(
     load_read.staged      = load_staged + (pub_load ? 10'd1 : 10'd0);
     load_read.table_count = load_table_count;
     load_read.table_len   = load_table_len;
+    load_read.head_len    = load_table_len[load_desc_head[1:0]];
+    load_read.second_len  = load_table_len[2'(load_desc_head[1:0] + 2'd1)];
     load_read.line        = load_head_line;
     load_read.sn          = load_head_sn;
     load_read.so          = load_so;
@@ -687,27 +720,36 @@ module ulpa_trimmer #(
   end
 
   // The head of a cut PDU needs a subtraction of so, which is too slow for
-  // the switch. It is worked out a cycle ahead for the oldest read whenever
-  // that read was already queued; a read that goes straight to the head has
-  // its head PDU worked out a cycle after entry, from the window.
-  entry_t segment_head;
-  logic   segment_ready;
+  // the switch. It is worked out at every edge for both reads, and a
+  // register tells whether the read behind the oldest moved up, so the pop
+  // chooses only after the arithmetic. A read that goes straight to the
+  // head has its head PDU worked out a cycle after entry, from the window.
+  entry_t [1:0] segment_entry;
+  entry_t       segment_head;
+  logic         segment_moved;
+  logic         segment_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      segment_head  <= '0;
-      segment_ready <= 1'b0;
-    end else if (slot_pop & slot_full[1]) begin
-      segment_head  <= make_entry(slot_queue[1].table_len[slot_queue[1].desc_head[1:0]], slot_queue[1].so,
-                                  slot_queue[1].sn18);
-      segment_ready <= ~restart & ~finish_exit;
-    end else if (slot_pop | ~slot_full[0]) begin
+      segment_entry <= '0;
+      segment_moved <= 1'b0;
       segment_ready <= 1'b0;
     end else begin
-      segment_head  <= make_entry(slot.table_len[slot.desc_head[1:0]], slot.so, slot.sn18);
-      segment_ready <= ~restart & ~finish_exit;
+      for (int i = 0; i < 2; i++) begin
+        segment_entry[i] <= make_entry(slot_queue[i].head_len, slot_queue[i].so, slot_queue[i].sn18);
+      end
+      segment_moved <= slot_pop & slot_full[1];
+      if (slot_pop & slot_full[1]) begin
+        segment_ready <= ~restart & ~finish_exit;
+      end else if (slot_pop | ~slot_full[0]) begin
+        segment_ready <= 1'b0;
+      end else begin
+        segment_ready <= ~restart & ~finish_exit;
+      end
     end
   end
+
+  assign segment_head = segment_moved ? segment_entry[1] : segment_entry[0];
 
   // Values the visit starts from, worked out from the oldest read
   logic [2:0]  slot_rlc;
@@ -733,10 +775,9 @@ module ulpa_trimmer #(
   assign slot_poll_room  = {1'b0, slot.poll_byte} - {1'b0, slot.byte_count};
   assign slot_staged     = slot.staged + (pub_slot[0] ? 10'd1 : 10'd0);
   assign slot_segment    = slot.so != '0;
-  assign slot_head       = make_entry(slot.table_len[slot.desc_head[1:0]], 14'd0, slot.sn18);
-  assign slot_second     = make_entry(slot.table_len[2'(slot.desc_head[1:0] + 2'd1)], 14'd0, slot.sn18);
+  assign slot_head       = make_entry(slot.head_len, 14'd0, slot.sn18);
+  assign slot_second     = make_entry(slot.second_len, 14'd0, slot.sn18);
 
-  // The head PDU of a cut is worked out a cycle after entry, from the window
   assign slot_read_pos = (slot.table_count > 3'd1) ? 10'd2
                        : slot_segment ? 10'd1
                        : {7'd0, slot.table_count};
@@ -760,6 +801,7 @@ module ulpa_trimmer #(
   logic [NC-1:0] new_round1;
   logic [NC-1:0] new_round2;
   logic [NC-1:0] after_last;
+  logic [NC-1:0] after_choice;
   logic          snap_changed;
   logic          snap_merge;
   logic          merge_cond;
@@ -772,11 +814,6 @@ module ulpa_trimmer #(
   logic [NC-1:0] merge_round2;
   logic          merge_round2_flag;
 
-  always_comb begin
-    for (int r = 0; r < NC; r++) begin
-      after_last[r] = CH_W'(r) > prod_last;
-    end
-  end
 
   assign new_round1   = snap_round1 & ~armed_round1;
   assign new_round2   = snap_round2 & ~armed_round2;
@@ -856,13 +893,19 @@ module ulpa_trimmer #(
   end
 
   // Producer registers
+  // after_last marks the ranks above the one handed out last
+  always_comb begin
+    for (int r = 0; r < NC; r++) begin
+      after_choice[r] = CH_W'(r) > choice_rank;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prod_round2  <= 1'b1;
       prod_mask    <= '0;
       round2_mask  <= '0;
-      prod_last    <= '0;
+      after_last   <= {NC{1'b1}} << 1;
       armed_round1 <= '0;
       armed_round2 <= '0;
       armed_any    <= 1'b0;
@@ -872,7 +915,7 @@ module ulpa_trimmer #(
       prod_round2          <= ~choice_round1;
       prod_mask            <= (choice_round1 ? snap_round1 : snap_round2) & ~(NC'(1) << choice_rank);
       round2_mask          <= snap_round2;
-      prod_last            <= choice_rank;
+      after_last           <= after_choice;
       armed_round1         <= snap_round1;
       armed_round2         <= snap_round2;
       armed_any            <= choice_valid;
@@ -913,7 +956,7 @@ module ulpa_trimmer #(
         armed_round2 <= armed_round2 | merge_round2;
       end
       if (prod_issue) begin
-        prod_last <= prod_pick_rank;
+        after_last <= ~((prod_onehot << 1) - NC'(1));
       end
 
       // Queue of channels to read
@@ -934,24 +977,21 @@ module ulpa_trimmer #(
 
   // Remaining-byte loop
 
-  // R less the total of the head entry is kept in a register beside R, so
-  // a take in a running grant is decided by its sign alone, and R itself
-  // only ever loads a finished value. The first decision of a grant
+  // R less the total of the head entry is kept in a register beside R, so a
+  // take in a running grant follows from its sign alone, and R only loads
+  // values worked out before the decision. The first decision of a grant
   // compares the grant with the head entry.
   logic [17:0] r_in;
   logic [18:0] margin;
-  logic [17:0] r_hold;
   logic        decide;
   logic        fits;
   logic        cut_fits;
   logic        cut_long;
   logic [17:0] r_take;
   logic        bj_left;
-  logic        limit_ready;
   logic        more;
 
   assign r_in     = idle ? g_bytes : remaining;
-  assign r_hold   = start ? g_bytes : remaining;
   assign decide   = (start | (state == RUN)) & visit & cur_valid & cmd_room;
   assign fits     = idle ? (g_bytes >= {4'd0, cur.total}) : ~margin[18];
   assign cut_fits = r_in >= {15'd0, cur.header} + 18'd3;
@@ -961,7 +1001,7 @@ module ulpa_trimmer #(
   assign more     = visit_left > 10'd1;
 
   assign take  = decide & fits;
-  assign cut   = decide & ~fits & cut_fits & limit_ready;
+  assign cut   = decide & ~fits & cut_fits;
   assign stop  = (decide & ~fits & ~cut_fits) | ((start | (state == RUN)) & ~visit & nothing_left & cmd_room);
   assign stay  = take & more & (visit_round2 | bj_left | cont_ok);
   assign leave = take & ~stay;
@@ -979,8 +1019,8 @@ module ulpa_trimmer #(
       remaining <= '0;
     end else if (take) begin
       remaining <= r_take;
-    end else begin
-      remaining <= r_hold;
+    end else if (start) begin
+      remaining <= g_bytes;
     end
   end
 
@@ -1022,7 +1062,7 @@ module ulpa_trimmer #(
   assign rlc_size         = visit_sn18 ? 3'd3 : 3'd2;
   assign after_line       = ring_add(visit_line, {1'b0, cur.lines}, visit_ring_size);
   assign after_sn         = visit_sn18 ? visit_sn + 18'd1 : {6'd0, visit_sn[11:0] + 12'd1};
-  assign after_desc_rel   = desc_add(visit_desc_rel, 10'd1, visit_desc_size);
+  assign after_desc_rel   = desc_next(visit_desc_rel, visit_desc_size);
   assign after_bj         = visit_bj - {11'd0, cur.size};
   assign after_bytes      = visit_bytes + {2'b00, cur.len} - {2'b00, visit_so};
   assign after_polled_sn  = poll_take ? visit_sn : visit_polled_sn;
@@ -1039,7 +1079,7 @@ module ulpa_trimmer #(
 
   // Decision queue
 
-  logic [3:0]  read_index;
+  logic [15:0] read_slot;
   logic [3:0]  head_index;
   logic        push_ready;
   logic        fix_ready;
@@ -1051,25 +1091,79 @@ module ulpa_trimmer #(
   // come in position order, so the one in flight is the one after known.
   logic        push_bypass;
   logic [13:0] push_len;
+  logic [13:0] window_len;
+  logic [13:0] return_len;
 
-  assign read_index  = {2'b00, visit_head_low} + read_pos[3:0];
+  // Where read_pos stands against the window, the fetch in flight and a cut
+  // head PDU is registered from the next values of those registers, formed
+  // for a take and for none, so the queue's choices start from flops.
+  // read_slot marks the window slot of read_pos, one-hot.
+  logic            read_known;
+  logic            read_in_flight;
+  logic            read_cut_head;
+  logic [9:0]      known_next;
+  logic [1:0][9:0] known_if;
+  (* keep *) logic [1:0] read_known_if;
+  (* keep *) logic [1:0] read_in_flight_if;
+  (* keep *) logic [1:0] read_cut_head_if;
+
+  assign known_next  = switch_in ? {7'd0, slot.table_count} : fetch_return ? fetch_pipe[2].to : known;
+  assign known_if[0] = promote ? {7'd0, slot.table_count} : fetch_arrive ? fetch_pipe[2].to : known;
+  assign known_if[1] = switch_if_take ? {7'd0, slot.table_count} : fetch_arrive ? fetch_pipe[2].to : known;
+
+  for (genvar t = 0; t < 2; t++) begin : g_read_if
+    logic [13:0] so_if;
+
+    assign so_if                = ((t == 1) ? switch_if_take : promote) ? slot.so : (t == 1) ? 14'd0 : visit_so;
+    assign read_known_if[t]     = known_if[t] > queue_next[t].read_pos;
+    assign read_in_flight_if[t] = queue_next[t].read_pos < fetch_pipe[1].to;
+    assign read_cut_head_if[t]  = (queue_next[t].read_pos == '0) & (so_if != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_known     <= 1'b0;
+      read_in_flight <= 1'b0;
+      read_cut_head  <= 1'b0;
+    end else if (take) begin
+      read_known     <= read_known_if[1];
+      read_in_flight <= read_in_flight_if[1];
+      read_cut_head  <= read_cut_head_if[1];
+    end else begin
+      read_known     <= read_known_if[0];
+      read_in_flight <= read_in_flight_if[0];
+      read_cut_head  <= read_cut_head_if[0];
+    end
+  end
+
   assign head_index  = {2'b00, visit_head_low};
-  assign push_bypass = fetch_arrive & (known <= read_pos) & (read_pos < fetch_pipe[2].to);
-  assign push_len    = push_bypass ? drd_words[64*read_index[1:0]+11 +: 14] : window[read_index];
-  assign push_ready  = visit & ((known > read_pos) | push_bypass) & ~((read_pos == '0) & (visit_so != '0));
+  assign push_bypass = fetch_arrive & ~read_known & read_in_flight;
+
+  always_comb begin
+    window_len = '0;
+    return_len = '0;
+    for (int k = 0; k < 16; k++) begin
+      window_len |= window[k] & {14{read_slot[k]}};
+      return_len |= drd_words[64*(k%4)+11 +: 14] & {14{read_slot[k]}};
+    end
+  end
+
+  assign push_len    = push_bypass ? return_len : window_len;
+  assign push_ready  = visit & (read_known | push_bypass) & ~read_cut_head;
   assign fix_ready   = visit & ~cur_valid & (head_pos == '0) & (known != '0) & (visit_so != '0);
   assign push_entry  = make_entry(push_len, 14'd0, visit_sn18);
-  assign fix_entry  = make_entry(window[head_index], visit_so, visit_sn18);
+  assign fix_entry   = make_entry(window[head_index], visit_so, visit_sn18);
 
   // Next state of the queue, for a take and for none. The take chooses
   // last, and the margin follows the new head.
   typedef struct packed {
-    logic       cur_valid;
-    logic       nxt_valid;
-    entry_t     cur;
-    entry_t     nxt;
-    logic [9:0] head_pos;
-    logic [9:0] read_pos;
+    logic        cur_valid;
+    logic        nxt_valid;
+    entry_t      cur;
+    entry_t      nxt;
+    logic [9:0]  head_pos;
+    logic [9:0]  read_pos;
+    logic [15:0] read_slot;
   } queue_t;
 
   queue_t       queue_now;
@@ -1086,59 +1180,104 @@ module ulpa_trimmer #(
   assign queue_now.nxt       = nxt;
   assign queue_now.head_pos  = head_pos;
   assign queue_now.read_pos  = read_pos;
+  assign queue_now.read_slot = read_slot;
+
+  // A new visit loads the queue from the oldest read
+  queue_t queue_load;
 
   always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      logic   to_slot;
-      logic   ends;
-      logic   moves;
-      queue_t q;
-      to_slot = (t == 1) ? switch_if_take : promote;
-      ends    = (t == 1) & ~stay_if_take & ~switch_if_take;
-      moves   = (t == 1) & stay_if_take;
-      q       = queue_now;
-      if (restart | finish_exit | ends) begin
-        q.cur_valid = 1'b0;
-        q.nxt_valid = 1'b0;
-      end else if (to_slot) begin
-        q.cur_valid = slot_first_ok;
-        q.nxt_valid = slot.table_count > 3'd1;
-        q.cur       = slot_first;
-        q.nxt       = slot_second;
-        q.head_pos  = '0;
-        q.read_pos  = slot_read_pos;
-      end else if (visit) begin
-        if (~cur_valid) begin
-          if (fix_ready) begin
-            q.cur_valid = 1'b1;
-            q.cur       = fix_entry;
-          end else if (push_ready & ~((head_pos == '0) & (visit_so != '0))) begin
-            q.cur_valid = 1'b1;
-            q.cur       = push_entry;
-            q.read_pos  = read_pos + 10'd1;
-          end
-        end else if (moves) begin
-          q.head_pos = head_pos + 10'd1;
-          if (nxt_valid) begin
-            q.cur       = nxt;
-            q.nxt_valid = push_ready;
-            q.nxt       = push_entry;
-          end else begin
-            q.cur_valid = push_ready;
-            q.cur       = push_entry;
-          end
-          if (push_ready) begin
-            q.read_pos = read_pos + 10'd1;
-          end
-        end else if (~nxt_valid & push_ready) begin
-          q.nxt_valid = 1'b1;
-          q.nxt       = push_entry;
-          q.read_pos  = read_pos + 10'd1;
-        end
-      end
-      queue_next[t] = q;
-    end
+    queue_load           = queue_now;
+    queue_load.cur_valid = slot_first_ok;
+    queue_load.nxt_valid = slot.table_count > 3'd1;
+    queue_load.cur       = slot_first;
+    queue_load.nxt       = slot_second;
+    queue_load.head_pos  = '0;
+    queue_load.read_pos  = slot_read_pos;
+    queue_load.read_slot = 16'd1 << ({2'b00, slot.desc_head[1:0]} + slot_read_pos[3:0]);
   end
+
+  // The data of an emptied queue is never read again, as the visit ends with
+  // it, so only the valid bits wait on the end of the grant or a reload.
+  always_comb begin
+    queue_t q;
+
+    // Without a take: a new visit, or a fill of the queue
+    q = queue_now;
+    if (promote) begin
+      q = queue_load;
+    end else if (visit) begin
+      if (~cur_valid) begin
+        if (fix_ready) begin
+          q.cur_valid = 1'b1;
+          q.cur       = fix_entry;
+        end else if (push_ready & ~((head_pos == '0) & (visit_so != '0))) begin
+          q.cur_valid = 1'b1;
+          q.cur       = push_entry;
+          q.read_pos  = read_pos + 10'd1;
+          q.read_slot = {read_slot[14:0], read_slot[15]};
+        end
+      end else if (~nxt_valid & push_ready) begin
+        q.nxt_valid = 1'b1;
+        q.nxt       = push_entry;
+        q.read_pos  = read_pos + 10'd1;
+        q.read_slot = {read_slot[14:0], read_slot[15]};
+      end
+    end
+    if (restart | finish_exit) begin
+      q.cur_valid = 1'b0;
+      q.nxt_valid = 1'b0;
+    end
+    queue_next[0] = q;
+
+    // With a take: the next visit, or the next entry of this one
+    q = queue_now;
+    if (switch_if_take) begin
+      q = queue_load;
+    end else begin
+      q.head_pos = head_pos + 10'd1;
+      if (nxt_valid) begin
+        q.cur       = nxt;
+        q.nxt_valid = push_ready;
+        q.nxt       = push_entry;
+      end else begin
+        q.cur_valid = push_ready;
+        q.cur       = push_entry;
+      end
+      if (push_ready) begin
+        q.read_pos  = read_pos + 10'd1;
+        q.read_slot = {read_slot[14:0], read_slot[15]};
+      end
+    end
+    if (~stay_if_take & ~switch_if_take) begin
+      q.cur_valid = 1'b0;
+      q.nxt_valid = 1'b0;
+    end
+    queue_next[1] = q;
+  end
+
+  // Margin candidates, each from flops and the grant alone. They are kept
+  // as wires so that synthesis does not share one subtractor among them,
+  // which would put the take, or the choice between staying and switching,
+  // in front of the carry chain.
+  logic [13:0]            stay_total;
+  (* keep *) logic [18:0] margin_stay;
+  (* keep *) logic [18:0] margin_switch;
+  (* keep *) logic [18:0] margin_grant_stay;
+  (* keep *) logic [18:0] margin_grant_switch;
+  (* keep *) logic [18:0] margin_hold;
+  (* keep *) logic [18:0] margin_grant;
+  logic [18:0]            margin_take;
+  logic [18:0]            margin_grant_take;
+
+  assign stay_total          = nxt_valid ? nxt.total : push_entry.total;
+  assign margin_stay         = margin - {5'd0, stay_total};
+  assign margin_switch       = margin - {5'd0, slot_first.total};
+  assign margin_grant_stay   = {1'b0, g_bytes} - {5'd0, cur.total} - {5'd0, stay_total};
+  assign margin_grant_switch = {1'b0, g_bytes} - {5'd0, cur.total} - {5'd0, slot_first.total};
+  assign margin_hold         = {1'b0, remaining} - {5'd0, queue_next[0].cur.total};
+  assign margin_grant        = {1'b0, g_bytes} - {5'd0, queue_next[0].cur.total};
+  assign margin_take         = switch_if_take ? margin_switch : margin_stay;
+  assign margin_grant_take   = switch_if_take ? margin_grant_switch : margin_grant_stay;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1148,13 +1287,14 @@ module ulpa_trimmer #(
       nxt       <= '0;
       head_pos  <= '0;
       read_pos  <= '0;
+      read_slot <= 16'd1;
       margin    <= '0;
     end else if (take) begin
-      {cur_valid, nxt_valid, cur, nxt, head_pos, read_pos} <= queue_next[1];
-      margin <= {1'b0, r_take} - {5'd0, queue_next[1].cur.total};
+      {cur_valid, nxt_valid, cur, nxt, head_pos, read_pos, read_slot} <= queue_next[1];
+      margin <= idle ? margin_grant_take : margin_take;
     end else begin
-      {cur_valid, nxt_valid, cur, nxt, head_pos, read_pos} <= queue_next[0];
-      margin <= {1'b0, r_hold} - {5'd0, queue_next[0].cur.total};
+      {cur_valid, nxt_valid, cur, nxt, head_pos, read_pos, read_slot} <= queue_next[0];
+      margin <= start ? margin_grant : margin_hold;
     end
   end
 
@@ -1272,20 +1412,19 @@ module ulpa_trimmer #(
   end
 
   // Cut threshold of byte polling, R at which a cut's data reaches the poll
-  // limit. A new visit forms it in a cycle without a take, and a cut waits
-  // for it; takes carry it on.
+  // limit. A new visit forms it from the oldest read, and takes carry it on.
+  logic [21:0] slot_poll_limit;
+
+  assign slot_poll_limit = {slot_poll_room[20], slot_poll_room} + {19'd0, slot_rlc}
+                         + (slot_segment ? 22'd4 : 22'd2);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      limit_ready      <= 1'b0;
       visit_poll_limit <= '0;
-    end else if (switch_in | ~visit) begin
-      limit_ready <= 1'b0;
+    end else if (switch_in) begin
+      visit_poll_limit <= slot_poll_limit;
     end else if (take) begin
       visit_poll_limit <= after_poll_limit;
-    end else if (~limit_ready) begin
-      limit_ready      <= 1'b1;
-      visit_poll_limit <= {visit_poll_room[20], visit_poll_room} + {19'd0, rlc_size}
-                        + ((visit_so != '0) ? 22'd4 : 22'd2);
     end
   end
 
@@ -1312,6 +1451,8 @@ module ulpa_trimmer #(
   logic [9:0]  fetch_rel;
   logic [9:0]  fetch_end;
   logic [9:0]  fetch_to;
+  logic        fetch_whole;
+  logic [2:0]  fetch_count;
   logic [2:0]  fetch_room;
   logic [9:0]  fetch_global;
   logic [4:0]  fetch_ahead;
@@ -1323,7 +1464,11 @@ module ulpa_trimmer #(
 
   assign fetch_room   = 3'd4 - {1'b0, fetch_rel[1:0]};
   assign fetch_end    = fetch_pos + {7'd0, fetch_room};
-  assign fetch_to     = (fetch_end < visit_staged) ? fetch_end : visit_staged;
+  assign fetch_whole  = fetch_end <= visit_staged;
+  assign fetch_to     = fetch_whole ? fetch_end : visit_staged;
+
+  // Descriptors in the fetch, at most 4, from the low bits alone
+  assign fetch_count  = fetch_whole ? fetch_room : 3'(visit_staged[2:0] - fetch_pos[2:0]);
   assign fetch_global = {visit_desc_base, 3'b000} + fetch_rel;
 
   // The ring holds whole rows, so the next row either follows or wraps to 0
@@ -1337,7 +1482,7 @@ module ulpa_trimmer #(
     logic [3:0] first_word;
     logic [3:0] last_word;
     first_word       = {2'b00, fetch_rel[1:0]};
-    last_word        = first_word + 4'(fetch_to - fetch_pos);
+    last_word        = first_word + {1'b0, fetch_count};
     fetch_new.valid  = fetch_issue;
     fetch_new.tag    = visit_tag;
     fetch_new.row    = 2'(({2'b00, visit_head_low} + fetch_pos[3:0] - first_word) >> 2);
@@ -1369,22 +1514,24 @@ module ulpa_trimmer #(
       fetch_ahead <= '0;
       fetch_pos <= '0;
       fetch_rel <= '0;
-      known     <= '0;
     end else if (switch_in) begin
       fetch_ahead <= {2'b00, slot.table_count};
       fetch_pos <= {7'd0, slot.table_count};
       fetch_rel <= slot_fetch_rel;
-      known     <= {7'd0, slot.table_count};
     end else begin
-      fetch_ahead <= fetch_ahead + (fetch_issue ? 5'(fetch_to - fetch_pos) : 5'd0) - (stay ? 5'd1 : 5'd0);
+      fetch_ahead <= fetch_ahead + (fetch_issue ? {2'b00, fetch_count} : 5'd0) - (stay ? 5'd1 : 5'd0);
       if (fetch_issue) begin
         fetch_pos <= fetch_to;
-        fetch_rel <= (fetch_to == fetch_end) ? fetch_next_row
-                   : {fetch_rel[9:2], fetch_rel[1:0] + 2'(fetch_to - fetch_pos)};
+        fetch_rel <= fetch_whole ? fetch_next_row : {fetch_rel[9:2], fetch_rel[1:0] + fetch_count[1:0]};
       end
-      if (fetch_return) begin
-        known <= fetch_pipe[2].to;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      known <= '0;
+    end else begin
+      known <= known_next;
     end
   end
 
@@ -1406,7 +1553,7 @@ module ulpa_trimmer #(
   // Grant control
 
   assign armed = (state == IDLE) & ~rearm & (rearm_wait == '0) & ~sort_busy & ~cfg_applied
-               & (armed_any ? (visit & cur_valid & limit_ready) : 1'b1);
+               & (armed_any ? (visit & cur_valid) : 1'b1);
   assign start = g_valid & armed & cmd_room;
 
   assign g_pop       = start;
