@@ -531,6 +531,8 @@ module ulpa_assembler #(
   logic             case_end1;
   logic             case_gather;
   logic             case_full;
+  logic             case_close;
+  logic             plan_gather;
   logic             entries_ok;
   logic             out_ok;
   logic             plan_free;
@@ -595,16 +597,22 @@ module ulpa_assembler #(
   assign case_gather   = slot1_on & fits1 & ~entry1.is_end & (end1 != 5'd16);
   assign case_full     = slot1_on & fits1 & ~entry1.is_end & (end1 == 5'd16);
 
+  // A beat that ends the last command with data is the last beat when a bare
+  // end follows, full or not. Were it gathered, the end would cost a merge
+  // and a head set-up, two bubbles behind a short segment at the end.
+  assign case_close  = slot1_on & fits1 & ~entry1.is_end & (cmd_count > 4'd2) & entry2.bare_end;
+  assign plan_gather = case_gather & ~case_close;
+
   // The beat after a command's end is only laid out once the following
   // command is known, because it decides pdu_last
   assign entries_ok = ~slot1_on | ((cmd_count > 4'd1) & (~case_full | (cmd_count > 4'd2)));
   assign out_ok     = out_count < 3'd4;
   assign plan_go    = head_ready & entries_ok & out_ok & plan_free;
 
-  assign plan_emit  = ~case_gather;
-  assign plan_last  = case_end0 | case_end1 | (case_full & entry2.bare_end);
+  assign plan_emit  = ~plan_gather;
+  assign plan_last  = case_end0 | case_end1 | case_close;
   assign plan_empty = case_end0 ? 4'(5'd16 - end0)
-                     : case_end1 ? 4'(5'd16 - end1)
+                     : (case_end1 | case_close) ? 4'(5'd16 - end1)
                      : 4'd0;
 
   always_comb begin
@@ -612,7 +620,7 @@ module ulpa_assembler #(
       pop = 2'd0;
     end else if (case_end0 | case_next) begin
       pop = 2'd1;
-    end else if (case_full & entry2.bare_end) begin
+    end else if (case_close) begin
       pop = 2'd3;
     end else begin
       pop = 2'd2;
@@ -700,8 +708,8 @@ module ulpa_assembler #(
       end
     end else if (plan_go) begin
       head_ready <= case_continue | case_next;
-      fill       <= case_gather ? end1[3:0] : 4'd0;
-      fill_empty <= ~case_gather;
+      fill       <= plan_gather ? end1[3:0] : 4'd0;
+      fill_empty <= ~plan_gather;
       if (plan_emit) begin
         starting <= plan_last;
       end
