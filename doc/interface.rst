@@ -129,9 +129,12 @@ Ports
      - Scan chains 0 to 14 on ``clk_core``, chain 15 on ``clk_grant``.
 
 A transfer happens on a rising edge of ``clk_core`` where valid and ready
-are both high. Valid never depends on ready. ``sdu_ready`` and ``ks_ready``
-may depend on the other stream's valid and sideband in the same cycle (see
-`Pairing of SDU and keystream beats`_). The functional mode holds
+are both high. Valid never depends on ready. While valid stays high, the
+sender keeps the beat and its sideband unchanged until the beat transfers.
+A sender may withdraw a beat only by taking valid low for at least one
+cycle. ``sdu_ready`` and ``ks_ready`` may depend on the other stream's valid
+and sideband in the same cycle (see `Pairing of SDU and keystream beats`_),
+but never on ``ks_first``. The functional mode holds
 ``test_mode`` and ``scan_en`` at 0.
 
 SDU stream
@@ -164,8 +167,17 @@ that ingress can take a beat:
   alone: ``sdu_ready = open``, and ``ks_ready`` is low for it;
 * an SDU data beat transfers only with a keystream beat:
   ``sdu_ready = open & ks_valid`` and ``ks_ready = open & sdu_valid``;
-* a beat that ingress is discarding after a core reset (see `Resets`_)
-  transfers alone with its own ready at ``open``.
+* an SDU beat that ingress is discarding after a core reset (see
+  `Resets`_) transfers alone with ``sdu_ready = open``;
+* a keystream beat that ingress is discarding after a core reset transfers
+  alone one cycle after it was first offered, and only if it has
+  ``ks_first`` low. A keystream beat with ``ks_first`` high ends the
+  discarding without being taken and then pairs like any data beat, so the
+  keystream is dropped at most one beat in two cycles.
+
+The keystream rule keeps ``ks_first`` out of both readies. The input and
+output budgets of the two streams leave about 70 ps from ``ks_first`` to
+``ks_ready``, which the clock tree's on-chip variation alone uses up.
 
 ``open`` is registered. It is low while the core domain is in reset and
 while the ingress pipeline or the configuration path is full.
@@ -560,7 +572,8 @@ counters, sequence number and last polled SNs are 0. ``sdu_ready``,
 without its last beat, and the encoder must drop it. Grants waiting in the
 grant FIFO are lost, without a count. After the reset, ingress discards SDU
 beats up to the next ``sdu_first`` and keystream beats up to the next
-``ks_first``, each stream alone, and then pairs the two again.
+``ks_first``, each stream alone as `Pairing of SDU and keystream beats`_
+describes, and then pairs the two again.
 
 **Grant reset alone.** The grant FIFO is emptied on both sides, and the
 grant drop count on the grant side is cleared; the count already reported

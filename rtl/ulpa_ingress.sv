@@ -98,15 +98,18 @@ module ulpa_ingress #(
   endfunction
 
   // Pairing
-  // The readies are one choice and one gate from the pins, because the
-  // keystream leaves only 70 ps from ks_first to ks_ready and 120 ps between
-  // the streams. Each product of open_q with a discard state is a flop of its
-  // own, so that only the reset joins them in the cycle.
+  // The readies are one choice and one gate from the pins, because the port
+  // budgets leave about 120 ps between the streams. ks_first reaches neither
+  // ready: while the keystream is being dropped after a reset, a beat is
+  // looked at for a cycle and dropped in the next one only if it has no first
+  // marker. A sender keeps a beat unchanged while its valid stays high. Each
+  // product of open_q with a discard state is a flop of its own, so that only
+  // the reset joins them in the cycle.
   logic open_q;
   logic sdu_discard_q;
   logic ks_discard_q;
   logic sdu_alone_q;
-  logic ks_alone_q;
+  logic ks_drop_q;
   logic sdu_paired_q;
   logic ks_paired_q;
   logic config_beat;
@@ -116,25 +119,24 @@ module ulpa_ingress #(
   logic beat_take;
   logic open_now;
   logic sdu_alone_now;
-  logic ks_alone_now;
+  logic ks_drop_now;
   logic sdu_paired_now;
   logic ks_paired_now;
   logic sdu_pair_choice;
-  logic ks_pair_choice;
   logic sdu_alone_choice;
+  logic ks_seen;
 
   assign open_now       = open_q & ~rst;
   assign sdu_alone_now  = sdu_alone_q & ~rst;
-  assign ks_alone_now   = ks_alone_q & ~rst;
+  assign ks_drop_now    = ks_drop_q & ~rst;
   assign sdu_paired_now = sdu_paired_q & ~rst;
   assign ks_paired_now  = ks_paired_q & ~rst;
 
-  assign sdu_pair_choice  = sdu_first ? open_now & ~sdu_kind : sdu_paired_now;
-  assign ks_pair_choice   = ks_first ? open_now : ks_paired_now;
+  assign sdu_pair_choice  = sdu_first ? ks_paired_now & ~sdu_kind : sdu_paired_now & ks_paired_now;
   assign sdu_alone_choice = sdu_first ? open_now & sdu_kind : sdu_alone_now;
 
-  assign sdu_ready = ks_valid & ks_pair_choice | sdu_alone_choice;
-  assign ks_ready  = ks_alone_now & ~ks_first | sdu_valid & sdu_pair_choice;
+  assign sdu_ready = ks_valid & ks_paired_now | sdu_alone_choice;
+  assign ks_ready  = ks_drop_now | sdu_valid & sdu_pair_choice;
 
   assign config_beat = sdu_first & sdu_kind;
   assign sdu_discard = sdu_discard_q & ~sdu_first;
@@ -147,8 +149,9 @@ module ulpa_ingress #(
   logic ks_discard_next;
   logic open_next;
 
+  assign ks_seen          = ks_valid & ~ks_take;
   assign sdu_discard_next = sdu_discard_q & ~(sdu_take & sdu_first);
-  assign ks_discard_next  = ks_discard_q & ~(ks_take & ks_first);
+  assign ks_discard_next  = ks_discard_q & ~(ks_seen & ks_first);
 
   // The pins reach open_q only through beat_take and the configuration
   // beat, as the last choice
@@ -163,7 +166,7 @@ module ulpa_ingress #(
       sdu_discard_q <= 1'b1;
       ks_discard_q  <= 1'b1;
       sdu_alone_q   <= 1'b1;
-      ks_alone_q    <= 1'b1;
+      ks_drop_q     <= 1'b0;
       sdu_paired_q  <= 1'b0;
       ks_paired_q   <= 1'b0;
     end else begin
@@ -171,7 +174,7 @@ module ulpa_ingress #(
       sdu_discard_q <= sdu_discard_next;
       ks_discard_q  <= ks_discard_next;
       sdu_alone_q   <= open_next & sdu_discard_next;
-      ks_alone_q    <= open_next & ks_discard_next;
+      ks_drop_q     <= open_next & ks_discard_next & ks_seen & ~ks_first;
       sdu_paired_q  <= open_next & ~sdu_discard_next;
       ks_paired_q   <= open_next & ~ks_discard_next;
     end
