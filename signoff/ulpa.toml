@@ -9,6 +9,11 @@ gds = "build/ulpa/layout/final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+[[allow]]
+what = "unread_input"
+names = ["sdu_empty"]
+reason = "the SDU stream's empty count on the last beat follows from sdu_length, which ingress reads instead (interface specification, SDU stream)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ulpa_func.sdc"]
@@ -49,3 +54,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[coverage.exclude]]
+module = "ulpa_context"
+text = ["end else if (set_sel[c]) begin"]
+reason = "the channel's settings flops are clocked through a clock gate enabled by set_sel and the channel reset, so the arm that holds them is reached only when scan_en opens the gates"
+
+[[coverage.exclude]]
+module = "ulpa_context"
+text = ["lcg_bytes[g] = (lcg_total[g][19:16] != '0) ? 16'hFFFF"]
+reason = "staging holds 2,048 lines of 16 bytes and the rings of different channels must not overlap, so the buffered bytes of all channels together stay at or below 32,768 and never reach the 65,535 limit"
+
+[[coverage.exclude]]
+module = "ulpa_context"
+text = ["assign bj_floor = ($signed(commit_bj) < -25'sd1048576)"]
+reason = "Bj reaches its floor of -2^20 only after a channel has sent more than 2^20 bytes beyond its PBR income, over 65,000 cycles of output at 16 bytes a cycle, about three times our longest run, which the gate-level and mutant checks would repeat many times"
+
+[[coverage.exclude]]
+module = "ulpa_trimmer"
+text = ["count[20] ? 20'hFFFFF : count[19:0]"]
+reason = "the poll byte count saturates only after more than 2^20 bytes of one channel leave without a poll, over 65,000 cycles of output at 16 bytes a cycle, about three times our longest run, which the gate-level and mutant checks would repeat many times"
+
+[[coverage.exclude]]
+module = "ulpa_status"
+text = ["owed_kept = (owed == 16'hFFFF) ? owed : owed + 16'd1;"]
+reason = "the count of owed status packets saturates only after 65,535 grants are trimmed with no cycle free for a status beat in between, a defensive limit that needs some 90,000 cycles of back-to-back grants, four times our longest run"
+
+[[coverage.exclude]]
+module = "ulpa_context"
+text = ["table_committed <= ({1'b0, table_committed} + {1'b0, table_commit_now} > 4'd4) ? 3'd4"]
+reason = "the saturation needs commits of one channel adding up to more than four PDUs during the three cycles of that channel's own table fetch; a channel is read again only after its last commit has applied, and no run brought two such commits that close, so this is kept as a guard"

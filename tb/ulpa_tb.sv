@@ -2061,10 +2061,71 @@ module ulpa_tb;
       desc_cursor = 0;
     endtask
 
+    // Channel 0 at priority 0 comes first in the visiting order, with every
+    // other channel disabled and empty. Its data must stay put while it is
+    // disabled, and settings sent between two grants must reach the next one.
+    task run_first_channel();
+      plan_t p;
+      p = basic_plan(0, 16, 8);
+      p.level = 0;
+      p.pbr = pick(100, 400);
+      p.bucket = pick(400, 1200);
+      configure_channel(p);
+      wait_sdu_queue();
+      repeat (4)
+        void'(send_sdu(0, pick(20, 200)));
+      wait_idle("first channel fill");
+      tick(int'(PUBLISH_MARGIN) + 4);
+
+      // Disabled with data: the grant is all padding
+      send_config(0, plan_settings(p, 0));
+      wait_idle("first channel disable");
+      tick(30);
+      push_grant(pick(60, 400));
+      wait_idle("grant with the first channel disabled");
+      tick(30);
+
+      // Enabled again, then new LCID, polling and bucket before the next grant
+      send_config(0, plan_settings(p, 1));
+      wait_idle("first channel enable");
+      tick(30);
+      p.lcid = take_lcid();
+      p.poll_pdu = 1;
+      p.pbr = pick(10, 60);
+      p.bucket = pick(100, 200);
+      plans[0] = p;
+      send_config(0, plan_settings(p, 1));
+      wait_idle("first channel settings");
+      tick(30);
+      push_grant(pick(150, 400));
+      wait_idle("grant after new settings");
+      push_grant(20000);
+      wait_idle("first channel drain");
+
+      // LCG changes while a PDU of the channel is being published
+      for (int round = 0; round < 12; round++) begin
+        void'(send_sdu(0, pick(1, 40)));
+        wait_sdu_queue();
+        tick(round);
+        p.lcg = (p.lcg + 1) % 8;
+        plans[0] = p;
+        send_config(0, plan_settings(p, 1));
+        wait_idle("LCG change");
+      end
+      checkpoint("LCG changes");
+      push_grant(20000);
+      wait_idle("first channel drain");
+      send_config(0, plan_settings(p, 0));
+      checkpoint("first channel");
+      ring_cursor = 0;
+      desc_cursor = 0;
+    endtask
+
     task run_config();
       int list[$];
       plan_t p;
       run_every_channel();
+      run_first_channel();
       channel_list(8, list);
       foreach (list[i]) begin
         p = basic_plan(list[i], 16, 8);
