@@ -357,12 +357,42 @@ These macro figures rest on the typical-only SRAM model and are estimates.
 Clock tree
 ----------
 
-``clk_core`` enters on the west edge and gets one tree. Clock gates sit in
-the context, in the banks and in front of the wide pipeline registers. The
-macro clock pins are tapped about 60 ps ahead of the registers that drive
-them, which covers the macros' 50 ps input hold without delay cells and
-costs 60 ps on the short paths inside the channel. ``clk_grant`` gets a
-small tree in the west strip for its 90 or so flops.
+``clk_core`` enters on the west edge and gets one tree of SLVT buffers
+(BUFx12f, BUFx16f and BUFx24) with clusters of up to 40 sinks. The wires
+are estimated on M5, where the router puts the trunks. At about 22,800
+registers over 358 um the tree is seven buffers deep, with about 260 ps of
+insertion delay at SS; LVT buffers and clusters of 20 gave about 340 ps.
+The depth matters at the ports, because the port budgets count from the
+clock at a register near the mean arrival, and the 5% derates on that clock
+path are not credited back. The early and late reading of that path differ
+by about 40 ps at SS and 27 ps at FF.
+
+Clock gates sit in the context, in the banks and in front of each macro.
+The gate in front of a macro is sized up to ICGx4 and placed beside the
+macro's clock pin, because the RTL's ICGx1 takes about 200 ps to drive that
+pin at SS. The tree balances each macro behind its gate with the registers,
+and hold repair meets the macros' 50 ps input hold with delay cells.
+
+An earlier plan tapped the macro gates about 60 ps ahead of the registers,
+so that no delay cells were needed. Three ways of choosing the tap net were
+tried (run records, clock tree). Each left some macros up to 105 ps behind
+the registers, because a gate hung on an upper net of the tree loads that
+net and moves its arrival, and the gate itself adds about 65 ps at SS.
+``clk_grant`` gets a small tree in the west strip for its 111 flops.
+
+The tree is held to these bounds at SS, by the project's clock check:
+
+=================================  =========================================
+Figure                             Bound
+=================================  =========================================
+Insertion delay, registers         at most 400 ps (40% of the period)
+Skew among registers               at most 100 ps, useful skew included
+Macro clock pins                   within 60 ps of the register mean
+=================================  =========================================
+
+Repair after the tree adds useful skew to the macros' capture registers,
+which is why the skew bound is wider than the tree's own skew of about
+20 ps.
 
 Test
 ----

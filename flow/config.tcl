@@ -77,6 +77,11 @@ set macro_width 16.72
 set macro_height 42.0
 set channel_width 18.0
 set macro_halo 2.0
+
+# The two macros of a column stand apart by four rows, because a wire to the
+# pin at the bottom of the upper macro breaks M4 spacing to the lower one
+# where they abut.
+set macro_stack_gap 1.08
 set staging_pattern {u_staging*}
 set descriptor_pattern {u_desc*}
 
@@ -104,3 +109,39 @@ set scan_chain_file $layout_dir/scan_chains.txt
 # Spares
 set spare_pitch 18.0
 set trimmer_loop_pattern {u_trimmer.*remaining*}
+
+# Clock tree
+# Tree wires are estimated on M5, where the router puts them. The tree is
+# built from large SLVT buffers with clusters of up to 40 sinks, which took
+# the insertion delay at SS from about 340 ps (LVT, 20 sinks) to 260 ps; the
+# 5% derates on the tree then cost the port paths 26 ps instead of 40.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 40
+set clock_cluster_diameter 60
+set clock_max_skew 30
+
+# Macro clock gates
+set macro_clock_pin clk
+set macro_gate_master ICGx4_ASAP7_75t_L
+set macro_gate_offset 2.5
+
+# Repair margins after the tree (ps)
+set setup_margin 0
+set hold_margin 5
+
+# Routing
+set route_adjustment 0.25
+set route_iterations 64
+
+# Fill
+# Decap cells fill the wider gaps, which also keeps the count of fill
+# instances down. Each threshold flavour has its own implant, so each gets
+# its own fill.
+set fill_cells {}
+foreach vt $vt_tags {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$vt
+  }
+}

@@ -87,7 +87,7 @@ foreach names $columns {
   set y $core_y0
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $macro_height + $macro_stack_gap}]
   }
   incr column
 }

@@ -1,4 +1,4 @@
-# Layout stages through placement
+# Layout stages from floorplan to GDS
 
 LAYOUT_DIR ?= build/ulpa/layout
 LAYOUT_NETLIST ?= build/ulpa/synth/ulpa.v
@@ -9,15 +9,23 @@ floorplan_inputs = flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/scan.t
   $(LAYOUT_NETLIST) $(LAYOUT_SDC)
 place_inputs = flow/config.tcl flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl \
   $(LAYOUT_SDC) $(LAYOUT_DIR)/floorplan.sum
+cts_inputs = flow/config.tcl flow/setup.tcl flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/place.sum
+grt_inputs = flow/config.tcl flow/setup.tcl flow/grt.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/cts.sum
+droute_inputs = flow/config.tcl flow/setup.tcl flow/droute.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/grt.sum
+final_inputs = flow/config.tcl flow/setup.tcl flow/final.tcl flow/gds.py $(LAYOUT_SDC) $(LAYOUT_DIR)/droute.sum
 
 # Settings that the environment may override, for trials
 layout_settings = ^(DIE_WIDTH|DIE_HEIGHT|PLACE_DENSITY|RAIL_STRAP_PITCH|CROSS_STRAP_PITCH|SUPPLY_PIN_PITCH|THREADS)=
 
-.PHONY: floorplan place picture check-floorplan layout-force
+.PHONY: floorplan place cts grt droute final picture check-floorplan layout-force
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
-picture: $(LAYOUT_DIR)/place.png
+cts: $(LAYOUT_DIR)/3_cts.odb
+grt: $(LAYOUT_DIR)/5_1_grt.odb
+droute: $(LAYOUT_DIR)/5_2_route.odb
+final: $(LAYOUT_DIR)/final.gds
+picture: $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/final.png
 
 # A stage runs again only when the content of its inputs or its command
 # changed. The checksum file is rewritten only then, so its time stamp
@@ -39,9 +47,40 @@ $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/place.sum
 	$(LAYOUT_ENV) $(PNR) flow/place.tcl > $(LAYOUT_DIR)/logs/2_place.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/2_place.log; exit 1; }
 
+$(LAYOUT_DIR)/cts.sum: $(LAYOUT_DIR)/2_place.odb
+$(LAYOUT_DIR)/grt.sum: $(LAYOUT_DIR)/3_cts.odb
+$(LAYOUT_DIR)/droute.sum: $(LAYOUT_DIR)/5_1_grt.odb
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/5_2_route.odb
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/cts.sum
+	$(LAYOUT_ENV) $(PNR) flow/cts.tcl > $(LAYOUT_DIR)/logs/3_cts.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/3_cts.log; exit 1; }
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/grt.sum
+	$(LAYOUT_ENV) $(PNR) flow/grt.tcl > $(LAYOUT_DIR)/logs/5_1_grt.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/5_1_grt.log; exit 1; }
+
+$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/droute.sum
+	$(LAYOUT_ENV) $(PNR) flow/droute.tcl > $(LAYOUT_DIR)/logs/5_2_route.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/5_2_route.log; exit 1; }
+
+# The GDS merge runs in KLayout
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
+	$(LAYOUT_ENV) $(PNR) flow/final.tcl > $(LAYOUT_DIR)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/6_final.log; exit 1; }
+	klayout -zz -r flow/gds.py -rd def=$(LAYOUT_DIR)/final.def -rd gds=$@.new \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd macro_lef=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef > $(LAYOUT_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/6_gds.log; exit 1; }
+	mv $@.new $@
+
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -exit flow/picture.tcl \
 	  > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -exit flow/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture_final.log; exit 1; }
 
 check-floorplan: $(LAYOUT_DIR)/2_place.odb
 	python3 checks/floorplan_check.py --layout-dir $(LAYOUT_DIR)

@@ -7,8 +7,23 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib $libs($timing_corner) {
-  read_liberty $lib
+
+# Placement times the slow corner alone. The stages from the clock tree on
+# set stage_corners to both, so that hold is repaired at the fast corner.
+if {![info exists stage_corners]} {
+  set stage_corners [list $timing_corner]
+}
+if {[llength $stage_corners] > 1} {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    foreach lib $libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $libs($stage_corners) {
+    read_liberty $lib
+  }
 }
 
 proc read_constraints {} {
