@@ -45,6 +45,7 @@ $(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 include tools/tools.mk
 -include flow/layout.mk
 -include model/model.mk
+include checks/checks.mk
 
 # The layout starts from the synthesized netlist and writes its views beside
 # the placed database.
@@ -84,7 +85,8 @@ early-synth: $(SYNTH_NETLIST)
 
 # The project's own checks run beside the sign-off command, and a failure of
 # either fails the target.
-SIGNOFF_SCRIPTS := check-floorplan xcheck scan-sim
+SIGNOFF_SCRIPTS := check-floorplan check-layout check-layout-fault check-clock check-clock-fault \
+  xcheck xcheck-fault scan-sim scan-sim-fault
 
 signoff: final
 	@status=0; \
@@ -95,7 +97,7 @@ signoff: final
 # Continuous integration
 # A step that fails but stands in signoff/pending under its own name is
 # reported as a listed miss and does not fail the run.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS := ci-checks xcheck xcheck-fault synth place equiv-placed scan-sim scan-sim-fault early check-floorplan
 
 .PHONY: ci ci-checks

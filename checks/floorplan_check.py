@@ -73,6 +73,13 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def library_sizes(settings):
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs.append(os.path.join(platform, setting(settings, "macro_master") + ".lef"))
+    return read_lef_sizes(lefs)
+
+
 # DEF
 def def_sections(text):
     sections = {}
@@ -540,10 +547,7 @@ def main():
     results = []
     try:
         settings = read_config(arguments.config)
-        platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-        lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
-        lefs.append(os.path.join(platform, setting(settings, "macro_master") + ".lef"))
-        sizes = read_lef_sizes(lefs)
+        sizes = library_sizes(settings)
         layout = read_def(def_file)
         floorplan = read_def(os.path.join(layout_dir, "1_floorplan.def"), placed=False)
         netlist = read_netlist(os.path.join(layout_dir, "2_place.v"))

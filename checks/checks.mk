@@ -1,0 +1,63 @@
+# Own checks of the layout stages, included by the top Makefile
+
+CHECKS_DIR ?= build/$(TOP)/checks
+CHECK_THREADS ?= 4
+
+.PHONY: check-layout check-layout-fault check-clock check-clock-fault
+
+# Utilization, SLVT share, spares and pins
+LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+
+check-layout:
+	python3 checks/layout_check.py --def $(LAYOUT_CHECK_DEF)
+
+# Two bad copies of the layout must fail: one with two keystream pins
+# swapped, and one with every second RVT or LVT cell made SLVT.
+define run_layout_fault
+	python3 checks/layout_check.py --def $(CHECKS_DIR)/$(1).def > $(CHECKS_DIR)/layout_$(1).log; \
+	layout_status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/layout_$(1).log; \
+	if [ $$layout_status -eq 0 ] || ! grep -q '^FAIL $(2)' $(CHECKS_DIR)/layout_$(1).log; then \
+	  echo "check-layout-fault: $(1) was not caught"; exit 1; \
+	fi
+endef
+
+check-layout-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/cases/alter_def.py $(LAYOUT_CHECK_DEF) $(CHECKS_DIR)/swapped_pins.def --swap-pins 'ks_data[0]' 'ks_data[1]'
+	@$(call run_layout_fault,swapped_pins,pins: north order differs)
+	@python3 tests/cases/alter_def.py $(LAYOUT_CHECK_DEF) $(CHECKS_DIR)/slvt_half.def --slvt-every 2
+	@$(call run_layout_fault,slvt_half,SLVT share: .* limit 35%)
+
+# Clock insertion delay and skew, one router session for each corner
+CLOCK_CHECK_DEF ?= $(LAYOUT_DIR)/3_cts.def
+CLOCK_CHECK_CORNERS ?= SS FF
+CLOCK_CHECK = THREADS=$(CHECK_THREADS) $(PNR) checks/clock_check.tcl
+
+define run_clock_check
+	DEF=$(1) CORNER=$(2) $(CLOCK_CHECK) > $(3) 2>&1; clock_status=$$?; \
+	grep -E '^(PASS|FAIL|[0-9]+ passed)' $(3) || tail -5 $(3); \
+	test $$clock_status -eq 0
+endef
+
+check-clock:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(CLOCK_CHECK_CORNERS); do \
+	  $(call run_clock_check,$(CLOCK_CHECK_DEF),$$corner,$(CHECKS_DIR)/clock_$$corner.log) || status=1; \
+	done; exit $$status
+
+# Two bad trees must fail at SS: the same layout with one spare flop moved to
+# the far corner of the die, and the placed layout, which has no tree.
+CLOCK_FAULT_FLOP ?= spare_0_flop_0
+CLOCK_FAULT_UNBUILT_DEF ?= $(LAYOUT_DIR)/2_place.def
+
+check-clock-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/cases/alter_def.py $(CLOCK_CHECK_DEF) $(CHECKS_DIR)/far_flop.def --move-far $(CLOCK_FAULT_FLOP)
+	@if $(call run_clock_check,$(CHECKS_DIR)/far_flop.def,SS,$(CHECKS_DIR)/clock_far_flop.log); then \
+	  echo "check-clock-fault: the far flop passed"; exit 1; fi
+	@grep -q '^FAIL clk_core skew at SS: .*$(CLOCK_FAULT_FLOP)' $(CHECKS_DIR)/clock_far_flop.log \
+	  || { echo "check-clock-fault: the skew item did not name $(CLOCK_FAULT_FLOP)"; exit 1; }
+	@if $(call run_clock_check,$(CLOCK_FAULT_UNBUILT_DEF),SS,$(CHECKS_DIR)/clock_unbuilt.log); then \
+	  echo "check-clock-fault: the layout without a tree passed"; exit 1; fi
+	@grep -q '^FAIL clk_core tree at SS: .*without a tree buffer' $(CHECKS_DIR)/clock_unbuilt.log \
+	  || { echo "check-clock-fault: the missing tree was not reported"; exit 1; }
