@@ -108,7 +108,8 @@ $(EQUIV_DIR)/placed/passed: $(PLACED_NETLIST) $(REFERENCE_DIR)/$(TOP)_functional
 
 # Project simulations
 # The kit's cell models come in RVT only; the LVT and SLVT cells have the
-# same functions, so their models are the RVT ones renamed.
+# same functions, so their models are the RVT ones renamed. Fill and taps
+# of every flavour appear in the routed netlist.
 PLATFORM_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 RVT_MODELS := $(wildcard $(PLATFORM_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 PHYSICAL_MODELS := $(PLATFORM_VERILOG)/stdcell/empty.v
@@ -121,6 +122,8 @@ $(CELL_MODELS): $(RVT_MODELS) $(PHYSICAL_MODELS)
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(RVT_MODELS) >> $@.new
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(RVT_MODELS) >> $@.new
 	@cat $(PHYSICAL_MODELS) >> $@.new
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(PHYSICAL_MODELS) >> $@.new
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(PHYSICAL_MODELS) >> $@.new
 	@mv $@.new $@
 
 SIM_RUN := $(SIMULATOR) sim --timescale 1ns/1ps --seed 1 -nospecify
