@@ -256,16 +256,26 @@ utilization of the core, counting cells, taps and macros, the core needs
 macros (55.3%), so the trial outline is now 358 x 180 um: a core of
 355.8 x 177.8 um = 63,280 um2, 51.9% full. The estimate of 52,000 cells
 would have given 300 x 160 um; the design did not come out at that size,
-and we neither padded nor cut it. The outline is fixed at RTL freeze from
-the cell area measured after routing in the first full pass.
+and we neither padded nor cut it.
+
+The outline is fixed at RTL freeze from the area measured after routing in
+the first full pass (run R7): 33,347 um2 of cells, taps and macros, with
+fill left out. At 52% the core needs 33,347 / 0.52 = 64,130 um2. With 663
+rows of 0.27 um the core is 179.0 um tall and 358.2 um wide, and the die,
+with the 1.08 um margin on each side, is 360.4 x 181.2 um = 65,300 um2,
+an aspect ratio of 1.99. This die area is the figure for a goal on
+``die_area_um2``. The trial outline of 358 x 180 um differs from it by
+0.7% and stays in use for the base layout, at 52.8%.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The macro is 16.72 um wide and 42.0 um tall, with all its pins on M4 along
 one 42 um edge. It blocks M1 to M4 only, so M5 to M7 route over it. The
-macros stand in ten columns of two, 2 x 42 = 84 um tall, flush with the
-south edge. Two columns face each other across a channel, with the west
+macros stand in ten columns of two, 2 x 42 + 1.08 = 85.1 um tall, flush
+with the south edge. The two macros of a column stand four rows apart,
+because a wire to the pin at the bottom of the upper macro broke M4
+spacing to the lower one where they abutted. Two columns face each other across a channel, with the west
 column mirrored (MY) and the east column in R0, so that both pin edges face
 the channel. The channel holds the address, write-data and capture
 registers of its four macros, about 560 flops or 200 um2.

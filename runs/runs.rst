@@ -2,10 +2,11 @@ Runs
 ====
 
 One row for every run that decided something. Setup slack is at SS with
-30 ps of uncertainty and 5% OCV, ideal clocks, from the placer's own timer.
-Hold is not timed before the clock tree, and no run has reached routing, so
-the hold, routing-overflow and DRC columns are empty. Utilization counts
-cells, taps and macros over the core.
+30 ps of uncertainty and 5% OCV, from the router's own timer: with ideal
+clocks at placement, with the tree on estimated wires at the clock tree,
+and on global routes from global routing on. Hold is at FF and is not timed
+before the tree. Overflow is the global router's, DRC the detailed
+router's count. Utilization counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +66,73 @@ cells, taps and macros over the core.
      - 0.10 (placer)
      -
      - 51.9%, 122,358 cells
+   * - P5
+     - 9db8bfe
+     - placement
+     - -39.0
+     - -0.24
+     -
+     - 0.10 (placer)
+     -
+     - 52%
+   * - C2
+     - 9db8bfe; LVT tree, ICGx4 macro gates
+     - clock tree
+     - -46.7
+     - -0.09
+     - -27.2
+     -
+     -
+     - 52%
+   * - C3
+     - 9db8bfe; SLVT tree, clusters of 40
+     - clock tree
+     - -18.2
+     - -0.04
+     - -14.2
+     -
+     -
+     - 52%
+   * - R1
+     - 4d14337
+     - global route
+     - -12.9
+     - -0.02
+     - -25.6
+     - none
+     -
+     - 52%
+   * - R2
+     - c0c6964
+     - GDS
+     - +3.4 (global route)
+     - 0
+     - -15.9
+     - none
+     - 8
+     - 52.6%
+   * - R3
+     - c0c6964; macros of a column 1.08 um apart
+     - GDS
+     - not kept
+     -
+     -
+     - none
+     - 0
+     - 52.6%
+   * - R7
+     - 09197a7
+     - GDS
+     - +3.1 (global route)
+     - 0
+     - -16.2
+     - none
+     - 0
+     - 52.8%, 125,695 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
-synthesis.rst, and P1 to P4 in placement.rst.
+synthesis.rst, P1 to P4 in placement.rst, and C1 to R7 in layout.rst. P5
+is the placement of the trimmer and context changes, and R1 to R7 each
+place the netlist of their commit anew. The sign-off runs are in
+signoff_checks.rst.
