@@ -128,8 +128,13 @@ set macro_gate_master ICGx4_ASAP7_75t_L
 set macro_gate_offset 2.5
 
 # Repair margins after the tree (ps)
+# Extraction after routing read hold at the macro inputs up to 13 ps worse
+# than the estimate on global routes (run R7), so the layout stages time
+# the macro inputs with 20 ps of hold uncertainty, against the SDC's 8.
 set setup_margin 0
 set hold_margin 5
+set eco_hold_margin 5
+set macro_hold_uncertainty 20
 
 # Routing
 set route_adjustment 0.25

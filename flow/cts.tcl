@@ -62,6 +62,7 @@ set ::clock_tree_built 1
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
+set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins *u_macro/$macro_clock_pin]
 estimate_parasitics -placement
 
 # Repair

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $layout_dir/5_2_route.odb
+read_db $layout_dir/5_3_eco.odb
 read_constraints
 
 filler_placement $fill_cells

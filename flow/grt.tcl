@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $layout_dir/3_cts.odb
 set ::clock_tree_built 1
 read_constraints
+set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins *u_macro/$macro_clock_pin]
 unset_dont_use {*_ASAP7_75t_SL}
 set_wire_rc -clock -layer $clock_wire_layer
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment

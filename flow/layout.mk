@@ -12,20 +12,23 @@ place_inputs = flow/config.tcl flow/setup.tcl flow/place.tcl flow/scan.tcl flow/
 cts_inputs = flow/config.tcl flow/setup.tcl flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/place.sum
 grt_inputs = flow/config.tcl flow/setup.tcl flow/grt.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/cts.sum
 droute_inputs = flow/config.tcl flow/setup.tcl flow/droute.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/grt.sum
-final_inputs = flow/config.tcl flow/setup.tcl flow/final.tcl flow/gds.py $(LAYOUT_SDC) $(LAYOUT_DIR)/droute.sum
+eco_inputs = flow/config.tcl flow/setup.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/droute.sum
+final_inputs = flow/config.tcl flow/setup.tcl flow/final.tcl flow/gds.py $(LAYOUT_SDC) $(LAYOUT_DIR)/eco.sum
 
 # Settings that the environment may override, for trials
 layout_settings = ^(DIE_WIDTH|DIE_HEIGHT|PLACE_DENSITY|RAIL_STRAP_PITCH|CROSS_STRAP_PITCH|SUPPLY_PIN_PITCH|THREADS)=
 
-.PHONY: floorplan place cts grt droute final picture check-floorplan layout-force
+.PHONY: floorplan place cts grt droute eco final picture route-timing check-floorplan layout-force
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 grt: $(LAYOUT_DIR)/5_1_grt.odb
 droute: $(LAYOUT_DIR)/5_2_route.odb
+eco: $(LAYOUT_DIR)/5_3_eco.odb
 final: $(LAYOUT_DIR)/final.gds
 picture: $(LAYOUT_DIR)/place.png $(LAYOUT_DIR)/final.png
+route-timing: $(LAYOUT_DIR)/reports/7_route_SS.rpt $(LAYOUT_DIR)/reports/7_route_FF.rpt
 
 # A stage runs again only when the content of its inputs or its command
 # changed. The checksum file is rewritten only then, so its time stamp
@@ -50,7 +53,8 @@ $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/place.sum
 $(LAYOUT_DIR)/cts.sum: $(LAYOUT_DIR)/2_place.odb
 $(LAYOUT_DIR)/grt.sum: $(LAYOUT_DIR)/3_cts.odb
 $(LAYOUT_DIR)/droute.sum: $(LAYOUT_DIR)/5_1_grt.odb
-$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/5_2_route.odb
+$(LAYOUT_DIR)/eco.sum: $(LAYOUT_DIR)/5_2_route.odb
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/5_3_eco.odb
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/cts.sum
 	$(LAYOUT_ENV) $(PNR) flow/cts.tcl > $(LAYOUT_DIR)/logs/3_cts.log 2>&1 \
@@ -64,6 +68,10 @@ $(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/droute.sum
 	$(LAYOUT_ENV) $(PNR) flow/droute.tcl > $(LAYOUT_DIR)/logs/5_2_route.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/5_2_route.log; exit 1; }
 
+$(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.sum
+	$(LAYOUT_ENV) $(PNR) flow/eco.tcl > $(LAYOUT_DIR)/logs/5_3_eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/5_3_eco.log; exit 1; }
+
 # The GDS merge runs in KLayout
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
 	$(LAYOUT_ENV) $(PNR) flow/final.tcl > $(LAYOUT_DIR)/logs/6_final.log 2>&1 \
@@ -73,6 +81,11 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.sum
 	  -rd macro_lef=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef > $(LAYOUT_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/logs/6_gds.log; exit 1; }
 	mv $@.new $@
+
+# Extracted timing of the routed block, one corner a session
+$(LAYOUT_DIR)/reports/7_route_%.rpt: $(LAYOUT_DIR)/final.gds flow/report.tcl
+	CORNER=$* $(LAYOUT_ENV) $(PNR) flow/report.tcl > $(LAYOUT_DIR)/logs/7_route_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/7_route_$*.log; exit 1; }
 
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DIR=$(LAYOUT_DIR) $(OPENROAD) -exit flow/picture.tcl \
