@@ -87,10 +87,11 @@ early-synth: $(SYNTH_NETLIST)
 # either fails the target.
 SIGNOFF_SCRIPTS := check-floorplan check-layout check-layout-fault check-clock check-clock-fault \
   xcheck xcheck-fault scan-sim scan-sim-fault
+SIGNOFF_SCRIPT_ARGS := SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 
 signoff: final
 	@status=0; \
-	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script || status=1; done; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_ARGS) || status=1; done; \
 	signoff run $(CONFIG) || status=1; \
 	exit $$status
 
