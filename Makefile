@@ -99,7 +99,7 @@ signoff: final
 # A step that fails but stands in signoff/pending under its own name is
 # reported as a listed miss and does not fail the run.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS := ci-checks xcheck xcheck-fault synth place equiv-placed scan-sim scan-sim-fault early check-floorplan
+CI_STEPS := ci-checks xcheck xcheck-fault synth place equiv-placed scan-sim scan-sim-fault early check-floorplan check-floorplan-fault
 
 .PHONY: ci ci-checks
 ci-checks:

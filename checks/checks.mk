@@ -3,7 +3,7 @@
 CHECKS_DIR ?= build/$(TOP)/checks
 CHECK_THREADS ?= 4
 
-.PHONY: check-layout check-layout-fault check-clock check-clock-fault
+.PHONY: check-layout check-layout-fault check-clock check-clock-fault check-floorplan-fault
 
 # Utilization, SLVT share, spares and pins
 LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
@@ -61,3 +61,23 @@ check-clock-fault:
 	  echo "check-clock-fault: the layout without a tree passed"; exit 1; fi
 	@grep -q '^FAIL clk_core tree at SS: .*without a tree buffer' $(CHECKS_DIR)/clock_unbuilt.log \
 	  || { echo "check-clock-fault: the missing tree was not reported"; exit 1; }
+
+# Two bad copies of the placed layout must fail the floorplan check: one with
+# two keystream pins swapped, and one with a staging macro out of its column.
+FLOORPLAN_FAULT_MACRO ?= u_staging.g_bank\[3\].u_high.u_macro
+
+define run_floorplan_fault
+	python3 checks/floorplan_check.py --layout-dir $(LAYOUT_DIR) --def $(CHECKS_DIR)/$(1).def \
+	  > $(CHECKS_DIR)/floorplan_$(1).log; floorplan_status=$$?; \
+	grep -E '^FAIL' $(CHECKS_DIR)/floorplan_$(1).log | cut -c1-160; \
+	if [ $$floorplan_status -eq 0 ] || ! grep -q '^FAIL $(2)' $(CHECKS_DIR)/floorplan_$(1).log; then \
+	  echo "check-floorplan-fault: $(1) was not caught"; exit 1; \
+	fi
+endef
+
+check-floorplan-fault: $(LAYOUT_DIR)/2_place.odb
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/cases/alter_def.py $(PLACED_DEF) $(CHECKS_DIR)/placed_swapped_pins.def --swap-pins 'ks_data[0]' 'ks_data[1]'
+	@$(call run_floorplan_fault,placed_swapped_pins,pins: )
+	@python3 tests/cases/alter_def.py $(PLACED_DEF) $(CHECKS_DIR)/placed_far_macro.def --move-far '$(FLOORPLAN_FAULT_MACRO)'
+	@$(call run_floorplan_fault,placed_far_macro,macros: )

@@ -237,6 +237,7 @@ def check_macros(layout, settings):
     width = float(setting(settings, "macro_width"))
     height = float(setting(settings, "macro_height"))
     channel = float(setting(settings, "channel_width"))
+    stack_gap = float(setting(settings, "macro_stack_gap"))
     x0, y0, x1, y1 = core_box(layout)
     macros, columns = macro_columns(layout, settings)
     if len(macros) != 20 or len(columns) != 10:
@@ -246,8 +247,8 @@ def check_macros(layout, settings):
         if len(column) != 2:
             problems.append(f"column {index} holds {len(column)} macros")
             continue
-        if abs(column[0][2] - y0) > EDGE_TOLERANCE or abs(column[1][2] - column[0][2] - height) > EDGE_TOLERANCE:
-            problems.append(f"column {index} is not stacked from the south edge")
+        if abs(column[0][2] - y0) > EDGE_TOLERANCE or abs(column[1][2] - column[0][2] - height - stack_gap) > EDGE_TOLERANCE:
+            problems.append(f"column {index} is not stacked from the south edge {stack_gap} um apart")
         for name, x, y, orient in column:
             if orient != expected_orient:
                 problems.append(f"{name} is {orient}, expected {expected_orient}")
