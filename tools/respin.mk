@@ -1,0 +1,113 @@
+# Gate counts of the respin patches, included by the top Makefile after
+# tools.mk
+
+RESPIN_DIR := build/$(TOP)/respin
+RESPIN_SDC := constraints/$(TOP)_module.sdc
+RESPIN_LOGIC := eco/respin_logic.sv
+RTL_CH_W := $(shell sed -n 's/.*localparam int CH_W *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+RESPIN_PARAMETERS := NUM_CHANNELS=$(NUM_CHANNELS) CH_W=$(RTL_CH_W)
+RESPIN_SEEDS := 1 2 3
+
+# Units that a patch changes, less the top, which the whole design counts
+respin_units = $(filter-out $(TOP),$(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv$$|\1|p' eco/$(1).patch))
+RESPIN_BASE_UNITS := $(sort $(foreach patch,$(RESPIN_PATCHES),$(call respin_units,$(patch))))
+
+# The logic of each change alone, base and patched: module and parameters.
+# The base of the flag is no logic at all.
+RESPIN_LOGIC_padding_rule := padding_rule_logic
+RESPIN_LOGIC_BASE_padding_rule := DATA_BYTES=1
+RESPIN_LOGIC_PATCHED_padding_rule := DATA_BYTES=8
+RESPIN_LOGIC_underrun_flag := underrun_flag_logic
+RESPIN_LOGIC_BASE_underrun_flag := FLAG=0
+RESPIN_LOGIC_PATCHED_underrun_flag := FLAG=1
+
+# Sources, base and patched
+$(RESPIN_DIR)/base/source.done: $(RTL_FILES)
+	@rm -rf $(@D)/source && mkdir -p $(@D)/source
+	@cp --parents $(RTL_FILES) $(@D)/source/
+	@touch $@
+
+$(RESPIN_DIR)/%/source.done: eco/%.patch $(RTL_FILES)
+	@rm -rf $(@D)/source && mkdir -p $(@D)/source
+	@cp --parents $(RTL_FILES) $(@D)/source/
+	@echo "patch $< on a copy of the RTL in $(@D)/source"
+	@cd $(@D)/source && patch -s -p1 --no-backup-if-mismatch < $(abspath $<)
+	@touch $@
+
+# One build through respin.tcl: folder, top, SDC, parameters, seed, cells,
+# sources, and what the sources come from
+define respin_run
+$(1)/summary.rpt: $(8) $(3) tools/respin.tcl tools/synth.tcl
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "synthesis of $(2) into $(1)"
+	@if ! SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIS) tools/respin.tcl $(2) $$(@D) $(3) "$(4)" $(5) $(6) \
+	    $(7) > $$(@D)/synth.log 2>&1; then \
+	  grep -E 'ERROR|Error' $$(@D)/synth.log | head -20; rm -f $$@; exit 1; \
+	fi
+endef
+
+respin_sources = $(addprefix $(RESPIN_DIR)/$(1)/source/,$(RTL_FILES))
+
+# The whole design as make synth builds it: variant
+define respin_top
+$(RESPIN_DIR)/$(1)/$(TOP)/summary.rpt: $(RESPIN_DIR)/$(1)/source.done $(FUNC_SDC) tools/synth.tcl
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "synthesis of $(TOP), NUM_CHANNELS=$(NUM_CHANNELS), into $$(@D)"
+	@if ! SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTHESIS) tools/synth.tcl $$(@D) $(FUNC_SDC) NUM_CHANNELS=$(NUM_CHANNELS) \
+	    $(call respin_sources,$(1)) > $$(@D)/synth.log 2>&1; then \
+	  grep -E 'ERROR|Error' $$(@D)/synth.log | head -20; rm -f $$@; exit 1; \
+	fi
+endef
+
+$(foreach unit,$(RESPIN_BASE_UNITS),\
+  $(eval $(call respin_run,$(RESPIN_DIR)/base/$(unit),$(unit),$(RESPIN_SDC),$(RESPIN_PARAMETERS),0,all,$(call respin_sources,base),$(RESPIN_DIR)/base/source.done))\
+  $(foreach seed,$(RESPIN_SEEDS),\
+    $(eval $(call respin_run,$(RESPIN_DIR)/base/$(unit)_seed$(seed),$(unit),$(RESPIN_SDC),$(RESPIN_PARAMETERS),$(seed),all,$(call respin_sources,base),$(RESPIN_DIR)/base/source.done))))
+
+$(foreach patch,$(RESPIN_PATCHES),\
+  $(foreach unit,$(call respin_units,$(patch)),\
+    $(eval $(call respin_run,$(RESPIN_DIR)/$(patch)/$(unit),$(unit),$(RESPIN_SDC),$(RESPIN_PARAMETERS),0,all,$(call respin_sources,$(patch)),$(RESPIN_DIR)/$(patch)/source.done)))\
+  $(foreach variant,BASE PATCHED,$(foreach cells,all spare,\
+    $(eval $(call respin_run,$(RESPIN_DIR)/logic/$(patch)_$(variant)_$(cells),$(RESPIN_LOGIC_$(patch)),$(RESPIN_SDC),$(RESPIN_LOGIC_$(variant)_$(patch)),0,$(cells),$(RESPIN_LOGIC),$(RESPIN_LOGIC))))))
+
+$(foreach variant,base $(RESPIN_PATCHES),$(eval $(call respin_top,$(variant))))
+
+# Rows of the tables: label, base folder, patched folder
+RESPIN_UNIT_ROWS := $(foreach patch,$(RESPIN_PATCHES),$(foreach unit,$(call respin_units,$(patch)),\
+  $(patch)/$(unit),$(RESPIN_DIR)/base/$(unit),$(RESPIN_DIR)/$(patch)/$(unit)))
+RESPIN_TOP_ROWS := $(foreach patch,$(RESPIN_PATCHES),$(patch)/$(TOP),$(RESPIN_DIR)/base/$(TOP),$(RESPIN_DIR)/$(patch)/$(TOP))
+RESPIN_LOGIC_ROWS := $(foreach patch,$(RESPIN_PATCHES),$(foreach cells,all spare,\
+  $(patch)/$(cells),$(RESPIN_DIR)/logic/$(patch)_BASE_$(cells),$(RESPIN_DIR)/logic/$(patch)_PATCHED_$(cells)))
+RESPIN_SEED_ROWS := $(foreach unit,$(RESPIN_BASE_UNITS),$(foreach seed,$(RESPIN_SEEDS),\
+  $(unit)/seed$(seed),$(RESPIN_DIR)/base/$(unit),$(RESPIN_DIR)/base/$(unit)_seed$(seed)))
+
+respin_summaries = $(foreach row,$(1),$(word 2,$(subst $(comma), ,$(row)))/summary.rpt $(word 3,$(subst $(comma), ,$(row)))/summary.rpt)
+comma := ,
+
+# One line for each row: cells, logic cells (without buffers and ties),
+# registers and area, base, patched and the difference
+define respin_table
+	@echo "$(2)"
+	@printf "  %-28s %8s %8s %6s %6s %5s %9s %9s %6s\n" "" base patched cells logic regs base_um2 um2 area
+	@for row in $(1); do \
+	  IFS=, read -r label base patched <<< "$$row"; \
+	  awk -v label=$$label \
+	    'FNR == NR { base[$$1] = $$2; next } { new[$$1] = $$2 } \
+	     END { printf "  %-28s %8d %8d %+6d %+6d %+5d %9.1f %9.1f %+6.1f\n", label, \
+	       base["cells"], new["cells"], new["cells"] - base["cells"], \
+	       new["cells_without_buffers_and_ties"] - base["cells_without_buffers_and_ties"], \
+	       new["registers"] - base["registers"], \
+	       base["cell_area_um2"], new["cell_area_um2"], new["cell_area_um2"] - base["cell_area_um2"] }' \
+	    $$base/summary.rpt $$patched/summary.rpt; \
+	done
+endef
+
+.PHONY: respin-gates respin-units
+
+respin-units: $(call respin_summaries,$(RESPIN_UNIT_ROWS) $(RESPIN_LOGIC_ROWS) $(RESPIN_SEED_ROWS))
+	$(call respin_table,$(RESPIN_UNIT_ROWS),Units alone$(comma) base and patched)
+	$(call respin_table,$(RESPIN_SEED_ROWS),Base units with other seeds)
+	$(call respin_table,$(RESPIN_LOGIC_ROWS),Logic of the change alone$(comma) all cells and spare kinds)
+
+respin-gates: respin-units $(call respin_summaries,$(RESPIN_TOP_ROWS))
+	$(call respin_table,$(RESPIN_TOP_ROWS),Whole design at NUM_CHANNELS=$(NUM_CHANNELS))
