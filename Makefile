@@ -42,7 +42,11 @@ FORCE:
 $(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,NUM_CHANNELS=$(NUM_CHANNELS) $(TOOL_VERSIONS))
 
+# Respin patches, each a diff against rtl/
+RESPIN_PATCHES := $(basename $(notdir $(wildcard eco/*.patch)))
+
 include tools/tools.mk
+include tools/respin.mk
 -include flow/layout.mk
 -include model/model.mk
 include checks/checks.mk
@@ -76,6 +80,15 @@ equiv-placed: $(EQUIV_DIR)/placed/passed
 .PHONY: bench early early-synth signoff
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
+
+# The bench on a copy of the checkout with one respin patch applied
+.PHONY: $(addprefix respin-bench-,$(RESPIN_PATCHES))
+
+$(addprefix respin-bench-,$(RESPIN_PATCHES)): respin-bench-%: eco/%.patch
+	@rm -rf $(RESPIN_DIR)/$*/tree && mkdir -p $(RESPIN_DIR)/$*/tree
+	@git ls-files -z | xargs -0 cp --parents -t $(RESPIN_DIR)/$*/tree
+	@cd $(RESPIN_DIR)/$*/tree && patch -s -p1 --no-backup-if-mismatch < $(abspath $<)
+	cd $(RESPIN_DIR)/$*/tree && signoff run $(CONFIG) -j 4 --only design,bench --out $(BUILD)/signoff/bench_$*
 
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j 8 --early $(PLACED_DEF) --out build/signoff/early
