@@ -10,7 +10,7 @@ proc setting {name default} {
 # Files
 set design ulpa
 set netlist [setting NETLIST build/ulpa/synth/ulpa.v]
-set sdc_files [setting SDC constraints/ulpa_func.sdc]
+set sdc_files [setting SDC {constraints/ulpa_func.sdc constraints/ulpa_layout.sdc}]
 set layout_dir [setting LAYOUT_DIR build/ulpa/layout]
 set report_dir $layout_dir/reports
 file mkdir $layout_dir $report_dir

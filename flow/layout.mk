@@ -2,7 +2,7 @@
 
 LAYOUT_DIR ?= build/ulpa/layout
 LAYOUT_NETLIST ?= build/ulpa/synth/ulpa.v
-LAYOUT_SDC ?= constraints/ulpa_func.sdc
+LAYOUT_SDC ?= constraints/ulpa_func.sdc constraints/ulpa_layout.sdc
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DIR)
 
 floorplan_inputs = flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl \

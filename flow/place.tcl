@@ -75,6 +75,16 @@ foreach blockage [$block getBlockages] {
 lassign [loop_center] loop_x loop_y
 place_group [lindex $loop_groups 0] $loop_x [expr {$loop_y + 2.0}]
 place_group [lindex $loop_groups 1] $loop_x [expr {$loop_y - 2.0}]
+# Port buffers
+# Sign-off asks for a buffer at every port that switches. buffer_ports
+# leaves out the test controls, which the functional mode holds constant.
+buffer_ports
+foreach name {scan_en test_mode} {
+  set net [[$block findBTerm $name] getNet]
+  insert_buffer -buffer_cell $buffer_master -net [$net getName] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -18,8 +18,12 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > ${report}_hold.rpt
 
 # The remaining-byte loop
-# Its registers and the decision's command and state registers, from core
-# registers; the padding rule's patch will lengthen these paths.
-set loop_flops [get_cells [list $trimmer_loop_pattern u_trimmer.*margin* u_trimmer.*cmd_out* u_trimmer.*state*]]
-report_checks -from [get_clocks clk_core] -to $loop_flops -path_delay max -group_path_count 5 \
+# Paths from its registers, which the padding rule's patch lengthens at the
+# cut decision, and paths into the loop's registers and the decision's
+# command and state registers.
+set loop_flops [get_cells $trimmer_loop_pattern]
+report_checks -from $loop_flops -path_delay max -group_path_count 5 \
   -format full -digits 1 > ${report}_loop.rpt
+set decision_flops [get_cells [list $trimmer_loop_pattern u_trimmer.*margin* u_trimmer.*cmd_out* u_trimmer.*state*]]
+report_checks -from [get_clocks clk_core] -to $decision_flops -path_delay max -group_path_count 5 \
+  -format full -digits 1 >> ${report}_loop.rpt
