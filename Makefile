@@ -50,6 +50,7 @@ include tools/respin.mk
 -include flow/layout.mk
 -include model/model.mk
 include checks/checks.mk
+include tests/formal/formal.mk
 
 # The layout starts from the synthesized netlist and writes its views beside
 # the placed database.
