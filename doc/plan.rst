@@ -177,6 +177,13 @@ port budgets as they stand and needs no exception.
 ``pdu_ready`` enables the output register and the output FIFO read, about
 140 flops, so its 470 ps include a buffer tree under the MAC PDU pins.
 
+Every port that switches gets a buffer at placement, which sign-off asks
+for. The buffer costs about 20 ps at SS, which the two feedthroughs pay
+twice. The functional mode holds the scan inputs constant, so the layout
+reads one more constraint file that times them for hold as the shift mode
+does. Without it the path from each scan input to the first flop of its
+chain was never repaired and missed hold in shift by up to 54 ps.
+
 The macros have a typical view only, so they are derated by 10% instead of
 5%, and their 218 ps clock-to-output becomes 240 ps. Their read data is
 captured in the macro channel before any mux, which leaves most of a cycle

@@ -1,5 +1,5 @@
 Clock tree and routing runs
-==========================
+===========================
 
 These runs go on from a placed database through ``make cts``, ``grt``,
 ``droute`` and ``final``. Timing is the router's own, at SS for setup and
@@ -116,3 +116,92 @@ DEF and the tree's DEF. R3's timing reports were not kept. At global route
 R7 has +3.1 ps of setup slack and -16.2 ps of hold slack, the hold misses
 being the two feedthroughs from ``ks_valid`` to ``sdu_ready`` and from
 ``sdu_first`` to ``ks_ready``, which stay open.
+
+R8: ECO stage and a macro hold margin (3a1ec48)
+-----------------------------------------------
+
+R7's extracted timing in the router read hold at FF 13 ps short at a few
+macro inputs (``wd_in`` and ``addr_in``), where the estimate on global
+routes had shown margin. R8 timed the macro clock pins with 20 ps of hold
+uncertainty in the tree, global-route and ECO stages, and added the ECO
+stage, which extracts the routed wires and repairs with the placed cells
+locked. The same miss came back at the same pin::
+
+    Startpoint: u_staging.g_bank[3].u_high.wdata_q[25]$_DFFE_PP_
+    Endpoint: u_staging.g_bank[3].u_high.u_macro
+      36.3  123.1 ^ ...wdata_q[25]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+      19.9  143.1 v _125922_/Y (INVx1_ASAP7_75t_R)
+      50.0  156.0   library hold time
+     -13.0   slack (VIOLATED)
+
+On global routes the router estimates this path 2.5 times slower at FF,
+clock and data alike (clock-to-output 66 ps against 36 extracted), and
+reads +40 ps, so no margin that global routing applies reaches it. The ECO
+stage saw only the two port feedthroughs as hold misses: once the
+incremental global route starts, repair works on placement estimates
+(EST-0328), and a read-back of the same extraction as SPEF gave yet
+another reading, with the macro inputs met. Neither reading is the
+sign-off's, so we ran ``signoff run --only slack,electrical`` on R8
+(about 19 minutes). It read this path at +42.3 ps at FF, and every
+functional hold check met, the feedthroughs included (+11.1 ps at FF).
+Functional setup met with +20.9 ps at SS. Two items failed::
+
+    FAIL  electrical   12 of 13 items passed, 1123 s
+            fail port_buffers: 214 ports meet logic with no buffer or pad between:
+            grant_bytes[0], grant_bytes[10], grant_bytes[11], grant_bytes[12], ...
+    FAIL  slack        33 of 36 items passed, 1127 s
+            fail hold/shift/SS: -0.054351 ns (at least 0), scan_in[12] to
+            spare_5_flop_0/SI; 16 of 46934 endpoints miss, by 0.5324 ns in all
+
+The flow had no port buffers. The shift misses are the paths from each
+scan input to the first flop of its chain: the functional constraints hold
+the scan inputs constant, so the flow never timed or repaired them.
+
+R9: port buffers and scan-input hold (1d27237)
+----------------------------------------------
+
+Placement now runs ``buffer_ports`` and puts a buffer of its own on
+``scan_en`` and ``test_mode``, which the functional mode holds constant.
+The layout reads ``constraints/ulpa_layout.sdc`` after the functional SDC.
+It lifts the case analysis on the scan inputs and gives them the shift
+mode's hold budget, with no setup bound, so that hold repair pads them.
+The sign-off run of slack and electrical then passed::
+
+    PASS  electrical   13 of 13 items passed, 1203 s
+    PASS  slack        36 of 36 items passed, 1206 s
+    figures: period_ns=1 setup_slack_ns=0.027287 hold_slack_ns=0.005127
+
+=============================================  ==============  ==============
+Figure                                         R8              R9
+=============================================  ==============  ==============
+Placed setup slack, ideal clocks               -16.2 ps        -15.9 ps
+Setup / hold after the tree                    +6.5 / -14.5    -8.2 / -4.4
+Setup / hold at global route                   +4.2 / -17.0    -9.8 / -5.4
+Overflow at global route (edges, tracks)       76, 77          72, 73
+Routing faults after the ECO                   0               0
+Router, extracted, SS setup / hold             +29.3 / -2.0    +14.1 / +2.9
+Router, extracted, FF hold                     -13.0           -7.6
+Sign-off setup, worst of both modes            +20.9 ps        +27.3 ps
+Sign-off hold, worst of both modes             -54.4 ps        +5.1 ps
+Ports without a buffer (sign-off)              214             0
+Hold buffers after the tree                    3,925           3,963
+Hold buffers at global route                   1,402           1,344
+Hold buffers in the ECO stage                  187             311
+Utilization (own check)                        53.0%           52.8%
+SLVT share of cells                            10.0%           9.5%
+Spare cells, largest distance                  1.93%, 22.4 um  1.95%, 22.4 um
+clk_core insertion, skew at SS                 326, 36 ps      315, 33 ps
+Macro clock lead at SS                         -19.7 to +2.2   -12.2 to +4.7
+Trimmer loop, from its registers (SS)          +206.8 ps       +219.6 ps
+Into margin, command and state (SS)            +87.4 ps        +99.8 ps
+=============================================  ==============  ==============
+
+The router's figures are from ``make route-timing`` and the layout's own
+reports, one corner a session. The router's FF reading still shows the
+two macro inputs of R8 and some ``sdu_length`` inputs 4 to 8 ps short,
+where the sign-off reads every hold check met; we take the sign-off's
+reading and have not found the cause of the difference. The router's
+global-route figures count the two feedthroughs, which miss setup there by
+up to 10 ps and meet it at sign-off. The ECO stage repairs on placement
+estimates, as said above, so it mends little on this block; it stays as
+the scripted stage for the last fixes.

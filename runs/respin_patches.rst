@@ -160,5 +160,11 @@ We changed neither the testbench nor the model. Since each run stops at its
 first mismatch, the bench tells little else about the patched RTL. In
 particular, no run checks that the flag clears when beat 1 goes, or that
 an underrun in that cycle carries over to the next packet. No layout,
-equivalence check or timing after routing was run with either patch, and
-so the 130 ps loop slack that the plan asks for is not yet shown.
+equivalence check or timing after routing was run with either patch. In
+the base layout R9, the paths from the trimmer's ``remaining`` registers,
+which reach the cut decision, keep +219.6 ps of setup slack at SS on
+extracted wires, and the paths into the ``margin``, command and state
+registers +99.8 ps (``make route-timing``). The padding rule changes only
+the constant of a comparison on the first of these, so the plan's 130 ps
+reserve holds for it in the base; the patched layout will show its own
+figure.

@@ -129,10 +129,30 @@ router's count. Utilization counts cells, taps and macros over the core.
      - none
      - 0
      - 52.8%, 125,695 cells
+   * - R8
+     - 3a1ec48; ECO stage, 20 ps hold margin at the macros
+     - GDS
+     - +20.9 (sign-off)
+     - 0
+     - -54.4 (sign-off, shift)
+     - 77 tracks over the adjusted capacity, all free
+     - 0
+     - 53.0%
+   * - R9
+     - 1d27237; port buffers, scan-input hold
+     - GDS
+     - +27.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 73 tracks over the adjusted capacity, all free
+     - 0
+     - 52.8%, 128,205 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
-synthesis.rst, P1 to P4 in placement.rst, and C1 to R7 in layout.rst. P5
+synthesis.rst, P1 to P4 in placement.rst, and C1 to R9 in layout.rst. P5
 is the placement of the trimmer and context changes, and R1 to R7 each
-place the netlist of their commit anew. The sign-off runs are in
+place the netlist of their commit anew. From R8 on, WNS and hold are the
+sign-off command's, worst over both modes and SS, TT and FF, and the
+layout record gives the router's figures too. The sign-off runs are in
 signoff_checks.rst.

@@ -1,9 +1,10 @@
 Sign-off checks run so far
 ==========================
 
-Only parts of the sign-off have run: the lock, design, bench and mutant
-checks on the RTL, and the early checks on the placed DEF. No whole run has
-been made, because the design is not routed.
+These are the runs of the sign-off command that decided something, with
+their verdict lines. The first whole run, W1, is on the routed run R9.
+A whole run on R7 was started earlier and was cut off when its machine
+stopped, and its reports were lost.
 
 B1: design and bench
 --------------------
@@ -64,3 +65,78 @@ run P4's placement (845cffa), about 15 minutes::
 The early run times with ideal clocks and no parasitics, so slack, clock
 latencies and the reference pins of the port budgets are judged only by a
 whole run.
+
+CI1: the CI checks on the RTL of c0c6964
+----------------------------------------
+
+``bash .ci/run`` in a fresh clone of 0617539, with an empty HOME, 17
+minutes. The sign-off command's checks passed::
+
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        16 of 16 items passed, 36 s
+    PASS  coverage     9 of 9 items passed, 40 s
+    PASS  mutants      2 of 2 items passed, 429 s
+            note: survivor 0 (all): rtl/ulpa_assembler.sv:556: '~head_pad' stuck at 0
+            note: survivor 16 (all): rtl/ulpa_trimmer.sv:1309: bit 0 of a constant
+              inverted in 'if (rst) begin', in the logic of u_trimmer.visit
+            note: survivor 90 (control): rtl/ulpa_grant_cdc.sv:114:
+              u_grant_cdc.flush_request stuck at 0
+    figures: bench_pdu_bytes_per_cycle=15.998 bench_grant_latency_cycles=12
+
+The coverage check passed with two lines and two branches uncovered: the
+``first_pending`` set in ``ulpa_trimmer`` on a grant whose first decision
+waits (two lines and a branch), and the hold arm of the geometry register
+in ``ulpa_context`` (a branch). The
+floorplan check failed, because it did not allow the 1.08 um gap between
+the two macros of a column that R3 had introduced::
+
+    FAIL macros: column 0 is not stacked from the south edge; ...
+    9 passed, 1 failed
+
+90c2e52 mended the check and added its fault target to CI. The lock check
+was not applicable in the clone, which stands outside the project tree.
+
+Both uncovered branches have a reason. The trimmer's arm is dead, which
+``make prove-first-pending`` proves, and the context's arm belongs to
+registers whose clock gate opens only on a geometry change or a reset. A
+trial in a clone excluded them by text and failed the coverage check::
+
+    FAIL  coverage     10 of 11 items passed, 37 s
+            fail exclude/ulpa_trimmer/first_pending_<=_1'b1;: this exclusion matches 0 points
+            note: 8 of 1069 points left out, in ulpa_context: the channel's geometry flops ...
+
+An exclusion matches the text of a branch's own line, and both lines recur
+on covered branches (``end else if (start) begin`` three times in the
+trimmer, ``end else if (geo_apply[c]) begin`` seven times in the context,
+only once behind the gate). Excluding by that text would drop covered
+points under a reason that is false for them, so the two branches stay
+uncovered and are listed in the README. File and line numbers do not
+match.
+
+SE1 and SE2: slack and electrical on R8 and R9
+-----------------------------------------------
+
+``signoff run signoff/ulpa.toml --only slack,electrical -j 4``, about 19
+minutes each. On R8 (3a1ec48)::
+
+    FAIL  electrical   12 of 13 items passed, 1123 s
+            fail port_buffers: 214 ports meet logic with no buffer or pad between:
+              grant_bytes[0], grant_bytes[10], grant_bytes[11], grant_bytes[12], ...
+    FAIL  slack        33 of 36 items passed, 1127 s
+            fail hold/shift/SS: -0.054351 ns (at least 0), scan_in[12] to spare_5_flop_0/SI;
+              16 of 46934 endpoints miss, by 0.5324 ns in all
+            fail hold/shift/TT: -0.045825 ns (at least 0), scan_in[12] to spare_5_flop_0/SI
+            fail hold/shift/FF: -0.042258 ns (at least 0), scan_in[12] to spare_5_flop_0/SI
+    figures: period_ns=1 setup_slack_ns=0.020882 hold_slack_ns=-0.054351
+
+On R9 (1d27237), with port buffers and hold repair from the scan inputs::
+
+    PASS  electrical   13 of 13 items passed, 1203 s
+    PASS  slack        36 of 36 items passed, 1206 s
+            note: paths that touch fakeram_256x64 are estimates: the timing views are typical only
+    figures: period_ns=1 setup_slack_ns=0.027287 hold_slack_ns=0.005127
+
+In both, the functional hold checks met at every corner, the two ready
+feedthroughs included (R8: +11.1 ps at FF for ``ks_valid`` to
+``sdu_ready``). Figures that touch the macros rest on their typical-only
+views and are estimates.
