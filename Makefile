@@ -99,8 +99,9 @@ early-synth: $(SYNTH_NETLIST)
 
 # The project's own checks run beside the sign-off command, and a failure of
 # either fails the target.
-SIGNOFF_SCRIPTS := check-floorplan check-layout check-layout-fault check-clock check-clock-fault \
-  xcheck xcheck-fault scan-sim scan-sim-fault
+SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-layout check-layout-fault \
+  check-clock check-clock-fault xcheck xcheck-fault scan-sim scan-sim-fault \
+  prove-first-pending prove-first-pending-fault
 SIGNOFF_SCRIPT_ARGS := SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 
 signoff: final
