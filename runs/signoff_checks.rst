@@ -140,3 +140,52 @@ In both, the functional hold checks met at every corner, the two ready
 feedthroughs included (R8: +11.1 ps at FF for ``ks_valid`` to
 ``sdu_ready``). Figures that touch the macros rest on their typical-only
 views and are estimates.
+
+W1: the first whole run, on R9
+------------------------------
+
+``signoff run signoff/ulpa.toml -j 4`` on run R9 (1d27237, RTL of c0c6964),
+the routed DEF and the merged GDS, in both modes at SS, TT and FF, 89
+minutes. Every check passed but two::
+
+    PASS  lvs          7 of 7 items passed, 635 s
+    PASS  equiv        6 of 6 items passed, 1131 s
+    PASS  electrical   13 of 13 items passed, 1832 s
+    PASS  slack        36 of 36 items passed, 1845 s
+    PASS  power        4 of 4 items passed, 1974 s
+    PASS  ir           2 of 2 items passed, 2637 s
+    PASS  clocks       16 of 16 items passed, 3580 s
+    PASS  routing      6 of 6 items passed, 3756 s
+    PASS  gatesim      24 of 24 items passed, 4194 s
+    PASS  drc          3 of 3 items passed, 5085 s
+    PASS  mutants      2 of 2 items passed, 5307 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail bench_pdu_bytes_per_cycle: 15.998 (at least 16)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ulpa: run once with --record, and commit it
+    figures: bench_pdu_bytes_per_cycle=15.998 bench_grant_latency_cycles=12 synth_cells=1.0774e+05
+      die_area_um2=64440 core_area_um2=63212 cell_area_um2=19117 wire_length_um=1.0448e+06
+      power_mw=86.246 period_ns=1 setup_slack_ns=0.027287 hold_slack_ns=0.005127
+    SIGNOFF FAIL ulpa (not signed off): 27 passed; failed: record; open: goals;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other checks (lock, design, size, structure, placement, grid,
+crossings, coverage, macros, parasitics, corners, bench, rtl, exceptions,
+constrained, sdc) passed as well. Some item lines:
+
+==========================  ==================================================
+Item                        Reading
+==========================  ==================================================
+ir drop/VDD, drop/VSS       0.29% and 0.28% of the supply (limit 3%)
+drc                         0 violations, 258 rules
+lvs opens, shorts           0 of 128,997 nets open, 0 shorts
+clocks port_skew, SS        4.6 ps on clk_core (limit 50 ps), 355 registers
+clocks slew, TT             28.8 ps (limit 60 ps)
+power, workload at SS       86.2 mW, of which the macros 49.6 mW
+size cells                  107,054 cells (at most 156,000), 104,000 planned
+crossings                   none unlisted
+==========================  ==================================================
+
+Figures that touch the macros rest on their typical-only views and are
+estimates. The record check needs a run with ``--record``, which W2
+makes.
