@@ -113,6 +113,36 @@ points under a reason that is false for them, so the two branches stay
 uncovered and are listed in the README. File and line numbers do not
 match.
 
+The three survivors were then studied on scratch copies of the RTL and
+the bench: a probe on each mutated condition through the twelve runs and a
+stress run of about 300,000 cycles (short SDUs on 10 to 16 channels, many
+cut remainders, ``pdu_ready`` high 15 to 100% of the time), six core
+resets with configuration, SDUs, status and grants in the first cycles,
+and twelve grant resets with grants in the FIFO. No scenario showed a
+difference at the ports, and the reasons are these:
+
+=================  ==========================================================
+Survivor           Why the ports cannot show it
+=================  ==========================================================
+0, assembler       The planner's wait on the head command's newest line
+                   never binds: a command reaches the planner two or three
+                   cycles after it is read, which is the read-to-buffer delay
+                   exactly, and reads run two lines a cycle against one line a
+                   beat. A padding head has the flag low in the design too.
+16, trimmer        ``visit`` reset high acts only until the first restart,
+                   which clears it before any grant can start (``rearm``
+                   resets high), and what it does until then (a descriptor
+                   fetch, a count of publishes) is cleared or reloaded.
+90, grant FIFO     The flush request shrinks to one grant cycle, which is
+                   longer than a core cycle, so the flush synchronizer still
+                   sees it, and any grant written in the gap is erased by the
+                   clear that follows.
+=================  ==========================================================
+
+These are arguments, not proofs: the command's own equivalence proofs of
+these mutants stopped at their 20 s limit with no verdict, and no test was
+added.
+
 SE1 and SE2: slack and electrical on R8 and R9
 -----------------------------------------------
 
