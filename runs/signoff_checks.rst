@@ -143,6 +143,18 @@ These are arguments, not proofs: the command's own equivalence proofs of
 these mutants stopped at their 20 s limit with no verdict, and no test was
 added.
 
+CI2: CI at 90867a5
+------------------
+
+``bash .ci/run`` in a fresh clone of 90867a5 with an empty HOME passed
+every step in 16 minutes, with the same figures and survivors as CI1::
+
+    PASS  coverage     9 of 9 items passed, 38 s
+    PASS  mutants      2 of 2 items passed, 418 s
+    ...
+    0 listed misses (signoff/pending)
+    11 passed, 0 failed
+
 SE1 and SE2: slack and electrical on R8 and R9
 -----------------------------------------------
 
