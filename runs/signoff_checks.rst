@@ -231,3 +231,19 @@ crossings                   none unlisted
 Figures that touch the macros rest on their typical-only views and are
 estimates. The record check needs a run with ``--record``, which W2
 makes.
+
+W2: the whole run again, with ``--record``
+------------------------------------------
+
+``signoff run signoff/ulpa.toml -j 4 --record`` on the same layout at
+cbd8cfb, 77 minutes. Every figure equalled W1's, and the command wrote its
+15 main figures to ``runs/signoff.csv``, which is committed as the command
+wrote it, for the record check of later runs::
+
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail bench_pdu_bytes_per_cycle: 15.998 (at least 16) [open: ...]
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ulpa (not signed off): 27 passed; open: goals;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict is OPEN: all that failed is on the pending list.
