@@ -81,3 +81,10 @@ min = 16.0
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 12
+
+# Outline at 52% utilization, near 2:1, from the cell, tap and macro area
+# after routing: 360.4 x 181.2 um at most, and no denser than 53%
+[[goal]]
+figure = "die_area_um2"
+min = 64000
+max = 65305
