@@ -5,14 +5,18 @@ CHECK_THREADS ?= 4
 
 .PHONY: check-layout check-layout-fault check-clock check-clock-fault check-floorplan-fault
 
-# Utilization, SLVT share, spares and pins
+# Utilization, SLVT share, spares, spare flop clocks and chains, and pins
 LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/final.def
 
 check-layout:
 	python3 checks/layout_check.py --def $(LAYOUT_CHECK_DEF)
 
-# Two bad copies of the layout must fail: one with two keystream pins
-# swapped, and one with every second RVT or LVT cell made SLVT.
+# Four bad copies of the layout must fail: one with two keystream pins
+# swapped, one with every second RVT or LVT cell made SLVT, one with a spare
+# flop clocked from a gated leaf, and one with a spare flop's SI on its
+# group's low tie, which cuts its chain.
+SPARE_FAULT_CLOCK_FLOP ?= spare_0_flop_0
+SPARE_FAULT_GROUP ?= 7
 define run_layout_fault
 	python3 checks/layout_check.py --def $(CHECKS_DIR)/$(1).def > $(CHECKS_DIR)/layout_$(1).log; \
 	layout_status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/layout_$(1).log; \
@@ -27,6 +31,11 @@ check-layout-fault:
 	@$(call run_layout_fault,swapped_pins,pins: north order differs)
 	@python3 tests/cases/alter_def.py $(LAYOUT_CHECK_DEF) $(CHECKS_DIR)/slvt_half.def --slvt-every 2
 	@$(call run_layout_fault,slvt_half,SLVT share: .* limit 35%)
+	@python3 tests/cases/alter_def.py $(LAYOUT_CHECK_DEF) $(CHECKS_DIR)/gated_spare.def --gate-clock $(SPARE_FAULT_CLOCK_FLOP)
+	@$(call run_layout_fault,gated_spare,spare flops: .*$(SPARE_FAULT_CLOCK_FLOP) clock passes clock gate)
+	@python3 tests/cases/alter_def.py $(LAYOUT_CHECK_DEF) $(CHECKS_DIR)/unchained_spare.def \
+	  --move-pin spare_$(SPARE_FAULT_GROUP)_flop_1 SI spare_$(SPARE_FAULT_GROUP)_low
+	@$(call run_layout_fault,unchained_spare,spare flops: .*spare_$(SPARE_FAULT_GROUP)_flop_1 SI is tied)
 
 # Clock insertion delay and skew, one router session for each corner
 CLOCK_CHECK_DEF ?= $(LAYOUT_DIR)/3_cts.def

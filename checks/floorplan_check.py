@@ -62,14 +62,20 @@ def read_lef_sizes(paths):
     sizes = {}
     for path in paths:
         macro = None
+        pin = None
         for line in read_text(path).splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
+                pin = None
             elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and len(words) >= 2 and words[0] == "CLASS":
                 sizes.setdefault(macro + ":class", " ".join(words[1:]).rstrip(" ;"))
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                sizes.setdefault(macro + ":outputs", set()).add(pin)
     return sizes
 
 

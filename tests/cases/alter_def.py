@@ -76,15 +76,69 @@ def slvt_every(text, step):
     return text[:body.start(1)] + changed + text[body.end(1):]
 
 
+# Net connections
+def section_span(text, section):
+    body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not body:
+        raise SystemExit(f"no {section} section")
+    return body.start(1), body.end(1)
+
+
+def connection_net(text, span, connection):
+    position = text.find(connection, *span)
+    if position < 0:
+        raise SystemExit(f"no net holds {connection}")
+    line_start = text.rfind("\n", span[0], position) + 1
+    while not text[line_start:position].lstrip().startswith("- "):
+        line_start = text.rfind("\n", span[0], line_start - 1) + 1
+    return text[line_start:position].split()[1], position
+
+
+# A pin leaves its net for another one, routing untouched
+def move_pin(text, instance, pin, net):
+    span = section_span(text, "NETS")
+    connection = f"( {instance} {pin} )"
+    old_net, position = connection_net(text, span, connection)
+    target = re.compile(rf"^ *- {re.escape(net)}(?= )", re.M).search(text, *span)
+    if not target:
+        raise SystemExit(f"no net {net}")
+    if old_net == net:
+        raise SystemExit(f"{instance} {pin} is on {net} already")
+    edits = sorted([(position, position + len(connection) + 1, ""), (target.end(), target.end(), f" {connection}")],
+                   reverse=True)
+    for start, end, replacement in edits:
+        text = text[:start] + replacement + text[end:]
+    print(f"{instance} {pin} moved from {old_net} to {net}")
+    return text
+
+
+# A flop's clock pin moves onto the first tree leaf behind a clock gate
+def gate_clock(text, flop):
+    start, end = section_span(text, "COMPONENTS")
+    masters = dict(re.findall(r"^ *- (\S+) (\S+)", text[start:end], re.M))
+    span = section_span(text, "NETS")
+    for gate in (name for name, master in masters.items() if master.startswith("ICG")):
+        gated, position = connection_net(text, span, f"( {gate} GCLK )")
+        statement = text[position:text.find(";", position)]
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement):
+            if pin == "A" and masters.get(instance, "").startswith("BUF"):
+                leaf, _ = connection_net(text, span, f"( {instance} Y )")
+                print(f"{leaf} is driven by {instance} behind clock gate {gate}")
+                return move_pin(text, flop, "CLK", leaf)
+    raise SystemExit("no clock gate drives a tree buffer")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Writes a copy of a DEF with pins or a component moved, or cells made SLVT.")
+    parser = argparse.ArgumentParser(description="Writes a copy of a DEF with pins or a component moved, cells made SLVT, or a pin on another net.")
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--swap-pins", nargs=2, metavar="PIN")
     parser.add_argument("--move-far", metavar="COMPONENT")
     parser.add_argument("--slvt-every", type=int, metavar="STEP")
+    parser.add_argument("--move-pin", nargs=3, metavar=("INSTANCE", "PIN", "NET"))
+    parser.add_argument("--gate-clock", metavar="FLOP")
     arguments = parser.parse_args()
-    if not arguments.swap_pins and not arguments.move_far and not arguments.slvt_every:
+    if not any([arguments.swap_pins, arguments.move_far, arguments.slvt_every, arguments.move_pin, arguments.gate_clock]):
         parser.error("nothing to change")
 
     with open(arguments.source) as handle:
@@ -96,6 +150,10 @@ def main():
         text = move_far(text, arguments.move_far)
     if arguments.slvt_every:
         text = slvt_every(text, arguments.slvt_every)
+    if arguments.move_pin:
+        text = move_pin(text, *arguments.move_pin)
+    if arguments.gate_clock:
+        text = gate_clock(text, arguments.gate_clock)
     with open(arguments.target, "w") as handle:
         handle.write(text)
     return 0
