@@ -91,6 +91,47 @@ $(addprefix respin-bench-,$(RESPIN_PATCHES)): respin-bench-%: eco/%.patch
 	@cd $(RESPIN_DIR)/$*/tree && patch -s -p1 --no-backup-if-mismatch < $(abspath $<)
 	cd $(RESPIN_DIR)/$*/tree && signoff run $(CONFIG) -j 4 --only design,bench --out $(BUILD)/signoff/bench_$*
 
+# The bench on copies of the checkout with another default channel count.
+# The testbench reads the count from the first status packet, so only the
+# default in the top changes and the runs set no parameter.
+BENCH_CHANNELS := 28 32
+CHANNELS_PATTERN := parameter int NUM_CHANNELS *= *
+
+define bench_runs
+import json, sys
+report = json.load(open(sys.argv[1]))
+checks = report["checks"]
+failed = any(checks.get(name, {}).get("status") != "pass" for name in ("design", "bench"))
+runs = [item for item in checks.get("bench", {}).get("items", []) if item["name"].startswith("run/")]
+for item in runs:
+    print(f"  {sys.argv[2]} channels  {item['name'][4:]:<20} {item['status']:<5} {item['text']}")
+    failed = failed or item["status"] != "pass"
+if not runs:
+    print(f"  {sys.argv[2]} channels  no bench run in the report")
+sys.exit(1 if failed or not runs else 0)
+endef
+export bench_runs
+
+.PHONY: bench-channels
+bench-channels:
+	@status=0; \
+	for channels in $(BENCH_CHANNELS); do \
+	  tree=build/$(TOP)/channels_$$channels/tree; \
+	  out=$(BUILD)/signoff/bench_$$channels; \
+	  echo "=== bench at NUM_CHANNELS=$$channels in $$tree"; \
+	  rm -rf $$tree && mkdir -p $$tree; \
+	  git ls-files -z | xargs -0 cp --parents -t $$tree || exit 1; \
+	  test $$(grep -c "$(CHANNELS_PATTERN)[0-9]" $$tree/rtl/$(TOP).sv) -eq 1 || \
+	    { echo "no single NUM_CHANNELS default in rtl/$(TOP).sv"; exit 1; }; \
+	  sed -i "s/\($(CHANNELS_PATTERN)\)[0-9]\+/\1$$channels/" $$tree/rtl/$(TOP).sv; \
+	  test "$$(sed -n 's/.*$(CHANNELS_PATTERN)\([0-9]*\).*/\1/p' $$tree/rtl/$(TOP).sv)" = $$channels || \
+	    { echo "the NUM_CHANNELS default in the copy is not $$channels"; exit 1; }; \
+	  (cd $$tree && signoff run $(CONFIG) -j 4 --only design,bench --out $$out) || status=1; \
+	  test -f $$out/report.json || { echo "  $$channels channels  no report in $$out"; status=1; continue; }; \
+	  python3 -c "$$bench_runs" $$out/report.json $$channels || status=1; \
+	done; \
+	test $$status -eq 0
+
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j 8 --early $(PLACED_DEF) --out build/signoff/early
 
