@@ -140,6 +140,11 @@ set macro_hold_uncertainty 20
 set route_adjustment 0.25
 set route_iterations 64
 
+# Extraction
+set extraction_rules $platform_dir/rcx_patterns.rules
+# Resistance of one cut in ohms, the values that sign-off extracts with
+set cut_resistances {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Fill
 # Decap cells fill the wider gaps, which also keeps the count of fill
 # instances down. Each threshold flavour has its own implant, so each gets

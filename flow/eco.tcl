@@ -3,14 +3,27 @@
 set stage_corners {SS FF}
 source [file join [file dirname [info script]] setup.tcl]
 
+proc report_corner_slack {file} {
+  set out [open $file w]
+  foreach {corner side check} {SS max setup FF min hold SS min hold FF max setup} {
+    puts $out [format "%s %-5s wns %7.1f tns %8.1f" $corner $check \
+      [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+  }
+  close $out
+}
+
 read_db $layout_dir/5_2_route.odb
+
+# Wires before constraints
+# The SDC counts port delays from the register nearest the mean clock
+# arrival, which it picks when it is read. Sign-off reads the wires first,
+# and so do we, or port paths count from another register.
+read_extracted_parasitics $layout_dir/5_2_route.spef
 set ::clock_tree_built 1
 read_constraints
 set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins *u_macro/$macro_clock_pin]
 unset_dont_use {*_ASAP7_75t_SL}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max > $report_dir/5_3_eco_timing_before.rpt
-report_worst_slack -min >> $report_dir/5_3_eco_timing_before.rpt
+report_corner_slack $report_dir/5_3_eco_timing_before.rpt
 
 # Repair
 # Cells that stay keep their places; only new and resized cells move.
@@ -43,9 +56,6 @@ check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 write_db $layout_dir/5_3_eco.odb
 
 # Reports
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max > $report_dir/5_3_eco_timing.rpt
-report_worst_slack -min >> $report_dir/5_3_eco_timing.rpt
-report_tns -max >> $report_dir/5_3_eco_timing.rpt
-report_tns -min >> $report_dir/5_3_eco_timing.rpt
+read_extracted_parasitics $layout_dir/5_3_eco.spef
+report_corner_slack $report_dir/5_3_eco_timing.rpt
 report_design_area > $report_dir/5_3_eco_area.rpt

@@ -4,11 +4,14 @@ set stage_corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $layout_dir/final.odb
+
+# The wires go in ahead of the SDC, which picks the port delays' reference
+# registers by their clock arrival, as sign-off does.
+set corner [lindex $stage_corners 0]
+read_extracted_parasitics $layout_dir/7_route_$corner.spef
 set ::clock_tree_built 1
 read_constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
-set corner [lindex $stage_corners 0]
 set report $report_dir/7_route_$corner
 report_worst_slack -max > $report.rpt
 report_worst_slack -min >> $report.rpt

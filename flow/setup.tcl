@@ -34,3 +34,21 @@ proc read_constraints {} {
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
   set_dont_use $::dont_use_cells
 }
+
+# Extracted wires, as sign-off extracts them, for every corner of the session.
+# The timer sees an extraction only once it is read back from the SPEF.
+proc read_extracted_parasitics {spef} {
+  foreach {layer ohms} $::cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  if {[llength $::stage_corners] > 1} {
+    foreach corner $::stage_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
