@@ -128,6 +128,10 @@ $(CELL_MODELS): $(RVT_MODELS) $(PHYSICAL_MODELS)
 
 SIM_RUN := $(SIMULATOR) sim --timescale 1ns/1ps --seed 1 -nospecify
 
+# Testbench runs beside other jobs keep to a few threads
+SIM_THREADS ?= 4
+BENCH_RUN := $(SIM_RUN) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
 .PHONY: xcheck xcheck-fault scan-sim scan-sim-fault
 
 # Four-state check of the RTL
