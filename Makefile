@@ -132,6 +132,40 @@ bench-channels:
 	done; \
 	test $$status -eq 0
 
+# Directed throughput runs of the testbench, each alone. They are the runs
+# of the extra bench in the sign-off configuration, which the bench check
+# leaves to coverage and mutants.
+DIRECTED_TESTS := segment_rest16 publish_trim half_ready
+DIRECTED_DIR := $(SIM_DIR)/directed
+BENCH_FILES := tb/ulpa_model_pkg.sv tb/ulpa_tb.sv
+
+# The kit's memory model ORs every write into the old word, so the runs use
+# a copy that overwrites it, as the sign-off bench does
+$(DIRECTED_DIR)/fakeram_256x64.v: $(PLATFORM_VERILOG)/fakeram_256x64.v
+	@mkdir -p $(@D)
+	@sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $< > $@.new
+	@grep -q 'mem\[addr_in\] <= (wd_in);' $@.new || { echo "no write to correct in $<"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: directed
+directed: $(DIRECTED_DIR)/fakeram_256x64.v $(CELL_MODELS)
+	@status=0; \
+	for test in $(DIRECTED_TESTS); do \
+	  log=$(DIRECTED_DIR)/$$test.log; \
+	  $(BENCH_RUN) $(DIRECTED_DIR)/fakeram_256x64.v $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	    --top ulpa_tb +test=$$test +period_ns=1 > $$log 2>&1; \
+	  exit_code=$$?; \
+	  if [ $$exit_code -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] \
+	      && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$$test: pass"; \
+	  else \
+	    echo "$$test: FAIL (exit $$exit_code), log in $$log"; \
+	    grep '^BENCH FAIL' $$log | head -n 10; \
+	    status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0
+
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j 8 --early $(PLACED_DEF) --out build/signoff/early
 

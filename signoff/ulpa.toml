@@ -55,6 +55,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
+[[extra_bench]]
+top = "ulpa_tb"
+files = ["tb/ulpa_model_pkg.sv", "tb/ulpa_tb.sv"]
+plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready"]
+
 [[coverage.exclude]]
 module = "ulpa_context"
 text = ["end else if (set_sel[c]) begin"]

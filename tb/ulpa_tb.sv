@@ -197,6 +197,8 @@ module ulpa_tb;
   int             ks_valid_percent;
   int             pdu_ready_percent;
   longint         ready_hold_until;
+  bit             ready_alternate;
+  int             ready_phase;
   grant_request_t grant_queue[$];
   grant_request_t grant_current;
   bit             grant_presenting;
@@ -238,6 +240,8 @@ module ulpa_tb;
   int        bubble_pdus;
   int        mac_mismatches;
   bit        check_bubbles;
+  string     bubble_note;
+  int        mac_gaps[$];
   int        idle_ready_cycles;
   longint    output_free_cycle;
   longint    last_status_cycle;
@@ -544,6 +548,8 @@ module ulpa_tb;
       if (!transfer) begin
         if (pdu_ready === 1'b1)
           idle_ready_cycles++;
+        if (pdu_ready === 1'b1 && mac_active)
+          mac_gaps.push_back(mac_beats_now);
         return;
       end
       idle_ready_cycles = 0;
@@ -567,6 +573,7 @@ module ulpa_tb;
         mac_bytes.delete();
         mac_first_cycle = cycle;
         mac_beats_now = 0;
+        mac_gaps.delete();
       end else if (pdu_first) begin
         fail("pdu_first inside a MAC PDU");
       end
@@ -642,10 +649,17 @@ module ulpa_tb;
             long_subpdus = 0;
         end
         if (long_subpdus) begin
+          string gaps;
           bubble_pdus++;
+          gaps = "";
+          foreach (mac_gaps[i]) begin
+            if (i > 0)
+              gaps = {gaps, ", "};
+            gaps = {gaps, $sformatf("%0d", mac_gaps[i])};
+          end
           if (check_bubbles)
-            fail($sformatf("MAC PDU of %0d bytes with %0d subPDUs of 16 bytes or more and %0d bytes of padding took %0d ready cycles for %0d beats",
-                           size, list.size(), size - padding_at, mac_ready_now, mac_beats_now));
+            fail($sformatf("MAC PDU of %0d bytes with %0d subPDUs of 16 bytes or more and %0d bytes of padding took %0d ready cycles for %0d beats (ready without a beat after beat %s)%s",
+                           size, list.size(), size - padding_at, mac_ready_now, mac_beats_now, gaps, bubble_note));
           show_trace(0);
         end
       end
@@ -909,7 +923,10 @@ module ulpa_tb;
     function void drive_pdu_ready();
       if ($realtime == 0)
         return;
-      pdu_ready_d = (cycle >= ready_hold_until) && drivers.chance(pdu_ready_percent);
+      if (ready_alternate)
+        pdu_ready_d = (cycle + ready_phase) % 2 == 1;
+      else
+        pdu_ready_d = (cycle >= ready_hold_until) && drivers.chance(pdu_ready_percent);
     endfunction
 
     function void drive_grant();
@@ -2481,6 +2498,260 @@ module ulpa_tb;
       checkpoint("status merge");
     endtask
 
+    // Throughput runs. Every subPDU in their checked MAC PDUs is 16 bytes or
+    // more, so each ready cycle from the first beat to the last must carry a
+    // beat.
+
+    function int subpdu_bytes(int length);
+      return mac_subheader_bytes(length) + length;
+    endfunction
+
+    function int ring_tail(int channel);
+      return int'(model.channel[channel].lines_allocated % (8 * plans[channel].ring_units));
+    endfunction
+
+    // Grant that cuts a lone head PDU so that `keep` of its data bytes stay
+    function int cut_leaving(int unsent, int header, int keep);
+      for (int subheader = 2; subheader <= 3; subheader++) begin
+        int bytes;
+        int data_bytes;
+        int chosen;
+        bytes = subheader + header + unsent - keep;
+        if (decide(bytes, unsent, header, data_bytes, chosen) == CUT && data_bytes == unsent - keep)
+          return bytes;
+      end
+      fail($sformatf("bench fault: no grant cuts %0d bytes down to %0d", unsent, keep));
+      return 1;
+    endfunction
+
+    // Round r of the rest sweep: the rest's byte offset in its line, its
+    // line's bank, and the banks of the lines on either side, counted from it
+    function void rest_targets(int round, output int offset, output int rest_bank,
+                               output int before_step, output int after_step);
+      offset = (round / 8) % 16;
+      before_step = round % 8;
+      after_step = (round + offset) % 8;
+      rest_bank = (offset + 3 * (round % 8)) % 8;
+    endfunction
+
+    // A segment rest of 9 data bytes behind an 18-bit RLC header and its SO
+    // makes a subPDU of exactly 16 bytes. It is sent between a whole PDU of
+    // a higher-priority channel and one of a lower-priority channel.
+    task run_segment_rest16();
+      int list[$];
+      plan_t leading;
+      plan_t resting;
+      plan_t trailing;
+      channel_list(3, list);
+      leading = basic_plan(list[0], 16, 4);
+      resting = basic_plan(list[1], 16, 4);
+      trailing = basic_plan(list[2], 16, 4);
+      leading.level = 0;
+      resting.level = 1;
+      trailing.level = 2;
+      leading.pdcp_sn18 = 0;
+      leading.rlc_sn18 = 0;
+      resting.pdcp_sn18 = 1;
+      resting.rlc_sn18 = 1;
+      trailing.pdcp_sn18 = 0;
+      trailing.rlc_sn18 = 0;
+      leading.pbr = 60000;
+      leading.bucket = 600000;
+      resting.pbr = 60000;
+      resting.bucket = 600000;
+      trailing.pbr = 60000;
+      trailing.bucket = 600000;
+      configure_channel(leading);
+      configure_channel(resting);
+      configure_channel(trailing);
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+
+      for (int round = 0; round < 128; round++) begin
+        int offset;
+        int rest_bank;
+        int before_step;
+        int after_step;
+        int next_offset;
+        int next_bank;
+        int next_before;
+        int next_after;
+        int tail;
+        int lines;
+        int rest_pdu;
+        int before_pdu;
+        int before_bank;
+        int after_pdu;
+        int after_bank;
+        int padding;
+        rest_targets(round, offset, rest_bank, before_step, after_step);
+        rest_targets(round + 1, next_offset, next_bank, next_before, next_after);
+
+        // The rest's PDU alone, cut to its last 9 bytes
+        tail = ring_tail(resting.channel);
+        lines = 1 + ((rest_bank - tail - 1) % 8 + 8) % 8;
+        rest_pdu = 16 * lines + offset + 9;
+        void'(send_sdu(resting.channel, rest_pdu - rlc_header_bytes(1) - pdcp_header_bytes(1)));
+        wait_idle("segment rest fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        push_grant(cut_leaving(rest_pdu - rlc_header_bytes(1), rlc_header_bytes(1), 9));
+        wait_idle("segment rest cut");
+        if (model.channel[resting.channel].pdus.size() != 1
+            || model.channel[resting.channel].pdus[0].rlc_sdu.size() - model.channel[resting.channel].segment_offset != 9)
+          fail("bench fault: the cut did not leave a rest of 9 bytes");
+
+        // The PDU ahead ends in its chosen bank, and the PDU behind moves the
+        // next round's first line after the rest to its bank
+        tail = ring_tail(leading.channel);
+        lines = 8 + ((rest_bank + before_step - tail + 1) % 8 + 8) % 8;
+        before_pdu = 16 * (lines - 1) + 1 + (5 * offset + 7 * (round % 8)) % 16;
+        before_bank = (tail + lines - 1) % 8;
+        void'(send_sdu(leading.channel, before_pdu - rlc_header_bytes(0) - pdcp_header_bytes(0)));
+        tail = ring_tail(trailing.channel);
+        after_bank = tail % 8;
+        lines = 8 + ((next_bank + next_after - tail) % 8 + 8) % 8;
+        after_pdu = 16 * (lines - 1) + 1 + (3 * offset + 5 * (round % 8) + 4) % 16;
+        void'(send_sdu(trailing.channel, after_pdu - rlc_header_bytes(0) - pdcp_header_bytes(0)));
+        wait_idle("segment rest neighbours");
+        tick(int'(PUBLISH_MARGIN) + 4);
+
+        padding = (round % 4 == 0) ? 0 : 1 + (7 * round) % 30;
+        bubble_note = $sformatf(" in round %0d: rest at byte %0d of its line in bank %0d, line before it in bank %0d, line after it in bank %0d",
+                                round, offset, rest_bank, before_bank, after_bank);
+        check_bubbles = 1;
+        push_grant(subpdu_bytes(before_pdu) + 16 + subpdu_bytes(after_pdu) + padding);
+        wait_idle("segment rest grant");
+        check_bubbles = 0;
+        bubble_note = "";
+        if (model.channel[leading.channel].pdus.size() != 0 || model.channel[resting.channel].pdus.size() != 0
+            || model.channel[trailing.channel].pdus.size() != 0)
+          fail("bench fault: the grant did not take the three subPDUs whole");
+      end
+      $display("segment_rest16: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
+    // PDUs of 16-byte subPDUs, one decision a cycle, while a PDU of the
+    // channel being trimmed is published. The new SDU is offered from 8
+    // cycles before the grant edge to well after the trim has ended, with
+    // and without a lower-priority channel to move on to.
+    task run_publish_trim();
+      int list[$];
+      plan_t trimmed;
+      plan_t lower;
+      int waited;
+      channel_list(2, list);
+      trimmed = basic_plan(list[0], 16, 8);
+      lower = basic_plan(list[1], 16, 8);
+      trimmed.level = 0;
+      lower.level = 1;
+      foreach (list[i]) begin
+        plan_t p;
+        p = (i == 0) ? trimmed : lower;
+        p.pdcp_sn18 = 0;
+        p.rlc_sn18 = 0;
+        p.pbr = 60000;
+        p.bucket = 600000;
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+
+      for (int pass = 0; pass < 2; pass++)
+        for (int delay = -8; delay <= 36; delay++) begin
+          int bytes;
+          longint grant_cycle;
+          longint sent_cycle;
+          string others;
+          others = (pass == 0) ? "" : " and a second channel";
+          for (int k = model.channel[trimmed.channel].pdus.size(); k < 8; k++)
+            void'(send_sdu(trimmed.channel, 10));
+          for (int k = model.channel[lower.channel].pdus.size(); k < 6 * pass; k++)
+            void'(send_sdu(lower.channel, 10));
+          wait_idle("publish trim fill");
+          tick(int'(PUBLISH_MARGIN) + 4);
+
+          // Room for the new PDU too, or 16 bytes of padding if the grant misses it
+          bytes = 16 * (model.channel[trimmed.channel].pdus.size() + model.channel[lower.channel].pdus.size() + 1);
+          check_bubbles = 1;
+          sent_cycle = -1;
+          if (delay < 0) begin
+            sent_cycle = cycle;
+            void'(send_sdu(trimmed.channel, 10));
+            tick(-delay);
+          end
+          push_grant(bytes);
+          waited = 0;
+          while (pending_grants.size() == 0) begin
+            tick();
+            count_wait("publish trim grant", waited);
+          end
+          grant_cycle = pending_grants[0].g0_cycle;
+          if (delay >= 0) begin
+            bubble_note = $sformatf(" with the SDU offered at cycle %0d from the grant edge%s", delay, others);
+            while (cycle < grant_cycle + delay)
+              tick();
+            void'(send_sdu(trimmed.channel, 10));
+          end else begin
+            bubble_note = $sformatf(" with the SDU offered at cycle %0d from the grant edge%s",
+                                    sent_cycle - grant_cycle, others);
+          end
+          wait_idle("publish trim grant");
+          check_bubbles = 0;
+          bubble_note = "";
+        end
+      $display("publish_trim: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
+    // Grants of 50 bytes with no SDU traffic and pdu_ready high in every
+    // other cycle, in both phases. The SDUs give segments of long PDUs,
+    // several whole PDUs a grant, or subPDUs of 16 to 18 bytes, and the
+    // spacing of the grants is swept so that a grant finds the channels
+    // just after the previous one has taken from them.
+    task run_half_ready();
+      int list[$];
+      int low[3];
+      int high[3];
+      channel_list(3, list);
+      foreach (list[i]) begin
+        plan_t p;
+        p = basic_plan(list[i], 32, 16);
+        p.level = i;
+        p.pdcp_sn18 = 0;
+        p.rlc_sn18 = 0;
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+      low = '{30, 10, 10};
+      high = '{400, 44, 12};
+
+      for (int phase = 0; phase < 2; phase++)
+        for (int round = 0; round < 16; round++) begin
+          int sizes;
+          int gap;
+          sizes = (round < 2) ? round : 2 - round % 2;
+          gap = 5 + round % 8;
+          push_grant(20000);
+          wait_idle("half ready drain");
+          foreach (list[i])
+            repeat (8)
+              if (fits(list[i], high[sizes]))
+                void'(send_sdu(list[i], pick(low[sizes], high[sizes])));
+          wait_idle("half ready fill");
+          tick(int'(PUBLISH_MARGIN) + 4);
+          ready_alternate = 1;
+          ready_phase = phase;
+          check_bubbles = 1;
+          bubble_note = $sformatf(" with pdu_ready in phase %0d and grants %0d grant cycles apart", phase, gap);
+          repeat (8)
+            push_grant(50, gap);
+          wait_idle("half ready grants");
+          check_bubbles = 0;
+          bubble_note = "";
+          ready_alternate = 0;
+        end
+      $display("half_ready: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
   endclass
 
   ulpa_bench bench = new();
@@ -2627,6 +2898,9 @@ module ulpa_tb;
     bubble_pdus = 0;
     mac_mismatches = 0;
     check_bubbles = 0;
+    bubble_note = "";
+    ready_alternate = 0;
+    ready_phase = 0;
     idle_ready_cycles = 0;
     output_free_cycle = 0;
     last_status_cycle = -10;
@@ -2688,6 +2962,9 @@ module ulpa_tb;
       "backpressure": bench.run_backpressure();
       "release":      bench.run_release();
       "status":       bench.run_status();
+      "segment_rest16": bench.run_segment_rest16();
+      "publish_trim": bench.run_publish_trim();
+      "half_ready":   bench.run_half_ready();
       default:        bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();
