@@ -530,8 +530,9 @@ Bank collisions
 
 Each staging bank takes one access a cycle. The assembler reads up to two
 lines a cycle, in different banks, and ingress writes one. A read wins over
-a write to the same bank; the write waits. The descriptor RAM gives its
-single write priority over a read. None of this changes what the ports show,
+a write to the same bank; the write waits. The descriptor RAM also lets a
+read go ahead of a new descriptor write, which waits one cycle and then
+takes precedence over any read. None of this changes what the ports show,
 only when.
 
 Throughput and latency

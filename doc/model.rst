@@ -84,6 +84,9 @@ There are two ways in:
 
 Table fetches use the descriptor read port after the trimmer's own fetch,
 in channel order, and a publish's descriptor write takes the port first.
+The block has since changed that order: a read goes ahead of a new write,
+which waits one cycle in a register and then goes ahead of any read. The
+models keep the write first and were not rerun for the new order.
 
 Fetch validity
 ~~~~~~~~~~~~~~
@@ -144,6 +147,11 @@ marked stale and its return is ignored, and the trimmer issues no other
 fetch until it has returned. The PDUs concerned are still at or after the
 new ``head``, so the table fetches read them again. The descriptor RAM is
 never rewritten for a staged PDU, so nothing else needs rolling back.
+
+In the block, the trimmer now also hands up to five lengths from the new
+``head`` on back with the commit, and the table takes them when they reach
+further than what it keeps. The models still drop them, so this hand-back
+is checked by the testbench alone.
 
 No entry before commit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -321,7 +329,9 @@ The longest wait is round two re-entering a channel whose table round one
 has emptied. The trimmer waits a cycle for the commit, three publishes hold
 the read port, and its own fetch takes four more cycles. In the block, a
 burst of publishes can hold the port for as long as it lasts, because the
-descriptor write has priority, so the RTL should not count on a bound there.
+descriptor write had priority. In the block a held write still refuses
+the read, and publishes in every cycle keep a write held, so the RTL should
+not count on a bound there either.
 
 What was found
 --------------

@@ -68,7 +68,14 @@ at the following edge, so it shows in the view two cycles after the pulse:
   ``pub_rlc_sn``: a PDU whose last line staging has accepted. Ingress
   writes its descriptor (``dwr_*``) in the same cycle. The trimmer and the
   descriptor fetches see it two cycles after the pulse, and the context
-  adds ``pub_length`` to the buffered bytes. Publishes come in allocation order, at most one a cycle.
+  adds ``pub_length`` to the buffered bytes. The trimmer takes
+  ``pub_length`` as well. When the PDU belongs to the channel that it is
+  visiting, and its window already holds the lengths of every staged PDU of
+  that channel, with no fetch in flight and room for one more, the length
+  goes straight into the window and the PDU needs no descriptor fetch. A
+  fetch would bring the length four cycles later, too late for a queue that
+  decides a 16-byte subPDU every cycle. Publishes come in allocation order,
+  at most one a cycle.
 
 Staging writes: ``wr_valid``, ``wr_line`` (global), ``wr_data``, and
 ``wr_accept``, which staging drives combinationally and which is low when an
@@ -83,10 +90,17 @@ Descriptor RAM (``ulpa_desc``)
 
 Four ``ulpa_sram``; descriptor ``d`` lies in macro ``d mod 4``, row ``d /
 4``. A read (``drd_valid``, ``drd_row``) fetches the four descriptors ``4 *
-drd_row`` to ``4 * drd_row + 3`` at once. ``drd_accept`` is low in a cycle
-with a write, and the read then has to be presented again. An accepted read
-in cycle ``t`` returns ``drd_words`` (descriptor ``4 * row + k`` in bits
-``[64k+63:64k]``) with ``drd_words_valid`` in cycle ``t+3``.
+drd_row`` to ``4 * drd_row + 3`` at once. An accepted read in cycle ``t``
+returns ``drd_words`` (descriptor ``4 * row + k`` in bits ``[64k+63:64k]``)
+with ``drd_words_valid`` in cycle ``t+3``.
+
+A write with no read beside it goes to its macro at once. A read wins over
+a write presented in the same cycle, and the write waits one cycle in a held
+register. A held write wins over everything: ``drd_accept`` is low in its
+cycle, the read has to be presented again, and a new write in that cycle is
+held in turn. Each descriptor is therefore written at most one cycle after
+it is presented, which is the cycle of its publish, and a read accepted in
+any later cycle returns the new word.
 
 Grant crossing (``ulpa_grant_cdc``)
 -----------------------------------
@@ -135,6 +149,68 @@ pair.
        assembler releases once it has read the last of them.
    * - ``cmd_pad``
      - With ``cmd_end``: padding bytes, the first of them 0x3F.
+
+Hand-off and commit (``leave_*``, ``commit_*``)
+-----------------------------------------------
+
+When the trimmer leaves a channel, with the take after which it moves on or
+at the end of the grant, it drives ``leave_valid`` for one cycle with the
+channel's new state. Status registers the hand-off at the next edge and
+offers it to the context as ``commit_*``, with ``commit_valid`` and the
+one-hot ``commit_select[NUM_CHANNELS-1:0]`` high for one cycle. The context
+applies the commit at the edge after that. Every ``leave_*`` output of the
+trimmer is an input of status, which drives a ``commit_*`` output of the
+same width into the context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Signal
+     - Meaning
+   * - ``leave_channel[4:0]``
+     - The channel left.
+   * - ``leave_taken[9:0]``
+     - PDUs taken whole during the visit. The head moves on by this many.
+   * - ``leave_bytes[15:0]``
+     - Bytes taken during the visit, by which the buffered bytes fall.
+   * - ``leave_head_line[10:0]``, ``leave_head_sn[17:0]``,
+       ``leave_so[13:0]``
+     - First line, RLC SN and segment offset of the new head PDU.
+   * - ``leave_desc_head[9:0]``
+     - Descriptor of the new head PDU, counted from the descriptor ring
+       base.
+   * - ``leave_bj[24:0]``
+     - Bj after the visit, signed. The context raises it to -2^20 when it
+       lies below.
+   * - ``leave_poll_pdu_count[7:0]``, ``leave_poll_byte_count[19:0]``
+     - Poll counters after the visit.
+   * - ``leave_polled``, ``leave_polled_sn[17:0]``
+     - A P bit was set during the visit, and the RLC SN of the last PDU
+       that carried it.
+   * - ``leave_moved``
+     - A take in the hand-off cycle moved the head one PDU on, so the new
+       head's length is in ``leave_ahead_len[1]``.
+   * - ``leave_ahead_count[2:0]``
+     - Valid entries of ``leave_ahead_len``, 0 to 5.
+   * - ``leave_ahead_len[4:0][13:0]``
+     - Lengths that the trimmer holds for the channel. ``[0]`` is the head
+       PDU before the take of the hand-off cycle, and ``[j]`` the PDU ``j``
+       places after it.
+
+Status registers ``leave_moved``, ``leave_ahead_count`` and
+``leave_ahead_len`` in every cycle, because ``leave_valid`` comes too late
+in the cycle to enable them, and the context reads their copies only in the
+cycle of ``commit_valid``.
+
+At the commit the context refills the channel's run-ahead table from these
+lengths. It counts those from the new head on (``commit_ahead_count``, less
+one when ``commit_moved`` is high), at most 4. When that count is larger
+than what the table keeps after dropping the PDUs taken, the table takes
+the count and the lengths, each in the slot of its descriptor (``d mod 4``
+for descriptor ``d``). Otherwise it only drops the slots of the PDUs taken.
+The table is then full again at the commit instead of some ten cycles
+later, which a grant that follows closely would spend waiting for a fetch.
 
 Releases (``rel_*``)
 --------------------

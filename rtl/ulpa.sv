@@ -228,6 +228,9 @@ module ulpa #(
   logic [19:0]       leave_poll_byte_count;
   logic              leave_polled;
   logic [17:0]       leave_polled_sn;
+  logic              leave_moved;
+  logic [2:0]        leave_ahead_count;
+  logic [4:0][13:0]  leave_ahead_len;
   logic              grant_done;
   logic              commit_valid;
   logic [CH_W-1:0]   commit_channel;
@@ -243,6 +246,9 @@ module ulpa #(
   logic [19:0]       commit_poll_byte_count;
   logic              commit_polled;
   logic [17:0]       commit_polled_sn;
+  logic              commit_moved;
+  logic [2:0]        commit_ahead_count;
+  logic [4:0][13:0]  commit_ahead_len;
 
   // Context to status
   logic [7:0][15:0]              lcg_bytes;
@@ -446,6 +452,9 @@ module ulpa #(
     .commit_poll_byte_count (commit_poll_byte_count),
     .commit_polled          (commit_polled),
     .commit_polled_sn       (commit_polled_sn),
+    .commit_moved           (commit_moved),
+    .commit_ahead_count     (commit_ahead_count),
+    .commit_ahead_len       (commit_ahead_len),
     .fetch_valid            (fetch_valid),
     .fetch_row              (fetch_row),
     .fetch_accept           (fetch_accept),
@@ -517,6 +526,7 @@ module ulpa #(
     .load_poll_byte_count  (load_poll_byte_count),
     .pub_valid             (pub_valid),
     .pub_channel           (pub_channel),
+    .pub_length            (pub_length),
     .leave_valid           (leave_valid),
     .leave_channel         (leave_channel),
     .leave_taken           (leave_taken),
@@ -530,6 +540,9 @@ module ulpa #(
     .leave_poll_byte_count (leave_poll_byte_count),
     .leave_polled          (leave_polled),
     .leave_polled_sn       (leave_polled_sn),
+    .leave_moved           (leave_moved),
+    .leave_ahead_count     (leave_ahead_count),
+    .leave_ahead_len       (leave_ahead_len),
     .commit_valid          (commit_valid),
     .commit_channel        (commit_channel),
     .fetch_valid           (fetch_valid),
@@ -578,6 +591,9 @@ module ulpa #(
     .leave_poll_byte_count  (leave_poll_byte_count),
     .leave_polled           (leave_polled),
     .leave_polled_sn        (leave_polled_sn),
+    .leave_moved            (leave_moved),
+    .leave_ahead_count      (leave_ahead_count),
+    .leave_ahead_len        (leave_ahead_len),
     .commit_valid           (commit_valid),
     .commit_channel         (commit_channel),
     .commit_select          (commit_select),
@@ -592,6 +608,9 @@ module ulpa #(
     .commit_poll_byte_count (commit_poll_byte_count),
     .commit_polled          (commit_polled),
     .commit_polled_sn       (commit_polled_sn),
+    .commit_moved           (commit_moved),
+    .commit_ahead_count     (commit_ahead_count),
+    .commit_ahead_len       (commit_ahead_len),
     .lcg_bytes              (lcg_bytes),
     .chan_released_lines    (chan_released_lines),
     .chan_released_descs    (chan_released_descs),

@@ -603,6 +603,20 @@ module ulpa_assembler #(
   assign case_close  = slot1_on & fits1 & ~entry1.is_end & (cmd_count > 4'd2) & entry2.bare_end;
   assign plan_gather = case_gather & ~case_close;
 
+  // A gather with the command after the next one already queued sets that
+  // command up as the head in the same cycle, so the beat costs one merge
+  // more and no set-up cycle. Its offset against the gathered bytes is
+  // summed from the registers, and its first line is chosen from three sums.
+  logic             gather_setup;
+  logic [5:0]       offset2;
+  logic [SEQ_W-1:0] low2;
+
+  assign gather_setup = plan_gather & (cmd_count > 4'd2);
+  assign offset2      = entry2.skew - 6'(fill) - 6'(head_left[4:0]) - 6'(entry1.length[4:0]);
+  assign low2         = ~offset2[5] ? entry2.first_seq
+                      : offset2[4]  ? entry2.first_seq - 1'b1
+                      : entry2.first_seq - 2'd2;
+
   // The beat after a command's end is only laid out once the following
   // command is known, because it decides pdu_last
   assign entries_ok = ~slot1_on | ((cmd_count > 4'd1) & (~case_full | (cmd_count > 4'd2)));
@@ -707,7 +721,7 @@ module ulpa_assembler #(
         head_end_seq     <= entry0.end_seq;
       end
     end else if (plan_go) begin
-      head_ready <= case_continue | case_next;
+      head_ready <= case_continue | case_next | gather_setup;
       fill       <= plan_gather ? end1[3:0] : 4'd0;
       fill_empty <= ~plan_gather;
       if (plan_emit) begin
@@ -717,6 +731,15 @@ module ulpa_assembler #(
         head_left        <= head_left_after;
         head_prefix_left <= head_prefix_after[5] ? 4'd0 : head_prefix_after[3:0];
         head_low         <= head_next_low;
+      end
+      if (gather_setup) begin
+        head_pad         <= entry2.is_end;
+        head_left        <= entry2.length;
+        head_prefix_left <= entry2.prefix_len;
+        head_data_rot    <= offset2[3:0];
+        head_prefix_rot  <= 4'd0 - end1[3:0];
+        head_low         <= low2;
+        head_end_seq     <= entry2.end_seq;
       end
       if (case_next) begin
         head_pad         <= entry1.is_end;

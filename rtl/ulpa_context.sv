@@ -113,6 +113,9 @@ module ulpa_context #(
   input  logic [19:0]                   commit_poll_byte_count,
   input  logic                          commit_polled,
   input  logic [17:0]                   commit_polled_sn,
+  input  logic                          commit_moved,
+  input  logic [2:0]                    commit_ahead_count,
+  input  logic [4:0][13:0]              commit_ahead_len,
 
   // Descriptor fetches of the trimmer
   input  logic                          fetch_valid,
@@ -564,6 +567,26 @@ module ulpa_context #(
   assign commit_buffered_next = commit_buffered - commit_bytes;
   assign commit_table_count_next = (commit_taken >= 10'(commit_table_count)) ? 3'd0
                                  : commit_table_count - commit_taken[2:0];
+
+  // The trimmer's lengths from the new head on replace the table when they
+  // reach further. They come in position order from the visit's head, one
+  // on when a take moved it, and go to the slots of their descriptors.
+  logic             commit_ahead;
+  logic [2:0]       commit_ahead_known;
+  logic [2:0]       commit_ahead_table;
+  logic [3:0][13:0] commit_ahead_slot;
+
+  assign commit_ahead_known = (commit_moved & (commit_ahead_count != '0)) ? commit_ahead_count - 3'd1
+                            : commit_ahead_count;
+  assign commit_ahead_table = (commit_ahead_known > 3'd4) ? 3'd4 : commit_ahead_known;
+  assign commit_ahead       = commit_ahead_table > commit_table_count_next;
+
+  for (genvar k = 0; k < 4; k++) begin : g_commit_ahead
+    logic [1:0] position;
+
+    assign position             = 2'(k) - commit_desc_head[1:0];
+    assign commit_ahead_slot[k] = commit_moved ? commit_ahead_len[3'(position) + 3'd1] : commit_ahead_len[3'(position)];
+  end
 
   // Buffered bytes per LCG
   // Every change of a channel's buffered bytes goes to its group's total at
@@ -1161,7 +1184,7 @@ module ulpa_context #(
       end else if (table_hit) begin
         table_count[c] <= table_count_return;
       end else if (commit_sel[c]) begin
-        table_count[c] <= commit_table_count_next;
+        table_count[c] <= commit_ahead ? commit_ahead_table : commit_table_count_next;
       end else if (bypass & pub_sel[c]) begin
         table_count[c] <= table_count[c] + 3'd1;
       end
@@ -1173,6 +1196,8 @@ module ulpa_context #(
           table_len[c][k] <= '0;
         end else if (table_hit & table_fill[k]) begin
           table_len[c][k] <= drd_words[64*k+24:64*k+11];
+        end else if (commit_sel[c] & commit_ahead) begin
+          table_len[c][k] <= commit_ahead_slot[k];
         end else if (bypass & pub_sel[c] & (bypass_slot == 2'(k))) begin
           table_len[c][k] <= pub_step;
         end

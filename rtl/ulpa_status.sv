@@ -32,6 +32,9 @@ module ulpa_status #(
   input  logic [19:0]                   leave_poll_byte_count,
   input  logic                          leave_polled,
   input  logic [17:0]                   leave_polled_sn,
+  input  logic                          leave_moved,
+  input  logic [2:0]                    leave_ahead_count,
+  input  logic [4:0][13:0]              leave_ahead_len,
 
   // Commits to the context
   output logic                          commit_valid,
@@ -48,6 +51,9 @@ module ulpa_status #(
   output logic [19:0]                   commit_poll_byte_count,
   output logic                          commit_polled,
   output logic [17:0]                   commit_polled_sn,
+  output logic                          commit_moved,
+  output logic [2:0]                    commit_ahead_count,
+  output logic [4:0][13:0]              commit_ahead_len,
 
   // Channel fields
   input  logic [7:0][15:0]              lcg_bytes,
@@ -109,6 +115,20 @@ module ulpa_status #(
       commit_poll_byte_count <= leave_poll_byte_count;
       commit_polled          <= leave_polled;
       commit_polled_sn       <= leave_polled_sn;
+    end
+  end
+
+  // The run-ahead lengths are read only in the cycle of the commit, so they
+  // load in every cycle and leave_valid, which comes late, does not enable them
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_moved       <= 1'b0;
+      commit_ahead_count <= '0;
+      commit_ahead_len   <= '0;
+    end else begin
+      commit_moved       <= leave_moved;
+      commit_ahead_count <= leave_ahead_count;
+      commit_ahead_len   <= leave_ahead_len;
     end
   end
 

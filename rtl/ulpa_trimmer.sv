@@ -61,6 +61,7 @@ module ulpa_trimmer #(
   // Publishes
   input  logic                         pub_valid,
   input  logic [CH_W-1:0]              pub_channel,
+  input  logic [13:0]                  pub_length,
 
   // Hand-off to status when leaving a channel
   output logic                         leave_valid,
@@ -76,6 +77,9 @@ module ulpa_trimmer #(
   output logic [19:0]                  leave_poll_byte_count,
   output logic                         leave_polled,
   output logic [17:0]                  leave_polled_sn,
+  output logic                         leave_moved,
+  output logic [2:0]                   leave_ahead_count,
+  output logic [4:0][13:0]             leave_ahead_len,
   input  logic                         commit_valid,
   input  logic [CH_W-1:0]              commit_channel,
 
@@ -379,7 +383,6 @@ module ulpa_trimmer #(
   logic       cmd_room;
   logic [17:0] remaining;
   logic       end_pending;
-  logic       first_pending;
   logic       finish_exit;
 
   // New command
@@ -399,14 +402,17 @@ module ulpa_trimmer #(
   // and the visit count them at the same time.
   logic            seen_valid;
   logic [CH_W-1:0] seen_channel;
+  logic [13:0]     seen_length;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       seen_valid   <= 1'b0;
       seen_channel <= '0;
+      seen_length  <= '0;
     end else begin
       seen_valid   <= pub_valid;
       seen_channel <= pub_channel;
+      seen_length  <= pub_length;
     end
   end
 
@@ -555,6 +561,8 @@ module ulpa_trimmer #(
   logic            empties_valid;
   logic [CH_W-1:0] empties_rank;
   logic            pub_visit;
+  logic            pub_direct;
+  logic [3:0]      pub_direct_slot;
   logic [1:0]      pub_slot;
   logic            pub_load;
 
@@ -1107,9 +1115,12 @@ module ulpa_trimmer #(
   (* keep *) logic [1:0] read_in_flight_if;
   (* keep *) logic [1:0] read_cut_head_if;
 
-  assign known_next  = switch_in ? {7'd0, slot.table_count} : fetch_return ? fetch_pipe[2].to : known;
-  assign known_if[0] = promote ? {7'd0, slot.table_count} : fetch_arrive ? fetch_pipe[2].to : known;
-  assign known_if[1] = switch_if_take ? {7'd0, slot.table_count} : fetch_arrive ? fetch_pipe[2].to : known;
+  assign known_next  = switch_in ? {7'd0, slot.table_count} : fetch_return ? fetch_pipe[2].to
+                     : pub_direct ? known + 10'd1 : known;
+  assign known_if[0] = promote ? {7'd0, slot.table_count} : fetch_arrive ? fetch_pipe[2].to
+                     : pub_direct ? known + 10'd1 : known;
+  assign known_if[1] = switch_if_take ? {7'd0, slot.table_count} : fetch_arrive ? fetch_pipe[2].to
+                     : pub_direct ? known + 10'd1 : known;
 
   for (genvar t = 0; t < 2; t++) begin : g_read_if
     logic [13:0] so_if;
@@ -1519,13 +1530,23 @@ module ulpa_trimmer #(
       fetch_pos <= {7'd0, slot.table_count};
       fetch_rel <= slot_fetch_rel;
     end else begin
-      fetch_ahead <= fetch_ahead + (fetch_issue ? {2'b00, fetch_count} : 5'd0) - (stay ? 5'd1 : 5'd0);
+      fetch_ahead <= fetch_ahead + (fetch_issue ? {2'b00, fetch_count} : {4'd0, pub_direct}) - (stay ? 5'd1 : 5'd0);
       if (fetch_issue) begin
         fetch_pos <= fetch_to;
         fetch_rel <= fetch_whole ? fetch_next_row : {fetch_rel[9:2], fetch_rel[1:0] + fetch_count[1:0]};
+      end else if (pub_direct) begin
+        fetch_pos <= fetch_pos + 10'd1;
+        fetch_rel <= (fetch_rel[1:0] == 2'd3) ? fetch_next_row : {fetch_rel[9:2], fetch_rel[1:0] + 2'd1};
       end
     end
   end
+
+  // A PDU published to the visited channel, when every staged length is
+  // already in the window and none is being fetched, has its length taken
+  // from the publish. A fetch would return it four cycles later, too late
+  // for a queue that decides a 16-byte subPDU every cycle.
+  assign pub_direct      = pub_visit & (known == visit_staged) & (fetch_pos == visit_staged) & ~fetch_ahead[4];
+  assign pub_direct_slot = {2'b00, visit_head_low} + visit_staged[3:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1547,6 +1568,8 @@ module ulpa_trimmer #(
           window[{fetch_pipe[2].row, 2'(k)}] <= drd_words[64*k+24 -: 14];
         end
       end
+    end else if (pub_direct) begin
+      window[pub_direct_slot] <= seen_length;
     end
   end
 
@@ -1591,18 +1614,6 @@ module ulpa_trimmer #(
           end
         end
       endcase
-    end
-  end
-
-  // The first command of a grant carries cmd_first even when its decision
-  // had to wait a cycle.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      first_pending <= 1'b0;
-    end else if (cmd_new_push) begin
-      first_pending <= 1'b0;
-    end else if (start) begin
-      first_pending <= 1'b1;
     end
   end
 
@@ -1690,6 +1701,22 @@ module ulpa_trimmer #(
     end
   end
 
+  // Lengths that the window holds from the visit's head PDU on, up to five,
+  // go with the hand-off, so that the run-ahead table is full again at the
+  // commit instead of some ten cycles later, which a grant that follows
+  // closely would spend waiting for a fetch. They come from flops alone, and
+  // leave_moved tells status whether a take moved the head one on, so the
+  // choice stays out of the remaining-byte loop.
+  logic [9:0] ahead_known;
+
+  assign ahead_known       = known - visit_taken;
+  assign leave_moved       = leave;
+  assign leave_ahead_count = (ahead_known > 10'd5) ? 3'd5 : ahead_known[2:0];
+
+  for (genvar j = 0; j < 5; j++) begin : g_ahead
+    assign leave_ahead_len[j] = window[4'({2'b00, visit_head_low} + visit_taken[3:0] + 4'(j))];
+  end
+
   // Commands
 
   // Prefix: MAC subheader, RLC header with P and SI, then SO
@@ -1760,7 +1787,7 @@ module ulpa_trimmer #(
   always_comb begin
     cmd_new               = '0;
     cmd_new.end_cmd       = cmd_new_end;
-    cmd_new.first         = start | first_pending;
+    cmd_new.first         = start;
     if (cmd_new_end) begin
       cmd_new.pad = cmd_new_pad;
     end else begin
