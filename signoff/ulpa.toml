@@ -58,12 +58,7 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 [[extra_bench]]
 top = "ulpa_tb"
 files = ["tb/ulpa_model_pkg.sv", "tb/ulpa_tb.sv"]
-plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready"]
-
-[[coverage.exclude]]
-module = "ulpa_context"
-text = ["end else if (set_sel[c]) begin"]
-reason = "the channel's settings flops are clocked through a clock gate enabled by set_sel and the channel reset, so the arm that holds them is reached only when scan_en opens the gates"
+plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=gate_hold"]
 
 [[coverage.exclude]]
 module = "ulpa_context"

@@ -68,6 +68,7 @@ module ulpa_tb;
   bit           core_reset_hold = 1'b1;
   bit           grant_reset_hold = 1'b1;
   logic         test_mode_d = 1'b0;
+  logic         scan_en_d = 1'b0;
 
   ulpa dut (
     .clk_core    (clk_core),
@@ -2752,6 +2753,32 @@ module ulpa_tb;
       $display("half_ready: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
     endtask
 
+    // Scan enable opens every clock gate while the block is idle. A register
+    // behind a gate must then hold its value unless its own enable is set,
+    // so the grants and status packets after it are checked as before. The
+    // netlist would shift its chains here, so this run stays out of the
+    // gate-level runs.
+    task run_gate_hold();
+      int list[$];
+      channel_list(4, list);
+      foreach (list[i])
+        configure_channel(basic_plan(list[i], 16, 8));
+      wait_sdu_queue();
+      for (int round = 0; round < 4; round++) begin
+        fill(list, 2, 20, 300);
+        wait_idle("gate hold fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        scan_en_d = 1;
+        tick(3 + round);
+        scan_en_d = 0;
+        tick(2);
+        push_grant(pick(100, 1500));
+        checkpoint("gate hold grant");
+      end
+      push_grant(20000);
+      checkpoint("gate hold drain");
+    endtask
+
   endclass
 
   ulpa_bench bench = new();
@@ -2807,6 +2834,7 @@ module ulpa_tb;
     bench.drive_ks();
     bench.drive_pdu_ready();
     test_mode = test_mode_d;
+    scan_en = scan_en_d;
     sdu_valid = sdu_valid_d;
     sdu_data = sdu_data_d;
     sdu_first = sdu_first_d;
@@ -2965,6 +2993,7 @@ module ulpa_tb;
       "segment_rest16": bench.run_segment_rest16();
       "publish_trim": bench.run_publish_trim();
       "half_ready":   bench.run_half_ready();
+      "gate_hold":    bench.run_gate_hold();
       default:        bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();
