@@ -1,9 +1,10 @@
 // MAC PDU assembler. Each trimmer command reads its ring lines, up to two a
 // cycle and well ahead of need, into a sixteen-line buffer, and a planner
 // lays out one 16-byte beat a cycle from the rest of one command and the
-// start of the next. The merge stage rotates line pairs and prefixes into
-// place, and an output FIFO that writes through when empty holds the beats
-// against pdu_ready. Status beats fill the gaps between MAC PDUs.
+// start of the next, with a short command between them if need be. The
+// merge stage rotates line pairs and prefixes into place, and an output
+// FIFO that writes through when empty holds the beats against pdu_ready.
+// Status beats fill the gaps between MAC PDUs.
 module ulpa_assembler #(
   parameter int CH_W = 5
 ) (
@@ -523,6 +524,9 @@ module ulpa_assembler #(
   logic [4:0]       prefix_end1;
   logic             has_data1;
   logic [SEQ_W-1:0] need1;
+  logic             has_data2;
+  logic [SEQ_W-1:0] low2_next;
+  logic [SEQ_W-1:0] need2;
   logic             need_any;
   logic [SEQ_W-1:0] need_seq;
   logic             case_continue;
@@ -532,6 +536,7 @@ module ulpa_assembler #(
   logic             case_gather;
   logic             case_full;
   logic             case_close;
+  logic             case_spill;
   logic             plan_gather;
   logic             entries_ok;
   logic             out_ok;
@@ -587,8 +592,8 @@ module ulpa_assembler #(
 
   // Newest line that the merge reads. Lines land in order, so the plan
   // register waits for this one alone.
-  assign need_any = has_data0 | has_data1;
-  assign need_seq = has_data1 ? need1 : need0;
+  assign need_any = has_data0 | has_data1 | has_data2;
+  assign need_seq = has_data2 ? need2 : has_data1 ? need1 : need0;
 
   assign case_continue = ~fits0;
   assign case_end0     = fits0 & head_pad;
@@ -601,7 +606,22 @@ module ulpa_assembler #(
   // end follows, full or not. Were it gathered, the end would cost a merge
   // and a head set-up, two bubbles behind a short segment at the end.
   assign case_close  = slot1_on & fits1 & ~entry1.is_end & (cmd_count > 4'd2) & entry2.bare_end;
-  assign plan_gather = case_gather & ~case_close;
+  assign plan_gather = case_gather & ~case_close & ~case_spill;
+
+  // A gather that the command after the next one runs past is a full beat
+  // of three commands, emitted at once. That command takes the third slot
+  // of the merge and goes on as the head, as entry1 does in case_next. Its
+  // sums start from the registers, beside those of the gather.
+  logic [5:0]       entry2_end;
+  logic [17:0]      spill_left_after;
+  logic [5:0]       spill_prefix_after;
+
+  assign entry2_end         = 6'(fill) + 6'(head_left[4:0]) + 6'(entry1.length[4:0]) + 6'(entry2.length[4:0]);
+  assign case_spill         = case_gather & (cmd_count > 4'd2) & ~entry2.is_end
+                            & ((entry2.length[17:5] != '0) | (entry2_end > 6'd16));
+  assign spill_left_after   = entry2.length + 18'(fill) + 18'(head_left[4:0]) + 18'(entry1.length[4:0]) - 18'd16;
+  assign spill_prefix_after = 6'(entry2.prefix_len) + 6'(fill) + 6'(head_left[4:0]) + 6'(entry1.length[4:0]) - 6'd16;
+  assign has_data2          = case_spill & spill_prefix_after[5];
 
   // A gather with the command after the next one already queued sets that
   // command up as the head in the same cycle, so the beat costs one merge
@@ -616,6 +636,10 @@ module ulpa_assembler #(
   assign low2         = ~offset2[5] ? entry2.first_seq
                       : offset2[4]  ? entry2.first_seq - 1'b1
                       : entry2.first_seq - 2'd2;
+  assign low2_next    = ~offset2[5] ? entry2.first_seq + 1'b1
+                      : offset2[4]  ? entry2.first_seq
+                      : entry2.first_seq - 1'b1;
+  assign need2        = (~offset2[5] & entry2.two_lines) ? entry2.first_seq + 1'b1 : entry2.first_seq;
 
   // The beat after a command's end is only laid out once the following
   // command is known, because it decides pdu_last
@@ -721,7 +745,7 @@ module ulpa_assembler #(
         head_end_seq     <= entry0.end_seq;
       end
     end else if (plan_go) begin
-      head_ready <= case_continue | case_next | gather_setup;
+      head_ready <= case_continue | case_next | gather_setup | case_spill;
       fill       <= plan_gather ? end1[3:0] : 4'd0;
       fill_empty <= ~plan_gather;
       if (plan_emit) begin
@@ -739,6 +763,15 @@ module ulpa_assembler #(
         head_data_rot    <= offset2[3:0];
         head_prefix_rot  <= 4'd0 - end1[3:0];
         head_low         <= low2;
+        head_end_seq     <= entry2.end_seq;
+      end
+      if (case_spill) begin
+        head_pad         <= 1'b0;
+        head_left        <= spill_left_after;
+        head_prefix_left <= spill_prefix_after[5] ? 4'd0 : spill_prefix_after[3:0];
+        head_data_rot    <= offset2[3:0];
+        head_prefix_rot  <= 4'd0 - end1[3:0];
+        head_low         <= low2_next;
         head_end_seq     <= entry2.end_seq;
       end
       if (case_next) begin
@@ -778,8 +811,11 @@ module ulpa_assembler #(
   logic [15:0]  data_bytes0;
   logic [15:0]  prefix_bytes1;
   logic [15:0]  data_bytes1;
+  logic [15:0]  prefix_bytes2;
+  logic [15:0]  data_bytes2;
   logic [63:0]  prefix0;
   logic [63:0]  prefix1;
+  logic [63:0]  prefix2;
 
   // The window holds lines head_low to head_low + 3. Rotations and buffer
   // slots are kept one-hot, each select flop driving one 128-bit AND, because
@@ -791,6 +827,12 @@ module ulpa_assembler #(
   logic [15:0]  window_sel [4];
   logic [3:0]   pair1_sel;
 
+  // The third slot reads its two lines from the buffer directly, since
+  // they can lie past the window
+  logic [15:0]  prefix_rot2;
+  logic [15:0]  data_rot2;
+  logic [15:0]  pair2_sel [2];
+
   // Byte masks of the plan. A field of n bytes that starts at byte s covers
   // the thermometer of n shifted up by s, which needs no adder.
   logic [15:0] fill_below;
@@ -798,12 +840,19 @@ module ulpa_assembler #(
   logic [15:0] end1_below;
   logic [15:0] prefix_place0;
   logic [15:0] prefix_place1;
+  logic [15:0] prefix_place2;
+  logic [15:0] first2_slot;
 
   assign fill_below    = below({1'b0, fill});
   assign prefix_place0 = 16'(below({1'b0, head_prefix_left}) << fill);
   assign end0_below    = fits0 ? fill_below | 16'(below(head_left[4:0]) << fill) : 16'hFFFF;
   assign prefix_place1 = 16'(below({1'b0, entry1.prefix_len}) << start1);
   assign end1_below    = fits1 ? end0_below | 16'(below(entry1.length[4:0]) << start1) : 16'hFFFF;
+  assign prefix_place2 = 16'(below({1'b0, entry2.prefix_len}) << end1);
+
+  // Buffer slot of the third command's first line, one-hot. The plan
+  // register turns it back by the lines that a negative offset reaches.
+  assign first2_slot = 16'(1) << entry2.first_seq[3:0];
 
   // The needed line lies at most 10 lines ahead of merge_seq and at most 16
   // behind it, so six bits of the sequence decide the wait
@@ -825,8 +874,15 @@ module ulpa_assembler #(
       data_bytes0   <= '0;
       prefix_bytes1 <= '0;
       data_bytes1   <= '0;
+      prefix_bytes2 <= '0;
+      data_bytes2   <= '0;
       prefix0       <= '0;
       prefix1       <= '0;
+      prefix2       <= '0;
+      prefix_rot2   <= 16'd1;
+      data_rot2     <= 16'd1;
+      pair2_sel[0]  <= 16'd1;
+      pair2_sel[1]  <= 16'd2;
       prefix_rot0   <= 16'd1;
       prefix_rot1   <= 16'd1;
       data_rot0     <= 16'd1;
@@ -848,8 +904,19 @@ module ulpa_assembler #(
       data_bytes0   <= head_pad ? 16'd0 : end0_below & ~(fill_below | prefix_place0);
       prefix_bytes1 <= slot1_on ? prefix_place1 : 16'd0;
       data_bytes1   <= (slot1_on & ~entry1.is_end) ? end1_below & ~(end0_below | prefix_place1) : 16'd0;
+      prefix_bytes2 <= case_spill ? prefix_place2 : 16'd0;
+      data_bytes2   <= case_spill ? ~(end1_below | prefix_place2) : 16'd0;
       prefix0       <= entry0.prefix;
       prefix1       <= entry1.prefix;
+      prefix2       <= entry2.prefix;
+      prefix_rot2   <= 16'd1 << (4'd0 - end1[3:0]);
+      data_rot2     <= 16'd1 << offset2[3:0];
+      pair2_sel[0]  <= ~offset2[5] ? first2_slot
+                     : offset2[4]  ? {first2_slot[0], first2_slot[15:1]}
+                     : {first2_slot[1:0], first2_slot[15:2]};
+      pair2_sel[1]  <= ~offset2[5] ? {first2_slot[14:0], first2_slot[15]}
+                     : offset2[4]  ? first2_slot
+                     : {first2_slot[0], first2_slot[15:1]};
       prefix_rot0   <= 16'd1 << head_prefix_rot;
       prefix_rot1   <= 16'd1 << 4'(5'd0 - start1);
       data_rot0     <= 16'd1 << head_data_rot;
@@ -865,12 +932,16 @@ module ulpa_assembler #(
   logic [127:0] window [4];
   logic [255:0] pair0;
   logic [255:0] pair1;
+  logic [255:0] pair2;
   logic [127:0] data_rotated0;
   logic [127:0] data_rotated1;
+  logic [127:0] data_rotated2;
   logic [255:0] prefix_pair0;
   logic [255:0] prefix_pair1;
+  logic [255:0] prefix_pair2;
   logic [127:0] prefix_rotated0;
   logic [127:0] prefix_rotated1;
+  logic [127:0] prefix_rotated2;
   logic [127:0] merged;
   logic [127:0] beat_data;
   logic         beat_valid;
@@ -894,19 +965,31 @@ module ulpa_assembler #(
     end
   end
 
+  always_comb begin
+    pair2 = '0;
+    for (int i = 0; i < BUF_LINES; i++) begin
+      pair2 |= {line_buf[i] & {128{pair2_sel[1][i]}}, line_buf[i] & {128{pair2_sel[0][i]}}};
+    end
+  end
+
   assign pair0           = {window[1], window[0]};
   assign data_rotated0   = shift_bytes(pair0, data_rot0);
   assign data_rotated1   = shift_bytes(pair1, data_rot1);
+  assign data_rotated2   = shift_bytes(pair2, data_rot2);
   assign prefix_pair0    = {64'd0, prefix0, 64'd0, prefix0};
   assign prefix_pair1    = {64'd0, prefix1, 64'd0, prefix1};
+  assign prefix_pair2    = {64'd0, prefix2, 64'd0, prefix2};
   assign prefix_rotated0 = shift_bytes(prefix_pair0, prefix_rot0);
   assign prefix_rotated1 = shift_bytes(prefix_pair1, prefix_rot1);
+  assign prefix_rotated2 = shift_bytes(prefix_pair2, prefix_rot2);
 
   assign merged = (byte_mask(keep_bytes) & beat_data)
                 | (byte_mask(prefix_bytes0) & prefix_rotated0)
                 | (byte_mask(data_bytes0) & data_rotated0)
                 | (byte_mask(prefix_bytes1) & prefix_rotated1)
-                | (byte_mask(data_bytes1) & data_rotated1);
+                | (byte_mask(data_bytes1) & data_rotated1)
+                | (byte_mask(prefix_bytes2) & prefix_rotated2)
+                | (byte_mask(data_bytes2) & data_rotated2);
 
   // A beat gathered over two merges stays here until it is complete
   always_ff @(posedge clk) begin
