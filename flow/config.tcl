@@ -67,8 +67,8 @@ set vertical_pin_layer M5
 # A trial outline until the cell area after routing fixes it. With 24
 # channels placement holds 32,850 um2 of cells, taps and macros, which at 52%
 # needs about 63,200 um2 of core.
-set die_width [setting DIE_WIDTH 358.0]
-set die_height [setting DIE_HEIGHT 180.0]
+set die_width [setting DIE_WIDTH 360.4]
+set die_height [setting DIE_HEIGHT 181.2]
 set core_margin 1.08
 set target_utilization 52
 
