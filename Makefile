@@ -132,11 +132,11 @@ bench-channels:
 	done; \
 	test $$status -eq 0
 
-# Directed runs of the testbench, each alone: three on throughput and one
+# Directed runs of the testbench, each alone: four on throughput and one
 # with the clock gates opened by scan enable. They are the runs of the extra
 # bench in the sign-off configuration, which the bench check leaves to
 # coverage and mutants.
-DIRECTED_TESTS := segment_rest16 publish_trim half_ready gate_hold
+DIRECTED_TESTS := segment_rest16 publish_trim half_ready short_between gate_hold
 DIRECTED_DIR := $(SIM_DIR)/directed
 BENCH_FILES := tb/ulpa_model_pkg.sv tb/ulpa_tb.sv
 

@@ -540,8 +540,15 @@ Throughput and latency
 
 **Throughput.** Inside a MAC PDU the block sends one beat in every cycle in
 which ``pdu_ready`` is high, while every subPDU is 16 bytes or more. A
-subPDU shorter than 16 bytes can leave a bubble, because the trimmer
-decides one PDU a cycle. The workload reports ``FIGURE pdu_bytes_per_cycle``:
+shorter subPDU that stands alone between two subPDUs of 16 bytes or more,
+and is neither the first nor the last of the MAC PDU, leaves no bubble
+either while the trimmer and the line reads are ahead of the output. They
+are ahead, for example, behind a first subPDU of 160 bytes, with up to
+seven such short subPDUs in the MAC PDU. The one exception is a short
+subPDU that starts after the first byte of a beat and ends on its last
+byte, which is followed by exactly one cycle with ``pdu_ready`` high and no
+beat. Other short subPDUs can leave a bubble, because the trimmer decides
+one PDU a cycle. The workload reports ``FIGURE pdu_bytes_per_cycle``:
 16 times the MAC PDU beats, divided by the cycles with ``pdu_ready`` high
 from each MAC PDU's first beat to its last, both included.
 

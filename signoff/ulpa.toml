@@ -58,7 +58,7 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 [[extra_bench]]
 top = "ulpa_tb"
 files = ["tb/ulpa_model_pkg.sv", "tb/ulpa_tb.sv"]
-plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=gate_hold"]
+plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold"]
 
 [[coverage.exclude]]
 module = "ulpa_context"

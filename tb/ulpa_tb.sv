@@ -241,6 +241,9 @@ module ulpa_tb;
   int        bubble_pdus;
   int        mac_mismatches;
   bit        check_bubbles;
+  bit        check_lone_short;
+  int        lone_short_seen[int];
+  int        beat_end_bubbles;
   string     bubble_note;
   int        mac_gaps[$];
   int        idle_ready_cycles;
@@ -632,9 +635,15 @@ module ulpa_tb;
       total_mac_beats += mac_beats_now;
       total_mac_ready_cycles += mac_ready_now;
 
-      if (mac_ready_now > mac_beats_now) begin
+      if (mac_ready_now > mac_beats_now || check_lone_short) begin
         bit long_subpdus;
+        bit lone_short;
         int padding_at;
+        int spans[$];
+        int beat_enders[int];
+        int unexplained;
+        string gaps;
+        string shorts;
         observed_subpdu_t list[$];
         model.parse(mac_bytes, list);
         long_subpdus = 1;
@@ -646,22 +655,56 @@ module ulpa_tb;
             end_at = list[i].offset + list[i].length + ((mac_bytes[list[i].offset] & 8'h40) ? 3 : 2);
             padding_at = end_at;
           end
+          spans.push_back(end_at - list[i].offset);
           if (end_at - list[i].offset < 16)
             long_subpdus = 0;
         end
-        if (long_subpdus) begin
-          string gaps;
+        gaps = "";
+        foreach (mac_gaps[i]) begin
+          if (i > 0)
+            gaps = {gaps, ", "};
+          gaps = {gaps, $sformatf("%0d", mac_gaps[i])};
+        end
+        if (mac_ready_now > mac_beats_now && long_subpdus) begin
           bubble_pdus++;
-          gaps = "";
-          foreach (mac_gaps[i]) begin
-            if (i > 0)
-              gaps = {gaps, ", "};
-            gaps = {gaps, $sformatf("%0d", mac_gaps[i])};
-          end
           if (check_bubbles)
             fail($sformatf("MAC PDU of %0d bytes with %0d subPDUs of 16 bytes or more and %0d bytes of padding took %0d ready cycles for %0d beats (ready without a beat after beat %s)%s",
                            size, list.size(), size - padding_at, mac_ready_now, mac_beats_now, gaps, bubble_note));
           show_trace(0);
+        end
+
+        // Short subPDUs each alone between two of 16 bytes or more. One that
+        // starts inside a beat and ends with it takes a second cycle, for the
+        // set-up of the command after it, so one ready cycle without a beat
+        // is allowed right behind that beat.
+        lone_short = !long_subpdus;
+        shorts = "";
+        foreach (spans[i])
+          if (spans[i] < 16) begin
+            int byte_in_beat;
+            byte_in_beat = list[i].offset % 16;
+            if (i == 0 || i == spans.size() - 1 || spans[i - 1] < 16 || spans[i + 1] < 16)
+              lone_short = 0;
+            if (byte_in_beat != 0 && byte_in_beat + spans[i] == 16)
+              beat_enders[list[i].offset / 16 + 1]++;
+            shorts = {shorts, (shorts == "") ? "" : ", ",
+                      $sformatf("%0d bytes at byte %0d of beat %0d", spans[i], byte_in_beat, list[i].offset / 16)};
+          end
+        if (lone_short && check_bubbles && check_lone_short) begin
+          foreach (spans[i])
+            if (spans[i] < 16)
+              lone_short_seen[{list[i].si >= 2, 4'(spans[i]), 4'(list[i].offset % 16)}]++;
+          unexplained = 0;
+          foreach (mac_gaps[i])
+            if (beat_enders.exists(mac_gaps[i]) && beat_enders[mac_gaps[i]] > 0) begin
+              beat_enders[mac_gaps[i]]--;
+              beat_end_bubbles++;
+            end else begin
+              unexplained++;
+            end
+          if (unexplained > 0)
+            fail($sformatf("MAC PDU of %0d bytes with %0d subPDUs, the short ones each between two of 16 bytes or more (%s), took %0d ready cycles for %0d beats (ready without a beat after beat %s)%s",
+                           size, list.size(), shorts, mac_ready_now, mac_beats_now, gaps, bubble_note));
         end
       end
     endfunction
@@ -2753,6 +2796,148 @@ module ulpa_tb;
       $display("half_ready: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
     endtask
 
+    // Short subPDUs of 7 to 15 bytes, each alone between two subPDUs of 16
+    // bytes or more, at every byte of the beat. Channels alternate long and
+    // short in priority order. A short subPDU is a whole PDU or a segment
+    // rest, and the long subPDU ahead of it is sized to place it; in every
+    // third round the long ones after the first are rests too, with their
+    // data at various bytes of the ring line. Rests are cut lowest priority
+    // first, so that each cut ends its grant ahead of the rests already made.
+    task run_short_between();
+      localparam int SLOTS = 7;
+      localparam int CHANNELS = 2 * SLOTS + 1;
+      int list[$];
+      int cases[$];
+      int round;
+      channel_list(CHANNELS, list);
+      foreach (list[i]) begin
+        plan_t p;
+        p = basic_plan(list[i], 4, 2);
+        p.level = i;
+        if (i % 2 == 1) begin
+          p.rlc_sn18 = (i / 2) % 2;
+          p.pdcp_sn18 = (i / 4) % 2;
+        end
+        p.pbr = 60000;
+        p.bucket = 600000;
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+
+      // Cases by kind (1 for a rest), size and byte in the beat
+      for (int offset = 0; offset < 16; offset++)
+        for (int size = 7; size < 16; size++)
+          for (int rest = 0; rest < 2; rest++)
+            cases.push_back((rest << 8) | (size << 4) | offset);
+
+      round = 0;
+      while (cases.size() > 0) begin
+        int slot_case[SLOTS];
+        int sizes[CHANNELS];
+        int rests[CHANNELS];
+        int position;
+        int padding;
+
+        // Each slot takes the first case that its header sizes allow
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          int c;
+          int rlc;
+          int pdcp;
+          c = list[2 * slot + 1];
+          rlc = rlc_header_bytes(plans[c].rlc_sn18);
+          pdcp = pdcp_header_bytes(plans[c].pdcp_sn18);
+          slot_case[slot] = -1;
+          foreach (cases[k]) begin
+            int size;
+            size = (cases[k] >> 4) & 15;
+            if ((cases[k] >> 8) ? size - 4 - rlc >= 1 : size - 2 - rlc - pdcp >= 1) begin
+              slot_case[slot] = cases[k];
+              cases.delete(k);
+              break;
+            end
+          end
+        end
+
+        // SubPDU sizes in order. A long one ends where the next short one
+        // must start. The first one is long so that commands and lines are
+        // well ahead of the output by the first short one, because a run of
+        // channel switches right at the start would bubble without it.
+        position = 0;
+        for (int i = 0; i < CHANNELS; i++) begin
+          if (i % 2 == 1) begin
+            sizes[i] = (slot_case[i / 2] < 0) ? 0 : (slot_case[i / 2] >> 4) & 15;
+            rests[i] = (slot_case[i / 2] >= 0) && (slot_case[i / 2] >> 8) != 0;
+          end else begin
+            sizes[i] = (i == 0) ? pick(160, 224) : (round % 2 == 0) ? 16 : pick(16, 64);
+            if (i < CHANNELS - 1 && slot_case[i / 2] >= 0)
+              sizes[i] += (((slot_case[i / 2] & 15) - position - sizes[i]) % 16 + 16) % 16;
+            rests[i] = (i > 0) && (round % 3 == 2);
+          end
+          position += sizes[i];
+        end
+
+        // Rests, each cut from a PDU of its own
+        for (int i = CHANNELS - 1; i > 0; i--)
+          if (rests[i]) begin
+            int c;
+            int rlc;
+            int keep;
+            int rest_pdu;
+            c = list[i];
+            rlc = rlc_header_bytes(plans[c].rlc_sn18);
+            keep = sizes[i] - 4 - rlc;
+            rest_pdu = 16 * (1 + (round + i) % 2) + (5 * sizes[i] + 3 * round + 7 * i) % 16 + keep;
+            void'(send_sdu(c, rest_pdu - rlc - pdcp_header_bytes(plans[c].pdcp_sn18)));
+            wait_idle("short between rest fill");
+            tick(int'(PUBLISH_MARGIN) + 4);
+            push_grant(cut_leaving(rest_pdu - rlc, rlc, keep));
+            wait_idle("short between rest cut");
+            if (model.channel[c].pdus.size() != 1
+                || model.channel[c].pdus[0].rlc_sdu.size() - model.channel[c].segment_offset != keep)
+              fail($sformatf("bench fault: the cut did not leave a rest of %0d bytes", keep));
+          end
+
+        // Whole PDUs
+        for (int i = 0; i < CHANNELS; i++)
+          if (sizes[i] > 0 && !rests[i]) begin
+            int c;
+            int length;
+            c = list[i];
+            length = sizes[i] - 2 - rlc_header_bytes(plans[c].rlc_sn18) - pdcp_header_bytes(plans[c].pdcp_sn18);
+            if (!fits(c, length))
+              fail($sformatf("bench fault: no room for an SDU of %0d bytes", length));
+            void'(send_sdu(c, length));
+          end
+        wait_idle("short between fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+
+        padding = (round % 4 == 0) ? 0 : 1 + (7 * round) % 20;
+        bubble_note = $sformatf(" in round %0d", round);
+        check_bubbles = 1;
+        check_lone_short = 1;
+        push_grant(position + padding);
+        wait_idle("short between grant");
+        check_bubbles = 0;
+        check_lone_short = 0;
+        bubble_note = "";
+        foreach (list[i])
+          if (model.channel[list[i]].pdus.size() != 0)
+            fail($sformatf("bench fault: the grant of round %0d left a PDU on channel %0d", round, list[i]));
+        round++;
+      end
+
+      // Every case in a checked MAC PDU
+      for (int rest = 0; rest < 2; rest++)
+        for (int size = 7; size < 16; size++)
+          for (int offset = 0; offset < 16; offset++)
+            if (!lone_short_seen.exists((rest << 8) | (size << 4) | offset))
+              fail($sformatf("bench fault: no %s of %0d bytes at byte %0d of a beat between two long subPDUs",
+                             rest ? "segment rest" : "whole PDU", size, offset));
+      $display("short_between: %0d cases of kind, size and byte in the beat in %0d MAC PDUs, %0d ready cycles without a beat behind a short subPDU that ends its beat",
+               lone_short_seen.size(), round, beat_end_bubbles);
+    endtask
+
     // Scan enable opens every clock gate while the block is idle. A register
     // behind a gate must then hold its value unless its own enable is set,
     // so the grants and status packets after it are checked as before. The
@@ -2926,6 +3111,8 @@ module ulpa_tb;
     bubble_pdus = 0;
     mac_mismatches = 0;
     check_bubbles = 0;
+    check_lone_short = 0;
+    beat_end_bubbles = 0;
     bubble_note = "";
     ready_alternate = 0;
     ready_phase = 0;
@@ -2993,6 +3180,7 @@ module ulpa_tb;
       "segment_rest16": bench.run_segment_rest16();
       "publish_trim": bench.run_publish_trim();
       "half_ready":   bench.run_half_ready();
+      "short_between": bench.run_short_between();
       "gate_hold":    bench.run_gate_hold();
       default:        bench.fail($sformatf("unknown test %s", test_name));
     endcase
