@@ -205,3 +205,66 @@ global-route figures count the two feedthroughs, which miss setup there by
 up to 10 ps and meet it at sign-off. The ECO stage repairs on placement
 estimates, as said above, so it mends little on this block; it stays as
 the scripted stage for the last fixes.
+
+R10 to R13: the RTL of the throughput runs, the plan's outline, a reserve for the padding rule
+----------------------------------------------------------------------------------------------
+
+R10 places and routes the RTL of 8ce9d53, which answers the directed runs
+``publish_trim`` and ``half_ready`` and sets up a head in the same cycle
+as a gather. Its flow is that of bba030f, whose ECO stage and route report
+read the extraction back from SPEF, so the router's figures from here on
+count wires (runs/eco_correlation.rst). R11 was to try the plan's outline
+through ``DIE_WIDTH`` and ``DIE_HEIGHT`` in the environment, but the
+stage summaries show that the settings never reached the stages, and R11
+came out identical to R10. R12 routes the RTL of 4581a83, whose planner
+emits a beat of three subPDUs in one step (4.5% more cells), in the plan's
+outline of 360.4 x 181.2 um, now the default in ``flow/config.tcl``.
+
+In R12 the paths from the trimmer's cut compare, which the padding rule
+changes, kept only 95.6 ps at SS, into ``u_trimmer.cmd_out[49]`` from the
+grant FIFO's read count, against the 130 ps that the plan keeps for the
+change. The compare's nets were found by function with ``flow/eco_map.py``
+(``_101058_`` and its complement ``_101057_``) and the paths timed with
+``report_checks -through`` them and the functional SDC alone::
+
+    u_trimmer.cmd_out[49]$_DFFE_PP_/D   1178.22  1082.65   95.57 (MET)
+    u_trimmer.cmd_out[53]$_DFFE_PP_/D   1178.45  1080.08   98.37 (MET)
+    u_trimmer.cmd_valid ...                                 116.5
+
+R13 adds to ``constraints/ulpa_layout.sdc`` 160 ps of setup uncertainty at
+the clock pins of the trimmer's command, cut and state registers, and a
+bound of 870 ps on the grant crossing into them. The functional SDC, which
+sign-off reads, is unchanged. The worst path through the compare then has
+214.7 ps, while the margin registers of the loop came down from 24.8 to
+9.1 ps. ``make final`` in the layout folder repeated R13 byte for byte,
+and that database is the base of the sign-off run W3.
+
+=============================================  =========  =========  =========
+Figure                                         R10        R12        R13
+=============================================  =========  =========  =========
+Outline (um)                                   358 x 180  360.4 x    360.4 x
+                                                          181.2      181.2
+Placed setup slack, ideal clocks (ps)          -293.3     -68.7      -142.9
+Setup / hold at global route (ps)              -9.3/-2.6  -6.1/-3.8  -7.8/-2.3
+Global-route edges at or over capacity         21         8          14
+Routing faults after the ECO                   0          0          0
+Router, extracted, SS setup, worst register    +20.2      +15.8      +2.9
+Router, extracted, FF hold, worst register     +7.7       +8.2       +9.4
+Through the cut compare, SS (ps)               -          95.6       214.7
+Into the loop's margin registers, SS (ps)      32.2       24.8       9.1
+Utilization (own check)                        53.5%      53.8%      53.9%
+Standard cells, SLVT share                     131,860,   137,196,   137,608,
+                                               8.6%       9.1%       8.3%
+Spares                                         238, 2.12% 245, 2.11% 245, 2.10%
+=============================================  =========  =========  =========
+
+The placed slack has no repair behind it, since timing repair starts after
+the tree, and it moves with the placement: R10's worst path ran from the
+trimmer's slot queue to its poll limit, R12's from the core reset to the
+staging write data, and R13's from the ingress queue head to the staging
+write data, under the layout's reserve. After the tree all of them meet
+timing. The router's worst setup and hold endpoints at every stage are
+the two ready feedthroughs (``ks_valid`` to ``sdu_ready``, ``sdu_valid``
+to ``ks_ready``), which the router reads without reconvergence credit and
+sign-off meets (runs/eco_correlation.rst). The register figures above
+leave them out.

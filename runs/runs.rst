@@ -147,12 +147,50 @@ router's count. Utilization counts cells, taps and macros over the core.
      - 73 tracks over the adjusted capacity, all free
      - 0
      - 52.8%, 128,205 cells
+   * - R10
+     - 8ce9d53; flow of bba030f, 358 x 180 um
+     - GDS
+     - +20.2 (router, extracted)
+     - 0
+     - +7.7 (router, extracted)
+     - none
+     - 0
+     - 53.5%, 131,860 cells
+   * - R11
+     - as R10, outline meant to come from the environment
+     - GDS
+     - identical to R10
+     -
+     -
+     -
+     -
+     - the outline setting did not reach the stages
+   * - R12
+     - 4581a83; 360.4 x 181.2 um
+     - GDS
+     - +15.8 (router, extracted)
+     - 0
+     - +8.2 (router, extracted)
+     - none
+     - 0
+     - 53.8%, 137,196 cells
+   * - R13
+     - 0e35756 and 130 ps reserve at the trimmer's decision registers
+     - GDS
+     - +2.9 (router, extracted)
+     - 0
+     - +9.4 (router, extracted)
+     - none
+     - 0
+     - 53.9%, 137,608 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
 synthesis.rst, P1 to P4 in placement.rst, and C1 to R9 in layout.rst. P5
 is the placement of the trimmer and context changes, and R1 to R7 each
-place the netlist of their commit anew. From R8 on, WNS and hold are the
+place the netlist of their commit anew. For R8 and R9, WNS and hold are the
 sign-off command's, worst over both modes and SS, TT and FF, and the
-layout record gives the router's figures too. The sign-off runs are in
+layout record gives the router's figures too. From R10 on they are the
+router's, on its extraction read back from SPEF, over the registers, since
+the router reads the two ready feedthroughs without reconvergence credit. The sign-off runs are in
 signoff_checks.rst.
