@@ -172,3 +172,6 @@ scan-sim-fault: $(CELL_MODELS)
 	  --top ulpa_scan_tb $$(awk '$$1 == "chain" { printf "+chain%d=%d ", $$2, $$4 - ($$2 == 0) }' $(SCAN_CHAINS)) \
 	  > $(SIM_DIR)/scan_fault.log 2>&1 || true
 	@grep '^SCAN FAIL' $(SIM_DIR)/scan_fault.log || { echo "scan-sim-fault: a wrong chain length passed"; exit 1; }
+
+# Hand-off views
+include tools/views.mk
