@@ -167,19 +167,172 @@ test would apply.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database, in
-``build/ulpa/handoff/``.
+The chip takes the block as a hard macro. ``make views`` writes its views
+from a routed revision into ``build/ulpa/views/NAME/`` and only reads the
+layout folder. Without options it takes the base in ``build/ulpa/layout``
+under the name ``base``. A later revision, such as the metal-only respin,
+names its own layout folder and a name of its own::
 
-=========  ================================================================
-View       Content
-=========  ================================================================
-GDS        layout of the block, with the macros merged
-LEF        outline, pins and routing obstructions for M1 to M7
-Liberty    timing model of the boundary at SS and FF
-netlist    Verilog of the routed block, scan chains included
-SPEF       parasitics of the routed block
-SDC        constraints of the functional and shift modes
-=========  ================================================================
+    make views VIEWS_LAYOUT=<layout folder> VIEWS_NAME=respin
+
+The views are written in router sessions of four threads at most, with a
+session of its own for each timing model and each standalone SDC. For the
+base the whole target took about a minute (58 and 63 s in two runs), and
+``make views-fault`` shows that each check below fails on a broken view.
+
+The figures in this section come from the base, which is the layout of
+run R13 in the table of runs (commit ebf8017).
+
+=============================  ==============================================
+File                           Content
+=============================  ==============================================
+``ulpa.gds``                   the merged layout, SRAMs included, copied from
+                               the layout folder
+``ulpa.lef``                   abstract with the outline, the signal pins,
+                               the VDD and VSS pins on M7 and obstructions
+``ulpa_<corner>.lib``          timing model of the ports in the functional
+                               mode at SS and FF, one cell ``ulpa``
+``ulpa.v``                     netlist without fill, decap and tap cells
+``ulpa_pg.v``                  netlist of every cell, with supply connections
+``ulpa_<corner>.spef``         parasitics of the routed wires at SS, TT and
+                               FF, one extraction under three names
+``ulpa_<mode>_<corner>.sdc``   constraints of each mode (``func``,
+                               ``shift``) at SS, TT and FF, readable without
+                               the sign-off's files
+=============================  ==============================================
+
+The ``work/`` and ``logs/`` folders beside them hold the checks and the
+router's logs, and are not part of the hand-off.
+
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The abstract blocks every layer from M1 to M7 over the whole outline, so
+the chip routes over the block on M8 and M9 only and joins the supply
+straps on M7 from above. The signal pins are the layout's own shapes on M4
+(west edge) and M5 (north edge). The check compares the abstract with the
+netlist's ports. On the base it found the 360.4 x 181.2 um outline, all 499
+signal pins and 34 straps each of VDD and VSS on M7.
+
+Note that the pins lie inside the obstruction of their own layer. The
+abstract has not yet been routed to in a chip, so the first chip route
+should look at the pin access on the edges.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the routed database with the extraction below
+and the standalone functional SDC of its corner. Two things matter here.
+The SDC's ``set_driving_cell`` lines are left out, because the clock port's
+driver would otherwise enter every arc and the chip would count it again
+with its own driver. Each corner also has a session of its own, because
+with both corners loaded the fast model gets the slow clock-to-output and
+hides hold misses at the chip.
+
+Both models of the base have all 499 ports, 154 clock-to-output arcs
+(each with a late and an early table), 321 setup and 319 hold checks. The
+combinational arcs run from ``ks_valid`` to ``sdu_ready``, from
+``sdu_valid`` to ``ks_ready``, and from ``sdu_first`` and ``sdu_kind`` to
+both readies. Examples, with no clock slew and no load outside the block:
+
+======================================  ============  ============
+Figure (ps)                             SS            FF
+======================================  ============  ============
+``clk_core`` to ``pdu_valid``, late     513.5         297.4
+``clk_core`` tree latency, min to max   204 to 235    137 to 164
+``clk_grant`` tree latency, min to max  66 to 71      46 to 49
+======================================  ============  ============
+
+The check holds every clock-to-output arc of the FF model under its SS
+twin. On the base the ratio ran from 0.51 to 0.61 over the 154 arcs. We
+also timed ``clk_core`` to ``pdu_valid`` flat on the routed block without
+the derates, and it agreed with both tables of the models within 0.3 ps at
+both corners.
+
+The models have these limits:
+
+* The arcs carry no on-chip variation, as the flat comparison above
+  shows. The chip's 5% derate on cell delays scales the delay arcs of the
+  ``ulpa`` cell, but not its setup and hold checks, and paths through the
+  SRAM macros then get 5% where the block itself uses 10%.
+* The SRAM macro has a typical Liberty only, read at SS and FF alike, so
+  every arc through a macro is an estimate.
+* Only the functional mode is modelled, at SS and FF. There is no TT model
+  and no model of the shift mode.
+* Exceptions with ``-to`` or ``-through`` are left out of the model. Here
+  that is the 1 ns bound on the functional ``scan_out`` paths, which the
+  chip sees as plain clock-to-output arcs.
+
+Constraints
+~~~~~~~~~~~
+
+The project's SDC files count the port budgets from the mean clock arrival
+at the registers, which procedures of the sign-off find on the routed
+block. An integrator has no such procedures, so the views carry each mode
+at each corner with the arrivals written out. The router reads the routed
+block, the extraction and the project's SDC of the mode, and each
+reference register that the procedures pick is replaced by its early and
+late arrival. Input delays add the arrival and output delays take it off. A
+comment above the budgets names the register and gives both times.
+
+======  ========================  ========================
+Corner  ``clk_core`` (ps)         ``clk_grant`` (ps)
+======  ========================  ========================
+SS      211.8 early, 251.5 late   74.2 early, 88.8 late
+TT      167.7 early, 195.8 late   58.0 early, 68.6 late
+FF      144.8 early, 167.4 late   49.4 early, 58.0 late
+======  ========================  ========================
+
+As an example, the SDU inputs have 400 ps outside the block. At SS the
+standalone file sets their late input delay to 651.5 ps, so the data must
+reach the pins 651.5 ps after the clock edge reaches ``clk_core``.
+
+Each standalone file is read again in a router session that never loads
+the sign-off's files, and its slack at every port is held against that of the
+project's SDC. On the base, every input and the two ready outputs agreed
+within 0.01 ps in both modes and at all three corners. The registered
+outputs read up to 18.2 ps worse at SS, 27.9 ps at TT and 8.2 ps at FF,
+because the timer gives a path a common-path credit against the reference
+register, which a number cannot carry. The standalone files are therefore
+a little pessimistic on the outputs and never optimistic, and the worst
+port slacks were equal.
+
+The sign-off picks its reference registers in its own sessions, and in a
+run on the same layout it chose other registers. On the router's timing their arrivals
+differ from the written ones by 0.7 ps at most.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF is extracted as in the sign-off, with the platform's rules and
+the cut resistances of the layout settings. The platform has one set of
+rules, so one extraction serves SS, TT and FF, and the three files are the
+same file. On the base it equals the extraction of the layout's own route
+report byte for byte. The block has no metal above M7, so the missing
+resistance of M8 and M9 in the platform does not touch it.
+
+Netlists
+~~~~~~~~
+
+``ulpa.v`` has the 137,628 instances of the base, its 20 SRAMs included,
+and no fill, decap or tap cell. It serves simulation, equivalence and
+flat timing. ``ulpa_pg.v`` keeps all cells with their VDD and VSS
+connections, for LVS and power, and equals the layout's own netlist with
+supplies. Both contain the stitched scan chains.
+
+Using the views
+~~~~~~~~~~~~~~~
+
+* Place the block from ``ulpa.lef``, route to its pins on M4 and M5, and
+  drop vias from M8 onto the M7 straps. ``ulpa.gds`` replaces the abstract
+  when the chip's GDS is merged.
+* Time the chip with ``ulpa_SS.lib`` at the slow corner and ``ulpa_FF.lib``
+  at the fast one, each in a session of its own corner, and balance the
+  chip's clock tree against the tree latency that the models give.
+* For flat timing, read ``ulpa.v`` with the chip's netlist and the SPEF of
+  the corner with ``read_spef -path`` and the block's instance.
+* To time the block alone, as its sign-off does, read ``ulpa.v``, the SPEF
+  and the standalone SDC of the mode and corner.
 
 Not yet known
 -------------
