@@ -56,8 +56,10 @@ Ports                               Time outside the block
 scan ports, shift mode              3 ns
 ==================================  =======================================
 
-``sdu_ready`` depends on ``ks_valid`` and ``ks_ready`` on ``sdu_valid`` in
-the same cycle, with 120 ps left inside the block. Neither ``sdu_valid``
+``sdu_ready`` depends on ``ks_valid``, ``sdu_first`` and ``sdu_kind`` in
+the same cycle, and ``ks_ready`` on ``sdu_valid``, ``sdu_first`` and
+``sdu_kind``, because a configuration beat needs no keystream. The timing
+models carry these arcs. Neither ``sdu_valid``
 nor ``ks_valid`` may depend on either ready, which would close a
 combinational loop through the block.
 
@@ -334,14 +336,10 @@ Using the views
 * To time the block alone, as its sign-off does, read ``ulpa.v``, the SPEF
   and the standalone SDC of the mode and corner.
 
-Not yet known
--------------
+Estimates
+---------
 
-``NUM_CHANNELS`` (32 planned, 24 to 32 allowed) is set after the first
-synthesis, and the outline (trial 300 x 160 um) and the pin coordinates at
-RTL freeze. The SRAM macro has a typical-only model, derated by 10% for
-timing, and each figure that rests on it is an estimate. That covers the
-macro power of 2.0 mW each on top of 2.7 mW at full clock rate, the IR
-drop, the block's total power and the timing of paths through the macros.
-The measured figures go into the README's table of results once the
-sign-off has run.
+The SRAM macro has a typical-only model, derated by 10% for timing, and
+each figure that rests on it is an estimate. That covers the macro power
+of 2.0 mW each on top of 2.7 mW at full clock rate, the IR drop, the
+block's total power and the timing of paths through the macros.
