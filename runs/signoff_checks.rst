@@ -293,7 +293,8 @@ Coverage                                    100% of 2,337 lines, 878 branches
 Mutants                                     28 of 30, control 19 of 20
 ==========================================  ======================================
 
-The three surviving mutants are those of CI1; the control draw's fourth
-is set aside by the command's own rule. The RTL proof rests on random
+The three surviving mutants are the same three as in CI1. In the control
+draw one mutant was proved equivalent and one set aside by the command's
+rules, and both were drawn again. The RTL proof rests on random
 simulation for 135 of its 70,382 compare points (the context's LCG
 totals), as the note says.
