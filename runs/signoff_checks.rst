@@ -298,3 +298,34 @@ draw one mutant was proved equivalent and one set aside by the command's
 rules, and both were drawn again. The RTL proof rests on random
 simulation for 135 of its 70,382 compare points (the context's LCG
 totals), as the note says.
+
+W4: the release run on R13
+--------------------------
+
+``signoff run signoff/ulpa.toml --release -j 6 --out build/signoff/release``
+at 122cd67, on the same layout as W3. It took 51 minutes::
+
+    PASS  coverage     8 of 8 items passed, 278 s
+    PASS  mutants      2 of 2 items passed, 3070 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ulpa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars judge coverage and mutants by the design's own twelve
+runs alone, without the extra bench, and compare the figures with
+runs/signoff.csv. What they add:
+
+=========================  ===================================  ===================================
+Item                       W3 (with the extra bench)            W4 (release)
+=========================  ===================================  ===================================
+Branches                   878 of 878                           876 of 878: the hold arms of the
+                                                                settings and geometry flops
+                                                                (context lines 1042 and 1081),
+                                                                which only ``gate_hold`` reaches
+Control mutants            19 of 20                             18 of 20: the planner's
+                                                                three-subPDU beat turned off,
+                                                                which only ``short_between``
+                                                                catches
+Record                     written                              17 figures within their bands
+=========================  ===================================  ===================================
+
+Every other check gave the same items and figures as W3.
