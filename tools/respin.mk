@@ -12,6 +12,11 @@ RESPIN_SEEDS := 1 2 3
 respin_units = $(filter-out $(TOP),$(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv$$|\1|p' eco/$(1).patch))
 RESPIN_BASE_UNITS := $(sort $(foreach patch,$(RESPIN_PATCHES),$(call respin_units,$(patch))))
 
+# Each patch is counted against the tree that it applies to
+respin_previous = $(patsubst %:$(1),%,$(filter %:$(1),$(join base $(RESPIN_PATCHES),$(addprefix :,$(RESPIN_PATCHES)))))
+respin_index = $(strip $(foreach count,1 2 3 4 5 6 7 8 9,$(if $(filter $(1),$(word $(count),$(RESPIN_PATCHES))),$(count))))
+respin_upto = $(if $(call respin_index,$(1)),$(wordlist 1,$(call respin_index,$(1)),$(RESPIN_PATCHES)))
+
 # The logic of each change alone, base and patched: module and parameters.
 # The base of the flag is no logic at all.
 RESPIN_LOGIC_padding_rule := padding_rule_logic
@@ -21,17 +26,12 @@ RESPIN_LOGIC_underrun_flag := underrun_flag_logic
 RESPIN_LOGIC_BASE_underrun_flag := FLAG=0
 RESPIN_LOGIC_PATCHED_underrun_flag := FLAG=1
 
-# Sources, base and patched
-$(RESPIN_DIR)/base/source.done: $(RTL_FILES)
-	@rm -rf $(@D)/source && mkdir -p $(@D)/source
-	@cp --parents $(RTL_FILES) $(@D)/source/
-	@touch $@
+# Sources, base and patched: a copy of the tracked files with the patches
+# up to the variant's own
+RESPIN_PATCH_FILES := $(addprefix eco/,$(addsuffix .patch,$(RESPIN_PATCHES)))
 
-$(RESPIN_DIR)/%/source.done: eco/%.patch $(RTL_FILES)
-	@rm -rf $(@D)/source && mkdir -p $(@D)/source
-	@cp --parents $(RTL_FILES) $(@D)/source/
-	@echo "patch $< on a copy of the RTL in $(@D)/source"
-	@cd $(@D)/source && patch -s -p1 --no-backup-if-mismatch < $(abspath $<)
+$(RESPIN_DIR)/%/source.done: $(RTL_FILES) $(RESPIN_PATCH_FILES)
+	$(call respin_tree,$(@D)/source,$(call respin_upto,$*))
 	@touch $@
 
 # One build through respin.tcl: folder, top, SDC, parameters, seed, cells,
@@ -65,17 +65,19 @@ $(foreach unit,$(RESPIN_BASE_UNITS),\
     $(eval $(call respin_run,$(RESPIN_DIR)/base/$(unit)_seed$(seed),$(unit),$(RESPIN_SDC),$(RESPIN_PARAMETERS),$(seed),all,$(call respin_sources,base),$(RESPIN_DIR)/base/source.done))))
 
 $(foreach patch,$(RESPIN_PATCHES),\
-  $(foreach unit,$(call respin_units,$(patch)),\
+  $(foreach unit,$(RESPIN_BASE_UNITS),\
     $(eval $(call respin_run,$(RESPIN_DIR)/$(patch)/$(unit),$(unit),$(RESPIN_SDC),$(RESPIN_PARAMETERS),0,all,$(call respin_sources,$(patch)),$(RESPIN_DIR)/$(patch)/source.done)))\
   $(foreach variant,BASE PATCHED,$(foreach cells,all spare,\
     $(eval $(call respin_run,$(RESPIN_DIR)/logic/$(patch)_$(variant)_$(cells),$(RESPIN_LOGIC_$(patch)),$(RESPIN_SDC),$(RESPIN_LOGIC_$(variant)_$(patch)),0,$(cells),$(RESPIN_LOGIC),$(RESPIN_LOGIC))))))
 
 $(foreach variant,base $(RESPIN_PATCHES),$(eval $(call respin_top,$(variant))))
 
-# Rows of the tables: label, base folder, patched folder
+# Rows of the tables: label, base folder, patched folder. The base of a
+# patch is the tree before it.
 RESPIN_UNIT_ROWS := $(foreach patch,$(RESPIN_PATCHES),$(foreach unit,$(call respin_units,$(patch)),\
-  $(patch)/$(unit),$(RESPIN_DIR)/base/$(unit),$(RESPIN_DIR)/$(patch)/$(unit)))
-RESPIN_TOP_ROWS := $(foreach patch,$(RESPIN_PATCHES),$(patch)/$(TOP),$(RESPIN_DIR)/base/$(TOP),$(RESPIN_DIR)/$(patch)/$(TOP))
+  $(patch)/$(unit),$(RESPIN_DIR)/$(call respin_previous,$(patch))/$(unit),$(RESPIN_DIR)/$(patch)/$(unit)))
+RESPIN_TOP_ROWS := $(foreach patch,$(RESPIN_PATCHES),\
+  $(patch)/$(TOP),$(RESPIN_DIR)/$(call respin_previous,$(patch))/$(TOP),$(RESPIN_DIR)/$(patch)/$(TOP))
 RESPIN_LOGIC_ROWS := $(foreach patch,$(RESPIN_PATCHES),$(foreach cells,all spare,\
   $(patch)/$(cells),$(RESPIN_DIR)/logic/$(patch)_BASE_$(cells),$(RESPIN_DIR)/logic/$(patch)_PATCHED_$(cells)))
 RESPIN_SEED_ROWS := $(foreach unit,$(RESPIN_BASE_UNITS),$(foreach seed,$(RESPIN_SEEDS),\
@@ -111,3 +113,4 @@ respin-units: $(call respin_summaries,$(RESPIN_UNIT_ROWS) $(RESPIN_LOGIC_ROWS) $
 
 respin-gates: respin-units $(call respin_summaries,$(RESPIN_TOP_ROWS))
 	$(call respin_table,$(RESPIN_TOP_ROWS),Whole design at NUM_CHANNELS=$(NUM_CHANNELS))
+
