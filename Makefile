@@ -42,8 +42,31 @@ FORCE:
 $(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,NUM_CHANNELS=$(NUM_CHANNELS) $(TOOL_VERSIONS))
 
-# Respin patches, each a diff against rtl/
-RESPIN_PATCHES := $(basename $(notdir $(wildcard eco/*.patch)))
+# Respin patches in the order that they apply, each to the tree that the
+# ones before it leave. RESPIN_WITH picks some of them, which still apply in
+# this order, so that one respin can take the flag alone.
+RESPIN_PATCHES := underrun_flag padding_rule
+RESPIN_WITH ?= $(RESPIN_PATCHES)
+RESPIN_APPLIED := $(filter $(RESPIN_WITH),$(RESPIN_PATCHES))
+ifneq ($(sort $(RESPIN_PATCHES)),$(sort $(basename $(notdir $(wildcard eco/*.patch)))))
+$(error RESPIN_PATCHES does not list the patches in eco/)
+endif
+ifneq ($(filter-out $(RESPIN_PATCHES),$(RESPIN_WITH)),)
+$(error RESPIN_WITH names no patch in eco/: $(filter-out $(RESPIN_PATCHES),$(RESPIN_WITH)))
+endif
+
+# A copy of the tracked files with patches applied in order: folder,
+# patches. A patch that needs fuzz or leaves a reject fails the copy.
+TRACKED_FILES ?= git ls-files -z
+define respin_tree
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(TRACKED_FILES) | xargs -0 cp --parents -t $(1)
+	@for patch in $(2); do \
+	  echo "patch eco/$$patch.patch in $(1)"; \
+	  (cd $(1) && patch -s -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
+	    < $(CURDIR)/eco/$$patch.patch) || { echo "eco/$$patch.patch does not apply"; rm -rf $(1); exit 1; }; \
+	done
+endef
 
 include tools/tools.mk
 include tools/respin.mk
@@ -82,14 +105,22 @@ equiv-placed: $(EQUIV_DIR)/placed/passed
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
 
-# The bench on a copy of the checkout with one respin patch applied
-.PHONY: $(addprefix respin-bench-,$(RESPIN_PATCHES))
+# The respin's tree and its bench: the twelve runs of the sign-off bench and
+# the directed runs, the patches' own among them
+space := $(subst x,,x x)
+RESPIN_NAME := $(subst $(space),+,$(or $(RESPIN_APPLIED),base))
+RESPIN_TREE := $(RESPIN_DIR)/tree_$(RESPIN_NAME)
 
-$(addprefix respin-bench-,$(RESPIN_PATCHES)): respin-bench-%: eco/%.patch
-	@rm -rf $(RESPIN_DIR)/$*/tree && mkdir -p $(RESPIN_DIR)/$*/tree
-	@git ls-files -z | xargs -0 cp --parents -t $(RESPIN_DIR)/$*/tree
-	@cd $(RESPIN_DIR)/$*/tree && patch -s -p1 --no-backup-if-mismatch < $(abspath $<)
-	cd $(RESPIN_DIR)/$*/tree && signoff run $(CONFIG) -j 4 --only design,bench --out $(BUILD)/signoff/bench_$*
+.PHONY: respin-tree respin-bench
+respin-tree:
+	$(call respin_tree,$(RESPIN_TREE),$(RESPIN_APPLIED))
+
+respin-bench: respin-tree
+	@status=0; \
+	(cd $(RESPIN_TREE) && signoff run $(CONFIG) -j 4 --only design,bench --out $(BUILD)/signoff/respin_$(RESPIN_NAME)) \
+	  || status=1; \
+	$(MAKE) -C $(RESPIN_TREE) --no-print-directory directed || status=1; \
+	exit $$status
 
 # The bench on copies of the checkout with another default channel count.
 # The testbench reads the count from the first status packet, so only the

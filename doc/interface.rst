@@ -603,3 +603,146 @@ place of the macro's output, and every clock gate is opened by ``scan_en``.
 Chains 0 to 14 hold ``clk_core`` flops and chain 15 ``clk_grant`` flops. The
 scan flops invert, so a chain's output is its input inverted once for every
 flop that the chain holds.
+
+Next stepping
+-------------
+
+The next stepping is a metal-only respin that changes two behaviours of
+the block described above. Everything else stays as it is. The padding rule
+still needs interoperability approval, so the stepping must also work with
+the underrun flag alone.
+
+Staging-underrun flag
+~~~~~~~~~~~~~~~~~~~~~
+
+A grant underruns staging when its first eligible channel has no data.
+The eligible channels are those that are enabled and whose Bj is above 0
+once the grant's ``pbr_step`` has been added and limited to
+``bucket_size`` (see `Logical channel prioritization`_). Whether a channel
+has data plays no part in this. The first eligible channel is the first of
+them in visiting order, by priority and then by channel number. It has data
+when it holds at least one published PDU that has not been wholly taken,
+and the rest of a cut PDU counts too. When no channel is eligible, the grant
+does not underrun, whatever the other channels hold.
+
+The trimmer decides this when it starts on the grant, from the same view of
+the channels that orders the grant's visits. A PDU published while the
+grant waits or starts may or may not count, as for the grant itself. A
+grant of 0 bytes, a grant lost to a full FIFO and a grant lost in a reset
+are never trimmed, so they never underrun. The MAC PDU is built exactly as
+before, and the other channels are served as usual.
+
+The flag is sticky. It is reported in a spare bit of beat 1 of the status
+packet, which then reads as follows.
+
+.. list-table:: Beat 1 in the next stepping
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - Grants lost to a full grant FIFO, wrapping
+   * - ``[31:16]``
+     - Status packet sequence number, wrapping
+   * - ``[32]``
+     - Staging underrun: at least one grant has underrun since beat 1 of
+       the previous status packet was sampled
+   * - ``[127:33]``
+     - Spare, read 0
+
+An underrun sets the flag. Beat 1 is sampled in the cycle in which it
+enters the output register, and the flag is cleared in that same cycle. When
+an underrun falls in that cycle, the set wins. Beat 1 then shows the flag as
+it was before the underrun, and the flag stays set for the next packet. So
+every underrun is reported in exactly one status packet, the first whose
+beat 1 is sampled after the trimmer started on the grant. Seen from the
+ports, beat 1 of that packet transfers after the grant was sampled (``G0``)
+and is at the latest the first beat 1 to transfer after the grant's MAC PDU
+has ended. A packet that follows a grant's MAC PDU, with no other grant in
+flight, shows the flag exactly when that grant or an earlier one underran
+and no packet has shown it yet.
+
+A core reset clears the flag. A grant reset leaves it as it is.
+
+Padding rule
+~~~~~~~~~~~~
+
+A cut must now leave at least 8 data bytes in its segment. The cut of
+`Taking, cutting and stopping`_ becomes:
+
+* **cut**: otherwise, when ``R >= m + h + 8`` with ``m = 2`` if
+  ``R - 2 <= 255`` and 3 otherwise, a segment of ``n = R - m - h`` data
+  bytes is sent, with ``SI``, ``SO`` and ``R`` as before.
+
+A smaller ``R`` is a stop, so the grant ends and its ``R`` bytes become
+padding. The take is unchanged, so a PDU or the rest of one that fits whole
+is taken even when it has fewer than 8 data bytes. With a 2-byte MAC
+subheader the cut needs exactly ``R >= h + 10``. One byte less, at
+``R = h + 9``, leaves the space to padding where the base cuts a segment of
+7 data bytes.
+
+The rule never acts where the subheader takes 3 bytes. That needs ``R``
+above 257, and every cut there has at least 250 data bytes. The edge
+between the two subheader sizes is therefore as in the base. At
+``R = 257`` a cut has a 2-byte subheader and ``L = 255``, and at
+``R = 258`` it has a 3-byte subheader (``F = 1``) with ``L = 255`` again.
+
+.. list-table:: Examples, for a head PDU or rest larger than ``R`` unless noted
+   :header-rows: 1
+
+   * - ``R``
+     - ``h``
+     - Next stepping
+     - Base
+   * - 11
+     - 2
+     - padding of 11 bytes
+     - cut, ``n = 7``, ``L = 9``
+   * - 12
+     - 2
+     - cut, ``n = 8``, ``L = 10``
+     - the same
+   * - 12
+     - 3
+     - padding of 12 bytes
+     - cut, ``n = 7``, ``L = 10``
+   * - 13
+     - 3
+     - cut, ``n = 8``, ``L = 11``
+     - the same
+   * - 13
+     - 4
+     - padding of 13 bytes
+     - cut, ``n = 7``, ``L = 11``
+   * - 14
+     - 4
+     - cut, ``n = 8``, ``L = 12``
+     - the same
+   * - 14
+     - 5
+     - padding of 14 bytes
+     - cut, ``n = 7``, ``L = 12``
+   * - 15
+     - 5
+     - cut, ``n = 8``, ``L = 13``
+     - the same
+   * - 9
+     - 4
+     - take of a rest of 3 data bytes, ``L = 7``
+     - the same
+   * - 257
+     - 2
+     - cut, 2-byte subheader, ``n = 253``, ``L = 255``
+     - the same
+   * - 258
+     - 2
+     - cut, 3-byte subheader, ``n = 253``, ``L = 255``
+     - the same
+   * - 258
+     - 5
+     - cut, 3-byte subheader, ``n = 250``, ``L = 255``
+     - the same
+
+``R`` is the space after the last whole PDU. It is the grant's size at the
+first decision and what the takes before have left at a later one, and the
+rule is the same for both.

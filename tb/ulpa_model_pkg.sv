@@ -27,11 +27,19 @@ package ulpa_model_pkg;
   // Cycles after a drop by which the drop counter surely shows it
   localparam longint DROP_MARGIN = 16;
 
+  // Changes of the next stepping, off for the base RTL
+  localparam bit UNDERRUN_FLAG = 1'b0;
+  localparam bit PADDING_RULE = 1'b0;
+
+  // Fewest data bytes in a cut segment
+  localparam int CUT_MIN_DATA = PADDING_RULE ? 8 : 1;
+
   typedef byte unsigned octet_t;
   typedef octet_t octets_t[$];
 
   typedef enum int {ADMIT, DROP, DROP_UNCOUNTED, UNDECIDED} admission_t;
   typedef enum int {TAKE, CUT, STOP} decision_t;
+  typedef enum int {NO_UNDERRUN, UNDERRUN, MAYBE_UNDERRUN} underrun_t;
   typedef enum int {OP_SETTINGS = 0, OP_GEOMETRY = 1, OP_STATUS = 2} operation_t;
 
   // One field of a status beat, with the range that the model allows
@@ -145,7 +153,7 @@ package ulpa_model_pkg;
     // A cut sizes its subheader from R, so L = 255 can come with F = 1
     subheader = (remaining - 2 <= 255) ? 2 : 3;
     data_bytes = remaining - subheader - header;
-    if (remaining >= subheader + header + 1)
+    if (remaining >= subheader + header + CUT_MIN_DATA)
       return CUT;
 
     data_bytes = 0;
@@ -344,6 +352,7 @@ package ulpa_model_pkg;
     int          num_channels;
     ulpa_channel channel[CHANNEL_SLOTS];
     int          status_requests;
+    underrun_t   underrun;
     string       trace[$];
 
     function new(int num_channels = CHANNEL_SLOTS);
@@ -351,6 +360,7 @@ package ulpa_model_pkg;
       foreach (channel[c])
         channel[c] = new();
       status_requests = 0;
+      underrun = NO_UNDERRUN;
     endfunction
 
     function void reset();
@@ -589,6 +599,24 @@ package ulpa_model_pkg;
             order.push_back(i);
     endfunction
 
+    // Staging underrun of a grant: the first channel in visiting order that
+    // is enabled and has a grown Bj above 0 holds no published PDU. A PDU
+    // stored close to the grant may or may not count.
+    function underrun_t first_credit_underrun(longint grant_cycle, longint end_cycle, int order[$]);
+      foreach (order[k]) begin
+        ulpa_channel c;
+        c = channel[order[k]];
+        if (!c.enable || c.bj <= 0)
+          continue;
+        if (c.pdus.size() == 0 || c.pdus[0].stored_cycle >= end_cycle)
+          return UNDERRUN;
+        if (c.pdus[0].seen || c.pdus[0].stored_cycle + PUBLISH_MARGIN <= grant_cycle)
+          return NO_UNDERRUN;
+        return MAYBE_UNDERRUN;
+      end
+      return NO_UNDERRUN;
+    endfunction
+
     // Build one MAC PDU and move the channels on. The trace keeps one line
     // per decision for diagnostics.
     function octets_t trim(int grant_bytes, longint grant_cycle, longint end_cycle,
@@ -614,6 +642,7 @@ package ulpa_model_pkg;
       end
 
       visiting_order(order);
+      underrun = UNDERRUN_FLAG ? first_credit_underrun(grant_cycle, end_cycle, order) : NO_UNDERRUN;
       remaining = grant_bytes;
       stopped = 0;
 

@@ -142,7 +142,14 @@ module ulpa_tb;
     bit     behind_status;
     bit     may_drop_full;
     bit     may_drop_reset;
+    bit     flag_shown;
   } grant_record_t;
+
+  typedef struct {
+    underrun_t verdict;
+    longint    g0_cycle;
+    bit        shown;
+  } underrun_record_t;
 
   typedef struct {
     int channel;
@@ -251,6 +258,8 @@ module ulpa_tb;
   longint    last_status_cycle;
   int        watch_channel;
   int        watch_hold;
+  underrun_record_t underruns[$];
+  bit        flag_values[$];
 
   // Grants
   grant_record_t pending_grants[$];
@@ -412,6 +421,7 @@ module ulpa_tb;
     function void core_reset_begins();
       model.reset();
       pending_grants.delete();
+      underruns.delete();
       mac_active = 0;
       mac_bytes.delete();
       status_active = 0;
@@ -630,6 +640,8 @@ module ulpa_tb;
 
       expected = model.trim(g.bytes, g.g0_cycle, cycle, mac_bytes);
       compare_mac(g, expected);
+      if (model.underrun != NO_UNDERRUN)
+        underruns.push_back('{model.underrun, g.g0_cycle, g.flag_shown});
       grants_completed++;
       status_expected++;
       total_mac_beats += mac_beats_now;
@@ -803,6 +815,7 @@ module ulpa_tb;
         int value;
         longint span;
         longint unsure;
+        logic [95:0] spare;
         value = int'(data[15:0]);
         unsure = 0;
         foreach (pending_grants[i])
@@ -816,8 +829,13 @@ module ulpa_tb;
         gdrop_last_seen = value;
         if (int'(data[31:16]) != seq_expected)
           fail($sformatf("status sequence number is %0d, expected %0d", data[31:16], seq_expected));
-        if (data[127:32] != 0)
-          fail($sformatf("status beat 1 spare bits are %h", data[127:32]));
+        spare = data[127:32];
+        if (UNDERRUN_FLAG) begin
+          check_underrun_flag(data[32]);
+          spare[0] = 1'b0;
+        end
+        if (spare != 0)
+          fail($sformatf("status beat 1 spare bits are %h", spare));
       end else begin
         status_field_t fields[$];
         longint in_flight;
@@ -848,6 +866,34 @@ module ulpa_tb;
               ready_hold_until = cycle + watch_hold;
           end
       end
+    endfunction
+
+    // Beat 1 shows every underrun since the last beat 1 was sampled. A grant
+    // still in flight may have started before that sample or after it.
+    function void check_underrun_flag(bit value);
+      bit required;
+      bit allowed;
+      longint since;
+      required = 0;
+      allowed = pending_grants.size() > 0 || underruns.size() > 0;
+      since = -1;
+      foreach (underruns[i])
+        if (underruns[i].verdict == UNDERRUN && !underruns[i].shown && !required) begin
+          required = 1;
+          since = underruns[i].g0_cycle;
+        end
+      if (verbose)
+        $display("status underrun flag %0b at cycle %0d: %0d underruns since the last packet, %0d grants in flight",
+                 value, cycle, underruns.size(), pending_grants.size());
+      if (required && !value)
+        fail($sformatf("status underrun flag is 0 after the underrun of the grant sampled after cycle %0d", since));
+      if (value && !allowed)
+        fail("status underrun flag is 1 with no grant since the last status packet whose first channel with credit was empty");
+      underruns.delete();
+      flag_values.push_back(value);
+      if (value)
+        foreach (pending_grants[i])
+          pending_grants[i].flag_shown = 1;
     endfunction
 
     function void grant_edge();
@@ -894,6 +940,7 @@ module ulpa_tb;
       g.measure = grant_current.measure;
       g.behind_status = status_active;
       g.may_drop_full = grant_current.may_drop;
+      g.flag_shown = 0;
       g.may_drop_reset = pin_low || core_resetting || core_sync1 || core_sync2
                          || (cycle < core_reset_end_cycle + 20);
       pending_grants.push_back(g);
