@@ -114,3 +114,4 @@ respin-units: $(call respin_summaries,$(RESPIN_UNIT_ROWS) $(RESPIN_LOGIC_ROWS) $
 respin-gates: respin-units $(call respin_summaries,$(RESPIN_TOP_ROWS))
 	$(call respin_table,$(RESPIN_TOP_ROWS),Whole design at NUM_CHANNELS=$(NUM_CHANNELS))
 
+include tools/respin_eco.mk
