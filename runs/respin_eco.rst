@@ -1,0 +1,69 @@
+Metal-only ECO trials
+=====================
+
+The padding rule of the next stepping is made on spare cells of a copy of
+the routed base by ``make respin-eco`` (``tools/respin_eco.mk``,
+``flow/eco_map.py``, ``flow/respin_eco.tcl``). The base layout folder is
+only read. Timing below is the router's, on its extraction read back from
+SPEF, at SS with the functional SDC alone, which sign-off also reads.
+
+T1: the padding rule on R9
+--------------------------
+
+The first trial, on a copy of R9 (RTL of c0c6964, layout SDC of
+1d27237), used 18 spare gates from three groups, because the two nearest
+did not hold enough of the needed kinds. It routed with no violation and
+passed sign-off's frozen and equiv checks against the patched RTL, but
+the paths into the trimmer's decision registers fell from +10.1 to
+-98.9 ps. R9 kept no reserve there. Moving only the net equal to the old
+compare's complement was not enough at first: synthesis also reads two
+inner nodes of the comparator, and sign-off's equiv check found 303
+decision registers different until every outside pin on a node that reads
+both the value and the header was moved as well.
+
+T2: the padding rule on R13
+---------------------------
+
+``make respin-eco ECO_NAME=respin_r13 ECO_BASE_REV=HEAD`` at 4d0ff4e, on a
+copy of R13, whose layout SDC keeps 130 ps of setup at the decision
+registers. The map found the compare ``_101058_`` and its complement
+``_101057_``, proved the 37 cut nets against their RTL bits, and proved
+the net ``_066180_``, in which synthesis had folded the select of value
+bit 17, equal to ``r_in[16] | r_in[17]`` over all states of its 13
+register bits::
+
+    PASS proof: the new u_trimmer.cut_fits equals the patched RTL over all 2097152 assignments of 21 cut bits
+    mapping: 18 spare gates from 2 groups: 2 AND2, 2 AOI22, 4 INV, 2 NAND2, 2 NOR2, 2 OAI22, 2 OR2, 2 XOR2
+    move: _199756_/A3 from _101057_ to eco_17, the complement of the new signal
+    move: _199658_/A from _101058_ to eco_16, the new signal
+
+=============================================  ==============  ==============
+Figure                                         Base R13        After the ECO
+=============================================  ==============  ==============
+Spare gates, groups                            -               18, groups 95
+                                                               and 244, 1.8
+                                                               and 2.2 um from
+                                                               the loop
+Nets rerouted                                  -               37
+Routing violations, antennas                   0, 0            0, 0
+Layers below M1, placements                    -               identical,
+                                                               325,897
+Sign-off frozen: added, removed, resized,      -               0, 0, 0, 0
+moved
+Sign-off equiv against the patched RTL         -               pass
+Through the complement pin ``_199756_/A3``     +214.7 ps       +95.0 ps
+Through the compare pin ``_199658_/A``         +233.1 ps       +141.2 ps
+Worst setup of the block                       -8.8 ps         -6.6 ps
+=============================================  ==============  ==============
+
+The change spends 119.7 ps of the 130 ps reserve. Its worst path runs
+from the grant FIFO's read count through value bit 1, which arrives at
+476 ps, and then through seven spare gates. The block's worst setup in
+both columns is the ``ks_valid`` to ``sdu_ready`` feedthrough, which the
+router reads without reconvergence credit and sign-off meets (+32.5 ps in
+W3). Sign-off's own timing has not been run on the respin; hold at FF was
+read only by hand on the router (registers +9.4 ps, the feedthrough
+``sdu_valid`` to ``ks_ready`` -2.1 ps, -0.2 in the base). The
+equivalence tool of the project gave no verdict on routed netlists in T1
+and was not run here, so the proof of the respin netlist is sign-off's
+equiv check.
