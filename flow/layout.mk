@@ -97,3 +97,19 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
 
 check-floorplan: $(LAYOUT_DIR)/2_place.odb
 	python3 checks/floorplan_check.py --layout-dir $(LAYOUT_DIR)
+
+# Spare map of the routed layout, with the cells that a respin DEF
+# (SPARE_MAP_RESPIN) or a list of cell names (SPARE_MAP_USED) takes
+SPARE_MAP_DEF ?= $(LAYOUT_DIR)/final.def
+SPARE_MAP_RESPIN ?=
+SPARE_MAP_USED ?=
+SPARE_MAP_DIR ?= build/$(TOP)/spare_map
+SPARE_MAP_PICTURE ?= $(SPARE_MAP_DIR)/spares.png
+
+.PHONY: spare-map
+
+spare-map:
+	@mkdir -p $(SPARE_MAP_DIR) $(dir $(SPARE_MAP_PICTURE))
+	@set -o pipefail; python3 flow/spare_map.py --def $(SPARE_MAP_DEF) \
+	  $(if $(SPARE_MAP_RESPIN),--respin $(SPARE_MAP_RESPIN)) $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED)) \
+	  --picture $(SPARE_MAP_PICTURE) | tee $(SPARE_MAP_DIR)/spare_map.rst
