@@ -515,6 +515,12 @@ Run               What it does
                   MAC PDUs.
 ================  ============================================================
 
+Five directed runs stand in an extra bench of the sign-off configuration,
+because the bench allows twelve runs: ``segment_rest16``,
+``publish_trim``, ``half_ready`` and ``short_between`` on throughput, and
+``gate_hold``, which opens every clock gate with scan enable while the
+block is idle. ``make directed`` runs them alone.
+
 The ordering and replay rules of a channel's PDUs across grants are
 model-checked by ``make model`` before the trimmer and status RTL is
 written, and each counterexample becomes a testbench case. A scan shift
