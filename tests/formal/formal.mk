@@ -1,5 +1,5 @@
 # Proof that a grant's first command never waits, included by the top Makefile
-# The coverage exclusion of the trimmer's first_pending set rests on it. The
+# The removal of the trimmer's first_pending register rests on it. The
 # properties go into a copy of the trimmer, before its endmodule.
 
 FORMAL_DIR := build/$(TOP)/formal
@@ -32,3 +32,6 @@ prove-first-pending-fault:
 	grep -E 'DONE|failed' $(FORMAL_DIR)/fault/sby.log | tail -2; \
 	grep -q 'DONE (FAIL' $(FORMAL_DIR)/fault/sby.log \
 	  || { echo "prove-first-pending-fault: no counterexample without the guard"; exit 1; }
+
+# Surviving mutants
+include tests/formal/mutants.mk
