@@ -143,6 +143,15 @@ These are arguments, not proofs: the command's own equivalence proofs of
 these mutants stopped at their 20 s limit with no verdict, and no test was
 added.
 
+Later miter proofs (``make prove-mutant-N``, tests/formal/mutants.rst), on
+the RTL of 4581a83, decided two of them at their units' ports: 90 is
+proved equal in 12 s and 16 in 13 minutes, each under assumptions on the
+neighbouring units and the clocks that the proofs list and do not prove.
+They also corrected the argument for 16: the mutant never fetches a
+descriptor, because the limit of 16 lengths ahead blocks it. Survivor 0
+stays undecided: the induction fails from an unreachable state, and the
+invariants that would close it were not found.
+
 CI2: CI at 90867a5
 ------------------
 
