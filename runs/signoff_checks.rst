@@ -338,3 +338,33 @@ Record                     written                              17 figures withi
 =========================  ===================================  ===================================
 
 Every other check gave the same items and figures as W3.
+
+Own checks on R13
+-----------------
+
+The project's own scripts of ``make signoff`` ran on the database of W3,
+each with its fault target (log of the loop over ``SIGNOFF_SCRIPTS``)::
+
+    PASS utilization: 53.9% of the core (cells, taps and macros), target 52 +- 3
+    PASS SLVT share: 11368 of 137608 standard cells are SLVT (8.3%, 6.5% of their area), limit 35%
+    PASS spares: 245 groups, 2.10% of the cell area, every cell within 22.4 um, trimmer loop 1.8 and 2.2 um away
+    PASS spare flops: 490 on ungated clk_core leaves, 490 on scan chains, of 490 in 245 groups
+    PASS pins: 442 north and 57 west pins in order, on M4 M5
+    PASS clk_core skew at SS: 34.6 ps between u_context.free_lines[176] (272.3) and u_staging.g_bank[7].u_low.rdata[9] (306.9), limit 100 ps
+    PASS clk_core macro clocks at SS: 20 macros lead the register mean 284.5 ps by -19.9 to 4.3 ps, limits -60 to 60 ps
+    XCHECK PASS
+    SCAN PASS
+    SBY [first_pending] DONE (PASS, rc=0)
+
+Every fault target failed its bad input as it must: swapped pins, half
+the cells made SLVT, a spare flop behind a clock gate and one off its
+chain (layout), a far flop and an unbuilt tree (clock), a broken reset
+(four-state), a wrong chain length (scan shift, 21 mismatches), and the
+proof without its guard (counterexample at step 8).
+
+CI3: CI at 49eff7a
+------------------
+
+``bash .ci/run`` in a fresh clone with an empty environment and no home
+folder: 11 of 11 steps passed in 13 minutes, no listed miss. The lock
+step reads N/A there, since the clone has no locked folder beside it.
