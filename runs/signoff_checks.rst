@@ -368,3 +368,10 @@ CI3: CI at 49eff7a
 ``bash .ci/run`` in a fresh clone with an empty environment and no home
 folder: 11 of 11 steps passed in 13 minutes, no listed miss. The lock
 step reads N/A there, since the clone has no locked folder beside it.
+
+CI4: CI at b58c9ea
+------------------
+
+The same test command at b58c9ea, after the respin patches, the ECO
+flow, the views and the mutant proofs landed: 11 of 11 steps passed in
+13 minutes.
