@@ -98,13 +98,39 @@ $(ECO_DIR)/candidates.txt: $(ECO_MAP_INPUTS)
 $(ECO_DIR)/slacks.txt: $(ECO_DIR)/candidates.txt $(ECO_DIR)/base.odb $(ECO_DIR)/constraints/done flow/respin_eco.tcl
 	$(call eco_step,slacks,8_0_slacks)
 
+# The status flag has its own map, with a spare flop for the new register
+# and no choice among the nets by slack
+ECO_FLAG_MAP = python3 flow/eco_flag.py --netlist $(ECO_DIR)/base.v $(addprefix --liberty ,$(CELL_LIBS)) \
+  --base $(ECO_DIR)/reference/base.json --patched $(ECO_DIR)/reference/patched.json --top $(TOP) \
+  --constant scan_en=0
+
+ifeq ($(ECO_PATCH),underrun_flag)
+# Its inputs lie in the trimmer, status and assembler, so each spare gate
+# takes the free group nearest to its own cells
+export ECO_ANCHOR ?= pins
+export ECO_GATE_PLACEMENT ?= nearest
+
+$(ECO_DIR)/plan.tcl: $(ECO_MAP_INPUTS) flow/eco_flag.py
+	$(ECO_FLAG_MAP) --plan $@ --report $(ECO_DIR)/map.rpt
+
+.PHONY: respin-eco-flag-fault
+respin-eco-flag-fault: $(ECO_MAP_INPUTS) flow/eco_flag.py
+	@mkdir -p $(ECO_DIR)/faults
+	@for fault in gate pins; do \
+	  $(ECO_FLAG_MAP) --plan $(ECO_DIR)/faults/plan_$$fault.tcl --report $(ECO_DIR)/faults/map_$$fault.rpt \
+	    --fault $$fault > $(ECO_DIR)/faults/map_$$fault.log; status=$$?; \
+	  grep -E '^(fault|FAIL)' $(ECO_DIR)/faults/map_$$fault.log; \
+	  if [ $$status -eq 0 ]; then echo "respin-eco-flag-fault: the $$fault fault was not caught"; exit 1; fi; \
+	done
+else
 $(ECO_DIR)/plan.tcl: $(ECO_DIR)/slacks.txt $(ECO_MAP_INPUTS)
 	$(ECO_MAP) --slacks $< --plan $@ --report $(ECO_DIR)/map.rpt
+endif
 
 # Layout
 $(ECO_DIR)/8_1_connect.def: $(ECO_DIR)/plan.tcl $(ECO_DIR)/base.odb flow/respin_eco.tcl
 	$(call eco_step,connect,8_1_connect)
-	@grep -E '^(spare group|spare gates|changed nets)' $(ECO_DIR)/logs/8_1_connect.log
+	@grep -E '^(spare group|spare flop|spare gates|changed nets)' $(ECO_DIR)/logs/8_1_connect.log
 
 $(ECO_DIR)/8_2_route.def: $(ECO_DIR)/8_1_connect.def
 	$(call eco_step,route,8_2_route)
