@@ -183,6 +183,86 @@ if {$step eq "connect"} {
   set changed {}
   set stripped {}
   set used {}
+
+  # With ECO_GATE_PLACEMENT = nearest, each gate may take any free group,
+  # the one nearest to the cells it connects. A patch whose inputs lie far
+  # apart then keeps each gate next to the registers it reads or feeds,
+  # since a long branch on a register's output or on a late net costs more
+  # than one between spare gates.
+  set gate_placement [setting ECO_GATE_PLACEMENT groups]
+  set gate_pool [expr {$gate_placement eq "nearest" ? $free : $chosen}]
+
+  # Flops
+  # A spare flop keeps its clock, scan enable, scan input and output, whose
+  # net already feeds the next scan input, so only D leaves the tie. The
+  # plan's name for the output stands for that net from here on. The flop
+  # nearest to the chosen groups is taken among those on a clk_core leaf.
+  if {![info exists eco_flops]} {
+    set eco_flops {}
+  }
+  set group_insts {}
+  foreach entry $chosen {
+    lappend group_insts {*}[lindex $entry 3]
+  }
+  lassign [expr {$gate_placement eq "nearest" ? $pin_center : [centroid $group_insts]}] group_x group_y
+  set all_groups [spare_groups $block]
+  foreach flop $eco_flops {
+    lassign $flop kind connections output_pin output_name
+    set inst ""
+    set best_distance ""
+    dict for {group entry} $all_groups {
+      lassign $entry group_tie gates insts
+      foreach candidate $insts {
+        if {[kind_of $candidate] ne $kind || [lsearch -exact $used $candidate] >= 0} {
+          continue
+        }
+        set clock [[$candidate findITerm CLK] getNet]
+        set output [[$candidate findITerm $output_pin] getNet]
+        if {[[$candidate findITerm D] getNet] ne $group_tie || $clock eq "NULL" || $output eq "NULL"
+            || [[$candidate findITerm SI] getNet] eq "NULL"
+            || ![string match clknet_leaf_*_clk_core [$clock getName]]} {
+          continue
+        }
+        lassign [center_of $candidate] x y
+        set distance [expr {hypot($x - $group_x, $y - $group_y) / $units}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set inst $candidate
+          set tie $group_tie
+        }
+      }
+    }
+    if {$inst eq ""} {
+      error "no free $kind on a clk_core leaf and a scan chain"
+    }
+    lappend used $inst
+    $inst setDoNotTouch 0
+    $tie setDoNotTouch 0
+    lappend changed [$tie getName]
+    lappend stripped [$tie getName]
+    foreach {pin name} $connections {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+      lappend changed $name
+    }
+    set output [[$inst findITerm $output_pin] getNet]
+    lappend changed [$output getName]
+    set renamed {}
+    foreach gate $eco_gates {
+      lassign $gate gate_kind gate_connections gate_pin gate_net
+      set gate_connections [lmap item $gate_connections {expr {$item eq $output_name ? [$output getName] : $item}}]
+      lappend renamed [list $gate_kind $gate_connections $gate_pin $gate_net]
+    }
+    set eco_gates $renamed
+    puts [format "spare flop %s at %.1f um from the chosen groups, clock %s, %s on %s" [$inst getName] \
+      $best_distance [[[$inst findITerm CLK] getNet] getName] $output_pin [$output getName]]
+    puts [format "%-8s %-22s %s" [$output getName] [$inst getName] $connections]
+  }
   foreach gate $eco_gates {
     lassign $gate kind connections output_pin output_net
     set points [expr {[dict exists $sinks $output_net] ? [dict get $sinks $output_net] : {}}]
@@ -195,7 +275,7 @@ if {$step eq "connect"} {
     }
     set inst ""
     set best_cost ""
-    foreach entry $chosen {
+    foreach entry $gate_pool {
       lassign $entry distance group group_tie gates loop_distance x y
       foreach candidate $gates {
         if {[kind_of $candidate] eq $kind && [lsearch -exact $used $candidate] < 0} {
@@ -272,10 +352,18 @@ if {$step eq "connect"} {
     }
   }
   set kinds {}
+  set flops 0
   foreach inst $used {
+    if {[[$inst getMaster] isSequential]} {
+      incr flops
+      continue
+    }
     dict incr kinds [kind_of $inst]
   }
-  puts "spare gates used: [llength $used] from [llength $chosen] groups ([join [lmap {kind count} $kinds {list $count $kind}] {, }])"
+  puts "spare flops used: $flops"
+  set used_groups [lsort -unique [lmap inst $used {regsub {^spare_(\d+)_.*} [$inst getName] {\1}}]]
+  puts "spare groups used: [join $used_groups {, }]"
+  puts "spare gates used: [expr {[llength $used] - $flops}] from [llength $used_groups] groups ([join [lmap {kind count} $kinds {list $count $kind}] {, }])"
   puts "changed nets: [llength $changed], [llength $stripped] of them routed anew"
 
   write_lines $changed_file $changed
