@@ -67,3 +67,37 @@ read only by hand on the router (registers +9.4 ps, the feedthrough
 equivalence tool of the project gave no verdict on routed netlists in T1
 and was not run here, so the proof of the respin netlist is sign-off's
 equiv check.
+
+T3: the underrun flag on R13
+----------------------------
+
+``make respin-eco ECO_NAME=respin_flag ECO_BASE_REV=HEAD
+ECO_PATCH=underrun_flag`` at 9390afa, on a copy of R13. Synthesis merged
+status beat 1's bit 32 into the assembler's output mux, so no net carries
+it alone, and the flag goes into the D input of
+``u_assembler.pdu_data[32]``: the old D ORed with the flag, beat 1 and the
+status select. The map proves the new logic over all 4,096 assignments of
+its 12 cut variables and checks the registers behind it on 8,192 random
+states against the patched RTL.
+
+=============================================  ==============  ==============
+Figure                                         Base R13        After the ECO
+=============================================  ==============  ==============
+Spare cells                                    -               14 gates and
+                                                               ``spare_144_flop_0``
+Nets rerouted                                  -               35
+Routing violations, antennas                   0, 0            0, 0
+Layers below M1, placements                    -               identical
+Sign-off frozen, equiv against the patched     -               pass, pass
+RTL
+Setup at ``u_assembler.pdu_data[32]``          +75.9 ps        -37.8 ps
+Worst hold (router, FF)                        +5.4 ps         +6.2 ps
+=============================================  ==============  ==============
+
+The setup miss comes from the OR that follows the register's AO32 cell on
+the late ``pdu_ready`` path (about 113 ps). Driving the OR into the AO32's
+next-data input instead would take it off that path; that is not built or
+proved. A first placement of the gates in three groups 80 um away missed
+by 232.8 ps and loaded ``first_credit_staged`` so that the trimmer's
+queue registers fell to -94.6 ps, which taking each gate's nearest free
+group mended. The padding rule has not yet been stacked on the flag.
