@@ -93,12 +93,16 @@ def main():
     if not isinstance(next_bit, int):
         raise Failure(f"{args.output}[{args.output_bit}] has no register in the base RTL")
     named["data"] = next_bit
+    named["current"] = output_bit
     output_flops = [name for name in netlist.instances
                     if name.startswith(f"{args.output}[{args.output_bit}]$") and eco_map.REGISTER_NAME.match(name)]
     if len(output_flops) != 1:
         raise Failure(f"{len(output_flops)} registers of {args.output}[{args.output_bit}] in the netlist")
     output_flop = output_flops[0]
     data_net = netlist.instances[output_flop][1].get("D")
+    data_gate = netlist.gate(data_net)
+    if data_gate is None:
+        raise Failure(f"{output_flop}/D ({data_net}) has no combinational driver")
     for number, bit in enumerate(beat_bits):
         named[f"beat {number}"] = bit
 
@@ -166,25 +170,60 @@ def main():
     signatures["beat match"] = pack(beat_match)
     signatures["clear"] = pack(beat_match & reference_values[named["taken"]])
     select = (~reference_values[named["reset"]] & ~reference_values[named["stored"]]
-              & ~reference_values[named["selected beat"]]
-              & (reference_values[named["ready"]] | ~reference_values[named["held"]]))
+              & ~reference_values[named["selected beat"]])
     signatures["select"] = pack(select)
+    moving = reference_values[named["ready"]] | ~reference_values[named["held"]]
+    signatures["load"] = pack(moving | reference_values[named["reset"]])
+
+    # Next state of the output bit when the output moves: the base cone
+    # again with the ready input held high
+    forced = dict(arrays)
+    forced[named["ready"]] = numpy.ones(count, dtype=bool)
+    signatures["moving data"] = pack(base.evaluate(cone_cells, forced, count)[named["data"]])
 
     # The output register's data pin must carry the base next state, and the
     # base must load a 0 wherever the status beat 1 is selected, so that an OR
     # with the flag there gives the patched next state
     if values.get(data_net) != signatures["data"]:
         raise Failure(f"{output_flop}/D ({data_net}) does not carry the base next state of the output bit")
-    if (reference_values[named["data"]] & select & beat_match).any():
+    if (reference_values[named["data"]] & select & moving & beat_match).any():
         raise Failure(f"the base loads a 1 into {args.output}[{args.output_bit}] on the selected status beat 1")
     note(f"output: {output_flop}/D on {data_net}, the base next state, 0 on the selected status beat 1")
+
+    # The flag goes in ahead of the driver of D, on the input that carries
+    # the next state while the output moves, so that the late ready and held
+    # select stays one cell from the register. The driver's other inputs
+    # must be the load select, its complement or the register itself.
+    driver_name, driver_function, driver_inputs = data_gate
+    driver_kind_name, driver_pins = netlist.instances[driver_name]
+    moving_nets = [net for net in driver_inputs if values.get(net) == signatures["moving data"]]
+    if len(set(moving_nets)) != 1:
+        raise Failure(f"{len(set(moving_nets))} inputs of {driver_name} carry the next state of the moving output")
+    next_net = moving_nets[0]
+    outside = [load for load, _ in netlist.loads.get(next_net, []) if load != driver_name]
+    if outside:
+        raise Failure(f"{next_net} is also read by {outside[0]}")
+    driver_roles = {}
+    driver_inputs_pins = netlist.function(driver_kind_name, netlist.driver[data_net][1])[1]
+    for pin in driver_inputs_pins:
+        net = driver_pins.get(pin)
+        if net == next_net:
+            driver_roles[pin] = ("data", False)
+            continue
+        role = next(((label, negated) for label in ("load", "current") for negated in (False, True)
+                     if values.get(net) == (signatures[label] ^ full if negated else signatures[label])), None)
+        if role is None:
+            raise Failure(f"{driver_name}/{pin} ({net}) is neither the load select nor the output bit")
+        driver_roles[pin] = role
+    note(f"driver: {driver_name} ({driver_kind_name}), next state on {next_net} at "
+         + ", ".join(pin for pin, role in sorted(driver_roles.items()) if role[0] == "data"))
 
     # Leaves of the new logic
     # Each leaf's exact value is a variable of the cut, the flag state one
     # more, so the gates are proved over every assignment of the cut.
     leaf_labels = ["start", "valid", "staged", "taken", "reset", "stored", "selected beat", "held", "ready"]
     found = {label: nets_of(signatures[label]) for label in leaf_labels}
-    found["data"] = {False: data_net}
+    found["data"] = {False: next_net}
     for label in ("beat match", "clear", "select"):
         found[label] = nets_of(signatures[label])
     for label in leaf_labels:
@@ -197,11 +236,12 @@ def main():
             if not found[f"beat {number}"]:
                 raise Failure(f"no net carries {args.beat}[{number}]")
             beat_leaves.append(f"beat {number}")
-    variables = ["start", "valid", "staged", "taken", "reset", "data", "flag"] + beat_leaves
+    variables = ["start", "valid", "staged", "taken", "reset", "data", "flag", "held", "ready", "load", "current"]
+    variables += beat_leaves
     if found["select"]:
         variables.append("select")
     else:
-        variables += ["stored", "selected beat", "held", "ready"]
+        variables += ["stored", "selected beat"]
     if found["beat match"]:
         variables.append("beat match")
     if found["clear"]:
@@ -224,15 +264,19 @@ def main():
             care &= ~(clear_exact ^ (patterns["taken"] & beat_exact)) & mask
     if "select" in patterns:
         care &= ~(patterns["select"] & patterns["reset"]) & mask
+    # The driver's load select is reset, ready or not held, and its next
+    # state is low in reset
+    care &= ~(patterns["load"] ^ (patterns["reset"] | patterns["ready"] | (patterns["held"] ^ mask))) & mask
+    care &= ~(patterns["data"] & patterns["reset"]) & mask
     for label in variables:
-        if label in found:
+        if found.get(label):
             chosen = found[label]
             note(f"{label}: " + ", ".join(f"{'~' if negated else ''}{net}" for negated, net in sorted(chosen.items())))
 
     design = eco_map.Design(full, mask)
     leaf = {}
     for label in variables:
-        nets = {True: FLAG_NET} if label == "flag" else dict(found[label])
+        nets = {True: FLAG_NET} if label == "flag" else dict(found.get(label, {}))
         signature = 0 if label == "flag" else signatures[label]
         leaf[label] = design.leaf(label, nets, signature, patterns[label])
 
@@ -261,19 +305,17 @@ def main():
     if "select" in leaf:
         chosen = literal("select")
     else:
-        moving = design.node("or", [literal("ready"), literal("held", True)], "output moves")
         free = design.node("and", [literal("stored", True), literal("selected beat", True)], "status chosen")
-        live = design.node("and", [(moving, False), (free, False)], "status loads")
-        chosen = (design.node("and", [(live, False), literal("reset", True)], "select"), False)
+        chosen = (design.node("and", [(free, False), literal("reset", True)], "select"), False)
     shown_beat = design.node("and", [literal("flag"), beat], "flag on the beat")
     shown = design.node("and", [(shown_beat, False), chosen], "flag loaded")
     bit = design.node("or", [literal("data"), (shown, False)], "new data bit")
 
-    moves = [(output_flop, "D", data_net, False)]
-    readers = {output_flop}
+    moves = [(driver_name, pin, next_net, False) for pin, role in sorted(driver_roles.items()) if role[0] == "data"]
+    readers = {driver_name}
     if args.fault == "pins":
-        note(f"fault: {output_flop}/D stays on {data_net}")
-        moves = []
+        note(f"fault: {driver_name}/{moves[0][1]} stays on {next_net}")
+        moves = moves[1:]
 
     # Kinds of a spare group
     groups = collections.defaultdict(dict)
@@ -317,11 +359,12 @@ def main():
                      output_pin, f"eco_flag_{number}"))
     flag_data = net_of[(following, False)]
 
-    # Proof over the cut: the gates from the library functions, against the
-    # RTL's next flag and data bit over every assignment of the leaves
+    # Proof over the cut: the gates and the driver of D from the library
+    # functions, against the RTL's next flag and output bit over every
+    # assignment of the leaves
     exact = {}
     for label in variables:
-        for negated, net in ({True: FLAG_NET} if label == "flag" else found[label]).items():
+        for negated, net in ({True: FLAG_NET} if label == "flag" else found.get(label, {})).items():
             exact[net] = patterns[label] ^ mask if negated else patterns[label]
     for kind, master, pins, output_pin, output_net in plan:
         function, inputs = netlist.function(master, output_pin)
@@ -339,20 +382,27 @@ def main():
     if "select" in patterns:
         select_exact = patterns["select"]
     else:
-        select_exact = (~patterns["reset"] & ~patterns["stored"] & ~patterns["selected beat"]
-                        & (patterns["ready"] | ~patterns["held"])) & mask
-    bit_rtl = patterns["data"] | (flag & beat_exact & select_exact)
+        select_exact = ~patterns["reset"] & ~patterns["stored"] & ~patterns["selected beat"] & mask
+    moving_exact = patterns["ready"] | (patterns["held"] ^ mask)
+    output_rtl = ~patterns["reset"] & ((moving_exact & (patterns["data"] | (flag & beat_exact & select_exact)))
+                                       | (~moving_exact & patterns["current"])) & mask
     if (exact[flag_data] ^ next_rtl) & care:
         note(f"FAIL proof: {flag_data} is not the next {args.flag} over the {assignments} assignments of the cut")
         eco_map.write_report(args.report, lines)
         return 1
-    for instance, pin, net, negated in moves:
-        target = net_of[(bit, negated)]
-        if (exact[target] ^ (bit_rtl ^ mask if negated else bit_rtl)) & care:
-            note(f"FAIL proof: {target} is not {'the complement of ' if negated else ''}the new data bit")
-            eco_map.write_report(args.report, lines)
-            return 1
-    note(f"PASS proof: the next flag and the new data bit equal the patched RTL over all {assignments} "
+    moved = {pin: net_of[(bit, negated)] for _, pin, _, negated in moves}
+    driver_values = []
+    for pin in driver_inputs_pins:
+        label, negated = driver_roles[pin]
+        if pin in moved:
+            driver_values.append(exact[moved[pin]])
+        else:
+            driver_values.append(patterns[label] ^ mask if negated else patterns[label])
+    if (driver_function(mask, *driver_values) ^ output_rtl) & care:
+        note(f"FAIL proof: {driver_name} does not give the next {args.output}[{args.output_bit}]")
+        eco_map.write_report(args.report, lines)
+        return 1
+    note(f"PASS proof: the next flag and the next output bit equal the patched RTL over all {assignments} "
          f"assignments of {size} cut variables")
 
     # Registers behind the moved pins and the flag itself, on random states
