@@ -68,36 +68,47 @@ equivalence tool of the project gave no verdict on routed netlists in T1
 and was not run here, so the proof of the respin netlist is sign-off's
 equiv check.
 
-T3: the underrun flag on R13
-----------------------------
+T3 and T4: the underrun flag on R13
+-----------------------------------
 
 ``make respin-eco ECO_NAME=respin_flag ECO_BASE_REV=HEAD
-ECO_PATCH=underrun_flag`` at 9390afa, on a copy of R13. Synthesis merged
-status beat 1's bit 32 into the assembler's output mux, so no net carries
-it alone, and the flag goes into the D input of
-``u_assembler.pdu_data[32]``: the old D ORed with the flag, beat 1 and the
-status select. The map proves the new logic over all 4,096 assignments of
-its 12 cut variables and checks the registers behind it on 8,192 random
-states against the patched RTL.
+ECO_PATCH=underrun_flag`` on a copy of R13. Synthesis merged status beat
+1's bit 32 into the assembler's output mux, so no net carries it alone,
+and the flag goes into the cone of ``u_assembler.pdu_data[32]``. The flag
+is stored in a spare flop that already sits on a ``clk_core`` leaf and a
+scan chain, whose D alone is rewired; its QN keeps its chain link.
+
+T3 (9390afa) ORed the flag into the register's D pin. It was proved,
+routed and held, but the OR followed the register's AO32 cell on the late
+``pdu_ready`` path, about 113 ps, and setup missed by 37.8 ps. A first
+placement of its gates in three groups 80 um away missed by 232.8 ps and
+loaded ``first_credit_staged`` so that the trimmer's queue registers fell
+to -94.6 ps, which taking each gate's nearest free group mended.
+
+T4 (bca45b3) finds, by function, the AO32 input that carries the next
+state while the register loads (``_099662_`` on A2 and A3) and ORs the
+flag term into that net, proving the AO32 around it over 8,192
+assignments of its 13 cut variables. The ``pdu_ready`` term then drops
+out of the flag's select.
 
 =============================================  ==============  ==============
-Figure                                         Base R13        After the ECO
+Figure                                         Base R13        T4
 =============================================  ==============  ==============
-Spare cells                                    -               14 gates and
-                                                               ``spare_144_flop_0``
-Nets rerouted                                  -               35
+Spare cells                                    -               10 gates and
+                                                               ``spare_137_flop_0``
+Nets rerouted                                  -               25
 Routing violations, antennas                   0, 0            0, 0
 Layers below M1, placements                    -               identical
 Sign-off frozen, equiv against the patched     -               pass, pass
 RTL
-Setup at ``u_assembler.pdu_data[32]``          +75.9 ps        -37.8 ps
-Worst hold (router, FF)                        +5.4 ps         +6.2 ps
+Setup at ``pdu_data[32]``, SS                  +75.9 ps        +70.1 ps
+Hold at ``pdu_data[32]``, FF                   +61.5 ps        +61.5 ps
+Worst register hold, FF                        +9.4 ps         +9.4 ps
+``sdu_valid`` to ``ks_ready`` hold, FF         -0.2 ps         -1.9 ps
 =============================================  ==============  ==============
 
-The setup miss comes from the OR that follows the register's AO32 cell on
-the late ``pdu_ready`` path (about 113 ps). Driving the OR into the AO32's
-next-data input instead would take it off that path; that is not built or
-proved. A first placement of the gates in three groups 80 um away missed
-by 232.8 ps and loaded ``first_credit_staged`` so that the trimmer's
-queue registers fell to -94.6 ps, which taking each gate's nearest free
-group mended. The padding rule has not yet been stacked on the flag.
+The feedthrough's own delay is unchanged; its reference register's clock
+arrival moved between the two layouts, and the router reads it without
+the reconvergence credit that sign-off gives (+22.2 ps in W3). Sign-off's
+own timing was not run on T4, and the padding rule has not yet been
+stacked on the flag in one database.
