@@ -375,3 +375,9 @@ CI4: CI at b58c9ea
 The same test command at b58c9ea, after the respin patches, the ECO
 flow, the views and the mutant proofs landed: 11 of 11 steps passed in
 13 minutes.
+
+CI5: CI at 21f6dde
+------------------
+
+The test command at 21f6dde, with both ECO trials and the spare map in:
+11 of 11 steps passed in 12.5 minutes. Only records follow this commit.
