@@ -5,6 +5,12 @@ ECO_PATCH ?= padding_rule
 ECO_SIGNAL ?= u_trimmer.cut_fits
 ECO_NAME ?= respin_trial
 ECO_BASE ?= $(LAYOUT_DIR)
+# A change stacked on an earlier ECO takes that ECO's routed layout as its
+# base and its patched RTL as its base RTL (ECO_BASE_SOURCE). The revision's
+# own base, the routed layout before any ECO, is ECO_ORIGIN: the layers below
+# M1 and sign-off's frozen table compare against it.
+ECO_BASE_SOURCE ?=
+ECO_ORIGIN ?= $(ECO_BASE)
 ECO_DIR := build/$(TOP)/$(ECO_NAME)
 ECO_REAL := $(BUILD)/$(TOP)/$(ECO_NAME)
 # Constraints of the base layout: those of revision ECO_LAYOUT_REV when
@@ -53,7 +59,9 @@ endif
 # reference for the map and for equivalence
 $(ECO_DIR)/base_source/done: $(ECO_BASE)/final.v
 	@rm -rf $(@D) && mkdir -p $(@D)
-ifneq ($(ECO_BASE_REV),)
+ifneq ($(ECO_BASE_SOURCE),)
+	cd $(ECO_BASE_SOURCE) && cp --parents -t $(abspath $(@D)) $(RTL_FILES)
+else ifneq ($(ECO_BASE_REV),)
 	git archive $(ECO_BASE_REV) $(RTL_FILES) | tar -x -C $(@D)
 else
 	cd $(SYNTH_DIR)/source && cp --parents -t $(abspath $(@D)) $(RTL_FILES)
@@ -180,7 +188,10 @@ $(foreach layout,base final,$(eval $(call eco_paths_rule,$(layout),layout,ECO_SD
 .PHONY: respin-eco respin-eco-timing respin-eco-paths respin-eco-held respin-eco-held-fault respin-eco-map-fault \
   respin-eco-equiv respin-eco-equiv-base respin-eco-equiv-fault respin-eco-base-layers
 
-respin-eco: $(ECO_DIR)/final.odb respin-eco-held respin-eco-timing respin-eco-paths
+respin-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds respin-eco-held respin-eco-timing respin-eco-paths
+
+.PHONY: respin-eco-synth
+respin-eco-synth: $(ECO_DIR)/synth/$(TOP).v
 
 respin-eco-paths: $(ECO_PATHS)
 	@for summary in $(ECO_PATHS); do basename $$summary .sum; sed 's/^/  /' $$summary; done
@@ -279,7 +290,7 @@ respin-eco-equiv-fault: $(ECO_DIR)/base.v $(ECO_DIR)/reference/patched_functiona
 
 # Layers below M1 against the base GDS
 respin-eco-base-layers: $(ECO_DIR)/final.gds
-	$(MAKE) --no-print-directory check-base-layers BASE_GDS=$(ECO_BASE)/final.gds RESPIN_GDS=$(ECO_DIR)/final.gds \
+	$(MAKE) --no-print-directory check-base-layers BASE_GDS=$(ECO_ORIGIN)/final.gds RESPIN_GDS=$(ECO_DIR)/final.gds \
 	  CHECKS_DIR=$(ECO_DIR)/checks
 
 # Sign-off's own proofs: its equivalence of the new layout with a synthesis
@@ -296,10 +307,10 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/source/done $(ECO_DIR)/constraints/done to
 $(ECO_DIR)/signoff.toml: $(CONFIG) $(ECO_DIR)/synth/$(TOP).v $(ECO_DIR)/final.gds $(ECO_DIR)/base.def
 	@sed -e 's|^synth = .*|synth = "$(ECO_DIR)/synth/$(TOP).v"|' -e 's|^def = .*|def = "$(ECO_DIR)/final.def"|' \
 	  -e 's|^gds = .*|gds = "$(ECO_DIR)/final.gds"|' $(CONFIG) > $@.new
-	@printf '%s\n' '' '[frozen]' 'start = "$(ECO_DIR)/base.def"' \
+	@printf '%s\n' '' '[frozen]' 'start = "$(ECO_ORIGIN)/final.def"' \
 	  'keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "outline"]' \
 	  'reason = "metal-only respin on spare cells"' >> $@.new
-	@grep -c '$(ECO_DIR)' $@.new | grep -qx 4 || { echo "$@: the files were not replaced"; exit 1; }
+	@grep -c '$(ECO_DIR)' $@.new | grep -qx 3 || { echo "$@: the files were not replaced"; exit 1; }
 	@mv $@.new $@
 
 .PHONY: respin-eco-signoff respin-eco-signoff-fault
@@ -316,3 +327,23 @@ respin-eco-signoff-fault: $(ECO_DIR)/signoff.toml
 	if ! grep -q '^FAIL  equiv' $(ECO_DIR)/logs/signoff_fault.log; then \
 	  echo "respin-eco-signoff-fault: the base layout was not refuted"; exit 1; \
 	fi
+
+# The respin: each patch of RESPIN_WITH in order, as an ECO on the routed
+# layout that the one before it left, the first on the base layout. Each
+# step builds its layout, GDS and the synthesis of its patched RTL, and runs
+# the held-layout check, its timing and the layers below M1 against the
+# base. The last step's folder is the respin.
+RESPIN_ECO_DIR = $(RESPIN_DIR)/eco_$(RESPIN_NAME)
+
+.PHONY: respin-layout
+respin-layout:
+	@previous=; applied=; \
+	for patch in $(RESPIN_APPLIED); do \
+	  applied=$${applied:+$$applied+}$$patch; \
+	  echo "=== ECO of $$patch in $(RESPIN_DIR)/eco_$$applied"; \
+	  $(MAKE) --no-print-directory respin-eco respin-eco-base-layers respin-eco-synth \
+	    ECO_NAME=respin/eco_$$applied ECO_PATCH=$$patch ECO_ORIGIN=$(LAYOUT_DIR) \
+	    $${previous:+ECO_BASE=$(RESPIN_DIR)/eco_$$previous ECO_BASE_SOURCE=$(RESPIN_DIR)/eco_$$previous/source} \
+	    || exit 1; \
+	  previous=$$applied; \
+	done

@@ -156,22 +156,24 @@ xcheck-fault: $(CELL_MODELS)
 # Scan shift through every chain of the placed netlist
 SCAN_NETLIST ?= $(LAYOUT_DIR)/2_place.v
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+# Logs of another netlist, such as the respin's, take a tag
+SCAN_TAG ?=
 
 scan-sim: $(CELL_MODELS)
 	@mkdir -p $(SIM_DIR)
 	@$(SIM_RUN) $(PLATFORM_VERILOG)/fakeram_256x64.v $(CELL_MODELS) $(SCAN_NETLIST) tests/ulpa_scan_tb.sv \
 	  --top ulpa_scan_tb $$(awk '$$1 == "chain" { printf "+chain%d=%d ", $$2, $$4 }' $(SCAN_CHAINS)) \
-	  > $(SIM_DIR)/scan.log 2>&1 || true
-	@grep '^SCAN' $(SIM_DIR)/scan.log | tail -n 18
-	@grep -q '^SCAN PASS' $(SIM_DIR)/scan.log
+	  > $(SIM_DIR)/scan$(SCAN_TAG).log 2>&1 || true
+	@grep '^SCAN' $(SIM_DIR)/scan$(SCAN_TAG).log | tail -n 18
+	@grep -q '^SCAN PASS' $(SIM_DIR)/scan$(SCAN_TAG).log
 
 # With chain 0 given one flop short, the shift must show mismatches
 scan-sim-fault: $(CELL_MODELS)
 	@mkdir -p $(SIM_DIR)
 	@$(SIM_RUN) $(PLATFORM_VERILOG)/fakeram_256x64.v $(CELL_MODELS) $(SCAN_NETLIST) tests/ulpa_scan_tb.sv \
 	  --top ulpa_scan_tb $$(awk '$$1 == "chain" { printf "+chain%d=%d ", $$2, $$4 - ($$2 == 0) }' $(SCAN_CHAINS)) \
-	  > $(SIM_DIR)/scan_fault.log 2>&1 || true
-	@grep '^SCAN FAIL' $(SIM_DIR)/scan_fault.log || { echo "scan-sim-fault: a wrong chain length passed"; exit 1; }
+	  > $(SIM_DIR)/scan_fault$(SCAN_TAG).log 2>&1 || true
+	@grep '^SCAN FAIL' $(SIM_DIR)/scan_fault$(SCAN_TAG).log || { echo "scan-sim-fault: a wrong chain length passed"; exit 1; }
 
 # Hand-off views
 include tools/views.mk

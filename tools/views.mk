@@ -26,9 +26,15 @@ VIEWS_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef \
 VIEWS_CHECKS := $(VIEWS_WORK)/lef.check $(VIEWS_WORK)/liberty.check \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_SDC_CORNERS),$(VIEWS_WORK)/sdc_$(mode)_$(corner).check))
 
-.PHONY: views views-fault
+.PHONY: views views-revision views-fault
 
-views: $(VIEWS_FILES) $(VIEWS_CHECKS)
+# Both revisions: the base from the layout folder, the respin from the
+# folder of its last ECO
+views:
+	$(MAKE) --no-print-directory views-revision VIEWS_NAME=base VIEWS_LAYOUT=$(LAYOUT_DIR)
+	$(MAKE) --no-print-directory views-revision VIEWS_NAME=respin VIEWS_LAYOUT=$(RESPIN_ECO_DIR)
+
+views-revision: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	@cat $(VIEWS_CHECKS)
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES))
 
