@@ -204,17 +204,66 @@ early: $(PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j 8 --early $(SYNTH_NETLIST) --out build/signoff/early_synth
 
-# The project's own checks run beside the sign-off command, and a failure of
-# either fails the target.
+# The respin: the patched tree, the ECOs on the routed base, the design
+# file that points into the tree, and its sign-off configuration
+RESPIN_CONFIG := signoff/$(TOP)_respin.toml
+RESPIN_DESIGN = $(RESPIN_DIR)/design_$(RESPIN_NAME).json
+
+define respin_design
+import json, sys
+tree, out = sys.argv[1], sys.argv[2]
+design = json.load(open(f"{tree}/design.json"))
+into = lambda path: f"{tree}/{path}"
+design["files"] = [into(path) for path in design["files"]]
+design["inc"] = [into(path) for path in design["inc"]]
+design["bench"]["files"] = [into(path) for path in design["bench"]["files"]]
+design["bench"]["inc"] = [into(path) for path in design["bench"]["inc"]]
+design["spec"] = into(design["spec"])
+design["model"] = into(design["model"])
+json.dump(design, open(out, "w"), indent=2)
+print(f"{out}: the design file of {tree}, written by make respin-design")
+endef
+export respin_design
+
+.PHONY: respin respin-design respin-signoff
+respin-design: respin-tree
+	@python3 -c "$$respin_design" $(RESPIN_TREE) $(RESPIN_DESIGN)
+
+respin: respin-design respin-layout
+
+respin-signoff:
+	signoff run $(RESPIN_CONFIG) -j 6
+
+# make signoff builds both revisions, the base to GDS and the respin by its
+# ECOs on the base, runs the project's own checks on each, then the sign-off
+# command on both configurations side by side. A failure of any fails the
+# target, after all have run.
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-layout check-layout-fault \
   check-clock check-clock-fault xcheck xcheck-fault scan-sim scan-sim-fault \
-  prove-first-pending prove-first-pending-fault
+  prove-first-pending prove-first-pending-fault respin-gates
 SIGNOFF_SCRIPT_ARGS := SCAN_NETLIST=$(LAYOUT_DIR)/final.v
+RESPIN_SCRIPTS := check-layout scan-sim check-base-layers check-base-layers-fault
+RESPIN_SCRIPT_ARGS = LAYOUT_CHECK_DEF=$(RESPIN_ECO_DIR)/final.def SCAN_NETLIST=$(RESPIN_ECO_DIR)/final.v \
+  SCAN_TAG=_respin BASE_GDS=$(LAYOUT_DIR)/final.gds RESPIN_GDS=$(RESPIN_ECO_DIR)/final.gds \
+  CHECKS_DIR=build/$(TOP)/checks/respin
+SIGNOFF_THREADS ?= 6
 
 signoff: final
 	@status=0; \
-	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_ARGS) || status=1; done; \
-	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory respin || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  echo "=== $$script"; $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_ARGS) || status=1; \
+	done; \
+	for script in $(RESPIN_SCRIPTS); do \
+	  echo "=== $$script on the respin"; $(MAKE) --no-print-directory $$script $(RESPIN_SCRIPT_ARGS) || status=1; \
+	done; \
+	mkdir -p build/signoff; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/$(TOP).log 2>&1 & base=$$!; \
+	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/$(TOP)_respin.log 2>&1 & respin=$$!; \
+	wait $$base || status=1; wait $$respin || status=1; \
+	for log in build/signoff/$(TOP).log build/signoff/$(TOP)_respin.log; do \
+	  echo "=== $$log"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $$log || tail -n 20 $$log; \
+	done; \
 	exit $$status
 
 # Continuous integration

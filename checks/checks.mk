@@ -94,7 +94,7 @@ check-floorplan-fault: $(LAYOUT_DIR)/2_place.odb
 # Layers below M1 of a metal-only respin against the base GDS, flattened.
 # The klayout module is imported, so the interpreter must be one that has it.
 BASE_GDS ?= $(LAYOUT_DIR)/final.gds
-RESPIN_GDS ?= build/$(TOP)/respin/layout/final.gds
+RESPIN_GDS ?= $(RESPIN_ECO_DIR)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 BASE_LAYERS = $(KLAYOUT_PYTHON) checks/base_layers.py --top $(TOP) --platform $(ASAP7_PLATFORM) \
@@ -106,8 +106,9 @@ check-base-layers:
 	@mkdir -p $(CHECKS_DIR)
 	@set -o pipefail; $(BASE_LAYERS) --base $(BASE_GDS) --respin $(RESPIN_GDS) | tee $(CHECKS_DIR)/base_layers.log
 
-# The base against itself must pass, and a copy with one cell moved by one
-# site must fail on its placement and on at least one layer.
+# The base against itself must pass, and a copy of the respin (of the base
+# when no respin is named) with one cell moved by one site must fail on its
+# placement and on at least one layer.
 BASE_FAULT_INSTANCE ?= spare_0_flop_0
 BASE_FAULT_GDS := $(CHECKS_DIR)/moved_cell.gds
 SITE_LEF ?= $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -119,7 +120,7 @@ check-base-layers-fault:
 	if [ $$self_status -ne 0 ] || ! grep -q '^PASS base layers' $(CHECKS_DIR)/base_layers_self.log; then \
 	  echo "check-base-layers-fault: the base GDS against itself did not pass"; exit 1; \
 	fi
-	@$(KLAYOUT_PYTHON) tests/cases/move_cell_gds.py $(BASE_GDS) $(BASE_FAULT_GDS) --top $(TOP) \
+	@$(KLAYOUT_PYTHON) tests/cases/move_cell_gds.py $(or $(RESPIN_GDS),$(BASE_GDS)) $(BASE_FAULT_GDS) --top $(TOP) \
 	  --instance '$(BASE_FAULT_INSTANCE)' --site-lef $(SITE_LEF)
 	@$(BASE_LAYERS) --base $(BASE_GDS) --respin $(BASE_FAULT_GDS) > $(CHECKS_DIR)/base_layers_moved.log; \
 	moved_status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/base_layers_moved.log; \

@@ -173,12 +173,9 @@ diff --git a/Makefile b/Makefile
 diff --git a/signoff/ulpa.toml b/signoff/ulpa.toml
 --- a/signoff/ulpa.toml
 +++ b/signoff/ulpa.toml
-@@ -58,7 +58,7 @@
+@@ -9,4 +9,4 @@
  [[extra_bench]]
  top = "ulpa_tb"
  files = ["tb/ulpa_model_pkg.sv", "tb/ulpa_tb.sv"]
 -plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=underrun_flag"]
 +plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=underrun_flag", "+test=padding_rule"]
- 
- [[coverage.exclude]]
- module = "ulpa_context"
