@@ -1704,17 +1704,40 @@ module ulpa_trimmer #(
   // Lengths that the window holds from the visit's head PDU on, up to five,
   // go with the hand-off, so that the run-ahead table is full again at the
   // commit instead of some ten cycles later, which a grant that follows
-  // closely would spend waiting for a fetch. They come from flops alone, and
-  // leave_moved tells status whether a take moved the head one on, so the
-  // choice stays out of the remaining-byte loop.
-  logic [9:0] ahead_known;
+  // closely would spend waiting for a fetch. They come from flops and the
+  // fetch's return alone, and leave_moved tells status whether a take moved
+  // the head one on, so the choice stays out of the remaining-byte loop.
+  // Lengths that a fetch returns, or a publish gives, in the cycle of the
+  // hand-off go with it too: a grant that ends while the fetch is on its way
+  // would otherwise leave the table two short, and a grant that follows on
+  // the same channel waits for a fetch after its second take. The return is
+  // taken whenever it belongs to the visit, as the window takes it, but
+  // without the switch, which the remaining-byte loop decides.
+  logic [9:0]        ahead_known;
+  logic [9:0]        known_kept;
+  logic [15:0][13:0] window_kept;
 
-  assign ahead_known       = known - visit_taken;
+  assign known_kept = fetch_arrive ? fetch_pipe[2].to : pub_direct ? known + 10'd1 : known;
+
+  always_comb begin
+    window_kept = window;
+    if (fetch_arrive) begin
+      for (int k = 0; k < 4; k++) begin
+        if (fetch_pipe[2].words[k]) begin
+          window_kept[{fetch_pipe[2].row, 2'(k)}] = drd_words[64*k+24 -: 14];
+        end
+      end
+    end else if (pub_direct) begin
+      window_kept[pub_direct_slot] = seen_length;
+    end
+  end
+
+  assign ahead_known       = known_kept - visit_taken;
   assign leave_moved       = leave;
   assign leave_ahead_count = (ahead_known > 10'd5) ? 3'd5 : ahead_known[2:0];
 
   for (genvar j = 0; j < 5; j++) begin : g_ahead
-    assign leave_ahead_len[j] = window[4'({2'b00, visit_head_low} + visit_taken[3:0] + 4'(j))];
+    assign leave_ahead_len[j] = window_kept[4'({2'b00, visit_head_low} + visit_taken[3:0] + 4'(j))];
   end
 
   // Commands
