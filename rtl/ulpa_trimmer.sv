@@ -993,7 +993,9 @@ module ulpa_trimmer #(
   logic [18:0] margin;
   logic        decide;
   logic        fits;
-  logic        cut_fits;
+  // The cut's room check stays a net of its own, so that a metal-only
+  // change of the cut rule can rewire it on spare cells
+  (* keep *) logic cut_fits;
   logic        cut_long;
   logic [17:0] r_take;
   logic        bj_left;
