@@ -85,6 +85,83 @@ foreach name {scan_en test_mode} {
     -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 
+# Gates between an input and an output port
+# The specification pairs the SDU and keystream streams, so a few gates join
+# an input port to an output port within the cycle (ks_valid to sdu_ready,
+# for one), with only the two port budgets' remainder for their delay.
+# Timing-driven placement drew such a gate some 50 um towards the registers
+# that also feed it, and the round trip cost 30 ps. Each gate on such a path
+# now sits at its ports, just inside the core edge; its register inputs have
+# the output's whole budget to spare.
+# The search walks the netlist through gates (not registers or macros) up
+# to four levels from each side.
+proc logic_inst {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isCore] && ![$master isSequential] && ![string match spare_* [$inst getName]]}]
+}
+set held_ports {clk_core clk_grant rst_core_n rst_grant_n scan_en test_mode}
+set from_inputs {}
+set front {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [lsearch -exact $held_ports [$bterm getName]] < 0} {
+    lappend front [$bterm getNet]
+  }
+}
+for {set level 0} {$level < 4} {incr level} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [logic_inst $inst] && ![dict exists $from_inputs [$inst getName]]} {
+        dict set from_inputs [$inst getName] 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  set front $next
+}
+set port_gates 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  # The point of the core nearest the pin, 3 um in from its edge
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set inset [ord::microns_to_dbu 3.0]
+  set port_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set port_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set front [list [$bterm getNet]]
+  set seen {}
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![logic_inst $inst] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        if {[dict exists $from_inputs [$inst getName]]} {
+          $inst setLocation $port_x $port_y
+          incr port_gates
+          puts "port gate [$inst getName] ([[$inst getMaster] getName]) to the pin of [$bterm getName]"
+        }
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+            lappend next [$in getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+puts "$port_gates gates between input and output ports moved to their pins"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
