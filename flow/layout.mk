@@ -103,6 +103,7 @@ check-floorplan: $(LAYOUT_DIR)/2_place.odb
 SPARE_MAP_DEF ?= $(LAYOUT_DIR)/final.def
 SPARE_MAP_RESPIN ?=
 SPARE_MAP_USED ?=
+SPARE_MAP_WIRES ?=
 SPARE_MAP_DIR ?= build/$(TOP)/spare_map
 SPARE_MAP_PICTURE ?= $(SPARE_MAP_DIR)/spares.png
 
@@ -112,4 +113,24 @@ spare-map:
 	@mkdir -p $(SPARE_MAP_DIR) $(dir $(SPARE_MAP_PICTURE))
 	@set -o pipefail; python3 flow/spare_map.py --def $(SPARE_MAP_DEF) \
 	  $(if $(SPARE_MAP_RESPIN),--respin $(SPARE_MAP_RESPIN)) $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED)) \
+	  $(if $(SPARE_MAP_WIRES),--wires $(SPARE_MAP_WIRES)) \
 	  --picture $(SPARE_MAP_PICTURE) | tee $(SPARE_MAP_DIR)/spare_map.rst
+
+
+# The spare map of the respin, with the wires of the nets that its ECO
+# steps changed
+.PHONY: respin-spare-map
+respin-spare-map:
+	@mkdir -p $(SPARE_MAP_DIR)/respin
+	@applied=; for patch in $(RESPIN_APPLIED); do \
+	  applied=$${applied:+$$applied+}$$patch; cat $(RESPIN_DIR)/eco_$$applied/eco_nets.txt || exit 1; \
+	done | sort -u > $(SPARE_MAP_DIR)/respin/nets.txt
+	@$(MAKE) --no-print-directory spare-map SPARE_MAP_RESPIN=$(RESPIN_ECO_DIR)/final.def \
+	  SPARE_MAP_WIRES=$(SPARE_MAP_DIR)/respin/nets.txt SPARE_MAP_DIR=$(SPARE_MAP_DIR)/respin
+
+# The respin's routed picture, drawn as the base's
+.PHONY: respin-picture
+respin-picture:
+	@mkdir -p $(RESPIN_ECO_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final LAYOUT_DIR=$(RESPIN_ECO_DIR) $(OPENROAD) -exit flow/picture.tcl \
+	  > $(RESPIN_ECO_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(RESPIN_ECO_DIR)/logs/picture_final.log; exit 1; }

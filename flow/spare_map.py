@@ -31,6 +31,8 @@ REGION_EDGE = (150, 160, 200)
 FREE = (40, 110, 210)
 USED = (215, 40, 40)
 LOOP = (0, 0, 0)
+WIRE = (240, 130, 0)
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 
 class Failure(Exception):
@@ -217,7 +219,40 @@ def png(path, image):
                      + chunk(b"IEND", b""))
 
 
-def draw(path, layout, macros, boxes, groups, used_groups, points, loop_center):
+def read_wires(def_file, names):
+    """Routed segments of the named nets, in um: (x0, y0, x1, y1) each."""
+    wanted = set(names)
+    segments = {name: [] for name in wanted}
+    units = None
+    with open(def_file) as handle:
+        text = handle.read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not match:
+        raise Failure(f"{def_file} gives no distance units")
+    units = float(match.group(1))
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for entry in nets.split(" ;"):
+        head = entry.split(None, 2)
+        if len(head) < 2 or head[0] != "-" or head[1] not in wanted:
+            continue
+        name = head[1]
+        for part in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            x = y = None
+            for px, py in POINT.findall(part):
+                nx = x if px == "*" else int(px) / units
+                ny = y if py == "*" else int(py) / units
+                if x is not None:
+                    segments[name].append((x, y, nx, ny))
+                x, y = nx, ny
+    absent = sorted(wanted - set(re.findall(r"^\s*- (\S+)", nets, re.M)))
+    if absent:
+        raise Failure(f"{len(absent)} marked nets are not in {def_file}, such as {absent[0]}")
+    # A net that an ECO left with its driver alone has no wire
+    bare = sorted(name for name, found in segments.items() if not found)
+    return [segment for found in segments.values() for segment in found], bare
+
+
+def draw(path, layout, macros, boxes, groups, used_groups, points, loop_center, wires=()):
     die_x0, die_y0, die_x1, die_y1 = layout["die"]
     width = int(round((die_x1 - die_x0) * SCALE)) + 2 * MARGIN
     height = int(round((die_y1 - die_y0) * SCALE)) + 2 * MARGIN
@@ -264,6 +299,11 @@ def draw(path, layout, macros, boxes, groups, used_groups, points, loop_center):
             outline(*box, REGION_EDGE, 1)
     outline(core_x0, core_y0, core_x1, core_y1, MACRO_EDGE, 1)
 
+    # Wires of the changed nets, two pixels wide
+    for x0, y0, x1, y1 in wires:
+        (c0, r0), (c1, r1) = pixel(x0, y0), pixel(x1, y1)
+        image[min(r0, r1) - 1:max(r0, r1) + 1, min(c0, c1) - 1:max(c0, c1) + 1] = WIRE
+
     for number, group in sorted(groups.items()):
         if number not in used_groups:
             marker(*group["center"], 9, FREE)
@@ -299,6 +339,7 @@ def main():
     source.add_argument("--respin", help="DEF of a metal-only respin of the same layout")
     source.add_argument("--used", help="file of used spare cells, one name a line")
     parser.add_argument("--picture", help="PNG to draw")
+    parser.add_argument("--wires", help="file of net names whose wires in the respin DEF the picture draws")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "config.tcl"))
     arguments = parser.parse_args()
 
@@ -389,7 +430,21 @@ def main():
           f"groups {to_loop(trimmer)}. Used groups: {to_loop(used_groups)}. The farthest cell of a region is "
           f"measured to the nearest free group, that of the trimmer loop from its own cells.")
     if arguments.picture:
-        draw(arguments.picture, layout, macros, boxes, groups, used_groups, points, loop_center)
+        wires = []
+        if arguments.wires:
+            if not arguments.respin:
+                print("spare map: --wires needs --respin, whose wires it draws")
+                return 1
+            try:
+                with open(arguments.wires) as handle:
+                    names = handle.read().split()
+                wires, bare = read_wires(arguments.respin, names)
+            except (Failure, OSError, ValueError) as error:
+                print(f"spare map: {error}")
+                return 1
+            print(f"Wires: {len(wires)} segments of the {len(names)} nets listed in ``{arguments.wires}``"
+                  + (f"; {len(bare)} without a wire ({', '.join(bare)})." if bare else "."))
+        draw(arguments.picture, layout, macros, boxes, groups, used_groups, points, loop_center, wires)
         print(f"Picture: ``{arguments.picture}``.")
     return 0
 
