@@ -166,24 +166,44 @@ self-test. The document "Design for testability (DFT) overview", section
 BIST: logic and memory, describes the march tests that a chip-level memory
 test would apply.
 
+The metal-only respin
+---------------------
+
+The respin changes two behaviours, which the interface specification
+describes in its section Next stepping: beat 1 of the status packet
+carries the staging-underrun flag in bit 32, and a cut leaves at least 8
+data bytes in its segment, so that a smaller rest of a grant becomes
+padding. The uplink encoder and the software that reads status see both;
+the fabric, the cipher engine and the PHY see no change. Ports, pins,
+outline, supply straps, placement and clock tree are those of the base,
+and so are the port budgets and the clock latencies within 1 ps, so a chip
+built around the base takes the respin's GDS and timing models in their
+place. The padding rule still awaits an interoperability approval:
+``make respin RESPIN_WITH=underrun_flag`` builds a respin with the flag
+alone, which the sign-off configuration of the respin does not judge.
+
 Hand-off views
 --------------
 
-The chip takes the block as a hard macro. ``make views`` writes its views
-from a routed revision into ``build/ulpa/views/NAME/`` and only reads the
-layout folder. Without options it takes the base in ``build/ulpa/layout``
-under the name ``base``. A later revision, such as the metal-only respin,
-names its own layout folder and a name of its own::
+The chip takes the block as a hard macro. ``make views`` writes the views
+of both revisions into ``build/ulpa/views/base/`` and
+``build/ulpa/views/respin/``, and only reads the layout folders: the base
+from ``build/ulpa/layout``, the metal-only respin from the folder of its
+last ECO step (``build/ulpa/respin/eco_underrun_flag+padding_rule``). One
+revision alone is built by::
 
-    make views VIEWS_LAYOUT=<layout folder> VIEWS_NAME=respin
+    make views-revision VIEWS_LAYOUT=<layout folder> VIEWS_NAME=<name>
 
 The views are written in router sessions of four threads at most, with a
-session of its own for each timing model and each standalone SDC. For the
-base the whole target took about a minute (58 and 63 s in two runs), and
-``make views-fault`` shows that each check below fails on a broken view.
+session of its own for each timing model and each standalone SDC. For both
+revisions the target took 3 minutes beside two sign-off runs, and ``make
+views-fault`` shows that each check below fails on a broken view.
 
-The figures in this section come from the base, which is the layout of
-run R13 in the table of runs (commit ebf8017).
+The figures in this section come from the layout R15 in the table of runs
+(commit 00e7927) and its respin, unless a paragraph names R13, an earlier
+base layout. The two revisions have the same outline,
+pins, supply straps, cells and clock tree, so their abstracts hold the same
+shapes, and their models differ only where the changed nets run.
 
 =============================  ==============================================
 File                           Content
@@ -213,8 +233,8 @@ The abstract blocks every layer from M1 to M7 over the whole outline, so
 the chip routes over the block on M8 and M9 only and joins the supply
 straps on M7 from above. The signal pins are the layout's own shapes on M4
 (west edge) and M5 (north edge). The check compares the abstract with the
-netlist's ports. On the base it found the 360.4 x 181.2 um outline, all 499
-signal pins and 34 straps each of VDD and VSS on M7.
+netlist's ports. On both revisions it found the 360.4 x 181.2 um outline,
+all 499 signal pins and 34 straps each of VDD and VSS on M7.
 
 Note that the pins lie inside the obstruction of their own layer. The
 abstract has not yet been routed to in a chip, so the first chip route
@@ -231,7 +251,7 @@ with its own driver. Each corner also has a session of its own, because
 with both corners loaded the fast model gets the slow clock-to-output and
 hides hold misses at the chip.
 
-Both models of the base have all 499 ports, 154 clock-to-output arcs
+Both models of each revision have all 499 ports, 154 clock-to-output arcs
 (each with a late and an early table), 321 setup and 319 hold checks. The
 combinational arcs run from ``ks_valid`` to ``sdu_ready``, from
 ``sdu_valid`` to ``ks_ready``, and from ``sdu_first`` and ``sdu_kind`` to
@@ -240,16 +260,17 @@ both readies. Examples, with no clock slew and no load outside the block:
 ======================================  ============  ============
 Figure (ps)                             SS            FF
 ======================================  ============  ============
-``clk_core`` to ``pdu_valid``, late     513.5         297.4
-``clk_core`` tree latency, min to max   204 to 235    137 to 164
-``clk_grant`` tree latency, min to max  66 to 71      46 to 49
+``clk_core`` to ``pdu_valid``, late     527.3         324.3
+``clk_core`` tree latency, min to max   227 to 259    154 to 181
+``clk_grant`` tree latency, min to max  65 to 70      45 to 48
 ======================================  ============  ============
 
 The check holds every clock-to-output arc of the FF model under its SS
-twin. On the base the ratio ran from 0.51 to 0.61 over the 154 arcs. We
-also timed ``clk_core`` to ``pdu_valid`` flat on the routed block without
-the derates, and it agreed with both tables of the models within 0.3 ps at
-both corners.
+twin. On both revisions the ratio ran from 0.546 to 0.617 over the 154
+arcs, with a median of 0.598, and the figures above are the same for both.
+On R13 we also timed ``clk_core`` to ``pdu_valid`` flat on the routed block
+without the derates, and it agreed with both tables of the models within
+0.3 ps at both corners; that was not repeated on R15.
 
 The models have these limits:
 
@@ -280,27 +301,31 @@ comment above the budgets names the register and gives both times.
 ======  ========================  ========================
 Corner  ``clk_core`` (ps)         ``clk_grant`` (ps)
 ======  ========================  ========================
-SS      211.8 early, 251.5 late   74.2 early, 88.8 late
-TT      167.7 early, 195.8 late   58.0 early, 68.6 late
-FF      144.8 early, 167.4 late   49.4 early, 58.0 late
+SS      234.1 early, 273.8 late   73.5 early, 88.1 late
+TT      183.9 early, 214.4 late   57.1 early, 68.0 late
+FF      158.2 early, 183.0 late   48.6 early, 57.2 late
 ======  ========================  ========================
 
 As an example, the SDU inputs have 400 ps outside the block. At SS the
-standalone file sets their late input delay to 651.5 ps, so the data must
-reach the pins 651.5 ps after the clock edge reaches ``clk_core``.
+standalone file of the base sets their late input delay to 673.8 ps, so the
+data must reach the pins 673.8 ps after the clock edge reaches
+``clk_core``. The respin's files name other reference registers, whose
+arrivals lie within 1 ps of these.
 
 Each standalone file is read again in a router session that never loads
 the sign-off's files, and its slack at every port is held against that of the
-project's SDC. On the base, every input and the two ready outputs agreed
-within 0.01 ps in both modes and at all three corners. The registered
-outputs read up to 18.2 ps worse at SS, 27.9 ps at TT and 8.2 ps at FF,
+project's SDC. On both revisions, every input and the two ready outputs
+agreed within 0.01 ps in both modes and at all three corners (660 of the
+932 port slacks in the functional mode). The registered outputs of the
+base read up to 22.6 ps worse at SS, 13.1 ps at TT and 16.8 ps at FF, and
+those of the respin up to 28.0 ps in the shift mode at SS,
 because the timer gives a path a common-path credit against the reference
 register, which a number cannot carry. The standalone files are therefore
 a little pessimistic on the outputs and never optimistic, and the worst
 port slacks were equal.
 
 The sign-off picks its reference registers in its own sessions, and in a
-run on the same layout it chose other registers. On the router's timing their arrivals
+run on R13 it chose other registers. On the router's timing their arrivals
 differ from the written ones by 0.7 ps at most.
 
 Parasitics
@@ -309,14 +334,15 @@ Parasitics
 The SPEF is extracted as in the sign-off, with the platform's rules and
 the cut resistances of the layout settings. The platform has one set of
 rules, so one extraction serves SS, TT and FF, and the three files are the
-same file. On the base it equals the extraction of the layout's own route
-report byte for byte. The block has no metal above M7, so the missing
+same file. On R13 it equalled the extraction of the layout's own route
+report byte for byte; that was not compared again on R15. The block has no metal above M7, so the missing
 resistance of M8 and M9 in the platform does not touch it.
 
 Netlists
 ~~~~~~~~
 
-``ulpa.v`` has the 137,628 instances of the base, its 20 SRAMs included,
+``ulpa.v`` has the 137,587 instances of R15 and of its respin, its 20
+SRAMs and the 245 spare groups included,
 and no fill, decap or tap cell. It serves simulation, equivalence and
 flat timing. ``ulpa_pg.v`` keeps all cells with their VDD and VSS
 connections, for LVS and power, and equals the layout's own netlist with

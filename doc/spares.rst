@@ -22,7 +22,7 @@ cell names:
 .. code-block:: sh
 
    make spare-map
-   make spare-map SPARE_MAP_RESPIN=build/ulpa/respin_r13/final.def SPARE_MAP_PICTURE=doc/images/spares.png
+   make respin-spare-map SPARE_MAP_PICTURE=doc/images/spares.png
 
 The script prints the tables below as reStructuredText, names the DEF it
 read, and fails if a spare cell of the respin stands elsewhere than in the
@@ -34,39 +34,60 @@ centre of the nearest free group.
 
 .. image:: images/spares.png
    :width: 800
-   :alt: Spare groups of R13 over the cell density, with the two groups used by trial T2 near the trimmer loop
+   :alt: Spare groups of the base layout over the cell density, with the seven groups and the wires that the respin used
 
-The picture is R13 with the cells that trial T2 used (Metal-only ECO
-trials, section T2). Grey is the cell density, the boxes are the macros and
-thin lines bound the regions. Blue squares are free groups and red rings
-the used ones. The black cross is the centre of the trimmer's loop
-registers.
+The picture is the base layout R15 with the cells that the delivered
+respin uses, both changes of the next stepping stacked (``make respin`` at
+00e7927), drawn by ``make respin-spare-map
+SPARE_MAP_PICTURE=doc/images/spares.png``. Grey is the cell density, the
+boxes are the macros and thin lines bound the regions. Blue squares are
+free groups and red rings the used ones. Orange lines are the routed wires
+of the 60 nets that the two ECO steps changed. The black cross is the
+centre of the trimmer's loop registers.
 
 Groups by region
 ----------------
 
 The trimmer loop row gives the farthest of the 18 loop registers instead
 of a cell of an area. The macro halo is the 2 um halo band above the
-macro block, which no region holds.
+macro block, which no region holds. Both columns come from ``make
+spare-map`` on the base DEF of R15, the second with the respin's DEF
+(``make respin-spare-map``).
 
-============  ======  =====  =========  =========  ===============  ===============
-Region        Groups  Kinds  Used, R13  Used, T2   Farthest cell,   Farthest cell,
-                                                   R13 (um)         T2 (um)
-============  ======  =====  =========  =========  ===============  ===============
-channels      26      11     0          0          22.4             22.4
-west strip    42      11     0          0          10.6             10.6
-north band    175     11     0          9          10.1             10.1
-trimmer loop  2       11     0          9          7.2              7.5
-macro halo    0       none   none       none       11.2             11.2
-whole core    245     11     0          18         22.4             22.4
-============  ======  =====  =========  =========  ===============  ===============
+============  ======  =====  =========  ===========  ===============  ===============
+Region        Groups  Kinds  Used,      Used,        Farthest cell,   Farthest cell,
+                             base R15   respin       base (um)        respin (um)
+============  ======  =====  =========  ===========  ===============  ===============
+channels      26      11     0          0            22.5             22.5
+west strip    42      11     0          0            10.8             10.8
+north band    175     11     0          11 in 5      10.1             15.4
+trimmer loop  2       11     0          18 in 2      4.8              7.7
+macro halo    0       none   none       none         11.3             11.3
+whole core    245     11     0          29 in 7      22.5             22.5
+============  ======  =====  =========  ===========  ===============  ===============
 
-T2 took nine gates from each of two groups: ``spare_95`` of the north
-band, 1.8 um from the loop centre, and ``spare_244`` of the trimmer loop,
-2.2 um from it. They are two each of AND2, AOI22, NAND2, NOR2, OAI22, OR2
-and XOR2 and four inverters, with no flop or tie. Every kind is still free
-in every region, and the loop's nearest free group is now ``spare_243``,
-2.3 um from its centre.
+The respin uses 29 cells of 7 groups, and 238 groups stay free:
+
+================  ==========================================  ===============================
+Change            Cells                                       Groups (region, distance from
+                                                              the loop centre)
+================  ==========================================  ===============================
+Underrun flag     10 gates (1 INV, 2 NOR2, 2 NAND2, 2 OR2,    spare_74, 130, 137, 158, 174
+                  2 AND2, 1 AOI22) and the flop               (north band, 12.7 to 200.3 um)
+                  ``spare_130_flop_1``
+Padding rule      18 gates (2 each of AND2, AOI22, NAND2,     spare_243 and spare_244
+                  NOR2, OAI22, OR2, XOR2, and 4 INV)          (trimmer loop, 2.6 and 2.4 um)
+================  ==========================================  ===============================
+
+The flag's gates each took the free group nearest to the cells that it
+connects, in the trimmer, the status unit and the assembler's output
+register, so they spread over the north band; its flop sits on an
+ungated ``clk_core`` leaf and on scan chain 4. The padding rule took both
+groups beside the trimmer loop, so the loop has no free gate of those
+kinds left within 7.7 um; the loop region keeps its flops and ties, and
+every kind is still free in the north band around it. The compare net
+``u_trimmer.cut_fits`` keeps its driver and loses its loads, so it has no
+wire in the respin.
 
 The channels hold 26 groups instead of ten. Placement pairs each bottom
 macro with every other one less than two channel widths away, so besides
@@ -74,12 +95,13 @@ the five channels it also takes eight 34.7 um spans that reach over one
 macro column. The two groups set at the middle of such a span land in the
 channel beside that column, against its edge, so the outer channels hold
 four groups and the three inner ones six. The farthest cell of the core is
-still a channel cell, 22.4 um from a group.
+still a channel cell, 22.5 um from a group.
 
 The layout check gives the same spare figures for both revisions, since it
-measures every group, used or not. ``make check-layout`` on R13 and ``make
-check-layout LAYOUT_CHECK_DEF=build/ulpa/respin_r13/final.def`` on T2 each
-print ``5 passed, 0 failed``, with these two lines::
+measures every group, used or not. ``make check-layout`` on R15 and ``make
+check-layout LAYOUT_CHECK_DEF=build/ulpa/respin/eco_underrun_flag+padding_rule/final.def``
+on the respin each print ``5 passed, 0 failed``, with these two lines
+(R15 and its respin)::
 
-   PASS spares: 245 groups, 2.10% of the cell area, every cell within 22.4 um, trimmer loop 1.8 and 2.2 um away
-   PASS spare flops: 490 on ungated clk_core leaves, 490 on scan chains, of 490 in 245 groups; 218 leaves, 16 chains of 23293 flops traced from scan_in to scan_out
+   PASS spares: 245 groups, 2.11% of the cell area, every cell within 22.5 um, trimmer loop 2.4 and 2.6 um away
+   PASS spare flops: 490 on ungated clk_core leaves, 490 on scan chains, of 490 in 245 groups; 230 leaves, 16 chains of 23293 flops traced from scan_in to scan_out

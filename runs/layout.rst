@@ -268,3 +268,51 @@ the two ready feedthroughs (``ks_valid`` to ``sdu_ready``, ``sdu_valid``
 to ``ks_ready``), which the router reads without reconvergence credit and
 sign-off meets (runs/eco_correlation.rst). The register figures above
 leave them out.
+
+R14 and R15: the hand-off fix, the kept compare and the port gates
+------------------------------------------------------------------
+
+R14 places and routes the RTL of a6a160a, whose trimmer hands over the
+run-ahead lengths that a fetch returns in the hand-off's own cycle (the
+respin's ``half_ready`` run had failed in sign-off's simulator; see the
+sign-off record W5). Two findings on R14 led to R15:
+
+* The respin's map found no net carrying ``u_trimmer.cut_fits``: synthesis
+  had folded the compare into the cut and stop logic. 22e4fb6 keeps it as
+  a net of its own.
+* Sign-off's setup slack, from a partial run of the parasitics and slack
+  checks, was +1.3 ps; the router read the ``ks_valid`` to ``sdu_ready``
+  feedthrough at -36.3 ps. Its AO332 stood 48 um below the pins, drawn
+  towards the registers that also feed it. f68797b moves every gate on a
+  path from a data input to an output next to the output's pin after
+  the port buffers (13 moves), and the router reads the feedthrough at
+  -8.3 ps on R15, as on R13.
+
+R15 (RTL 22e4fb6, flow f68797b) is the base of the sign-off runs W6 and of
+the release; ``make final`` takes about two and a half minutes for it.
+
+=============================================  =========  =========
+Figure                                         R14        R15
+=============================================  =========  =========
+Synthesized cells                              116,669    116,400
+Placed setup slack, ideal clocks (ps)          -180.8     -97.9
+Setup / hold at global route (ps)              -42.7/     -12.9/
+                                               +6.7       -5.8
+Global-route edges at or over capacity         53         151
+Routing faults after the ECO                   0          0
+Router, extracted, SS setup, worst register    +12.1      +18.0
+Router, extracted, FF hold, worst register     +8.0       +8.5
+``ks_valid`` to ``sdu_ready``, SS, router      -36.3      -8.3
+``sdu_valid`` to ``ks_ready`` hold, FF, router -          -0.8
+Into the loop's margin and decision            28.8       33.1
+registers, SS (ps)
+Utilization (own check)                        -          53.8%
+Standard cells, SLVT share                     -          137,567,
+                                                          10.7%
+=============================================  =========  =========
+
+The global-route figures are those before the router's repair at that
+stage, and the feedthroughs lead both. R15's global-route edges over
+capacity are more than R13's 14, all by one to five tracks, and the
+detailed router finished with none. The two feedthroughs are read by the
+router without reconvergence credit; sign-off's figures are in W6.

@@ -112,3 +112,45 @@ arrival moved between the two layouts, and the router reads it without
 the reconvergence credit that sign-off gives (+22.2 ps in W3). Sign-off's
 own timing was not run on T4, and the padding rule has not yet been
 stacked on the flag in one database.
+
+The delivered respin: both changes stacked on R15
+-------------------------------------------------
+
+``make respin`` (at 00e7927) writes the patched tree and its design file,
+then runs ``make respin-layout``: the underrun flag as an ECO on the base
+R15, then the padding rule as an ECO on the flag's routed result, whose
+patched RTL is the padding step's base RTL. Each step proves its map,
+routes only its changed nets, checks that every other net, cell, pin and
+supply wire is held, compares the layers below M1 with the base GDS of R15
+and synthesizes its patched RTL for sign-off's equivalence. Timing below
+is the router's at SS on its extraction, with the functional SDC alone,
+through the pins that each step moved, on the step's own base and after
+it. The whole of it took 8 minutes.
+
+=============================================  ==================  ==================
+Figure                                         Underrun flag       Padding rule
+=============================================  ==================  ==================
+Spare cells                                    10 gates from 5     18 gates from
+                                               groups and          ``spare_243`` and
+                                               ``spare_130_flop_1``  ``spare_244``
+Map proof                                      8,192 assignments   2,097,152
+                                               of 13 cut           assignments of 21
+                                               variables           cut bits
+Nets rerouted, routed anew                     24, 6               36, 3
+Routing violations, antennas                   0, 0                0, 0
+Held layout (cells, pins, supply, other nets)  pass                pass
+Layers below M1 against the base R15           15 layers and       15 layers and
+                                               325,887 placements  325,887 placements
+                                               identical           identical
+Through the moved pins, before                 +112.4 ps           +198.5 ps
+Through the moved pins, after                  +89.5 ps            +74.5 ps
+=============================================  ==================  ==================
+
+The flag goes into ``u_assembler.pdu_data[32]`` through the AO32 input that
+carries its next state (``_197479_`` A2 and A3), and its flop sits on an
+ungated ``clk_core`` leaf and on scan chain 4. The padding rule moves the
+two loads of the kept net ``u_trimmer.cut_fits`` (``_199308_/B`` and
+``_199310_/B``) to the new compare, and spends 124 ps of the 198.5 that
+the base left through them, whose layout SDC keeps 160 ps of uncertainty
+at those registers. Sign-off's figures for the delivered respin are those
+of W6 (runs/signoff_checks.rst).

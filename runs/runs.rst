@@ -183,6 +183,24 @@ router's count. Utilization counts cells, taps and macros over the core.
      - none
      - 0
      - 53.9%, 137,608 cells
+   * - R14
+     - a6a160a (hand-off fix), flow of 0e35756
+     - GDS
+     - +12.1 (router, extracted); sign-off +1.3 (feedthrough)
+     - 0
+     - +8.0 (router, extracted)
+     - none
+     - 0
+     - 116,669 synthesized cells
+   * - R15
+     - 22e4fb6 (cut_fits kept), f68797b (port gates at their pins)
+     - GDS
+     - +18.0 (router, extracted)
+     - 0
+     - +8.5 (router, extracted)
+     - none
+     - 0
+     - 53.8%, 137,567 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
