@@ -236,8 +236,9 @@ respin-signoff:
 
 # make signoff builds both revisions, the base to GDS and the respin by its
 # ECOs on the base, runs the project's own checks on each, then the sign-off
-# command on both configurations side by side. A failure of any fails the
-# target, after all have run.
+# command on both configurations, one after the other: two whole runs side
+# by side took more than the machine's 47 GB, and one was killed. A failure
+# of any fails the target, after all have run.
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-layout check-layout-fault \
   check-clock check-clock-fault xcheck xcheck-fault scan-sim scan-sim-fault \
   prove-first-pending prove-first-pending-fault respin-gates
@@ -247,6 +248,8 @@ RESPIN_SCRIPT_ARGS = LAYOUT_CHECK_DEF=$(RESPIN_ECO_DIR)/final.def SCAN_NETLIST=$
   SCAN_TAG=_respin BASE_GDS=$(LAYOUT_DIR)/final.gds RESPIN_GDS=$(RESPIN_ECO_DIR)/final.gds \
   CHECKS_DIR=build/$(TOP)/checks/respin
 SIGNOFF_THREADS ?= 6
+# SIGNOFF_FLAGS=--release holds both runs to the release bars
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	@status=0; \
@@ -258,9 +261,8 @@ signoff: final
 	  echo "=== $$script on the respin"; $(MAKE) --no-print-directory $$script $(RESPIN_SCRIPT_ARGS) || status=1; \
 	done; \
 	mkdir -p build/signoff; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/$(TOP).log 2>&1 & base=$$!; \
-	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_THREADS) > build/signoff/$(TOP)_respin.log 2>&1 & respin=$$!; \
-	wait $$base || status=1; wait $$respin || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(TOP).log 2>&1 || status=1; \
+	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(TOP)_respin.log 2>&1 || status=1; \
 	for log in build/signoff/$(TOP).log build/signoff/$(TOP)_respin.log; do \
 	  echo "=== $$log"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $$log || tail -n 20 $$log; \
 	done; \

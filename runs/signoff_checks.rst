@@ -381,3 +381,31 @@ CI5: CI at 21f6dde
 
 The test command at 21f6dde, with both ECO trials and the spare map in:
 11 of 11 steps passed in 12.5 minutes. Only records follow this commit.
+
+W5: the first whole run of the respin, stopped
+----------------------------------------------
+
+``signoff run signoff/ulpa_respin.toml --record -j 6`` at 164d4a1, on the
+respin stacked on R13. It was stopped after 13 minutes, once two findings
+had shown, and was never completed::
+
+    ERROR coverage     1 of 2 items passed, 143 s
+            error run: run test=half_ready of ulpa_tb does not pass: BENCH FAIL at cycle 52003: MAC PDU of 50 bytes with 3 subPDUs of 16 bytes or more and 0 bytes of padding took 5 ready cycles for 4 beats (ready without a beat after beat 1) ...
+    ERROR mutants      0 of 1 items passed, 221 s
+            error run: with no mutant on, run test=half_ready of ulpa_tb does not pass on the RTL as Yosys reads it: ...
+    ERROR frozen       0 of 1 items passed, 281 s
+            error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+    PASS  equiv        6 of 6 items passed, 356 s
+    PASS  lvs          7 of 7 items passed, 596 s
+
+The ``half_ready`` run passed in the project's simulator (``make
+directed`` in the patched tree) but not in the sign-off's, whose random
+draws differ. A trace of that run in the sign-off's simulator showed the
+cause in the base RTL: a grant that ended in the cycle in which a
+descriptor fetch returned handed the run-ahead table two lengths instead
+of four, and the next grant on the same channel waited two cycles for a
+fetch after its second take. The padding rule makes such ends common,
+since it stops where the base cut. a6a160a mends the hand-off; with it the
+run passes in both simulators, on the base and on the respin RTL. The
+frozen table's start is now the base's final DEF, since the sign-off's
+reader does not take the router's database.
