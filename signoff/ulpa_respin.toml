@@ -17,9 +17,12 @@ files = ["build/ulpa/respin/tree_underrun_flag+padding_rule/tb/ulpa_model_pkg.sv
 plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=underrun_flag", "+test=padding_rule"]
 
 # Against the routed base: no cell added, moved or resized, the clock tree,
-# ports, pins and outline as they were, and every layer below M1 identical
+# ports, pins and outline as they were, and every layer below M1 identical.
+# The start is the base's final DEF, written from its final database in the
+# same stage: the sign-off's reader does not take the router's database
+# (schema 0.139 against the 0.129 that it reads).
 [frozen]
-start = "build/ulpa/layout/final.odb"
+start = "build/ulpa/layout/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only respin: the changes use spare cells that the base placed, and only wires and vias change"
 
