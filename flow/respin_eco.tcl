@@ -263,6 +263,8 @@ if {$step eq "connect"} {
       $best_distance [[[$inst findITerm CLK] getNet] getName] $output_pin [$output getName]]
     puts [format "%-8s %-22s %s" [$output getName] [$inst getName] $connections]
   }
+  # Choice: each gate in turn, inputs first, as said above
+  set choices {}
   foreach gate $eco_gates {
     lassign $gate kind connections output_pin output_net
     set points [expr {[dict exists $sinks $output_net] ? [dict get $sinks $output_net] : {}}]
@@ -298,6 +300,155 @@ if {$step eq "connect"} {
     }
     dict set placed $output_net $group_center
     lappend used $inst
+    lappend choices [list $inst $tie $group_center]
+  }
+
+  # Refinement, with ECO_GATE_PLACEMENT = nearest: the first choice knows
+  # only the nets behind a gate, so a weak gate could be left driving a long
+  # net to the gates after it (a NAND2x1 over 100 um read 429 ps of slew at
+  # sign-off, over the 320 ps limit). The refinement lowers the sum over the
+  # changed nets of each net's length from its driver to its loads, weighted
+  # by the square of the driver's weakness (2 over the drive strength in the
+  # cell's name: x1 weighs 4, x2 1). It moves one gate, or a gate with one
+  # that reads it into one group, to the free group of their kinds that
+  # lowers the sum most, until no move helps or after eight rounds.
+  proc drive_weight {master_name} {
+    if {[regexp {x(\d+)(p\d+)?_ASAP7} $master_name -> whole fraction]} {
+      set strength [expr {$whole + ($fraction eq "" ? 0.0 : 0.5)}]
+      return [expr {pow(2.0 / max($strength, 0.5), 2)}]
+    }
+    return 4.0
+  }
+  proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+  if {$gate_placement eq "nearest"} {
+    set gate_count [llength $eco_gates]
+    # Fixed ends of each net: the base driver of an input, the base pins
+    # that move to a gate's output, and a spare flop whose D a gate drives
+    set fixed_inputs {}
+    set fixed_loads {}
+    set gate_of {}
+    for {set index 0} {$index < $gate_count} {incr index} {
+      dict set gate_of [lindex $eco_gates $index 3] $index
+    }
+    for {set index 0} {$index < $gate_count} {incr index} {
+      lassign [lindex $eco_gates $index] kind connections output_pin output_net
+      set ends {}
+      foreach {pin name} $connections {
+        if {![dict exists $gate_of $name] && [set net [$block findNet $name]] ne "NULL" && [driver_of $net] ne ""} {
+          set driver [driver_of $net]
+          lappend ends [list [center_of $driver] [drive_weight [[$driver getMaster] getName]]]
+        }
+      }
+      dict set fixed_inputs $index $ends
+      set loads [expr {[dict exists $sinks $output_net] ? [dict get $sinks $output_net] : {}}]
+      foreach candidate $used {
+        if {[[$candidate getMaster] isSequential] && [[$candidate findITerm D] getNet] ne "NULL"
+            && [[[$candidate findITerm D] getNet] getName] eq $output_net} {
+          lappend loads [center_of $candidate]
+        }
+      }
+      dict set fixed_loads $index $loads
+    }
+    proc placement_cost {choices} {
+      upvar eco_gates eco_gates gate_of gate_of fixed_inputs fixed_inputs fixed_loads fixed_loads
+      set cost 0.0
+      set index 0
+      foreach gate $eco_gates choice $choices {
+        lassign $choice inst tie center
+        set weight [drive_weight [[$inst getMaster] getName]]
+        foreach point [dict get $fixed_loads $index] {
+          set cost [expr {$cost + $weight * [manhattan $center $point]}]
+        }
+        foreach end [dict get $fixed_inputs $index] {
+          lassign $end point input_weight
+          set cost [expr {$cost + $input_weight * [manhattan $center $point]}]
+        }
+        foreach {pin name} [lindex $gate 1] {
+          if {[dict exists $gate_of $name]} {
+            lassign [lindex $choices [dict get $gate_of $name]] driver driver_tie driver_center
+            set cost [expr {$cost + [drive_weight [[$driver getMaster] getName]] * [manhattan $center $driver_center]}]
+          }
+        }
+        incr index
+      }
+      return $cost
+    }
+    # Free cells by group: what a move may take
+    proc free_in_group {gates kind used keep} {
+      foreach candidate $gates {
+        if {[kind_of $candidate] eq $kind && ([lsearch -exact $used $candidate] < 0 || [lsearch -exact $keep $candidate] >= 0)} {
+          return $candidate
+        }
+      }
+      return ""
+    }
+    set cost [placement_cost $choices]
+    puts [format "placement cost %.0f before refinement" [expr {$cost / $units}]]
+    for {set round 0} {$round < 8} {incr round} {
+      set moved 0
+      for {set index 0} {$index < $gate_count} {incr index} {
+        # The gate alone, then with each gate that reads it
+        set partners [list {}]
+        set output_net [lindex $eco_gates $index 3]
+        for {set other 0} {$other < $gate_count} {incr other} {
+          if {$other != $index && [lsearch -exact [lindex $eco_gates $other 1] $output_net] >= 0} {
+            lappend partners $other
+          }
+        }
+        foreach partner $partners {
+          set members [concat $index $partner]
+          set keep [lmap member $members {lindex $choices $member 0}]
+          set best_cost $cost
+          set best ""
+          foreach entry $gate_pool {
+            lassign $entry distance group group_tie gates loop_distance x y
+            set trial $choices
+            set taken {}
+            set ok 1
+            foreach member $members {
+              set candidate [free_in_group $gates [lindex $eco_gates $member 0] [concat $used $taken] $keep]
+              if {$candidate eq ""} {
+                set ok 0
+                break
+              }
+              lappend taken $candidate
+              lset trial $member [list $candidate $group_tie [list $x $y]]
+            }
+            if {!$ok} {
+              continue
+            }
+            set trial_cost [placement_cost $trial]
+            if {$trial_cost < $best_cost - 1.0} {
+              set best_cost $trial_cost
+              set best $trial
+            }
+          }
+          if {$best ne ""} {
+            foreach member $members {
+              set old [lindex $choices $member 0]
+              set new [lindex $best $member 0]
+              set used [lreplace $used [lsearch -exact $used $old] [lsearch -exact $used $old] $new]
+            }
+            set choices $best
+            set cost $best_cost
+            incr moved
+          }
+        }
+      }
+      puts [format "placement round %d: %d moves, cost %.0f" [expr {$round + 1}] $moved [expr {$cost / $units}]]
+      if {$moved == 0} {
+        break
+      }
+    }
+  }
+
+  # Connection of each gate in its chosen group
+  foreach gate $eco_gates choice $choices {
+    lassign $gate kind connections output_pin output_net
+    lassign $choice inst tie group_center
+
     $inst setDoNotTouch 0
     $tie setDoNotTouch 0
     lappend changed [$tie getName]

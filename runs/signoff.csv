@@ -14,3 +14,18 @@ ulpa,setup_slack_ns,0.026963
 ulpa,synth_cells,116400
 ulpa,timed_endpoints,95585
 ulpa,wire_length_um,1.12808e+06
+ulpa_respin,bench_grant_latency_cycles,12
+ulpa_respin,bench_pdu_bytes_per_cycle,16
+ulpa_respin,cell_area_um2,20260.5
+ulpa_respin,core_area_um2,64127.8
+ulpa_respin,die_area_um2,65304.5
+ulpa_respin,excepted_endpoints,11066
+ulpa_respin,exceptions,16
+ulpa_respin,hold_slack_ns,0.00841
+ulpa_respin,max_delays_ns,1
+ulpa_respin,period_ns,1
+ulpa_respin,power_mw,86.9968
+ulpa_respin,setup_slack_ns,0.026962
+ulpa_respin,synth_cells,115636
+ulpa_respin,timed_endpoints,95587
+ulpa_respin,wire_length_um,1.12882e+06
