@@ -72,16 +72,18 @@ The respin uses 29 cells of 7 groups, and 238 groups stay free:
 Change            Cells                                       Groups (region, distance from
                                                               the loop centre)
 ================  ==========================================  ===============================
-Underrun flag     10 gates (1 INV, 2 NOR2, 2 NAND2, 2 OR2,    spare_74, 130, 137, 158, 174
+Underrun flag     10 gates (1 INV, 2 NOR2, 2 NAND2, 2 OR2,    spare_74, 95, 130, 151, 174
                   2 AND2, 1 AOI22) and the flop               (north band, 12.7 to 200.3 um)
                   ``spare_130_flop_1``
 Padding rule      18 gates (2 each of AND2, AOI22, NAND2,     spare_243 and spare_244
                   NOR2, OAI22, OR2, XOR2, and 4 INV)          (trimmer loop, 2.6 and 2.4 um)
 ================  ==========================================  ===============================
 
-The flag's gates each took the free group nearest to the cells that it
-connects, in the trimmer, the status unit and the assembler's output
-register, so they spread over the north band; its flop sits on an
+The flag's gates each took a free group near the cells that they
+connect, in the trimmer, the status unit and the assembler's output
+register, so they spread over the north band. A refinement of that choice
+keeps the long nets on the AND2x2 and OR2x2 gates, after a NAND2x1 left
+100 um from its load broke the slew limit in sign-off run W6; its flop sits on an
 ungated ``clk_core`` leaf and on scan chain 4. The padding rule took both
 groups beside the trimmer loop, so the loop has no free gate of those
 kinds left within 7.7 um; the loop region keeps its flops and ties, and

@@ -255,7 +255,8 @@ Into the loop's margin registers, SS (ps)      32.2       24.8       9.1
 Utilization (own check)                        53.5%      53.8%      53.9%
 Standard cells, SLVT share                     131,860,   137,196,   137,608,
                                                8.6%       9.1%       8.3%
-Spares                                         238, 2.12% 245, 2.11% 245, 2.10%
+Spare groups                                   238        245        245
+Spares' share of the cell area                 2.12%      2.11%      2.10%
 =============================================  =========  =========  =========
 
 The placed slack has no repair behind it, since timing repair starts after
@@ -303,7 +304,7 @@ Routing faults after the ECO                   0          0
 Router, extracted, SS setup, worst register    +12.1      +18.0
 Router, extracted, FF hold, worst register     +8.0       +8.5
 ``ks_valid`` to ``sdu_ready``, SS, router      -36.3      -8.3
-``sdu_valid`` to ``ks_ready`` hold, FF, router -          -0.8
+``sdu_valid`` to ``ks_ready``, FF, router      -          -0.8
 Into the loop's margin and decision            28.8       33.1
 registers, SS (ps)
 Utilization (own check)                        -          53.8%

@@ -116,7 +116,7 @@ stacked on the flag in one database.
 The delivered respin: both changes stacked on R15
 -------------------------------------------------
 
-``make respin`` (at 00e7927) writes the patched tree and its design file,
+``make respin`` (at 7ea2483) writes the patched tree and its design file,
 then runs ``make respin-layout``: the underrun flag as an ECO on the base
 R15, then the padding rule as an ECO on the flag's routed result, whose
 patched RTL is the padding step's base RTL. Each step proves its map,
@@ -127,24 +127,33 @@ is the router's at SS on its extraction, with the functional SDC alone,
 through the pins that each step moved, on the step's own base and after
 it. The whole of it took 8 minutes.
 
-=============================================  ==================  ==================
-Figure                                         Underrun flag       Padding rule
-=============================================  ==================  ==================
-Spare cells                                    10 gates from 5     18 gates from
-                                               groups and          ``spare_243`` and
-                                               ``spare_130_flop_1``  ``spare_244``
-Map proof                                      8,192 assignments   2,097,152
-                                               of 13 cut           assignments of 21
-                                               variables           cut bits
-Nets rerouted, routed anew                     24, 6               36, 3
-Routing violations, antennas                   0, 0                0, 0
-Held layout (cells, pins, supply, other nets)  pass                pass
-Layers below M1 against the base R15           15 layers and       15 layers and
-                                               325,887 placements  325,887 placements
-                                               identical           identical
-Through the moved pins, before                 +112.4 ps           +198.5 ps
-Through the moved pins, after                  +89.5 ps            +74.5 ps
-=============================================  ==================  ==================
+=============================================  ========================  ========================
+Figure                                         Underrun flag             Padding rule
+=============================================  ========================  ========================
+Spare cells                                    10 gates from 5 groups    18 gates from
+                                               (74, 95, 130, 151, 174)   ``spare_243`` and
+                                               and ``spare_130_flop_1``  ``spare_244``
+Map proof                                      8,192 assignments of 13   2,097,152 assignments of
+                                               cut variables             21 cut bits
+Nets rerouted, routed anew                     24, 6                     36, 3
+Routing violations, antennas                   0, 0                      0, 0
+Held layout (cells, pins, supply, other nets)  pass                      pass
+Layers below M1 against the base R15           15 layers and 325,887     15 layers and 325,887
+                                               placements identical      placements identical
+Through the moved pins, before                 +112.4 ps                 +198.5 ps
+Through the moved pins, after                  +90.0 ps                  +74.5 ps
+=============================================  ========================  ========================
+
+The flag's gates were first placed each by the cells behind it. In the
+respin of 00e7927 that left a NAND2x1 beside the trimmer driving a gate
+100 um away, and sign-off's electrical check failed on its slew (W6,
+429 ps against 320). Since 7ea2483 a refinement moves a gate, or a gate
+with one that reads it, to the free group that lowers the length of the
+changed nets weighted by the square of their driver's weakness; it cut
+that sum from 1,727 to 1,254 um and put the NAND and the AND after it in
+group 95, so that the long nets are driven by OR2x2 and AND2x2. The
+router reads at most 191.7 ps of slew on the flag's nets. The table is of
+7ea2483.
 
 The flag goes into ``u_assembler.pdu_data[32]`` through the AO32 input that
 carries its next state (``_197479_`` A2 and A3), and its flop sits on an

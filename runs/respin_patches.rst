@@ -11,6 +11,13 @@ of 2, so we applied them again by hand, read each hunk against the new RTL
 and wrote them out anew. The logic of both changes is the same as in the
 drafts.
 
+Since then the RTL changed twice in the trimmer (a6a160a, the hand-off of
+the run-ahead lengths, and 22e4fb6, the kept ``cut_fits`` net), away from
+the patches' hunks; both patches still apply without fuzz, and only the
+patches' hunks on ``signoff/ulpa.toml`` were written anew when that file
+moved its shared part into ``signoff/ulpa_common.toml``. The gate counts
+below are of 4581a83 and were not counted again.
+
 Each patch now carries its testbench part too, and the padding rule applies
 on top of the flag. The padding rule waits for interoperability approval,
 so a respin with the flag alone has to build as well.

@@ -409,3 +409,67 @@ since it stops where the base cut. a6a160a mends the hand-off; with it the
 run passes in both simulators, on the base and on the respin RTL. The
 frozen table's start is now the base's final DEF, since the sign-off's
 reader does not take the router's database.
+
+W6: the whole runs of both revisions on R15
+-------------------------------------------
+
+``signoff run signoff/ulpa.toml --record -j 6`` at 4a960dd, on the layout
+R15 (RTL of 22e4fb6, flow of f68797b), 47 minutes::
+
+    PASS  bench        16 of 16 items passed, 176 s
+    PASS  coverage     8 of 8 items passed, 484 s
+    PASS  equiv        6 of 6 items passed, 526 s
+    PASS  slack        36 of 36 items passed, 1150 s
+    PASS  rtl          7 of 7 items passed, 1340 s
+            note: not a full proof: 140 of 70388 compare points rest on 20000 random cycles
+    PASS  power        4 of 4 items passed, 1501 s
+    PASS  gatesim      24 of 24 items passed, 1657 s
+    PASS  ir           2 of 2 items passed, 1856 s
+    PASS  routing      6 of 6 items passed, 2031 s
+    PASS  clocks       16 of 16 items passed, 2350 s
+    PASS  drc          3 of 3 items passed, 2614 s
+    PASS  mutants      2 of 2 items passed, 2805 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS ulpa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/ulpa_respin.toml --record -j 5`` at 0555a09, on the
+respin of 00e7927 stacked on R15, 56 minutes, the first respin run to
+complete (an earlier start beside the base run was killed for memory)::
+
+    PASS  frozen       7 of 7 items passed, 388 s
+    FAIL  electrical   11 of 13 items passed, 1018 s
+            fail slew/func/SS: 1 pins over; worst spare_130_nand/A 0.4293 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst spare_130_nand/A 0.4293 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 1025 s
+    PASS  equiv        6 of 6 items passed, 1136 s
+    PASS  coverage     8 of 8 items passed, 1269 s
+    PASS  rtl          7 of 7 items passed, 1800 s
+    PASS  drc          3 of 3 items passed, 3119 s
+    PASS  mutants      2 of 2 items passed, 3317 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF FAIL ulpa_respin (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check of the respin passed, the frozen table against R15 and
+the goals cells_added, cells_moved and cells_resized at 0 among them. The
+slew miss is the flag's NAND2x1 beside the trimmer driving a gate 100 um
+away; 7ea2483 refines the placement of the flag's gates (runs/respin_eco.rst),
+and the release run R1.0 judges the respin built with it.
+
+==========================================  ======================  ======================
+Figure                                      Base, W6                Respin, W6 (00e7927)
+==========================================  ======================  ======================
+Setup, worst of both modes                  +27.0 ps                +27.0 ps
+Hold, worst of both modes                   +8.4 ps                 +8.4 ps
+Throughput, latency                         16.0 bytes a cycle, 12  16.0 bytes a cycle, 12
+Power, workload at SS                       87.2 mW                 87.0 mW
+Synthesized cells                           116,400                 115,636
+Coverage by the design's own bench          100% lines, 99.8%       100% lines, 99.8%
+                                            branches                branches
+Mutants, own bench alone                    93.3%, control 85.0%    93.3%, control 85.0%
+Survivors                                   0, 16; control 90, 94   0, 16; control 90, 94
+==========================================  ======================  ======================
+
+The control draw of W6 differs from W3's, since the RTL changed; its new
+survivor 94 (the clear of ``u_context.table_req`` inverted, after a fresh
+table that is not wanted) was not analysed, and no test or proof was
+written for it; it stands as a listed weakness.
