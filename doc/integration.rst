@@ -268,8 +268,8 @@ Figure (ps)                             SS            FF
 The check holds every clock-to-output arc of the FF model under its SS
 twin. On both revisions the ratio ran from 0.546 to 0.617 over the 154
 arcs, with a median of 0.598, and the figures above are the same for both.
-On R13 we also timed ``clk_core`` to ``pdu_valid`` flat on the routed block
-without the derates, and it agreed with both tables of the models within
+On R13 ``clk_core`` to ``pdu_valid`` was also timed flat on the routed
+block without the derates, and it agreed with both tables of the models within
 0.3 ps at both corners; that was not repeated on R15.
 
 The models have these limits:

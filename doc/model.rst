@@ -4,8 +4,8 @@ Model of PDU order across grants
 The order in which a channel's PDUs and segments leave the block is set by
 four units that share the channel context. Ingress appends PDUs, the
 trimmer takes and cuts them, status commits what the trimmer took, and the
-assembler releases lines once it has read them. We checked their rules in
-two Murphi models before the trimmer and status RTL was written. The
+assembler releases lines once it has read them. Their rules were checked
+in two Murphi models before the trimmer and status RTL was written. The
 message model (``model/ulpa_order.m``) lets the units exchange their
 messages in any order that the design allows. The pipeline model
 (``model/ulpa_pipeline.m``) steps the trimmer, status and the descriptor

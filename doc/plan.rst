@@ -263,7 +263,7 @@ utilization of the core, counting cells, taps and macros, the core needs
 macros (55.3%), so the trial outline is now 358 x 180 um: a core of
 355.8 x 177.8 um = 63,280 um2, 51.9% full. The estimate of 52,000 cells
 would have given 300 x 160 um; the design did not come out at that size,
-and we neither padded nor cut it.
+and it was neither padded nor cut.
 
 The outline is fixed at RTL freeze from the area measured after routing in
 the first full pass (run R7): 33,347 um2 of cells, taps and macros, with
@@ -366,9 +366,9 @@ The macro Liberty charges 1.345 pJ for each clock edge, which gives
 sign-off adds 2.0 mW to each macro on top of that. Twenty ungated macros
 would draw 20 x 4.7 = 94 mW. Each macro clock is therefore gated by its access enable.
 At most three banks (six macros) and the four descriptor macros are clocked
-in one cycle, which bounds the macros at 40 + 10 x 2.7 = 67 mW. We size the
-grid for the ungated 94 mW, so that the margin does not depend on the
-access pattern, and add the cells' power from the workload's activity.
+in one cycle, which bounds the macros at 40 + 10 x 2.7 = 67 mW. The grid is
+sized for the ungated 94 mW, so that the margin does not depend on the
+access pattern, with the cells' power from the workload's activity.
 These macro figures rest on the typical-only SRAM model and are estimates.
 
 Clock tree

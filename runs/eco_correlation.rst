@@ -82,7 +82,7 @@ Three smaller differences remain, in this order of size:
    sign-off's own SPEF is 5.9 ps. ``cmd_out[109]`` and ``cmd_skid[109]``,
    whose worst paths pass through it, read 9 ps worse even on sign-off's
    SPEF. ``credit[18]`` reads 5 ps worse there too, along a chain of full
-   adders, and we have not traced why.
+   adders, and why was not traced.
 
 The two port feedthroughs (``ks_valid`` to ``sdu_ready``, ``sdu_first`` and
 ``sdu_valid`` to ``ks_ready``) are a case of their own. Input and output delay

@@ -141,7 +141,7 @@ stage saw only the two port feedthroughs as hold misses: once the
 incremental global route starts, repair works on placement estimates
 (EST-0328), and a read-back of the same extraction as SPEF gave yet
 another reading, with the macro inputs met. Neither reading is the
-sign-off's, so we ran ``signoff run --only slack,electrical`` on R8
+sign-off's, so ``signoff run --only slack,electrical`` ran on R8
 (about 19 minutes). It read this path at +42.3 ps at FF, and every
 functional hold check met, the feedthroughs included (+11.1 ps at FF).
 Functional setup met with +20.9 ps at SS. Two items failed::
@@ -199,8 +199,8 @@ Into margin, command and state (SS)            +87.4 ps        +99.8 ps
 The router's figures are from ``make route-timing`` and the layout's own
 reports, one corner a session. The router's FF reading still shows the
 two macro inputs of R8 and some ``sdu_length`` inputs 4 to 8 ps short,
-where the sign-off reads every hold check met; we take the sign-off's
-reading and have not found the cause of the difference. The router's
+where the sign-off reads every hold check met; the sign-off's reading
+stands, and no run found the cause of the difference. The router's
 global-route figures count the two feedthroughs, which miss setup there by
 up to 10 ps and meet it at sign-off. The ECO stage repairs on placement
 estimates, as said above, so it mends little on this block; it stays as

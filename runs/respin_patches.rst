@@ -7,8 +7,8 @@ RTL. The interface specification (Next stepping) says what each one does,
 and the runs below check them against it. The drafts had been written
 before 8ce9d53 and 4581a83 changed the trimmer, the status unit and the
 top. They still applied, but only with offsets and, in the top, with a fuzz
-of 2, so we applied them again by hand, read each hunk against the new RTL
-and wrote them out anew. The logic of both changes is the same as in the
+of 2, so each hunk was applied again, read against the new RTL and
+written out anew. The logic of both changes is the same as in the
 drafts.
 
 Since then the RTL changed twice in the trimmer (a6a160a, the hand-off of
@@ -163,7 +163,7 @@ same figures, and so do the directed runs, the new ones among them::
 
 The twelve runs exercise the flag as well. With both patches, ``short``
 read it set in 61 packets, ``segment`` in 25, ``release`` in 21 and
-``workload`` in 18, while ``status`` never set it. We ran the new runs
+``workload`` in 18, while ``status`` never set it. The new runs also ran
 on the base RTL, with each patch's testbench part applied. Both fail at
 their first step::
 
@@ -172,7 +172,7 @@ their first step::
     padding_rule: BENCH FAIL at cycle 288: MAC PDU of 11 bytes (grant after
       cycle 278): byte 0 is 2f, expected 3f
 
-We also tried the runs on broken copies of the patched RTL, and each copy
+The runs also ran on broken copies of the patched RTL, and each copy
 failed:
 
 .. list-table::
@@ -276,7 +276,7 @@ What is not checked
 
 No layout, equivalence check or timing after routing has been run with
 either patch, and the gate counts come from synthesis, not from the spare
-cells of the routed database. We have not checked that the routed netlist
+cells of the routed database. No check then showed that the routed netlist
 keeps the comparator's upper-bit term on a net of its own. In the base
 layout R13 the worst path through the cut compare keeps 214.7 ps of setup
 slack at SS (Clock tree and routing runs, R10 to R13), and the patched layout will show

@@ -1,7 +1,7 @@
 Synthesis of the full RTL and the channel count
 ===============================================
 
-We synthesized the complete RTL for the first time at the slow corner, with
+The complete RTL was synthesized for the first time at the slow corner, with
 RVT cells first and LVT and SLVT allowed, against the functional constraints,
 and ran the three channel counts that the plan allows, to set
 ``NUM_CHANNELS``. ``make synth-trials`` repeats the runs, each into a folder
@@ -30,7 +30,7 @@ Every count is more than twice the planned 52,000 cells, so 24 channels
 come nearest but not near. The plan's own sizing rule fails at every count
 as well, because 24 channels already give 14,402 um2 of cells before scan,
 spares and growth, against 11,000 um2 for all of them. The context holds
-about 45% of the gates. We left the RTL default at 32. The channel count,
+about 45% of the gates. The RTL default stayed at 32. The channel count,
 the outline and a smaller context are open.
 
 Timing picture
