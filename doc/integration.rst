@@ -196,12 +196,14 @@ revision alone is built by::
 
 The views are written in router sessions of four threads at most, with a
 session of its own for each timing model and each standalone SDC. For both
-revisions the target took 3 minutes beside two sign-off runs, and ``make
+revisions the target took 3 minutes in the release run R1.0, beside its
+own checks, and ``make
 views-fault`` shows that each check below fails on a broken view.
 
-The figures in this section come from the layout R15 in the table of runs
-(commit 00e7927) and its respin, unless a paragraph names R13, an earlier
-base layout. The two revisions have the same outline,
+The figures in this section come from ``make views`` in the release run
+R1.0 (runs/release.rst), on the clean clone of commit fef39d7 that rebuilt
+the base layout R15 and the delivered respin, unless a paragraph names
+R13, an earlier base layout. The two revisions have the same outline,
 pins, supply straps, cells and clock tree, so their abstracts hold the same
 shapes, and their models differ only where the changed nets run.
 
@@ -318,7 +320,7 @@ project's SDC. On both revisions, every input and the two ready outputs
 agreed within 0.01 ps in both modes and at all three corners (660 of the
 932 port slacks in the functional mode). The registered outputs of the
 base read up to 22.6 ps worse at SS, 13.1 ps at TT and 16.8 ps at FF, and
-those of the respin up to 28.0 ps in the shift mode at SS,
+those of the respin up to 22.2 ps at SS, 17.0 ps at TT and 10.9 ps at FF,
 because the timer gives a path a common-path credit against the reference
 register, which a number cannot carry. The standalone files are therefore
 a little pessimistic on the outputs and never optimistic, and the worst

@@ -37,9 +37,10 @@ centre of the nearest free group.
    :alt: Spare groups of the base layout over the cell density, with the seven groups and the wires that the respin used
 
 The picture is the base layout R15 with the cells that the delivered
-respin uses, both changes of the next stepping stacked (``make respin`` at
-00e7927), drawn by ``make respin-spare-map
-SPARE_MAP_PICTURE=doc/images/spares.png``. Grey is the cell density, the
+respin uses, both changes of the next stepping stacked, as the release run
+R1.0 (commit fef39d7, runs/release.rst) built them, drawn by ``make
+respin-spare-map SPARE_MAP_PICTURE=doc/images/spares.png``; the picture
+drawn on R1.0's build is byte for byte the one committed. Grey is the cell density, the
 boxes are the macros and thin lines bound the regions. Blue squares are
 free groups and red rings the used ones. Orange lines are the routed wires
 of the 60 nets that the two ECO steps changed. The black cross is the
@@ -52,7 +53,7 @@ The trimmer loop row gives the farthest of the 18 loop registers instead
 of a cell of an area. The macro halo is the 2 um halo band above the
 macro block, which no region holds. Both columns come from ``make
 spare-map`` on the base DEF of R15, the second with the respin's DEF
-(``make respin-spare-map``).
+(``make respin-spare-map``), each on the build of the release run R1.0.
 
 ============  ======  =====  =========  ===========  ===============  ===============
 Region        Groups  Kinds  Used,      Used,        Farthest cell,   Farthest cell,
@@ -102,8 +103,8 @@ still a channel cell, 22.5 um from a group.
 The layout check gives the same spare figures for both revisions, since it
 measures every group, used or not. ``make check-layout`` on R15 and ``make
 check-layout LAYOUT_CHECK_DEF=build/ulpa/respin/eco_underrun_flag+padding_rule/final.def``
-on the respin each print ``5 passed, 0 failed``, with these two lines
-(R15 and its respin)::
+on the respin each print ``5 passed, 0 failed`` in the release run R1.0,
+with these two lines on both revisions::
 
    PASS spares: 245 groups, 2.11% of the cell area, every cell within 22.5 um, trimmer loop 2.4 and 2.6 um away
    PASS spare flops: 490 on ungated clk_core leaves, 490 on scan chains, of 490 in 245 groups; 230 leaves, 16 chains of 23293 flops traced from scan_in to scan_out
