@@ -162,4 +162,5 @@ two loads of the kept net ``u_trimmer.cut_fits`` (``_199308_/B`` and
 ``_199310_/B``) to the new compare, and spends 124 ps of the 198.5 that
 the base left through them, whose layout SDC keeps 160 ps of uncertainty
 at those registers. Sign-off's figures for the delivered respin are those
-of W6 (runs/signoff_checks.rst).
+of the release run R1.0 (runs/release.rst), which rebuilt it from a clean
+clone of fef39d7 with the same gates, groups and net counts.

@@ -201,6 +201,16 @@ router's count. Utilization counts cells, taps and macros over the core.
      - none
      - 0
      - 53.8%, 137,567 cells
+   * - R1.0
+     - fef39d7, clean clone, ``make signoff SIGNOFF_FLAGS=--release``;
+       rebuilds R15 and the delivered respin
+     - GDS, both revisions
+     - +27.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - 53.8%, 137,567 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -211,4 +221,4 @@ sign-off command's, worst over both modes and SS, TT and FF, and the
 layout record gives the router's figures too. From R10 on they are the
 router's, on its extraction read back from SPEF, over the registers, since
 the router reads the two ready feedthroughs without reconvergence credit. The sign-off runs are in
-signoff_checks.rst.
+signoff_checks.rst, and the release run R1.0 in release.rst.

@@ -471,5 +471,8 @@ Survivors                                   0, 16; control 90, 94   0, 16; contr
 
 The control draw of W6 differs from W3's, since the RTL changed; its new
 survivor 94 (the clear of ``u_context.table_req`` inverted, after a fresh
-table that is not wanted) was not analysed, and no test or proof was
-written for it; it stands as a listed weakness.
+table that is not wanted) has no test or proof that kills it. Its
+analysis, by reasoning only, is in the README's weaknesses; it stands as a
+listed weakness. The release run R1.0 (release.rst) gave both revisions
+SIGNOFF PASS at the release bars, with the electrical check passing on
+the respin of 7ea2483.
