@@ -171,6 +171,9 @@ DIRECTED_TESTS := segment_rest16 publish_trim half_ready short_between gate_hold
 DIRECTED_DIR := $(SIM_DIR)/directed
 BENCH_FILES := tb/ulpa_model_pkg.sv tb/ulpa_tb.sv
 
+# The smallest cuts, which the padding rule turns into padding
+DIRECTED_TESTS += cut_seven_bytes
+
 # The kit's memory model ORs every write into the old word, so the runs use
 # a copy that overwrites it, as the sign-off bench does
 $(DIRECTED_DIR)/fakeram_256x64.v: $(PLATFORM_VERILOG)/fakeram_256x64.v

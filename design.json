@@ -36,7 +36,7 @@
       "+test=grant_reset",
       "+test=overflow",
       "+test=poll",
-      "+test=short",
+      "+test=short +then=short_between",
       "+test=config",
       "+test=segment",
       "+test=backpressure",

@@ -1231,7 +1231,30 @@ module ulpa_tb;
       end
     endtask
 
+    // Every configured channel drained and disabled, so that a second
+    // scenario can start on fresh channels in the same run
+    task retire_channels();
+      push_grant(20000);
+      wait_idle("retire drain");
+      for (int c = 0; c < num_channels; c++)
+        if (plans[c].ring_units > 0)
+          send_config(c, plan_settings(plans[c], 0));
+      wait_sdu_queue();
+      checkpoint("channels retired");
+    endtask
+
     task finish_run();
+      string follower;
+
+      // A second scenario, named by +then=
+      if ($value$plusargs("then=%s", follower)) begin
+        retire_channels();
+        case (follower)
+          "short_between": run_short_between();
+          default:         fail($sformatf("unknown follower %s", follower));
+        endcase
+      end
+
       checkpoint("end of run");
       $display("run %s: %0d grants, %0d status packets, %0d SDUs, %0d core cycles",
                test_name, grants_completed, status_seen, next_sdu_id, cycle);
@@ -2625,6 +2648,98 @@ module ulpa_tb;
       rest_bank = (offset + 3 * (round % 8)) % 8;
     endfunction
 
+    // The smallest cuts. A grant whose space after the last whole PDU is
+    // one byte under the subheader, the segment header and 8 data bytes
+    // still gets a cut segment of 7 data bytes, and 1 data byte is cut at
+    // the edge of the space. Where the model has the padding rule, both are
+    // padding instead.
+    task run_cut_seven_bytes();
+      int list[$];
+      int datas[$];
+      channel_list(3, list);
+      foreach (list[i]) begin
+        plan_t p;
+        p = basic_plan(list[i], (i == 0) ? 8 : 32, 8);
+        p.level = i;
+        p.rlc_sn18 = (i == 2);
+        p.pbr = 60000;
+        p.bucket = 600000;
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+
+      datas = '{7, 1};
+      for (int target = 1; target < 3; target++) begin
+        for (int segment = 0; segment < 2; segment++)
+          for (int after_take = 0; after_take < 2; after_take++)
+            foreach (datas[k])
+              small_cut(list[0], list[target], segment, after_take, datas[k]);
+        push_grant(20000);
+        wait_idle("small cut drain");
+      end
+    endtask
+
+    // One grant that leaves `data` bytes for a cut of the target's head PDU,
+    // after a whole PDU of the front channel when after_take is set
+    task small_cut(int front, int target, bit segment, bit after_take, int data);
+      ulpa_channel state;
+      observed_subpdu_t found[$];
+      int header;
+      int ahead;
+      int space;
+      int length;
+      string label;
+
+      // A head PDU far longer than the grant, fresh or already cut once
+      state = model.channel[target];
+      if (state.pdus.size() == 0 || (state.segment_offset > 0) != segment
+          || state.pdus[0].rlc_sdu.size() - state.segment_offset < 400) begin
+        if (state.pdus.size() > 0) begin
+          push_grant(20000);
+          wait_idle("small cut empty");
+        end
+        void'(send_sdu(target, 1400));
+        wait_idle("small cut fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        if (segment) begin
+          push_grant(300);
+          wait_idle("small cut first segment");
+        end
+      end
+
+      ahead = 0;
+      if (after_take) begin
+        length = 20 + 3 * data;
+        void'(send_sdu(front, length));
+        wait_idle("small cut front fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        ahead = subpdu_bytes(pdu_length(length, plans[front].pdcp_sn18, plans[front].rlc_sn18));
+      end
+      header = rlc_header_bytes(plans[target].rlc_sn18) + (segment ? 2 : 0);
+      space = 2 + header + data;
+      label = $sformatf("cut of %0d data bytes behind a %0d-byte header%s", data, header,
+                        after_take ? " after a take" : "");
+      push_grant(ahead + space);
+      wait_idle(label);
+
+      // The tail of the MAC PDU: the cut segment, or padding
+      model.parse(mac_bytes, found);
+      if (mac_bytes.size() != ahead + space)
+        fail($sformatf("%s: MAC PDU of %0d bytes, expected %0d", label, mac_bytes.size(), ahead + space));
+      else if (PADDING_RULE && (found.size() != int'(after_take) || mac_bytes[ahead] != PADDING_SUBHEADER))
+        fail($sformatf("%s: %0d subPDUs and byte %0d = %02h, expected padding there", label,
+                       found.size(), ahead, mac_bytes[ahead]));
+      else if (!PADDING_RULE && (found.size() != int'(after_take) + 1 || found[$].offset != ahead
+                                 || found[$].lcid != plans[target].lcid || found[$].length != header + data))
+        fail($sformatf("%s: %0d subPDUs, the last at byte %0d with LCID %0d and L %0d, expected a segment at byte %0d with LCID %0d and L %0d",
+                       label, found.size(), found.size() ? found[$].offset : -1,
+                       found.size() ? found[$].lcid : -1, found.size() ? found[$].length : -1,
+                       ahead, plans[target].lcid, header + data));
+      else if (!PADDING_RULE && found[$].si != (segment ? 3 : 1))
+        fail($sformatf("%s: SI %0d, expected %0d", label, found[$].si, segment ? 3 : 1));
+    endtask
+
     // A segment rest of 9 data bytes behind an 18-bit RLC header and its SO
     // makes a subPDU of exactly 16 bytes. It is sent between a whole PDU of
     // a higher-priority channel and one of a lower-priority channel.
@@ -3224,6 +3339,7 @@ module ulpa_tb;
       "backpressure": bench.run_backpressure();
       "release":      bench.run_release();
       "status":       bench.run_status();
+      "cut_seven_bytes": bench.run_cut_seven_bytes();
       "segment_rest16": bench.run_segment_rest16();
       "publish_trim": bench.run_publish_trim();
       "half_ready":   bench.run_half_ready();
