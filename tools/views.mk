@@ -28,11 +28,13 @@ VIEWS_CHECKS := $(VIEWS_WORK)/lef.check $(VIEWS_WORK)/liberty.check \
 
 .PHONY: views views-revision views-fault
 
-# Both revisions: the base from the layout folder, the respin from the
-# folder of its last ECO
+# Every revision: the base from the layout folder, the delivered respin
+# from the folder of its last ECO, and the stepping with the flag alone from
+# the folder of the flag's ECO
 views:
 	$(MAKE) --no-print-directory views-revision VIEWS_NAME=base VIEWS_LAYOUT=$(LAYOUT_DIR)
 	$(MAKE) --no-print-directory views-revision VIEWS_NAME=respin VIEWS_LAYOUT=$(RESPIN_ECO_DIR)
+	$(MAKE) --no-print-directory views-revision VIEWS_NAME=respin_flag VIEWS_LAYOUT=$(RESPIN_DIR)/eco_underrun_flag
 
 views-revision: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	@cat $(VIEWS_CHECKS)
