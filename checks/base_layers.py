@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Layers below M1 of a metal-only respin against the base GDS
+# Layers below M1 of a metal-only respin against the base GDS, or every
+# layer of two builds of one revision
 
 import argparse
 import os
@@ -201,7 +202,9 @@ def main():
     parser.add_argument("--top", default="ulpa")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--all-layers", action="store_true")
     args = parser.parse_args()
+    scope = "layers" if args.all_layers else "layers below M1"
     start = time.time()
     problems = []
 
@@ -224,6 +227,8 @@ def main():
             problems.append(f"layer {number_text(number)} of the GDS has no name in the layer map")
         below = [number for number in names if group_of(names[number][0]) == "below M1"]
         compared = [number for number in below if number in present]
+        if args.all_layers:
+            compared = sorted(number for number in present if number in names)
         not_compared = sorted(number for number in present if number in names and number not in compared)
 
         store = db.DeepShapeStore()
@@ -244,7 +249,7 @@ def main():
                 problems.append(f"{name} {purpose} {number_text(number)}: {result['differences']} differences, "
                                 f"{result['difference area']:.4f} um2")
         if not compared:
-            problems.append("no layer below M1 in either GDS")
+            problems.append(f"no {scope} in either GDS")
 
         placement = compare_placements(base, respin, compared)
         print(f"{'instances':<10} {'placed':<9} {'-':>7} {placement['instances']:>12} "
@@ -269,7 +274,7 @@ def main():
     if problems:
         print(f"FAIL base layers: {len(problems)} problems in {elapsed:.0f} s")
         return 1
-    print(f"PASS base layers: {len(compared)} layers below M1 and {placement['instances']} placements identical "
+    print(f"PASS base layers: {len(compared)} {scope} and {placement['instances']} placements identical "
           f"in {elapsed:.0f} s")
     return 0
 

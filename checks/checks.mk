@@ -130,3 +130,45 @@ check-base-layers-fault:
 	  echo "check-base-layers-fault: the moved cell was not caught"; exit 1; \
 	fi
 	@rm -f $(BASE_FAULT_GDS)
+
+# The base as released: the release's commit built afresh beside this build,
+# and the two compared file by file and on every layer. The GDS carries the
+# time it was written, so its checksum differs between builds; the DEF and
+# the netlist must match byte for byte.
+BASE_RELEASE_REV ?= fef39d7
+BASE_RELEASE_TREE := build/$(TOP)/release_base/$(BASE_RELEASE_REV)
+BASE_RELEASE_LAYOUT := $(BASE_RELEASE_TREE)/build/$(TOP)/layout
+BASE_RELEASE_FILES := final.def final.v
+
+.PHONY: check-base-release check-base-release-fault
+
+$(BASE_RELEASE_LAYOUT)/final.gds:
+	@rm -rf $(BASE_RELEASE_TREE) && mkdir -p $(BASE_RELEASE_TREE)
+	git archive $(BASE_RELEASE_REV) | tar -x -C $(BASE_RELEASE_TREE)
+	@echo "base of $(BASE_RELEASE_REV) to GDS in $(BASE_RELEASE_TREE)"
+	@$(MAKE) -C $(BASE_RELEASE_TREE) --no-print-directory final > $(BASE_RELEASE_TREE)/final.log 2>&1 \
+	  || { tail -20 $(BASE_RELEASE_TREE)/final.log; exit 1; }
+
+check-base-release: $(BASE_RELEASE_LAYOUT)/final.gds
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for file in $(BASE_RELEASE_FILES); do \
+	  released=$$(sha256sum < $(BASE_RELEASE_LAYOUT)/$$file | cut -c1-16); \
+	  built=$$(sha256sum < $(LAYOUT_DIR)/$$file | cut -c1-16); \
+	  if [ "$$released" = "$$built" ]; then echo "PASS $$file: sha256 $$built in both"; \
+	  else echo "FAIL $$file: sha256 $$released as released, $$built here"; status=1; fi; \
+	done | tee $(CHECKS_DIR)/base_release.log; \
+	grep -q '^FAIL' $(CHECKS_DIR)/base_release.log && status=1; \
+	set -o pipefail; $(BASE_LAYERS) --all-layers --base $(BASE_RELEASE_LAYOUT)/final.gds --respin $(LAYOUT_DIR)/final.gds \
+	  | tee -a $(CHECKS_DIR)/base_release.log || status=1; \
+	exit $$status
+
+# The delivered respin against the base must fail on every-layer terms,
+# since its metal differs
+check-base-release-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(BASE_LAYERS) --all-layers --base $(LAYOUT_DIR)/final.gds --respin $(RESPIN_GDS) \
+	  > $(CHECKS_DIR)/base_release_fault.log; status=$$?; \
+	grep -E '^FAIL' $(CHECKS_DIR)/base_release_fault.log | head -n 5; \
+	if [ $$status -eq 0 ] || ! grep -qE '^FAIL M[1-7] .* [0-9]+ differences' $(CHECKS_DIR)/base_release_fault.log; then \
+	  echo "check-base-release-fault: the respin's metal passed as the base"; exit 1; \
+	fi
