@@ -234,39 +234,55 @@ respin-design: respin-tree
 
 respin: respin-design respin-layout
 
+# The configuration of the respin that RESPIN_WITH names
 respin-signoff:
-	signoff run $(RESPIN_CONFIG) -j 6
+	signoff run $(if $(filter padding_rule,$(RESPIN_APPLIED)),$(RESPIN_CONFIG),$(RESPIN_FLAG_CONFIG)) -j 6
 
-# make signoff builds both revisions, the base to GDS and the respin by its
-# ECOs on the base, runs the project's own checks on each, then the sign-off
-# command on both configurations, one after the other: two whole runs side
-# by side took more than the machine's 47 GB, and one was killed. A failure
-# of any fails the target, after all have run.
+# make signoff builds the three revisions, the base to GDS and each respin
+# by its ECOs on the base, runs the project's own checks on each, then the
+# sign-off command on the three configurations, one after the other: two
+# whole runs side by side took more than the machine's 47 GB, and one was
+# killed. A failure of any fails the target, after all have run.
+RESPIN_FLAG_CONFIG := signoff/$(TOP)_respin_flag.toml
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-layout check-layout-fault \
   check-clock check-clock-fault xcheck xcheck-fault scan-sim scan-sim-fault \
-  prove-first-pending prove-first-pending-fault respin-gates
+  prove-first-pending prove-first-pending-fault respin-gates check-base-release check-base-release-fault
 SIGNOFF_SCRIPT_ARGS := SCAN_NETLIST=$(LAYOUT_DIR)/final.v
-RESPIN_SCRIPTS := check-layout scan-sim check-base-layers check-base-layers-fault
+RESPIN_SCRIPTS := check-layout scan-sim check-base-layers check-base-layers-fault respin-spare-map
 RESPIN_SCRIPT_ARGS = LAYOUT_CHECK_DEF=$(RESPIN_ECO_DIR)/final.def SCAN_NETLIST=$(RESPIN_ECO_DIR)/final.v \
-  SCAN_TAG=_respin BASE_GDS=$(LAYOUT_DIR)/final.gds RESPIN_GDS=$(RESPIN_ECO_DIR)/final.gds \
-  CHECKS_DIR=build/$(TOP)/checks/respin
+  SCAN_TAG=_respin_$(RESPIN_NAME) BASE_GDS=$(LAYOUT_DIR)/final.gds RESPIN_GDS=$(RESPIN_ECO_DIR)/final.gds \
+  CHECKS_DIR=build/$(TOP)/checks/respin_$(RESPIN_NAME)
 SIGNOFF_THREADS ?= 6
-# SIGNOFF_FLAGS=--release holds both runs to the release bars
+# SIGNOFF_FLAGS=--release holds the runs to the release bars
 SIGNOFF_FLAGS ?=
+
+# The own checks of one respin, the one that RESPIN_WITH names
+.PHONY: respin-scripts
+respin-scripts:
+	@status=0; \
+	for script in $(RESPIN_SCRIPTS); do \
+	  echo "=== $$script on the respin $(RESPIN_NAME)"; \
+	  $(MAKE) --no-print-directory $$script $(RESPIN_SCRIPT_ARGS) || status=1; \
+	done; \
+	exit $$status
 
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory respin RESPIN_WITH=underrun_flag || status=1; \
 	$(MAKE) --no-print-directory respin || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$script"; $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_ARGS) || status=1; \
 	done; \
-	for script in $(RESPIN_SCRIPTS); do \
-	  echo "=== $$script on the respin"; $(MAKE) --no-print-directory $$script $(RESPIN_SCRIPT_ARGS) || status=1; \
-	done; \
+	$(MAKE) --no-print-directory respin-scripts RESPIN_WITH=underrun_flag || status=1; \
+	$(MAKE) --no-print-directory respin-scripts || status=1; \
 	mkdir -p build/signoff; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(TOP).log 2>&1 || status=1; \
-	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(TOP)_respin.log 2>&1 || status=1; \
-	for log in build/signoff/$(TOP).log build/signoff/$(TOP)_respin.log; do \
+	for config in $(CONFIG) $(RESPIN_FLAG_CONFIG) $(RESPIN_CONFIG); do \
+	  name=$$(basename $$config .toml); \
+	  echo "=== signoff run $$config, $$(date -u +%H:%M:%S)"; \
+	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$$name.log 2>&1 || status=1; \
+	done; \
+	for config in $(CONFIG) $(RESPIN_FLAG_CONFIG) $(RESPIN_CONFIG); do \
+	  log=build/signoff/$$(basename $$config .toml).log; \
 	  echo "=== $$log"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $$log || tail -n 20 $$log; \
 	done; \
 	exit $$status

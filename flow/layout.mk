@@ -121,12 +121,12 @@ spare-map:
 # steps changed
 .PHONY: respin-spare-map
 respin-spare-map:
-	@mkdir -p $(SPARE_MAP_DIR)/respin
+	@mkdir -p $(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)
 	@applied=; for patch in $(RESPIN_APPLIED); do \
 	  applied=$${applied:+$$applied+}$$patch; cat $(RESPIN_DIR)/eco_$$applied/eco_nets.txt || exit 1; \
-	done | sort -u > $(SPARE_MAP_DIR)/respin/nets.txt
+	done | sort -u > $(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)/nets.txt
 	@$(MAKE) --no-print-directory spare-map SPARE_MAP_RESPIN=$(RESPIN_ECO_DIR)/final.def \
-	  SPARE_MAP_WIRES=$(SPARE_MAP_DIR)/respin/nets.txt SPARE_MAP_DIR=$(SPARE_MAP_DIR)/respin
+	  SPARE_MAP_WIRES=$(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)/nets.txt SPARE_MAP_DIR=$(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)
 
 # The respin's routed picture, drawn as the base's
 .PHONY: respin-picture
