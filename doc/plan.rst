@@ -274,6 +274,54 @@ an aspect ratio of 1.99. This die area is the figure for a goal on
 ``die_area_um2``. The trial outline of 358 x 180 um differs from it by
 0.7% and stays in use for the base layout, at 52.8%.
 
+Utilization
+~~~~~~~~~~~
+
+The utilization figure of the project's own checks (the floorplan check on
+the placed DEF, the layout check on the routed one) adds up the LEF area of
+every component of the DEF and divides it by the core, the bounding box of
+the rows (358.236 x 179.010 um = 64,128 um2). The components are the netlist's
+cells with their scan flops and clock gates, the tie cells, the 245 spare
+groups, the taps, the port, repair and hold buffers, the clock tree's buffers
+and the twenty macros at their full 16.72 x 42.0 um (14,045 um2). Nothing is
+taken off the core for the macros, their keep-outs or the channels, so the
+macros alone make 21.9 points of the figure. After routing the layout check
+leaves out the fill and decap cells (LEF class CORE SPACER). In the base
+these are 180,864 cells of 27,125 um2, which would raise the figure to 96.1%.
+
+The checks hold the figure to ``target_utilization`` of the layout settings,
+52%, with a band of 3 points either way, so 49 to 55% passes. The band came
+with the first floorplan check, and no reason for it was written down,
+neither there nor in this plan. The requirement itself is the die area of
+64,000 to 65,305 um2 in the sign-off limits, sized from run R7's 33,347 um2
+at 52% and, at the smallest die, no denser than 53%.
+
+The figures below are from the base built at commit 412f850, whose layout
+sources are those of release 1.0. The checks were run directly on its DEF
+files, and the routed figure is the one that R1.0 reported. The check only
+reads placed DEFs, so the floorplan figure applies its rule to the floorplan
+DEF with the unplaced cells counted as well.
+
+===========  ===============  ===========  ===========  ==================================
+Stage        DEF              Area (um2)   Utilization  Added since the stage before (um2)
+===========  ===============  ===========  ===========  ==================================
+Floorplan    1_floorplan.def  32,748       51.1%        netlist 18,486, macros, taps 217
+Placement    2_place.def      34,003       53.0%        spares 418, repair 966, port
+                                                        buffers 37, netlist -165
+Clock tree   3_cts.def        34,336       53.5%        tree buffers 217, hold buffers 340,
+                                                        repair 82, port buffers -7,
+                                                        netlist -299
+Routed       final.def        34,522       53.8%        hold buffers 153, repair 27,
+                                                        netlist and port buffers 6
+===========  ===============  ===========  ===========  ==================================
+
+So 53.8% passes the checks and the die area meets its goal (R1.0, goals),
+but it is 1.8 points over the 52% of the plan, because the cells, taps and
+macros grew by 1,175 um2 (3.5%) after R7. The base already has the largest
+die that the goal allows. A core 53% full would need 65,136 um2, 1.6% more
+than the base has, so the base misses the 53% that the goal was sized for.
+The miss is listed here and waits for an all-layer revision.
+
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
