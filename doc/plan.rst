@@ -484,6 +484,61 @@ high, each SRAM capture register loads the bank's write-data register in
 place of the macro output, so no unknown from a macro reaches a scan flop.
 The macro arrays themselves are not covered by scan.
 
+Fanout
+------
+
+Neither the Liberty files nor the SDC set a fanout limit, and the layout's
+repair runs without one. Repair thus bounds a net only by the slew and
+capacitance limits of its driver, and splits a wide net further only where
+timing asks, so the sign-off's fanout item has nothing to judge. The block
+keeps a limit of its own instead, 48 sinks on a signal net, which
+``make fanout-report`` holds on a routed revision.
+
+At SS every pin may see at most 320 ps of slew, and an output may drive
+46 fF for each unit of drive strength. The slew limit comes first. An x2
+cell reaches 320 ps at about 44 fF (BUFx2 44.5 fF, AND2x2 44.3 fF, from a
+40 ps input slew), half its capacitance limit of 92 fF. We take x2 as the
+drive that every signal net must be able to live with. It is the drive
+that the SDC gives every input, the buffer that the layout puts on the
+test controls, and the strongest spare gate (AND2x2, OR2x2, XOR2x2), which
+is all that a metal-only change has to drive a net with. In the base a
+sink loads a signal net with 0.90 fF, 0.41 fF of it wire, as the mean over
+the 5,018 signal nets of 16 sinks or more. An x2 cell then drives 44.5 /
+0.90 = 49 sinks within the slew limit, and the limit is 48.
+
+Clock, reset, scan and test nets are trees built to bounds of their own,
+so the report marks them and the limit leaves them out. The clock tree
+takes clusters of up to 40 sinks, and no clock net has more. The reset
+trees behind the synchronizers and the channels' reset registers reach 47
+sinks. Repair grows the scan-enable tree from the BUFx2 at ``scan_en``.
+Its widest nets hang on BUFx8 and BUFx12f buffers, up to 109 sinks
+(``net809``, 128.4 fF, 72.3 ps), and its SE pins load it with 1.20 fF a
+sink.
+
+The figures are from the fanout reports of the base and of both respins
+(the underrun flag alone, and both changes) built at commit 412f850. The
+base misses the limit on 33 signal nets of 49 to 63 sinks. The respins
+have the same 33 nets with the same figures, because the nets that their
+changes touch are narrow. The five widest are:
+
+==============  =====  =================  ======================  =========  =========
+Net             Sinks  Driver             Cell                    Load (fF)  Slew (ps)
+==============  =====  =================  ======================  =========  =========
+``_065700_``    63     ``_159909_``       INVx6_ASAP7_75t_R       33.8       109.4
+``_086817_``    63     ``_180686_``       AND2x6_ASAP7_75t_R      33.3       96.4
+``net15684``    63     ``rebuffer15684``  INVx5_ASAP7_75t_SL      35.2       90.5
+``net18108``    63     ``rebuffer18108``  BUFx10_ASAP7_75t_R      41.7       82.0
+``net27721``    63     ``rebuffer31283``  INVx8_ASAP7_75t_SL      42.1       71.4
+==============  =====  =================  ======================  =========  =========
+
+Each of the 33 is driven by an x3 cell or a stronger one and keeps its
+slew at 119.9 ps or less (``net19161``, BUFx3, 53 sinks), so they miss only
+the count. The worst slew of any pin is 234.2 ps, at ``rebuffer5348/A``, in
+all three revisions. The released constraints stay as they are, so these
+nets are listed here and wait for an all-layer revision. Its constraints
+can set ``set_max_fanout 48``, so that repair splits the 33 nets, and the
+scan-enable nets over 48 with them, since an SDC limit reaches every net.
+
 Respin readiness
 ----------------
 
@@ -578,5 +633,5 @@ reset. The sign-off command then checks the testbench on the RTL and the
 netlists, equivalence, crossings, timing in both modes at both corners,
 the physical checks, power and IR drop. Short scripts of the project cover the
 floorplan (taps in each channel row, pin sides and order, macro
-orientation, chains and layers), the utilization, the Vt share and the
-spare-cell map.
+orientation, chains and layers), the utilization, the Vt share, the
+spare-cell map and the widest nets of a routed revision.
