@@ -2740,6 +2740,126 @@ module ulpa_tb;
         fail($sformatf("%s: SI %0d, expected %0d", label, found[$].si, segment ? 3 : 1));
     endtask
 
+    // Two channels of 16-byte subPDUs for the hand-back runs. The first has
+    // priority 0 and a bucket for a few PDUs a grant (40 bytes for three),
+    // and the second takes what is left of the grant.
+    task handback_channels(int first_bucket, output plan_t first, output plan_t second);
+      int list[$];
+      channel_list(2, list);
+      first = basic_plan(list[0], 16, 8);
+      second = basic_plan(list[1], 16, 8);
+      first.level = 0;
+      second.level = 1;
+      first.pbr = 1000;
+      first.bucket = first_bucket;
+      second.pbr = 60000;
+      second.bucket = 600000;
+      first.pdcp_sn18 = 0;
+      first.rlc_sn18 = 0;
+      second.pdcp_sn18 = 0;
+      second.rlc_sn18 = 0;
+      configure_channel(first);
+      configure_channel(second);
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+    endtask
+
+    task handback_fill(plan_t first, plan_t second, int count);
+      while (model.channel[first.channel].pdus.size() + pending_descs[first.channel] < count)
+        void'(send_sdu(first.channel, 10));
+      while (model.channel[second.channel].pdus.size() + pending_descs[second.channel] < count)
+        void'(send_sdu(second.channel, 10));
+      wait_idle("hand-back fill");
+      tick(int'(PUBLISH_MARGIN) + 4);
+    endtask
+
+    // Three grants of 80 bytes queued back to back, each taking three PDUs
+    // of the first channel and two of the second. The second grant starts
+    // in the cycle after the first channel is loaded for it, so the channel
+    // is left while its own descriptor fetch is on its way, and the third
+    // grant comes close behind that commit.
+    task run_handback_in_flight();
+      plan_t first;
+      plan_t second;
+      handback_channels(40, first, second);
+      for (int round = 0; round < 4; round++) begin
+        handback_fill(first, second, 40);
+        bubble_note = $sformatf(" in round %0d", round);
+        check_bubbles = 1;
+        repeat (3)
+          push_grant(80);
+        wait_idle("hand-back grants");
+        check_bubbles = 0;
+        bubble_note = "";
+      end
+      $display("handback_in_flight: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
+    // Grants of 80, 80, 64, 80 and 80 bytes queued back to back. The fourth
+    // one leaves the second channel with every length it holds for it, one
+    // cycle after a run-ahead table fetch for that channel was issued. Only
+    // the fifth MAC PDU is checked, as the third one has a bubble of its own
+    // from the first channel.
+    task run_return_after_handback();
+      plan_t first;
+      plan_t second;
+      handback_channels(40, first, second);
+      for (int round = 0; round < 3; round++) begin
+        longint done;
+        handback_fill(first, second, 40);
+        done = grants_completed;
+        push_grant(80);
+        push_grant(80);
+        push_grant(64);
+        push_grant(80);
+
+        // The fifth waits for room in the grant FIFO
+        while (grants_completed < done + 1)
+          tick();
+        push_grant(80);
+        while (grants_completed < done + 4)
+          tick();
+        bubble_note = $sformatf(" in round %0d", round);
+        check_bubbles = 1;
+        wait_idle("hand-back grants");
+        check_bubbles = 0;
+        bubble_note = "";
+      end
+      $display("return_after_handback: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
+    // The second channel is loaded for the next grant when its first PDU is
+    // published, and nine more are published while the trimmer holds it.
+    // The grant, well after, takes two PDUs of the first channel, whose
+    // bucket holds 26 bytes, and four of the second.
+    task run_publish_after_load();
+      plan_t first;
+      plan_t second;
+      handback_channels(26, first, second);
+      for (int round = 0; round < 4; round++) begin
+        while (model.channel[first.channel].pdus.size() + pending_descs[first.channel] < 20)
+          void'(send_sdu(first.channel, 10));
+        wait_idle("publish after load fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        void'(send_sdu(second.channel, 10));
+        wait_idle("publish after load first");
+        tick(40);
+        repeat (9)
+          void'(send_sdu(second.channel, 10));
+        wait_idle("publish after load rest");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        bubble_note = $sformatf(" in round %0d", round);
+        check_bubbles = 1;
+        push_grant(96);
+        wait_idle("publish after load grant");
+        check_bubbles = 0;
+        bubble_note = "";
+        push_grant(20000);
+        wait_idle("publish after load drain");
+      end
+      $display("publish_after_load: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
     // A segment rest of 9 data bytes behind an 18-bit RLC header and its SO
     // makes a subPDU of exactly 16 bytes. It is sent between a whole PDU of
     // a higher-priority channel and one of a lower-priority channel.
@@ -3340,6 +3460,9 @@ module ulpa_tb;
       "release":      bench.run_release();
       "status":       bench.run_status();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
+      "handback_in_flight": bench.run_handback_in_flight();
+      "return_after_handback": bench.run_return_after_handback();
+      "publish_after_load": bench.run_publish_after_load();
       "segment_rest16": bench.run_segment_rest16();
       "publish_trim": bench.run_publish_trim();
       "half_ready":   bench.run_half_ready();
