@@ -186,7 +186,7 @@ $(foreach layout,base final,$(eval $(call eco_paths_rule,$(layout),func,ECO_FUNC
 $(foreach layout,base final,$(eval $(call eco_paths_rule,$(layout),layout,ECO_SDC)))
 
 .PHONY: respin-eco respin-eco-timing respin-eco-paths respin-eco-held respin-eco-held-fault respin-eco-map-fault \
-  respin-eco-equiv respin-eco-equiv-base respin-eco-equiv-fault respin-eco-base-layers
+  respin-eco-equiv respin-eco-equiv-synth respin-eco-equiv-synth-fault respin-eco-equiv-base respin-eco-equiv-fault respin-eco-base-layers
 
 respin-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds respin-eco-held respin-eco-timing respin-eco-paths
 
@@ -273,6 +273,30 @@ respin-eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/reference/patched_functional.v
 	$(call eco_equivalence,$(ECO_REAL)/equiv,$(ECO_DIR)/final.v,patched)
 	$(call run_equivalence,$(ECO_REAL)/equiv)
 	@touch $(ECO_REAL)/equiv/passed
+
+# The synthesis of the patched RTL against that RTL, whole, as make equiv
+# does for the base: with sign-off's equiv of the routed netlist to this
+# synthesis, it proves what sign-off's own RTL comparison leaves to random
+# cycles
+respin-eco-equiv-synth: $(ECO_DIR)/synth/$(TOP).v $(ECO_DIR)/reference/patched.json
+	@rm -f $(ECO_REAL)/equiv_synth/passed
+	@echo "equivalence of $(ECO_DIR)/synth/$(TOP).v to the patched RTL in $(ECO_REAL)/equiv_synth"
+	@$(EQUIV_JOB) --dir $(ECO_REAL)/equiv_synth --golden $(ECO_DIR)/reference/patched.v \
+	  --netlist $(ECO_DIR)/synth/$(TOP).v --findings $(ECO_DIR)/reference/patched_findings.txt \
+	  --hints $(ECO_DIR)/synth/stages
+	$(call run_equivalence,$(ECO_REAL)/equiv_synth)
+	@touch $(ECO_REAL)/equiv_synth/passed
+
+# The base's synthesis against the patched RTL must not pass. On the flag
+# it ends with no answer (exit 2), since the flag register has no partner.
+respin-eco-equiv-synth-fault: $(SYNTH_NETLIST) $(ECO_DIR)/reference/patched.json
+	@echo "equivalence of $(SYNTH_NETLIST) to the patched RTL in $(ECO_REAL)/equiv_synth_fault, which must fail"
+	@$(EQUIV_JOB) --dir $(ECO_REAL)/equiv_synth_fault --golden $(ECO_DIR)/reference/patched.v \
+	  --netlist $(SYNTH_NETLIST) --findings $(ECO_DIR)/reference/patched_findings.txt --hints $(SYNTH_DIR)/stages
+	@cd $(ECO_REAL)/equiv_synth_fault && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -E 'Verdict' run.log | tail -1 | cut -c1-160; \
+	echo "equivalence exit $$status, log in $(ECO_REAL)/equiv_synth_fault/run.log"; \
+	if [ $$status -eq 0 ]; then echo "respin-eco-equiv-synth-fault: the base synthesis passed"; exit 1; fi
 
 respin-eco-equiv-base: $(ECO_DIR)/base.v $(ECO_DIR)/reference/base_functional.v
 	@echo "equivalence of the base netlist to its own RTL in $(ECO_REAL)/equiv_base"
