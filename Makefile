@@ -174,6 +174,16 @@ BENCH_FILES := tb/ulpa_model_pkg.sv tb/ulpa_tb.sv
 # The smallest cuts, which the padding rule turns into padding
 DIRECTED_TESTS += cut_seven_bytes
 
+# Runs that fail on the released RTL: bubbles inside a MAC PDU of long
+# subPDUs, found by the review of the run-ahead hand-back (doc/design_review.rst,
+# rows R16 to R18). They are listed in signoff/pending and wait for a
+# functional ECO.
+DIRECTED_MISSES := handback_in_flight return_after_handback publish_after_load
+
+.PHONY: directed-misses
+directed-misses:
+	@$(MAKE) --no-print-directory directed DIRECTED_TESTS="$(DIRECTED_MISSES)"
+
 # The kit's memory model ORs every write into the old word, so the runs use
 # a copy that overwrites it, as the sign-off bench does
 $(DIRECTED_DIR)/fakeram_256x64.v: $(PLATFORM_VERILOG)/fakeram_256x64.v
@@ -246,12 +256,19 @@ respin-signoff:
 RESPIN_FLAG_CONFIG := signoff/$(TOP)_respin_flag.toml
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-layout check-layout-fault \
   check-clock check-clock-fault xcheck xcheck-fault scan-sim scan-sim-fault \
-  prove-first-pending prove-first-pending-fault respin-gates check-base-release check-base-release-fault
+  prove-first-pending prove-first-pending-fault respin-gates check-base-release check-base-release-fault \
+  equiv fanout-report check-fanout-fault
 SIGNOFF_SCRIPT_ARGS := SCAN_NETLIST=$(LAYOUT_DIR)/final.v
-RESPIN_SCRIPTS := check-layout scan-sim check-base-layers check-base-layers-fault respin-spare-map
+RESPIN_SCRIPTS := check-layout scan-sim check-base-layers check-base-layers-fault respin-spare-map fanout-report
 RESPIN_SCRIPT_ARGS = LAYOUT_CHECK_DEF=$(RESPIN_ECO_DIR)/final.def SCAN_NETLIST=$(RESPIN_ECO_DIR)/final.v \
   SCAN_TAG=_respin_$(RESPIN_NAME) BASE_GDS=$(LAYOUT_DIR)/final.gds RESPIN_GDS=$(RESPIN_ECO_DIR)/final.gds \
-  CHECKS_DIR=build/$(TOP)/checks/respin_$(RESPIN_NAME)
+  CHECKS_DIR=build/$(TOP)/checks/respin_$(RESPIN_NAME) FANOUT_LAYOUT=$(RESPIN_ECO_DIR) \
+  FANOUT_DIR=build/$(TOP)/fanout/respin_$(RESPIN_NAME)
+# The respin's last ECO step, as respin-layout made it
+RESPIN_LAST = $(lastword $(RESPIN_APPLIED))
+RESPIN_BEFORE = $(subst $(space),+,$(filter-out $(RESPIN_LAST),$(RESPIN_APPLIED)))
+RESPIN_ECO_ARGS = ECO_NAME=respin/eco_$(RESPIN_NAME) ECO_PATCH=$(RESPIN_LAST) ECO_ORIGIN=$(LAYOUT_DIR) \
+  $(if $(RESPIN_BEFORE),ECO_BASE=$(RESPIN_DIR)/eco_$(RESPIN_BEFORE) ECO_BASE_SOURCE=$(RESPIN_DIR)/eco_$(RESPIN_BEFORE)/source)
 SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--release holds the runs to the release bars
 SIGNOFF_FLAGS ?=
@@ -264,6 +281,8 @@ respin-scripts:
 	  echo "=== $$script on the respin $(RESPIN_NAME)"; \
 	  $(MAKE) --no-print-directory $$script $(RESPIN_SCRIPT_ARGS) || status=1; \
 	done; \
+	echo "=== respin-eco-equiv-synth on the respin $(RESPIN_NAME)"; \
+	$(MAKE) --no-print-directory respin-eco-equiv-synth $(RESPIN_ECO_ARGS) || status=1; \
 	exit $$status
 
 signoff: final

@@ -188,3 +188,79 @@ wrong figure or count that would have misled later work.
        most one status beat.
      - ``latency`` run with a status packet in progress, and the ``status``
        run
+
+Review of the RTL changes after the freeze
+------------------------------------------
+
+Two RTL changes after the freeze reorder the descriptor RAM and the
+run-ahead lengths: 8ce9d53 reads a descriptor ahead of a new write and
+hands the trimmer's run-ahead lengths back to the context at the commit,
+and a6a160a hands over lengths that return in the hand-off's own cycle.
+They got the same review as the plan, by one reviewer who had no part in
+them and had only the requirements, the interface specification and the
+changed units (``ulpa``, ``ulpa_assembler``, ``ulpa_context``,
+``ulpa_desc``, ``ulpa_status``, ``ulpa_trimmer``). Each case was worked
+cycle by cycle on the simulator with the testbench, beside a monitor
+outside the repository that held every run-ahead length, every trimmer
+window entry and every hand-off length against the descriptor it stands
+for. The monitor found no wrong length in the twelve runs, the directed
+runs and over 10,000 grants of randomized traffic with cuts, wrapping
+rings and core resets. Eighteen cases were worked; fifteen showed no
+fault, among them a publish in the cycle of a table fetch, one cycle
+before and one after it, a publish in and next to the cycle of a commit, a
+hand-off in whose cycle a fetch returns, a ring wrap, a core reset in the
+middle and a cut segment resumed.
+
+The three faults are all throughput faults. The MAC PDU bytes stay right,
+but a bubble appears inside a MAC PDU of subPDUs of 16 bytes or more, which
+the interface specification (section Throughput and latency) does not
+allow. Each is kept as a directed run that fails on the released RTL
+(``make directed-misses``), listed in signoff/pending. The fix of each is a
+functional change and waits for a release of its own, since the base has
+taped out and a metal-only respin cannot carry it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - A visit that leaves within three cycles of its own descriptor fetch
+       hands back only what its slot brought. The fetch returns one or two
+       cycles later with the old visit tag and is dropped, so the
+       context's table holds 1 length where it could hold 4 and refills
+       one fetch at a time. With three 80-byte grants queued on a channel
+       whose bucket takes three 14-byte PDUs a grant, the third MAC PDU
+       took 7 ready cycles for 5 beats. In a scratch pattern of short
+       subPDUs and queued grants 71 of 1,200 MAC PDUs had a bubble.
+     - serious
+     - Open. The lengths of the visit's fetches still in flight should go
+       to the context when they return, written into their slots when
+       they continue the table. A prototype in simulation made the run
+       pass and cut the scratch pattern's bubbles from 71 to 26.
+     - ``handback_in_flight``, fails
+   * - R17
+     - A run-ahead table fetch issued in the cycle of a commit of its
+       channel, or up to two cycles before it, returns after the commit
+       and sets the count to what it fetched, below the count that the
+       hand-back has just set (4 to 2 here, 4 to 0 seen in the ``config``
+       run). The lengths stay right and are fetched again later, so the
+       next visit runs short and a 80-byte MAC PDU took 7 ready cycles for
+       5 beats.
+     - minor
+     - Open. The return should keep the larger of the two counts.
+     - ``return_after_handback``, fails
+   * - R18
+     - A channel already loaded into the trimmer's read queue keeps the
+       table that it had when loaded, and publishes after that do not
+       reach it. At the switch into it the slot holds 1 length while the
+       context holds 4, and a 96-byte MAC PDU took 9 ready cycles for 6
+       beats. The fault predates both changes.
+     - minor
+     - Open. A publish to a queued channel should reach its slot as it
+       reaches the context.
+     - ``publish_after_load``, fails

@@ -291,8 +291,12 @@ these are 180,864 cells of 27,125 um2, which would raise the figure to 96.1%.
 
 The checks hold the figure to ``target_utilization`` of the layout settings,
 52%, with a band of 3 points either way, so 49 to 55% passes. The band came
-with the first floorplan check, and no reason for it was written down,
-neither there nor in this plan. The requirement itself is the die area of
+with the first floorplan check without a written reason. We keep it as the
+growth that a frozen outline must absorb: 3 points of this core are
+1,924 um2, or 9.5% of the 20,260 um2 of standard cells after routing, which
+is about the low end of the 8 to 24% that this kit's cells grow from a scan
+netlist to routing. Growth past it calls for a new outline, which only an
+all-layer revision can bring. The requirement itself is the die area of
 64,000 to 65,305 um2 in the sign-off limits, sized from run R7's 33,347 um2
 at 52% and, at the smallest die, no denser than 53%.
 
@@ -492,7 +496,8 @@ repair runs without one. Repair thus bounds a net only by the slew and
 capacitance limits of its driver, and splits a wide net further only where
 timing asks, so the sign-off's fanout item has nothing to judge. The block
 keeps a limit of its own instead, 48 sinks on a signal net, which
-``make fanout-report`` holds on a routed revision.
+``make check-fanout`` holds on a routed revision (``make fanout-report``
+writes the report alone).
 
 At SS every pin may see at most 320 ps of slew, and an output may drive
 46 fF for each unit of drive strength. The slew limit comes first. An x2

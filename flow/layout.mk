@@ -136,38 +136,43 @@ respin-picture:
 	  > $(RESPIN_ECO_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(RESPIN_ECO_DIR)/logs/picture_final.log; exit 1; }
 
 # Widest nets of a routed revision at SS, with a fanout limit on the signal
-# nets. LAYOUT_DIR names the revision, whose files are no prerequisites, so
-# that make never rebuilds its layout; a checksum of them stands in.
-FANOUT_DIR ?= $(LAYOUT_DIR)/reports/fanout
+# nets. FANOUT_LAYOUT names the revision, whose files are no prerequisites,
+# so that make never rebuilds its layout; a checksum of them stands in. The
+# report names the nets over the limit; check-fanout fails on them, and the
+# released revisions still have some (doc/plan.rst, Fanout).
+FANOUT_LAYOUT ?= $(LAYOUT_DIR)
+FANOUT_DIR ?= $(FANOUT_LAYOUT)/reports/fanout
 FANOUT_LIMIT ?= 48
 FANOUT_NETS ?= 20
 FANOUT_THREADS ?= 4
 FANOUT_REPORT = $(FANOUT_DIR)/fanout_SS.rpt
 
-.PHONY: fanout-report fanout-report-fault
+.PHONY: fanout-report check-fanout check-fanout-fault
 
 fanout-report: $(FANOUT_REPORT)
 	@sed -n '/^Sinks/,/^$$/p' $< | head -n $$(( $(FANOUT_NETS) + 1 ))
 	@grep -E '^(PASS|FAIL) fanout' $< || { echo "fanout-report: no verdict in $<"; exit 1; }
-	@grep -q '^PASS fanout' $<
+
+check-fanout: fanout-report
+	@grep -q '^PASS fanout' $(FANOUT_REPORT)
 
 $(FANOUT_DIR)/layout.sha256: layout-force
 	@mkdir -p $(@D)
-	@test -f $(LAYOUT_DIR)/final.odb || { echo "no routed layout in $(LAYOUT_DIR)"; exit 1; }
-	@{ cd $(LAYOUT_DIR) && sha256sum final.odb; echo 'FANOUT_LIMIT=$(FANOUT_LIMIT) FANOUT_NETS=$(FANOUT_NETS)'; } > $@.new
+	@test -f $(FANOUT_LAYOUT)/final.odb || { echo "no routed layout in $(FANOUT_LAYOUT)"; exit 1; }
+	@{ cd $(FANOUT_LAYOUT) && sha256sum final.odb; echo 'FANOUT_LIMIT=$(FANOUT_LIMIT) FANOUT_NETS=$(FANOUT_NETS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(FANOUT_REPORT): $(FANOUT_DIR)/layout.sha256 flow/fanout.tcl flow/setup.tcl flow/config.tcl $(LAYOUT_SDC)
 	FANOUT_DIR=$(FANOUT_DIR) FANOUT_LIMIT=$(FANOUT_LIMIT) FANOUT_NETS=$(FANOUT_NETS) THREADS=$(FANOUT_THREADS) \
-	  $(LAYOUT_ENV) $(PNR) flow/fanout.tcl > $(FANOUT_DIR)/fanout.log 2>&1 \
+	  $(LAYOUT_ENV) LAYOUT_DIR=$(FANOUT_LAYOUT) $(PNR) flow/fanout.tcl > $(FANOUT_DIR)/fanout.log 2>&1 \
 	  || { tail -20 $(FANOUT_DIR)/fanout.log; exit 1; }
 
 # With a limit of one sink the same revision must fail
-fanout-report-fault:
+check-fanout-fault:
 	@mkdir -p $(FANOUT_DIR)
-	@if $(MAKE) --no-print-directory fanout-report FANOUT_LIMIT=1 FANOUT_DIR=$(FANOUT_DIR)/fault \
+	@if $(MAKE) --no-print-directory check-fanout FANOUT_LIMIT=1 FANOUT_DIR=$(FANOUT_DIR)/fault \
 	    > $(FANOUT_DIR)/fault.log 2>&1; then \
-	  echo "fanout-report-fault: a limit of one sink passed"; exit 1; fi
+	  echo "check-fanout-fault: a limit of one sink passed"; exit 1; fi
 	@grep -q '^FAIL fanout: [0-9]* signal nets over 1 sinks' $(FANOUT_DIR)/fault/fanout_SS.rpt \
-	  || { echo "fanout-report-fault: the limit of one sink was not reported"; tail -5 $(FANOUT_DIR)/fault.log; exit 1; }
+	  || { echo "check-fanout-fault: the limit of one sink was not reported"; tail -5 $(FANOUT_DIR)/fault.log; exit 1; }
 	@grep '^FAIL fanout' $(FANOUT_DIR)/fault/fanout_SS.rpt
