@@ -171,14 +171,17 @@ DIRECTED_TESTS := segment_rest16 publish_trim half_ready short_between gate_hold
 DIRECTED_DIR := $(SIM_DIR)/directed
 BENCH_FILES := tb/ulpa_model_pkg.sv tb/ulpa_tb.sv
 
-# The smallest cuts, which the padding rule turns into padding
-DIRECTED_TESTS += cut_seven_bytes
+# The smallest cuts, which the padding rule turns into padding, and the
+# refill of a run-ahead table after its fetch, which the design's config run
+# also takes (+then=table_refill)
+DIRECTED_TESTS += cut_seven_bytes table_refill
 
 # Runs that fail on the released RTL: bubbles inside a MAC PDU of long
-# subPDUs, found by the review of the run-ahead hand-back (doc/design_review.rst,
-# rows R16 to R18). They are listed in signoff/pending and wait for a
-# functional ECO.
-DIRECTED_MISSES := handback_in_flight return_after_handback publish_after_load
+# subPDUs. The first three come from the review of the run-ahead hand-back
+# (doc/design_review.rst, R16 to R18), the last from the trace of a grant
+# that returns to a channel in its second round (doc/status.rst). They are
+# listed in signoff/pending and wait for a functional change.
+DIRECTED_MISSES := handback_in_flight return_after_handback publish_after_load round_two_return
 
 .PHONY: directed-misses
 directed-misses:

@@ -37,7 +37,7 @@
       "+test=overflow",
       "+test=poll",
       "+test=short +then=short_between",
-      "+test=config",
+      "+test=config +then=table_refill",
       "+test=segment",
       "+test=backpressure",
       "+test=release",

@@ -1251,6 +1251,7 @@ module ulpa_tb;
         retire_channels();
         case (follower)
           "short_between": run_short_between();
+          "table_refill":  run_table_refill();
           default:         fail($sformatf("unknown follower %s", follower));
         endcase
       end
@@ -2860,6 +2861,108 @@ module ulpa_tb;
       $display("publish_after_load: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
     endtask
 
+    // Two channels with 12-bit SNs, of which a grant takes one PDU each in
+    // round one
+    function void configure_pair(int list[$]);
+      foreach (list[i]) begin
+        plan_t p;
+        p = basic_plan(list[i], 16, 8);
+        p.level = i;
+        p.pdcp_sn18 = 0;
+        p.rlc_sn18 = 0;
+        p.pbr = 60000;
+        p.bucket = 1;
+        configure_channel(p);
+      end
+    endfunction
+
+    // Grants that move on to a channel whose run-ahead table was fetched
+    // before. A grant that takes one PDU of each of two channels in round
+    // one leaves the second channel's table short, which starts the
+    // block's first table fetch. Once that fetch has ended, publishes go
+    // straight into the table again, so later grants find the channel's
+    // lengths there when they move on to it, and their MAC PDUs have no
+    // bubble.
+    task run_table_refill();
+      int list[$];
+      channel_list(2, list);
+      configure_pair(list);
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+
+      // The fetch: a PDU of each, then six and a cut of the first
+      repeat (12)
+        void'(send_sdu(list[0], 40));
+      repeat (6)
+        void'(send_sdu(list[1], 60));
+      wait_idle("table refill fill");
+      tick(int'(PUBLISH_MARGIN) + 4);
+      push_grant(7 * subpdu_bytes(pdu_length(40, 0, 0)) + subpdu_bytes(pdu_length(60, 0, 0)) + 20);
+      wait_idle("table refill fetch");
+      push_grant(20000);
+      wait_idle("table refill drain");
+
+      // Grants that empty both channels. The head subPDU stays under 64
+      // bytes, because behind a longer one the block has time to read the
+      // second channel's lengths after the move, and a table left empty
+      // would not show.
+      for (int round = 0; round < 8; round++) begin
+        int bytes;
+        int length;
+        length = 40 + 2 * round;
+        void'(send_sdu(list[0], length));
+        bytes = subpdu_bytes(pdu_length(length, 0, 0)) + round % 3;
+        foreach (list[i])
+          repeat (2 - i) begin
+            length = pick(20, 80);
+            void'(send_sdu(list[i], length));
+            bytes += subpdu_bytes(pdu_length(length, 0, 0));
+          end
+        wait_idle("table refill data");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        bubble_note = $sformatf(" in round %0d", round);
+        check_bubbles = 1;
+        push_grant(bytes);
+        wait_idle("table refill grant");
+        check_bubbles = 0;
+        bubble_note = "";
+        foreach (list[i])
+          if (model.channel[list[i]].pdus.size() != 0)
+            fail($sformatf("bench fault: the grant of round %0d left a PDU on channel %0d", round, list[i]));
+      end
+      $display("table_refill: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
+    // A grant that takes the first channel's only PDU and one of the second
+    // channel in round one, then comes back to the second channel in round
+    // two. The trimmer reads that channel again only after its round-one
+    // commit, so behind PDUs this short the output waits one cycle. The run
+    // fails on the RTL and stays out of the directed runs and the sign-off
+    // bench, as a listed weakness.
+    task run_round_two_return();
+      int list[$];
+      channel_list(2, list);
+      configure_pair(list);
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+      for (int round = 0; round < 5; round++) begin
+        int length;
+        length = 14 + 2 * round;
+        void'(send_sdu(list[0], 40));
+        repeat (2)
+          void'(send_sdu(list[1], length));
+        wait_idle("round two return data");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        bubble_note = $sformatf(" with second-channel SDUs of %0d bytes", length);
+        check_bubbles = 1;
+        push_grant(subpdu_bytes(pdu_length(40, 0, 0)) + 2 * subpdu_bytes(pdu_length(length, 0, 0)));
+        wait_idle("round two return grant");
+        check_bubbles = 0;
+        bubble_note = "";
+      end
+      $display("round_two_return: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
     // A segment rest of 9 data bytes behind an 18-bit RLC header and its SO
     // makes a subPDU of exactly 16 bytes. It is sent between a whole PDU of
     // a higher-priority channel and one of a lower-priority channel.
@@ -3463,6 +3566,8 @@ module ulpa_tb;
       "handback_in_flight": bench.run_handback_in_flight();
       "return_after_handback": bench.run_return_after_handback();
       "publish_after_load": bench.run_publish_after_load();
+      "table_refill": bench.run_table_refill();
+      "round_two_return": bench.run_round_two_return();
       "segment_rest16": bench.run_segment_rest16();
       "publish_trim": bench.run_publish_trim();
       "half_ready":   bench.run_half_ready();
