@@ -29,3 +29,18 @@ ulpa_respin,setup_slack_ns,0.026962
 ulpa_respin,synth_cells,115636
 ulpa_respin,timed_endpoints,95587
 ulpa_respin,wire_length_um,1.12882e+06
+ulpa_respin_flag,bench_grant_latency_cycles,12
+ulpa_respin_flag,bench_pdu_bytes_per_cycle,16
+ulpa_respin_flag,cell_area_um2,20260.5
+ulpa_respin_flag,core_area_um2,64127.8
+ulpa_respin_flag,die_area_um2,65304.5
+ulpa_respin_flag,excepted_endpoints,11066
+ulpa_respin_flag,exceptions,16
+ulpa_respin_flag,hold_slack_ns,0.00841
+ulpa_respin_flag,max_delays_ns,1
+ulpa_respin_flag,period_ns,1
+ulpa_respin_flag,power_mw,87.1881
+ulpa_respin_flag,setup_slack_ns,0.026962
+ulpa_respin_flag,synth_cells,116346
+ulpa_respin_flag,timed_endpoints,95587
+ulpa_respin_flag,wire_length_um,1.12867e+06
