@@ -128,6 +128,15 @@ respin-spare-map:
 	@$(MAKE) --no-print-directory spare-map SPARE_MAP_RESPIN=$(RESPIN_ECO_DIR)/final.def \
 	  SPARE_MAP_WIRES=$(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)/nets.txt SPARE_MAP_DIR=$(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)
 
+# The small routed picture at the head of the README
+$(LAYOUT_DIR)/final_small.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_WIDTH=640 PICTURE_FILE=$@ LAYOUT_DIR=$(LAYOUT_DIR) \
+	  $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_small.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/logs/picture_small.log; exit 1; }
+
+.PHONY: picture-small
+picture-small: $(LAYOUT_DIR)/final_small.png
+
 # The respin's routed picture, drawn as the base's
 .PHONY: respin-picture
 respin-picture:

@@ -21,4 +21,4 @@ if {$stage eq "place"} {
     lappend options -display_option [list Layers/$layer false]
   }
 }
-save_image -width 1600 {*}$options $layout_dir/$stage.png
+save_image -width [setting PICTURE_WIDTH 1600] {*}$options [setting PICTURE_FILE $layout_dir/$stage.png]

@@ -1,0 +1,110 @@
+Open items and known weaknesses
+===============================
+
+The README says what is signed off. This page lists, for a reader who
+takes the block over, what is still open, the weaknesses that we know of,
+and how the RTL changed after its freeze. Misses of the project's own
+scripts also stand in signoff/pending under the script's name.
+
+Open items
+----------
+
+* Three throughput faults of the run-ahead lengths, found by the review of
+  the RTL changes after the freeze (doc/design_review.rst, R16 to R18). In
+  some traffic a MAC PDU of subPDUs of 16 bytes or more gets one or two
+  empty ready cycles, which the interface specification does not allow.
+  The MAC PDU bytes stay right. Each fault is a directed run that fails on
+  the released RTL (``make directed-misses``); the workload still measures
+  16.0 bytes a cycle, because its traffic does not reach them. The fixes
+  are functional changes and wait for an all-layer revision.
+* The block's fanout limit of 48 sinks on signal nets is missed by 33 nets
+  of 49 to 63 sinks in all three revisions (doc/plan.rst, Fanout). Each is
+  driven by an x3 cell or stronger and keeps its slew at 119.9 ps or less.
+  The released constraints stay as they are, so the limit waits for an
+  all-layer revision.
+* Utilization after routing is 53.8%, within the checks' band of 52 +- 3
+  points and with the die area goal met, but over the 53% at which the
+  outline was sized (doc/plan.rst, Utilization). The outline is frozen
+  with the base.
+* Setup at placement: -97.9 ps with ideal clocks against the -50 ps set
+  for trial placements (runs/placement.rst). Timing repair starts after
+  the clock tree, and the routed design meets timing.
+
+Known weaknesses
+----------------
+
+Mutants
+~~~~~~~
+
+At the release bars of 1.0, five mutants survived the design's twelve runs:
+0 (the assembler's ``~head_pad`` stuck at 0), 16 (a reset value of the
+trimmer's ``visit``), and in the control draw 90 (the grant FIFO's flush
+request), 94 and 95.
+
+* 95 (the planner's three-subPDU beat turned off) is caught by
+  ``short_between``, which now runs inside the design's ``short`` run
+  (``+then=short_between``), so the release bars count it.
+* 16 and 90 are proved equal at their units' ports by miter proofs
+  (``make prove-mutants``) under assumptions on their neighbours
+  (tests/formal/mutants.rst, Assumptions).
+* 0 is undecided by its miter.
+* 94 inverts the clear of ``u_context.table_req`` after a fresh table that
+  is not wanted (runs/signoff_checks.rst, survivor 94).
+
+Equivalence
+~~~~~~~~~~~
+
+The sign-off's comparison of the routed netlist with the RTL leaves 140 of
+70,388 compare points of the base (the context's LCG totals) and 138 of
+70,390 of the delivered respin to random cycles. They are proved in two
+steps: the project's own equivalence of the synthesized netlist with the
+RTL (``make equiv``; ``make respin-eco-equiv-synth`` for each respin,
+against its patched RTL) proves every output and macro pin equal for all
+inputs, with the registers free, and the sign-off's own equiv check proves
+the routed netlist equal to that synthesized netlist register by
+register, with no random part. The first proof does not pair the LCG
+total registers one to one, so what is proved is their effect at the
+ports.
+
+Other weaknesses
+~~~~~~~~~~~~~~~~
+
+* Macro timing, power and IR drop rest on the typical-only SRAM model and
+  are estimates, and so are the hand-off views' figures through the
+  macros.
+* The router reads the two ready feedthroughs (``ks_valid`` to
+  ``sdu_ready``, ``sdu_valid`` to ``ks_ready``) without reconvergence
+  credit, at -8.0 to -9.3 ps where sign-off reads +32.3 ps
+  (runs/eco_correlation.rst).
+* A short subPDU that starts after the first byte of a beat and ends on
+  its last byte is followed by one empty ready cycle, as the interface
+  specification allows.
+* At 28 and 32 channels all twelve runs of the bench pass on the RTL of
+  22e4fb6 (16.0 bytes a cycle, latency 11 and 12). Only 24 channels were
+  laid out.
+* Scratch runs of the review of the RTL changes, not worked into directed
+  runs, showed three more effects that were not analysed to the end. A
+  grant that switches into a channel whose head is a cut rest can stall
+  one cycle. With one-beat SDUs back to back to one channel, ingress once
+  dropped an SDU that the testbench's model would have admitted, because
+  its free counts missed releases between SDUs that follow each other
+  without a gap; this was not held against the credit rule of the status
+  packet. The testbench's model cannot explain a stop on a head PDU
+  published within its publish margin before the grant, which gave one
+  false mismatch.
+
+RTL changes after the freeze
+----------------------------
+
+The RTL was frozen at c0c6964. Four commits changed it later, each with
+its reason in its message. 8ce9d53 answers the failing directed runs
+``publish_trim`` and ``half_ready`` and removes the trimmer's
+``first_pending`` register, which ``make prove-first-pending`` proves
+dead. 4581a83 lets the planner emit a beat of three subPDUs in one step,
+from the trace of the workload's last bubble. a6a160a mends the trimmer's
+hand-off of lengths that return in its own cycle, from the failing respin
+run recorded in runs/signoff_checks.rst. 22e4fb6 keeps ``cut_fits`` as a
+net of its own, so that the padding rule's metal-only ECO has one net to
+move. The respin's changes are patches in eco/ and leave rtl/ as it is.
+8ce9d53 and a6a160a got a review of their own (doc/design_review.rst,
+Review of the RTL changes after the freeze).
