@@ -476,3 +476,83 @@ analysis, by reasoning only, is in the README's weaknesses; it stands as a
 listed weakness. The release run R1.0 (release.rst) gave both revisions
 SIGNOFF PASS at the release bars, with the electrical check passing on
 the respin of 7ea2483.
+
+M3: control survivor 94 and the run table_refill
+------------------------------------------------
+
+``signoff run signoff/ulpa.toml -j 4 --only mutants`` at 412f850 drew the
+mutants of W6 again, and described survivor 94 as::
+
+    note: survivor 94 (control): rtl/ulpa_context.sv:824: the value after 'table_req <= 1'b0;' inverted in 'end else if (table_req & table_fresh & ~table_wanted_q) begin', in the logic of u_context.table_req
+
+The mutated netlist of that run shows what the words mean. The inversion
+sits on the other input of the clear's multiplexer, the value that
+``table_req`` takes when the unwanted clear does not act, so the clear
+itself is untouched. With the mutant on, ``table_req`` flips in every
+cycle in which no go, clear or issue acts, and an issue sets it. After the
+block's first go, ``table_calm`` never sees two requests in a row, so
+``table_fresh`` never rises, the fetch never issues and ``table_busy``
+stays set. Publishes to that channel then no longer go straight into its
+table, and the trimmer reads the channel's lengths itself, which changes
+only when beats leave: the config run ends at 34,831 core cycles against
+34,590. A copy of the RTL with this change gave the same verdict and cycle
+count as the sign-off's mutant 94 in all 18 runs of both benches.
+
+The race in the README's weaknesses, where an extra fetch's row lands on
+another channel, belongs to a different change (``table_req`` kept set by
+the clear), which the draw does not hold. The race can be reached: in a
+scratch run with a copy holding ``table_req`` at the clear, a publish that
+landed two or one cycles before the clear (offsets 14 and 15 of a sweep
+from 8 to 22) made the extra fetch's row land on a third channel, and the
+next grant's MAC PDU differed from the model at byte 17. The other offsets
+made no extra fetch. The sign-off's mutant 94 passes that run, so it was
+not kept.
+
+``table_refill`` (764a3d7) aims at the stalled table instead. A grant takes
+one PDU of each of two channels in round one, which leaves the second
+channel's table short and starts the block's first table fetch. After a
+drain, eight grants move from the first channel to the second behind a
+head subPDU of 46 to 60 bytes, with the bubble check on. Behind a head
+subPDU of 86 bytes the wait for the second channel's lengths did not show.
+The same check on a working copy that ran it as an extra bench of its own,
+with the test code of 764a3d7::
+
+    PASS  mutants      2 of 2 items passed, 566 s
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 90 (control): rtl/ulpa_grant_cdc.sv:114: u_grant_cdc.flush_request stuck at 0 in 'flush_request & ~write_clear', in the logic of u_grant_cdc.flush_request
+
+mutants.csv gives ``94,control,caught,ulpa_tb.test=table_refill``, and the
+run of mutant 94 fails in every round, for example::
+
+    BENCH FAIL at cycle 1726: MAC PDU of 155 bytes with 4 subPDUs of 16 bytes or more and 0 bytes of padding took 12 ready cycles for 10 beats (ready without a beat after beat 2, 2) in round 0
+
+=====================================  ==================  ==================
+Item                                   412f850             working copy
+=====================================  ==================  ==================
+Main draw, both benches                28 of 30            28 of 30
+Control draw, both benches             18 of 20            19 of 20
+Control survivors                      90, 94              90
+table_refill on the RTL, sign-off      no such run         pass, 3,106 cycles
+table_refill on mutant 94, sign-off    no such run         8 of 8 MAC PDUs
+                                                           with a bubble
+=====================================  ==================  ==================
+
+The run passes on the RTL in the project's simulator too (``make directed
+DIRECTED_TESTS=table_refill``), and on the respin tree of both patches in
+both simulators. In the sign-off's build it simulates 3.1 us in 0.13 s of
+wall time. Its bench of its own adds one build to each check that runs
+the extra benches, 28 s alone (9.4 s in Verilator, the rest in the C++
+compile with four jobs). To count at the release bars, the run now follows
+the design's config run (``+test=config +then=table_refill``) instead of
+standing in a bench of its own, so every configuration runs it.
+
+While the run was aimed, a sweep of the first channel's head found a
+bubble in the RTL itself: with a first subPDU of 46 bytes and two of 20 to
+28 bytes on the second channel, a grant that comes back to the second
+channel in round two leaves one ready cycle without a beat, in the base
+and in the respin tree and in both simulators. In a trace the second
+channel's round-two decision came four cycles after its round-one
+decision, one cycle after its commit. ``round_two_return`` (764a3d7) shows
+it in five grants and fails on the RTL. It is one of the listed misses of
+``make directed-misses`` (signoff/pending), outside the directed runs and
+the sign-off bench.
