@@ -9,14 +9,20 @@ scripts also stand in signoff/pending under the script's name.
 Open items
 ----------
 
-* Three throughput faults of the run-ahead lengths, found by the review of
-  the RTL changes after the freeze (doc/design_review.rst, R16 to R18). In
-  some traffic a MAC PDU of subPDUs of 16 bytes or more gets one or two
-  empty ready cycles, which the interface specification does not allow.
-  The MAC PDU bytes stay right. Each fault is a directed run that fails on
-  the released RTL (``make directed-misses``); the workload still measures
-  16.0 bytes a cycle, because its traffic does not reach them. The fixes
-  are functional changes and wait for an all-layer revision.
+* Four throughput faults. In some traffic a MAC PDU of subPDUs of 16
+  bytes or more gets one or two empty ready cycles, which the interface
+  specification (section Throughput and latency) does not allow. The MAC
+  PDU bytes stay right. Three come from the review of the RTL changes
+  after the freeze (doc/design_review.rst, R16 to R18). The fourth,
+  ``round_two_return``, was found while a run was aimed at a mutant: a
+  grant that takes one PDU of each of two channels in round one and comes
+  back to the second in round two, behind a first subPDU of 46 bytes,
+  leaves one ready cycle without a beat, because the second channel's
+  round-two decision comes four cycles after its round-one decision
+  (runs/signoff_checks.rst, M3). Each fault is a directed run that fails
+  on the released RTL (``make directed-misses``). The workload still measures 16.0 bytes a cycle,
+  because its traffic does not reach them. The fixes are functional
+  changes and wait for an all-layer revision.
 * The block's fanout limit of 48 sinks on signal nets is missed by 33 nets
   of 49 to 63 sinks in all three revisions (doc/plan.rst, Fanout). Each is
   driven by an x3 cell or stronger and keeps its slew at 119.9 ps or less.
@@ -47,9 +53,15 @@ request), 94 and 95.
 * 16 and 90 are proved equal at their units' ports by miter proofs
   (``make prove-mutants``) under assumptions on their neighbours
   (tests/formal/mutants.rst, Assumptions).
-* 0 is undecided by its miter.
-* 94 inverts the clear of ``u_context.table_req`` after a fresh table that
-  is not wanted (runs/signoff_checks.rst, survivor 94).
+* 0 is undecided by its miter, and no run catches it.
+* 94 inverts the value that ``u_context.table_req`` takes when the clear of
+  an unwanted fresh table does not act, so the channel's table fetch never
+  issues after the first and its publishes stop reaching its table. The
+  run ``table_refill`` catches it through the bubbles that follow, and now
+  runs inside the design's ``config`` run (``+then=table_refill``), so the
+  release bars count it (runs/signoff_checks.rst, M3). The race that the
+  records of 1.0 described, an extra fetch whose row lands on another
+  channel, belongs to another change that the draw does not hold.
 
 Equivalence
 ~~~~~~~~~~~
