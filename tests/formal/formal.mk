@@ -35,3 +35,4 @@ prove-first-pending-fault:
 
 # Surviving mutants
 include tests/formal/mutants.mk
+include tests/formal/assumptions.mk
