@@ -23,9 +23,11 @@ Pin                Functional                      Shift (test)
 =================  ==============================  =============================
 
 Each reset is synchronized inside the block by its clock, so a domain
-enters reset only while its clock runs. Hold a reset low for at least four
-cycles of the slower clock (about 5.4 ns), with both clocks running,
-because either reset also empties the grant FIFO on the other side.
+enters reset only while its clock runs. Hold a reset low for at least 16
+cycles of its own clock (16 ns for ``rst_core_n``, 21.7 ns for
+``rst_grant_n``), with both clocks running, because either reset also
+empties the grant FIFO on the other side through a handshake across the
+two domains (interface specification, section Resets).
 
 At power-up, assert both resets, start both clocks, and release the resets
 in any order. A domain leaves reset two of its clock edges after its pin

@@ -50,9 +50,17 @@ request), 94 and 95.
 * 95 (the planner's three-subPDU beat turned off) is caught by
   ``short_between``, which now runs inside the design's ``short`` run
   (``+then=short_between``), so the release bars count it.
-* 16 and 90 are proved equal at their units' ports by miter proofs
-  (``make prove-mutants``) under assumptions on their neighbours
-  (tests/formal/mutants.rst, Assumptions).
+* 90 is proved equal at the grant FIFO's ports by a miter proof (``make
+  prove-mutant-90``) under assumptions on its neighbours and pins. Of
+  those, the reset synchronizers' own behaviour is proved (``make
+  prove-assumptions``). Part of the power-up condition, the first two
+  edges of each clock, and the clock ratio rest on the integration and are
+  not proved (tests/formal/mutants.rst, Assumptions).
+* 16 was proved by its miter on the trimmer of 4581a83, whose assumptions
+  on the context and the descriptor RAM are now proved too (``make
+  prove-assumptions``). On the released trimmer (after a6a160a and
+  22e4fb6) the same miter ran out of its 25 minutes in the induction, so
+  16 is undecided on the released RTL.
 * 0 is undecided by its miter, and no run catches it.
 * 94 inverts the value that ``u_context.table_req`` takes when the clear of
   an unwanted fresh table does not act, so the channel's table fetch never
