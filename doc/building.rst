@@ -84,6 +84,10 @@ Target                          What it does
 ``make prove-first-pending``    the proof that a grant starts only in a cycle
                                 that pushes a command (outside CI, seconds)
 ``make prove-mutants``          miter proofs of the surviving mutants (outside CI)
+``make prove-assumptions``      proofs of the miters' assumptions on neighbour
+                                units (outside CI, seconds)
+``make directed-misses``        the directed runs that fail on the released RTL,
+                                listed in signoff/pending
 ``make signoff``                the three revisions to GDS, the own checks on each
                                 and the whole sign-off run of the three
                                 configurations
