@@ -180,9 +180,12 @@ the fabric, the cipher engine and the PHY see no change. Ports, pins,
 outline, supply straps, placement and clock tree are those of the base,
 and so are the port budgets and the clock latencies within 1 ps, so a chip
 built around the base takes the respin's GDS and timing models in their
-place. The padding rule still awaits an interoperability approval:
-``make respin RESPIN_WITH=underrun_flag`` builds a respin with the flag
-alone, which the sign-off configuration of the respin does not judge.
+place. The padding rule still awaits an interoperability approval. If it
+does not come before the stepping's tape-out, the stepping takes the
+flag-alone revision (``make respin RESPIN_WITH=underrun_flag``), which is
+signed off by a configuration of its own, ``signoff/ulpa_respin_flag.toml``.
+It differs from the base only in status beat 1 and cuts segments as the
+base does, down to 1 data byte.
 
 Hand-off views
 --------------

@@ -39,33 +39,52 @@ centre of the nearest free group.
 The picture is the base layout R15 with the cells that the delivered
 respin uses, both changes of the next stepping stacked, as the release run
 R1.0 (commit fef39d7, runs/release.rst) built them, drawn by ``make
-respin-spare-map SPARE_MAP_PICTURE=doc/images/spares.png``; the picture
-drawn on R1.0's build is byte for byte the one committed. Grey is the cell density, the
+respin-spare-map SPARE_MAP_PICTURE=doc/images/spares.png``. The pictures
+drawn on the builds of R1.0 and of the release run R1.1 (commit 6e7365f,
+runs/release_1_1.rst) are byte for byte the one committed. Grey is the cell density, the
 boxes are the macros and thin lines bound the regions. Blue squares are
 free groups and red rings the used ones. Orange lines are the routed wires
 of the 60 nets that the two ECO steps changed. The black cross is the
 centre of the trimmer's loop registers.
+
+The flag-alone revision, the stepping that carries the underrun flag
+without the padding rule, is the first ECO step of the delivered respin,
+so it uses the flag's 11 cells and leaves both trimmer-loop groups free.
+Its map (``make respin-spare-map RESPIN_WITH=underrun_flag``, drawn on the
+build of R1.1) is this picture:
+
+.. image:: images/spares_flag.png
+   :width: 800
+   :alt: Spare groups of the base layout with the five groups and the wires that the flag-alone revision used
+
+The routed delivered respin, drawn by ``make respin-picture`` as the base
+is drawn, looks like the base, since only 60 nets differ:
+
+.. image:: images/ulpa_respin_final.png
+   :width: 800
+   :alt: Routed respin: the layout of the base, with the changed nets among the wires
 
 Groups by region
 ----------------
 
 The trimmer loop row gives the farthest of the 18 loop registers instead
 of a cell of an area. The macro halo is the 2 um halo band above the
-macro block, which no region holds. Both columns come from ``make
-spare-map`` on the base DEF of R15, the second with the respin's DEF
-(``make respin-spare-map``), each on the build of the release run R1.0.
+macro block, which no region holds. The columns come from ``make
+spare-map`` on the base DEF of R15 and from ``make respin-spare-map`` with
+each respin's DEF, on the builds of the release runs R1.0 and R1.1, which
+gave the same tables.
 
-============  ======  =====  =========  ===========  ===============  ===============
-Region        Groups  Kinds  Used,      Used,        Farthest cell,   Farthest cell,
-                             base R15   respin       base (um)        respin (um)
-============  ======  =====  =========  ===========  ===============  ===============
-channels      26      11     0          0            22.5             22.5
-west strip    42      11     0          0            10.8             10.8
-north band    175     11     0          11 in 5      10.1             15.4
-trimmer loop  2       11     0          18 in 2      4.8              7.7
-macro halo    0       none   none       none         11.3             11.3
-whole core    245     11     0          29 in 7      22.5             22.5
-============  ======  =====  =========  ===========  ===============  ===============
+============  ======  =====  =======  ==========  ==========  ==========  ==========  ==========
+Region        Groups  Kinds  Used,    Used,       Used,       Farthest,   Farthest,   Farthest,
+                             base     flag        both        base (um)   flag (um)   both (um)
+============  ======  =====  =======  ==========  ==========  ==========  ==========  ==========
+channels      26      11     0        0           0           22.5        22.5        22.5
+west strip    42      11     0        0           0           10.8        10.8        10.8
+north band    175     11     0        11 in 5     11 in 5     10.1        15.4        15.4
+trimmer loop  2       11     0        0           18 in 2     4.8         4.8         7.7
+macro halo    0       none   none     none        none        11.3        11.3        11.3
+whole core    245     11     0        11 in 5     29 in 7     22.5        22.5        22.5
+============  ======  =====  =======  ==========  ==========  ==========  ==========  ==========
 
 The respin uses 29 cells of 7 groups, and 238 groups stay free:
 
