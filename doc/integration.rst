@@ -191,26 +191,30 @@ Hand-off views
 --------------
 
 The chip takes the block as a hard macro. ``make views`` writes the views
-of both revisions into ``build/ulpa/views/base/`` and
-``build/ulpa/views/respin/``, and only reads the layout folders: the base
-from ``build/ulpa/layout``, the metal-only respin from the folder of its
-last ECO step (``build/ulpa/respin/eco_underrun_flag+padding_rule``). One
-revision alone is built by::
+of the three revisions into ``build/ulpa/views/base/``,
+``build/ulpa/views/respin_flag/`` (the underrun flag alone) and
+``build/ulpa/views/respin/`` (the delivered respin, both changes), and
+only reads the layout folders: the base from ``build/ulpa/layout``, each
+respin from the folder of its last ECO step
+(``build/ulpa/respin/eco_underrun_flag`` and
+``build/ulpa/respin/eco_underrun_flag+padding_rule``). Take the set of the
+revision that is taped out. One revision alone is built by::
 
     make views-revision VIEWS_LAYOUT=<layout folder> VIEWS_NAME=<name>
 
 The views are written in router sessions of four threads at most, with a
-session of its own for each timing model and each standalone SDC. For both
-revisions the target took 3 minutes in the release run R1.0, beside its
-own checks, and ``make
-views-fault`` shows that each check below fails on a broken view.
+session of its own for each timing model and each standalone SDC. For the
+three revisions the target took 5 minutes on the build of the release run
+R1.1, beside its sign-off run, and ``make views-fault`` shows that each
+check below fails on a broken view.
 
-The figures in this section come from ``make views`` in the release run
-R1.0 (runs/release.rst), on the clean clone of commit fef39d7 that rebuilt
-the base layout R15 and the delivered respin, unless a paragraph names
-R13, an earlier base layout. The two revisions have the same outline,
-pins, supply straps, cells and clock tree, so their abstracts hold the same
-shapes, and their models differ only where the changed nets run.
+The figures in this section come from ``make views`` on the build of the
+release run R1.1 (runs/release_1_1.rst), the clean clone of commit 6e7365f
+that rebuilt the base layout R15 and both respins, unless a paragraph
+names R1.0 or R13, earlier runs. The three revisions have the same
+outline, pins, supply straps, cells and clock tree, so their abstracts
+hold the same shapes, and their models differ only where the changed nets
+run.
 
 =============================  ==============================================
 File                           Content
@@ -240,7 +244,7 @@ The abstract blocks every layer from M1 to M7 over the whole outline, so
 the chip routes over the block on M8 and M9 only and joins the supply
 straps on M7 from above. The signal pins are the layout's own shapes on M4
 (west edge) and M5 (north edge). The check compares the abstract with the
-netlist's ports. On both revisions it found the 360.4 x 181.2 um outline,
+netlist's ports. On all three revisions it found the 360.4 x 181.2 um outline,
 all 499 signal pins and 34 straps each of VDD and VSS on M7.
 
 Note that the pins lie inside the obstruction of their own layer. The
@@ -273,8 +277,9 @@ Figure (ps)                             SS            FF
 ======================================  ============  ============
 
 The check holds every clock-to-output arc of the FF model under its SS
-twin. On both revisions the ratio ran from 0.546 to 0.617 over the 154
-arcs, with a median of 0.598, and the figures above are the same for both.
+twin. On all three revisions the ratio ran from 0.546 to 0.617 over the
+154 arcs, with a median of 0.598, and the figures above are the same for
+all three.
 On R13 ``clk_core`` to ``pdu_valid`` was also timed flat on the routed
 block without the derates, and it agreed with both tables of the models within
 0.3 ps at both corners; that was not repeated on R15.
@@ -316,17 +321,25 @@ FF      158.2 early, 183.0 late   48.6 early, 57.2 late
 As an example, the SDU inputs have 400 ps outside the block. At SS the
 standalone file of the base sets their late input delay to 673.8 ps, so the
 data must reach the pins 673.8 ps after the clock edge reaches
-``clk_core``. The respin's files name other reference registers, whose
+``clk_core``. The respins' files name other reference registers, whose
 arrivals lie within 1 ps of these.
 
 Each standalone file is read again in a router session that never loads
 the sign-off's files, and its slack at every port is held against that of the
-project's SDC. On both revisions, every input and the two ready outputs
-agreed within 0.01 ps in both modes and at all three corners (660 of the
-932 port slacks in the functional mode). The registered outputs of the
-base read up to 22.6 ps worse at SS, 13.1 ps at TT and 16.8 ps at FF, and
-those of the respin up to 22.2 ps at SS, 17.0 ps at TT and 10.9 ps at FF,
-because the timer gives a path a common-path credit against the reference
+project's SDC. On all three revisions, every input and the two ready
+outputs agreed within 0.01 ps in both modes and at all three corners (660
+of the 932 port slacks in the functional mode). The registered outputs
+read worse in the functional mode by up to these figures:
+
+==============  ========  ========  ========
+Revision        SS (ps)   TT (ps)   FF (ps)
+==============  ========  ========  ========
+Base            22.6      13.1      16.8
+Flag alone      13.9      16.6      8.6
+Both changes    22.2      10.4      8.6
+==============  ========  ========  ========
+
+They read worse because the timer gives a path a common-path credit against the reference
 register, which a number cannot carry. The standalone files are therefore
 a little pessimistic on the outputs and never optimistic, and the worst
 port slacks were equal.
@@ -348,7 +361,7 @@ resistance of M8 and M9 in the platform does not touch it.
 Netlists
 ~~~~~~~~
 
-``ulpa.v`` has the 137,587 instances of R15 and of its respin, its 20
+``ulpa.v`` has the 137,587 instances of R15 and of each respin, its 20
 SRAMs and the 245 spare groups included,
 and no fill, decap or tap cell. It serves simulation, equivalence and
 flat timing. ``ulpa_pg.v`` keeps all cells with their VDD and VSS
