@@ -1231,16 +1231,18 @@ module ulpa_tb;
       end
     endtask
 
-    // Every configured channel drained and disabled, so that a second
-    // scenario can start on fresh channels in the same run
+    // Every channel drained, then a core reset, so that a second scenario
+    // starts from the state of a fresh run. Without the reset, state that
+    // the first scenario left in the block (which channel the run-ahead
+    // table engine last served, for one) would steer the second.
     task retire_channels();
       push_grant(20000);
       wait_idle("retire drain");
-      for (int c = 0; c < num_channels; c++)
-        if (plans[c].ring_units > 0)
-          send_config(c, plan_settings(plans[c], 0));
-      wait_sdu_queue();
-      checkpoint("channels retired");
+      checkpoint("channels drained");
+      core_reset_pulse(16);
+      tick(4);
+      foreach (plans[c])
+        plans[c] = '{default: 0};
     endtask
 
     task finish_run();
