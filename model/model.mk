@@ -3,10 +3,13 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= build/model
 MODEL_NAMES := ulpa_order ulpa_pipeline
-MODEL_PLANTS_ulpa_order := 1 2 3 4 5 6
-MODEL_PLANTS_ulpa_pipeline := 1 2 3 4
+MODEL_PLANTS_ulpa_order := 1 2 3 4 5 6 7 8
+MODEL_PLANTS_ulpa_pipeline := 1 2 3 4 5 6 7 8 9
 
+# The verifier's thread count is fixed when it is generated
 RUMUR ?= rumur
+MODEL_THREADS ?= 4
+RUMUR_FLAGS ?= --threads $(MODEL_THREADS)
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -std=gnu11 -O2 -mcx16
 MODEL_LIBS ?= -lpthread
@@ -19,7 +22,7 @@ $(MODEL_BUILD):
 	mkdir -p $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | $(MODEL_BUILD)
-	$(RUMUR) --output $@ $<
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 .PRECIOUS: $(MODEL_BUILD)/%.c
 
@@ -46,7 +49,7 @@ model-planted: | $(MODEL_BUILD)
 	    base=$(MODEL_BUILD)/$${name}_plant$$plant; \
 	    test "$$(grep -c '^  PLANT: 0;' $(MODEL_DIR)/$$name.m)" = 1 || exit 1; \
 	    sed "s/^  PLANT: 0;/  PLANT: $$plant;/" $(MODEL_DIR)/$$name.m > $$base.m || exit 1; \
-	    $(RUMUR) --output $$base.c $$base.m || exit 1; \
+	    $(RUMUR) $(RUMUR_FLAGS) --output $$base.c $$base.m || exit 1; \
 	    $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.bin $$base.c $(MODEL_LIBS) || exit 1; \
 	    if $$base.bin > $$base.log 2>&1; then \
 	      echo "$$name plant $$plant: NOT CAUGHT"; exit 1; \
