@@ -1,9 +1,12 @@
 -- Message-level model of one channel's PDU order across grants
 
 const
-  LINES: 4;
-  DESCS: 4;
+  LINES: 3;
+  DESCS: 2;
   SLOTS: 2;
+  ROW: SLOTS;
+  WINDOW: 2*ROW;
+  AHEAD: SLOTS + 1;
   LINE_BYTES: 2;
   MAX_LEN: 3;
   TOTAL_MOD: 2*LINES;
@@ -16,19 +19,26 @@ const
   RETURN_DEPTH: 2;
   CMD_DEPTH: 2;
 
+  -- Pointers count descriptors modulo POINTERS, which is larger than the
+  -- published PDUs from the committed head can reach.
+  POINTERS: 4*DESCS;
+  STAGED: 2*DESCS;
+
   -- Planted faults for showing that the checks work. 0 is the design.
   --   1 judges fetch validity when the data returns
   --   2 releases a PDU's lines when the assembler starts reading it
   --   3 enters a channel whose commit is still pending
   --   4 releases a cut PDU's lines with its first segment
-  --   5 refills the table of the channel being visited
+  --   5 forgets commits made while a table fetch is in flight
   --   6 lets the trimmer wait for the table instead of fetching
+  --   7 hands lengths back without the step of the take that left
+  --   8 gives a publish to the trimmer while its own fetch is in flight
   PLANT: 0;
 
 type
   LineIndex: 0..LINES-1;
-  Pointer: 0..2*DESCS-1;
-  Count: 0..DESCS;
+  Pointer: 0..POINTERS-1;
+  Count: 0..STAGED;
   Length: 1..MAX_LEN;
   Offset: 0..MAX_LEN-1;
   Sn: Pointer;
@@ -38,7 +48,7 @@ type
 
   -- An sn of -1 marks a word that no PDU has written.
   Word: record
-    sn: -1..2*DESCS-1;
+    sn: -1..POINTERS-1;
     len: Length;
   end;
 
@@ -48,12 +58,14 @@ type
     sn: Sn;
   end;
 
+  -- A read of part of a row: positions first to bound - 1 from head
   FetchKind: enum { TableFetch, TrimFetch };
   RowReturn: record
     kind: FetchKind;
-    index: Pointer;
-    limit: Pointer;
-    words: array [0..SLOTS-1] of Word;
+    head: Pointer;
+    first: 0..STAGED;
+    bound: 0..STAGED;
+    words: array [0..ROW-1] of Word;
   end;
 
   Command: record
@@ -70,6 +82,9 @@ type
     lines: 0..LINES;
     so: Offset;
     bj: Bucket;
+    moved: boolean;
+    ahead_count: 0..AHEAD;
+    ahead: array [0..AHEAD-1] of Word;
   end;
 
   TrimState: enum { TrimIdle, TrimChoose, TrimVisit };
@@ -106,6 +121,7 @@ var
   ra: array [0..SLOTS-1] of Word;
   ra_count: 0..SLOTS;
   table_fetch: boolean;
+  table_committed: 0..SLOTS;
   released_lines: Total;
   released_descs: Pointer;
 
@@ -119,10 +135,8 @@ var
   taken_lines: 0..LINES;
   visit_so: Offset;
   visit_bj: Bucket;
-  boundary: 0..SLOTS;
-  queue: array [0..SLOTS-1] of Word;
-  queue_index: Pointer;
-  queue_count: 0..SLOTS;
+  known: 0..STAGED;
+  window: array [0..WINDOW-1] of Word;
   trim_fetch: FetchState;
   commit_valid: boolean;
   commit: Commit;
@@ -144,12 +158,12 @@ end;
 
 function next_pointer(p: Pointer; n: Count): Pointer;
 begin
-  return (p + n) % (2*DESCS);
+  return (p + n) % POINTERS;
 end;
 
-function distance(a: Pointer; b: Pointer): 0..2*DESCS-1;
+function distance(a: Pointer; b: Pointer): 0..POINTERS-1;
 begin
-  return (b - a + 2*DESCS) % (2*DESCS);
+  return (b - a + POINTERS) % POINTERS;
 end;
 
 function line_add(l: LineIndex; n: 0..LINES): LineIndex;
@@ -210,27 +224,41 @@ begin
   undefine grants[grant_count];
 end;
 
--- The RAM samples the row when it accepts the read, and the validity limit
--- is latched in that cycle too.
-procedure fetch(kind: FetchKind; index: Pointer);
+-- A read covers the positions from first to the end of their row, as far
+-- as the PDUs published when the RAM accepts it. The RAM samples the words
+-- then too.
+procedure fetch(kind: FetchKind; from: Pointer; first: Count);
 var x: RowReturn;
-    base: Pointer;
+    index: Pointer;
 begin
   assert return_count < RETURN_DEPTH "descriptor read while the return path is full";
-  base := index - index % SLOTS;
+  index := next_pointer(from, first);
   x.kind := kind;
-  x.index := index;
-  x.limit := published;
-  for s := 0 to SLOTS-1 do
-    x.words[s] := descs[(base + s) % DESCS];
+  x.head := from;
+  x.first := first;
+  x.bound := first + ROW - index % ROW;
+  if kind = TableFetch & x.bound > SLOTS then
+    x.bound := SLOTS;
+  end;
+  if PLANT != 1 & x.bound > distance(from, published) then
+    x.bound := distance(from, published);
+  end;
+  for j := 0 to ROW-1 do
+    if first + j < x.bound then
+      x.words[j] := descs[(index + j) % DESCS];
+    end;
   end;
   returns[return_count] := x;
   return_count := return_count + 1;
 end;
 
-function fill_allowed(): boolean;
+-- With the validity fault the range is cut at the PDUs published by the
+-- time the data returns.
+procedure judge_at_return(var x: RowReturn);
 begin
-  return !commit_valid & (trim != TrimVisit | PLANT = 5);
+  if PLANT = 1 & x.bound > distance(x.head, published) then
+    x.bound := distance(x.head, published);
+  end;
 end;
 
 procedure release(first: LineIndex; len: Length; sn: Sn);
@@ -253,7 +281,7 @@ end;
 
 function back(p: Pointer; d: Pointer): Pointer;
 begin
-  return (p - d + 2*DESCS) % (2*DESCS);
+  return (p - d + POINTERS) % POINTERS;
 end;
 
 procedure shift_word(var w: Word; d: Pointer);
@@ -303,10 +331,11 @@ begin
   end;
   for i := 0 to RETURN_DEPTH-1 do
     if i < return_count then
-      returns[i].index := back(returns[i].index, d);
-      returns[i].limit := back(returns[i].limit, d);
-      for j := 0 to SLOTS-1 do
-        shift_word(returns[i].words[j], d);
+      returns[i].head := back(returns[i].head, d);
+      for j := 0 to ROW-1 do
+        if !isundefined(returns[i].words[j].sn) then
+          shift_word(returns[i].words[j], d);
+        end;
       end;
     end;
   end;
@@ -314,12 +343,20 @@ begin
     if !isundefined(ra[i].sn) then
       shift_word(ra[i], d);
     end;
-    if i < queue_count then
-      shift_word(queue[i], d);
+  end;
+  if trim = TrimVisit then
+    for j := 0 to WINDOW-1 do
+      if taken + j < known then
+        shift_word(window[j], d);
+      end;
     end;
   end;
-  if queue_count > 0 then
-    queue_index := back(queue_index, d);
+  if commit_valid then
+    for j := 0 to AHEAD-1 do
+      if !isundefined(commit.ahead[j].sn) then
+        shift_word(commit.ahead[j], d);
+      end;
+    end;
   end;
   for i := 0 to CMD_DEPTH-1 do
     if i < command_count then
@@ -356,12 +393,12 @@ startstate
   bj := 0;
   ra_count := 0;
   table_fetch := false;
+  undefine table_committed;
   released_lines := 0;
   released_descs := 0;
 
   grant_count := 0;
   trim := TrimIdle;
-  queue_count := 0;
   trim_fetch := FetchNone;
   commit_valid := false;
 
@@ -418,6 +455,10 @@ begin
   write_left := write_left - 1;
 end;
 
+-- The descriptor write and the pub pulse are one step. A read that goes
+-- ahead of the write in the pulse's cycle is the read of an earlier step,
+-- and the held write lands before any later read, so nothing can see the
+-- write pending.
 rule "ingress publishes"
   writing & write_left = 0
 ==>
@@ -426,9 +467,16 @@ begin
   w.sn := write_sn;
   w.len := write_len;
   descs[published % DESCS] := w;
-  if fill_allowed() & ra_count < SLOTS & distance(head, published) = ra_count & !table_fetch then
+  if ra_count < SLOTS & distance(head, published) = ra_count & !table_fetch then
     ra[published % SLOTS] := w;
     ra_count := ra_count + 1;
+  end;
+  -- the length goes straight to the trimmer when its window holds every
+  -- staged length and no fetch of its own is under way
+  if trim = TrimVisit & (distance(head, published) = known | PLANT = 8)
+     & trim_fetch != FetchLive & known - taken < WINDOW then
+    window[known - taken] := w;
+    known := known + 1;
   end;
   published := next_pointer(published, 1);
   writing := false;
@@ -440,63 +488,109 @@ end;
 
 -- context and status
 
+-- The context prepares a table fetch from the channel's state, and a
+-- commit before the read is accepted makes it start again, so the read
+-- takes head and count as they are at that step. The fetch neither waits
+-- for the trimmer to leave nor for a commit.
 rule "context reads table row"
-  !table_fetch & fill_allowed() & ra_count < SLOTS
+  !table_fetch & ra_count < SLOTS
   & distance(head, published) > ra_count & return_count < RETURN_DEPTH
 ==>
 begin
-  fetch(TableFetch, next_pointer(head, ra_count));
+  fetch(TableFetch, head, ra_count);
   table_fetch := true;
+  table_committed := 0;
 end;
 
+-- Commits made while the row was in flight are counted, and only the
+-- positions still staged are written.
 rule "table row returns"
   return_count > 0 & returns[0].kind = TableFetch
 ==>
 var x: RowReturn;
-    limit: Pointer;
-    index: Pointer;
 begin
   x := returns[0];
   return_pop();
+  judge_at_return(x);
   assert table_fetch "table row returned with no read outstanding";
   table_fetch := false;
-  limit := x.limit;
-  if PLANT = 1 then
-    limit := published;
-  end;
-  if x.index = next_pointer(head, ra_count) then
-    for j := 0 to SLOTS-1 do
-      index := next_pointer(x.index - x.index % SLOTS, j);
-      if j >= x.index % SLOTS & index = next_pointer(head, ra_count)
-         & ra_count < SLOTS & distance(head, index) < distance(head, limit) then
-        ra[j] := x.words[j];
-        ra_count := ra_count + 1;
-      end;
-    end;
-  end;
-end;
-
-rule "status applies commit"
-  commit_valid
-==>
-begin
-  head := next_pointer(head, commit.taken);
-  head_line := line_add(head_line, commit.lines);
-  so := commit.so;
-  bj := commit.bj;
-  if commit.taken >= ra_count then
-    ra_count := 0;
+  if x.bound > table_committed then
+    ra_count := x.bound - table_committed;
   else
-    ra_count := ra_count - commit.taken;
+    ra_count := 0;
+  end;
+  for p := 0 to SLOTS-1 do
+    if p >= x.first & p >= table_committed & p < x.bound then
+      ra[next_pointer(x.head, p) % SLOTS] := x.words[p - x.first];
+    end;
   end;
   for j := 0 to SLOTS-1 do
     if j >= ra_count then
       undefine ra[next_pointer(head, j) % SLOTS];
     end;
   end;
+  undefine table_committed;
+end;
+
+-- The table takes the trimmer's lengths from the new head on when they
+-- reach further than what it keeps.
+procedure apply_commit();
+var count: 0..SLOTS;
+    k: 0..AHEAD;
+begin
+  head := next_pointer(head, commit.taken);
+  head_line := line_add(head_line, commit.lines);
+  so := commit.so;
+  bj := commit.bj;
+  if commit.taken >= ra_count then
+    count := 0;
+  else
+    count := ra_count - commit.taken;
+  end;
+  k := commit.ahead_count;
+  if commit.moved & k > 0 & PLANT != 7 then
+    k := k - 1;
+  end;
+  if k > SLOTS then
+    k := SLOTS;
+  end;
+  if k > count then
+    ra_count := k;
+    for j := 0 to SLOTS-1 do
+      if j < k then
+        if commit.moved & PLANT != 7 then
+          ra[next_pointer(head, j) % SLOTS] := commit.ahead[j + 1];
+        else
+          ra[next_pointer(head, j) % SLOTS] := commit.ahead[j];
+        end;
+      end;
+    end;
+  else
+    ra_count := count;
+  end;
+  for j := 0 to SLOTS-1 do
+    if j >= ra_count then
+      undefine ra[next_pointer(head, j) % SLOTS];
+    end;
+  end;
+  if table_fetch & PLANT != 5 then
+    if table_committed + commit.taken > SLOTS then
+      table_committed := SLOTS;
+    else
+      table_committed := table_committed + commit.taken;
+    end;
+  end;
   commit_valid := false;
   undefine commit;
 end;
+
+rule "status applies commit"
+  commit_valid
+==>
+begin
+  apply_commit();
+end;
+
 
 -- grants and trimmer
 
@@ -510,25 +604,43 @@ ruleset bytes: MIN_GRANT..MAX_GRANT do
   end;
 end;
 
-procedure leave();
+-- The hand-off carries up to SLOTS + 1 lengths of the window from the
+-- visit's head PDU on, where moved says that a take of the same step moved
+-- the head one on. A fetch still in flight is marked stale.
+procedure leave(moved: boolean);
+var count: 0..STAGED;
 begin
   assert !commit_valid "second commit before the first was applied";
+  undefine commit;
   commit.taken := taken;
   commit.lines := taken_lines;
   commit.so := visit_so;
   commit.bj := visit_bj;
+  commit.moved := moved;
+  count := known - taken;
+  if moved then
+    count := count + 1;
+  end;
+  if count > AHEAD then
+    count := AHEAD;
+  end;
+  commit.ahead_count := count;
+  -- the context passes over the length of a PDU that the step took
+  for j := 0 to AHEAD-1 do
+    if j < commit.ahead_count & (j > 0 | !moved | PLANT = 7) then
+      commit.ahead[j] := window[j];
+    end;
+  end;
   commit_valid := true;
   if trim_fetch = FetchLive then
     trim_fetch := FetchStale;
   end;
-  queue_count := 0;
-  undefine queue;
-  undefine queue_index;
+  undefine window;
+  undefine known;
   undefine taken;
   undefine taken_lines;
   undefine visit_so;
   undefine visit_bj;
-  undefine boundary;
 end;
 
 procedure end_grant();
@@ -551,9 +663,13 @@ begin
   command_count := command_count + 1;
 end;
 
-function in_queue(index: Pointer): boolean;
+-- The window holds the positions taken to known - 1; a take moves it on
+procedure window_step();
 begin
-  return queue_count > 0 & distance(queue_index, index) < queue_count;
+  for j := 0 to WINDOW-2 do
+    window[j] := window[j+1];
+  end;
+  undefine window[WINDOW-1];
 end;
 
 rule "trimmer starts grant"
@@ -581,7 +697,13 @@ begin
     taken_lines := 0;
     visit_so := so;
     visit_bj := bj;
-    boundary := ra_count;
+    known := ra_count;
+    undefine window;
+    for j := 0 to SLOTS-1 do
+      if j < ra_count then
+        window[j] := ra[next_pointer(head, j) % SLOTS];
+      end;
+    end;
   elsif round = 1 then
     round := 2;
   else
@@ -592,29 +714,23 @@ end;
 rule "trimmer decides"
   trim = TrimVisit & command_count < CMD_DEPTH
   & (distance(head, published) = taken
-     | taken < boundary
-     | in_queue(next_pointer(head, taken))
-     | (trim_fetch = FetchNone & return_count < RETURN_DEPTH & PLANT != 6))
+     | taken < known
+     | (trim_fetch = FetchNone & return_count < RETURN_DEPTH & PLANT != 6
+        & known - taken + ROW - next_pointer(head, known) % ROW <= WINDOW))
 ==>
-var index: Pointer;
-    w: Word;
+var w: Word;
     rest: Length;
     h: 1..2;
     bytes: Length;
 begin
-  index := next_pointer(head, taken);
   if distance(head, published) = taken then
-    leave();
+    leave(false);
     trim := TrimChoose;
-  elsif taken >= boundary & !in_queue(index) then
-    fetch(TrimFetch, index);
+  elsif taken >= known then
+    fetch(TrimFetch, head, known);
     trim_fetch := FetchLive;
   else
-    if taken < boundary then
-      w := ra[index % SLOTS];
-    else
-      w := queue[distance(queue_index, index)];
-    end;
+    w := window[0];
     assert w.sn = next_pointer(head, taken) "trimmer reads a wrong or unpublished descriptor";
     rest := w.len - visit_so;
     if visit_so = 0 then
@@ -630,21 +746,23 @@ begin
       taken_lines := taken_lines + lines_of(w.len);
       visit_so := 0;
       if remaining = 0 then
-        leave();
+        leave(true);
         end_grant();
       elsif round = 1 & visit_bj <= 0 then
-        leave();
+        leave(true);
         trim := TrimChoose;
+      else
+        window_step();
       end;
     elsif remaining >= h + 1 then
       bytes := remaining - h;
       send(w, visit_so, bytes, PLANT = 4);
       visit_so := visit_so + bytes;
       visit_bj := bucket_sub(visit_bj, remaining);
-      leave();
+      leave(false);
       end_grant();
     else
-      leave();
+      leave(false);
       end_grant();
     end;
   end;
@@ -654,8 +772,6 @@ rule "trimmer row returns"
   return_count > 0 & returns[0].kind = TrimFetch
 ==>
 var x: RowReturn;
-    index: Pointer;
-    n: 0..SLOTS;
 begin
   x := returns[0];
   return_pop();
@@ -664,17 +780,15 @@ begin
     trim_fetch := FetchNone;
   else
     trim_fetch := FetchNone;
-    n := 0;
-    for j := 0 to SLOTS-1 do
-      index := next_pointer(x.index - x.index % SLOTS, j);
-      if j >= x.index % SLOTS & distance(head, index) < distance(head, x.limit) then
-        queue[n] := x.words[j];
-        n := n + 1;
+    judge_at_return(x);
+    for p := 0 to STAGED do
+      if p >= x.first & p < x.bound then
+        assert p >= taken & p - taken < WINDOW "trimmer window overrun";
+        window[p - taken] := x.words[p - x.first];
       end;
     end;
-    if n > 0 then
-      queue_index := x.index;
-      queue_count := n;
+    if x.bound > known then
+      known := x.bound;
     end;
   end;
 end;
@@ -736,10 +850,22 @@ invariant "publish order"
   distance(released_descs, published) <= distance(released_descs, alloc_tail)
   & distance(released_descs, alloc_tail) <= DESCS;
 
+-- Slots of PDUs that the trimmer has taken but not yet committed may hold
+-- a reused descriptor, because nothing reads them before the commit drops
+-- them. Every slot from the trimmer head on must hold its own PDU.
 invariant "table slot holds a wrong PDU"
   forall i: 0..SLOTS-1 do
-    i < ra_count -> ra[next_pointer(head, i) % SLOTS].sn = next_pointer(head, i)
+    (i < ra_count & !(trim = TrimVisit & i < taken) & !(commit_valid & i < commit.taken))
+    -> (!isundefined(ra[next_pointer(head, i) % SLOTS].sn)
+        & ra[next_pointer(head, i) % SLOTS].sn = next_pointer(head, i))
   end;
+
+invariant "trimmer window holds a wrong PDU"
+  trim = TrimVisit
+  -> forall j: 0..WINDOW-1 do
+       taken + j < known
+       -> (!isundefined(window[j].sn) & window[j].sn = next_pointer(head, taken + j))
+     end;
 
 liveness "grants complete and the ring drains"
   grant_count = 0 & trim = TrimIdle & command_count = 0 & !commit_valid
