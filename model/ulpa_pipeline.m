@@ -26,7 +26,7 @@ const
 
   -- While a grant waits, the trimmer must take a step within this many
   -- cycles whenever the assembler has room for its commands.
-  WAIT_LIMIT: 8;
+  WAIT_LIMIT: 3;
 
   -- Planted faults. 0 is the design, and each other value drops one rule.
   --   1 reads a channel whose commit is pending
