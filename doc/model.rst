@@ -4,16 +4,17 @@ Model of PDU order across grants
 The order in which a channel's PDUs and segments leave the block is set by
 four units that share the channel context. Ingress appends PDUs, the
 trimmer takes and cuts them, status commits what the trimmer took, and the
-assembler releases lines once it has read them. Their rules were checked
-in two Murphi models before the trimmer and status RTL was written. The
-message model (``model/ulpa_order.m``) lets the units exchange their
-messages in any order that the design allows. The pipeline model
-(``model/ulpa_pipeline.m``) steps the trimmer, status and the descriptor
-RAM cycle by cycle with their tables. ``make model`` runs both.
+assembler releases lines once it has read them. Their rules are checked in
+two Murphi models. The message model (``model/ulpa_order.m``) lets the
+units exchange their messages in any order that the design allows. The
+pipeline model (``model/ulpa_pipeline.m``) steps the trimmer, status, the
+context's tables and the descriptor RAM cycle by cycle, as the RTL does
+them. ``make model`` runs both, and ``make model-planted`` runs each with
+one rule removed.
 
-The rules below add to the interface specification and to the unit
-interfaces. Where a rule settles something that those documents leave
-open, the reason is given.
+The rules below are those of the RTL. They add to the interface
+specification and to the unit interfaces. Where the RTL left something to
+the model's writer, the choice is given with its reason.
 
 Channel state
 -------------
@@ -26,8 +27,8 @@ The context keeps a committed state for every channel:
    * - Field
      - Meaning
      - Written by
-   * - ``head``
-     - descriptor index of the head PDU, the first one not wholly taken
+   * - ``desc_head``
+     - descriptor of the head PDU, the first one not wholly taken
      - status, at a commit
    * - ``head_line``, ``head_sn``
      - first line and RLC SN of the head PDU
@@ -38,24 +39,23 @@ The context keeps a committed state for every channel:
    * - ``bj``
      - the bucket
      - status, at a commit and at the start of a grant
-   * - ``ra_len[0:3]``, ``ra_count``
-     - run-ahead table, the lengths of descriptors ``head`` to
-       ``head + ra_count - 1`` in slots ``index mod 4``
-     - ingress (publish bypass), table fetches, status (commit)
-   * - ``published``
-     - descriptors published, as a pointer with a wrap bit
-     - ingress
+   * - ``staged``
+     - PDUs published and not yet committed as taken
+     - ingress (publish), status (commit)
+   * - ``table_len[0:3]``, ``table_count``
+     - run-ahead table, the lengths of the ``table_count`` PDUs from the
+       head, each in slot ``d mod 4`` of its descriptor ``d``
+     - the publish bypass, the table fetches, status (commit)
    * - ``released_lines``, ``released_descs``
      - running totals, which are the release head and the fabric's credits
      - the assembler's releases
 
-The trimmer head is ``head`` plus the PDUs that the trimmer has taken in its
-current visit. The release head trails the trimmer head by the PDUs whose
-commands the assembler has not finished, but it can run ahead of the
-committed ``head`` while the trimmer is still in the channel (see `No
-refill during a visit`_).
-Lines between the release head and the allocation tail belong to staged
-PDUs and are never written by ingress.
+The trimmer head is the head plus the PDUs that the trimmer has taken in
+its current visit. The release head trails the trimmer head by the PDUs
+whose commands the assembler has not finished, but it can run ahead of the
+committed head while the trimmer is still in the channel. Lines between the
+release head and the allocation tail belong to staged PDUs and are never
+written by ingress.
 
 Rules
 -----
@@ -64,109 +64,138 @@ Publication
 ~~~~~~~~~~~
 
 A PDU is published by the ``pub`` pulse, which comes after staging has
-accepted its last line, in the cycle in which ingress writes its
-descriptor. The trimmer and the descriptor fetches see it from the next
-cycle on, never earlier.
+accepted its last line, in the cycle in which ingress presents its
+descriptor write. The context and the trimmer register the pulse and count
+the PDU at the end of the next cycle, so a fetch can include it from the
+second cycle after the pulse on, never earlier.
+
+Descriptor RAM order
+~~~~~~~~~~~~~~~~~~~~
+
+A read goes ahead of a write presented in the same cycle, and the write
+waits one cycle in a held register. The held write then goes first and
+refuses any read, and a write presented in its cycle is held in turn. A
+descriptor is therefore in the RAM by the cycle after its pulse, before any
+read that counts it can be accepted. A burst of publishes that meets a read
+holds the read port for as long as it lasts.
 
 Run-ahead table
 ~~~~~~~~~~~~~~~
 
-The table holds the lengths of the first ``ra_count`` PDUs from ``head``,
-in slots ``index mod 4``, and it is only ever filled in descriptor order.
-There are two ways in:
+The table holds the lengths of the first ``table_count`` PDUs from the
+head. There are three ways in:
 
-* At publish, the length goes straight into its slot when the published
-  index equals ``head + ra_count``, ``ra_count`` is under 4 and the channel
-  has no table fetch in flight (the publish bypass).
-* Otherwise, when ``ra_count`` is under 4 and a published descriptor lies
-  beyond the table, the context reads the row that holds
-  ``head + ra_count``. A channel has at most one table fetch in flight.
+* The publish bypass. At the edge where the context counts a publish, the
+  length goes straight into its slot when every staged PDU is already in
+  the table, the table has room, no table fetch of the channel is requested
+  or in flight, and no commit of the channel applies at that edge.
+* A table fetch (`Table fetches`_).
+* The lengths that the trimmer hands back with a commit (`Commit and
+  hand-back`_).
 
-Table fetches use the descriptor read port after the trimmer's own fetch,
-in channel order, and a publish's descriptor write takes the port first.
-The block has since changed that order: a read goes ahead of a new write,
-which waits one cycle in a register and then goes ahead of any read. The
-models keep the write first and were not rerun for the new order.
+Nothing keeps the table of the visited channel still. Table fetches and
+bypasses go on while the trimmer visits the channel, before or during a
+grant. The assembler can read and release a PDU before the trimmer leaves
+its channel, so the release head can pass the committed head, ingress can
+reuse that PDU's descriptor, and a table fetch from the committed head then
+writes the new word into the slot of a PDU already taken (case 1). The slot
+is harmless, because the trimmer reads a channel's table only after the
+channel's commit has applied (`Visits`_), and that commit drops the slots
+of the PDUs taken. The models therefore check every slot from the trimmer
+head on, and leave the slots below it unchecked.
+
+Table fetches
+~~~~~~~~~~~~~
+
+One engine serves every channel, one fetch at a time. A channel needs a
+fetch when its table has room and it has more staged PDUs than the table
+holds. The need is registered, a round-robin pick over the registered
+needs is registered too, and the picked channel's request is prepared in
+two register stages from its count, head and staged count. The read is
+presented only after three cycles in which no commit to the channel has
+applied, and then only when the trimmer presents no fetch of its own and no
+held write refuses it. Its range runs from the position ``table_count`` to
+the end of that row, at most to the table's size, and no further than the
+staged count of two cycles before. A request whose channel needs nothing
+any more by then is dropped.
+
+Commits to the channel in the cycle of the issue and while the row is in
+flight are counted. A row that returns in the cycle of a commit to its
+channel is dropped, and the channel needs a fetch again. Otherwise the
+table count becomes the end of the range less the PDUs committed, and only
+the slots of positions from the later of the range's start and the
+committed count on are written.
 
 Fetch validity
 ~~~~~~~~~~~~~~
 
-A fetch latches the channel's ``published`` pointer in the cycle in which
-the descriptor RAM accepts the read. On return only the words below that
-pointer are used. A descriptor published in the two cycles after the read
-was accepted is written behind the read in the macro, so its returned word
-is the old one, even though the descriptor counts as published by the time
-the data comes back (case 2).
-
-A table fetch also carries the index it was issued for, and its words are
-written only while that index is still ``head + ra_count``, checked against
-the state after any commit on the same edge.
+A fetch's range is fixed when the read is presented, from the staged count
+of that moment (the trimmer's) or of two cycles before (the table's). On
+return only the words in that range are used. A descriptor published after
+that counts only from the next fetch on, even though it is published by the
+time the data comes back (case 2).
 
 Visits
 ~~~~~~
 
-The trimmer reads a channel's committed ``head``, ``so``, ``bj`` and
-``ra_count`` when it enters the channel and keeps working copies while it
-stays. It takes lengths from the table while the PDU lies within the
-``ra_count`` that it read on entry (the boundary). Beyond the boundary it
-reads rows of the current channel into its own fetch queue, under the same
-validity rule, and it waits whenever the next published PDU's length is
-not there yet. A channel counts as empty only when the trimmer head has
-reached ``published``. A PDU whose length is still being fetched is not
-skipped, because skipping it would break the LCP order and set the poll
-bit too early.
+The trimmer reads a channel's committed state into a read register before
+it enters the channel. A channel is read only after its last commit has
+applied, and never while it is visited or already read, which keeps a read
+from seeing a channel with a commit pending (cases 3 and 4). The read's
+staged count follows the publishes of its channel. The trimmer enters the
+read channel in the cycle in which it leaves the last one, or at once when
+it is in no channel and no grant is ending, so between grants it already
+stands in the first channel of the next grant.
 
-No refill during a visit
-~~~~~~~~~~~~~~~~~~~~~~~~
+In a visit the trimmer keeps a window of the lengths it knows from the
+visit's head on: the table as read at entry, its own fetches, and direct
+publishes. Its fetches read rows of the channel, up to three in flight and
+no further than 16 positions past the trimmer head. A publish to the
+visited channel goes straight into the window when the window holds every
+staged length and no fetch of the visit is under way. The two-entry
+decision queue takes the next length from the window, or from a row that
+returns in the same cycle. The trimmer waits whenever the next PDU's length
+is not there yet, and a channel counts as empty only when the trimmer head
+has reached its staged count.
 
-The context neither reads rows for, nor bypasses into, the table of the
-channel that the trimmer is visiting or whose commit is pending. The
-assembler can read and release a PDU before the trimmer leaves its
-channel, so the release head can pass the committed ``head``. Ingress can
-then reuse that PDU's descriptor, and a table fetch from the committed
-``head`` would copy the new word into the slot of a PDU already taken
-(case 1). The message model found this.
+Commit and hand-back
+~~~~~~~~~~~~~~~~~~~~
 
-Commit
-~~~~~~
+When the trimmer leaves a channel, with a take after which it moves on or
+at the end of the grant after a cut or a stop, it hands the channel's new
+state to status: the PDUs taken, the new ``so`` and ``bj``, and the bytes
+taken. Status applies it at the next edge. The head then moves on by the
+PDUs taken, and a cut PDU stays the head with its ``so`` grown and keeps
+its lines.
 
-When the trimmer leaves a channel (a channel switch, a cut, a stop, an
-empty channel or the end of the grant), it loads one commit for that
-channel: the PDUs taken, the new ``so`` and ``bj``, and the bytes taken.
-Status applies it at the next edge. ``head`` then moves on by the PDUs
-taken, ``head_line`` by their lines and ``head_sn`` by their number, and
-the table drops their slots. A cut PDU stays the head with its ``so``
-grown, and keeps its lines.
+The hand-off also carries up to five lengths from the trimmer head on, as
+it stood before the take of the hand-off cycle, with ``leave_moved`` set
+when that take moved the head one on. They are the window as it stands after the hand-off cycle, so a row
+of the visit that returns in that cycle, or a direct publish of that cycle,
+goes with them. The context counts those from the new head on (one fewer
+when ``commit_moved`` is set), at most four. When that count is larger than
+what the table keeps after dropping the PDUs taken, the table takes the
+count and the lengths, each in the slot of its descriptor. Otherwise the
+table only drops the slots of the PDUs taken.
 
 Rollback
 ~~~~~~~~
 
-Lengths in the trimmer's fetch queue that were not taken are dropped at
-the commit. A trimmer fetch that is still in flight when the visit ends is
-marked stale and its return is ignored, and the trimmer issues no other
-fetch until it has returned. The PDUs concerned are still at or after the
-new ``head``, so the table fetches read them again. The descriptor RAM is
-never rewritten for a staged PDU, so nothing else needs rolling back.
+A trimmer fetch that is in flight when its visit ends is marked stale by
+the visit's tag, and its return is ignored. The PDUs concerned are still at
+or after the new head, so later fetches read them again. The descriptor
+RAM is never rewritten for a staged PDU, so nothing else needs rolling
+back.
 
-In the block, the trimmer now also hands up to five lengths from the new
-``head`` on back with the commit, and the table takes them when they reach
-further than what it keeps. The models still drop them, so this hand-back
-is checked by the testbench alone.
+Grants
+~~~~~~
 
-No entry before commit
-~~~~~~~~~~~~~~~~~~~~~~
-
-The trimmer does not enter a channel whose commit is pending. When round
-two starts with the channel that round one has just left, the trimmer
-waits one cycle for the commit (case 3).
-
-A grant takes its first decision only after the last commit of the grant
-before it has been applied and the first-choice register has been
-recomputed from it. If that grant's last decision is in cycle ``t``, its commit is applied at the end of cycle
-``t + 1``, the first-choice register is recomputed from the committed state
-during cycle ``t + 2``, and the next grant decides in cycle ``t + 3`` at the
-earliest (case 4). A grant that finds the trimmer idle in this sense is the
-one that the latency bound speaks of.
+When a grant ends, the trimmer leaves its channel, and the channel order
+for the next grant restarts from the committed state seven cycles later,
+once the last commit has applied and the first-choice pipeline has seen
+it. A grant starts when the first channel's head PDU is in the decision
+queue, or at once when no channel has data, and its first decision is made
+in the cycle in which it starts.
 
 Releases
 ~~~~~~~~
@@ -180,14 +209,14 @@ line that holds ``so``. Releases come in PDU order within a channel.
 Core reset
 ~~~~~~~~~~
 
-A core reset empties everything at once: the tables, the trimmer's visit
-and fetch queue, a commit not yet applied, commands not yet read, the
-running totals, and the valid bits of the descriptor RAM's read pipeline.
-A read in flight at the reset must not return into the cleared context
-(case 5). The RAM contents stay as they were, which is harmless because no
-descriptor is read before it is published again. The fabric must clear its
-own totals of lines and descriptors sent, and the released totals that it
-last saw, because the block's totals restart at 0.
+A core reset empties everything at once: the tables, the fetch engine, the
+trimmer's visit and read, a commit not yet applied, commands not yet read,
+the running totals, and the valid bits of the descriptor RAM's read
+pipeline. A read in flight at the reset must not return into the cleared
+context (case 5). The RAM contents stay as they were, which is harmless
+because no descriptor is read before it is published again. The fabric
+must clear its own totals of lines and descriptors sent, and the released
+totals that it last saw, because the block's totals restart at 0.
 
 The models
 ----------
@@ -195,11 +224,13 @@ The models
 Message model
 ~~~~~~~~~~~~~
 
-One channel with a ring of 4 lines of 2 bytes and 4 descriptors, a table
-of 2 slots (so that rows are 2 descriptors wide), PDUs of 1 or 3 bytes (1
-or 2 lines) and grants of 2 to 4 bytes. A MAC subheader and RLC header
-together cost 1 byte and the SO field 1 more. Each step below is one rule,
-so any interleaving is explored.
+One channel with a ring of 3 lines of 2 bytes and 2 descriptors, a table of
+2 slots (so that rows are 2 descriptors wide), a trimmer window of 4
+lengths, PDUs of 1 or 3 bytes (1 or 2 lines) and grants of 2 to 4 bytes,
+two of which can wait. A MAC subheader and RLC header together cost 1 byte
+and the SO field 1 more. This is the smallest ring in which a table fetch
+reads a reused descriptor. Each step below is one rule, so any
+interleaving is explored.
 
 .. list-table::
    :header-rows: 1
@@ -210,66 +241,85 @@ so any interleaving is explored.
      - the fabric sends within its credit, ingress allocates lines and a
        descriptor
    * - ingress stores line, ingress publishes
-     - one line a step, then the descriptor write and ``pub``
+     - one line a step, then the descriptor write and ``pub``, with the
+       bypass into the table and the direct publish into the window
    * - fabric reads status packet
      - the fabric's view of the released totals catches up
    * - context reads table row, table row returns
-     - a table fetch, sampled and latched when it is accepted
+     - a table fetch, its range and words taken when it is accepted
    * - trimmer starts grant, chooses channel, decides
      - LCP in two rounds and one take, cut, stop or fetch a step
    * - trimmer row returns
-     - a trimmer fetch into the fetch queue
+     - a trimmer fetch into the window
    * - status applies commit
-     - the commit, at any later step
+     - the commit with its hand-back, at any later step
    * - assembler reads line
      - one line a step, then the encoder's check and the release
    * - grant arrives
      - into a queue of two
 
-A fetch return with no fetch outstanding, or a commit while one is
-pending, is a message that the state does not expect, and the model
-reports it as an error.
+The descriptor write and ``pub`` stay one step. A read that goes ahead of
+the write in the pulse's cycle is a read of an earlier step, and the held
+write lands before any later read, so no step can see the write pending.
+Status applies a commit at any later step, and a table fetch takes the head
+and count of its own step, which stands for the block's two-cycle
+preparation with no commit in between. A fetch return with no fetch
+outstanding, or a commit while one is pending, is a message that the state
+does not expect, and the model reports it as an error.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-Two channels, channel 0 of higher priority, each with a ring of 3 lines
-and 2 descriptors, a table of 2 slots, PDUs of 1 or 3 bytes and grants of
-4 bytes, two of which can wait in the grant FIFO. One rule firing is one
-clock edge. Its inputs are a PDU published on either channel, the
-assembler finishing its oldest command, a grant arriving, and a core
-reset. It holds these tables and registers:
+Two channels, channel 0 of higher priority, each with a ring of 2 lines
+and 2 descriptors. Channel 0 carries PDUs of 1 or 3 bytes and channel 1
+PDUs of 1 byte. Tables and rows are 2 wide, the trimmer's window holds 4
+lengths, the hand-back 3, grants are 4 bytes and one can wait. One rule
+firing is one clock edge. Its inputs are a PDU published, the assembler
+finishing its oldest command, and a grant arriving. A core reset is an
+edge of its own. It holds these tables and registers:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Timing
+   * - publish
+     - seen by the context and the trimmer in the cycle after the pulse
+   * - descriptor RAM
+     - read ahead of a new write, the write held a cycle and then first;
+       a read accepted in cycle ``t`` returns in ``t + 3`` with the words
+       of that cycle
    * - run-ahead table per channel
-     - publish bypass at the ``pub`` edge, fetch data written at the edge
-       after it returns
-   * - descriptor RAM read pipeline
-     - accepted in cycle ``t``, sampled at edge ``t + 2``, data in cycle
-       ``t + 3``, writes before reads
-   * - first-choice register
-     - recomputed every cycle from committed state
-   * - trimmer decision
-     - one take, cut, stop or fetch a cycle, entering the next channel in
-       the same cycle
-   * - trimmer fetch queue
-     - one row, with the stale mark
+     - the bypass, the return and the commit at their edges
+   * - table fetch engine
+     - registered need, round-robin pick, request, three commit-free
+       cycles, issue after the trimmer's fetch, range from the staged
+       count of two cycles before, commits counted, return dropped at a
+       commit edge
+   * - channel order
+     - fixed for a grant at its restart, two rounds, emptied channels
+       dropped
+   * - read register
+     - loaded from the committed state under the three hazards, its staged
+       count following publishes
+   * - visit and window
+     - entered at a leave or when idle, fetches of a row at a time with up
+       to three in flight and marked stale at the visit's end, direct
+       publishes
+   * - decision queue
+     - two entries, filled from the window or from a return of the cycle,
+       a cut head formed a cycle after entry
    * - commit register
-     - loaded when the trimmer leaves, applied at the next edge
-   * - command queue
-     - two entries, the decision register and one behind it
-   * - release register
-     - loaded when the assembler finishes a releasing command, applied at
+     - loaded at the hand-off with the lengths of that cycle, applied at
        the next edge
+   * - command queue
+     - two entries, the decision register and one behind it, with the end
+       command of each grant
 
-The only stalls are the ones stated above: the wait for a length, the
-wait for a commit, a full command queue, and the read port held by a
-publish. There is no bypass from the trimmer's working copies to the
-context.
+The stalls are the ones the RTL has: the wait for a length, the channel
+read's hazards, a full command queue, the read port held by a held write
+or taken by the trimmer's fetch, the table fetch's commit-free cycles, and
+the wait for the first channel before a grant starts.
 
 Properties
 ----------
@@ -288,17 +338,21 @@ Properties
        only allocate a free line and write an allocated one, while the
        assembler may only read a line stored for its PDU (message model)
    * - published after stored
-     - the trimmer's length carries the SN of the PDU that wrote it, and an
-       unwritten or stale word fails the check, as does a table slot that
-       holds a wrong PDU
+     - every length carries the SN of the PDU that wrote it, and the
+       trimmer's decision, the window from the trimmer head on and the
+       table from the trimmer head on must hold their own PDUs, never an
+       unwritten or stale word
    * - credits
      - an SDU that the fabric sends within its credit must be admitted,
        and no ring holds more than its size
-   * - deadlock and progress
+   * - deadlock
      - in the message model, a state in which every grant is done and the
        ring is empty must stay reachable from every state (liveness), and
-       no state may lack a rule to fire. In the pipeline model a grant must
-       decide within 8 cycles whenever the command queue has room.
+       no state may lack a rule to fire. In the pipeline model, while a
+       grant is pending or running and the command queue has room, the
+       trimmer must take a step (a command, a fetch, a channel read or
+       entry, a length into the decision queue, or the restart) within 3
+       cycles.
 
 Results
 -------
@@ -311,43 +365,50 @@ Results
      - Rules fired
      - Time
    * - message
-     - 5,717,257
-     - 21,645,386
-     - 131 s
+     - 11,814,673
+     - 49,119,749
+     - 158 s
    * - pipeline
-     - 4,519,139
-     - 47,078,364
-     - 119 s
+     - 5,076,109
+     - 27,466,206
+     - 197 s
 
-Times are on 15 threads, and ``make model`` took 4 minutes 49 seconds with
-the compiles. ``make model-planted`` took 3 minutes 8 seconds. Both models find no error with the rules above. In
-both, the ring's position is shifted back to 0 after every release, so
-states that differ only in where the ring stands are stored once.
+The runs were made at commit e610d2d on 4 threads. ``make model`` took 6
+minutes 33 seconds with the compiles, and ``make model-planted`` took 5
+minutes 11 seconds.
 
-The pipeline model's progress bound is tight: with a limit of 7 it fails.
-The longest wait is round two re-entering a channel whose table round one
-has emptied. The trimmer waits a cycle for the commit, three publishes hold
-the read port, and its own fetch takes four more cycles. In the block, a
-burst of publishes can hold the port for as long as it lasts, because the
-descriptor write had priority. In the block a held write still refuses
-the read, and publishes in every cycle keep a write held, so the RTL should
-not count on a bound there either.
+Both models find no error with the rules above, so no case for the
+testbench follows from them. In both, each channel's ring position is
+shifted back to the first row after every release, so states that differ
+only in where the ring stands are stored once.
+
+The pipeline model's stall limit of 3 is tight: with a limit of 2 it
+fails. The longest stall is a visit entered with an empty table, whose
+first fetch is refused while three publishes, each held behind a read,
+keep the read port.
 
 What was found
 --------------
 
 1. The release head can pass the committed head while the trimmer is still
-   in the channel, and a table refill from the committed head then reads a
-   reused descriptor. This led to the rule `No refill during a visit`_.
+   in the channel, and a table fetch from the committed head then reads a
+   reused descriptor. The block lets it, because the slot lies below the
+   trimmer head and the commit drops it before any read (`Run-ahead
+   table`_).
 2. Judging a fetch's validity at return reads an old word for a descriptor
    published just after the read (`Fetch validity`_).
 3. Entering a channel in round two while its commit is pending sends its
-   head PDU twice (`No entry before commit`_).
-4. A grant that starts while the previous grant's commit is pending, or
-   with a first-choice register computed before it, sends the same PDU
-   again (`No entry before commit`_).
+   head PDU twice (`Visits`_).
+4. A grant that starts while the previous grant's commit is pending sends
+   the same PDU again (`Visits`_).
 5. A read that survives a core reset returns into a context that expects
    none (`Core reset`_).
+6. The publish bypass's wait for a table fetch of its channel is not needed
+   for these properties. A run of the pipeline model without the wait
+   found no error, because the returning row sets the table count from its
+   own range and so only drops a bypassed slot. The wait keeps the table filled in
+   descriptor order and stays in the block, but no check here depends on
+   it.
 
 Cases for the testbench
 -----------------------
@@ -355,11 +416,12 @@ Cases for the testbench
 Each case should send every PDU once, in SN order, with contiguous SO
 values, and leave the credits exact.
 
-**Case 1, refill during a visit.** One channel with a descriptor ring of 8
-and SDUs of at most 12 bytes, so that each PDU takes one line. The fabric keeps the descriptor ring full by its credits. A
-grant large enough for more than 8 PDUs makes the trimmer take the table's
-4 and fetch the rest while the assembler releases the first ones and
-ingress publishes new PDUs into their descriptors.
+**Case 1, fill during a visit.** One channel with a descriptor ring of 8
+and SDUs of at most 12 bytes, so that each PDU takes one line. The fabric
+keeps the descriptor ring full by its credits. A grant large enough for
+more than 8 PDUs makes the trimmer take the table's 4 and fetch the rest
+while the assembler releases the first ones and ingress publishes new PDUs
+into their descriptors.
 
 **Case 2, fetch validity.** One channel, empty. Publish PDU 0, and in the
 cycle after it is visible the context reads the row of descriptors 0 to 3.
@@ -402,28 +464,49 @@ the check to fail. Every variant below fails as shown.
      - assembler reads a line that does not hold its PDU
    * - message
      - entry while the commit is pending
-     - second commit before the first was applied
+     - trimmer window holds a wrong PDU
    * - message
      - lines of a cut PDU released with its first segment
      - assembler reads a line that does not hold its PDU
    * - message
-     - table refilled during a visit
+     - commits during a table fetch's flight counted
      - table slot holds a wrong PDU
    * - message
-     - no trimmer fetch, the trimmer waits for the table
+     - trimmer fetches, so the trimmer waits for the table
      - deadlock
+   * - message
+     - the hand-back's step for a take that left
+     - table slot holds a wrong PDU
+   * - message
+     - the direct publish's wait for the trimmer's own fetch
+     - trimmer window holds a wrong PDU
    * - pipeline
-     - entry while the commit is pending
-     - subPDU out of order
-   * - pipeline
-     - grant started before commit and first choice settle
-     - subPDU out of order
-   * - pipeline
-     - fetch validity judged at return
+     - read of a channel whose commit is pending
      - table slot holds a wrong PDU
    * - pipeline
-     - fetch valid bits kept through a core reset
+     - trimmer fetch validity judged at return
+     - trimmer window holds a wrong PDU
+   * - pipeline
+     - table read's valid bit cleared by a core reset
      - table row returned with no read outstanding
+   * - pipeline
+     - held write ahead of any read
+     - trimmer window holds a wrong PDU
+   * - pipeline
+     - the hand-back's step for a take that left
+     - table slot holds a wrong PDU
+   * - pipeline
+     - the hand-back's window with the return of its cycle
+     - table slot holds a wrong PDU
+   * - pipeline
+     - commits during a table fetch's flight counted
+     - table slot holds a wrong PDU
+   * - pipeline
+     - the table fetch's commit-free cycles
+     - table slot holds a wrong PDU
+   * - pipeline
+     - the direct publish's wait for the trimmer's own fetch
+     - trimmer window holds a wrong PDU
 
 What the models leave out
 -------------------------
@@ -433,19 +516,36 @@ poll bits and counters, configuration changes, the grant crossing and its
 reset, the status packet's LCG sums, drops, and the assembler's line buffer
 and its read-ahead of the first-choice channel's lines. Lengths are a few
 abstract bytes, MAC subheaders have one size, and Bj is limited to -1 to 1.
+Neither checks that a table of 4, rows of 4 and a window of 16 behave as
+the smaller ones do.
 
 The message model has one channel, so it checks no LCP order. It takes
 allocation and the publish as separate steps but each descriptor write and
-its ``pub`` as one, and it has no core reset, which the pipeline model
-covers.
+its ``pub`` as one, and it keeps one trimmer fetch in flight. It has no
+core reset, which the pipeline model covers. It lets a publish beside a
+commit bypass into the table, and it never drops a table row at a commit.
+The block's choices there only leave the table shorter.
 
-The pipeline model merges allocation with the publish and leaves line
-ownership to the message model. It uses one grant size, a table and row of
-2, and it lets the fabric see the released totals one cycle late rather
-than at any later time. Its core reset can come at any edge, and afterwards
-the state is the initial one. At these sizes it could not reach the
-refill-during-a-visit case, which the message model covers, because a
-4-byte grant ends before a released descriptor can be reused.
+The pipeline model was cut down to fit in five minutes on 4 threads:
 
-Neither model checks that a table of 4 and rows of 4 behave as the 2-slot
-ones do, nor more than one trimmer fetch in flight.
+* The rings hold 2 lines, and channel 1 carries PDUs of 1 byte only, so
+  cuts and segments happen on channel 0 alone.
+* The grant FIFO holds one grant.
+* The channel order restarts two cycles after the end of a grant, once the
+  last commit has applied, where the block waits seven. The model reads the
+  committed state directly and has no first-choice pipeline, and the five
+  cycles that only let that pipeline settle are left out. The order is
+  fixed at the restart, so the block's merges and reloads of the order
+  between grants are left out too.
+* The read register is one deep. With two channels a second read waits
+  behind the first only while a grant ends, which drops it, and the model
+  checks that no second read is needed anywhere else.
+* The window is kept by position from the trimmer head, so the RTL's slot
+  arithmetic for the window and the hand-back is left to the testbench.
+* Allocation is merged with the publish, and line ownership is left to the
+  message model. The assembler finishes a command, and releases its PDU,
+  at the same edge. The fabric sees the released totals at once, where the
+  message model lets it see them at any later step.
+* The stall check counts cycles without a trimmer step. It finds a
+  deadlock, but it is not a bound on the grant latency, which the
+  testbench measures.
