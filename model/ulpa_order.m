@@ -711,12 +711,21 @@ begin
   end;
 end;
 
+-- The trimmer fetches the row of the first length it lacks whenever the
+-- window has room for the row, ahead of its decisions.
+rule "trimmer fetches"
+  trim = TrimVisit & trim_fetch = FetchNone & return_count < RETURN_DEPTH & PLANT != 6
+  & known < distance(head, published)
+  & known - taken + ROW - next_pointer(head, known) % ROW <= WINDOW
+==>
+begin
+  fetch(TrimFetch, head, known);
+  trim_fetch := FetchLive;
+end;
+
 rule "trimmer decides"
   trim = TrimVisit & command_count < CMD_DEPTH
-  & (distance(head, published) = taken
-     | taken < known
-     | (trim_fetch = FetchNone & return_count < RETURN_DEPTH & PLANT != 6
-        & known - taken + ROW - next_pointer(head, known) % ROW <= WINDOW))
+  & (distance(head, published) = taken | taken < known)
 ==>
 var w: Word;
     rest: Length;
@@ -726,9 +735,6 @@ begin
   if distance(head, published) = taken then
     leave(false);
     trim := TrimChoose;
-  elsif taken >= known then
-    fetch(TrimFetch, head, known);
-    trim_fetch := FetchLive;
   else
     w := window[0];
     assert w.sn = next_pointer(head, taken) "trimmer reads a wrong or unpublished descriptor";
