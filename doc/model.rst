@@ -170,13 +170,14 @@ its lines.
 
 The hand-off also carries up to five lengths from the trimmer head on, as
 it stood before the take of the hand-off cycle, with ``leave_moved`` set
-when that take moved the head one on. They are the window as it stands after the hand-off cycle, so a row
-of the visit that returns in that cycle, or a direct publish of that cycle,
-goes with them. The context counts those from the new head on (one fewer
-when ``commit_moved`` is set), at most four. When that count is larger than
-what the table keeps after dropping the PDUs taken, the table takes the
-count and the lengths, each in the slot of its descriptor. Otherwise the
-table only drops the slots of the PDUs taken.
+when that take moved the head one on. They are the window as it stands
+after the hand-off cycle, so a row of the visit that returns in that cycle,
+or a direct publish of that cycle, goes with them. The context counts those
+from the new head on (one fewer when ``commit_moved`` is set), at most
+four. When that count is larger than what the table keeps after dropping
+the PDUs taken, the table takes the count and the lengths, each in the slot
+of its descriptor. Otherwise the table only drops the slots of the PDUs
+taken.
 
 Rollback
 ~~~~~~~~
@@ -249,8 +250,9 @@ interleaving is explored.
      - a table fetch, its range and words taken when it is accepted
    * - trimmer starts grant, chooses channel, decides
      - LCP in two rounds and one take, cut, stop or fetch a step
-   * - trimmer row returns
-     - a trimmer fetch into the window
+   * - trimmer fetches, trimmer row returns
+     - a fetch of the row of the first length that the window lacks, ahead
+       of the decisions, and its return into the window
    * - status applies commit
      - the commit with its hand-back, at any later step
    * - assembler reads line
@@ -365,22 +367,38 @@ Results
      - Rules fired
      - Time
    * - message
-     - 11,814,673
-     - 49,119,749
-     - 158 s
+     - 16,494,829
+     - 68,003,968
+     - 196 s
    * - pipeline
      - 5,076,109
      - 27,466,206
-     - 197 s
+     - 166 s
 
-The runs were made at commit e610d2d on 4 threads. ``make model`` took 6
-minutes 33 seconds with the compiles, and ``make model-planted`` took 5
-minutes 11 seconds.
+The runs were made at commit abbc5fb on 4 threads. ``make model`` took 6
+minutes 27 seconds with the compiles, and ``make model-planted`` took 4
+minutes 48 seconds.
 
 Both models find no error with the rules above, so no case for the
 testbench follows from them. In both, each channel's ring position is
 shifted back to the first row after every release, so states that differ
 only in where the ring stands are stored once.
+
+To show that the checks are not vacuous, each model was also run with an
+assertion that a situation never arises, and every situation below made
+that run fail, so the models reach it. The message model reaches a table
+fill during a visit that reads a reused descriptor, a direct publish, a
+stale trimmer return, a table row that meets a commit in flight, and a
+hand-back that the table takes. The pipeline model reaches all of these as
+well, and also a held write that refuses a read, three trimmer fetches in
+flight, the decision queue filled from a returning row, a hand-off with a
+return or a direct publish of its own cycle, a table row dropped at a
+commit edge, a table request dropped because its channel needs nothing any
+more, a channel read held back by a pending commit, a visit that goes on
+into round two, a cut head PDU formed a cycle after entry, a cut, and a
+stop within a visit. It never reads a channel that has no staged PDU,
+which the block reads and drops when its producer hands out a channel in
+the cycle after the channel emptied.
 
 The pipeline model's stall limit of 3 is tight: with a limit of 2 it
 fails. The longest stall is a visit entered with an empty table, whose
@@ -404,10 +422,10 @@ What was found
 5. A read that survives a core reset returns into a context that expects
    none (`Core reset`_).
 6. The publish bypass's wait for a table fetch of its channel is not needed
-   for these properties. A run of the pipeline model without the wait
-   found no error, because the returning row sets the table count from its
-   own range and so only drops a bypassed slot. The wait keeps the table filled in
-   descriptor order and stays in the block, but no check here depends on
+   for these properties. A run of the pipeline model without the wait found
+   no error, because the returning row sets the table count from its own
+   range and so only drops a bypassed slot. The wait keeps the table filled
+   in descriptor order and stays in the block, but no check here depends on
    it.
 
 Cases for the testbench
@@ -536,7 +554,8 @@ The pipeline model was cut down to fit in five minutes on 4 threads:
   committed state directly and has no first-choice pipeline, and the five
   cycles that only let that pipeline settle are left out. The order is
   fixed at the restart, so the block's merges and reloads of the order
-  between grants are left out too.
+  between grants are left out too, and so is the read of a channel that
+  has just emptied, which the block drops.
 * The read register is one deep. With two channels a second read waits
   behind the first only while a grant ends, which drops it, and the model
   checks that no second read is needed anywhere else.
