@@ -5,6 +5,8 @@ MODEL_BUILD ?= build/model
 MODEL_NAMES := ulpa_order ulpa_pipeline
 MODEL_PLANTS_ulpa_order := 1 2 3 4 5 6 7 8
 MODEL_PLANTS_ulpa_pipeline := 1 2 3 4 5 6 7 8 9
+MODEL_REACH_ulpa_order := 1 2 3 4 5 6
+MODEL_REACH_ulpa_pipeline := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
 
 # The verifier's thread count is fixed when it is generated
 RUMUR ?= rumur
@@ -14,7 +16,7 @@ MODEL_CC ?= cc
 MODEL_CFLAGS ?= -std=gnu11 -O2 -mcx16
 MODEL_LIBS ?= -lpthread
 
-.PHONY: model model-planted $(MODEL_NAMES:%=model-%)
+.PHONY: model model-planted model-reach $(MODEL_NAMES:%=model-%)
 
 model: $(MODEL_NAMES:%=model-%)
 
@@ -56,5 +58,27 @@ model-planted: | $(MODEL_BUILD)
 	    fi; \
 	    grep -q 'error(s) found' $$base.log || { echo "$$name plant $$plant: no result"; exit 1; }; \
 	    echo "$$name plant $$plant: $$(grep -m1 -E 'Assertion failed|invariant .* failed|deadlock|liveness' $$base.log | sed 's/^[[:space:]]*//; s/^.*: //')"; \
+	  done; \
+	done
+
+# Each situation that the document says the models reach must be reached.
+# A variant makes reaching it an error, which the run must then report.
+model-reach: | $(MODEL_BUILD)
+	@for name in $(MODEL_NAMES); do \
+	  case $$name in \
+	    ulpa_order) situations="$(MODEL_REACH_ulpa_order)";; \
+	    ulpa_pipeline) situations="$(MODEL_REACH_ulpa_pipeline)";; \
+	  esac; \
+	  for situation in $$situations; do \
+	    base=$(MODEL_BUILD)/$${name}_reach$$situation; \
+	    test "$$(grep -c '^  REACH: 0;' $(MODEL_DIR)/$$name.m)" = 1 || exit 1; \
+	    sed "s/^  REACH: 0;/  REACH: $$situation;/" $(MODEL_DIR)/$$name.m > $$base.m || exit 1; \
+	    $(RUMUR) $(RUMUR_FLAGS) --counterexample-trace off --output $$base.c $$base.m || exit 1; \
+	    $(MODEL_CC) $(MODEL_CFLAGS) -o $$base.bin $$base.c $(MODEL_LIBS) || exit 1; \
+	    if $$base.bin > $$base.log 2>&1; then \
+	      echo "$$name situation $$situation: NOT REACHED"; exit 1; \
+	    fi; \
+	    grep -q 'reached: ' $$base.log || { echo "$$name situation $$situation: no result"; exit 1; }; \
+	    echo "$$name situation $$situation: $$(grep -m1 -o 'reached: [^"]*' $$base.log)"; \
 	  done; \
 	done

@@ -35,6 +35,10 @@ const
   --   8 gives a publish to the trimmer while its own fetch is in flight
   PLANT: 0;
 
+  -- Situations that make model-reach shows the model reaches. A value
+  -- above 0 makes reaching that situation an error.
+  REACH: 0;
+
 type
   LineIndex: 0..LINES-1;
   Pointer: 0..POINTERS-1;
@@ -475,6 +479,7 @@ begin
   -- staged length and no fetch of its own is under way
   if trim = TrimVisit & (distance(head, published) = known | PLANT = 8)
      & trim_fetch != FetchLive & known - taken < WINDOW then
+    assert REACH != 2 "reached: a direct publish";
     window[known - taken] := w;
     known := known + 1;
   end;
@@ -497,6 +502,7 @@ rule "context reads table row"
   & distance(head, published) > ra_count & return_count < RETURN_DEPTH
 ==>
 begin
+  assert REACH != 6 | trim != TrimVisit "reached: a table fetch during a visit";
   fetch(TableFetch, head, ra_count);
   table_fetch := true;
   table_committed := 0;
@@ -513,6 +519,7 @@ begin
   return_pop();
   judge_at_return(x);
   assert table_fetch "table row returned with no read outstanding";
+  assert REACH != 4 | table_committed = 0 "reached: a table row meets a commit in flight";
   table_fetch := false;
   if x.bound > table_committed then
     ra_count := x.bound - table_committed;
@@ -555,6 +562,7 @@ begin
     k := SLOTS;
   end;
   if k > count then
+    assert REACH != 5 "reached: the table takes a hand-back";
     ra_count := k;
     for j := 0 to SLOTS-1 do
       if j < k then
@@ -783,6 +791,7 @@ begin
   return_pop();
   assert trim_fetch != FetchNone "trimmer row returned with no read outstanding";
   if trim_fetch = FetchStale then
+    assert REACH != 3 "reached: a stale trimmer return";
     trim_fetch := FetchNone;
   else
     trim_fetch := FetchNone;
@@ -865,6 +874,13 @@ invariant "table slot holds a wrong PDU"
     -> (!isundefined(ra[next_pointer(head, i) % SLOTS].sn)
         & ra[next_pointer(head, i) % SLOTS].sn = next_pointer(head, i))
   end;
+
+invariant "reached: a table slot below the trimmer head holds a reused descriptor"
+  REACH != 1
+  | forall i: 0..SLOTS-1 do
+      (i < ra_count & !isundefined(ra[next_pointer(head, i) % SLOTS].sn))
+      -> ra[next_pointer(head, i) % SLOTS].sn = next_pointer(head, i)
+    end;
 
 invariant "trimmer window holds a wrong PDU"
   trim = TrimVisit

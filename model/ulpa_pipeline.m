@@ -40,6 +40,10 @@ const
   --   9 gives a publish to the trimmer while its own fetch is in flight
   PLANT: 0;
 
+  -- Situations that make model-reach shows the model reaches. A value
+  -- above 0 makes reaching that situation an error.
+  REACH: 0;
+
 type
   Channel: 0..CHANNELS-1;
   Pointer: 0..POINTERS-1;
@@ -975,6 +979,7 @@ begin
       k := SLOTS;
     end;
     if k > count then
+      assert REACH != 5 "reached: the table takes a hand-back";
       n.context[c].table_count := k;
       for j := 0 to SLOTS-1 do
         if j < k then
@@ -1390,6 +1395,25 @@ begin
       restart(n, s);
     end;
   end;
+  -- situations for model-reach
+  assert !(REACH = 2 & pub_direct) "reached: a direct publish";
+  assert !(REACH = 3 & s.fetches[PIPE-1].valid & !s.fetches[PIPE-1].live) "reached: a stale trimmer return";
+  assert !(REACH = 4 & table_hit & s.tables.committed > 0) "reached: a table row meets a commit in flight";
+  assert !(REACH = 6 & s.held.valid & read_present) "reached: a held write refuses a read";
+  assert !(REACH = 7 & s.fetches[0].valid & s.fetches[1].valid & s.fetches[2].valid)
+    "reached: three trimmer fetches in flight";
+  assert !(REACH = 8 & pushed & arrive & v.known <= read_pos(v)) "reached: the queue filled from a returning row";
+  assert !(REACH = 9 & hand_off & arrive) "reached: a hand-off with a return of its cycle";
+  assert !(REACH = 10 & hand_off & pub_direct) "reached: a hand-off with a direct publish of its cycle";
+  assert !(REACH = 11 & s.tables.stage = PIPE & commit_hit) "reached: a table row dropped at a commit edge";
+  assert !(REACH = 12 & s.tables.req & s.tables.calm = 3 & !table_wanted) "reached: a table request dropped";
+  assert !(REACH = 13 & s.next.valid & commit_pending(s, s.next.channel)) "reached: a read held by a pending commit";
+  assert !(REACH = 14 & cont_in) "reached: a visit goes on into round two";
+  assert !(REACH = 15 & v.active & !v.cur_valid & v.taken = 0 & v.known > 0 & v.so != 0)
+    "reached: a cut head PDU formed after entry";
+  assert !(REACH = 16 & cut) "reached: a cut";
+  assert !(REACH = 17 & stop & v.active) "reached: a stop within a visit";
+
   -- A step is a command, a fetch issued, a channel read or entered, a
   -- length into the decision queue, or the restart of the channel order.
   if (s.state = Idle & s.grants = 0) | s.command_count = CMD_DEPTH
@@ -1435,6 +1459,17 @@ invariant "trimmer window holds a wrong PDU"
        -> (!isundefined(s.visit.window[j].sn)
            & s.visit.window[j].sn = next_pointer(s.visit.head, s.visit.taken + j))
      end;
+
+invariant "reached: a table slot below the trimmer head holds a reused descriptor"
+  REACH != 1
+  | forall c: Channel do
+      forall i: 0..SLOTS-1 do
+        (i < s.context[c].table_count
+         & !isundefined(s.context[c].table[next_pointer(s.context[c].head, i) % SLOTS].sn))
+        -> s.context[c].table[next_pointer(s.context[c].head, i) % SLOTS].sn
+           = next_pointer(s.context[c].head, i)
+      end
+    end;
 
 invariant "grant makes no progress"
   s.waiting <= WAIT_LIMIT;
