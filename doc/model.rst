@@ -9,8 +9,9 @@ two Murphi models. The message model (``model/ulpa_order.m``) lets the
 units exchange their messages in any order that the design allows. The
 pipeline model (``model/ulpa_pipeline.m``) steps the trimmer, status, the
 context's tables and the descriptor RAM cycle by cycle, as the RTL does
-them. ``make model`` runs both, and ``make model-planted`` runs each with
-one rule removed.
+them. ``make model`` runs both, ``make model-planted`` runs each with one
+rule removed, and ``make model-reach`` shows that they reach the cases that
+the rules are about.
 
 The rules below are those of the RTL. They add to the interface
 specification and to the unit interfaces. Where the RTL left something to
@@ -369,36 +370,37 @@ Results
    * - message
      - 16,494,829
      - 68,003,968
-     - 196 s
+     - 221 s
    * - pipeline
      - 5,076,109
      - 27,466,206
-     - 166 s
+     - 179 s
 
-The runs were made at commit abbc5fb on 4 threads. ``make model`` took 6
-minutes 27 seconds with the compiles, and ``make model-planted`` took 4
-minutes 48 seconds.
+The runs were made at commit e9472fa on 4 threads, beside a sign-off run
+that kept the machine's load near 10. ``make model`` took 7 minutes 15
+seconds with the compiles, ``make model-planted`` 5 minutes 24 seconds and
+``make model-reach`` 6 minutes 10 seconds.
 
 Both models find no error with the rules above, so no case for the
 testbench follows from them. In both, each channel's ring position is
 shifted back to the first row after every release, so states that differ
 only in where the ring stands are stored once.
 
-To show that the checks are not vacuous, each model was also run with an
-assertion that a situation never arises, and every situation below made
-that run fail, so the models reach it. The message model reaches a table
-fill during a visit that reads a reused descriptor, a direct publish, a
-stale trimmer return, a table row that meets a commit in flight, and a
-hand-back that the table takes. The pipeline model reaches all of these as
-well, and also a held write that refuses a read, three trimmer fetches in
-flight, the decision queue filled from a returning row, a hand-off with a
-return or a direct publish of its own cycle, a table row dropped at a
-commit edge, a table request dropped because its channel needs nothing any
-more, a channel read held back by a pending commit, a visit that goes on
-into round two, a cut head PDU formed a cycle after entry, a cut, and a
-stop within a visit. It never reads a channel that has no staged PDU,
-which the block reads and drops when its producer hands out a channel in
-the cycle after the channel emptied.
+To show that the checks are not vacuous, ``make model-reach`` runs each
+model once for every situation below with an assertion that the situation
+never arises. Every such run fails, so the models reach the situation. The
+message model reaches a table fill during a visit that reads a reused
+descriptor, a direct publish, a stale trimmer return, a table row that
+meets a commit in flight, and a hand-back that the table takes. The
+pipeline model reaches all of these as well, and also a held write that
+refuses a read, three trimmer fetches in flight, the decision queue filled
+from a returning row, a hand-off with a return or a direct publish of its
+own cycle, a table row dropped at a commit edge, a table request dropped
+because its channel needs nothing any more, a channel read held back by a
+pending commit, a visit that goes on into round two, a cut head PDU formed
+a cycle after entry, a cut, and a stop within a visit. It never reads a
+channel that has no staged PDU, which the block reads and drops when its
+producer hands out a channel in the cycle after the channel emptied.
 
 The pipeline model's stall limit of 3 is tight: with a limit of 2 it
 fails. The longest stall is a visit entered with an empty table, whose
@@ -466,7 +468,9 @@ Planted faults
 --------------
 
 ``make model-planted`` builds each model with one rule removed and expects
-the check to fail. Every variant below fails as shown.
+the check to fail. Every variant below fails as shown in the run at
+e9472fa. Four threads search at once, so another run can report another
+check first.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +480,7 @@ the check to fail. Every variant below fails as shown.
      - Reported
    * - message
      - fetch validity judged at return
-     - table slot holds a wrong PDU
+     - trimmer window holds a wrong PDU
    * - message
      - lines released when the assembler starts reading
      - assembler reads a line that does not hold its PDU
