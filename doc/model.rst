@@ -250,7 +250,7 @@ interleaving is explored.
    * - context reads table row, table row returns
      - a table fetch, its range and words taken when it is accepted
    * - trimmer starts grant, chooses channel, decides
-     - LCP in two rounds and one take, cut, stop or fetch a step
+     - LCP in two rounds and one take, cut or stop a step
    * - trimmer fetches, trimmer row returns
      - a fetch of the row of the first length that the window lacks, ahead
        of the decisions, and its return into the window
@@ -289,9 +289,9 @@ edge of its own. It holds these tables and registers:
    * - publish
      - seen by the context and the trimmer in the cycle after the pulse
    * - descriptor RAM
-     - read ahead of a new write, the write held a cycle and then first;
-       a read accepted in cycle ``t`` returns in ``t + 3`` with the words
-       of that cycle
+     - a read goes ahead of a new write, which is held a cycle and then
+       goes first. A read accepted in cycle ``t`` returns in ``t + 3``
+       with the words of that cycle
    * - run-ahead table per channel
      - the bypass, the return and the commit at their edges
    * - table fetch engine
