@@ -376,7 +376,7 @@ Results
      - 27,466,206
      - 179 s
 
-The runs were made at commit e9472fa on 4 threads, beside a sign-off run
+The runs were made at commit 358ffbd on 4 threads, beside a sign-off run
 that kept the machine's load near 10. ``make model`` took 7 minutes 15
 seconds with the compiles, ``make model-planted`` 5 minutes 24 seconds and
 ``make model-reach`` 6 minutes 10 seconds.
@@ -469,7 +469,7 @@ Planted faults
 
 ``make model-planted`` builds each model with one rule removed and expects
 the check to fail. Every variant below fails as shown in the run at
-e9472fa. Four threads search at once, so another run can report another
+358ffbd. Four threads search at once, so another run can report another
 check first.
 
 .. list-table::
