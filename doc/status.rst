@@ -49,7 +49,8 @@ request), 94 and 95.
 
 * 95 (the planner's three-subPDU beat turned off) is caught by
   ``short_between``, which now runs inside the design's ``short`` run
-  (``+then=short_between``), so the release bars count it.
+  (``+then=short_between``), so the release bars count it. R1.1 shows it
+  caught there.
 * 90 is proved equal at the grant FIFO's ports by a miter proof (``make
   prove-mutant-90``) under assumptions on its neighbours and pins. Of
   those, the reset synchronizers' own behaviour is proved (``make
@@ -67,7 +68,12 @@ request), 94 and 95.
   issues after the first and its publishes stop reaching its table. The
   run ``table_refill`` catches it through the bubbles that follow, and now
   runs inside the design's ``config`` run (``+then=table_refill``), so the
-  release bars count it (runs/signoff_checks.rst, M3). The race that the
+  release bars count it (runs/signoff_checks.rst, M3). In R1.1, at commit
+  6e7365f, 94 still survived the design's runs, because the config
+  scenario before it had already made the block's first go on another
+  channel. From 4682370 on, the second scenario of a run starts after a
+  core reset, and a mutant check there gave 19 of 20 in the control draw
+  by the design's own bench, with 90 the only survivor. The race that the
   records of 1.0 described, an extra fetch whose row lands on another
   channel, belongs to another change that the draw does not hold.
 
@@ -89,6 +95,13 @@ ports.
 Other weaknesses
 ~~~~~~~~~~~~~~~~
 
+* The Murphi models follow the RTL as it is after 8ce9d53 and a6a160a and
+  find no error, but to run in under five minutes each they are cut down
+  (rings of 2 descriptors, a pipeline model with 1-byte PDUs on one
+  channel, one waiting grant and a window indexed by position), and the
+  pipeline model's progress check bounds stalls, not the grant latency
+  (doc/model.rst, What the models leave out). Tables of 4 lengths and the
+  trimmer's window of 16 are checked only by the testbench.
 * Macro timing, power and IR drop rest on the typical-only SRAM model and
   are estimates, and so are the hand-off views' figures through the
   macros.
