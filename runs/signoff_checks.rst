@@ -556,3 +556,38 @@ decision, one cycle after its commit. ``round_two_return`` (764a3d7) shows
 it in five grants and fails on the RTL. It is one of the listed misses of
 ``make directed-misses`` (signoff/pending), outside the directed runs and
 the sign-off bench.
+
+M4: the followers start after a core reset
+------------------------------------------
+
+The release run R1.1 (6e7365f) judged mutants by the design's twelve runs,
+in which ``short_between`` and ``table_refill`` now follow ``short`` and
+``config``. Survivor 95 was caught there, but 94 survived::
+
+    note: survivor 94 (control): rtl/ulpa_context.sv:824: the value after 'table_req <= 1'b0;' inverted in 'end else if (table_req & table_fresh & ~table_wanted_q) begin', in the logic of u_context.table_req
+
+The mutant stalls the table engine on the channel of the block's first go.
+In the chained run that go came from the config scenario, on another
+channel, so ``table_refill`` ran on channels that the mutant spared: on the
+mutated RTL the chained run passed, while ``table_refill`` alone failed in
+all 8 rounds. Since 4682370 a follower starts after the block is drained
+and the core is reset, as a fresh run does. The chained run then fails on
+the mutant (9 errors) and passes on the RTL, in both simulators.
+``signoff run signoff/ulpa.toml -j 4 --only mutants`` at 4682370::
+
+    PASS  mutants      2 of 2 items passed, 674 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 90 (control): rtl/ulpa_grant_cdc.sv:114: u_grant_cdc.flush_request stuck at 0 in 'flush_request & ~write_clear', in the logic of u_grant_cdc.flush_request
+
+==========================  ==============  ==============  ==============
+Design's own bench          R1.0 (fef39d7)  R1.1 (6e7365f)  M4 (4682370)
+==========================  ==============  ==============  ==============
+Main draw                   28 of 30        28 of 30        28 of 30
+Control draw                17 of 20        18 of 20        19 of 20
+Survivors                   0, 16; 90, 94,  0, 16; 90, 94   0, 16; 90
+                            95
+==========================  ==============  ==============  ==============
+
+The release bars of R1.1 are those of 6e7365f; the later commit was not
+run through a whole sign-off.
