@@ -521,7 +521,8 @@ Its widest nets hang on BUFx8 and BUFx12f buffers, up to 109 sinks
 sink.
 
 The figures are from the fanout reports of the base and of both respins
-(the underrun flag alone, and both changes) built at commit 412f850. The
+(the underrun flag alone, and both changes) built at commit 412f850, and
+the release run R1.1 printed the same reports. The
 base misses the limit on 33 signal nets of 49 to 63 sinks. The respins
 have the same 33 nets with the same figures, because the nets that their
 changes touch are narrow. The five widest are:

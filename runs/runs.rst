@@ -211,6 +211,26 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 53.8%, 137,567 cells
+   * - W7
+     - the tree of 8d7495a, ``signoff run signoff/ulpa_respin_flag.toml
+       --record``; the flag-alone revision on the base of 412f850
+     - GDS, flag alone
+     - +27.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - 53.8%, 137,567 cells
+   * - R1.1
+     - 6e7365f, clean clone, ``make signoff SIGNOFF_FLAGS=--release``;
+       rebuilds R15 and both respins
+     - GDS, three revisions
+     - +27.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - 53.8%, 137,567 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -221,4 +241,7 @@ sign-off command's, worst over both modes and SS, TT and FF, and the
 layout record gives the router's figures too. From R10 on they are the
 router's, on its extraction read back from SPEF, over the registers, since
 the router reads the two ready feedthroughs without reconvergence credit. The sign-off runs are in
-signoff_checks.rst, and the release run R1.0 in release.rst.
+signoff_checks.rst, the release run R1.0 in release.rst and R1.1 in
+release_1_1.rst. W7 ran on a working copy whose testbench, design file
+and configuration were those of 8d7495a, before that commit was made; it
+wrote the flag-alone configuration's row of signoff.csv.
