@@ -159,6 +159,16 @@ if {$step eq "connect"} {
     lappend free [list $distance $group $tie $gates $loop_distance $x $y]
   }
   set free [lsort -real -index 0 $free]
+
+  # Groups kept for a later change: the free ones nearest the loop registers
+  set keep_loop [setting ECO_KEEP_LOOP_GROUPS 0]
+  if {$keep_loop > 0} {
+    set kept [lrange [lsort -real -index 4 $free] 0 [expr {$keep_loop - 1}]]
+    foreach entry $kept {
+      puts [format "spare group %s kept free, %.1f um from the loop registers" [lindex $entry 1] [lindex $entry 4]]
+      set free [lsearch -all -inline -not -exact $free $entry]
+    }
+  }
   if {[llength $free] < $eco_groups} {
     error "$eco_groups spare groups wanted, [llength $free] free"
   }
@@ -375,10 +385,12 @@ if {$step eq "connect"} {
       }
       return $cost
     }
-    # Free cells by group: what a move may take
-    proc free_in_group {gates kind used keep} {
+    # Free cells by group: what a move may take. A member's own cell is free
+    # to the move, but only once.
+    proc free_in_group {gates kind used keep taken} {
       foreach candidate $gates {
-        if {[kind_of $candidate] eq $kind && ([lsearch -exact $used $candidate] < 0 || [lsearch -exact $keep $candidate] >= 0)} {
+        if {[kind_of $candidate] eq $kind && [lsearch -exact $taken $candidate] < 0
+            && ([lsearch -exact $used $candidate] < 0 || [lsearch -exact $keep $candidate] >= 0)} {
           return $candidate
         }
       }
@@ -408,7 +420,7 @@ if {$step eq "connect"} {
             set taken {}
             set ok 1
             foreach member $members {
-              set candidate [free_in_group $gates [lindex $eco_gates $member 0] [concat $used $taken] $keep]
+              set candidate [free_in_group $gates [lindex $eco_gates $member 0] $used $keep $taken]
               if {$candidate eq ""} {
                 set ok 0
                 break
@@ -442,6 +454,11 @@ if {$step eq "connect"} {
         break
       }
     }
+  }
+
+  set cells [lmap choice $choices {[lindex $choice 0] getName}]
+  if {[llength [lsort -unique $cells]] != [llength $cells]} {
+    error "a spare cell was chosen for two gates"
   }
 
   # Connection of each gate in its chosen group
