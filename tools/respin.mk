@@ -25,6 +25,18 @@ RESPIN_LOGIC_PATCHED_padding_rule := DATA_BYTES=8
 RESPIN_LOGIC_underrun_flag := underrun_flag_logic
 RESPIN_LOGIC_BASE_underrun_flag := FLAG=0
 RESPIN_LOGIC_PATCHED_underrun_flag := FLAG=1
+RESPIN_LOGIC_publish_margin_stop := publish_margin_stop_logic
+RESPIN_LOGIC_BASE_publish_margin_stop := FIX=0
+RESPIN_LOGIC_PATCHED_publish_margin_stop := FIX=1
+RESPIN_LOGIC_return_after_handback := return_count_logic
+RESPIN_LOGIC_BASE_return_after_handback := KEEP=0
+RESPIN_LOGIC_PATCHED_return_after_handback := KEEP=1
+RESPIN_LOGIC_round_two_return := round_two_return_logic
+RESPIN_LOGIC_BASE_round_two_return := SKIP=0
+RESPIN_LOGIC_PATCHED_round_two_return := SKIP=1
+RESPIN_LOGIC_switch_cut_rest := switch_cut_rest_logic
+RESPIN_LOGIC_BASE_switch_cut_rest := ROOM=0
+RESPIN_LOGIC_PATCHED_switch_cut_rest := ROOM=1
 
 # Sources, base and patched: a copy of the tracked files with the patches
 # up to the variant's own

@@ -130,6 +130,33 @@ respin-eco-flag-fault: $(ECO_MAP_INPUTS) flow/eco_flag.py
 	  grep -E '^(fault|FAIL)' $(ECO_DIR)/faults/map_$$fault.log; \
 	  if [ $$status -eq 0 ]; then echo "respin-eco-flag-fault: the $$fault fault was not caught"; exit 1; fi; \
 	done
+else ifneq ($(ECO_LOGIC_$(ECO_PATCH)),)
+# A fix of the stepping: the synthesis of its logic alone from spare kinds
+# (respin-units) on spare gates, each gate in the free group nearest to its
+# cells. The two groups beside the trimmer's loop stay free for the padding
+# rule, which comes last.
+export ECO_ANCHOR ?= pins
+export ECO_GATE_PLACEMENT ?= nearest
+export ECO_KEEP_LOOP_GROUPS ?= 2
+ECO_LOGIC_NETLIST := $(RESPIN_DIR)/logic/$(ECO_PATCH)_PATCHED_spare/$(RESPIN_LOGIC_$(ECO_PATCH)).v
+ECO_LOGIC_MAP = python3 flow/eco_logic.py --netlist $(ECO_DIR)/base.v $(addprefix --liberty ,$(CELL_LIBS)) \
+  --base $(ECO_DIR)/reference/base.json --patched $(ECO_DIR)/reference/patched.json --top $(TOP) \
+  --logic $(ECO_LOGIC_NETLIST) --name $(ECO_PATCH) --constant scan_en=0 $(ECO_LOGIC_$(ECO_PATCH))
+
+$(ECO_DIR)/plan.tcl: $(ECO_MAP_INPUTS) flow/eco_logic.py $(RESPIN_DIR)/logic/$(ECO_PATCH)_PATCHED_spare/summary.rpt
+	$(ECO_LOGIC_MAP) --plan $@ --report $(ECO_DIR)/map.rpt
+
+# A gate that reads a wrong net and a reader left on the old net must both
+# fail the map's checks
+.PHONY: respin-eco-logic-fault
+respin-eco-logic-fault: $(ECO_MAP_INPUTS) flow/eco_logic.py $(RESPIN_DIR)/logic/$(ECO_PATCH)_PATCHED_spare/summary.rpt
+	@mkdir -p $(ECO_DIR)/faults
+	@for fault in gate pins; do \
+	  $(ECO_LOGIC_MAP) --plan $(ECO_DIR)/faults/plan_$$fault.tcl --report $(ECO_DIR)/faults/map_$$fault.rpt \
+	    --fault $$fault > $(ECO_DIR)/faults/map_$$fault.log; status=$$?; \
+	  grep -E '^(fault|FAIL)' $(ECO_DIR)/faults/map_$$fault.log; \
+	  if [ $$status -eq 0 ]; then echo "respin-eco-logic-fault: the $$fault fault was not caught"; exit 1; fi; \
+	done
 else
 $(ECO_DIR)/plan.tcl: $(ECO_DIR)/slacks.txt $(ECO_MAP_INPUTS)
 	$(ECO_MAP) --slacks $< --plan $@ --report $(ECO_DIR)/map.rpt
