@@ -44,8 +44,20 @@ $(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 
 # Respin patches in the order that they apply, each to the tree that the
 # ones before it leave. RESPIN_WITH picks some of them, which still apply in
-# this order, so that one respin can take the flag alone.
-RESPIN_PATCHES := underrun_flag padding_rule
+# this order, so that one respin can take the flag alone. The fixes of
+# throughput faults stand between the flag and the padding rule, so that
+# the stepping carries them whether or not the padding rule is taken. Each
+# is named after the directed run that shows its fault.
+RESPIN_FIXES := publish_margin_stop return_after_handback switch_cut_rest
+RESPIN_PATCHES := underrun_flag $(RESPIN_FIXES) padding_rule
+
+# Each fix's logic alone (tools/respin.mk) goes on spare gates: the unit it
+# lies in, the outputs whose RTL nets it replaces, and ports named otherwise
+# in the RTL
+ECO_LOGIC_publish_margin_stop := --scope u_trimmer --replace underrun --spare-register eco_flag=u_status.underrun_flag
+ECO_LOGIC_return_after_handback := --scope u_context --replace table_count_return --rename table_count_fetched=table_count_return \
+  --data-of table_count_now=table_count_live
+ECO_LOGIC_switch_cut_rest := --scope u_trimmer --replace load_go --rename next_valid_0=next_valid@0 --rename slot_full_1=slot_full@1
 RESPIN_WITH ?= $(RESPIN_PATCHES)
 RESPIN_APPLIED := $(filter $(RESPIN_WITH),$(RESPIN_PATCHES))
 ifneq ($(sort $(RESPIN_PATCHES)),$(sort $(basename $(notdir $(wildcard eco/*.patch)))))
@@ -247,20 +259,42 @@ respin-design: respin-tree
 
 respin: respin-design respin-layout
 
+# Revisions of the stepping, each a set of patches with its sign-off
+# configuration. The flag alone and the flag with the padding rule are
+# those of release 1.1; the two with the fixes follow them.
+revision_name = $(subst $(space),+,$(strip $(1)))
+REVISION_FLAG := underrun_flag
+REVISION_PADDING := underrun_flag padding_rule
+REVISION_FIXES := underrun_flag $(RESPIN_FIXES)
+REVISION_ALL := $(RESPIN_PATCHES)
+RESPIN_FLAG_CONFIG := signoff/$(TOP)_respin_flag.toml
+RESPIN_FIXES_CONFIG := signoff/$(TOP)_respin_fixes.toml
+RESPIN_ALL_CONFIG := signoff/$(TOP)_respin_fixes_padding.toml
+REVISION_CONFIG_$(call revision_name,$(REVISION_FLAG)) := $(RESPIN_FLAG_CONFIG)
+REVISION_CONFIG_$(call revision_name,$(REVISION_PADDING)) := $(RESPIN_CONFIG)
+REVISION_CONFIG_$(call revision_name,$(REVISION_FIXES)) := $(RESPIN_FIXES_CONFIG)
+REVISION_CONFIG_$(call revision_name,$(REVISION_ALL)) := $(RESPIN_ALL_CONFIG)
+
 # The configuration of the respin that RESPIN_WITH names
 respin-signoff:
-	signoff run $(if $(filter padding_rule,$(RESPIN_APPLIED)),$(RESPIN_CONFIG),$(RESPIN_FLAG_CONFIG)) -j 6
+	@test -n "$(REVISION_CONFIG_$(RESPIN_NAME))" || { echo "no sign-off configuration for $(RESPIN_NAME)"; exit 1; }
+	signoff run $(REVISION_CONFIG_$(RESPIN_NAME)) -j 6
 
-# make signoff builds the three revisions, the base to GDS and each respin
-# by its ECOs on the base, runs the project's own checks on each, then the
-# sign-off command on the three configurations, one after the other: two
-# whole runs side by side took more than the machine's 47 GB, and one was
-# killed. A failure of any fails the target, after all have run.
-RESPIN_FLAG_CONFIG := signoff/$(TOP)_respin_flag.toml
+# make signoff builds the base to GDS and every revision of the stepping
+# by its ECOs on the base, runs the project's own checks, then the sign-off
+# command on the base and the two revisions with the fixes, one after the
+# other: two whole runs side by side took more than the machine's 47 GB,
+# and one was killed. The revisions of release 1.1 are built to compare
+# them with that release (check-respin-release); SIGNOFF_1_1=1 also runs
+# their own checks and their sign-off. A failure of any fails the target,
+# after all have run.
+SIGNOFF_1_1 ?= 0
+SIGNOFF_REVISIONS := $(if $(filter 1,$(SIGNOFF_1_1)),REVISION_FLAG REVISION_PADDING) REVISION_FIXES REVISION_ALL
+SIGNOFF_CONFIGS := $(CONFIG) $(foreach revision,$(SIGNOFF_REVISIONS),$(REVISION_CONFIG_$(call revision_name,$($(revision)))))
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-layout check-layout-fault \
   check-clock check-clock-fault xcheck xcheck-fault scan-sim scan-sim-fault \
   prove-first-pending prove-first-pending-fault respin-gates check-base-release check-base-release-fault \
-  equiv fanout-report check-fanout-fault
+  check-respin-release check-respin-release-fault equiv fanout-report check-fanout-fault
 SIGNOFF_SCRIPT_ARGS := SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 RESPIN_SCRIPTS := check-layout scan-sim check-base-layers check-base-layers-fault respin-spare-map fanout-report
 RESPIN_SCRIPT_ARGS = LAYOUT_CHECK_DEF=$(RESPIN_ECO_DIR)/final.def SCAN_NETLIST=$(RESPIN_ECO_DIR)/final.v \
@@ -290,20 +324,21 @@ respin-scripts:
 
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory respin RESPIN_WITH=underrun_flag || status=1; \
-	$(MAKE) --no-print-directory respin || status=1; \
+	$(foreach revision,REVISION_FLAG REVISION_PADDING REVISION_FIXES REVISION_ALL,\
+	  echo "=== respin $($(revision)), $$(date -u +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory respin RESPIN_WITH="$($(revision))" || status=1;) \
 	for script in $(SIGNOFF_SCRIPTS); do \
-	  echo "=== $$script"; $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_ARGS) || status=1; \
+	  echo "=== $$script, $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_ARGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory respin-scripts RESPIN_WITH=underrun_flag || status=1; \
-	$(MAKE) --no-print-directory respin-scripts || status=1; \
+	$(foreach revision,$(SIGNOFF_REVISIONS),\
+	  $(MAKE) --no-print-directory respin-scripts RESPIN_WITH="$($(revision))" || status=1;) \
 	mkdir -p build/signoff; \
-	for config in $(CONFIG) $(RESPIN_FLAG_CONFIG) $(RESPIN_CONFIG); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
 	  echo "=== signoff run $$config, $$(date -u +%H:%M:%S)"; \
 	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$$name.log 2>&1 || status=1; \
 	done; \
-	for config in $(CONFIG) $(RESPIN_FLAG_CONFIG) $(RESPIN_CONFIG); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  log=build/signoff/$$(basename $$config .toml).log; \
 	  echo "=== $$log"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $$log || tail -n 20 $$log; \
 	done; \

@@ -172,3 +172,51 @@ check-base-release-fault:
 	if [ $$status -eq 0 ] || ! grep -qE '^FAIL M[1-7] .* [0-9]+ differences' $(CHECKS_DIR)/base_release_fault.log; then \
 	  echo "check-base-release-fault: the respin's metal passed as the base"; exit 1; \
 	fi
+
+# The revisions of release 1.1 as released: that release's commit built
+# afresh, base and both respins, beside this build, whose own builds of the
+# two revisions must have the same final DEF and netlist byte for byte, so
+# that the verdicts of that release stand for them
+RESPIN_RELEASE_REV ?= 6e7365f
+RESPIN_RELEASE_TREE := build/$(TOP)/release_respin/$(RESPIN_RELEASE_REV)
+RESPIN_RELEASE_DIR := $(RESPIN_RELEASE_TREE)/build/$(TOP)/respin
+RESPIN_RELEASE_REVISIONS := underrun_flag underrun_flag+padding_rule
+
+.PHONY: check-respin-release check-respin-release-fault
+
+$(RESPIN_RELEASE_DIR)/eco_underrun_flag+padding_rule/final.def:
+	@rm -rf $(RESPIN_RELEASE_TREE) && mkdir -p $(RESPIN_RELEASE_TREE)
+	git archive $(RESPIN_RELEASE_REV) | tar -x -C $(RESPIN_RELEASE_TREE)
+	@echo "base and respins of $(RESPIN_RELEASE_REV) in $(RESPIN_RELEASE_TREE)"
+	@$(MAKE) -C $(RESPIN_RELEASE_TREE) --no-print-directory final respin > $(RESPIN_RELEASE_TREE)/respin.log 2>&1 \
+	  || { tail -20 $(RESPIN_RELEASE_TREE)/respin.log; exit 1; }
+
+# Two revisions' folders against each other: released folder, built
+# folder, log
+define respin_release_compare
+	for file in final.def final.v; do \
+	  released=$$(sha256sum < $(1)/$$file | cut -c1-16); \
+	  built=$$(sha256sum < $(2)/$$file | cut -c1-16); \
+	  if [ "$$released" = "$$built" ]; then echo "PASS $(notdir $(2))/$$file: sha256 $$built in both"; \
+	  else echo "FAIL $(notdir $(2))/$$file: sha256 $$released in $(RESPIN_RELEASE_REV), $$built here"; fi; \
+	done >> $(3)
+endef
+
+check-respin-release: $(RESPIN_RELEASE_DIR)/eco_underrun_flag+padding_rule/final.def
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/respin_release.log
+	@$(foreach revision,$(RESPIN_RELEASE_REVISIONS),\
+	  $(call respin_release_compare,$(RESPIN_RELEASE_DIR)/eco_$(revision),$(RESPIN_DIR)/eco_$(revision),$(CHECKS_DIR)/respin_release.log);)
+	@cat $(CHECKS_DIR)/respin_release.log
+	@test $$(grep -c '^PASS' $(CHECKS_DIR)/respin_release.log) -eq 4 && ! grep -q '^FAIL' $(CHECKS_DIR)/respin_release.log
+
+# The flag alone of that release against this build's revision with the
+# fixes must fail, since the fixes change its netlist
+check-respin-release-fault: $(RESPIN_RELEASE_DIR)/eco_underrun_flag+padding_rule/final.def
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/respin_release_fault.log
+	@$(call respin_release_compare,$(RESPIN_RELEASE_DIR)/eco_underrun_flag,$(RESPIN_DIR)/eco_$(call revision_name,$(REVISION_FIXES)),$(CHECKS_DIR)/respin_release_fault.log)
+	@cat $(CHECKS_DIR)/respin_release_fault.log
+	@if ! grep -q '^FAIL .*final.v' $(CHECKS_DIR)/respin_release_fault.log; then \
+	  echo "check-respin-release-fault: the revision with the fixes passed as the flag alone"; exit 1; \
+	fi
