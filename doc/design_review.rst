@@ -264,3 +264,56 @@ taped out and a metal-only respin cannot carry it.
      - Open. A publish to a queued channel should reach its slot as it
        reaches the context.
      - ``publish_after_load``, fails
+   * - R21
+     - A grant that stops on a head PDU stored less than the model's
+       publish margin of 100 cycles before it failed as a MAC PDU
+       mismatch. The testbench's model took such a head as seen only when
+       the MAC PDU held a subPDU of it. A stop leaves none, so the model
+       went on to the next channel and expected a cut there. In
+       ``publish_margin_stop`` every grant that stopped on the fresh head,
+       from 8 cycles after its last beat on, failed in this way, on the
+       released RTL and with the underrun flag. The design was right.
+     - minor
+     - The model is mended. Where the MAC PDU pads from the head's turn
+       and the head would stop the grant, the head counts as seen and the
+       grant stops. It counts as seen for later grants only when the grant
+       without it would surely have sent more. A stop on a head that would
+       be taken or cut still fails, as the base RTL with the padding
+       rule's cut threshold showed.
+     - ``publish_margin_stop``, with 43 such stops
+   * - R22
+     - With the underrun flag, a grant could pass over the first channel
+       with credit and leave the flag clear. The flag took that channel's
+       staged bit from the trimmer's latest snapshot
+       (``first_credit_staged``), while the grant visits the set armed
+       from an earlier snapshot (``armed_round1``). A PDU stored on the
+       first channel in line 6 or 7 cycles before the grant reached the
+       snapshot in the cycle in which the grant started, with the reload
+       that would arm the channel still pending. The grant served the next
+       channel, so it underran, and no status packet reported it. Of the
+       186 margin grants of ``publish_margin_stop``, 7 failed in this way
+       with the flag alone and 8 with both changes. The MAC PDU was right.
+     - minor
+     - The patch ``publish_margin_stop`` follows the flag's own and takes
+       the underrun from the grant's first visit, which is armed with the
+       rest of the visits. A grant underruns when that visit is not the
+       first channel with credit in round one. The new term reads only
+       registers of the base (``visit``, ``visit_round2``, ``visit_rank``
+       and ``first_credit``). It takes 13 cells of the spare kinds where
+       the flag's term took 2, and no flop (``make respin-units``, row
+       ``publish_margin_stop/spare``).
+     - ``publish_margin_stop``, ``underrun_flag``
+
+R21 is a fault of the testbench's model, not of the design. It came from
+one of the scratch runs of this review. R22 is a fault of the flag's
+change and showed once the model held the flag to the grant's view of the
+first channel with credit. It is rated minor because only the report is
+lost: the grant, its MAC PDU and the flag of every other grant are as
+before, and the grant that loses its report met a PDU stored in the few
+cycles before it, which the interface specification lets the grant take
+or pass over. A probe outside the repository compared the terms at each
+grant start of the directed runs, the listed misses and the twelve runs of
+the design, with the flag and the fix. The new term matched the armed set
+at the first channel with credit every time. It differed from the old one
+on the 7 failing grants and on one grant of the ``backpressure`` run,
+which allows either value.

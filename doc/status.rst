@@ -35,6 +35,17 @@ Open items
 * Setup at placement: -97.9 ps with ideal clocks against the -50 ps set
   for trial placements (runs/placement.rst). Timing repair starts after
   the clock tree, and the routed design meets timing.
+* The respin's build does not yet carry the fix of the underrun flag
+  (Design review, R22). Its patch ``publish_margin_stop`` stands in
+  ``RESPIN_PATCHES`` between the flag and the padding rule, and the patched
+  trees and the gate count take it. The chain of ECOs on the routed base
+  has no step for it yet, and the sign-off configurations of both respins
+  still name the layouts and trees of the two changes without it. So
+  ``make respin`` and ``make signoff`` must wait for its ECO step, which
+  moves the trimmer's ``underrun`` net onto the new term on spare cells.
+  The flag-alone revision needs the fix as well, so it becomes
+  ``RESPIN_WITH="underrun_flag publish_margin_stop"``.
+  No layout, timing or equivalence run has been made with the fix.
 
 Known weaknesses
 ----------------
@@ -116,15 +127,15 @@ Other weaknesses
   22e4fb6 (16.0 bytes a cycle, latency 11 and 12). Only 24 channels were
   laid out.
 * Scratch runs of the review of the RTL changes, not worked into directed
-  runs, showed three more effects that were not analysed to the end. A
+  runs, showed two more effects that were not analysed to the end. A
   grant that switches into a channel whose head is a cut rest can stall
   one cycle. With one-beat SDUs back to back to one channel, ingress once
   dropped an SDU that the testbench's model would have admitted, because
   its free counts missed releases between SDUs that follow each other
   without a gap; this was not held against the credit rule of the status
-  packet. The testbench's model cannot explain a stop on a head PDU
-  published within its publish margin before the grant, which gave one
-  false mismatch.
+  packet. A third, a false mismatch on a stop on a head PDU published
+  within the model's publish margin before the grant, was a fault of the
+  model and is mended (Design review, R21).
 
 RTL changes after the freeze
 ----------------------------

@@ -6,7 +6,8 @@
 // packet. It builds the expected bytes of a MAC PDU from a grant with the
 // two LCP rounds and the take, cut and stop rule. Where the ports cannot
 // tell whether a PDU was published before the trimmer looked at it, the
-// model asks the observed MAC PDU and accepts either answer.
+// model asks the observed MAC PDU and accepts either answer, a stop on that
+// PDU included.
 
 package ulpa_model_pkg;
 
@@ -355,6 +356,12 @@ package ulpa_model_pkg;
     underrun_t   underrun;
     string       trace[$];
 
+    // Per grant: subPDUs so far, where the observed padding starts (-1 for
+    // none), and whether the first look at a head is still to come
+    local int    subpdus;
+    local int    padding_at;
+    local bit    first_look;
+
     function new(int num_channels = CHANNEL_SLOTS);
       this.num_channels = num_channels;
       foreach (channel[c])
@@ -543,12 +550,56 @@ package ulpa_model_pkg;
       end
     endfunction
 
+    // Whether the channel's head PDU would stop the grant
+    local function bit head_stops(ulpa_channel c, int remaining);
+      int data_bytes;
+      int subheader;
+      int header;
+      header = rlc_header_bytes(c.rlc_sn18) + ((c.segment_offset > 0) ? 2 : 0);
+      return decide(remaining, c.pdus[0].rlc_sdu.size() - c.segment_offset, header,
+                    data_bytes, subheader) == STOP;
+    endfunction
+
+    // Whether the grant could still end in padding right here with the
+    // head of channel `skip` unseen. It could not once a later visit finds
+    // a head that is surely published and does not stop. Heads that may be
+    // unpublished are passed over, and so is the skipped channel's head in
+    // round two.
+    local function bit may_end_without(int order[$], int from, int round, int skip, int remaining,
+                                       longint grant_cycle, longint end_cycle);
+      for (int r = round; r <= 2; r++)
+        for (int k = (r == round) ? from + 1 : 0; k < order.size(); k++) begin
+          ulpa_channel c;
+          ulpa_pdu pdu;
+          c = channel[order[k]];
+          if (!c.enable || (r == 1 && c.bj <= 0) || c.pdus.size() == 0)
+            continue;
+          pdu = c.pdus[0];
+          if (pdu.stored_cycle >= end_cycle)
+            continue;
+          if (head_stops(c, remaining))
+            return 1;
+          if (order[k] != skip && (pdu.seen || pdu.stored_cycle + PUBLISH_MARGIN <= grant_cycle))
+            return 0;
+        end
+      return 1;
+    endfunction
+
     // Whether the trimmer could see the channel's head PDU. Surely stored
     // PDUs are seen, PDUs stored after the MAC PDU ended are not, and for
-    // the rest the observed subPDU at this position decides.
+    // the rest the observed MAC PDU decides: a subPDU of the head at this
+    // position, or padding from here where the head would stop the grant.
+    // Such a stop marks the head as seen only when the grant without it
+    // would have sent more, and it is the last decision of the grant.
     local function bit head_visible(ulpa_channel c, longint grant_cycle, longint end_cycle,
-                                    observed_subpdu_t observed[$], int position);
+                                    observed_subpdu_t observed[$], int position,
+                                    int order[$], int k, int round, int remaining, int offset);
       ulpa_pdu pdu;
+      bit visible;
+      bit sure;
+      bit first;
+      first = first_look;
+      first_look = 0;
       if (c.pdus.size() == 0)
         return 0;
       pdu = c.pdus[0];
@@ -560,12 +611,26 @@ package ulpa_model_pkg;
       end
       if (pdu.stored_cycle >= end_cycle)
         return 0;
+
+      visible = 0;
+      sure = 1;
       if (position < observed.size() && observed[position].lcid == c.lcid
           && observed[position].sn == pdu.rlc_sn) begin
-        pdu.seen = 1;
-        return 1;
+        visible = 1;
+      end else if (position == observed.size() && offset == padding_at && head_stops(c, remaining)) begin
+        visible = 1;
+        sure = !may_end_without(order, k, round, order[k], remaining, grant_cycle, end_cycle);
+        trace.push_back($sformatf("head of channel %0d stored at %0d may stop the grant at %0d%s",
+                                  order[k], pdu.stored_cycle, offset, sure ? "" : ", or be unseen"));
       end
-      return 0;
+      if (visible && sure)
+        pdu.seen = 1;
+
+      // The first look of a grant is at the first channel with credit, and
+      // its view of that head is the one that decides the underrun
+      if (first && sure && underrun == MAYBE_UNDERRUN)
+        underrun = visible ? NO_UNDERRUN : UNDERRUN;
+      return visible;
     endfunction
 
     // Whether a PDU follows the head, for the poll on an emptied channel
@@ -629,6 +694,14 @@ package ulpa_model_pkg;
 
       parse(observed_bytes, observed);
       trace.delete();
+      padding_at = 0;
+      if (observed.size() > 0)
+        padding_at = observed[$].offset + ((observed_bytes[observed[$].offset] & 8'h40) ? 3 : 2)
+                     + observed[$].length;
+      if (padding_at >= observed_bytes.size() || observed_bytes[padding_at] != PADDING_SUBHEADER)
+        padding_at = -1;
+      first_look = 1;
+      subpdus = 0;
 
       // Bj grows at the start of every grant
       for (int i = 0; i < num_channels; i++) begin
@@ -654,7 +727,8 @@ package ulpa_model_pkg;
           break;
         if (!c.enable || c.bj <= 0)
           continue;
-        while (!stopped && c.bj > 0 && head_visible(c, grant_cycle, end_cycle, observed, trace.size()))
+        while (!stopped && c.bj > 0
+               && head_visible(c, grant_cycle, end_cycle, observed, subpdus, order, k, 1, remaining, bytes.size()))
           stopped = emit(order[k], remaining, bytes, grant_cycle, end_cycle, observed, 1);
       end
 
@@ -666,7 +740,8 @@ package ulpa_model_pkg;
           break;
         if (!c.enable)
           continue;
-        while (!stopped && head_visible(c, grant_cycle, end_cycle, observed, trace.size()))
+        while (!stopped
+               && head_visible(c, grant_cycle, end_cycle, observed, subpdus, order, k, 2, remaining, bytes.size()))
           stopped = emit(order[k], remaining, bytes, grant_cycle, end_cycle, observed, 2);
       end
 
@@ -719,7 +794,7 @@ package ulpa_model_pkg;
       c.poll_bytes += data_bytes;
       counted_poll = (c.poll_pdu != 0 && c.poll_pdus >= c.poll_pdu)
                      || (c.poll_byte != 0 && c.poll_bytes >= c.poll_byte);
-      observed_poll = (trace.size() < observed.size()) ? observed[trace.size()].poll : 0;
+      observed_poll = (subpdus < observed.size()) ? observed[subpdus].poll : 0;
       poll = counted_poll;
       if (choice == TAKE && !next_visible(c, grant_cycle, end_cycle, observed_poll, counted_poll))
         poll = 1;
@@ -746,6 +821,7 @@ package ulpa_model_pkg;
                                 pdu.id, pdu.length, pdu.stored_cycle));
 
       remaining -= subheader + length;
+      subpdus++;
       c.bj -= length;
       if (c.bj < BJ_FLOOR)
         c.bj = BJ_FLOOR;

@@ -289,6 +289,19 @@ module ulpa_tb;
   int        desc_cursor;
   int        lcid_pool[$];
 
+  // Credit run
+  int        credit_channel;
+  int        credit_drops_seen;
+  int        credit_drops;
+  string     credit_note;
+  longint    credit_read_cycle[CHANNEL_SLOTS];
+  longint    first_beat_cycle[CHANNEL_SLOTS];
+  longint    tight_sdus[int];
+  int        credit_sent;
+  int        tight_sent;
+  int        tight_hits;
+  int        tight_chained;
+
   // Random numbers of our own, so that every simulator sees the same stimulus.
   // Each process that draws has its own stream, because the order in which
   // processes wake at one time step differs between simulators.
@@ -527,6 +540,15 @@ module ulpa_tb;
                    model.channel[r.channel].lines_released, model.channel[r.channel].lines_reported);
         pending_lines[r.channel] -= r.lines;
         pending_descs[r.channel] -= 1;
+        if (tight_sdus.exists(r.id)) begin
+          if (cycle == tight_sdus[r.id] + 1) begin
+            tight_hits++;
+            if (first_beat_cycle[r.channel] == cycle - 1)
+              tight_chained++;
+          end
+          tight_sdus.delete(r.id);
+        end
+        first_beat_cycle[r.channel] = cycle;
         case (verdict)
           ADMIT: begin
             r.pdu = model.admit(r.channel, r.id, r.length, r.pdcp_sn, cipher(r.data, r.keystream));
@@ -859,6 +881,18 @@ module ulpa_tb;
           for (int half = 0; half < 2; half++) begin
             int c;
             c = 2 * (index - 2) + half;
+            if (int'(data[64 * half +: 16]) != status_lines[c] || int'(data[64 * half + 16 +: 16]) != status_descs[c])
+              credit_read_cycle[c] = cycle;
+            if (c == credit_channel) begin
+              int drops;
+              drops = int'(data[64 * half + 32 +: 12]);
+              if (drops != credit_drops_seen) begin
+                credit_drops += (drops - credit_drops_seen) & 12'hfff;
+                fail($sformatf("channel %0d dropped %0d SDUs sent within the credit bound of the status packets, %s, after %0d tight SDUs (%0d straight after the SDU before)",
+                               c, (drops - credit_drops_seen) & 12'hfff, credit_note, tight_hits, tight_chained));
+              end
+              credit_drops_seen = drops;
+            end
             status_lines[c] = int'(data[64 * half +: 16]);
             status_descs[c] = int'(data[64 * half + 16 +: 16]);
             model.note_credits(c, status_lines[c], status_descs[c]);
@@ -1147,12 +1181,16 @@ module ulpa_tb;
     endfunction
 
     // Room by the credit rule, from the last status packet alone
+    function longint credit_lines(int channel);
+      return 8 * plans[channel].ring_units - ((lines_sent[channel] - status_lines[channel]) & 16'hffff);
+    endfunction
+
+    function longint credit_descs(int channel);
+      return 8 * plans[channel].desc_units - ((descs_sent[channel] - status_descs[channel]) & 16'hffff);
+    endfunction
+
     function bit credit_fits(int channel, int length);
-      longint free_lines;
-      longint free_descs;
-      free_lines = 8 * plans[channel].ring_units - ((lines_sent[channel] - status_lines[channel]) & 16'hffff);
-      free_descs = 8 * plans[channel].desc_units - ((descs_sent[channel] - status_descs[channel]) & 16'hffff);
-      return plan_lines(channel, length) <= free_lines && free_descs >= 1;
+      return plan_lines(channel, length) <= credit_lines(channel) && credit_descs(channel) >= 1;
     endfunction
 
     function void push_grant(int bytes, int gap = 0, int phase_bin = -1,
@@ -2508,7 +2546,7 @@ module ulpa_tb;
           begin
             longint stop_cycle;
             longint seen;
-            stop_cycle = cycle + 400;
+            stop_cycle = cycle + 350;
             seen = status_seen;
             while (cycle < stop_cycle) begin
               int length;
@@ -2547,6 +2585,160 @@ module ulpa_tb;
         wait_idle("release publish round");
       end
       checkpoint("release publish");
+    endtask
+
+    // One SDU to the credit channel if the bound of the status packets
+    // allows it and the fabric has no beat waiting. The tight case is an SDU
+    // that needs exactly the bound, sent in the cycle after the status read
+    // that raised it.
+    function void credit_send(int channel, int excess, int max_length);
+      int length;
+      int lines;
+      longint free_lines;
+      longint free_descs;
+      if (sdu_queue.size() > 0)
+        return;
+      free_lines = credit_lines(channel) + excess;
+      free_descs = credit_descs(channel);
+      length = (free_lines >= 2 && max_length > 10 && chance(30)) ? pick(11, max_length) : pick(1, 10);
+      lines = plan_lines(channel, length);
+      if (lines <= free_lines && free_descs >= 1) begin
+        int id;
+        id = send_sdu(channel, length);
+        credit_sent++;
+        if (credit_read_cycle[channel] == cycle && (lines == free_lines || free_descs == 1)) begin
+          tight_sdus[id] = cycle;
+          tight_sent++;
+        end
+      end
+    endfunction
+
+    // Drained ring, released totals reported
+    task credit_drain(string label);
+      push_grant(1000);
+      wait_idle(label);
+      request_status();
+      wait_idle(label);
+    endtask
+
+    // One-beat SDUs to one channel, each sent as soon as the credit bound
+    // allows it, while grants drain the ring. +credit_excess=<n> lets the
+    // fabric overrun the bound by n lines, to see the check act.
+    task run_credit_back_to_back();
+      int list[$];
+      int ring_units[3];
+      int desc_units[3];
+      int excess;
+      bit bursting;
+      ring_units = '{1, 4, 2};
+      desc_units = '{1, 4, 1};
+      excess = 0;
+      void'($value$plusargs("credit_excess=%d", excess));
+      channel_list(4, list);
+
+      // Random bursts. A burst starts on a drained ring, so its SDUs run
+      // back to back past the status reads that report releases.
+      for (int round = 0; round < 3; round++) begin
+        plan_t p;
+        int hits_before;
+        p = basic_plan(list[round], ring_units[round], desc_units[round]);
+        p.level = 0;
+        p.pbr = 60000;
+        p.bucket = 600000;
+        configure_channel(p);
+        wait_idle("credit set-up");
+        credit_channel = p.channel;
+        credit_drops_seen = 0;
+        hits_before = tight_hits;
+        for (int phase = 0; phase < 16; phase++) begin
+          longint stop_cycle;
+          int max_bytes;
+          int gap;
+          max_bytes = 16 + 12 * (phase % 5) * (p.ring_units + 1);
+          gap = 2 + 3 * (phase % 4);
+          pdu_ready_percent = (phase % 3 == 2) ? 85 : 100;
+          credit_note = $sformatf("burst %0d", phase);
+          bursting = 0;
+          stop_cycle = cycle + 360;
+          fork
+            begin
+              tick(pick(20, 120));
+              bursting = 1;
+              while (cycle < stop_cycle) begin
+                credit_send(p.channel, excess, 16);
+                tick();
+              end
+            end
+            while (cycle < stop_cycle) begin
+              if (grant_queue.size() == 0 && pending_grants.size() < 2)
+                push_grant(bursting ? grants.pick(8, max_bytes) : grants.pick(100, 400), gap);
+              grant_tick();
+            end
+          join
+        end
+        pdu_ready_percent = 100;
+        credit_drain($sformatf("credit round %0d", round));
+        $display("credit_back_to_back: bursts on channel %0d with %0d lines and %0d descriptors, %0d tight SDUs",
+                 p.channel, 8 * p.ring_units, 8 * p.desc_units, tight_hits - hits_before);
+      end
+
+      // Sweep. The ring holds 16 - room PDUs of one line, one grant takes
+      // the oldest, and `delay` cycles after the grant the fabric streams
+      // the room that is left. When the stream ends in the cycle of the
+      // status read that reports the release, the next SDU is the tight case
+      // straight after the SDU before. With room for more than a few SDUs
+      // the stream starts before the release.
+      begin
+        plan_t p;
+        int hits_before;
+        int chained_before;
+        p = basic_plan(list[3], 4, 2);
+        p.level = 0;
+        p.pbr = 60000;
+        p.bucket = 600000;
+        configure_channel(p);
+        wait_idle("credit sweep set-up");
+        credit_drain("credit sweep set-up");
+        credit_channel = p.channel;
+        credit_drops_seen = 0;
+        hits_before = tight_hits;
+        chained_before = tight_chained;
+        for (int trial = 0; trial < 240; trial++) begin
+          int room;
+          int delay;
+          int first_length;
+          longint stop_cycle;
+          room = 2 + 2 * (trial / 40);
+          delay = trial % 40;
+          first_length = pick(1, 10);
+          credit_note = $sformatf("sweep with room for %0d SDUs, stream %0d cycles after the grant", room, delay);
+          if (credit_lines(p.channel) != 32 || credit_descs(p.channel) != 16)
+            fail($sformatf("bench fault: the sweep starts with a bound of %0d lines and %0d descriptors",
+                           credit_lines(p.channel), credit_descs(p.channel)));
+          void'(send_sdu(p.channel, first_length));
+          repeat (15 - room)
+            void'(send_sdu(p.channel, pick(1, 10)));
+          wait_idle("credit sweep fill");
+          tick(30);
+          push_grant(subpdu_bytes(pdu_length(first_length, p.pdcp_sn18, p.rlc_sn18)));
+          tick(delay);
+          stop_cycle = cycle + 80;
+          while (cycle < stop_cycle) begin
+            credit_send(p.channel, excess, 10);
+            tick();
+          end
+          credit_drain("credit sweep trial");
+        end
+        $display("credit_back_to_back: sweep on channel %0d with 32 lines and 16 descriptors, %0d tight SDUs, %0d of them straight after the SDU before",
+                 p.channel, tight_hits - hits_before, tight_chained - chained_before);
+      end
+
+      credit_channel = -1;
+      tight_sdus.delete();
+      $display("credit_back_to_back: %0d SDUs sent by the bound, %0d at the bound after a status read, %0d of them in the next cycle (%0d straight after the SDU before), %0d dropped within the bound",
+               credit_sent, tight_sent, tight_hits, tight_chained, credit_drops);
+      if (tight_chained == 0)
+        fail("no SDU was sent at the bound straight after the SDU before and the status read that raised the bound");
     endtask
 
     task run_status();
@@ -2965,6 +3157,113 @@ module ulpa_tb;
       $display("round_two_return: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
     endtask
 
+    // Grants that switch into a channel whose head is the rest of a PDU cut
+    // by an earlier grant. The rest has a PDU of its own channel behind it,
+    // so it stands inside the MAC PDU. The first resting channel has credit
+    // and follows one to three channels of one PDU each in round one, so
+    // its read waits in the queue, moves up in it or goes straight to its
+    // head. The second has spent its bucket on the cut and follows a
+    // channel that takes one PDU in round one and two or three in round
+    // two, so its read reaches the queue one or two cycles before the
+    // switch. The sweep puts the rest at every byte of a beat, with rest
+    // lengths whose subPDUs end at different bytes, and every subPDU is 16
+    // bytes or more. Bubbles are counted for each case and fail the run at
+    // the end, so that one run gives every count.
+    // Round one's cases and round two's are separate runs, since a
+    // metal-only change mends the first alone.
+    task run_switch_cut_rest(int first, int last);
+      int list[$];
+      int fronts[$];
+      int resting[2];
+      int rests[$];
+      int bubbles[2][3];
+      string first_seen[2][3];
+      int grants;
+      channel_list(5, list);
+      for (int i = 0; i < 5; i++) begin
+        plan_t p;
+        p = basic_plan(list[i], 16, 8);
+        p.level = i;
+        p.pdcp_sn18 = 0;
+        p.rlc_sn18 = 0;
+        p.pbr = (i == 4) ? 1 : 60000;
+        p.bucket = (i == 3) ? 600000 : 1;
+        configure_channel(p);
+        if (i < 3)
+          fronts.push_back(list[i]);
+      end
+      resting[0] = list[3];
+      resting[1] = list[4];
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+
+      rests = '{10, 13, 17, 24, 33};
+      grants = 0;
+      foreach (bubbles[round, step]) begin
+        bubbles[round][step] = 0;
+        first_seen[round][step] = "";
+      end
+      for (int round = first; round <= last; round++)
+        for (int step = 0; step < 3 - round; step++)
+          foreach (rests[k])
+            for (int position = 0; position < 16; position++) begin
+              int channel;
+              int unsent;
+              int ahead;
+              int bytes;
+              int counted;
+              channel = resting[round];
+
+              // The rest: a PDU cut down to its last rests[k] data bytes
+              void'(send_sdu(channel, rests[k] + 20));
+              wait_idle("cut rest fill");
+              tick(int'(PUBLISH_MARGIN) + 4);
+              unsent = pdu_length(rests[k] + 20, 0, 0) - rlc_header_bytes(0);
+              push_grant(cut_leaving(unsent, rlc_header_bytes(0), rests[k]));
+              wait_idle("cut rest cut");
+              if (model.channel[channel].pdus.size() != 1
+                  || model.channel[channel].pdus[0].rlc_sdu.size() - model.channel[channel].segment_offset != rests[k])
+                fail($sformatf("bench fault: the cut did not leave a rest of %0d bytes", rests[k]));
+
+              // PDUs ahead of the rest: a first one whose subPDU puts the
+              // rest at `position` in its beat, then 16-byte subPDUs
+              ahead = round ? step + 2 : step;
+              void'(send_sdu(fronts[0], 10 + position));
+              for (int i = 1; i <= ahead; i++)
+                void'(send_sdu(fronts[round ? 0 : i], 10));
+              void'(send_sdu(channel, 20));
+              wait_idle("cut rest neighbours");
+              tick(int'(PUBLISH_MARGIN) + 4);
+
+              bytes = 16 + position + 16 * ahead + 6 + rests[k] + subpdu_bytes(pdu_length(20, 0, 0));
+              counted = bubble_pdus;
+              push_grant(bytes);
+              wait_idle("cut rest grant");
+              if (bubble_pdus > counted && first_seen[round][step] == "")
+                first_seen[round][step] = $sformatf("a rest of %0d data bytes at byte %0d of its beat",
+                                                    rests[k], position);
+              bubbles[round][step] += bubble_pdus - counted;
+              grants++;
+              foreach (list[i])
+                if (model.channel[list[i]].pdus.size() != 0)
+                  fail($sformatf("bench fault: the grant of %0d bytes left a PDU on channel %0d", bytes, list[i]));
+            end
+
+      for (int round = first; round <= last; round++)
+        for (int step = 0; step < 3 - round; step++) begin
+          string label;
+          label = round ? $sformatf("round two behind %0d PDUs of one channel in round two", step + 2)
+                        : $sformatf("round one behind channels of one PDU each, %0d of them", step + 1);
+          $display("switch_cut_rest: %s: %0d of %0d MAC PDUs with a bubble", label, bubbles[round][step],
+                   16 * rests.size());
+          if (bubbles[round][step] > 0)
+            fail($sformatf("switch into a cut rest in %s: %0d of %0d MAC PDUs with every subPDU 16 bytes or more had a bubble, the first with %s",
+                           label, bubbles[round][step], 16 * rests.size(), first_seen[round][step]));
+        end
+      $display("switch_cut_rest: %0d MAC PDUs with a bubble and no subPDU under 16 bytes in %0d grants",
+               bubble_pdus, grants);
+    endtask
+
     // A segment rest of 9 data bytes behind an 18-bit RLC header and its SO
     // makes a subPDU of exactly 16 bytes. It is sent between a whole PDU of
     // a higher-priority channel and one of a lower-priority channel.
@@ -3131,6 +3430,166 @@ module ulpa_tb;
           bubble_note = "";
         end
       $display("publish_trim: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
+    // A head PDU stored shortly before its grant. The fresh channel has an
+    // 18-bit RLC SN and the lower channel a 12-bit one, so in the smallest
+    // space that cuts the lower head the fresh head stops the grant. One
+    // byte more cuts the fresh head, and a fresh PDU of one SDU byte is
+    // taken whole. The grant comes 0 to PUBLISH_MARGIN + 2 cycles after the
+    // fresh SDU's last beat, alone or behind a whole PDU of the front
+    // channel. The front channel is disabled while no PDU goes ahead, so
+    // that the fresh channel is then first in LCP order.
+    task run_publish_margin_stop();
+      int list[$];
+      int offsets[$];
+      int counts[string];
+      int first_stop;
+      int last_stop;
+      channel_list(3, list);
+      foreach (list[i]) begin
+        plan_t p;
+        p = basic_plan(list[i], 16, 8);
+        p.level = i;
+        p.pdcp_sn18 = 0;
+        p.rlc_sn18 = (i == 1);
+        p.pbr = 60000;
+        p.bucket = 600000;
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+      pdu_ready_percent = 100;
+
+      for (int offset = 0; offset <= int'(PUBLISH_MARGIN) + 2; offset += (offset < 16) ? 1 : 6)
+        offsets.push_back(offset);
+      counts["stop"] = 0;
+      counts["cut"] = 0;
+      counts["take"] = 0;
+      counts["missed"] = 0;
+      counts["settled"] = 0;
+      first_stop = -1;
+      last_stop = -1;
+      for (int ahead_pdu = 0; ahead_pdu < 2; ahead_pdu++) begin
+        send_config(list[0], plan_settings(plans[list[0]], ahead_pdu));
+        wait_sdu_queue();
+        for (int kind = 0; kind < 3; kind++)
+          foreach (offsets[n]) begin
+            string outcome;
+            int age;
+            margin_case(list, ahead_pdu, kind, offsets[n], outcome, age);
+            counts[outcome]++;
+            if (outcome == "stop") begin
+              if (first_stop < 0 || age < first_stop)
+                first_stop = age;
+              if (age > last_stop)
+                last_stop = age;
+            end
+          end
+      end
+      margin_drain(list);
+
+      $display("publish_margin_stop: %0d grants stopped on a head PDU stored %0d to %0d cycles before them, within the margin",
+               counts["stop"], first_stop, last_stop);
+      $display("publish_margin_stop: within the margin %0d cuts and %0d takes of the fresh head, %0d grants without it; %0d grants at or past the margin",
+               counts["cut"], counts["take"], counts["missed"], counts["settled"]);
+      if (counts["stop"] == 0)
+        fail("no grant stopped on a head PDU stored within the publish margin");
+    endtask
+
+    // Every PDU of the channels taken by one grant of their exact size
+    task margin_drain(int list[$]);
+      int bytes;
+      bytes = 0;
+      foreach (list[i]) begin
+        ulpa_channel c;
+        c = model.channel[list[i]];
+        foreach (c.pdus[k]) begin
+          int offset;
+          offset = (k == 0) ? c.segment_offset : 0;
+          bytes += subpdu_bytes(rlc_header_bytes(c.rlc_sn18) + ((offset > 0) ? 2 : 0)
+                                + c.pdus[k].rlc_sdu.size() - offset);
+        end
+      end
+      if (bytes > 0) begin
+        push_grant(bytes);
+        wait_idle("margin drain");
+      end
+    endtask
+
+    // One grant: kind 0 stops on the fresh head, 1 cuts it and 2 takes it,
+    // where the lower head would be cut (or, at the take with the padding
+    // rule, would stop)
+    task margin_case(int list[$], bit ahead_pdu, int kind, int offset, output string outcome, output int age);
+      observed_subpdu_t found[$];
+      ulpa_pdu pdu;
+      int ahead;
+      int space;
+      int fresh_sdu;
+      int data_bytes;
+      int subheader;
+      int at;
+      int waited;
+      decision_t fresh_choice;
+      decision_t lower_choice;
+
+      margin_drain(list);
+      void'(send_sdu(list[2], 100));
+      ahead = 0;
+      if (ahead_pdu) begin
+        void'(send_sdu(list[0], 20));
+        ahead = subpdu_bytes(pdu_length(20, 0, 0));
+      end
+      wait_idle("margin fill");
+      tick(int'(PUBLISH_MARGIN) + 4);
+
+      fresh_sdu = (kind == 2) ? 1 : 100;
+      case (kind)
+        0: space = 2 + rlc_header_bytes(0) + CUT_MIN_DATA;
+        1: space = 2 + rlc_header_bytes(1) + CUT_MIN_DATA;
+        default: space = subpdu_bytes(pdu_length(fresh_sdu, 0, 1));
+      endcase
+      fresh_choice = decide(space, pdu_length(fresh_sdu, 0, 1) - rlc_header_bytes(1), rlc_header_bytes(1),
+                            data_bytes, subheader);
+      lower_choice = decide(space, pdu_length(100, 0, 0) - rlc_header_bytes(0), rlc_header_bytes(0),
+                            data_bytes, subheader);
+      if (fresh_choice != decision_t'(2 - kind) || (kind == 0 && lower_choice == STOP))
+        fail($sformatf("bench fault: in %0d bytes the fresh head gives %s and the lower head %s",
+                       space, fresh_choice.name(), lower_choice.name()));
+
+      // The fresh SDU, then the grant `offset` cycles after its last beat
+      void'(send_sdu(list[1], fresh_sdu));
+      waited = 0;
+      while (model.channel[list[1]].pdus.size() == 0
+             || model.channel[list[1]].pdus[$].stored_cycle == NOT_STORED) begin
+        tick();
+        count_wait("margin fresh SDU", waited);
+      end
+      pdu = model.channel[list[1]].pdus[$];
+      while (cycle + 1 < pdu.stored_cycle + offset)
+        tick();
+      push_grant(ahead + space);
+      waited = 0;
+      while (pending_grants.size() == 0) begin
+        tick();
+        count_wait("margin grant", waited);
+      end
+      age = int'(pending_grants[0].g0_cycle - pdu.stored_cycle);
+      wait_idle("margin grant");
+
+      // What the grant did at the fresh channel's turn
+      model.parse(mac_bytes, found);
+      at = int'(ahead_pdu);
+      if (age >= PUBLISH_MARGIN)
+        outcome = "settled";
+      else if (found.size() > at && found[at].lcid == plans[list[1]].lcid)
+        outcome = (found[at].si == 0) ? "take" : "cut";
+      else if (kind == 0 && found.size() == at && mac_bytes.size() > ahead && mac_bytes[ahead] == PADDING_SUBHEADER)
+        outcome = "stop";
+      else
+        outcome = "missed";
+      if (verbose || outcome == "stop")
+        $display("publish_margin_stop: grant of %0d bytes %0d cycles after the fresh SDU's last beat%s: %s",
+                 ahead + space, age, ahead_pdu ? " behind a whole PDU" : "", outcome);
     endtask
 
     // Grants of 50 bytes with no SDU traffic and pdu_ready high in every
@@ -3451,6 +3910,7 @@ module ulpa_tb;
     rst_grant_n = !grant_reset_hold;
   end
 
+
   // Main sequence
 
   initial begin
@@ -3529,7 +3989,17 @@ module ulpa_tb;
       status_lines[c] = 0;
       status_descs[c] = 0;
       plans[c] = '{default: 0};
+      credit_read_cycle[c] = -1;
+      first_beat_cycle[c] = -1;
     end
+    credit_channel = -1;
+    credit_drops_seen = 0;
+    credit_drops = 0;
+    credit_note = "";
+    credit_sent = 0;
+    tight_sent = 0;
+    tight_hits = 0;
+    tight_chained = 0;
     ring_cursor = 0;
     desc_cursor = 0;
     sdu_valid_d = 0;
@@ -3564,14 +4034,18 @@ module ulpa_tb;
       "backpressure": bench.run_backpressure();
       "release":      bench.run_release();
       "status":       bench.run_status();
+      "credit_back_to_back": bench.run_credit_back_to_back();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
       "handback_in_flight": bench.run_handback_in_flight();
       "return_after_handback": bench.run_return_after_handback();
       "publish_after_load": bench.run_publish_after_load();
       "table_refill": bench.run_table_refill();
       "round_two_return": bench.run_round_two_return();
+      "switch_cut_rest": bench.run_switch_cut_rest(0, 0);
+      "switch_cut_rest_round_two": bench.run_switch_cut_rest(1, 1);
       "segment_rest16": bench.run_segment_rest16();
       "publish_trim": bench.run_publish_trim();
+      "publish_margin_stop": bench.run_publish_margin_stop();
       "half_ready":   bench.run_half_ready();
       "short_between": bench.run_short_between();
       "gate_hold":    bench.run_gate_hold();
