@@ -78,6 +78,7 @@ define respin_tree
 	  (cd $(1) && patch -s -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
 	    < $(CURDIR)/eco/$$patch.patch) || { echo "eco/$$patch.patch does not apply"; rm -rf $(1); exit 1; }; \
 	done
+	@echo "$(2)" > $(1)/eco/applied
 endef
 
 include tools/tools.mk
@@ -194,6 +195,33 @@ DIRECTED_TESTS += cut_seven_bytes table_refill
 # that returns to a channel in its second round (doc/status.rst). They are
 # listed in signoff/pending and wait for a functional change.
 DIRECTED_MISSES := handback_in_flight return_after_handback publish_after_load round_two_return
+
+# A grant that stops on a head PDU stored within the model's publish margin
+# before it, swept over that margin. With the underrun flag it also checks
+# the flag against the grant's own view of its first channel.
+DIRECTED_TESTS += publish_margin_stop
+
+# An SDU sent within the credit bound of the status packets and dropped,
+# because ingress carries its free counts from one SDU to the next without
+# the releases in between (doc/design_review.rst, R19)
+DIRECTED_MISSES += credit_back_to_back
+
+# A switch into a channel whose head is a cut rest, in round one and in
+# round two (doc/design_review.rst, R20)
+DIRECTED_MISSES += switch_cut_rest switch_cut_rest_round_two
+
+# A respin tree names its patches in eco/applied. There a run that a patch
+# breaks fails until a later patch mends it, and the run of each fault
+# that a fix mends passes.
+TREE_PATCHES := $(shell cat eco/applied 2>/dev/null)
+BROKEN_BY_underrun_flag := publish_margin_stop
+FIXED_BY_publish_margin_stop := publish_margin_stop
+FIXED_BY_return_after_handback := return_after_handback
+FIXED_BY_switch_cut_rest := switch_cut_rest
+TREE_FIXED := $(foreach patch,$(TREE_PATCHES),$(FIXED_BY_$(patch)))
+TREE_BROKEN := $(filter-out $(TREE_FIXED),$(foreach patch,$(TREE_PATCHES),$(BROKEN_BY_$(patch))))
+DIRECTED_TESTS := $(filter-out $(TREE_BROKEN),$(DIRECTED_TESTS)) $(filter $(TREE_FIXED),$(DIRECTED_MISSES))
+DIRECTED_MISSES := $(filter-out $(TREE_FIXED),$(DIRECTED_MISSES)) $(TREE_BROKEN)
 
 .PHONY: directed-misses
 directed-misses:
