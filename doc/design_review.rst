@@ -219,6 +219,10 @@ allow. Each is kept as a directed run that fails on the released RTL
 functional change and waits for a release of its own, since the base has
 taped out and a metal-only respin cannot carry it.
 
+R20 came later, from a directed sweep of the switch into a channel whose
+head is a cut rest, and is a fault of the same kind in a trimmer path
+that predates the changes. Part of it has a respin patch.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20
@@ -317,3 +321,79 @@ the design, with the flag and the fix. The new term matched the armed set
 at the first channel with credit every time. It differed from the old one
 on the 7 failing grants and on one grant of the ``backpressure`` run,
 which allows either value.
+
+Credit bound at ingress
+-----------------------
+
+The interface specification (Credits for the fabric) promises that an SDU
+sent within the bound of the status packet, ``N - (lines sent - lines
+released) mod 65536`` and likewise for descriptors, is never dropped for
+lack of room. The directed run ``credit_back_to_back`` holds ingress
+against exactly that bound. Its fabric sends one-beat SDUs to one channel
+whenever the bound allows, with no other credit, while small grants release
+lines and every grant brings a status packet. Random bursts run on rings of
+8 to 32 lines, and a sweep starts a stream at 40 offsets after a grant, so
+that the stream uses up the bound in the cycle of the status read that
+reports the grant's release. The SDU sent in the next cycle then needs
+exactly the bound. Any drop of the channel fails the run.
+
+The released RTL drops such an SDU, so the run fails there and is listed
+with the directed misses. The fix is a respin patch (``credit_release``),
+since the fault is at ingress and needs no new register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - Ingress judges an SDU by the free lines and descriptors registered
+       with its channel view. While SDUs to one channel follow each other
+       with at most one free cycle, it takes them from its own sums after
+       the SDU before, and the context's view of a pending allocation does
+       the same, so a release in that time is never added. A stream that
+       started before a release keeps the count from before it, and the
+       SDU that the status packet allows after the release is dropped.
+       In the sweep, with room for 12 SDUs and the stream started 6 cycles
+       after the grant, the status read raised the descriptor bound from 0
+       to 1 and the SDU sent in the next cycle was judged with 0 free
+       descriptors where the channel's counter held 1.
+     - serious
+     - Open. The respin patch ``credit_release`` takes the free counts
+       from the channel's counters in the context, less the allocation of
+       the cycle before, which ingress now flags to the context, and less
+       the allocation being judged. The counters hold every release that
+       a status packet has counted, because the released totals move on
+       the same edge. The tails and the RLC SN keep their own sums.
+     - ``credit_back_to_back``, fails on the released RTL and with the
+       underrun flag, passes with the patch
+   * - R20
+     - A grant that switches into a channel whose head is the rest of a
+       cut PDU stalls one cycle when the channel's read reached the head
+       of the trimmer's read queue in the cycle before the switch. The
+       rest's entry is worked out only a cycle after a read enters the
+       head, so the visit starts without a decision, and behind 16-byte
+       subPDUs the output has a ready cycle without a beat. A whole head
+       PDU in the same place costs nothing. The read gets there late
+       behind three round-one channels of one PDU each, which keep the
+       queue full, and behind a channel that goes on into round two,
+       whose round-two entry holds the read back until it continues.
+       ``switch_cut_rest`` gave 52 of 80 MAC PDUs with a bubble in each
+       of the two cases, none in the other three, and no bubble where
+       the rest's read waited in the queue.
+     - minor
+     - Open. The respin patch ``switch_cut_rest`` lets a read take the
+       room that a pop of a full queue leaves, so it moves up with its
+       entry worked out, which clears the round-one case. A read that
+       reaches an empty queue a cycle before its switch needs the entry
+       worked out from the load in that same cycle. That puts a
+       selection of 29 bits in front of the entry arithmetic and starts
+       the arithmetic from the context's load outputs instead of a
+       register, which exceeds both the stepping's spare-gate bound and
+       the clock period, so the round-two case waits for an all-layer
+       revision.
+     - ``switch_cut_rest``, fails

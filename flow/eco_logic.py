@@ -31,6 +31,11 @@ def main():
                         help="PORT=NET or PORT=NET@OFFSET: the RTL net of a port whose name differs")
     parser.add_argument("--data-of", action="append", default=[],
                         help="PORT=REGISTER: a port read from the data pins of a register of the netlist")
+    parser.add_argument("--data-out", action="append", default=[],
+                        help="PORT=REGISTER@INDEX: an output that replaces the data pin of a register of the netlist")
+    parser.add_argument("--old", action="append", default=[],
+                        help="PORT=EXPR: an output that replaces the nets carrying EXPR of the RTL before the patch, "
+                        "an AND of NET@INDEX or ~NET@INDEX of the unit, where the patched RTL has no net of its own")
     parser.add_argument("--care", action="append", default=[],
                         help="NET=VALUE: compare the outputs only where this RTL net of the unit has the value")
     parser.add_argument("--replace", action="append", required=True,
@@ -123,9 +128,24 @@ def main():
         return net
 
     outputs = [port for port, direction in logic.ports.items() if direction == "output"]
-    replaced = [port for port in outputs if PORT_BIT.match(port).group(1) in args.replace]
-    if len(replaced) == 0 or {PORT_BIT.match(port).group(1) for port in replaced} != set(args.replace):
-        raise Failure(f"the logic has no output {', '.join(args.replace)}")
+    data_out = {}
+    for item in args.data_out:
+        port, target = item.split("=", 1)
+        register, _, index = target.partition("@")
+        data_out[port] = (register, int(index or 0))
+    old_expressions = dict(item.split("=", 1) for item in args.old)
+    wanted = set(args.replace) | set(data_out) | set(old_expressions)
+    replaced = [port for port in outputs if PORT_BIT.match(port).group(1) in wanted]
+    if len(replaced) == 0 or {PORT_BIT.match(port).group(1) for port in replaced} != wanted:
+        raise Failure(f"the logic has no output {', '.join(sorted(wanted))}")
+
+    def register_instance(register, index):
+        flops = [name for name in netlist.instances if eco_map.REGISTER_NAME.match(name)
+                 and eco_map.REGISTER_NAME.match(name).group(1) == f"{args.scope}.{register}"
+                 and int(eco_map.REGISTER_NAME.match(name).group(2) or 0) == index]
+        if len(flops) != 1 or "D" not in netlist.instances[flops[0]][1]:
+            raise Failure(f"{len(flops)} registers of {args.scope}.{register}[{index}] in the netlist")
+        return flops[0]
 
     # Gates that the replaced outputs need, inputs first
     driver = {output: number for number, (_, _, _, _, output) in enumerate(gates)}
@@ -162,19 +182,24 @@ def main():
             continue
         index = int(found.group(2) or 0)
         register = data_of[found.group(1)]
-        flops = [name for name in netlist.instances if eco_map.REGISTER_NAME.match(name)
-                 and eco_map.REGISTER_NAME.match(name).group(1) == f"{args.scope}.{register}"
-                 and int(eco_map.REGISTER_NAME.match(name).group(2) or 0) == index]
-        if len(flops) != 1 or "D" not in netlist.instances[flops[0]][1]:
-            raise Failure(f"{len(flops)} registers of {args.scope}.{register}[{index}] in the netlist")
-        data_nets[port] = netlist.instances[flops[0]][1]["D"]
+        data_nets[port] = netlist.instances[register_instance(register, index)][1]["D"]
 
     # Random state on the support of the inputs and the old outputs
     input_bits = {port: rtl_bit(base, port) for port in inputs_used if port not in data_nets}
-    old_bits = {port: rtl_bit(base, port) for port in replaced}
+    old_bits = {port: rtl_bit(base, port) for port in replaced if port not in data_out and port not in old_expressions}
+    literals = {}
+    for port, text in old_expressions.items():
+        literals[port] = []
+        for literal in text.split("&"):
+            literal = literal.strip()
+            negated = literal.startswith("~")
+            name, _, index = literal.lstrip("~").partition("@")
+            bits = base.bits(f"{args.scope}.{name}")
+            literals[port].append((bits[int(index or 0)], negated))
     count = args.patterns
     full = (1 << count) - 1
-    cone_cells, sources = base.cone([bit for bit, _ in list(input_bits.values()) + list(old_bits.values())])
+    cone_cells, sources = base.cone([bit for bit, _ in list(input_bits.values()) + list(old_bits.values())]
+                                    + [bit for items in literals.values() for bit, _ in items])
     generator = numpy.random.default_rng(args.seed)
     arrays = eco_map.random_state(base, sources, count, generator)
     known = {}
@@ -222,6 +247,8 @@ def main():
             continue
         bit, label = input_bits[port]
         signature = pack(reference_values[bit])
+        if signature in (0, full):
+            raise Failure(f"{label} is constant on the random states, so no net can be told to carry it")
         choice = None
         for negated in (False, True):
             listed = by_signature.get(signature ^ full if negated else signature, [])
@@ -242,8 +269,20 @@ def main():
     moves = []
     new_names = {}
     for port in replaced:
-        bit, label = old_bits[port]
-        signature = pack(reference_values[bit])
+        if port in data_out:
+            flop = register_instance(*data_out[port])
+            moves.append((flop, "D", netlist.instances[flop][1]["D"], port, False))
+            note(f"output {port}: the data pin of {flop}")
+            continue
+        if port in old_expressions:
+            signature, label = full, old_expressions[port]
+            for bit, negated in literals[port]:
+                signature &= pack(reference_values[bit]) ^ (full if negated else 0)
+        else:
+            bit, label = old_bits[port]
+            signature = pack(reference_values[bit])
+        if signature in (0, full):
+            raise Failure(f"{label} is constant on the random states, so no net can be told to carry it")
         carriers = {net: False for net in by_signature.get(signature, [])}
         carriers.update({net: True for net in by_signature.get(signature ^ full, [])})
         carriers = {net: negated for net, negated in carriers.items() if net not in constants}
@@ -325,7 +364,23 @@ def main():
     # The new outputs against the patched RTL on random states of its
     # registers
     undo = eco_map.apply_patch(netlist, plan, patch_moves)
-    new_bits = {port: rtl_bit(patched, port) for port in replaced}
+    next_state = {}
+    for cell in patched.cells.values():
+        if cell["type"] in eco_map.STATE_CELLS and "Q" in cell["connections"] and "D" in cell["connections"]:
+            for q_bit, d_bit in zip(cell["connections"]["Q"], cell["connections"]["D"]):
+                next_state[q_bit] = d_bit
+    new_bits = {}
+    for port in replaced:
+        if port in old_expressions:
+            continue
+        if port in data_out:
+            register, index = data_out[port]
+            bits = patched.bits(f"{args.scope}.{register}")
+            if not isinstance(next_state.get(bits[index]), int):
+                raise Failure(f"{args.scope}.{register}[{index}] has no register in the patched RTL")
+            new_bits[port] = (next_state[bits[index]], f"the next {args.scope}.{register}[{index}]")
+        else:
+            new_bits[port] = rtl_bit(patched, port)
     care_bits = []
     for item in args.care:
         name, number = item.split("=")
@@ -352,13 +407,15 @@ def main():
         raise Failure("no random state lies where the outputs are compared")
     reached = netlist.closure(local, full)
     failed = False
-    for port in replaced:
+    for port in new_bits:
         bit, label = new_bits[port]
         value = reached.get(net_of[resolve(port)])
         if value is None or (value ^ pack(expected[bit])) & care:
             note(f"FAIL outputs: {net_of[resolve(port)]} is not the patched {label} on {count} random states")
             failed = True
-    if not failed:
+    if not new_bits:
+        note("outputs: none has a net of its own in the patched RTL, so the registers behind them decide")
+    elif not failed:
         note(f"PASS outputs: the new nets equal the patched {', '.join(label for _, label in new_bits.values())} "
              f"on {count} random states")
 
@@ -370,6 +427,9 @@ def main():
     for bit, number in care_bits:
         for key in eco_map.register_keys(patched, bit) + patched.names.get(bit, []):
             focus[key] = numpy.full(count, bool(number))
+    if not targets:
+        undo()
+        raise Failure("no register lies behind the moved pins")
     differ = eco_map.register_mismatches(netlist, patched, registers, targets, constants, count, generator, focus)
     undo()
     if differ:

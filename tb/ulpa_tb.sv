@@ -253,12 +253,23 @@ module ulpa_tb;
   int        beat_end_bubbles;
   string     bubble_note;
   int        mac_gaps[$];
+  longint    mac_gap_cycles[$];
   int        idle_ready_cycles;
   longint    output_free_cycle;
   longint    last_status_cycle;
   int        watch_channel;
   int        watch_hold;
   underrun_record_t underruns[$];
+
+  // Bubble census of the scratch run
+  bit        scratch_active;
+  longint    scratch_pdus;
+  longint    scratch_bubbles;
+  longint    scratch_bubble_pdus;
+  longint    scratch_disallowed;
+  longint    scratch_disallowed_pdus;
+  int        scratch_allowed[string];
+  bit        scratch_strict[string];
   bit        flag_values[$];
 
   // Grants
@@ -584,8 +595,10 @@ module ulpa_tb;
       if (!transfer) begin
         if (pdu_ready === 1'b1)
           idle_ready_cycles++;
-        if (pdu_ready === 1'b1 && mac_active)
+        if (pdu_ready === 1'b1 && mac_active) begin
           mac_gaps.push_back(mac_beats_now);
+          mac_gap_cycles.push_back(cycle);
+        end
         return;
       end
       idle_ready_cycles = 0;
@@ -610,6 +623,7 @@ module ulpa_tb;
         mac_first_cycle = cycle;
         mac_beats_now = 0;
         mac_gaps.delete();
+        mac_gap_cycles.delete();
       end else if (pdu_first) begin
         fail("pdu_first inside a MAC PDU");
       end
@@ -662,6 +676,8 @@ module ulpa_tb;
 
       expected = model.trim(g.bytes, g.g0_cycle, cycle, mac_bytes);
       compare_mac(g, expected);
+      if (scratch_active)
+        scratch_classify(g);
       if (model.underrun != NO_UNDERRUN)
         underruns.push_back('{model.underrun, g.g0_cycle, g.flag_shown});
       grants_completed++;
@@ -741,6 +757,116 @@ module ulpa_tb;
                            size, list.size(), shorts, mac_ready_now, mac_beats_now, gaps, bubble_note));
         end
       end
+    endfunction
+
+    // Bubbles of one MAC PDU against the throughput rules of the interface
+    // specification. A bubble after beat k holds back beat k. A short
+    // subPDU that is first, last or next to another short one may leave a
+    // bubble from its own beat on. Lone short subPDUs leave none, but only
+    // behind a first subPDU of 160 bytes or more with at most seven of them,
+    // and one that starts inside a beat and ends with it is followed by one
+    // bubble right after that beat.
+    function void scratch_classify(grant_record_t g);
+      observed_subpdu_t list[$];
+      int spans[$];
+      int rounds[$];
+      int channels[$];
+      int beat_enders[int];
+      int first_loose;
+      int first_lone;
+      int lone_count;
+      int disallowed;
+      bit ahead;
+      string layout;
+
+      scratch_pdus++;
+      if (mac_gaps.size() == 0)
+        return;
+      scratch_bubble_pdus++;
+      model.parse(mac_bytes, list);
+      foreach (list[i]) begin
+        int end_at;
+        string kind;
+        int offset;
+        int round;
+        int channel;
+        end_at = (i + 1 < list.size()) ? list[i + 1].offset
+                 : list[i].offset + list[i].length + ((mac_bytes[list[i].offset] & 8'h40) ? 3 : 2);
+        spans.push_back(end_at - list[i].offset);
+        round = -1;
+        channel = -1;
+        if (i < model.trace.size())
+          void'($sscanf(model.trace[i], "%s at %d round %d channel %d", kind, offset, round, channel));
+        rounds.push_back(round);
+        channels.push_back(channel);
+      end
+
+      first_loose = -1;
+      first_lone = -1;
+      lone_count = 0;
+      foreach (spans[i])
+        if (spans[i] < 16) begin
+          int beat;
+          int byte_in_beat;
+          beat = list[i].offset / 16;
+          byte_in_beat = list[i].offset % 16;
+          if (i == 0 || i == spans.size() - 1 || spans[i - 1] < 16 || spans[i + 1] < 16) begin
+            if (first_loose < 0)
+              first_loose = beat;
+          end else begin
+            lone_count++;
+            if (first_lone < 0)
+              first_lone = beat;
+            if (byte_in_beat != 0 && byte_in_beat + spans[i] == 16)
+              beat_enders[beat + 1]++;
+          end
+        end
+      ahead = spans.size() > 0 && spans[0] >= 160 && lone_count <= 7;
+
+      layout = "";
+      foreach (spans[i])
+        layout = {layout, (i == 0) ? "" : ",",
+                  $sformatf("%0d:%0d:r%0d%s", channels[i], spans[i], rounds[i], (list[i].si >= 2) ? "s" : "")};
+
+      disallowed = 0;
+      foreach (mac_gaps[n]) begin
+        int beat;
+        int holder;
+        string reason;
+        beat = mac_gaps[n];
+        if (!scratch_strict.exists("beat_end") && beat_enders.exists(beat) && beat_enders[beat] > 0) begin
+          beat_enders[beat]--;
+          reason = "beat_end";
+        end else if (!scratch_strict.exists("short_not_lone") && first_loose >= 0 && beat >= first_loose)
+          reason = "short_not_lone";
+        else if (!scratch_strict.exists("lone_not_ahead") && !ahead && first_lone >= 0 && beat >= first_lone)
+          reason = "lone_not_ahead";
+        else
+          reason = "none";
+        scratch_bubbles++;
+
+        // The subPDU that holds the first byte of the beat held back
+        holder = -1;
+        foreach (list[i])
+          if (list[i].offset <= 16 * beat)
+            holder = i;
+        if (reason == "none") begin
+          disallowed++;
+          scratch_disallowed++;
+          $display("SCRATCH bubble cycle %0d pdu %0d grant %0d beat %0d of %0d disallowed channel %0d subpdu %0d round %0d layout %s",
+                   mac_gap_cycles[n], scratch_pdus, g.bytes, beat, mac_beats_now,
+                   (holder >= 0) ? channels[holder] : -1, holder, (holder >= 0) ? rounds[holder] : -1, layout);
+        end else begin
+          if (!scratch_allowed.exists(reason))
+            scratch_allowed[reason] = 0;
+          scratch_allowed[reason]++;
+          if (verbose)
+            $display("SCRATCH bubble cycle %0d pdu %0d grant %0d beat %0d of %0d allowed %s layout %s",
+                     mac_gap_cycles[n], scratch_pdus, g.bytes, beat, mac_beats_now, reason, layout);
+        end
+      end
+      if (disallowed > 0)
+        scratch_disallowed_pdus++;
     endfunction
 
     function void compare_mac(grant_record_t g, octets_t expected);
@@ -3262,6 +3388,211 @@ module ulpa_tb;
         end
       $display("switch_cut_rest: %0d MAC PDUs with a bubble and no subPDU under 16 bytes in %0d grants",
                bubble_pdus, grants);
+    // Scratch pattern of short subPDUs and queued grants. Six channels of
+    // mixed priority and bucket take SDUs of 1 to 600 bytes, most of them
+    // short, while up to four grants are in flight and pdu_ready is high 95%
+    // of the time. Every bubble inside a MAC PDU is classified, and the run
+    // fails on one that the specification does not allow. +seed=n changes
+    // the stimulus, +pdus=n the number of MAC PDUs, and +strict=reason
+    // withdraws one allowance.
+    function int scratch_sdu_length();
+      int roll;
+      roll = pick(0, 99);
+      if (roll < 40)
+        return pick(1, 9);
+      if (roll < 60)
+        return pick(10, 24);
+      if (roll < 90)
+        return pick(25, 160);
+      return pick(161, 600);
+    endfunction
+
+    function int scratch_grant_bytes();
+      int roll;
+      roll = grants.pick(0, 99);
+      if (roll < 30)
+        return grants.pick(8, 48);
+      if (roll < 70)
+        return grants.pick(49, 160);
+      if (roll < 95)
+        return grants.pick(161, 400);
+      return grants.pick(401, 1200);
+    endfunction
+
+    // Bytes that the grants in flight have not claimed yet
+    function longint scratch_unclaimed(int list[$]);
+      longint total;
+      total = 0;
+      foreach (list[i])
+        total += model.channel[list[i]].stored_bytes(cycle);
+      foreach (pending_grants[i])
+        total -= pending_grants[i].bytes;
+      foreach (grant_queue[i])
+        total -= grant_queue[i].bytes;
+      return total;
+    endfunction
+
+    task scratch_sdus(int list[$], longint target);
+      while (grants_completed < target) begin
+        if (sdu_queue.size() < 6) begin
+          int c;
+          int length;
+          c = list[pick(0, list.size() - 1)];
+          length = scratch_sdu_length();
+          if (fits(c, length))
+            void'(send_sdu(c, length));
+        end
+        tick();
+      end
+    endtask
+
+    // Grants wait for data, except one in eight, so that most MAC PDUs
+    // carry subPDUs and not padding
+    task scratch_grants(int list[$], longint target);
+      longint sent;
+      sent = grants_completed + pending_grants.size();
+      while (sent < target) begin
+        if (pending_grants.size() + grant_queue.size() + int'(grant_presenting) < 4) begin
+          int bytes;
+          bytes = scratch_grant_bytes();
+          while (scratch_unclaimed(list) < bytes && !grants.chance(12))
+            grant_tick();
+          push_grant(bytes, grants.pick(0, 2));
+          sent++;
+        end
+        grant_tick();
+      end
+    endtask
+
+    task run_scratch_bubbles();
+      int seed;
+      int target;
+      int list[$];
+      string strict;
+      string reasons[$];
+      longint done;
+
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      target = 1200;
+      void'($value$plusargs("pdus=%d", target));
+      if ($value$plusargs("strict=%s", strict))
+        scratch_strict[strict] = 1;
+      stimulus = new(64'h9e37_79b9_7f4a_7c15 + 64'h0000_0100_0000_01b3 * seed);
+      drivers = new(64'h2545_f491_4f6c_dd1d + 64'h0000_0100_0000_01b3 * seed);
+      grants = new(64'hd1b5_4a32_d192_ed03 + 64'h0000_0100_0000_01b3 * seed);
+
+      channel_list(6, list);
+      foreach (list[i]) begin
+        plan_t p;
+        p = basic_plan(list[i], 32, 16);
+        p.level = pick(0, 3);
+        if (i % 2 == 0) begin
+          p.pbr = pick(20, 120);
+          p.bucket = p.pbr * pick(1, 3);
+        end else begin
+          p.pbr = 60000;
+          p.bucket = 600000;
+        end
+        configure_channel(p);
+      end
+      wait_sdu_queue();
+      sdu_valid_percent = 100;
+      ks_valid_percent = 100;
+      pdu_ready_percent = 95;
+
+      // Some data ahead of the first grants
+      repeat (40)
+        void'(send_sdu(list[pick(0, list.size() - 1)], scratch_sdu_length()));
+      wait_sdu_queue();
+
+      scratch_active = 1;
+      done = grants_completed;
+      for (int phase = 0; phase < 4; phase++) begin
+        longint target_now;
+        target_now = done + (target * (phase + 1)) / 4;
+        fork
+          scratch_sdus(list, target_now);
+          scratch_grants(list, target_now);
+        join
+        checkpoint($sformatf("scratch phase %0d", phase));
+      end
+      scratch_active = 0;
+
+      $display("SCRATCH seed %0d", seed);
+      $display("SCRATCH mac_pdus %0d", scratch_pdus);
+      $display("SCRATCH pdus_with_bubble %0d", scratch_bubble_pdus);
+      $display("SCRATCH bubbles %0d", scratch_bubbles);
+      reasons = '{"beat_end", "short_not_lone", "lone_not_ahead"};
+      foreach (reasons[i])
+        $display("SCRATCH allowed %s %0d%s", reasons[i],
+                 scratch_allowed.exists(reasons[i]) ? scratch_allowed[reasons[i]] : 0,
+                 scratch_strict.exists(reasons[i]) ? " (withdrawn by +strict)" : "");
+      $display("SCRATCH disallowed %0d", scratch_disallowed);
+      $display("SCRATCH pdus_with_disallowed %0d", scratch_disallowed_pdus);
+      if (scratch_disallowed > 0)
+        fail($sformatf("%0d bubbles in %0d of %0d MAC PDUs that the specification does not allow",
+                       scratch_disallowed, scratch_disallowed_pdus, scratch_pdus));
+    endtask
+
+    // Four grants of 60 bytes queued back to back, each taking one 20-byte
+    // PDU of the first channel, whose bucket takes one, and a 40-byte PDU
+    // of the second. A queued grant starts as soon as its first channel is
+    // loaded, and the second channel's read reaches the read queue only in
+    // the cycle of the first decision, so the switch waits a cycle. The
+    // first grant of each set finds both reads ready.
+    task run_start_switch();
+      plan_t first;
+      plan_t second;
+      int bytes;
+      handback_channels(1, first, second);
+      bytes = subpdu_bytes(pdu_length(14, 0, 0)) + subpdu_bytes(pdu_length(34, 0, 0));
+      for (int round = 0; round < 6; round++) begin
+        repeat (8)
+          void'(send_sdu(first.channel, 14));
+        repeat (8)
+          void'(send_sdu(second.channel, 34));
+        wait_idle("start switch fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        bubble_note = $sformatf(" in round %0d", round);
+        check_bubbles = 1;
+        repeat (4)
+          push_grant(bytes);
+        wait_idle("start switch grants");
+        check_bubbles = 0;
+        bubble_note = "";
+        push_grant(20000);
+        wait_idle("start switch drain");
+      end
+      $display("start_switch: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
+    endtask
+
+    // A grant of 80 bytes that round one fills exactly, with three 16-byte
+    // subPDUs of the first channel, whose bucket takes three, and the two
+    // that the second channel holds. The grant still ends in a visit of the
+    // first channel in round two, whose read follows its round-one commit,
+    // so the stop and the last beat come a cycle late.
+    task run_round_two_end();
+      plan_t first;
+      plan_t second;
+      handback_channels(40, first, second);
+      for (int round = 0; round < 6; round++) begin
+        repeat (8)
+          void'(send_sdu(first.channel, 10));
+        repeat (2)
+          void'(send_sdu(second.channel, 10));
+        wait_idle("round two end fill");
+        tick(int'(PUBLISH_MARGIN) + 4);
+        bubble_note = $sformatf(" in round %0d", round);
+        check_bubbles = 1;
+        push_grant(80);
+        wait_idle("round two end grant");
+        check_bubbles = 0;
+        bubble_note = "";
+        push_grant(20000);
+        wait_idle("round two end drain");
+      end
+      $display("round_two_end: %0d MAC PDUs with a bubble and no subPDU under 16 bytes", bubble_pdus);
     endtask
 
     // A segment rest of 9 data bytes behind an 18-bit RLC header and its SO
@@ -3960,6 +4291,12 @@ module ulpa_tb;
     check_bubbles = 0;
     check_lone_short = 0;
     beat_end_bubbles = 0;
+    scratch_active = 0;
+    scratch_pdus = 0;
+    scratch_bubbles = 0;
+    scratch_bubble_pdus = 0;
+    scratch_disallowed = 0;
+    scratch_disallowed_pdus = 0;
     bubble_note = "";
     ready_alternate = 0;
     ready_phase = 0;
@@ -4043,6 +4380,9 @@ module ulpa_tb;
       "round_two_return": bench.run_round_two_return();
       "switch_cut_rest": bench.run_switch_cut_rest(0, 0);
       "switch_cut_rest_round_two": bench.run_switch_cut_rest(1, 1);
+      "scratch_bubbles": bench.run_scratch_bubbles();
+      "start_switch": bench.run_start_switch();
+      "round_two_end": bench.run_round_two_end();
       "segment_rest16": bench.run_segment_rest16();
       "publish_trim": bench.run_publish_trim();
       "publish_margin_stop": bench.run_publish_margin_stop();
