@@ -48,7 +48,7 @@ $(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # throughput faults stand between the flag and the padding rule, so that
 # the stepping carries them whether or not the padding rule is taken. Each
 # is named after the directed run that shows its fault.
-RESPIN_FIXES := publish_margin_stop return_after_handback switch_cut_rest
+RESPIN_FIXES := publish_margin_stop switch_cut_rest
 RESPIN_PATCHES := underrun_flag $(RESPIN_FIXES) padding_rule
 
 # Each fix's logic alone (tools/respin.mk) goes on spare gates: the unit it
@@ -57,7 +57,11 @@ RESPIN_PATCHES := underrun_flag $(RESPIN_FIXES) padding_rule
 ECO_LOGIC_publish_margin_stop := --scope u_trimmer --replace underrun --spare-register eco_flag=u_status.underrun_flag
 ECO_LOGIC_return_after_handback := --scope u_context --replace table_count_return --rename table_count_fetched=table_count_return \
   --data-of table_count_now=table_count_live
-ECO_LOGIC_switch_cut_rest := --scope u_trimmer --replace load_go --rename next_valid_0=next_valid@0 --rename slot_full_1=slot_full@1
+ECO_LOGIC_round_two_return := --scope u_trimmer --replace cont_ok --rename cont_ok_base=cont_ok --rename cont_in_base=cont_in \
+  --rename next_round2_1=next_queue@35 --rename next_channel_1=next_queue@41 \
+  --data-of next_valid_0_base=next_valid --data-out next_valid_0_next=next_valid@0
+ECO_LOGIC_switch_cut_rest := --scope u_trimmer --replace head_room --old "head_room=next_valid@0 & ~slot_full@1" \
+  --rename next_valid_0=next_valid@0 --rename slot_full_1=slot_full@1
 RESPIN_WITH ?= $(RESPIN_PATCHES)
 RESPIN_APPLIED := $(filter $(RESPIN_WITH),$(RESPIN_PATCHES))
 ifneq ($(sort $(RESPIN_PATCHES)),$(sort $(basename $(notdir $(wildcard eco/*.patch)))))
@@ -87,6 +91,7 @@ include tools/respin.mk
 -include model/model.mk
 include checks/checks.mk
 include tests/formal/formal.mk
+include tests/trace/trace.mk
 
 # The layout starts from the synthesized netlist and writes its views beside
 # the placed database.
@@ -210,6 +215,16 @@ DIRECTED_MISSES += credit_back_to_back
 # round two (doc/design_review.rst, R20)
 DIRECTED_MISSES += switch_cut_rest switch_cut_rest_round_two
 
+# Short subPDUs and queued grants at random, every bubble held against the
+# throughput rules (+seed=n for another draw, +strict=reason to withdraw one
+# allowance). It meets the faults above and others together.
+DIRECTED_MISSES += scratch_bubbles
+
+# Two causes that its trace found: a queued grant whose first channel leaves
+# at the first decision before the second channel is read, and a grant that
+# round one fills exactly and that still waits for a round-two read
+DIRECTED_MISSES += start_switch round_two_end
+
 # A respin tree names its patches in eco/applied. There a run that a patch
 # breaks fails until a later patch mends it, and the run of each fault
 # that a fix mends passes.
@@ -235,13 +250,16 @@ $(DIRECTED_DIR)/fakeram_256x64.v: $(PLATFORM_VERILOG)/fakeram_256x64.v
 	@grep -q 'mem\[addr_in\] <= (wd_in);' $@.new || { echo "no write to correct in $<"; exit 1; }
 	@mv $@.new $@
 
+# More plusargs for every run, such as +seed=7 or +verbose
+DIRECTED_PLUSARGS ?=
+
 .PHONY: directed
 directed: $(DIRECTED_DIR)/fakeram_256x64.v $(CELL_MODELS)
 	@status=0; \
 	for test in $(DIRECTED_TESTS); do \
 	  log=$(DIRECTED_DIR)/$$test.log; \
 	  $(BENCH_RUN) $(DIRECTED_DIR)/fakeram_256x64.v $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) \
-	    --top ulpa_tb +test=$$test +period_ns=1 > $$log 2>&1; \
+	    --top ulpa_tb +test=$$test +period_ns=1 $(DIRECTED_PLUSARGS) > $$log 2>&1; \
 	  exit_code=$$?; \
 	  if [ $$exit_code -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -n 1)" = "BENCH PASS" ] \
 	      && ! grep -q '^BENCH FAIL' $$log; then \
