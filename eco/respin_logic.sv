@@ -92,55 +92,39 @@ module round_two_return_logic #(
   parameter int CH_W = 5
 ) (
   input  logic            clk,
-  input  logic            rst,
-  input  logic [1:0]      next_valid,
+  input  logic            cont_ok_base,
+  input  logic            cont_in_base,
   input  logic            next_head_dead,
-  input  logic            next_same,
-  input  logic            next_round2,
-  input  logic [CH_W-1:0] next_channel_1,
+  input  logic [1:0]      next_valid,
   input  logic            next_round2_1,
+  input  logic [CH_W-1:0] next_channel_1,
   input  logic [CH_W-1:0] visit_channel,
   input  logic            visit_round2,
   input  logic [1:0]      slot_full,
   input  logic            take,
   input  logic            more,
   input  logic            bj_left,
-  input  logic            load_go,
   input  logic            restart,
-  input  logic            finish_exit,
-  input  logic            choice_valid,
   input  logic            prod_push,
+  input  logic            next_valid_0_base,
   output logic            cont_ok,
-  output logic            cont_in,
-  output logic            next_pop,
-  output logic            next_valid_0
+  output logic            next_valid_0_next
 );
 
+  // The base's cont_ok and cont_in, and the next state of the queue's head
+  // valid bit, widened by the dead head's skip
   logic past_dead;
+  logic cont_in;
   logic cont_skip;
 
   assign past_dead = SKIP & next_head_dead & next_valid[1] & next_round2_1
-                   & (next_channel_1 == visit_channel);
-  assign cont_ok   = ((next_valid[0] & next_same & next_round2) | past_dead)
-                   & ~visit_round2 & (slot_full == '0);
-  assign cont_in   = take & more & ~visit_round2 & ~bj_left & cont_ok;
-  assign next_pop  = load_go | cont_in | (next_head_dead & ~restart);
-  assign cont_skip = SKIP & cont_in & next_head_dead;
+                   & (next_channel_1 == visit_channel) & ~visit_round2 & (slot_full == '0);
+  assign cont_ok   = cont_ok_base | past_dead;
+  assign cont_in   = cont_in_base | (take & more & ~visit_round2 & ~bj_left & past_dead);
+  assign cont_skip = cont_in & next_head_dead;
 
-  // The read queue's head valid bit
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      next_valid_0 <= 1'b0;
-    end else if (restart) begin
-      next_valid_0 <= choice_valid;
-    end else if (finish_exit) begin
-      next_valid_0 <= 1'b0;
-    end else if (next_pop) begin
-      next_valid_0 <= (next_valid[1] & ~cont_skip) | prod_push;
-    end else if (prod_push & ~next_valid[0]) begin
-      next_valid_0 <= 1'b1;
-    end
-  end
+  // A pop with the skip leaves the head valid only with a new push
+  assign next_valid_0_next = next_valid_0_base & ~(cont_skip & ~prod_push & ~restart);
 
 endmodule
 
@@ -149,17 +133,13 @@ module switch_cut_rest_logic #(
 ) (
   input  logic clk,
   input  logic next_valid_0,
-  input  logic next_head_dead,
   input  logic slot_full_1,
   input  logic slot_pop,
-  input  logic next_hazard,
-  input  logic restart,
-  input  logic cont_in,
-  output logic load_go,
-  output logic next_pop
+  output logic head_room
 );
 
-  assign load_go  = next_valid_0 & ~next_head_dead & (~slot_full_1 | (ROOM & slot_pop)) & ~next_hazard & ~restart;
-  assign next_pop = load_go | cont_in | (next_head_dead & ~restart);
+  // A queued read with room in the read queue, or with the room that a pop
+  // of a full queue leaves; load_go adds the head's other terms
+  assign head_room = next_valid_0 & (~slot_full_1 | (ROOM & slot_pop));
 
 endmodule

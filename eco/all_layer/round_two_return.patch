@@ -9,7 +9,7 @@ diff --git a/rtl/ulpa_trimmer.sv b/rtl/ulpa_trimmer.sv
    logic            nothing_more;
    logic            slot_valid;
    logic            slot_empty;
-@@ -591,14 +592,20 @@
+@@ -591,8 +592,13 @@
  
    // When the channel that follows the visit in round one is the same
    // channel in round two, the visit goes on instead of leaving and coming
@@ -24,15 +24,16 @@ diff --git a/rtl/ulpa_trimmer.sv b/rtl/ulpa_trimmer.sv
 +                 & ~visit_round2 & (slot_full == '0);
  
    // Reads go into the queue while it had room at the start of the cycle,
-   // and the producer fills its queue the same way, so neither waits on the
-   // decision of the cycle.
-   assign load_go   = next_valid[0] & ~next_head_dead & ~slot_full[1] & ~next_hazard & ~restart;
+   // or into the room that a pop of a full queue leaves. Such a read moves
+@@ -602,6 +608,7 @@
+   // cycle, so it does not wait on the decision.
+   assign load_go   = next_valid[0] & ~next_head_dead & (~slot_full[1] | slot_pop) & ~next_hazard & ~restart;
    assign next_pop  = load_go | cont_in | (next_head_dead & ~restart);
 +  assign cont_skip = cont_in & next_head_dead;
  
    // A read that finds its channel empty is dropped at the head of the queue
    assign slot_empty = slot.staged == '0;
-@@ -972,7 +979,7 @@
+@@ -975,7 +982,7 @@
        if (next_pop) begin
          next_queue[0] <= next_valid[1] ? next_queue[1] : prod_next;
          next_queue[1] <= prod_next;
