@@ -37,6 +37,19 @@ RESPIN_LOGIC_PATCHED_round_two_return := SKIP=1
 RESPIN_LOGIC_switch_cut_rest := switch_cut_rest_logic
 RESPIN_LOGIC_BASE_switch_cut_rest := ROOM=0
 RESPIN_LOGIC_PATCHED_switch_cut_rest := ROOM=1
+RESPIN_LOGIC_handback_in_flight := handback_in_flight_logic
+RESPIN_LOGIC_BASE_handback_in_flight := HANDBACK=0
+RESPIN_LOGIC_PATCHED_handback_in_flight := HANDBACK=1
+RESPIN_LOGIC_publish_after_load := read_table_logic
+RESPIN_LOGIC_BASE_publish_after_load := TABLE=0
+RESPIN_LOGIC_PATCHED_publish_after_load := TABLE=1
+RESPIN_LOGIC_credit_release := credit_release_logic
+RESPIN_LOGIC_BASE_credit_release := FIX=0
+RESPIN_LOGIC_PATCHED_credit_release := FIX=1
+
+# Fixes that wait for an all-layer revision, in eco/all_layer: their logic
+# alone is counted the same way, though no respin applies them
+ALL_LAYER_PATCHES := $(basename $(notdir $(wildcard eco/all_layer/*.patch)))
 
 # Sources, base and patched: a copy of the tracked files with the patches
 # up to the variant's own
@@ -84,6 +97,9 @@ $(foreach patch,$(RESPIN_PATCHES),\
 
 $(foreach variant,base $(RESPIN_PATCHES),$(eval $(call respin_top,$(variant))))
 
+$(foreach patch,$(ALL_LAYER_PATCHES),$(foreach variant,BASE PATCHED,$(foreach cells,all spare,\
+  $(eval $(call respin_run,$(RESPIN_DIR)/logic/$(patch)_$(variant)_$(cells),$(RESPIN_LOGIC_$(patch)),$(RESPIN_SDC),$(RESPIN_LOGIC_$(variant)_$(patch)),0,$(cells),$(RESPIN_LOGIC),$(RESPIN_LOGIC))))))
+
 # Rows of the tables: label, base folder, patched folder. The base of a
 # patch is the tree before it.
 RESPIN_UNIT_ROWS := $(foreach patch,$(RESPIN_PATCHES),$(foreach unit,$(call respin_units,$(patch)),\
@@ -116,7 +132,13 @@ define respin_table
 	done
 endef
 
-.PHONY: respin-gates respin-units
+.PHONY: respin-gates respin-units all-layer-gates
+
+ALL_LAYER_ROWS := $(foreach patch,$(ALL_LAYER_PATCHES),$(foreach cells,all spare,\
+  $(patch)/$(cells),$(RESPIN_DIR)/logic/$(patch)_BASE_$(cells),$(RESPIN_DIR)/logic/$(patch)_PATCHED_$(cells)))
+
+all-layer-gates: $(call respin_summaries,$(ALL_LAYER_ROWS))
+	$(call respin_table,$(ALL_LAYER_ROWS),Logic of the fixes that wait for an all-layer revision$(comma) all cells and spare kinds)
 
 respin-units: $(call respin_summaries,$(RESPIN_UNIT_ROWS) $(RESPIN_LOGIC_ROWS) $(RESPIN_SEED_ROWS))
 	$(call respin_table,$(RESPIN_UNIT_ROWS),Units alone$(comma) base and patched)
