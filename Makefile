@@ -48,7 +48,7 @@ $(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # throughput faults stand between the flag and the padding rule, so that
 # the stepping carries them whether or not the padding rule is taken. Each
 # is named after the directed run that shows its fault.
-RESPIN_FIXES := publish_margin_stop switch_cut_rest
+RESPIN_FIXES := publish_margin_stop
 RESPIN_PATCHES := underrun_flag $(RESPIN_FIXES) padding_rule
 
 # Each fix's logic alone (tools/respin.mk) goes on spare gates: the unit it

@@ -185,10 +185,13 @@ RESPIN_RELEASE_REVISIONS := underrun_flag underrun_flag+padding_rule
 .PHONY: check-respin-release check-respin-release-fault
 
 $(RESPIN_RELEASE_DIR)/eco_underrun_flag+padding_rule/final.def:
-	@rm -rf $(RESPIN_RELEASE_TREE) && mkdir -p $(RESPIN_RELEASE_TREE)
-	git archive $(RESPIN_RELEASE_REV) | tar -x -C $(RESPIN_RELEASE_TREE)
+	@rm -rf $(RESPIN_RELEASE_TREE).new && mkdir -p $(RESPIN_RELEASE_TREE).new
+	git archive $(RESPIN_RELEASE_REV) | tar -x -C $(RESPIN_RELEASE_TREE).new
+	@if [ -d $(RESPIN_RELEASE_TREE) ] && diff -rq -x build $(RESPIN_RELEASE_TREE).new $(RESPIN_RELEASE_TREE) > /dev/null; then \
+	  rm -rf $(RESPIN_RELEASE_TREE).new; else rm -rf $(RESPIN_RELEASE_TREE) && mv $(RESPIN_RELEASE_TREE).new $(RESPIN_RELEASE_TREE); fi
 	@echo "base and respins of $(RESPIN_RELEASE_REV) in $(RESPIN_RELEASE_TREE)"
-	@$(MAKE) -C $(RESPIN_RELEASE_TREE) --no-print-directory final respin > $(RESPIN_RELEASE_TREE)/respin.log 2>&1 \
+	@$(MAKE) -C $(RESPIN_RELEASE_TREE) --no-print-directory final respin \
+	  TRACKED_FILES="git -C $(CURDIR) ls-tree -r -z --name-only $(RESPIN_RELEASE_REV)" > $(RESPIN_RELEASE_TREE)/respin.log 2>&1 \
 	  || { tail -20 $(RESPIN_RELEASE_TREE)/respin.log; exit 1; }
 
 # Two revisions' folders against each other: released folder, built

@@ -215,13 +215,11 @@ The three faults are all throughput faults. The MAC PDU bytes stay right,
 but a bubble appears inside a MAC PDU of subPDUs of 16 bytes or more, which
 the interface specification (section Throughput and latency) does not
 allow. Each is kept as a directed run that fails on the released RTL
-(``make directed-misses``), listed in signoff/pending. The fix of each is a
-functional change and waits for a release of its own, since the base has
-taped out and a metal-only respin cannot carry it.
-
-R20 came later, from a directed sweep of the switch into a channel whose
-head is a cut rest, and is a fault of the same kind in a trimmer path
-that predates the changes. Part of it has a respin patch.
+(``make directed-misses``), listed in signoff/pending. The base has taped
+out, so a fix can go only into the metal stepping, on spare cells, or wait
+for an all-layer revision. The gate counts below are those of each fix's
+logic alone in spare kinds (``make all-layer-gates`` and ``make
+respin-units``, runs/stepping_fixes.rst).
 
 .. list-table::
    :header-rows: 1
@@ -242,10 +240,10 @@ that predates the changes. Part of it has a respin patch.
        took 7 ready cycles for 5 beats. In a scratch pattern of short
        subPDUs and queued grants 71 of 1,200 MAC PDUs had a bubble.
      - serious
-     - Open. The lengths of the visit's fetches still in flight should go
-       to the context when they return, written into their slots when
-       they continue the table. A prototype in simulation made the run
-       pass and cut the scratch pattern's bubbles from 71 to 26.
+     - Waits for an all-layer revision. ``eco/all_layer/handback_in_flight.patch``
+       passes the rows of the visit that left last on to the context,
+       which fills the slots that the hand-back left open. Its logic takes
+       118 gates and 6 flops of the spare kinds.
      - ``handback_in_flight``, fails
    * - R17
      - A run-ahead table fetch issued in the cycle of a commit of its
@@ -256,7 +254,12 @@ that predates the changes. Part of it has a respin patch.
        next visit runs short and a 80-byte MAC PDU took 7 ready cycles for
        5 beats.
      - minor
-     - Open. The return should keep the larger of the two counts.
+     - Waits for an all-layer revision. ``eco/all_layer/return_after_handback.patch``
+       keeps the larger of the two counts in 14 gates, and its ECO maps
+       and routes, but the channel's count reaches the comparison through
+       the existing 24-to-1 selection at 861 ps, and the new count, with
+       29 loads on one spare OR2, missed setup by 232 ps in the router's
+       timing. A faster selection needs about 70 more gates.
      - ``return_after_handback``, fails
    * - R18
      - A channel already loaded into the trimmer's read queue keeps the
@@ -265,81 +268,23 @@ that predates the changes. Part of it has a respin patch.
        context holds 4, and a 96-byte MAC PDU took 9 ready cycles for 6
        beats. The fault predates both changes.
      - minor
-     - Open. A publish to a queued channel should reach its slot as it
-       reaches the context.
+     - Waits for an all-layer revision. ``eco/all_layer/publish_after_load.patch``
+       writes a publish that continues a queued read's table into that
+       read, which takes 14-bit lengths into 174 table flops: 788 gates of
+       the spare kinds.
      - ``publish_after_load``, fails
-   * - R21
-     - A grant that stops on a head PDU stored less than the model's
-       publish margin of 100 cycles before it failed as a MAC PDU
-       mismatch. The testbench's model took such a head as seen only when
-       the MAC PDU held a subPDU of it. A stop leaves none, so the model
-       went on to the next channel and expected a cut there. In
-       ``publish_margin_stop`` every grant that stopped on the fresh head,
-       from 8 cycles after its last beat on, failed in this way, on the
-       released RTL and with the underrun flag. The design was right.
-     - minor
-     - The model is mended. Where the MAC PDU pads from the head's turn
-       and the head would stop the grant, the head counts as seen and the
-       grant stops. It counts as seen for later grants only when the grant
-       without it would surely have sent more. A stop on a head that would
-       be taken or cut still fails, as the base RTL with the padding
-       rule's cut threshold showed.
-     - ``publish_margin_stop``, with 43 such stops
-   * - R22
-     - With the underrun flag, a grant could pass over the first channel
-       with credit and leave the flag clear. The flag took that channel's
-       staged bit from the trimmer's latest snapshot
-       (``first_credit_staged``), while the grant visits the set armed
-       from an earlier snapshot (``armed_round1``). A PDU stored on the
-       first channel in line 6 or 7 cycles before the grant reached the
-       snapshot in the cycle in which the grant started, with the reload
-       that would arm the channel still pending. The grant served the next
-       channel, so it underran, and no status packet reported it. Of the
-       186 margin grants of ``publish_margin_stop``, 7 failed in this way
-       with the flag alone and 8 with both changes. The MAC PDU was right.
-     - minor
-     - The patch ``publish_margin_stop`` follows the flag's own and takes
-       the underrun from the grant's first visit, which is armed with the
-       rest of the visits. A grant underruns when that visit is not the
-       first channel with credit in round one. The new term reads only
-       registers of the base (``visit``, ``visit_round2``, ``visit_rank``
-       and ``first_credit``). It takes 13 cells of the spare kinds where
-       the flag's term took 2, and no flop (``make respin-units``, row
-       ``publish_margin_stop/spare``).
-     - ``publish_margin_stop``, ``underrun_flag``
 
-R21 is a fault of the testbench's model, not of the design. It came from
-one of the scratch runs of this review. R22 is a fault of the flag's
-change and showed once the model held the flag to the grant's view of the
-first channel with credit. It is rated minor because only the report is
-lost: the grant, its MAC PDU and the flag of every other grant are as
-before, and the grant that loses its report met a PDU stored in the few
-cycles before it, which the interface specification lets the grant take
-or pass over. A probe outside the repository compared the terms at each
-grant start of the directed runs, the listed misses and the twelve runs of
-the design, with the flag and the fix. The new term matched the armed set
-at the first channel with credit every time. It differed from the old one
-on the 7 failing grants and on one grant of the ``backpressure`` run,
-which allows either value.
+Analysis for the metal stepping
+-------------------------------
 
-Credit bound at ingress
------------------------
-
-The interface specification (Credits for the fabric) promises that an SDU
-sent within the bound of the status packet, ``N - (lines sent - lines
-released) mod 65536`` and likewise for descriptors, is never dropped for
-lack of room. The directed run ``credit_back_to_back`` holds ingress
-against exactly that bound. Its fabric sends one-beat SDUs to one channel
-whenever the bound allows, with no other credit, while small grants release
-lines and every grant brings a status packet. Random bursts run on rings of
-8 to 32 lines, and a sweep starts a stream at 40 offsets after a grant, so
-that the stream uses up the bound in the cycle of the status read that
-reports the grant's release. The SDU sent in the next cycle then needs
-exactly the bound. Any drop of the channel fails the run.
-
-The released RTL drops such an SDU, so the run fails there and is listed
-with the directed misses. The fix is a respin patch (``credit_release``),
-since the fault is at ingress and needs no new register.
+Four cases that the scratch runs of the review had left open were analysed
+for release 1.2 with directed runs, each judged against the interface
+specification, and a seeded scratch run now counts every bubble inside a
+MAC PDU. They gave the cases below. Only R22 has a fix within the metal
+stepping's rules (under 30 gates from spare cells, no instance added,
+moved or resized, timing met), and the revisions with the fix carry it.
+Every other fix is a patch in eco/all_layer, applied alone to the flag's
+tree, whose run stays a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -355,45 +300,133 @@ since the fault is at ingress and needs no new register.
        with its channel view. While SDUs to one channel follow each other
        with at most one free cycle, it takes them from its own sums after
        the SDU before, and the context's view of a pending allocation does
-       the same, so a release in that time is never added. A stream that
-       started before a release keeps the count from before it, and the
-       SDU that the status packet allows after the release is dropped.
-       In the sweep, with room for 12 SDUs and the stream started 6 cycles
-       after the grant, the status read raised the descriptor bound from 0
-       to 1 and the SDU sent in the next cycle was judged with 0 free
-       descriptors where the channel's counter held 1.
+       the same, so a release in that time is never added. The SDU that a
+       status packet allows after the release is then dropped, which the
+       credit rule of the interface specification (Credits for the fabric)
+       forbids. In the run, with room for 12 SDUs and the stream started 6
+       cycles after the grant, the status read raised the descriptor bound
+       from 0 to 1 and the SDU sent in the next cycle was judged with 0
+       free descriptors where the channel's counter held 1.
      - serious
-     - Open. The respin patch ``credit_release`` takes the free counts
-       from the channel's counters in the context, less the allocation of
-       the cycle before, which ingress now flags to the context, and less
-       the allocation being judged. The counters hold every release that
-       a status packet has counted, because the released totals move on
-       the same edge. The tails and the RLC SN keep their own sums.
-     - ``credit_back_to_back``, fails on the released RTL and with the
-       underrun flag, passes with the patch
+     - Waits for an all-layer revision. ``eco/all_layer/credit_release.patch``
+       takes the free counts from the channel's counters less the
+       allocations in flight. It needs no new register, but it replaces
+       46 registers of running sums and their selections by new logic of
+       314 gates of the spare kinds.
+     - ``credit_back_to_back``, fails on the released RTL and every
+       revision, passes with the patch
    * - R20
      - A grant that switches into a channel whose head is the rest of a
        cut PDU stalls one cycle when the channel's read reached the head
        of the trimmer's read queue in the cycle before the switch. The
        rest's entry is worked out only a cycle after a read enters the
-       head, so the visit starts without a decision, and behind 16-byte
-       subPDUs the output has a ready cycle without a beat. A whole head
-       PDU in the same place costs nothing. The read gets there late
-       behind three round-one channels of one PDU each, which keep the
-       queue full, and behind a channel that goes on into round two,
-       whose round-two entry holds the read back until it continues.
-       ``switch_cut_rest`` gave 52 of 80 MAC PDUs with a bubble in each
-       of the two cases, none in the other three, and no bubble where
-       the rest's read waited in the queue.
+       head, so the visit starts without a decision. A whole head PDU in
+       the same place costs nothing. The read gets there late behind three
+       round-one channels of one PDU each, which keep the queue full
+       (``switch_cut_rest``), and behind a channel that goes on into round
+       two (``switch_cut_rest_round_two``), 52 of 80 MAC PDUs in each.
      - minor
-     - Open. The respin patch ``switch_cut_rest`` lets a read take the
-       room that a pop of a full queue leaves, so it moves up with its
-       entry worked out, which clears the round-one case. A read that
-       reaches an empty queue a cycle before its switch needs the entry
-       worked out from the load in that same cycle. That puts a
-       selection of 29 bits in front of the entry arithmetic and starts
-       the arithmetic from the context's load outputs instead of a
-       register, which exceeds both the stepping's spare-gate bound and
-       the clock period, so the round-two case waits for an all-layer
-       revision.
-     - ``switch_cut_rest``, fails
+     - Waits for an all-layer revision. The round-one case needs a read
+       to take the room that a pop of a full queue leaves
+       (``eco/all_layer/switch_cut_rest.patch``, 1 gate). In the netlist
+       that room term is shared with the other terms of the read queue's
+       enables, and the trial map left 6 of 700 registers behind it
+       different from the patched RTL, so it was not forced. The
+       round-two case needs the entry worked out from the load in the
+       same cycle, 85 gates and about 0.4 ns more than the clock period
+       (a trial synthesis outside the repository).
+     - ``switch_cut_rest`` and ``switch_cut_rest_round_two``, fail
+   * - R21
+     - A grant that stops on a head PDU stored less than the model's
+       publish margin of 100 cycles before it failed as a MAC PDU
+       mismatch. The testbench's model took such a head as seen only when
+       the MAC PDU held a subPDU of it. A stop leaves none, so the model
+       went on to the next channel and expected a cut there. The design
+       was right.
+     - minor
+     - Mended in the testbench's model. Where the MAC PDU pads from the
+       head's turn and the head would stop the grant, the head counts as
+       seen and the grant stops. A stop on a head that would be taken or
+       cut still fails, as the base RTL with the padding rule's cut
+       threshold showed.
+     - ``publish_margin_stop``, 43 such stops
+   * - R22
+     - With the underrun flag, a grant could pass over the first channel
+       with credit and leave the flag clear. The flag took that channel's
+       staged bit from the trimmer's latest snapshot
+       (``first_credit_staged``), while the grant visits the set armed
+       from an earlier snapshot (``armed_round1``). A PDU stored on the
+       first channel in line 6 or 7 cycles before the grant reached the
+       snapshot in the cycle in which the grant started, with the reload
+       that would arm the channel still pending. The grant served the next
+       channel, so it underran, and no status packet reported it. Of the
+       186 margin grants of ``publish_margin_stop``, 7 failed in this way
+       with the flag alone and 8 with both changes of release 1.1.
+     - minor
+     - Fixed in the stepping. ``eco/publish_margin_stop.patch`` takes the
+       underrun from the grant's first visit, which is armed with the
+       rest of the visits: a grant underruns when that visit is not the
+       first channel with credit in round one. It reads only registers of
+       the base, 13 gates of the spare kinds alone and 20 on spare cells.
+     - ``publish_margin_stop``, fails with the flag of release 1.1
+   * - R23
+     - A grant that takes one PDU of each of two channels in round one and
+       comes back to the second in round two, behind a first subPDU of 46
+       bytes, leaves one ready cycle without a beat. The head of the read
+       queue is the first channel's round-two entry, which is dead since
+       that channel emptied; the visit may go on into round two only when
+       the head is its own round-two entry, so it leaves and comes back
+       four cycles later.
+     - minor
+     - Waits for an all-layer revision. ``eco/all_layer/round_two_return.patch``
+       also lets the visit go on past a dead head (21 gates of the spare
+       kinds). The dead-head term has no net of its own in the netlist,
+       and rebuilding it from the queue's channel select and the emptied
+       channels takes about 48 gates more.
+     - ``round_two_return``, fails
+   * - R24
+     - A queued grant starts once its first channel is read. If that
+       channel leaves at its first decision, the second channel's read
+       arrives only in that cycle, and the switch waits one cycle. Found by
+       the trace of ``scratch_bubbles``.
+     - minor
+     - Open, no fix written.
+     - ``start_switch``, 18 of 24 MAC PDUs with a bubble, fails
+   * - R25
+     - A grant that round one fills exactly still revisits its first
+       channel in round two, whose read waits for its round-one commit, so
+       the last beat comes a cycle late.
+     - minor
+     - Open, no fix written.
+     - ``round_two_end``, 6 of 6 grants, fails
+   * - R26
+     - Descriptor writes of one-beat SDUs hold the descriptor port, so a
+       visit's own fetches wait and it runs out of lengths. R16 hides it
+       on the released RTL. A publish that meets its channel's commit also
+       stays out of the table (seen once, at seed 2 of the scratch run).
+     - minor
+     - Open, no fix written.
+     - ``scratch_bubbles`` only
+   * - R27
+     - ``scratch_bubbles`` holds every bubble inside a MAC PDU against the
+       throughput rules. At seed 1 it finds 23 bubbles that they do not
+       allow in 14 of 1,200 MAC PDUs, on the released RTL and with the
+       flag alike; over seeds 1 to 3 and 5 to 8, 133 such bubbles, which
+       the trace puts on R16 (28), R17 (1), R18 (4), the cut-rest switch
+       at a grant's first leave into an empty read queue (78), R24 (21)
+       and a publish at a commit (1).
+     - as its causes
+     - Open until every cause that it reaches is fixed; none of them is
+       in the metal stepping.
+     - ``scratch_bubbles``, fails
+
+R21 is a fault of the testbench's model, not of the design. R22 is a fault
+of the flag's change and showed once the model held the flag to the
+grant's view of the first channel with credit. It is rated minor because
+only the report is lost: the grant, its MAC PDU and the flag of every
+other grant are as before, and the grant met a PDU stored in the few
+cycles before it, which the interface specification lets the grant take
+or pass over. R19 is the serious one, since the fabric can lose an SDU
+that it was allowed to send. ``credit_back_to_back`` sends at the bound in
+the cycle after the status read that raised it: 95 such tight cases came
+before the first drop on the released RTL.

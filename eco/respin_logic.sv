@@ -143,3 +143,315 @@ module switch_cut_rest_logic #(
   assign head_room = next_valid_0 & (~slot_full_1 | (ROOM & slot_pop));
 
 endmodule
+
+module handback_in_flight_logic #(
+  parameter bit HANDBACK = 1'b1,
+  parameter int CH_W     = 5
+) (
+  input  logic            clk,
+  input  logic            rst,
+
+  // Trimmer
+  input  logic            leave_valid,
+  input  logic            restart,
+  input  logic            finish_exit,
+  input  logic            switch_in,
+  input  logic [CH_W-1:0] leave_channel,
+  input  logic [1:0]      visit_tag,
+  input  logic            pipe_valid,
+  input  logic [1:0]      pipe_tag,
+  input  logic [3:0]      pipe_words,
+  input  logic            drd_words_valid,
+
+  // Context
+  input  logic            commit_valid,
+  input  logic [1:0]      commit_head_low,
+  input  logic [2:0]      commit_ahead_table,
+  input  logic            table_busy,
+  input  logic            table_go,
+  input  logic [CH_W-1:0] pick_channel,
+  input  logic            fetch_return,
+  input  logic [3:0]      fetch_fill,
+  input  logic [2:0]      fetch_count_return,
+  output logic [CH_W-1:0] table_channel,
+  output logic            table_return,
+  output logic [3:0]      table_fill,
+  output logic [2:0]      table_count_return
+);
+
+  // The table engine's channel, steered at a hand-off while idle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_channel <= '0;
+    end else if (table_go) begin
+      table_channel <= pick_channel;
+    end else if (HANDBACK & leave_valid & ~table_busy) begin
+      table_channel <= leave_channel;
+    end
+  end
+
+  if (HANDBACK) begin : g_handback
+    // Trimmer: returns of the visit that left last
+    logic handback_live;
+    logic handback_return;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        handback_live <= 1'b0;
+      end else begin
+        handback_live <= leave_valid | (handback_live & ~(restart | finish_exit | switch_in));
+      end
+    end
+
+    assign handback_return = pipe_valid & drd_words_valid & handback_live & (pipe_tag + 2'd1 == visit_tag);
+
+    // Context: open slots and the returns that fill them
+    logic       handback_active;
+    logic       handback_hit;
+    logic [3:0] handback_open;
+    logic [3:0] handback_open_now;
+    logic [3:0] handback_open_next;
+    logic [3:0] handback_fill;
+    logic [2:0] handback_count;
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] position;
+        position             = 2'(k) - commit_head_low;
+        handback_open_now[k] = commit_valid ? ({1'b0, position} >= commit_ahead_table) : handback_open[k];
+      end
+    end
+
+    assign handback_fill      = pipe_words & handback_open_now;
+    assign handback_hit       = handback_active & handback_return;
+    assign handback_open_next = handback_open_now & ~(handback_hit ? handback_fill : 4'd0);
+    assign handback_count     = 3'd4 - 3'(handback_open_next[0]) - 3'(handback_open_next[1])
+                              - 3'(handback_open_next[2]) - 3'(handback_open_next[3]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        handback_active <= 1'b0;
+        handback_open   <= '0;
+      end else begin
+        handback_active <= leave_valid ? ~table_busy & ~table_go : handback_active & ~table_go;
+        handback_open   <= handback_open_next;
+      end
+    end
+
+    assign table_return       = fetch_return | handback_hit;
+    assign table_count_return = handback_hit ? handback_count : fetch_count_return;
+    assign table_fill         = handback_hit ? handback_fill : fetch_fill;
+  end else begin : g_base
+    assign table_return       = fetch_return;
+    assign table_count_return = fetch_count_return;
+    assign table_fill         = fetch_fill;
+  end
+
+endmodule
+
+module read_table_logic #(
+  parameter bit TABLE = 1'b1
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  clear,
+  input  logic                  slot_pop,
+  input  logic                  push,
+  input  logic [1:0]            slot_full,
+  input  logic [1:0]            pub_slot,
+  input  logic                  pub_load,
+  input  logic [13:0]           seen_length,
+  input  logic [1:0][1:0]       head_low,
+  input  logic [9:0]            load_staged,
+  input  logic [2:0]            load_table_count,
+  input  logic [3:0][13:0]      load_table_len,
+  input  logic [13:0]           load_head_len,
+  input  logic [13:0]           load_second_len,
+  input  logic [1:0]            load_head_low,
+  output logic [1:0][9:0]       staged,
+  output logic [1:0][2:0]       table_count,
+  output logic [1:0][3:0][13:0] table_len,
+  output logic [1:0][13:0]      head_len,
+  output logic [1:0][13:0]      second_len
+);
+
+  typedef struct packed {
+    logic [9:0]       staged;
+    logic [2:0]       table_count;
+    logic [3:0][13:0] table_len;
+    logic [13:0]      head_len;
+    logic [13:0]      second_len;
+  } read_t;
+
+  function automatic read_t table_add(input read_t read, input logic [1:0] low, input logic [13:0] length);
+    read_t added;
+    added = read;
+    added.table_len[2'(low + read.table_count[1:0])] = length;
+    if (read.table_count == 3'd0) begin
+      added.head_len = length;
+    end
+    if (read.table_count == 3'd1) begin
+      added.second_len = length;
+    end
+    added.table_count = read.table_count + 3'd1;
+    return added;
+  endfunction
+
+  read_t [1:0] queue;
+  read_t       load_read;
+  logic  [1:0] pub_table;
+  logic        pub_load_table;
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    assign pub_table[i]   = TABLE && pub_slot[i] && !queue[i].table_count[2]
+                            && (queue[i].staged == {7'd0, queue[i].table_count});
+    assign staged[i]      = queue[i].staged;
+    assign table_count[i] = queue[i].table_count;
+    assign table_len[i]   = queue[i].table_len;
+    assign head_len[i]    = queue[i].head_len;
+    assign second_len[i]  = queue[i].second_len;
+  end
+
+  assign pub_load_table = TABLE && pub_load && !load_table_count[2]
+                          && (load_staged == {7'd0, load_table_count});
+
+  always_comb begin
+    load_read.staged      = load_staged + (pub_load ? 10'd1 : 10'd0);
+    load_read.table_count = load_table_count;
+    load_read.table_len   = load_table_len;
+    load_read.head_len    = load_head_len;
+    load_read.second_len  = load_second_len;
+    if (pub_load_table) begin
+      load_read = table_add(load_read, load_head_low, seen_length);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue <= '0;
+    end else if (!clear) begin
+      read_t oldest;
+      read_t held;
+      oldest = pub_table[0] ? table_add(queue[0], head_low[0], seen_length) : queue[0];
+      oldest.staged = oldest.staged + (pub_slot[0] ? 10'd1 : 10'd0);
+      held = pub_table[1] ? table_add(queue[1], head_low[1], seen_length) : queue[1];
+      held.staged = held.staged + (pub_slot[1] ? 10'd1 : 10'd0);
+      if (slot_pop) begin
+        if (slot_full[1]) begin
+          queue[0] <= held;
+          queue[1] <= load_read;
+        end else begin
+          queue[0] <= load_read;
+        end
+      end else begin
+        queue[0] <= oldest;
+        queue[1] <= held;
+        if (push & slot_full[0]) begin
+          queue[1] <= load_read;
+        end else if (push) begin
+          queue[0] <= load_read;
+        end
+      end
+    end
+  end
+
+endmodule
+
+module credit_release_logic #(
+  parameter bit FIX = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [11:0] counter_lines,
+  input  logic [10:0] counter_descs,
+  input  logic [10:0] alloc_step,
+  input  logic        view_pending,
+  input  logic        view_own,
+  input  logic        view_late,
+  input  logic        view_kept,
+  input  logic        tail_over,
+  input  logic [10:0] lines_short,
+  input  logic [10:0] lines_long,
+  output logic [11:0] seen_free_lines,
+  output logic [10:0] seen_free_descs
+);
+
+  logic [11:0] view_free_lines;
+  logic [10:0] view_free_descs;
+  logic [11:0] base_lines;
+  logic [10:0] base_descs;
+  logic [12:0] room_short;
+  logic [12:0] room_long;
+  logic [11:0] after_free_lines;
+  logic [10:0] after_free_descs;
+
+  // Context view and ingress sums after an allocation
+  if (FIX) begin : counters
+    assign view_free_lines = view_late ? counter_lines - {1'b0, alloc_step} : counter_lines;
+    assign view_free_descs = view_late ? counter_descs - 11'd1 : counter_descs;
+    assign base_lines      = view_free_lines;
+    assign base_descs      = view_free_descs;
+  end else begin : sums
+    logic [11:0] registered_lines;
+    logic [10:0] registered_descs;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        registered_lines <= '0;
+        registered_descs <= '0;
+      end else begin
+        registered_lines <= view_free_lines;
+        registered_descs <= view_free_descs;
+      end
+    end
+
+    assign view_free_lines = view_pending ? registered_lines - {1'b0, alloc_step} : counter_lines;
+    assign view_free_descs = view_pending ? registered_descs - 11'd1 : counter_descs;
+    assign base_lines      = seen_free_lines;
+    assign base_descs      = seen_free_descs;
+  end
+
+  assign room_short       = {1'b0, base_lines} - {2'b00, lines_short};
+  assign room_long        = {1'b0, base_lines} - {2'b00, lines_long};
+  assign after_free_lines = tail_over ? room_long[11:0] : room_short[11:0];
+  assign after_free_descs = base_descs - 11'd1;
+
+  // Registered view of ingress
+  if (FIX) begin : taken
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        seen_free_lines <= '0;
+        seen_free_descs <= '0;
+      end else begin
+        seen_free_lines <= view_own ? after_free_lines : view_free_lines;
+        seen_free_descs <= view_own ? after_free_descs : view_free_descs;
+      end
+    end
+  end else begin : chosen
+    logic [11:0] after_free_lines_q;
+    logic [10:0] after_free_descs_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        after_free_lines_q <= '0;
+        after_free_descs_q <= '0;
+        seen_free_lines    <= '0;
+        seen_free_descs    <= '0;
+      end else begin
+        after_free_lines_q <= after_free_lines;
+        after_free_descs_q <= after_free_descs;
+        if (view_own) begin
+          seen_free_lines <= after_free_lines;
+          seen_free_descs <= after_free_descs;
+        end else if (view_late) begin
+          seen_free_lines <= after_free_lines_q;
+          seen_free_descs <= after_free_descs_q;
+        end else if (~view_kept) begin
+          seen_free_lines <= view_free_lines;
+          seen_free_descs <= view_free_descs;
+        end
+      end
+    end
+  end
+
+endmodule
