@@ -1,23 +1,23 @@
-# The stepping with the underrun flag and the fixes of release 1.2, for a
+# The stepping with the underrun flag and the fix of release 1.2, for a
 # tape-out before the padding rule is approved: the flag's ECO on spare
-# cells of the routed base, then one ECO for each fix. make respin
+# cells of the routed base, then the fix's ECO. make respin
 # RESPIN_WITH="$(REVISION_FIXES)" writes the patched tree, its design file
 # and the layout.
 include = ["signoff/ulpa.limits.toml", "signoff/ulpa_common.toml"]
-design = "build/ulpa/respin/design_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest.json"
+design = "build/ulpa/respin/design_underrun_flag+publish_margin_stop.json"
 
 [files]
-synth = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest/synth/ulpa.v"
-def = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest/final.def"
-gds = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest/final.gds"
+synth = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop/synth/ulpa.v"
+def = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop/final.def"
+gds = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop/final.gds"
 
-# The base's directed runs, the flag's, and the runs of the faults that the
-# fixes mend. This revision cuts segments as the base does, so
+# The base's directed runs, the flag's, and publish_margin_stop, the run of
+# the fault that the fix mends. This revision cuts segments as the base does, so
 # cut_seven_bytes stands where the padding rule's run would.
 [[extra_bench]]
 top = "ulpa_tb"
-files = ["build/ulpa/respin/tree_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest/tb/ulpa_model_pkg.sv", "build/ulpa/respin/tree_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest/tb/ulpa_tb.sv"]
-plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=cut_seven_bytes", "+test=table_refill", "+test=underrun_flag", "+test=publish_margin_stop", "+test=return_after_handback", "+test=switch_cut_rest"]
+files = ["build/ulpa/respin/tree_underrun_flag+publish_margin_stop/tb/ulpa_model_pkg.sv", "build/ulpa/respin/tree_underrun_flag+publish_margin_stop/tb/ulpa_tb.sv"]
+plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=cut_seven_bytes", "+test=table_refill", "+test=underrun_flag", "+test=publish_margin_stop"]
 
 # Against the routed base: no cell added, moved or resized, the clock tree,
 # ports, pins and outline as they were, and every layer below M1 identical.

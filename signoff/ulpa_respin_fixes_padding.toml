@@ -1,21 +1,22 @@
-# The stepping with the underrun flag, the fixes of release 1.2 and the
-# padding rule: the flag's ECO on spare cells of the routed base, one ECO
-# for each fix, then the padding rule's. make respin writes the patched
+# The stepping with the underrun flag, the fix of release 1.2 and the
+# padding rule: the flag's ECO on spare cells of the routed base, the fix's
+# ECO, then the padding rule's. make respin writes the patched
 # tree, its design file and the layout.
 include = ["signoff/ulpa.limits.toml", "signoff/ulpa_common.toml"]
-design = "build/ulpa/respin/design_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest+padding_rule.json"
+design = "build/ulpa/respin/design_underrun_flag+publish_margin_stop+padding_rule.json"
 
 [files]
-synth = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest+padding_rule/synth/ulpa.v"
-def = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest+padding_rule/final.def"
-gds = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest+padding_rule/final.gds"
+synth = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop+padding_rule/synth/ulpa.v"
+def = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop+padding_rule/final.def"
+gds = "build/ulpa/respin/eco_underrun_flag+publish_margin_stop+padding_rule/final.gds"
 
-# The base's directed runs, the flag's, the runs of the faults that the
-# fixes mend, and the padding rule's run in place of cut_seven_bytes.
+# The base's directed runs, the flag's, publish_margin_stop, the run of the
+# fault that the fix mends, and the padding rule's run in place of
+# cut_seven_bytes.
 [[extra_bench]]
 top = "ulpa_tb"
-files = ["build/ulpa/respin/tree_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest+padding_rule/tb/ulpa_model_pkg.sv", "build/ulpa/respin/tree_underrun_flag+publish_margin_stop+return_after_handback+switch_cut_rest+padding_rule/tb/ulpa_tb.sv"]
-plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=table_refill", "+test=underrun_flag", "+test=publish_margin_stop", "+test=return_after_handback", "+test=switch_cut_rest", "+test=padding_rule"]
+files = ["build/ulpa/respin/tree_underrun_flag+publish_margin_stop+padding_rule/tb/ulpa_model_pkg.sv", "build/ulpa/respin/tree_underrun_flag+publish_margin_stop+padding_rule/tb/ulpa_tb.sv"]
+plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=table_refill", "+test=underrun_flag", "+test=publish_margin_stop", "+test=padding_rule"]
 
 # Against the routed base: no cell added, moved or resized, the clock tree,
 # ports, pins and outline as they were, and every layer below M1 identical.
