@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--old", action="append", default=[],
                         help="PORT=EXPR: an output that replaces the nets carrying EXPR of the RTL before the patch, "
                         "an AND of NET@INDEX or ~NET@INDEX of the unit, where the patched RTL has no net of its own")
+    parser.add_argument("--within", action="append", default=[],
+                        help="PORT=NET: only readers in the fan-in of the nets that carry this RTL net of the unit move")
     parser.add_argument("--care", action="append", default=[],
                         help="NET=VALUE: compare the outputs only where this RTL net of the unit has the value")
     parser.add_argument("--replace", action="append", required=True,
@@ -198,8 +200,13 @@ def main():
             literals[port].append((bits[int(index or 0)], negated))
     count = args.patterns
     full = (1 << count) - 1
+    within = collections.defaultdict(list)
+    for item in args.within:
+        port, name = item.split("=", 1)
+        within[port].append(rtl_bit(base, name))
     cone_cells, sources = base.cone([bit for bit, _ in list(input_bits.values()) + list(old_bits.values())]
-                                    + [bit for items in literals.values() for bit, _ in items])
+                                    + [bit for items in literals.values() for bit, _ in items]
+                                    + [bit for items in within.values() for bit, _ in items])
     generator = numpy.random.default_rng(args.seed)
     arrays = eco_map.random_state(base, sources, count, generator)
     known = {}
@@ -265,6 +272,16 @@ def main():
             net_of[port] = choice[0]
         note(f"input {port}: {label} on {'~' if choice[1] else ''}{choice[0]}")
 
+    # Gates in the fan-in of the logic's inputs keep their old nets, since
+    # the inputs are as in the base and a move there would close a loop
+    input_gates = set()
+    for net in {net for net in net_of.values() if net} | {net for _, net in inverted_inputs}:
+        order_in, _ = netlist.cone(net, set(known))
+        for net_in in order_in:
+            gate_in = netlist.driver.get(net_in)
+            if gate_in and gate_in[0] != "<port>":
+                input_gates.add(gate_in[0])
+
     # Nets that carry the old outputs, and the readers that move
     moves = []
     new_names = {}
@@ -288,11 +305,33 @@ def main():
         carriers = {net: negated for net, negated in carriers.items() if net not in constants}
         if not carriers:
             raise Failure(f"no net of the netlist carries the old {label}")
+        # Readers in the fan-in of the nets that carry the enclosing RTL net
+        inside = None
+        if port in within:
+            ends = []
+            for bit, enclosing in within[port]:
+                found = by_signature.get(pack(reference_values[bit]), []) + by_signature.get(full ^ pack(reference_values[bit]), [])
+                if not found:
+                    raise Failure(f"no net of the netlist carries {enclosing}")
+                ends += found
+            enclosing = ", ".join(label for _, label in within[port])
+            inside = set()
+            for end in ends:
+                order_in, _ = netlist.cone(end, set(carriers) | set(known))
+                for net_in in order_in:
+                    gate_in = netlist.driver.get(net_in)
+                    if gate_in and gate_in[0] != "<port>":
+                        inside.add(gate_in[0])
+            note(f"readers of {label} move only inside the fan-in of {enclosing} ({', '.join(ends)}), "
+                 f"{len(inside)} gates")
         for net, negated in sorted(carriers.items()):
             for instance, pin in sorted(netlist.loads.get(net, [])):
                 kind, pins = netlist.instances[instance]
                 cell = library.get(kind)
-                if cell is None:
+                if cell is None or (inside is not None and instance not in inside):
+                    continue
+                if instance in input_gates:
+                    note(f"kept: {instance}/{pin} on {net}, in the fan-in of an input")
                     continue
                 outputs_of = [pins.get(name) for name, data in cell["pins"].items() if data.get("direction") == "output"]
                 # A buffer or inverter inside the old net's tree keeps its
