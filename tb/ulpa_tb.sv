@@ -3388,6 +3388,8 @@ module ulpa_tb;
         end
       $display("switch_cut_rest: %0d MAC PDUs with a bubble and no subPDU under 16 bytes in %0d grants",
                bubble_pdus, grants);
+    endtask
+
     // Scratch pattern of short subPDUs and queued grants. Six channels of
     // mixed priority and bucket take SDUs of 1 to 600 bytes, most of them
     // short, while up to four grants are in flight and pdu_ready is high 95%
