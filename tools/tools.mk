@@ -153,6 +153,38 @@ xcheck-fault: $(CELL_MODELS)
 	@if grep -q '^XCHECK PASS' $(SIM_DIR)/fault/xcheck.log; then echo "xcheck-fault: the broken reset passed"; exit 1; fi
 	@grep -q '^XCHECK FAIL' $(SIM_DIR)/fault/xcheck.log
 
+# The assembler alone under random traffic: a plan of the head command's
+# data alone never waits for its line, which is what leaves survivor 0 of
+# the mutant draw unseen at the ports (tests/formal/mutants.rst)
+HEAD_WAIT_CYCLES ?= 2000000
+HEAD_WAIT_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+
+.PHONY: head-wait head-wait-fault
+
+head-wait:
+	@mkdir -p $(SIM_DIR)/head_wait
+	@status=0; \
+	for seed in $(HEAD_WAIT_SEEDS); do \
+	  log=$(SIM_DIR)/head_wait/seed$$seed.log; \
+	  $(BENCH_RUN) rtl/ulpa_assembler.sv tests/assembler_wait_tb.sv --top assembler_wait_tb \
+	    +seed=$$seed +cycles=$(HEAD_WAIT_CYCLES) > $$log 2>&1 || true; \
+	  echo "seed $$seed: $$(grep '^HEADWAIT' $$log | tail -n 2 | tr '\n' ' ')"; \
+	  grep -q '^HEADWAIT PASS' $$log || status=1; \
+	done; \
+	test $$status -eq 0
+
+# With two reads a cycle turned off, a fresh head's second line lands late
+# and the check must fail
+head-wait-fault:
+	@rm -rf $(SIM_DIR)/head_wait_fault && mkdir -p $(SIM_DIR)/head_wait_fault
+	@cp --parents rtl/ulpa_assembler.sv tests/assembler_wait_tb.sv tests/faults/one_read.patch $(SIM_DIR)/head_wait_fault/
+	@cd $(SIM_DIR)/head_wait_fault && patch -s -p1 < tests/faults/one_read.patch
+	@cd $(SIM_DIR)/head_wait_fault && $(BENCH_RUN) rtl/ulpa_assembler.sv tests/assembler_wait_tb.sv \
+	  --top assembler_wait_tb +seed=1 +cycles=200000 > head_wait.log 2>&1 || true
+	@grep '^HEADWAIT' $(SIM_DIR)/head_wait_fault/head_wait.log | tail -n 2
+	@if grep -q '^HEADWAIT PASS' $(SIM_DIR)/head_wait_fault/head_wait.log; then echo "head-wait-fault: the late line passed"; exit 1; fi
+	@grep -q '^HEADWAIT FAIL' $(SIM_DIR)/head_wait_fault/head_wait.log
+
 # Scan shift through every chain of the placed netlist
 SCAN_NETLIST ?= $(LAYOUT_DIR)/2_place.v
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
