@@ -337,6 +337,8 @@ module mutant_16_miter #(
         assert (~clean);
         assert (u_design.rearm & (u_design.state == '0) & u_design.idle);
         assert (~u_design.armed_any & ~u_design.slot_valid & ~u_design.prod_ready);
+        assert ((u_design.prod_mask == '0) & (u_design.round2_mask == '0) & u_design.prod_round2);
+        assert (~u_design.merge_due);
         assert ((u_design.next_valid == '0) & (u_design.slot_full == '0));
         assert (~u_design.cur_valid & ~u_design.nxt_valid);
 
@@ -365,6 +367,8 @@ module mutant_16_miter #(
         assert (u_design.nxt_valid == u_mutant.nxt_valid);
         assert (u_design.read_known == u_mutant.read_known);
         assert (u_design.read_cut_head == u_mutant.read_cut_head);
+        // The queue reads read_in_flight only with a return in stage 2
+        if (u_design.fetch_pipe[2].valid) assert (u_design.read_in_flight == u_mutant.read_in_flight);
         if (u_design.cur_valid) assert (u_design.cur == u_mutant.cur);
         if (u_design.nxt_valid) assert (u_design.nxt == u_mutant.nxt);
         if (u_design.cur_valid) assert (u_design.margin == u_mutant.margin);
@@ -404,7 +408,15 @@ module mutant_16_miter #(
         end
         assert (u_design.fetch_pos == fetch_after[0]);
       end
+      // A fetch's tag trails the visit's by at most one change a cycle, so
+      // a fetch of an earlier visit never matches the tag of this one
+      if (u_design.fetch_pipe[0].valid) assert (2'(u_design.visit_tag - u_design.fetch_pipe[0].tag) <= 2'd1);
+      if (u_design.fetch_pipe[1].valid) assert (2'(u_design.visit_tag - u_design.fetch_pipe[1].tag) <= 2'd2);
       for (int i = 0; i < 3; i++) begin
+        if (u_design.fetch_pipe[i].valid) begin
+          assert (u_design.fetch_pipe[i].words inside {4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011,
+                                                       4'b0110, 4'b1100, 4'b0111, 4'b1110, 4'b1111});
+        end
         if (~clean) assert (~u_design.fetch_pipe[i].valid);
         assert (u_design.fetch_pipe[i].valid == u_mutant.fetch_pipe[i].valid);
         if (u_design.fetch_pipe[i].valid) assert (u_design.fetch_pipe[i] == u_mutant.fetch_pipe[i]);
