@@ -70,7 +70,7 @@ define fault_check
 	echo "$(1): no failed assertion on port $(4)"; exit 1
 endef
 
-.PHONY: prove-mutants prove-mutant-0 prove-mutant-16 prove-mutant-90
+.PHONY: prove-mutants prove-mutant-0 prove-mutant-16 prove-mutant-90 prove-head-wait prove-head-wait-fault
 .PHONY: prove-mutant-fault prove-mutant-fault-0 prove-mutant-fault-16 prove-mutant-fault-90
 
 prove-mutants: prove-mutant-0 prove-mutant-16 prove-mutant-90
@@ -104,3 +104,22 @@ prove-mutant-fault-16:
 prove-mutant-fault-90:
 	$(call mutant_folder,fault_90,ulpa_grant_cdc.sv ulpa_sync.sv,mutant_90,ulpa_grant_cdc.sv,ulpa_grant_cdc,$(FAULT_90_SED),$(FAULT_90_TEXT))
 	$(call fault_check,fault_90,12,mutant_90,$(FAULT_90_PORT))
+
+# Survivor 0 on one copy: a plan of the head command's data alone never
+# waits for its line. The fault turns off two reads a cycle, and a bounded
+# search without the invariants must then find a wait.
+FAULT_HEAD_WAIT_SED  := s/^\(\s*credit_two <= \)credit_next\[1\];/\11'b0;/
+FAULT_HEAD_WAIT_TEXT := ^\s*credit_two <= 1'b0;
+
+prove-head-wait:
+	@rm -rf $(FORMAL_DIR)/head_wait && mkdir -p $(FORMAL_DIR)/head_wait
+	@cp rtl/ulpa_assembler.sv $(MUTANT_SCRIPTS)/head_wait.sv $(FORMAL_DIR)/head_wait/
+	@cp $(MUTANT_SCRIPTS)/head_wait.sby $(FORMAL_DIR)/head_wait/
+	$(call mutant_prove,head_wait)
+
+prove-head-wait-fault:
+	@rm -rf $(FORMAL_DIR)/head_wait_fault && mkdir -p $(FORMAL_DIR)/head_wait_fault
+	@cp $(MUTANT_SCRIPTS)/head_wait.sv $(FORMAL_DIR)/head_wait_fault/
+	@cp $(MUTANT_SCRIPTS)/head_wait.sby $(FORMAL_DIR)/head_wait_fault/head_wait_fault.sby
+	$(call assumption_fault_copy,head_wait_fault,ulpa_assembler.sv,ulpa_assembler,$(FAULT_HEAD_WAIT_SED),$(FAULT_HEAD_WAIT_TEXT))
+	$(call assumption_fault_check,head_wait_fault,12,head_wait)
