@@ -9,31 +9,44 @@ of its own and reruns only when the content of its inputs changes.
 Revisions
 ---------
 
-The block has three revisions. Each respin is a chain of metal-only ECOs on
-the routed base, one for each patch in ``eco/``, applied in the order
-``underrun_flag``, ``padding_rule``. ``RESPIN_WITH`` picks the patches.
+The block has five revisions: the base and four revisions of the metal
+stepping. Each stepping revision is a chain of metal-only ECOs on the
+routed base, one for each patch in ``eco/`` that it takes, applied in the
+order ``underrun_flag``, ``publish_margin_stop``, ``padding_rule``.
+``RESPIN_WITH`` picks the patches, and the folder names join them with
+``+``.
 
-================================  ====================================  ==============================================
-Revision                          Command                               Routed layout and GDS
-================================  ====================================  ==============================================
-Base                              ``make final``                        ``build/ulpa/layout/``
-Underrun flag alone               ``make respin RESPIN_WITH=``          ``build/ulpa/respin/eco_underrun_flag/``
-                                  ``underrun_flag``
-Delivered respin, both changes    ``make respin``                       ``build/ulpa/respin/``
-                                                                        ``eco_underrun_flag+padding_rule/``
-================================  ====================================  ==============================================
+=======================================  ===============================================  ==================================
+Revision                                 Build                                            Sign-off configuration
+=======================================  ===============================================  ==================================
+Base                                     ``make final``                                   ``signoff/ulpa.toml``
+Flag and fix (release 1.2)               ``make respin RESPIN_WITH="underrun_flag          ``signoff/ulpa_respin_fixes.toml``
+                                         publish_margin_stop"``
+Flag, fix and padding rule (release 1.2)  ``make respin``                                  ``signoff/ulpa_respin_fixes_padding.toml``
+Flag alone (release 1.1)                 ``make respin RESPIN_WITH=underrun_flag``        ``signoff/ulpa_respin_flag.toml``
+Flag and padding rule (release 1.1)      ``make respin RESPIN_WITH="underrun_flag         ``signoff/ulpa_respin.toml``
+                                         padding_rule"``
+=======================================  ===============================================  ==================================
 
 ``make respin`` also writes the patched copy of the checkout
-(``build/ulpa/respin/tree_<patches>``) and its design file, which the
-respin's sign-off configuration reads. The flag's ECO is the first step of
-the delivered respin too, so a build of both makes the flag alone as well.
-Each respin has its own sign-off configuration: ``signoff/ulpa_respin_flag.toml``
-for the flag alone, ``signoff/ulpa_respin.toml`` for both changes.
+(``build/ulpa/respin/tree_<patches>``), with the list of its patches in
+``eco/applied``, and its design file, which the revision's sign-off
+configuration reads. In such a copy ``make directed`` takes the runs of the
+faults that its patches mend and ``make directed-misses`` leaves them out.
+A revision's ECO steps are shared with every revision that starts with the
+same patches, so a build of all four makes the flag's step once.
 
-``make signoff`` builds all three, runs the project's own checks on each and
-then the sign-off command on the three configurations, one after the
-other; ``SIGNOFF_FLAGS=--release`` holds them to the release bars. The run
-times are in the README.
+``make signoff`` builds all five, runs the project's own checks on the
+base and the two revisions of release 1.2, compares the two revisions of
+release 1.1 with a build of their release commit
+(``make check-respin-release``), and runs the sign-off command on the base
+and the two revisions of release 1.2, one after the other.
+``SIGNOFF_1_1=1`` adds the own checks and the sign-off of the revisions of
+release 1.1. The times are in the README.
+
+The fixes that wait for an all-layer revision are patches in
+``eco/all_layer``, each applied alone to the tree with the flag; ``make
+all-layer-gates`` counts their logic.
 
 Make targets
 ------------
@@ -62,7 +75,7 @@ Target                          What it does
 ``make bench``                  the testbench through the sign-off command
 ``make directed``               the directed runs of the extra bench, each alone
 ``make bench-channels``         the testbench at 28 and 32 channels, on copies
-``make views``                  the hand-off views of the three revisions
+``make views``                  the hand-off views of the five revisions
 ``make check-base-layers``      the layers below M1 of two GDS files, compared
 ``make check-base-release``     the base against a fresh build of release 1.0's
                                 commit: DEF and netlist byte for byte, every
@@ -86,11 +99,24 @@ Target                          What it does
 ``make prove-mutants``          miter proofs of the surviving mutants (outside CI)
 ``make prove-assumptions``      proofs of the miters' assumptions on neighbour
                                 units (outside CI, seconds)
+``make head-wait``              the assembler alone under random traffic: no plan
+                                of the head command alone waits (outside CI,
+                                seconds)
+``make prove-head-wait``        the same property by k-induction, undecided
+                                (outside CI, 2 min)
 ``make directed-misses``        the directed runs that fail on the released RTL,
-                                listed in signoff/pending
-``make signoff``                the three revisions to GDS, the own checks on each
-                                and the whole sign-off run of the three
-                                configurations
+                                listed in signoff/pending; ``DIRECTED_PLUSARGS``
+                                passes plusargs such as ``+seed=7`` to every run
+``make trace-bubbles``          a run (``TRACE_TEST``, scratch_bubbles by default)
+                                with a monitor that names the stall behind each
+                                bubble inside a MAC PDU
+``make all-layer-gates``        gate counts of the fixes in eco/all_layer
+``make check-respin-release``   the revisions of release 1.1 against a build of
+                                its commit 6e7365f, final DEF and netlist
+``make signoff``                the five revisions to GDS, the own checks and the
+                                whole sign-off run of the base and the two
+                                revisions of release 1.2 (``SIGNOFF_1_1=1`` adds
+                                those of release 1.1)
 ==============================  ==================================================
 
 Each ``check-*`` and simulation target has a ``-fault`` twin that feeds the

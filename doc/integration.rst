@@ -175,30 +175,48 @@ The respin changes two behaviours, which the interface specification
 describes in its section Next stepping: beat 1 of the status packet
 carries the staging-underrun flag in bit 32, and a cut leaves at least 8
 data bytes in its segment, so that a smaller rest of a grant becomes
-padding. The uplink encoder and the software that reads status see both;
-the fabric, the cipher engine and the PHY see no change. Ports, pins,
+padding. Release 1.2 adds one fix to the flag: a grant that passes over
+its first channel with credit now sets the flag even when a PDU reached
+that channel in the few cycles before the grant (doc/design_review.rst,
+R22). The uplink encoder and the software that reads status see these
+changes; the fabric, the cipher engine and the PHY see none. Ports, pins,
 outline, supply straps, placement and clock tree are those of the base,
 and so are the port budgets and the clock latencies within 1 ps, so a chip
 built around the base takes the respin's GDS and timing models in their
-place. The padding rule still awaits an interoperability approval. If it
-does not come before the stepping's tape-out, the stepping takes the
-flag-alone revision (``make respin RESPIN_WITH=underrun_flag``), which is
-signed off by a configuration of its own, ``signoff/ulpa_respin_flag.toml``.
-It differs from the base only in status beat 1 and cuts segments as the
-base does, down to 1 data byte.
+place.
+
+There are four revisions of the stepping, each built by its ECOs on the
+base and signed off by a configuration of its own.
+
+=========================================  ==============================  ==================================
+Patches (``make respin RESPIN_WITH=...``)  Configuration                   Use
+=========================================  ==============================  ==================================
+underrun_flag publish_margin_stop          ulpa_respin_fixes.toml          tape-out without the padding rule
+underrun_flag publish_margin_stop          ulpa_respin_fixes_padding.toml  tape-out with the padding rule
+padding_rule (the default)
+underrun_flag                              ulpa_respin_flag.toml           release 1.1, flag alone
+underrun_flag padding_rule                 ulpa_respin.toml                release 1.1, both changes
+=========================================  ==============================  ==================================
+
+The stepping to tape out is one of the two revisions with the fix. The
+padding rule still awaits an interoperability approval: with it, the
+stepping takes ``ulpa_respin_fixes_padding``, and without it
+``ulpa_respin_fixes``, which differs from the base only in status beat 1
+and cuts segments as the base does, down to 1 data byte. The revisions
+of release 1.1 stay buildable and signed off as they were, but they lose
+the report of R22's underruns.
 
 Hand-off views
 --------------
 
 The chip takes the block as a hard macro. ``make views`` writes the views
-of the three revisions into ``build/ulpa/views/base/``,
-``build/ulpa/views/respin_flag/`` (the underrun flag alone) and
-``build/ulpa/views/respin/`` (the delivered respin, both changes), and
-only reads the layout folders: the base from ``build/ulpa/layout``, each
-respin from the folder of its last ECO step
-(``build/ulpa/respin/eco_underrun_flag`` and
-``build/ulpa/respin/eco_underrun_flag+padding_rule``). Take the set of the
-revision that is taped out. One revision alone is built by::
+of the five revisions into ``build/ulpa/views/<name>/``: ``base``,
+``respin_fixes_padding`` and ``respin_fixes`` (the two revisions with the
+fix), ``respin`` and ``respin_flag`` (those of release 1.1). It only reads
+the layout folders: the base from ``build/ulpa/layout``, each respin from
+the folder of its last ECO step, ``build/ulpa/respin/eco_<patches>`` with
+the revision's patches joined by ``+``. Take the set of the revision that
+is taped out. One revision alone is built by::
 
     make views-revision VIEWS_LAYOUT=<layout folder> VIEWS_NAME=<name>
 

@@ -9,22 +9,32 @@ scripts also stand in signoff/pending under the script's name.
 Open items
 ----------
 
-* Four throughput faults. In some traffic a MAC PDU of subPDUs of 16
-  bytes or more gets one or two empty ready cycles, which the interface
-  specification (section Throughput and latency) does not allow. The MAC
-  PDU bytes stay right. Three come from the review of the RTL changes
-  after the freeze (doc/design_review.rst, R16 to R18). The fourth,
-  ``round_two_return``, was found while a run was aimed at a mutant: a
-  grant that takes one PDU of each of two channels in round one and comes
-  back to the second in round two, behind a first subPDU of 46 bytes,
-  leaves one ready cycle without a beat, because the second channel's
-  round-two decision comes four cycles after its round-one decision
-  (runs/signoff_checks.rst, M3). Each fault is a directed run that fails
-  on the released RTL (``make directed-misses``). The workload still measures 16.0 bytes a cycle,
-  because its traffic does not reach them. The fixes are functional
-  changes and wait for an all-layer revision.
+* Throughput faults without a fix in the stepping. In some traffic a MAC
+  PDU of subPDUs of 16 bytes or more gets one or two empty ready cycles,
+  which the interface specification (section Throughput and latency) does
+  not allow. The MAC PDU bytes stay right. They are R16 to R18, R20 and
+  R23 to R26 in doc/design_review.rst, and the seeded scratch run
+  ``scratch_bubbles`` (R27) finds 23 such bubbles in 1,200 MAC PDUs at
+  seed 1. Each has a directed run that fails on the released RTL and on
+  every revision (``make directed-misses``). Their fixes are in
+  eco/all_layer or not yet written, and wait for an all-layer revision,
+  since none meets the metal stepping's rules (runs/stepping_fixes.rst).
+  The workload still measures 16.0 bytes a cycle, because its traffic
+  does not reach them.
+* Credit rule (R19, serious). Ingress can drop a one-beat SDU that the
+  fabric sent within the bound of the status packets, when SDUs to one
+  channel follow each other with at most one free cycle and a release
+  falls between them. ``credit_back_to_back`` fails on the released RTL
+  and every revision. The fix (eco/all_layer/credit_release.patch) needs
+  314 gates of the spare kinds, so it waits for an all-layer revision.
+  Until then a fabric that keeps one free cycle plus one beat between
+  SDUs to one channel stays within what ingress admits; this was not run
+  as a check of its own.
+* The revisions of release 1.1 carry R22 (a missed underrun report for a
+  grant that met a PDU stored 6 or 7 cycles before it), which the
+  revisions with the fix mend. ``publish_margin_stop`` fails on them.
 * The block's fanout limit of 48 sinks on signal nets is missed by 33 nets
-  of 49 to 63 sinks in all three revisions (doc/plan.rst, Fanout). Each is
+  of 49 to 63 sinks in every revision (doc/plan.rst, Fanout). Each is
   driven by an x3 cell or stronger and keeps its slew at 119.9 ps or less.
   The released constraints stay as they are, so the limit waits for an
   all-layer revision.
@@ -35,17 +45,6 @@ Open items
 * Setup at placement: -97.9 ps with ideal clocks against the -50 ps set
   for trial placements (runs/placement.rst). Timing repair starts after
   the clock tree, and the routed design meets timing.
-* The respin's build does not yet carry the fix of the underrun flag
-  (Design review, R22). Its patch ``publish_margin_stop`` stands in
-  ``RESPIN_PATCHES`` between the flag and the padding rule, and the patched
-  trees and the gate count take it. The chain of ECOs on the routed base
-  has no step for it yet, and the sign-off configurations of both respins
-  still name the layouts and trees of the two changes without it. So
-  ``make respin`` and ``make signoff`` must wait for its ECO step, which
-  moves the trimmer's ``underrun`` net onto the new term on spare cells.
-  The flag-alone revision needs the fix as well, so it becomes
-  ``RESPIN_WITH="underrun_flag publish_margin_stop"``.
-  No layout, timing or equivalence run has been made with the fix.
 
 Known weaknesses
 ----------------
@@ -68,12 +67,21 @@ request), 94 and 95.
   prove-assumptions``). Part of the power-up condition, the first two
   edges of each clock, and the clock ratio rest on the integration and are
   not proved (tests/formal/mutants.rst, Assumptions).
-* 16 was proved by its miter on the trimmer of 4581a83, whose assumptions
-  on the context and the descriptor RAM are now proved too (``make
-  prove-assumptions``). On the released trimmer (after a6a160a and
-  22e4fb6) the same miter ran out of its 25 minutes in the induction, so
-  16 is undecided on the released RTL.
-* 0 is undecided by its miter, and no run catches it.
+* 16 is proved equal at the trimmer's ports on the released RTL by its
+  miter (``make prove-mutant-16``), under assumptions on the context and
+  the descriptor RAM that are proved too (``make prove-assumptions``). The
+  miter of 4581a83 ran out of time on the released trimmer, and passes as
+  an induction of depth 1 with four more invariants. The mutant changes
+  only trimmer outputs that no neighbor reads in that cycle, so no run can
+  catch it (tests/formal/mutants.rst, Trimmer (16)).
+* 0 is undecided. It can only reach the ports if the assembler holds a
+  plan of the head command's data alone before that line has landed, and
+  the bench would then see a wrong beat. No run has shown such a wait:
+  ``make head-wait`` drives the assembler alone with random traffic for
+  20,000,000 cycles, in which 637,691 plans waited and none of them was a
+  head plan. Neither a property-directed proof nor k-induction with
+  invariants on the read pipeline and the command FIFO decided it, so no
+  directed run was added.
 * 94 inverts the value that ``u_context.table_req`` takes when the clear of
   an unwanted fresh table does not act, so the channel's table fetch never
   issues after the first and its publishes stop reaching its table. The
@@ -126,16 +134,24 @@ Other weaknesses
 * At 28 and 32 channels all twelve runs of the bench pass on the RTL of
   22e4fb6 (16.0 bytes a cycle, latency 11 and 12). Only 24 channels were
   laid out.
-* Scratch runs of the review of the RTL changes, not worked into directed
-  runs, showed two more effects that were not analysed to the end. A
-  grant that switches into a channel whose head is a cut rest can stall
-  one cycle. With one-beat SDUs back to back to one channel, ingress once
-  dropped an SDU that the testbench's model would have admitted, because
-  its free counts missed releases between SDUs that follow each other
-  without a gap; this was not held against the credit rule of the status
-  packet. A third, a false mismatch on a stop on a head PDU published
-  within the model's publish margin before the grant, was a fault of the
-  model and is mended (Design review, R21).
+* The scratch cases that the review had left open are analysed now
+  (doc/design_review.rst, Analysis for the metal stepping): the cut-rest
+  switch is R20, the ingress drop is R19, and the false mismatch was a
+  fault of the model (R21), mended. The testbench's model still expects
+  admission from releases it has seen in MAC PDUs, which is more than the
+  credit rule promises; ``credit_back_to_back`` holds the design to the
+  rule itself.
+* ``scratch_bubbles`` allows a bubble wherever the specification allows
+  one, and the allowances are generous: the one bubble after a lone short
+  subPDU that ends a beat is allowed but not required. Its trace
+  (``make trace-bubbles``) names only the first cause where two meet, and
+  was checked only against the known faults' runs. Seed 4 stops early on
+  a model mismatch of the ingress drop (R19).
+* The ECO map of the fix (flow/eco_logic.py) finds nets by their values
+  on random states, so a signal that those states leave constant cannot
+  be found; the proof of the result is sign-off's equivalence of the
+  routed netlist with the synthesis of the patched RTL, and the project's
+  equivalence of that synthesis with the RTL.
 
 RTL changes after the freeze
 ----------------------------
