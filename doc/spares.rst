@@ -57,6 +57,20 @@ build of R1.1) is this picture:
    :width: 800
    :alt: Spare groups of the base layout with the five groups and the wires that the flag-alone revision used
 
+The revisions of release 1.2 add the fix of the underrun view on 20 more
+cells of eight groups in the north band (52, 53, 54, 59, 60, 61, 67 and
+88), between the flag's groups and the trimmer. Its ECO keeps the two
+groups beside the trimmer's loop free (``ECO_KEEP_LOOP_GROUPS``), so the
+padding rule takes them as before. The revision with the fix and the
+padding rule uses 49 cells of 15 groups; its map, drawn by ``make
+respin-spare-map RESPIN_WITH="underrun_flag publish_margin_stop
+padding_rule" SPARE_MAP_PICTURE=doc/images/spares_fixes_padding.png`` on
+the build of commit 89c229d, is this picture:
+
+.. image:: images/spares_fixes_padding.png
+   :width: 800
+   :alt: Spare groups of the base layout with the fifteen groups and the wires that the revision with the fix and the padding rule used
+
 The routed delivered respin, drawn by ``make respin-picture`` as the base
 is drawn, looks like the base, since only 60 nets differ:
 
