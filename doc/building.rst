@@ -16,17 +16,27 @@ order ``underrun_flag``, ``publish_margin_stop``, ``padding_rule``.
 ``RESPIN_WITH`` picks the patches, and the folder names join them with
 ``+``.
 
-=======================================  ===============================================  ==================================
-Revision                                 Build                                            Sign-off configuration
-=======================================  ===============================================  ==================================
-Base                                     ``make final``                                   ``signoff/ulpa.toml``
-Flag and fix (release 1.2)               ``make respin RESPIN_WITH="underrun_flag          ``signoff/ulpa_respin_fixes.toml``
-                                         publish_margin_stop"``
-Flag, fix and padding rule (release 1.2)  ``make respin``                                  ``signoff/ulpa_respin_fixes_padding.toml``
-Flag alone (release 1.1)                 ``make respin RESPIN_WITH=underrun_flag``        ``signoff/ulpa_respin_flag.toml``
-Flag and padding rule (release 1.1)      ``make respin RESPIN_WITH="underrun_flag         ``signoff/ulpa_respin.toml``
-                                         padding_rule"``
-=======================================  ===============================================  ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Build
+     - Sign-off configuration
+   * - Base
+     - ``make final``
+     - ``signoff/ulpa.toml``
+   * - Flag and fix (release 1.2)
+     - ``make respin RESPIN_WITH="underrun_flag publish_margin_stop"``
+     - ``signoff/ulpa_respin_fixes.toml``
+   * - Flag, fix and padding rule (release 1.2)
+     - ``make respin``
+     - ``signoff/ulpa_respin_fixes_padding.toml``
+   * - Flag alone (release 1.1)
+     - ``make respin RESPIN_WITH=underrun_flag``
+     - ``signoff/ulpa_respin_flag.toml``
+   * - Flag and padding rule (release 1.1)
+     - ``make respin RESPIN_WITH="underrun_flag padding_rule"``
+     - ``signoff/ulpa_respin.toml``
 
 ``make respin`` also writes the patched copy of the checkout
 (``build/ulpa/respin/tree_<patches>``), with the list of its patches in

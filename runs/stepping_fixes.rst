@@ -95,3 +95,23 @@ Trials that were not taken
   netlist (no net carries it or its complement on the random states), and
   ``cont_ok`` and ``cont_in`` are zero on every random state, so their nets
   cannot be told apart from a tie.
+
+The scratch pattern on each revision
+------------------------------------
+
+``scratch_bubbles`` at seed 1 (1,200 MAC PDUs), run by ``make directed
+DIRECTED_TESTS=scratch_bubbles`` in each revision's tree at commit 217bf2e.
+It fails on every revision. The fix of the underrun view does not touch
+the MAC PDU, so it leaves the counts as they were; the padding rule turns
+small cuts into padding, which changes the traffic that follows.
+
+==============================================  =================  =======  =======================
+Revision                                        MAC PDUs with a    Bubbles  Bubbles not allowed
+                                                bubble             allowed  (MAC PDUs)
+==============================================  =================  =======  =======================
+Base                                            129                149      23 (14)
+Flag alone (release 1.1)                        129                149      23 (14)
+Flag and padding rule (release 1.1)             117                141      14 (8)
+Flag and fix (release 1.2)                      129                149      23 (14)
+Flag, fix and padding rule (release 1.2)        117                141      14 (8)
+==============================================  =================  =======  =======================
