@@ -141,6 +141,9 @@ Other weaknesses
   admission from releases it has seen in MAC PDUs, which is more than the
   credit rule promises; ``credit_back_to_back`` holds the design to the
   rule itself.
+* The mended model also accepts a fresh head that a grant passes over in
+  round one and takes in round two, which the RTL does not do; the model
+  was not tightened there.
 * ``scratch_bubbles`` allows a bubble wherever the specification allows
   one, and the allowances are generous: the one bubble after a lone short
   subPDU that ends a beat is allowed but not required. Its trace
