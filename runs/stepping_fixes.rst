@@ -115,3 +115,15 @@ Flag and padding rule (release 1.1)             117                141      14 (
 Flag and fix (release 1.2)                      129                149      23 (14)
 Flag, fix and padding rule (release 1.2)        117                141      14 (8)
 ==============================================  =================  =======  =======================
+
+Smaller forms that were not fixes at the cause
+----------------------------------------------
+
+* R18: a reload of the queued reads after a publish that continues a
+  queued channel's table passes ``publish_after_load`` in 5 gates, but it
+  works round the cause instead of mending it, leaves a publish during a
+  grant short as before, and adds reloads of 3 cycles each, whose effect on
+  the grant latency was not measured. It is not in the repository.
+* R16: taking only the row that returns in the commit's own cycle passes
+  ``handback_in_flight`` but not the other hand-backs, and still takes 65
+  gates of the spare kinds. It is not in the repository either.
