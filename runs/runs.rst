@@ -231,6 +231,37 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 53.8%, 137,567 cells
+   * - W8
+     - the build of cf8eda3, ``signoff run signoff/ulpa_respin_fixes.toml
+       -j 6 --release``; the flag and the fix
+     - GDS, flag and fix
+     - +27.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - 53.8%, 137,567 cells
+   * - W9
+     - the build of c64b43e, ``signoff run
+       signoff/ulpa_respin_fixes_padding.toml -j 6 --only
+       bench,size,layout,timing --record``
+     - GDS, flag, fix and padding rule
+     - +27.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - 53.8%, 137,567 cells
+   * - W10
+     - the build of c64b43e, ``signoff run signoff/ulpa_respin_fixes.toml
+       -j 6 --only bench,size,layout,timing --record``
+     - GDS, flag and fix
+     - +27.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - 53.8%, 137,567 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -244,4 +275,12 @@ the router reads the two ready feedthroughs without reconvergence credit. The si
 signoff_checks.rst, the release run R1.0 in release.rst and R1.1 in
 release_1_1.rst. W7 ran on a working copy whose testbench, design file
 and configuration were those of 8d7495a, before that commit was made; it
-wrote the flag-alone configuration's row of signoff.csv.
+wrote the flag-alone configuration's row of signoff.csv. W8 passed
+every check at the release bars but its record, since signoff.csv had no
+row for that configuration yet. W9 and W10 wrote the rows of the two
+revisions of release 1.2: with ``--only`` the command renews the figures of
+the checks that ran, which are all the figures that the record check
+compares, so the mutants, coverage and the other checks that give no
+figure were left out of those two runs; W8 and the release run R1.2 judge
+them. Two such runs started side by side ran out of memory, so they ran
+one after the other.

@@ -29,6 +29,36 @@ ulpa_respin,setup_slack_ns,0.026962
 ulpa_respin,synth_cells,115636
 ulpa_respin,timed_endpoints,95587
 ulpa_respin,wire_length_um,1.12882e+06
+ulpa_respin_fixes,bench_grant_latency_cycles,12
+ulpa_respin_fixes,bench_pdu_bytes_per_cycle,16
+ulpa_respin_fixes,cell_area_um2,20260.5
+ulpa_respin_fixes,core_area_um2,64127.8
+ulpa_respin_fixes,die_area_um2,65304.5
+ulpa_respin_fixes,excepted_endpoints,11066
+ulpa_respin_fixes,exceptions,16
+ulpa_respin_fixes,hold_slack_ns,0.00841
+ulpa_respin_fixes,max_delays_ns,1
+ulpa_respin_fixes,period_ns,1
+ulpa_respin_fixes,power_mw,87.1887
+ulpa_respin_fixes,setup_slack_ns,0.026958
+ulpa_respin_fixes,synth_cells,116039
+ulpa_respin_fixes,timed_endpoints,95587
+ulpa_respin_fixes,wire_length_um,1.12913e+06
+ulpa_respin_fixes_padding,bench_grant_latency_cycles,12
+ulpa_respin_fixes_padding,bench_pdu_bytes_per_cycle,16
+ulpa_respin_fixes_padding,cell_area_um2,20260.5
+ulpa_respin_fixes_padding,core_area_um2,64127.8
+ulpa_respin_fixes_padding,die_area_um2,65304.5
+ulpa_respin_fixes_padding,excepted_endpoints,11066
+ulpa_respin_fixes_padding,exceptions,16
+ulpa_respin_fixes_padding,hold_slack_ns,0.00841
+ulpa_respin_fixes_padding,max_delays_ns,1
+ulpa_respin_fixes_padding,period_ns,1
+ulpa_respin_fixes_padding,power_mw,86.9972
+ulpa_respin_fixes_padding,setup_slack_ns,0.026958
+ulpa_respin_fixes_padding,synth_cells,115586
+ulpa_respin_fixes_padding,timed_endpoints,95587
+ulpa_respin_fixes_padding,wire_length_um,1.12928e+06
 ulpa_respin_flag,bench_grant_latency_cycles,12
 ulpa_respin_flag,bench_pdu_bytes_per_cycle,16
 ulpa_respin_flag,cell_area_um2,20260.5
