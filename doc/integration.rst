@@ -222,14 +222,17 @@ is taped out. One revision alone is built by::
 
 The views are written in router sessions of four threads at most, with a
 session of its own for each timing model and each standalone SDC. For the
-three revisions the target took 5 minutes on the build of the release run
-R1.1, beside its sign-off run, and ``make views-fault`` shows that each
-check below fails on a broken view.
+five revisions the target took 4 min 35 s on the build of the release run
+R1.2, beside its own checks, with exit status 0. ``make views-fault``, run
+there on the revision with the flag and the fix, shows that each check
+below fails on a broken view.
 
 The figures in this section come from ``make views`` on the build of the
-release run R1.1 (runs/release_1_1.rst), the clean clone of commit 6e7365f
-that rebuilt the base layout R15 and both respins, unless a paragraph
-names R1.0 or R13, earlier runs. The three revisions have the same
+release run R1.2 (runs/release_1_2.rst), the clean clone of commit 343be0d
+that rebuilt the base layout R15 and the four respins, unless a paragraph
+names R1.0 or R13, earlier runs. The views of the base and of the two
+revisions of release 1.1 gave the same figures as on the build of R1.1.
+The five revisions have the same
 outline, pins, supply straps, cells and clock tree, so their abstracts
 hold the same shapes, and their models differ only where the changed nets
 run.
@@ -262,7 +265,7 @@ The abstract blocks every layer from M1 to M7 over the whole outline, so
 the chip routes over the block on M8 and M9 only and joins the supply
 straps on M7 from above. The signal pins are the layout's own shapes on M4
 (west edge) and M5 (north edge). The check compares the abstract with the
-netlist's ports. On all three revisions it found the 360.4 x 181.2 um outline,
+netlist's ports. On all five revisions it found the 360.4 x 181.2 um outline,
 all 499 signal pins and 34 straps each of VDD and VSS on M7.
 
 Note that the pins lie inside the obstruction of their own layer. The
@@ -295,9 +298,9 @@ Figure (ps)                             SS            FF
 ======================================  ============  ============
 
 The check holds every clock-to-output arc of the FF model under its SS
-twin. On all three revisions the ratio ran from 0.546 to 0.617 over the
+twin. On all five revisions the ratio ran from 0.546 to 0.617 over the
 154 arcs, with a median of 0.598, and the figures above are the same for
-all three.
+all five.
 On R13 ``clk_core`` to ``pdu_valid`` was also timed flat on the routed
 block without the derates, and it agreed with both tables of the models within
 0.3 ps at both corners; that was not repeated on R15.
@@ -344,18 +347,20 @@ arrivals lie within 1 ps of these.
 
 Each standalone file is read again in a router session that never loads
 the sign-off's files, and its slack at every port is held against that of the
-project's SDC. On all three revisions, every input and the two ready
+project's SDC. On all five revisions, every input and the two ready
 outputs agreed within 0.01 ps in both modes and at all three corners (660
 of the 932 port slacks in the functional mode). The registered outputs
 read worse in the functional mode by up to these figures:
 
-==============  ========  ========  ========
-Revision        SS (ps)   TT (ps)   FF (ps)
-==============  ========  ========  ========
-Base            22.6      13.1      16.8
-Flag alone      13.9      16.6      8.6
-Both changes    22.2      10.4      8.6
-==============  ========  ========  ========
+==========================  ========  ========  ========
+Revision                    SS (ps)   TT (ps)   FF (ps)
+==========================  ========  ========  ========
+Base                        22.6      13.1      16.8
+Flag and fix                13.9      10.4      20.2
+Flag, fix and padding rule  13.9      10.4      20.2
+Flag alone                  13.9      16.6      8.6
+Both changes                22.2      10.4      8.6
+==========================  ========  ========  ========
 
 They read worse because the timer gives a path a common-path credit against the reference
 register, which a number cannot carry. The standalone files are therefore
