@@ -262,6 +262,16 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 53.8%, 137,567 cells
+   * - R1.2
+     - 343be0d, clean clone, ``make signoff SIGNOFF_FLAGS=--release``;
+       rebuilds R15 and the four respins
+     - GDS, base and both revisions of release 1.2
+     - +27.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - 53.8%, 137,567 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -273,7 +283,7 @@ layout record gives the router's figures too. From R10 on they are the
 router's, on its extraction read back from SPEF, over the registers, since
 the router reads the two ready feedthroughs without reconvergence credit. The sign-off runs are in
 signoff_checks.rst, the release run R1.0 in release.rst and R1.1 in
-release_1_1.rst. W7 ran on a working copy whose testbench, design file
+release_1_1.rst and R1.2 in release_1_2.rst. W7 ran on a working copy whose testbench, design file
 and configuration were those of 8d7495a, before that commit was made; it
 wrote the flag-alone configuration's row of signoff.csv. W8 passed
 every check at the release bars but its record, since signoff.csv had no
