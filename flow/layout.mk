@@ -185,3 +185,49 @@ check-fanout-fault:
 	@grep -q '^FAIL fanout: [0-9]* signal nets over 1 sinks' $(FANOUT_DIR)/fault/fanout_SS.rpt \
 	  || { echo "check-fanout-fault: the limit of one sink was not reported"; tail -5 $(FANOUT_DIR)/fault.log; exit 1; }
 	@grep '^FAIL fanout' $(FANOUT_DIR)/fault/fanout_SS.rpt
+
+# Slack of the grant FIFO's write pointer into its first synchronizer stage
+# under the grant latency bound (constraints/ulpa_grant_latency.sdc), at SS
+# and FF, on the routed revision that GRANT_LATENCY_LAYOUT names. The
+# report gives the figures and fails only when it cannot judge;
+# check-grant-latency fails on a negative slack, which every revision of
+# the stepping still has (doc/plan.rst, Grant latency and throughput).
+GRANT_LATENCY_LAYOUT ?= $(LAYOUT_DIR)
+GRANT_LATENCY_DIR ?= $(GRANT_LATENCY_LAYOUT)/reports/grant_latency
+GRANT_LATENCY_SDC ?= constraints/ulpa_grant_latency.sdc
+GRANT_LATENCY_CORNERS := SS FF
+GRANT_LATENCY_SUMMARIES = $(foreach corner,$(GRANT_LATENCY_CORNERS),$(GRANT_LATENCY_DIR)/grant_latency_$(corner).sum)
+
+.PHONY: grant-latency-report check-grant-latency check-grant-latency-fault
+
+grant-latency-report: $(GRANT_LATENCY_SUMMARIES)
+	@status=0; for summary in $^; do \
+	  grep -E '^(PASS|FAIL) grant latency' $$summary || { cat $$summary; status=1; }; \
+	done; exit $$status
+
+check-grant-latency: grant-latency-report
+	@! grep -q '^FAIL' $(GRANT_LATENCY_SUMMARIES)
+
+$(GRANT_LATENCY_DIR)/layout.sha256: layout-force
+	@mkdir -p $(@D)
+	@test -f $(GRANT_LATENCY_LAYOUT)/final.odb || { echo "no routed layout in $(GRANT_LATENCY_LAYOUT)"; exit 1; }
+	@{ cd $(GRANT_LATENCY_LAYOUT) && sha256sum final.odb; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(GRANT_LATENCY_DIR)/grant_latency_%.sum: $(GRANT_LATENCY_DIR)/layout.sha256 flow/grant_latency.tcl flow/setup.tcl \
+    flow/config.tcl $(FUNC_SDC) $(GRANT_LATENCY_SDC)
+	CORNER=$* GRANT_LATENCY_DIR=$(GRANT_LATENCY_DIR) GRANT_LATENCY_SDC=$(GRANT_LATENCY_SDC) THREADS=4 \
+	  SDC="$(FUNC_SDC)" LAYOUT_DIR=$(GRANT_LATENCY_LAYOUT) $(PNR) flow/grant_latency.tcl \
+	  > $(GRANT_LATENCY_DIR)/grant_latency_$*.log 2>&1 || { tail -20 $(GRANT_LATENCY_DIR)/grant_latency_$*.log; exit 1; }
+
+# A bound that names the second synchronizer stage leaves the pointer's
+# paths without it, and the report must refuse to judge them
+check-grant-latency-fault:
+	@mkdir -p $(GRANT_LATENCY_DIR)/fault
+	@sed 's/stage1\*/stage2*/' $(GRANT_LATENCY_SDC) > $(GRANT_LATENCY_DIR)/fault/wrong_stage.sdc
+	@if $(MAKE) --no-print-directory grant-latency-report GRANT_LATENCY_DIR=$(GRANT_LATENCY_DIR)/fault \
+	    GRANT_LATENCY_SDC=$(GRANT_LATENCY_DIR)/fault/wrong_stage.sdc GRANT_LATENCY_CORNERS=SS \
+	    > $(GRANT_LATENCY_DIR)/fault.log 2>&1; then \
+	  echo "check-grant-latency-fault: a bound on the wrong stage was judged"; exit 1; fi
+	@grep '^FAIL input' $(GRANT_LATENCY_DIR)/fault/grant_latency_SS.sum \
+	  || { echo "check-grant-latency-fault: the wrong stage was not reported"; tail -5 $(GRANT_LATENCY_DIR)/fault.log; exit 1; }
