@@ -225,6 +225,10 @@ DIRECTED_MISSES += scratch_bubbles
 # round one fills exactly and that still waits for a round-two read
 DIRECTED_MISSES += start_switch round_two_end
 
+# Grants lost behind counts of earlier losses, each count taking an entry
+# of the grant FIFO while the one before it waits behind a grant
+DIRECTED_MISSES += grant_fifo_marks
+
 # A respin tree names its patches in eco/applied. There a run that a patch
 # breaks fails until a later patch mends it, and the run of each fault
 # that a fix mends passes.

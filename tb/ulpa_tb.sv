@@ -14,6 +14,10 @@ module ulpa_tb;
   localparam int STATUS_WAIT_CYCLES = 300;
   localparam int MAX_ERRORS = 20;
 
+  // Core cycles within which the grant side sees a pop of the grant FIFO, two
+  // clk_grant edges through the read pointer's synchronizer and some room
+  localparam int FIFO_VIEW_CYCLES = 4;
+
   // Ports of the block
   logic         clk_core;
   logic         rst_core_n;
@@ -143,7 +147,19 @@ module ulpa_tb;
     bit     may_drop_full;
     bit     may_drop_reset;
     bit     flag_shown;
+    longint edge_number;
+    realtime edge_time;
   } grant_record_t;
+
+  typedef struct {
+    longint edge_number;
+    longint first_beat_cycle;
+  } grant_start_t;
+
+  typedef struct {
+    longint cycle;
+    int     value;
+  } drop_report_t;
 
   typedef struct {
     underrun_t verdict;
@@ -285,6 +301,11 @@ module ulpa_tb;
   int        latency_max_status;
   int        latency_count;
   int        phase_bins[10];
+  bit           fifo_room_check;
+  grant_start_t grant_starts[$];
+  drop_report_t drop_reports[$];
+  int           fifo_losses_judged;
+  int           fifo_losses_three;
 
   // Fabric view
   sdu_record sdu_records[int];
@@ -456,6 +477,8 @@ module ulpa_tb;
       gdrop_counted = 0;
       gdrop_low = 0;
       gdrop_last_seen = 0;
+      grant_starts.delete();
+      drop_reports.delete();
       sdu_discarding = 1;
       ks_discarding = 1;
       for (int c = 0; c < CHANNEL_SLOTS; c++) begin
@@ -655,6 +678,8 @@ module ulpa_tb;
       end
       g = pending_grants.pop_front();
       grants_surviving++;
+      if (fifo_room_check)
+        grant_starts.push_back('{g.edge_number, mac_first_cycle});
 
       if (g.measure) begin
         int latency;
@@ -902,8 +927,40 @@ module ulpa_tb;
     endfunction
 
     function void grant_lost(grant_record_t g);
-      if (g.may_drop_full && !g.may_drop_reset)
+      if (g.may_drop_full && !g.may_drop_reset) begin
+        if (fifo_room_check)
+          judge_fifo_loss(g);
         gdrop_counted++;
+      end
+    endfunction
+
+    // A grant may be lost only when the four entries of the grant FIFO hold
+    // grants and at most one count. Seen from the ports, an earlier grant can
+    // still be in the FIFO until the first beat of its MAC PDU, and a count
+    // until status shows it, each for FIFO_VIEW_CYCLES more. All grants before
+    // this one are settled by now, and gdrop_counted holds their losses.
+    function void judge_fifo_loss(grant_record_t g);
+      int ahead;
+      int shown;
+      bit count_left;
+      ahead = 0;
+      foreach (grant_starts[i])
+        if (grant_starts[i].edge_number < g.edge_number && grant_starts[i].first_beat_cycle + FIFO_VIEW_CYCLES > g.g0_cycle)
+          ahead++;
+      shown = 0;
+      foreach (drop_reports[i])
+        if (drop_reports[i].cycle + FIFO_VIEW_CYCLES <= g.g0_cycle)
+          shown = drop_reports[i].value;
+      count_left = ((gdrop_counted - shown) & 16'hffff) != 0;
+      fifo_losses_judged++;
+      if (verbose)
+        $display("grant of %0d bytes at %0.3f us lost with at most %0d grants ahead, %0d losses before it, %0d shown in status",
+                 g.bytes, g.edge_time / 1000.0, ahead, gdrop_counted, shown);
+      if (ahead == 3)
+        fifo_losses_three++;
+      if (ahead < 3 || (ahead == 3 && !count_left))
+        fail($sformatf("the grant of %0d bytes at %0.3f us was lost to a full grant FIFO, yet at most %0d of its entries held grants%s; only four grants, or three grants and one count, fill it",
+                       g.bytes, g.edge_time / 1000.0, ahead, (ahead == 3) ? " and none a count" : ""));
     endfunction
 
     // A status beat may have been sampled when it entered the output stage,
@@ -975,6 +1032,8 @@ module ulpa_tb;
         if (((value - gdrop_last_seen) & 16'hffff) > 16'h7fff)
           fail($sformatf("status grant drops went back from %0d to %0d", gdrop_last_seen, value));
         gdrop_last_seen = value;
+        if (fifo_room_check)
+          drop_reports.push_back('{cycle, value});
         if (int'(data[31:16]) != seq_expected)
           fail($sformatf("status sequence number is %0d, expected %0d", data[31:16], seq_expected));
         spare = data[127:32];
@@ -1101,6 +1160,8 @@ module ulpa_tb;
       g.behind_status = status_active;
       g.may_drop_full = grant_current.may_drop;
       g.flag_shown = 0;
+      g.edge_number = grant_edges;
+      g.edge_time = $realtime;
       g.may_drop_reset = pin_low || core_resetting || core_sync1 || core_sync2
                          || (cycle < core_reset_end_cycle + 20);
       pending_grants.push_back(g);
@@ -3925,6 +3986,69 @@ module ulpa_tb;
                  ahead + space, age, ahead_pdu ? " behind a whole PDU" : "", outcome);
     endtask
 
+    // One channel of long PDUs and more grants than the output drains: twelve
+    // on consecutive clk_grant cycles into a stalled output, then bursts of
+    // three every 90 to 110 core cycles while the fabric keeps the channel
+    // filled. Every grant lost to a full FIFO is judged by judge_fifo_loss.
+    task run_grant_fifo_marks();
+      int list[$];
+      plan_t p;
+      int bytes;
+      bit bursting;
+
+      channel_list(1, list);
+      p = basic_plan(list[0], 250, 120);
+      p.pbr = 60000;
+      p.bucket = 600000;
+      configure_channel(p);
+      wait_sdu_queue();
+      for (int k = 0; k < 40; k++) begin
+        int length;
+        length = pick(200, 900);
+        if (!fits(p.channel, length))
+          fail($sformatf("bench fault: PDU %0d of the fill finds no room", k));
+        void'(send_sdu(p.channel, length));
+      end
+      wait_idle("grant FIFO fill");
+      tick(int'(PUBLISH_MARGIN) + 4);
+
+      // One grant starts, four wait and seven are lost
+      fifo_room_check = 1;
+      pdu_ready_percent = 0;
+      bytes = 2500;
+      repeat (12)
+        push_grant(bytes++, 0, -1, 0, 1);
+      while (grant_queue.size() > 0 || grant_presenting)
+        grant_tick();
+      grant_tick(40);
+      pdu_ready_percent = 100;
+
+      bursting = 1;
+      fork
+        begin
+          for (int burst = 0; burst < 20; burst++) begin
+            repeat (3)
+              push_grant(bytes++, 0, -1, 0, 1);
+            tick(grants.pick(90, 110));
+          end
+          bursting = 0;
+        end
+        while (bursting) begin
+          int length;
+          length = pick(200, 900);
+          if (sdu_queue.size() < 8 && fits(p.channel, length))
+            void'(send_sdu(p.channel, length));
+          tick();
+        end
+      join
+      wait_idle("grant bursts");
+
+      $display("grant_fifo_marks: %0d grants, %0d MAC PDUs, %0d lost to a full FIFO and judged, %0d of them with three grants ahead",
+               bytes - 2500, grants_surviving, fifo_losses_judged, fifo_losses_three);
+      if (fifo_losses_judged == 0)
+        fail("bench fault: no grant found the grant FIFO full");
+    endtask
+
     // Grants of 50 bytes with no SDU traffic and pdu_ready high in every
     // other cycle, in both phases. The SDUs give segments of long PDUs,
     // several whole PDUs a grant, or subPDUs of 16 to 18 bytes, and the
@@ -4317,6 +4441,9 @@ module ulpa_tb;
     latency_max_plain = 0;
     latency_max_status = 0;
     latency_count = 0;
+    fifo_room_check = 0;
+    fifo_losses_judged = 0;
+    fifo_losses_three = 0;
     foreach (phase_bins[i])
       phase_bins[i] = 0;
     next_sdu_id = 0;
@@ -4388,6 +4515,7 @@ module ulpa_tb;
       "segment_rest16": bench.run_segment_rest16();
       "publish_trim": bench.run_publish_trim();
       "publish_margin_stop": bench.run_publish_margin_stop();
+      "grant_fifo_marks": bench.run_grant_fifo_marks();
       "half_ready":   bench.run_half_ready();
       "short_between": bench.run_short_between();
       "gate_hold":    bench.run_gate_hold();
