@@ -48,13 +48,16 @@ $(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 # throughput faults stand between the flag and the padding rule, so that
 # the stepping carries them whether or not the padding rule is taken. Each
 # is named after the directed run that shows its fault.
-RESPIN_FIXES := publish_margin_stop
+RESPIN_FIXES := publish_margin_stop grant_marks
 RESPIN_PATCHES := underrun_flag $(RESPIN_FIXES) padding_rule
 
 # Each fix's logic alone (tools/respin.mk) goes on spare gates: the unit it
 # lies in, the outputs whose RTL nets it replaces, and ports named otherwise
 # in the RTL
 ECO_LOGIC_publish_margin_stop := --scope u_trimmer --replace underrun --spare-register eco_flag=u_status.underrun_flag
+ECO_LOGIC_grant_marks := --scope u_grant_cdc --replace mark_write --rename mark_write_base=mark_write \
+  --rename 'entry_mark_0=entry[0]@18' --rename 'entry_mark_1=entry[1]@18' \
+  --rename 'entry_mark_2=entry[2]@18' --rename 'entry_mark_3=entry[3]@18'
 ECO_LOGIC_return_after_handback := --scope u_context --replace table_count_return --rename table_count_fetched=table_count_return \
   --data-of table_count_now=table_count_live
 ECO_LOGIC_round_two_return := --scope u_trimmer --replace cont_ok --rename cont_ok_base=cont_ok --rename cont_in_base=cont_in \
@@ -235,6 +238,7 @@ DIRECTED_MISSES += grant_fifo_marks
 TREE_PATCHES := $(shell cat eco/applied 2>/dev/null)
 BROKEN_BY_underrun_flag := publish_margin_stop
 FIXED_BY_publish_margin_stop := publish_margin_stop
+FIXED_BY_grant_marks := grant_fifo_marks
 FIXED_BY_return_after_handback := return_after_handback
 FIXED_BY_switch_cut_rest := switch_cut_rest
 TREE_FIXED := $(foreach patch,$(TREE_PATCHES),$(FIXED_BY_$(patch)))

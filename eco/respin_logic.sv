@@ -72,6 +72,42 @@ module publish_margin_stop_logic #(
 
 endmodule
 
+module grant_marks_logic #(
+  parameter bit FIX = 1'b1
+) (
+  input  logic       clk,
+  input  logic       mark_write_base,
+  input  logic [2:0] write_count,
+  input  logic [2:0] read_gray_sync,
+  input  logic       entry_mark_0,
+  input  logic       entry_mark_1,
+  input  logic       entry_mark_2,
+  input  logic       entry_mark_3,
+  output logic       mark_write
+);
+
+  // An entry is occupied when its writes and its reads differ in parity
+  logic [2:0] read_sync_count;
+  logic [3:0] occupied;
+  logic [3:0] entry_mark;
+  logic       mark_waiting;
+
+  assign read_sync_count = {read_gray_sync[2], read_gray_sync[2] ^ read_gray_sync[1],
+                            read_gray_sync[2] ^ read_gray_sync[1] ^ read_gray_sync[0]};
+  assign entry_mark      = {entry_mark_3, entry_mark_2, entry_mark_1, entry_mark_0};
+
+  for (genvar i = 0; i < 4; i++) begin : g_occupied
+    assign occupied[i] = write_count[2] ^ (write_count[1:0] > 2'(i))
+                       ^ read_sync_count[2] ^ (read_sync_count[1:0] > 2'(i));
+  end
+
+  assign mark_waiting = |(occupied & entry_mark);
+
+  // The base writes a count whatever the FIFO holds
+  assign mark_write = mark_write_base & ~(FIX & mark_waiting);
+
+endmodule
+
 module return_count_logic #(
   parameter bit KEEP = 1'b1
 ) (
