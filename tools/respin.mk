@@ -6,6 +6,10 @@ RESPIN_SDC := constraints/$(TOP)_module.sdc
 RESPIN_LOGIC := eco/respin_logic.sv
 RTL_CH_W := $(shell sed -n 's/.*localparam int CH_W *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
 RESPIN_PARAMETERS := NUM_CHANNELS=$(NUM_CHANNELS) CH_W=$(RTL_CH_W)
+
+# The parameters that a unit declares, for a unit alone refuses the others
+unit_parameters = $(foreach parameter,$(RESPIN_PARAMETERS),\
+  $(if $(shell grep -l 'parameter int $(firstword $(subst =, ,$(parameter)))\b' rtl/$(1).sv),$(parameter)))
 RESPIN_SEEDS := 1 2 3
 
 # Units that a patch changes, less the top, which the whole design counts
@@ -88,13 +92,13 @@ $(RESPIN_DIR)/$(1)/$(TOP)/summary.rpt: $(RESPIN_DIR)/$(1)/source.done $(FUNC_SDC
 endef
 
 $(foreach unit,$(RESPIN_BASE_UNITS),\
-  $(eval $(call respin_run,$(RESPIN_DIR)/base/$(unit),$(unit),$(RESPIN_SDC),$(RESPIN_PARAMETERS),0,all,$(call respin_sources,base),$(RESPIN_DIR)/base/source.done))\
+  $(eval $(call respin_run,$(RESPIN_DIR)/base/$(unit),$(unit),$(RESPIN_SDC),$(call unit_parameters,$(unit)),0,all,$(call respin_sources,base),$(RESPIN_DIR)/base/source.done))\
   $(foreach seed,$(RESPIN_SEEDS),\
-    $(eval $(call respin_run,$(RESPIN_DIR)/base/$(unit)_seed$(seed),$(unit),$(RESPIN_SDC),$(RESPIN_PARAMETERS),$(seed),all,$(call respin_sources,base),$(RESPIN_DIR)/base/source.done))))
+    $(eval $(call respin_run,$(RESPIN_DIR)/base/$(unit)_seed$(seed),$(unit),$(RESPIN_SDC),$(call unit_parameters,$(unit)),$(seed),all,$(call respin_sources,base),$(RESPIN_DIR)/base/source.done))))
 
 $(foreach patch,$(RESPIN_PATCHES),\
   $(foreach unit,$(RESPIN_BASE_UNITS),\
-    $(eval $(call respin_run,$(RESPIN_DIR)/$(patch)/$(unit),$(unit),$(RESPIN_SDC),$(RESPIN_PARAMETERS),0,all,$(call respin_sources,$(patch)),$(RESPIN_DIR)/$(patch)/source.done)))\
+    $(eval $(call respin_run,$(RESPIN_DIR)/$(patch)/$(unit),$(unit),$(RESPIN_SDC),$(call unit_parameters,$(unit)),0,all,$(call respin_sources,$(patch)),$(RESPIN_DIR)/$(patch)/source.done)))\
   $(foreach variant,BASE PATCHED,$(foreach cells,all spare,\
     $(eval $(call respin_run,$(RESPIN_DIR)/logic/$(patch)_$(variant)_$(cells),$(RESPIN_LOGIC_$(patch)),$(RESPIN_SDC),$(RESPIN_LOGIC_$(variant)_$(patch)),0,$(cells),$(RESPIN_LOGIC),$(RESPIN_LOGIC))))))
 
