@@ -315,19 +315,30 @@ respin: respin-design respin-layout
 
 # Revisions of the stepping, each a set of patches with its sign-off
 # configuration. The flag alone and the flag with the padding rule are
-# those of release 1.1; the two with the fixes follow them.
+# those of release 1.1, the two with the fix of the underrun view those of
+# release 1.2, and the two with every fix of the stepping those of release
+# 1.3.
 revision_name = $(subst $(space),+,$(strip $(1)))
 REVISION_FLAG := underrun_flag
 REVISION_PADDING := underrun_flag padding_rule
-REVISION_FIXES := underrun_flag $(RESPIN_FIXES)
+REVISION_FIXES := underrun_flag publish_margin_stop
+REVISION_FIXES_PADDING := underrun_flag publish_margin_stop padding_rule
+REVISION_STEPPING := underrun_flag $(RESPIN_FIXES)
 REVISION_ALL := $(RESPIN_PATCHES)
 RESPIN_FLAG_CONFIG := signoff/$(TOP)_respin_flag.toml
 RESPIN_FIXES_CONFIG := signoff/$(TOP)_respin_fixes.toml
-RESPIN_ALL_CONFIG := signoff/$(TOP)_respin_fixes_padding.toml
+RESPIN_FIXES_PADDING_CONFIG := signoff/$(TOP)_respin_fixes_padding.toml
+RESPIN_STEPPING_CONFIG := signoff/$(TOP)_respin_1_3.toml
+RESPIN_ALL_CONFIG := signoff/$(TOP)_respin_1_3_padding.toml
 REVISION_CONFIG_$(call revision_name,$(REVISION_FLAG)) := $(RESPIN_FLAG_CONFIG)
 REVISION_CONFIG_$(call revision_name,$(REVISION_PADDING)) := $(RESPIN_CONFIG)
 REVISION_CONFIG_$(call revision_name,$(REVISION_FIXES)) := $(RESPIN_FIXES_CONFIG)
+REVISION_CONFIG_$(call revision_name,$(REVISION_FIXES_PADDING)) := $(RESPIN_FIXES_PADDING_CONFIG)
+REVISION_CONFIG_$(call revision_name,$(REVISION_STEPPING)) := $(RESPIN_STEPPING_CONFIG)
 REVISION_CONFIG_$(call revision_name,$(REVISION_ALL)) := $(RESPIN_ALL_CONFIG)
+REVISIONS_1_1 := REVISION_FLAG REVISION_PADDING
+REVISIONS_1_2 := REVISION_FIXES REVISION_FIXES_PADDING
+REVISIONS_1_3 := REVISION_STEPPING REVISION_ALL
 
 # The configuration of the respin that RESPIN_WITH names
 respin-signoff:
@@ -336,19 +347,22 @@ respin-signoff:
 
 # make signoff builds the base to GDS and every revision of the stepping
 # by its ECOs on the base, runs the project's own checks, then the sign-off
-# command on the base and the two revisions with the fixes, one after the
+# command on the base and the two revisions of release 1.3, one after the
 # other: two whole runs side by side took more than the machine's 47 GB,
-# and one was killed. The revisions of release 1.1 are built to compare
-# them with that release (check-respin-release); SIGNOFF_1_1=1 also runs
-# their own checks and their sign-off. A failure of any fails the target,
-# after all have run.
+# and one was killed. The revisions of releases 1.1 and 1.2 are built to
+# compare them with release 1.2 (check-respin-release); SIGNOFF_1_1=1 and
+# SIGNOFF_1_2=1 also run their own checks and their sign-off. A failure of
+# any fails the target, after all have run.
 SIGNOFF_1_1 ?= 0
-SIGNOFF_REVISIONS := $(if $(filter 1,$(SIGNOFF_1_1)),REVISION_FLAG REVISION_PADDING) REVISION_FIXES REVISION_ALL
+SIGNOFF_1_2 ?= 0
+SIGNOFF_REVISIONS := $(if $(filter 1,$(SIGNOFF_1_1)),$(REVISIONS_1_1)) $(if $(filter 1,$(SIGNOFF_1_2)),$(REVISIONS_1_2)) \
+  $(REVISIONS_1_3)
 SIGNOFF_CONFIGS := $(CONFIG) $(foreach revision,$(SIGNOFF_REVISIONS),$(REVISION_CONFIG_$(call revision_name,$($(revision)))))
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-layout check-layout-fault \
   check-clock check-clock-fault xcheck xcheck-fault scan-sim scan-sim-fault \
   prove-first-pending prove-first-pending-fault respin-gates check-base-release check-base-release-fault \
-  check-respin-release check-respin-release-fault equiv fanout-report check-fanout-fault
+  check-respin-release check-respin-release-fault equiv fanout-report check-fanout-fault \
+  grant-latency-revisions check-grant-latency-fault
 SIGNOFF_SCRIPT_ARGS := SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 RESPIN_SCRIPTS := check-layout scan-sim check-base-layers check-base-layers-fault respin-spare-map fanout-report
 RESPIN_SCRIPT_ARGS = LAYOUT_CHECK_DEF=$(RESPIN_ECO_DIR)/final.def SCAN_NETLIST=$(RESPIN_ECO_DIR)/final.v \
@@ -364,6 +378,17 @@ SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--release holds the runs to the release bars
 SIGNOFF_FLAGS ?=
 
+# The grant latency report on the base and every revision of the stepping
+.PHONY: grant-latency-revisions
+grant-latency-revisions:
+	@status=0; \
+	echo "=== base"; $(MAKE) --no-print-directory grant-latency-report || status=1; \
+	$(foreach revision,$(REVISIONS_1_1) $(REVISIONS_1_2) $(REVISIONS_1_3),\
+	  echo "=== $(call revision_name,$($(revision)))"; \
+	  $(MAKE) --no-print-directory grant-latency-report \
+	    GRANT_LATENCY_LAYOUT=$(RESPIN_DIR)/eco_$(call revision_name,$($(revision))) || status=1;) \
+	exit $$status
+
 # The own checks of one respin, the one that RESPIN_WITH names
 .PHONY: respin-scripts
 respin-scripts:
@@ -378,7 +403,7 @@ respin-scripts:
 
 signoff: final
 	@status=0; \
-	$(foreach revision,REVISION_FLAG REVISION_PADDING REVISION_FIXES REVISION_ALL,\
+	$(foreach revision,$(REVISIONS_1_1) $(REVISIONS_1_2) $(REVISIONS_1_3),\
 	  echo "=== respin $($(revision)), $$(date -u +%H:%M:%S)"; \
 	  $(MAKE) --no-print-directory respin RESPIN_WITH="$($(revision))" || status=1;) \
 	for script in $(SIGNOFF_SCRIPTS); do \

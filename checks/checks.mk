@@ -173,26 +173,34 @@ check-base-release-fault:
 	  echo "check-base-release-fault: the respin's metal passed as the base"; exit 1; \
 	fi
 
-# The revisions of release 1.1 as released: that release's commit built
-# afresh, base and both respins, beside this build, whose own builds of the
-# two revisions must have the same final DEF and netlist byte for byte, so
-# that the verdicts of that release stand for them
-RESPIN_RELEASE_REV ?= 6e7365f
+# The revisions of releases 1.1 and 1.2 as released: the commit of release
+# 1.2 built afresh, base and the four respins, beside this build, whose own
+# builds of the four revisions must have the same final DEF and netlist byte
+# for byte, so that the verdicts of those releases stand for them. Release
+# 1.2 built the revisions of release 1.1 to the same files as their own
+# release commit.
+RESPIN_RELEASE_REV ?= 343be0d
 RESPIN_RELEASE_TREE := build/$(TOP)/release_respin/$(RESPIN_RELEASE_REV)
 RESPIN_RELEASE_DIR := $(RESPIN_RELEASE_TREE)/build/$(TOP)/respin
-RESPIN_RELEASE_REVISIONS := underrun_flag underrun_flag+padding_rule
+RESPIN_RELEASE_REVISIONS := underrun_flag underrun_flag+padding_rule underrun_flag+publish_margin_stop \
+  underrun_flag+publish_margin_stop+padding_rule
+RESPIN_RELEASE_BUILT := $(RESPIN_RELEASE_TREE)/respin.done
 
 .PHONY: check-respin-release check-respin-release-fault
 
-$(RESPIN_RELEASE_DIR)/eco_underrun_flag+padding_rule/final.def:
+$(RESPIN_RELEASE_BUILT):
 	@rm -rf $(RESPIN_RELEASE_TREE).new && mkdir -p $(RESPIN_RELEASE_TREE).new
 	git archive $(RESPIN_RELEASE_REV) | tar -x -C $(RESPIN_RELEASE_TREE).new
-	@if [ -d $(RESPIN_RELEASE_TREE) ] && diff -rq -x build $(RESPIN_RELEASE_TREE).new $(RESPIN_RELEASE_TREE) > /dev/null; then \
+	@if [ -d $(RESPIN_RELEASE_TREE) ] && diff -rq -x build -x respin.done $(RESPIN_RELEASE_TREE).new $(RESPIN_RELEASE_TREE) > /dev/null; then \
 	  rm -rf $(RESPIN_RELEASE_TREE).new; else rm -rf $(RESPIN_RELEASE_TREE) && mv $(RESPIN_RELEASE_TREE).new $(RESPIN_RELEASE_TREE); fi
 	@echo "base and respins of $(RESPIN_RELEASE_REV) in $(RESPIN_RELEASE_TREE)"
 	@$(MAKE) -C $(RESPIN_RELEASE_TREE) --no-print-directory final respin \
 	  TRACKED_FILES="git -C $(CURDIR) ls-tree -r -z --name-only $(RESPIN_RELEASE_REV)" > $(RESPIN_RELEASE_TREE)/respin.log 2>&1 \
 	  || { tail -20 $(RESPIN_RELEASE_TREE)/respin.log; exit 1; }
+	@$(MAKE) -C $(RESPIN_RELEASE_TREE) --no-print-directory respin RESPIN_WITH="underrun_flag padding_rule" \
+	  TRACKED_FILES="git -C $(CURDIR) ls-tree -r -z --name-only $(RESPIN_RELEASE_REV)" >> $(RESPIN_RELEASE_TREE)/respin.log 2>&1 \
+	  || { tail -20 $(RESPIN_RELEASE_TREE)/respin.log; exit 1; }
+	@touch $@
 
 # Two revisions' folders against each other: released folder, built
 # folder, log
@@ -205,21 +213,21 @@ define respin_release_compare
 	done >> $(3)
 endef
 
-check-respin-release: $(RESPIN_RELEASE_DIR)/eco_underrun_flag+padding_rule/final.def
+check-respin-release: $(RESPIN_RELEASE_BUILT)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/respin_release.log
 	@$(foreach revision,$(RESPIN_RELEASE_REVISIONS),\
 	  $(call respin_release_compare,$(RESPIN_RELEASE_DIR)/eco_$(revision),$(RESPIN_DIR)/eco_$(revision),$(CHECKS_DIR)/respin_release.log);)
 	@cat $(CHECKS_DIR)/respin_release.log
-	@test $$(grep -c '^PASS' $(CHECKS_DIR)/respin_release.log) -eq 4 && ! grep -q '^FAIL' $(CHECKS_DIR)/respin_release.log
+	@test $$(grep -c '^PASS' $(CHECKS_DIR)/respin_release.log) -eq 8 && ! grep -q '^FAIL' $(CHECKS_DIR)/respin_release.log
 
-# The flag alone of that release against this build's revision with the
-# fixes must fail, since the fixes change its netlist
-check-respin-release-fault: $(RESPIN_RELEASE_DIR)/eco_underrun_flag+padding_rule/final.def
+# The flag and fix of that release against this build's revision of
+# release 1.3 must fail, since the later fixes change its netlist
+check-respin-release-fault: $(RESPIN_RELEASE_BUILT)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/respin_release_fault.log
-	@$(call respin_release_compare,$(RESPIN_RELEASE_DIR)/eco_underrun_flag,$(RESPIN_DIR)/eco_$(call revision_name,$(REVISION_FIXES)),$(CHECKS_DIR)/respin_release_fault.log)
+	@$(call respin_release_compare,$(RESPIN_RELEASE_DIR)/eco_$(call revision_name,$(REVISION_FIXES)),$(RESPIN_DIR)/eco_$(call revision_name,$(REVISION_STEPPING)),$(CHECKS_DIR)/respin_release_fault.log)
 	@cat $(CHECKS_DIR)/respin_release_fault.log
 	@if ! grep -q '^FAIL .*final.v' $(CHECKS_DIR)/respin_release_fault.log; then \
-	  echo "check-respin-release-fault: the revision with the fixes passed as the flag alone"; exit 1; \
+	  echo "check-respin-release-fault: the revision of release 1.3 passed as that of release 1.2"; exit 1; \
 	fi
