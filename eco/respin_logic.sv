@@ -491,3 +491,57 @@ module credit_release_logic #(
   end
 
 endmodule
+
+module release_window_logic #(
+  parameter bit FIX  = 1'b1,
+  parameter int CH_W = 5
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            rel_valid,
+  input  logic [CH_W-1:0] rel_channel,
+  input  logic [CH_W-1:0] p0_channel_next,
+  input  logic [10:0]     rel_step,
+  input  logic            view_own,
+  input  logic            view_late,
+  input  logic [11:0]     after_free_lines_q,
+  input  logic [10:0]     after_free_descs_q,
+  input  logic [11:0]     alloc_free_lines_next,
+  input  logic [10:0]     alloc_free_descs_next,
+  input  logic [11:0]     chosen_free_lines,
+  input  logic [10:0]     chosen_free_descs,
+  output logic [11:0]     late_free_lines,
+  output logic [10:0]     late_free_descs,
+  output logic [11:0]     seen_free_lines_next,
+  output logic [10:0]     seen_free_descs_next
+);
+
+  // The selection of the seen free counts stays. Its input after an
+  // allocation of the cycle before moves to the context's counts for that
+  // allocation, and its output gets the release of the viewed channel in
+  // the cycle before, except where those counts are taken.
+  if (FIX) begin : window
+    logic rel_hit;
+    logic add;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rel_hit <= 1'b0;
+      end else begin
+        rel_hit <= rel_valid & (rel_channel == p0_channel_next);
+      end
+    end
+
+    assign add                  = rel_hit & ~(view_late & ~view_own);
+    assign late_free_lines      = alloc_free_lines_next;
+    assign late_free_descs      = alloc_free_descs_next;
+    assign seen_free_lines_next = chosen_free_lines + (add ? {1'b0, rel_step} : 12'd0);
+    assign seen_free_descs_next = chosen_free_descs + {10'd0, add};
+  end else begin : carried
+    assign late_free_lines      = after_free_lines_q;
+    assign late_free_descs      = after_free_descs_q;
+    assign seen_free_lines_next = chosen_free_lines;
+    assign seen_free_descs_next = chosen_free_descs;
+  end
+
+endmodule
