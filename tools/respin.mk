@@ -35,6 +35,9 @@ RESPIN_LOGIC_PATCHED_publish_margin_stop := FIX=1
 RESPIN_LOGIC_grant_marks := grant_marks_logic
 RESPIN_LOGIC_BASE_grant_marks := FIX=0
 RESPIN_LOGIC_PATCHED_grant_marks := FIX=1
+RESPIN_LOGIC_credit_release_stepping := release_window_logic
+RESPIN_LOGIC_BASE_credit_release_stepping := FIX=0
+RESPIN_LOGIC_PATCHED_credit_release_stepping := FIX=1
 RESPIN_LOGIC_return_after_handback := return_count_logic
 RESPIN_LOGIC_BASE_return_after_handback := KEEP=0
 RESPIN_LOGIC_PATCHED_return_after_handback := KEEP=1
