@@ -232,6 +232,17 @@ DIRECTED_MISSES += start_switch round_two_end
 # of the grant FIFO while the one before it waits behind a grant
 DIRECTED_MISSES += grant_fifo_marks
 
+# A settings packet that changes one channel's priority, with a grant
+# sampled 0 to 45 cycles after it, held against the same packet with the
+# priority unchanged. The released trimmer re-ranks every channel, one a
+# cycle, before the next grant may start.
+DIRECTED_MISSES += priority_change_latency
+
+# The same sweep held to the 12 edges alone: a grant sampled within 8
+# cycles of any settings packet misses them while the trimmer takes the
+# new settings into its first choice
+DIRECTED_MISSES += settings_packet_latency
+
 # A respin tree names its patches in eco/applied. There a run that a patch
 # breaks fails until a later patch mends it, and the run of each fault
 # that a fix mends passes.

@@ -334,6 +334,13 @@ module ulpa_tb;
   int        tight_hits;
   int        tight_chained;
 
+  // Priority change run
+  realtime   core_edge_time;
+  realtime   core_period;
+  realtime   grant_edge_time;
+  realtime   grant_period;
+  longint    config_cycle;
+
   // Random numbers of our own, so that every simulator sees the same stimulus.
   // Each process that draws has its own stream, because the order in which
   // processes wake at one time step differs between simulators.
@@ -414,6 +421,8 @@ module ulpa_tb;
         $finish;
       end
       core_edges++;
+      core_period = $realtime - core_edge_time;
+      core_edge_time = $realtime;
       in_reset = core_sync2;
       core_sync2 = core_sync1;
       core_sync1 = !rst_core_n;
@@ -551,6 +560,7 @@ module ulpa_tb;
     endfunction
 
     function void configuration_taken(sdu_beat_t s);
+      config_cycle = cycle;
       if (verbose)
         $display("configuration at cycle %0d: channel %0d word %h", cycle, s.channel, s.data);
       if (s.data[3:0] != OP_STATUS && pending_grants.size() > 0)
@@ -1120,6 +1130,8 @@ module ulpa_tb;
       bit pin_low;
       grant_record_t g;
       grant_edges++;
+      grant_period = $realtime - grant_edge_time;
+      grant_edge_time = $realtime;
       in_reset = grant_sync2;
       pin_low = !rst_grant_n;
       grant_sync2 = grant_sync1;
@@ -2928,6 +2940,226 @@ module ulpa_tb;
         fail("no SDU was sent at the bound straight after the SDU before and the status read that raised the bound");
     endtask
 
+    // Core edges up to a moment, counted on from the last edge seen. The
+    // clock periods are the ones measured, because the simulator's time
+    // precision may round the half periods.
+    function longint cycle_at(realtime moment);
+      return cycle + longint'($floor((moment - core_edge_time) / core_period));
+    endfunction
+
+    // A configuration packet that transfers `offset` core cycles before its
+    // grant is sampled. Not every core cycle holds a grant edge, so the
+    // grant edge is chosen first and the packet is queued to meet it.
+    task packet_then_grant(int channel, logic [127:0] word, int bytes, int offset,
+                           output longint packet, output longint sampled);
+      realtime target;
+      longint target_cycle;
+      int waited;
+      target = grant_edge_time + grant_period;
+      while (cycle_at(target) < cycle + offset + 3)
+        target += grant_period;
+      target_cycle = cycle_at(target);
+      config_cycle = -1;
+      fork
+        begin
+          // Queued after an edge, the packet transfers on the next one
+          while (cycle < target_cycle - offset - 1)
+            tick();
+          send_config(channel, word);
+        end
+        begin
+          // Queued after the grant edge before, the grant is driven on the
+          // falling edge between the two
+          #(target - grant_period + 0.05 - $realtime);
+          push_grant(bytes);
+        end
+      join
+      waited = 0;
+      while (pending_grants.size() == 0) begin
+        tick();
+        count_wait("priority change grant", waited);
+      end
+      packet = config_cycle;
+      sampled = pending_grants[0].g0_cycle;
+      if (packet != target_cycle - offset || sampled != target_cycle)
+        fail($sformatf("bench fault: packet at cycle %0d and grant at cycle %0d, planned %0d and %0d",
+                       packet, sampled, target_cycle - offset, target_cycle));
+    endtask
+
+    // A settings packet that changes only the priority of a channel without
+    // data, then a grant sampled 0 to 45 core cycles after it, which finds
+    // the grant FIFO empty, the trimmer idle and the output free. The
+    // channel before holds one PDU, and the first beat must transfer within
+    // 12 core edges of the grant edge. The same packet with the priority
+    // unchanged runs beside it at each offset, for comparison. Then bursts
+    // of settings packets back to back, with the model checking the subPDU
+    // order of the grants after each, and a core reset halfway.
+    // With bound_only the sweep holds every grant to the 12 edges. Otherwise
+    // it holds a priority change to the edges of the same packet with the
+    // priority unchanged, and to 12 where that packet meets them.
+    task run_priority_change_latency(bit bound_only);
+      plan_t first;
+      plan_t moved;
+      int others[$];
+      int list[$];
+      int late[4];
+      int late_max[4];
+      int late_offset[4];
+      int extra;
+      int burst_max;
+      string kinds[4];
+      kinds = '{"a packet that lowered the priority", "a packet that raised the priority",
+                "the packet with the priority unchanged", "a burst of packets"};
+      late = '{0, 0, 0, 0};
+      late_max = '{0, 0, 0, 0};
+      late_offset = '{0, 0, 0, 0};
+      extra = 0;
+
+      first = basic_plan(pick(0, num_channels - 2), 16, 8);
+      first.level = 0;
+      first.pbr = 0;
+      first.bucket = 0;
+      moved = basic_plan(first.channel + 1, 16, 8);
+      moved.level = pick(0, 7);
+      configure_channel(first);
+      configure_channel(moved);
+      pdu_ready_percent = 100;
+      wait_idle("priority change set-up");
+
+      for (int offset = 0; offset <= 45; offset++) begin
+        int edges[3];
+        int levels[3];
+        for (int kind = 0; kind < 3; kind++) begin
+          longint packet;
+          longint sampled;
+          if (kind < 2)
+            moved.level = (kind == 0) ? pick(8, 15) : pick(0, 7);
+          levels[kind] = moved.level;
+          void'(send_sdu(first.channel, pick(1, 200)));
+          wait_idle("priority change fill");
+          tick(int'(PUBLISH_MARGIN) + 8);
+          packet_then_grant(moved.channel, plan_settings(moved, 1), pick(20, 300), offset, packet, sampled);
+          plans[moved.channel] = moved;
+          wait_idle("priority change grant");
+          edges[kind] = int'(mac_first_cycle - sampled);
+
+          // The rest of a cut PDU
+          if (model.channel[first.channel].pdus.size() > 0) begin
+            push_grant(20000);
+            wait_idle("priority change drain");
+          end
+        end
+        for (int kind = 0; kind < 3; kind++)
+          if (edges[kind] > 12 && (bound_only || kind == 2 || edges[kind] > edges[2])) begin
+            late[kind]++;
+            if (edges[kind] > late_max[kind]) begin
+              late_max[kind] = edges[kind];
+              late_offset[kind] = offset;
+            end
+          end
+        for (int kind = 0; kind < 2; kind++)
+          if (edges[kind] - edges[2] > extra)
+            extra = edges[kind] - edges[2];
+        $display("priority_change_latency: grant %2d cycles after the packet, first beat on core edge %0d (priority lowered to %0d), %0d (raised to %0d), %0d (unchanged)",
+                 offset, edges[0], levels[0], edges[1], levels[1], edges[2]);
+      end
+      $display("priority_change_latency: a priority change took at most %0d core edges more than the packet with the priority unchanged",
+               extra);
+
+      // Bursts on channels of their own
+      for (int c = 0; c < num_channels; c++)
+        if (c != first.channel && c != moved.channel)
+          others.push_back(c);
+      burst_max = 0;
+      for (int half = 0; half < 2; half++) begin
+        if (half == 1)
+          retire_channels();
+        list.delete();
+        for (int i = 0; i < 6; i++) begin
+          int k;
+          k = pick(i, others.size() - 1);
+          list.push_back(others[k]);
+          others[k] = others[i];
+          others[i] = list[i];
+        end
+        foreach (list[i]) begin
+          plan_t p;
+          p = basic_plan(list[i], 16, 8);
+          p.level = pick(0, 15);
+          p.pbr = chance(50) ? 0 : pick(50, 600);
+          p.bucket = p.pbr * pick(1, 4);
+          configure_channel(p);
+        end
+        wait_idle("priority burst set-up");
+
+        for (int burst = 0; burst < 10; burst++) begin
+          int edges;
+          int offset;
+          int waited;
+          longint sampled;
+          foreach (list[i])
+            repeat (pick(1, 2))
+              if (fits(list[i], 300))
+                void'(send_sdu(list[i], pick(1, 300)));
+          wait_idle("priority burst fill");
+          tick(int'(PUBLISH_MARGIN) + 8);
+
+          // Packets queued together transfer as fast as ingress takes them.
+          // The grant comes late enough for a single packet to meet the bound.
+          repeat (pick(2, 5)) begin
+            int c;
+            plan_t p;
+            c = list[pick(0, list.size() - 1)];
+            p = plans[c];
+            p.level = pick(0, 15);
+            plans[c] = p;
+            send_config(c, plan_settings(p, chance(85)));
+          end
+          wait_sdu_queue();
+          tick(pick(10, 20));
+          push_grant(pick(100, 1500));
+          waited = 0;
+          while (pending_grants.size() == 0) begin
+            tick();
+            count_wait("priority burst grant", waited);
+          end
+          sampled = pending_grants[0].g0_cycle;
+          offset = int'(sampled - config_cycle);
+          wait_idle("priority burst grant");
+          edges = int'(mac_first_cycle - sampled);
+          if (edges > burst_max)
+            burst_max = edges;
+          if (edges > 12) begin
+            late[3]++;
+            if (edges > late_max[3]) begin
+              late_max[3] = edges;
+              late_offset[3] = offset;
+            end
+          end
+          if (verbose)
+            $display("priority_change_latency: burst %0d, grant %0d cycles after the last packet, first beat on core edge %0d",
+                     burst, offset, edges);
+
+          // Everything left, in one MAC PDU
+          foreach (list[i])
+            send_config(list[i], plan_settings(plans[list[i]], 1));
+          wait_sdu_queue();
+          push_grant(20000);
+          wait_idle("priority burst drain");
+        end
+      end
+      $display("priority_change_latency: grants 11 or more cycles after a burst of packets, first beat on core edge %0d at the latest",
+               burst_max);
+
+      foreach (late[kind])
+        if (late[kind] > 0 && (bound_only || kind != 2))
+          fail($sformatf("first beat after the 12th core edge for %0d grants after %s, the latest on edge %0d for a grant %0d cycles after the packet",
+                         late[kind], kinds[kind], late_max[kind], late_offset[kind]));
+      if (late[2] > 0 && !bound_only)
+        $display("priority_change_latency: %0d grants after the packet with the priority unchanged came after the 12th edge, the latest on edge %0d (settings_packet_latency judges them)",
+                 late[2], late_max[2]);
+    endtask
+
     task run_status();
       int waited;
       int list[$];
@@ -4501,6 +4733,8 @@ module ulpa_tb;
       "release":      bench.run_release();
       "status":       bench.run_status();
       "credit_back_to_back": bench.run_credit_back_to_back();
+      "priority_change_latency": bench.run_priority_change_latency(0);
+      "settings_packet_latency": bench.run_priority_change_latency(1);
       "cut_seven_bytes": bench.run_cut_seven_bytes();
       "handback_in_flight": bench.run_handback_in_flight();
       "return_after_handback": bench.run_return_after_handback();
