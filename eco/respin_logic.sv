@@ -545,3 +545,237 @@ module release_window_logic #(
   end
 
 endmodule
+
+module priority_rerank_logic #(
+  parameter bit MOVE         = 1'b1,
+  parameter int NUM_CHANNELS = 24,
+  parameter int CH_W         = 5
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 set_priority_old_diff,
+  input  logic [CH_W-1:0]                      set_channel,
+  input  logic [NUM_CHANNELS-1:0][3:0]         chan_priority,
+  input  logic                                 cfg_applied,
+  input  logic                                 finish_exit,
+  input  logic                                 restart,
+  output logic [NUM_CHANNELS-1:0][CH_W-1:0]    order,
+  output logic                                 sort_busy,
+  output logic                                 rearm,
+  output logic [2:0]                           rearm_wait
+);
+
+  localparam int NC = NUM_CHANNELS;
+
+  // Context: the change and, for a move, its channel
+  logic            priority_changed;
+  logic [CH_W-1:0] priority_channel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      priority_changed <= 1'b0;
+    end else begin
+      priority_changed <= set_priority_old_diff;
+    end
+  end
+
+  // Trimmer: key, count and write, as both revisions have them
+  logic                    sort_key_valid;
+  logic [CH_W-1:0]         sort_key_channel;
+  logic [3:0]              sort_key;
+  logic                    sort_load;
+  logic [CH_W-1:0]         sort_load_channel;
+  logic [NC-1:0]           sort_less;
+  logic [CH_W:0]           sort_rank;
+  logic                    sort_store;
+  logic [CH_W-1:0]         sort_store_channel;
+  logic                    key_next;
+  logic [CH_W-1:0]         key_channel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sort_key_valid    <= 1'b0;
+      sort_key_channel  <= '0;
+      sort_key          <= '0;
+      sort_load         <= 1'b0;
+      sort_load_channel <= '0;
+      sort_less         <= '0;
+      sort_store        <= 1'b0;
+      sort_store_channel <= '0;
+    end else begin
+      sort_key_valid    <= key_next;
+      sort_key_channel  <= key_channel;
+      sort_key          <= chan_priority[key_channel];
+      sort_load         <= sort_key_valid & (MOVE | ~priority_changed);
+      sort_load_channel <= sort_key_channel;
+      for (int d = 0; d < NC; d++) begin
+        sort_less[d] <= (chan_priority[d] < sort_key)
+                      | ((chan_priority[d] == sort_key) & (CH_W'(d) < sort_key_channel));
+      end
+      sort_store         <= sort_load;
+      sort_store_channel <= sort_load_channel;
+    end
+  end
+
+  always_comb begin
+    sort_rank = '0;
+    for (int d = 0; d < NC; d++) begin
+      sort_rank = sort_rank + (CH_W+1)'(sort_less[d]);
+    end
+  end
+
+  if (MOVE) begin : g_move
+    // One channel moves, and the entries between its old and new rank shift
+    logic [NC-1:0][CH_W-1:0] order_above;
+    logic [NC-1:0][CH_W-1:0] order_below;
+    logic [NC-1:0]           sort_old_at;
+    logic [NC-1:0]           sort_old_from;
+    logic [NC-1:0]           sort_new_from;
+    logic [NC-1:0]           sort_at;
+    logic [NC-1:0]           sort_pull;
+    logic [NC-1:0]           sort_push;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        priority_channel <= '0;
+      end else begin
+        priority_channel <= set_channel;
+      end
+    end
+
+    assign key_next    = priority_changed;
+    assign key_channel = priority_channel;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sort_old_at   <= '0;
+        sort_new_from <= '0;
+      end else begin
+        for (int r = 0; r < NC; r++) begin
+          sort_old_at[r]   <= order[r] == sort_load_channel;
+          sort_new_from[r] <= sort_rank <= (CH_W+1)'(r);
+        end
+      end
+    end
+
+    always_comb begin
+      sort_old_from = sort_old_at;
+      for (int step = 1; step < NC; step = step * 2) begin
+        sort_old_from = sort_old_from | (sort_old_from << step);
+      end
+    end
+
+    assign order_above = order >> CH_W;
+    assign order_below = order << CH_W;
+    assign sort_at     = sort_new_from & ~(sort_new_from << 1);
+    assign sort_pull   = sort_old_from & ~sort_new_from;
+    assign sort_push   = (sort_new_from & ~sort_old_from) << 1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int r = 0; r < NC; r++) begin
+          order[r] <= CH_W'(r);
+        end
+      end else if (sort_store) begin
+        for (int r = 0; r < NC; r++) begin
+          if (sort_at[r]) begin
+            order[r] <= sort_store_channel;
+          end else if (sort_pull[r]) begin
+            order[r] <= order_above[r];
+          end else if (sort_push[r]) begin
+            order[r] <= order_below[r];
+          end
+        end
+      end
+    end
+
+    assign sort_busy = priority_changed | sort_key_valid | sort_load | sort_store;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rearm      <= 1'b1;
+        rearm_wait <= 3'd5;
+      end else if (cfg_applied | finish_exit) begin
+        rearm      <= 1'b1;
+        rearm_wait <= 3'd5;
+      end else if (sort_busy) begin
+        rearm      <= 1'b1;
+        rearm_wait <= (rearm_wait > 3'd1) ? rearm_wait - 3'd1 : 3'd1;
+      end else begin
+        if (rearm_wait != '0) begin
+          rearm_wait <= rearm_wait - 3'd1;
+        end
+        if (restart) begin
+          rearm <= 1'b0;
+        end
+      end
+    end
+  end else begin : g_rerank
+    // Every channel in turn, one a cycle
+    logic                sort_run;
+    logic [CH_W-1:0]     sort_channel;
+    logic [NC-1:0]       sort_store_rank;
+
+    assign priority_channel = '0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sort_run     <= 1'b0;
+        sort_channel <= '0;
+      end else if (priority_changed) begin
+        sort_run     <= 1'b1;
+        sort_channel <= '0;
+      end else if (sort_run) begin
+        sort_run     <= sort_channel != CH_W'(NC - 1);
+        sort_channel <= sort_channel + 1'b1;
+      end
+    end
+
+    assign key_next    = sort_run & ~priority_changed;
+    assign key_channel = sort_channel;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sort_store_rank <= '0;
+      end else begin
+        for (int r = 0; r < NC; r++) begin
+          sort_store_rank[r] <= sort_rank == (CH_W+1)'(r);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int r = 0; r < NC; r++) begin
+          order[r] <= CH_W'(r);
+        end
+      end else if (sort_store) begin
+        for (int r = 0; r < NC; r++) begin
+          if (sort_store_rank[r]) begin
+            order[r] <= sort_store_channel;
+          end
+        end
+      end
+    end
+
+    assign sort_busy = sort_run | sort_key_valid | sort_load | sort_store | priority_changed;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rearm      <= 1'b1;
+        rearm_wait <= 3'd5;
+      end else if (cfg_applied | sort_busy | finish_exit) begin
+        rearm      <= 1'b1;
+        rearm_wait <= 3'd5;
+      end else begin
+        if (rearm_wait != '0) begin
+          rearm_wait <= rearm_wait - 3'd1;
+        end
+        if (restart) begin
+          rearm <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
