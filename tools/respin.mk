@@ -56,6 +56,9 @@ RESPIN_LOGIC_PATCHED_publish_after_load := TABLE=1
 RESPIN_LOGIC_credit_release := credit_release_logic
 RESPIN_LOGIC_BASE_credit_release := FIX=0
 RESPIN_LOGIC_PATCHED_credit_release := FIX=1
+RESPIN_LOGIC_priority_rerank := priority_rerank_logic
+RESPIN_LOGIC_BASE_priority_rerank := MOVE=0 NUM_CHANNELS=$(NUM_CHANNELS)
+RESPIN_LOGIC_PATCHED_priority_rerank := MOVE=1 NUM_CHANNELS=$(NUM_CHANNELS)
 
 # Fixes that wait for an all-layer revision, in eco/all_layer: their logic
 # alone is counted the same way, though no respin applies them
