@@ -312,7 +312,12 @@ tree, whose run stays a listed miss.
        takes the free counts from the channel's counters less the
        allocations in flight. It needs no new register, but it replaces
        46 registers of running sums and their selections by new logic of
-       314 gates of the spare kinds.
+       314 gates of the spare kinds. The smallest exact form for the
+       stepping, ``eco/all_layer/credit_release_stepping.patch``, adds the
+       channel's release of the cycle before to the carried counts: 121
+       gates of the spare kinds and a flop, whose 12-bit addition would
+       stand in series with the path into the carried counts, 93.3 ps
+       short of a cycle on the routed base.
      - ``credit_back_to_back``, fails on the released RTL and every
        revision, passes with the patch
    * - R20
@@ -430,3 +435,80 @@ or pass over. R19 is the serious one, since the fabric can lose an SDU
 that it was allowed to send. ``credit_back_to_back`` sends at the bound in
 the cycle after the status read that raised it: 95 such tight cases came
 before the first drop on the released RTL.
+
+Faults found after release 1.2
+------------------------------
+
+Three faults of the RTL and one constraint that did not hold a requirement
+came to light after release 1.2, each with a directed run. They are in the
+base, so every revision carries them unless a fix of the stepping mends
+them. Only R28 fits the stepping's rules, and the revisions of release 1.3
+carry its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - Grants were lost while the grant FIFO held one grant. The grant
+       side wrote a count of lost grants into any free entry, also while
+       an earlier count still waited behind a grant, and the core side
+       takes a count only at the head. Under overload every entry that a
+       start freed went to a new count: one grant waiting for command room
+       and three counts behind it filled the FIFO, and every grant of the
+       next bursts was lost.
+     - minor
+     - Fixed in the stepping. ``eco/grant_marks.patch`` writes a count
+       only while no marked entry is among the occupied ones, worked out
+       from the two pointers and the entries' mark bits without a
+       register, since the spare flops all sit on ``clk_core`` leaves. The
+       four entries then hold grants and at most one count. 21 gates of
+       the spare kinds alone, 23 on spare cells of 7 groups.
+     - ``grant_fifo_marks``, fails on the base and the revisions of
+       releases 1.1 and 1.2
+   * - R29
+     - After a settings packet that changes a channel's priority, the
+       first beat of the next MAC PDU came up to 31 core edges after the
+       grant at 24 channels (38 at 32). The trimmer re-ranked every
+       channel, one a cycle, and no grant could start until the re-rank
+       ended and the first channels were read again.
+     - minor
+     - Waits for an all-layer revision. ``eco/all_layer/priority_rerank.patch``
+       moves only the changed channel, in four cycles at any channel
+       count: its new rank from one comparison against every channel, its
+       old place from the order table, and the entries in between shifted
+       by one. 1,083 gates of the spare kinds and 23 flops.
+     - ``priority_change_latency``, fails, passes with the patch
+   * - R30
+     - A grant sampled within 7 cycles after any settings packet, with
+       the priority changed or not, gets its first beat after the 12th
+       core edge, on the 20th at the latest. The new settings reach the
+       trimmer's first choice 5 cycles after they apply, and the trimmer
+       then reloads it before a grant may start. Found by the sweep of
+       ``priority_change_latency``.
+     - minor
+     - Open, no fix written. The interface specification makes no
+       exception for a settings packet, so either a grant that close to
+       a packet goes ahead of it or the reload must fit in the bound.
+     - ``settings_packet_latency``, fails, also with the fix of R29
+   * - R31
+     - The write pointer of the grant FIFO was bounded only by the
+       crossing's 1000 ps with the clock latencies ignored, so a layout
+       with 0.8 ns on that path met sign-off and missed the grant latency.
+       The latency run's worst grant has its pointer taken at the first
+       ``clk_core`` edge after the grant edge, so the pointer must be
+       there before that edge at any phase.
+     - minor
+     - The bound stands in ``constraints/ulpa_grant_latency.sdc``: 0 ps
+       between the clock edges at the ports, counted with the clock
+       latencies. Every revision misses it, by 66.8 ps at SS on the
+       routed base: the grant tree is 141 ps shorter than the core tree
+       at the synchronizer, against 104 ps of clock to output, a 25 ps
+       clear gate, 36 ps of setup and 30 ps of uncertainty. A metal change
+       cannot take that out, so it waits for an all-layer revision.
+     - ``make grant-latency-revisions``, ``check-grant-latency``, fails

@@ -131,8 +131,10 @@ The PHY
 -------
 
 A grant is one ``clk_grant`` cycle of ``grant_valid`` with ``grant_bytes``.
-There is no ready. The FIFO holds four grants, a grant that finds it full
-is lost and counted in status, and a grant of 0 bytes is discarded. A
+There is no ready. The FIFO has four entries, which hold grants and at most
+one count of lost grants, so it takes four grants, or three while a count
+waits in it to cross. A grant that finds the four entries taken is lost and
+counted in status, and a grant of 0 bytes is discarded. A
 grant presented while the grant domain is in reset is lost without a count.
 
 Pins and power

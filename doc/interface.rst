@@ -377,10 +377,18 @@ Grants
 
 A grant is one ``clk_grant`` cycle with ``grant_valid`` high. It asks for
 one MAC PDU of exactly ``grant_bytes`` bytes. A grant of 0 bytes is
-discarded. Grants cross to the core domain through a four-entry FIFO. A
-grant that finds the FIFO full is lost and counted (``grant drops`` in the
-status packet); a grant presented while the grant domain is in reset is lost
-and not counted.
+discarded. Grants cross to the core domain through a four-entry FIFO, and a
+grant leaves the FIFO when the trimmer starts on it. Grants lost to a full
+FIFO are counted in the grant domain, and the count crosses in an entry of
+its own. It takes a free entry in a cycle with ``grant_valid`` low, once no
+earlier count is left in the FIFO, and leaves as soon as it reaches the
+head. The four entries therefore hold grants and at most one count. While
+a count is in the FIFO it takes three grants, and otherwise four. A grant
+that finds all four entries taken is lost and counted (``grant drops`` in
+the status packet). An entry is free again for the grant domain from the
+third ``clk_grant`` edge after the ``clk_core`` edge at which its grant
+started or its count left. A grant presented while the grant domain is in
+reset is lost and not counted.
 
 Logical channel prioritization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -122,7 +122,8 @@ synchronizers, and the static ``test_mode`` and ``scan_en``. The grant pins
 load a FIFO entry and its Gray write pointer directly, and the core side
 reads the entry behind the pointer after two ``ulpa_sync`` stages. A count
 of grants lost to a full FIFO rides in a marked entry, so it needs no
-separate crossing.
+separate crossing. At most one marked entry is in the FIFO at a time, so
+the FIFO always has room for three grants.
 
 Both resets are active low and asynchronous at the pins. Each passes
 ``ulpa_reset_sync`` in its domain, and all registers have a synchronous

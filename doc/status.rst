@@ -26,10 +26,38 @@ Open items
   channel follow each other with at most one free cycle and a release
   falls between them. ``credit_back_to_back`` fails on the released RTL
   and every revision. The fix (eco/all_layer/credit_release.patch) needs
-  314 gates of the spare kinds, so it waits for an all-layer revision.
+  314 gates of the spare kinds, and its smallest exact form for the
+  stepping (eco/all_layer/credit_release_stepping.patch) 121 and a flop,
+  with a 12-bit addition in series with a path that has 93.3 ps of slack,
+  so it waits for an all-layer revision.
   Until then a fabric that keeps one free cycle plus one beat between
   SDUs to one channel stays within what ingress admits; this was not run
   as a check of its own.
+* Grant FIFO counts (R28). The base and the revisions of releases 1.1
+  and 1.2 write a count of lost grants into any free entry of the grant
+  FIFO, also while an earlier count still waits behind a grant, so under
+  overload grants are lost while the FIFO holds only one or two grants.
+  ``grant_fifo_marks`` fails on them. The revisions of release 1.3 mend it
+  (eco/grant_marks.patch, 23 spare gates).
+* Grant latency after a settings packet (R29, R30). After a packet that
+  changes a channel's priority, the first beat comes up to 31 core edges
+  after the grant at 24 channels and 38 at 32, because the trimmer
+  re-ranks every channel first (``priority_change_latency``). The fix
+  (eco/all_layer/priority_rerank.patch) moves only the changed channel in
+  four cycles but needs 1,083 gates of the spare kinds and 23 flops, so it
+  waits for an all-layer revision. A grant sampled within 7 cycles after
+  any settings packet still gets its first beat on up to the 20th edge,
+  also with that fix (``settings_packet_latency``); no fix is written.
+* Grant latency at the synchronizer (R31). The grant FIFO's write pointer
+  must reach its first synchronizer stage before the first ``clk_core``
+  edge after the grant edge for the latency of 12 core cycles to hold at
+  every phase of the two clocks. Every revision misses that bound
+  (constraints/ulpa_grant_latency.sdc) by 66.8 ps at SS and 17.2 ps at
+  FF, so a grant whose edge falls just before a core edge can take one
+  edge more than the latency run gives. The sign-off modes
+  keep the released crossing bound; ``make grant-latency-revisions``
+  reports the bound on every revision, and it waits for an all-layer
+  revision.
 * The revisions of release 1.1 carry R22 (a missed underrun report for a
   grant that met a PDU stored 6 or 7 cycles before it), which the
   revisions with the fix mend. ``publish_margin_stop`` fails on them.
@@ -144,6 +172,12 @@ Other weaknesses
 * The mended model also accepts a fresh head that a grant passes over in
   round one and takes in round two, which the RTL does not do; the model
   was not tightened there.
+* ``grant_fifo_marks`` sees the trimmer's starts only at the ports, so it
+  counts a grant as in the FIFO until its MAC PDU's first beat and a count
+  until status shows it, each with 4 core cycles for the synchronizer. It
+  is sound but loose: a loss with three grants ahead passes whenever an
+  earlier loss has not yet shown in status. The base fails it on losses
+  with two grants or fewer in the FIFO.
 * ``scratch_bubbles`` allows a bubble wherever the specification allows
   one, and the allowances are generous: the one bubble after a lone short
   subPDU that ends a beat is allowed but not required. Its trace

@@ -110,7 +110,11 @@ entry and the Gray write pointer directly. On the core side ``g_valid`` and
 ``g_bytes`` show the oldest grant, straight from the entry and the
 synchronized pointer, and ``g_pop`` removes it. A count of grants dropped on
 a full FIFO travels as a marked entry, which the core side takes by itself
-and reports as ``gdrop_valid`` with ``gdrop_count``. Either domain's reset
+and reports as ``gdrop_valid`` with ``gdrop_count``. The grant side writes
+a new count only while none of the occupied entries, from its synchronized
+read pointer to its write pointer, is marked. An entry counts as occupied
+when its writes and its reads differ in parity, which the two pointers give
+without a register. Either domain's reset
 empties both sides, in the order that keeps the read side from seeing a
 pointer jump: the read side is held in reset no later than the write side
 changes its pointer.
