@@ -91,7 +91,7 @@ Target                              What it does
 ``make bench``                      the testbench through the sign-off command
 ``make directed``                   the directed runs of the extra bench, each alone
 ``make bench-channels``             the testbench at 28 and 32 channels, on copies
-``make views``                      the hand-off views of the five revisions
+``make views``                      the hand-off views of the seven revisions
 ``make check-base-layers``          the layers below M1 of two GDS files, compared
 ``make check-base-release``         the base against a fresh build of release 1.0's
                                     commit: DEF and netlist byte for byte, every

@@ -180,27 +180,36 @@ data bytes in its segment, so that a smaller rest of a grant becomes
 padding. Release 1.2 adds one fix to the flag: a grant that passes over
 its first channel with credit now sets the flag even when a PDU reached
 that channel in the few cycles before the grant (doc/design_review.rst,
-R22). The uplink encoder and the software that reads status see these
-changes; the fabric, the cipher engine and the PHY see none. Ports, pins,
+R22). Release 1.3 adds the repair of the grant FIFO's count entries, so a
+count of lost grants no longer takes an entry while an earlier count waits
+(R28). The uplink encoder and the software that reads status see these
+changes, and the PHY sees fewer grants lost under overload; the fabric and
+the cipher engine see none. Ports, pins,
 outline, supply straps, placement and clock tree are those of the base,
 and so are the port budgets and the clock latencies within 1 ps, so a chip
 built around the base takes the respin's GDS and timing models in their
 place.
 
-There are four revisions of the stepping, each built by its ECOs on the
+There are six revisions of the stepping, each built by its ECOs on the
 base and signed off by a configuration of its own.
 
 =========================================  ==============================  ==================================
 Patches (``make respin RESPIN_WITH=...``)  Configuration                   Use
 =========================================  ==============================  ==================================
+underrun_flag publish_margin_stop          ulpa_respin_1_3.toml            release 1.3, no padding rule
+grant_marks
+underrun_flag publish_margin_stop          ulpa_respin_1_3_padding.toml    release 1.3, with the padding rule
+grant_marks padding_rule (the default)
 underrun_flag publish_margin_stop          ulpa_respin_fixes.toml          tape-out without the padding rule
 underrun_flag publish_margin_stop          ulpa_respin_fixes_padding.toml  tape-out with the padding rule
-padding_rule (the default)
+padding_rule
 underrun_flag                              ulpa_respin_flag.toml           release 1.1, flag alone
 underrun_flag padding_rule                 ulpa_respin.toml                release 1.1, both changes
 =========================================  ==============================  ==================================
 
-The stepping to tape out is one of the two revisions with the fix. The
+The stepping to tape out is one of the two revisions of release 1.2 until
+the release run of release 1.3 signs off its two revisions, which then
+take their place. The
 padding rule still awaits an interoperability approval: with it, the
 stepping takes ``ulpa_respin_fixes_padding``, and without it
 ``ulpa_respin_fixes``, which differs from the base only in status beat 1
@@ -212,7 +221,8 @@ Hand-off views
 --------------
 
 The chip takes the block as a hard macro. ``make views`` writes the views
-of the five revisions into ``build/ulpa/views/<name>/``: ``base``,
+of the seven revisions into ``build/ulpa/views/<name>/``: ``base``,
+``respin_1_3_padding`` and ``respin_1_3`` (those of release 1.3),
 ``respin_fixes_padding`` and ``respin_fixes`` (the two revisions with the
 fix), ``respin`` and ``respin_flag`` (those of release 1.1). It only reads
 the layout folders: the base from ``build/ulpa/layout``, each respin from
@@ -232,7 +242,8 @@ below fails on a broken view.
 The figures in this section come from ``make views`` on the build of the
 release run R1.2 (runs/release_1_2.rst), the clean clone of commit 343be0d
 that rebuilt the base layout R15 and the four respins, unless a paragraph
-names R1.0 or R13, earlier runs. The views of the base and of the two
+names R1.0 or R13, earlier runs. The views of the two revisions of release
+1.3 have not been written on a release build yet. The views of the base and of the two
 revisions of release 1.1 gave the same figures as on the build of R1.1.
 The five revisions have the same
 outline, pins, supply straps, cells and clock tree, so their abstracts
