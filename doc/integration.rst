@@ -157,9 +157,10 @@ Test
 ----
 
 In functional operation ``test_mode`` and ``scan_en`` are tied low. For
-shift, both are high and both clocks run at 10 ns. Chains 0 to 14 (about
-850 flops each) are clocked by ``clk_core`` and chain 15 (about 90 flops)
-by ``clk_grant``. The scan flops invert, so a chain's output is its input
+shift, both are high and both clocks run at 10 ns. Chains 0 to 14 are clocked by
+``clk_core`` and hold 1,545 or 1,546 flops each on the routed base (0, 1,
+3, 5, 7, 9, 11 and 13 hold 1,545), and chain 15 is clocked by
+``clk_grant`` and holds 111. The scan flops invert, so a chain's output is its input
 inverted once for each flop in the chain. The hand-off netlist gives the
 exact lengths. Only the functional and shift modes are timed. A capture
 cycle (``test_mode`` high, ``scan_en`` low) uses the functional paths and

@@ -164,7 +164,8 @@ whatever the two senders were doing. In each cycle, with ``open`` meaning
 that ingress can take a beat:
 
 * a configuration beat (``sdu_first`` and ``sdu_kind`` high) transfers
-  alone: ``sdu_ready = open``, and ``ks_ready`` is low for it;
+  alone: ``sdu_ready = open``, and ``ks_ready`` is low for it, except that
+  a keystream beat being discarded may transfer in the same cycle;
 * an SDU data beat transfers only with a keystream beat:
   ``sdu_ready = open & ks_valid`` and ``ks_ready = open & sdu_valid``;
 * an SDU beat that ingress is discarding after a core reset (see
@@ -343,17 +344,23 @@ below stay exact. A dropped SDU takes no RLC SN.
 
 Free lines are ``8 * ring_size - (allocated lines - released lines)``, and
 free descriptors likewise. A PDU's lines and descriptor are allocated at its
-first beat and released when the assembler has read the PDU's last line out
-of staging, never earlier.
+first beat and released when the assembler has read the last line of the
+subPDU that ends the PDU, never earlier.
 
 A PDU becomes visible to grants (published) only after its last line has
-been written into staging and its descriptor into the descriptor RAM. Its
-bytes count in buffered bytes from then on. A channel's buffered bytes are
+been written into staging and its descriptor into the descriptor RAM. This
+happens on the 5th ``clk_core`` edge after the transfer of the SDU's last
+beat, or on the 6th when the PDU takes one line more than the SDU has
+beats, and each cycle in which an assembler read holds the bank of a line
+being written adds one. A grant sampled 9 or more core cycles after that
+transfer (10 with the extra line, plus the held cycles) is certain to see
+the PDU. Its bytes count in buffered bytes from then on. A channel's buffered bytes are
 the lengths of its published PDUs that are not yet wholly taken, less the
 segment offset of its head PDU; they fall when the trimmer takes or cuts.
 
 A channel number at or above ``NUM_CHANNELS`` reads as disabled: its SDUs
 are dropped without a count, and configuration packets for it are ignored.
+Operation 2 is answered whatever channel it names.
 After a core reset every channel is disabled, its geometry, Bj, counters and
 RLC SN counter are 0, and its SN sizes are 12 bits.
 
@@ -377,7 +384,8 @@ Grants
 
 A grant is one ``clk_grant`` cycle with ``grant_valid`` high. It asks for
 one MAC PDU of exactly ``grant_bytes`` bytes. A grant of 0 bytes is
-discarded. Grants cross to the core domain through a four-entry FIFO, and a
+discarded at the pins: it takes no FIFO entry, grows no Bj and brings no
+packet. Grants cross to the core domain through a four-entry FIFO, and a
 grant leaves the FIFO when the trimmer starts on it. Grants lost to a full
 FIFO are counted in the grant domain, and the count crosses in an entry of
 its own. It takes a free entry in a cycle with ``grant_valid`` low, once no
@@ -437,10 +445,12 @@ Polling
 
 Each channel counts RLC PDUs and segments sent since its last poll, and
 their RLC SDU bytes. ``P`` is set in the RLC header of a PDU or segment when,
-counting it, the PDU count reaches ``poll_pdu`` (if not 0) or the byte count
-reaches ``poll_byte`` (if not 0), or when it leaves the channel with no
-published PDU and no byte unsent. Setting ``P`` clears both counters, and the
-RLC SN of that PDU becomes the channel's last polled SN.
+counting it, the PDU count reaches or passes ``poll_pdu`` (if not 0) or the
+byte count reaches or passes ``poll_byte`` (if not 0), or when it leaves the
+channel with no published PDU and no byte unsent. Setting ``P`` clears both
+counters, and the RLC SN of that PDU becomes the channel's last polled SN.
+The counters keep counting while a threshold is 0, and stop at 255 PDUs and
+2^20 - 1 bytes.
 
 MAC PDU format
 --------------
@@ -527,7 +537,9 @@ Output order
 ~~~~~~~~~~~~
 
 MAC PDUs leave in grant order, whole. A status beat leaves only when no MAC
-PDU is in progress and none is ready to start. A MAC PDU may start between
+PDU is in progress and none is ready to start. A status beat enters the
+output register only when it is empty, so a status packet leaves at one
+beat every second cycle at most. A MAC PDU may start between
 two beats of a status packet, which then resumes after the MAC PDU's last
 beat. So the encoder sees status beats (``pdu_kind = 1``) and MAC PDU beats
 (``pdu_kind = 0``) as two streams, each in order, and a status packet never
@@ -556,7 +568,8 @@ seven such short subPDUs in the MAC PDU. The one exception is a short
 subPDU that starts after the first byte of a beat and ends on its last
 byte, which is followed by exactly one cycle with ``pdu_ready`` high and no
 beat. Other short subPDUs can leave a bubble, because the trimmer decides
-one PDU a cycle. The workload reports ``FIGURE pdu_bytes_per_cycle``:
+one PDU a cycle. Each other short subPDU leaves at most one cycle with
+``pdu_ready`` high and no beat. The workload reports ``FIGURE pdu_bytes_per_cycle``:
 16 times the MAC PDU beats, divided by the cycles with ``pdu_ready`` high
 from each MAC PDU's first beat to its last, both included.
 
@@ -586,7 +599,8 @@ every channel is disabled with zero geometry, staged PDUs are lost, and the
 counters, sequence number and last polled SNs are 0. ``sdu_ready``,
 ``ks_ready`` and ``pdu_valid`` are low in reset. A MAC PDU in progress ends
 without its last beat, and the encoder must drop it. Grants waiting in the
-grant FIFO are lost, without a count. After the reset, ingress discards SDU
+grant FIFO are lost, without a count, and the grant side's count of grants
+lost to a full FIFO that status has not yet reported is cleared. After the reset, ingress discards SDU
 beats up to the next ``sdu_first`` and keystream beats up to the next
 ``ks_first``, each stream alone as `Pairing of SDU and keystream beats`_
 describes, and then pairs the two again.

@@ -217,10 +217,21 @@ C9       the output register, which the output FIFO writes through when empty
 C10      the encoder takes the beat
 =======  ===================================================================
 
-C1 comes at most one core period plus a setup time after G0, so it is the
-first or second core edge after G0, and C10 is at most the 11th. A status
-beat already on its way out can take one more cycle, which gives 12. The
-latency run reports ``FIGURE grant_latency_cycles`` with a goal of 12.
+C1 is the first core edge after G0. The grant edge itself writes the
+pointer, and stage 1 takes it at the next core edge whatever the phase of
+the two clocks, so a grant whose first subPDU fills the first beat sees
+that beat transfer on C10, the 10th edge. Short first subPDUs cost more.
+When the first beat needs the line of the second command, the plan waits a
+cycle for it (11). When the first two subPDUs together fill less than a
+beat, the planner gathers them with only two commands in hand, and the
+third command needs a set-up cycle of its own and a second merge (12). The
+latency run's largest is therefore 12, and a status beat already on its way
+out adds nothing, because the output takes no status beat once the first
+command is up, and the last one has left by C4. So the bound has no edge
+to spare. The write pointer must reach stage 1 before the first core edge
+after G0 at any phase, which constraints/ulpa_grant_latency.sdc bounds, and
+the routed revisions miss by 66.8 ps at SS (doc/status.rst). The latency
+run reports ``FIGURE grant_latency_cycles`` with a goal of 12.
 
 Inside a MAC PDU the block sends one beat in each cycle with ``pdu_ready``
 high while every subPDU is 16 bytes or more. The trimmer decides one PDU a

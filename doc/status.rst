@@ -20,7 +20,10 @@ Open items
   eco/all_layer or not yet written, and wait for an all-layer revision,
   since none meets the metal stepping's rules (runs/stepping_fixes.rst).
   The workload still measures 16.0 bytes a cycle, because its traffic
-  does not reach them.
+  does not reach them. Behind short subPDUs the same faults can leave
+  more than the one empty ready cycle that the specification allows for
+  each such subPDU (``scratch_bubbles`` meets them among short subPDUs, but
+  does not count that case apart).
 * Credit rule (R19, serious). Ingress can drop a one-beat SDU that the
   fabric sent within the bound of the status packets, when SDUs to one
   channel follow each other with at most one free cycle and a release

@@ -274,5 +274,10 @@ grant sampled at G0:
    * - C10
      - the encoder takes the beat
 
-C1 comes at most one core period and a setup time after G0, so the first
-beat transfers at most 11 core edges after G0, or 12 behind a status beat.
+C1 is the first core edge after G0 at any phase, so a first subPDU that
+fills the first beat gives C10, the 10th edge. A first beat that needs the
+second command's line waits one cycle for it, and one that the first two
+subPDUs leave short needs a third command with a set-up cycle and a second
+merge, so the first beat transfers at most 12 core edges after G0. A status
+beat on its way out adds none, since the output takes no status beat once
+``cmd_valid`` is up. The bound has no edge to spare.
