@@ -71,6 +71,22 @@ the build of commit 89c229d, is this picture:
    :width: 800
    :alt: Spare groups of the base layout with the fifteen groups and the wires that the revision with the fix and the padding rule used
 
+The revisions of release 1.3 add the repair of the grant FIFO's count
+entries on 23 more cells of seven groups in the west of the north band
+(44, 50, 51, 57, 58, 65 and 66), beside the grant crossing near the west
+pins. The revision without the padding rule uses 54 cells of 20 groups,
+and the one with it 72 cells of 22 groups. In both, the farthest cell is
+now 28.6 um from a free group, in the north band where the ECOs took 20
+groups, against 25 um for the base's seeding; the other regions keep
+every cell within 22.5 um. The map of the revision with the padding rule,
+drawn by ``make respin-spare-map
+SPARE_MAP_PICTURE=doc/images/spares_1_3_padding.png`` on the build of
+commit e8966a8, is this picture:
+
+.. image:: images/spares_1_3_padding.png
+   :width: 800
+   :alt: Spare groups of the base layout with the twenty-two groups and the wires that the revision of release 1.3 with the padding rule used
+
 The routed delivered respin, drawn by ``make respin-picture`` as the base
 is drawn, looks like the base, since only 60 nets differ:
 
