@@ -272,6 +272,16 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 53.8%, 137,567 cells
+   * - W11
+     - the build of c0571e1, ``signoff run signoff/ulpa_respin_1_3.toml -j
+       6 --record``
+     - GDS, flag, fix and grant FIFO counts
+     - +27.0 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - 53.8%, 137,567 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -293,4 +303,8 @@ the checks that ran, which are all the figures that the record check
 compares, so the mutants, coverage and the other checks that give no
 figure were left out of those two runs; W8 and the release run R1.2 judge
 them. Two such runs started side by side ran out of memory, so they ran
-one after the other.
+one after the other. W11 is a whole run of the revision of release 1.3
+without the padding rule, which ended with ``SIGNOFF PASS
+ulpa_respin_1_3: 29 passed`` and wrote that configuration's row of
+signoff.csv; it took 2 h 0 min beside the own checks of both revisions of
+release 1.3 (runs/stepping_1_3.rst).

@@ -29,6 +29,21 @@ ulpa_respin,setup_slack_ns,0.026962
 ulpa_respin,synth_cells,115636
 ulpa_respin,timed_endpoints,95587
 ulpa_respin,wire_length_um,1.12882e+06
+ulpa_respin_1_3,bench_grant_latency_cycles,12
+ulpa_respin_1_3,bench_pdu_bytes_per_cycle,16
+ulpa_respin_1_3,cell_area_um2,20260.5
+ulpa_respin_1_3,core_area_um2,64127.8
+ulpa_respin_1_3,die_area_um2,65304.5
+ulpa_respin_1_3,excepted_endpoints,11066
+ulpa_respin_1_3,exceptions,16
+ulpa_respin_1_3,hold_slack_ns,0.008373
+ulpa_respin_1_3,max_delays_ns,1
+ulpa_respin_1_3,period_ns,1
+ulpa_respin_1_3,power_mw,87.1898
+ulpa_respin_1_3,setup_slack_ns,0.026958
+ulpa_respin_1_3,synth_cells,115046
+ulpa_respin_1_3,timed_endpoints,95587
+ulpa_respin_1_3,wire_length_um,1.12968e+06
 ulpa_respin_fixes,bench_grant_latency_cycles,12
 ulpa_respin_fixes,bench_pdu_bytes_per_cycle,16
 ulpa_respin_fixes,cell_area_um2,20260.5
