@@ -189,6 +189,10 @@ bench-channels:
 # bench in the sign-off configuration, which the bench check leaves to
 # coverage and mutants.
 DIRECTED_TESTS := segment_rest16 publish_trim half_ready short_between gate_hold
+
+# Runs of the next stepping
+DIRECTED_TESTS += underrun_flag
+
 DIRECTED_DIR := $(SIM_DIR)/directed
 BENCH_FILES := tb/ulpa_model_pkg.sv tb/ulpa_tb.sv
 
@@ -212,7 +216,7 @@ DIRECTED_TESTS += publish_margin_stop
 # An SDU sent within the credit bound of the status packets and dropped,
 # because ingress carries its free counts from one SDU to the next without
 # the releases in between (doc/design_review.rst, R19)
-DIRECTED_MISSES += credit_back_to_back
+DIRECTED_TESTS += credit_back_to_back
 
 # A switch into a channel whose head is a cut rest, in round one and in
 # round two (doc/design_review.rst, R20)
@@ -230,7 +234,7 @@ DIRECTED_MISSES += start_switch round_two_end
 
 # Grants lost behind counts of earlier losses, each count taking an entry
 # of the grant FIFO while the one before it waits behind a grant
-DIRECTED_MISSES += grant_fifo_marks
+DIRECTED_TESTS += grant_fifo_marks
 
 # A settings packet that changes one channel's priority, with a grant
 # sampled 0 to 45 cycles after it, held against the same packet with the
@@ -242,20 +246,6 @@ DIRECTED_MISSES += priority_change_latency
 # cycles of any settings packet misses them while the trimmer takes the
 # new settings into its first choice
 DIRECTED_MISSES += settings_packet_latency
-
-# A respin tree names its patches in eco/applied. There a run that a patch
-# breaks fails until a later patch mends it, and the run of each fault
-# that a fix mends passes.
-TREE_PATCHES := $(shell cat eco/applied 2>/dev/null)
-BROKEN_BY_underrun_flag := publish_margin_stop
-FIXED_BY_publish_margin_stop := publish_margin_stop
-FIXED_BY_grant_marks := grant_fifo_marks
-FIXED_BY_return_after_handback := return_after_handback
-FIXED_BY_switch_cut_rest := switch_cut_rest
-TREE_FIXED := $(foreach patch,$(TREE_PATCHES),$(FIXED_BY_$(patch)))
-TREE_BROKEN := $(filter-out $(TREE_FIXED),$(foreach patch,$(TREE_PATCHES),$(BROKEN_BY_$(patch))))
-DIRECTED_TESTS := $(filter-out $(TREE_BROKEN),$(DIRECTED_TESTS)) $(filter $(TREE_FIXED),$(DIRECTED_MISSES))
-DIRECTED_MISSES := $(filter-out $(TREE_FIXED),$(DIRECTED_MISSES)) $(TREE_BROKEN)
 
 .PHONY: directed-misses
 directed-misses:

@@ -72,6 +72,7 @@ module ulpa #(
 
   // Ingress channel view
   logic [CH_W-1:0]   view_channel;
+  logic              view_allocated;
   logic              view_enable;
   logic              view_pdcp_sn18;
   logic              view_rlc_sn18;
@@ -232,6 +233,7 @@ module ulpa #(
   logic [2:0]        leave_ahead_count;
   logic [4:0][13:0]  leave_ahead_len;
   logic              grant_done;
+  logic              underrun;
   logic              commit_valid;
   logic [CH_W-1:0]   commit_channel;
   logic [NUM_CHANNELS-1:0] commit_select;
@@ -296,6 +298,7 @@ module ulpa #(
     .cfg_data        (cfg_data),
     .cfg_ready       (cfg_ready),
     .view_channel    (view_channel),
+    .view_allocated  (view_allocated),
     .view_enable     (view_enable),
     .view_pdcp_sn18  (view_pdcp_sn18),
     .view_rlc_sn18   (view_rlc_sn18),
@@ -388,6 +391,7 @@ module ulpa #(
     .geo_desc_size          (geo_desc_size),
     .geo_rlc_sn_next        (geo_rlc_sn_next),
     .view_channel           (view_channel),
+    .view_allocated         (view_allocated),
     .view_enable            (view_enable),
     .view_pdcp_sn18         (view_pdcp_sn18),
     .view_rlc_sn18          (view_rlc_sn18),
@@ -565,7 +569,8 @@ module ulpa #(
     .cmd_release           (cmd_release),
     .cmd_release_lines     (cmd_release_lines),
     .cmd_pad               (cmd_pad),
-    .grant_done            (grant_done)
+    .grant_done            (grant_done),
+    .underrun              (underrun)
   );
 
   ulpa_status #(
@@ -576,6 +581,7 @@ module ulpa #(
     .rst                    (rst_core),
     .grant_done             (grant_done),
     .status_request         (status_request),
+    .underrun               (underrun),
     .gdrop_valid            (gdrop_valid),
     .gdrop_count            (gdrop_count),
     .leave_valid            (leave_valid),

@@ -39,6 +39,7 @@ module ulpa_context #(
 
   // Ingress view
   input  logic [CH_W-1:0]               view_channel,
+  input  logic                          view_allocated,
   output logic                          view_enable,
   output logic                          view_pdcp_sn18,
   output logic                          view_rlc_sn18,
@@ -350,9 +351,10 @@ module ulpa_context #(
 
   // Ingress view
   // An allocation of the viewed channel shows in the next cycle's view. Its
-  // values come from the view registered in the allocation's cycle, since
-  // ingress allocates the channel that it views. Free counts there leave
-  // out a release of the cycle before, which only makes them smaller.
+  // tails and RLC SN come from the view registered in the allocation's
+  // cycle, since ingress allocates the channel that it views. Free counts
+  // come from the channel's own counters less the allocation that ingress
+  // flags, so they hold every release that the status packet has counted.
   logic        view_pending;
   logic [10:0] view_ring_tail_old;
   logic [11:0] view_free_lines_old;
@@ -360,9 +362,7 @@ module ulpa_context #(
   logic [10:0] view_free_descs_old;
   logic [17:0] view_rlc_sn_old;
   logic [10:0]     seen_ring_tail;
-  logic [11:0]     seen_free_lines;
   logic [9:0]      seen_desc_tail;
-  logic [10:0]     seen_free_descs;
   logic [17:0]     seen_rlc_sn;
   logic [7:0]      seen_ring_size;
   logic [6:0]      seen_desc_size;
@@ -372,9 +372,7 @@ module ulpa_context #(
   always_ff @(posedge clk) begin
     if (rst) begin
       seen_ring_tail  <= '0;
-      seen_free_lines <= '0;
       seen_desc_tail  <= '0;
-      seen_free_descs <= '0;
       seen_rlc_sn     <= '0;
       seen_ring_size  <= '0;
       seen_desc_size  <= '0;
@@ -382,9 +380,7 @@ module ulpa_context #(
       seen_channel    <= '0;
     end else begin
       seen_ring_tail  <= view_ring_tail;
-      seen_free_lines <= view_free_lines;
       seen_desc_tail  <= view_desc_tail;
-      seen_free_descs <= view_free_descs;
       seen_rlc_sn     <= view_rlc_sn;
       seen_ring_size  <= view_ring_size;
       seen_desc_size  <= view_desc_size;
@@ -396,9 +392,9 @@ module ulpa_context #(
   assign view_pending    = alloc_seen & (view_channel == seen_channel);
   assign view_ring_tail  = view_pending ? ring_add(seen_ring_tail, alloc_step, {1'b0, seen_ring_size, 3'b000})
                          : view_ring_tail_old;
-  assign view_free_lines = view_pending ? seen_free_lines - {1'b0, alloc_step} : view_free_lines_old;
+  assign view_free_lines = view_allocated ? view_free_lines_old - {1'b0, alloc_step} : view_free_lines_old;
   assign view_desc_tail  = view_pending ? desc_next(seen_desc_tail, seen_desc_size) : view_desc_tail_old;
-  assign view_free_descs = view_pending ? seen_free_descs - 11'd1 : view_free_descs_old;
+  assign view_free_descs = view_allocated ? view_free_descs_old - 11'd1 : view_free_descs_old;
   assign view_rlc_sn     = ~view_pending ? view_rlc_sn_old
                          : seen_sn18     ? seen_rlc_sn + 18'd1
                          : {6'd0, seen_rlc_sn[11:0] + 12'd1};

@@ -13,6 +13,7 @@ module ulpa_status #(
   // Packet triggers
   input  logic                          grant_done,
   input  logic                          status_request,
+  input  logic                          underrun,
 
   // Grant drops from the grant crossing
   input  logic                          gdrop_valid,
@@ -197,6 +198,20 @@ module ulpa_status #(
     end
   end
 
+  // Staging underrun, cleared as beat 1 is taken. An underrun in that
+  // same cycle stays for the next packet.
+  logic underrun_flag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      underrun_flag <= 1'b0;
+    end else if (underrun) begin
+      underrun_flag <= 1'b1;
+    end else if (beat_taken & (beat == BEAT_W'(1))) begin
+      underrun_flag <= 1'b0;
+    end
+  end
+
   // Beat contents
   logic [BEAT_W-1:0] pair;
   logic [63:0]       pair_low;
@@ -221,7 +236,7 @@ module ulpa_status #(
     if (beat == '0) begin
       st_data = lcg_bytes;
     end else if (beat == BEAT_W'(1)) begin
-      st_data = {96'd0, sequence_number, grant_drops};
+      st_data = {95'd0, underrun_flag, sequence_number, grant_drops};
     end else begin
       st_data = {pair_high, pair_low};
     end

@@ -108,7 +108,8 @@ module ulpa_trimmer #(
   output logic [17:0]                  cmd_pad,
 
   // Status packet after every grant
-  output logic                         grant_done
+  output logic                         grant_done,
+  output logic                         underrun
 );
 
   localparam int NC = NUM_CHANNELS;
@@ -1651,6 +1652,13 @@ module ulpa_trimmer #(
   end
 
   assign grant_done = finish_exit;
+
+  // A grant whose first channel with credit has nothing staged, as the
+  // grant's visits see it, so its first visit is not that channel in round
+  // one. The latest snapshot can already show a PDU that the armed set has
+  // not taken in, and first_credit_staged would then hide the underrun.
+  assign underrun = start & first_credit_valid
+                  & ~(visit & ~visit_round2 & (visit_rank == first_credit));
 
   // Hand-off to status
 

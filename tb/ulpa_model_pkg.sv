@@ -29,7 +29,7 @@ package ulpa_model_pkg;
   localparam longint DROP_MARGIN = 16;
 
   // Changes of the next stepping, off for the base RTL
-  localparam bit UNDERRUN_FLAG = 1'b0;
+  localparam bit UNDERRUN_FLAG = 1'b1;
   localparam bit PADDING_RULE = 1'b0;
 
   // Fewest data bytes in a cut segment
