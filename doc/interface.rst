@@ -302,7 +302,9 @@ Operation 2 asks for a status packet (see `Status packets`_).
 
 A configuration packet is applied only while no grant is being trimmed,
 so priority, PBR and bucket changes take effect at the next grant. Until
-it is applied, ingress holds it and takes no further beat.
+it is applied, ingress holds it and takes no further beat. It also waits
+while a grant waits in the grant FIFO, so grants that keep the FIFO from
+emptying hold it back, and every beat behind it.
 
 Staging
 -------
