@@ -28,23 +28,8 @@ VIEWS_CHECKS := $(VIEWS_WORK)/lef.check $(VIEWS_WORK)/liberty.check \
 
 .PHONY: views views-revision views-fault
 
-# Every revision: the base from the layout folder and each stepping from
-# the folder of its last ECO. respin and respin_flag are the revisions of
-# release 1.1, respin_fixes_padding and respin_fixes those of release 1.2,
-# respin_1_3_padding and respin_1_3 those of release 1.3.
 views:
 	$(MAKE) --no-print-directory views-revision VIEWS_NAME=base VIEWS_LAYOUT=$(LAYOUT_DIR)
-	$(MAKE) --no-print-directory views-revision VIEWS_NAME=respin_1_3_padding \
-	  VIEWS_LAYOUT=$(RESPIN_DIR)/eco_$(call revision_name,$(REVISION_ALL))
-	$(MAKE) --no-print-directory views-revision VIEWS_NAME=respin_1_3 \
-	  VIEWS_LAYOUT=$(RESPIN_DIR)/eco_$(call revision_name,$(REVISION_STEPPING))
-	$(MAKE) --no-print-directory views-revision VIEWS_NAME=respin_fixes_padding \
-	  VIEWS_LAYOUT=$(RESPIN_DIR)/eco_$(call revision_name,$(REVISION_FIXES_PADDING))
-	$(MAKE) --no-print-directory views-revision VIEWS_NAME=respin_fixes \
-	  VIEWS_LAYOUT=$(RESPIN_DIR)/eco_$(call revision_name,$(REVISION_FIXES))
-	$(MAKE) --no-print-directory views-revision VIEWS_NAME=respin \
-	  VIEWS_LAYOUT=$(RESPIN_DIR)/eco_$(call revision_name,$(REVISION_PADDING))
-	$(MAKE) --no-print-directory views-revision VIEWS_NAME=respin_flag VIEWS_LAYOUT=$(RESPIN_DIR)/eco_underrun_flag
 
 views-revision: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	@cat $(VIEWS_CHECKS)
