@@ -42,54 +42,7 @@ FORCE:
 $(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call content_stamp,NUM_CHANNELS=$(NUM_CHANNELS) $(TOOL_VERSIONS))
 
-# Respin patches in the order that they apply, each to the tree that the
-# ones before it leave. RESPIN_WITH picks some of them, which still apply in
-# this order, so that one respin can take the flag alone. The fixes of
-# throughput faults stand between the flag and the padding rule, so that
-# the stepping carries them whether or not the padding rule is taken. Each
-# is named after the directed run that shows its fault.
-RESPIN_FIXES := publish_margin_stop grant_marks
-RESPIN_PATCHES := underrun_flag $(RESPIN_FIXES) padding_rule
-
-# Each fix's logic alone (tools/respin.mk) goes on spare gates: the unit it
-# lies in, the outputs whose RTL nets it replaces, and ports named otherwise
-# in the RTL
-ECO_LOGIC_publish_margin_stop := --scope u_trimmer --replace underrun --spare-register eco_flag=u_status.underrun_flag
-ECO_LOGIC_grant_marks := --scope u_grant_cdc --replace mark_write --rename mark_write_base=mark_write \
-  --rename 'entry_mark_0=entry[0]@18' --rename 'entry_mark_1=entry[1]@18' \
-  --rename 'entry_mark_2=entry[2]@18' --rename 'entry_mark_3=entry[3]@18'
-ECO_LOGIC_return_after_handback := --scope u_context --replace table_count_return --rename table_count_fetched=table_count_return \
-  --data-of table_count_now=table_count_live
-ECO_LOGIC_round_two_return := --scope u_trimmer --replace cont_ok --rename cont_ok_base=cont_ok --rename cont_in_base=cont_in \
-  --rename next_round2_1=next_queue@35 --rename next_channel_1=next_queue@41 \
-  --data-of next_valid_0_base=next_valid --data-out next_valid_0_next=next_valid@0
-ECO_LOGIC_switch_cut_rest := --scope u_trimmer --replace head_room --old "head_room=next_valid@0 & ~slot_full@1" \
-  --rename next_valid_0=next_valid@0 --rename slot_full_1=slot_full@1
-RESPIN_WITH ?= $(RESPIN_PATCHES)
-RESPIN_APPLIED := $(filter $(RESPIN_WITH),$(RESPIN_PATCHES))
-ifneq ($(sort $(RESPIN_PATCHES)),$(sort $(basename $(notdir $(wildcard eco/*.patch)))))
-$(error RESPIN_PATCHES does not list the patches in eco/)
-endif
-ifneq ($(filter-out $(RESPIN_PATCHES),$(RESPIN_WITH)),)
-$(error RESPIN_WITH names no patch in eco/: $(filter-out $(RESPIN_PATCHES),$(RESPIN_WITH)))
-endif
-
-# A copy of the tracked files with patches applied in order: folder,
-# patches. A patch that needs fuzz or leaves a reject fails the copy.
-TRACKED_FILES ?= git ls-files -z
-define respin_tree
-	@rm -rf $(1) && mkdir -p $(1)
-	@$(TRACKED_FILES) | xargs -0 cp --parents -t $(1)
-	@for patch in $(2); do \
-	  echo "patch eco/$$patch.patch in $(1)"; \
-	  (cd $(1) && patch -s -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
-	    < $(CURDIR)/eco/$$patch.patch) || { echo "eco/$$patch.patch does not apply"; rm -rf $(1); exit 1; }; \
-	done
-	@echo "$(2)" > $(1)/eco/applied
-endef
-
 include tools/tools.mk
-include tools/respin.mk
 -include flow/layout.mk
 -include model/model.mk
 include checks/checks.mk
@@ -125,23 +78,6 @@ equiv-placed: $(EQUIV_DIR)/placed/passed
 .PHONY: bench early early-synth signoff
 bench:
 	signoff run $(CONFIG) --only design,bench --out build/signoff/bench
-
-# The respin's tree and its bench: the twelve runs of the sign-off bench and
-# the directed runs, the patches' own among them
-space := $(subst x,,x x)
-RESPIN_NAME := $(subst $(space),+,$(or $(RESPIN_APPLIED),base))
-RESPIN_TREE := $(RESPIN_DIR)/tree_$(RESPIN_NAME)
-
-.PHONY: respin-tree respin-bench
-respin-tree:
-	$(call respin_tree,$(RESPIN_TREE),$(RESPIN_APPLIED))
-
-respin-bench: respin-tree
-	@status=0; \
-	(cd $(RESPIN_TREE) && signoff run $(CONFIG) -j 4 --only design,bench --out $(BUILD)/signoff/respin_$(RESPIN_NAME)) \
-	  || status=1; \
-	$(MAKE) -C $(RESPIN_TREE) --no-print-directory directed || status=1; \
-	exit $$status
 
 # The bench on copies of the checkout with another default channel count.
 # The testbench reads the count from the first status packet, so only the
@@ -287,141 +223,27 @@ early: $(PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) -j 8 --early $(SYNTH_NETLIST) --out build/signoff/early_synth
 
-# The respin: the patched tree, the ECOs on the routed base, the design
-# file that points into the tree, and its sign-off configuration
-RESPIN_CONFIG := signoff/$(TOP)_respin.toml
-RESPIN_DESIGN = $(RESPIN_DIR)/design_$(RESPIN_NAME).json
-
-define respin_design
-import json, sys
-tree, out = sys.argv[1], sys.argv[2]
-design = json.load(open(f"{tree}/design.json"))
-into = lambda path: f"{tree}/{path}"
-design["files"] = [into(path) for path in design["files"]]
-design["inc"] = [into(path) for path in design["inc"]]
-design["bench"]["files"] = [into(path) for path in design["bench"]["files"]]
-design["bench"]["inc"] = [into(path) for path in design["bench"]["inc"]]
-design["spec"] = into(design["spec"])
-design["model"] = into(design["model"])
-json.dump(design, open(out, "w"), indent=2)
-print(f"{out}: the design file of {tree}, written by make respin-design")
-endef
-export respin_design
-
-.PHONY: respin respin-design respin-signoff
-respin-design: respin-tree
-	@python3 -c "$$respin_design" $(RESPIN_TREE) $(RESPIN_DESIGN)
-
-respin: respin-design respin-layout
-
-# Revisions of the stepping, each a set of patches with its sign-off
-# configuration. The flag alone and the flag with the padding rule are
-# those of release 1.1, the two with the fix of the underrun view those of
-# release 1.2, and the two with every fix of the stepping those of release
-# 1.3.
-revision_name = $(subst $(space),+,$(strip $(1)))
-REVISION_FLAG := underrun_flag
-REVISION_PADDING := underrun_flag padding_rule
-REVISION_FIXES := underrun_flag publish_margin_stop
-REVISION_FIXES_PADDING := underrun_flag publish_margin_stop padding_rule
-REVISION_STEPPING := underrun_flag $(RESPIN_FIXES)
-REVISION_ALL := $(RESPIN_PATCHES)
-RESPIN_FLAG_CONFIG := signoff/$(TOP)_respin_flag.toml
-RESPIN_FIXES_CONFIG := signoff/$(TOP)_respin_fixes.toml
-RESPIN_FIXES_PADDING_CONFIG := signoff/$(TOP)_respin_fixes_padding.toml
-RESPIN_STEPPING_CONFIG := signoff/$(TOP)_respin_1_3.toml
-RESPIN_ALL_CONFIG := signoff/$(TOP)_respin_1_3_padding.toml
-REVISION_CONFIG_$(call revision_name,$(REVISION_FLAG)) := $(RESPIN_FLAG_CONFIG)
-REVISION_CONFIG_$(call revision_name,$(REVISION_PADDING)) := $(RESPIN_CONFIG)
-REVISION_CONFIG_$(call revision_name,$(REVISION_FIXES)) := $(RESPIN_FIXES_CONFIG)
-REVISION_CONFIG_$(call revision_name,$(REVISION_FIXES_PADDING)) := $(RESPIN_FIXES_PADDING_CONFIG)
-REVISION_CONFIG_$(call revision_name,$(REVISION_STEPPING)) := $(RESPIN_STEPPING_CONFIG)
-REVISION_CONFIG_$(call revision_name,$(REVISION_ALL)) := $(RESPIN_ALL_CONFIG)
-REVISIONS_1_1 := REVISION_FLAG REVISION_PADDING
-REVISIONS_1_2 := REVISION_FIXES REVISION_FIXES_PADDING
-REVISIONS_1_3 := REVISION_STEPPING REVISION_ALL
-
-# The configuration of the respin that RESPIN_WITH names
-respin-signoff:
-	@test -n "$(REVISION_CONFIG_$(RESPIN_NAME))" || { echo "no sign-off configuration for $(RESPIN_NAME)"; exit 1; }
-	signoff run $(REVISION_CONFIG_$(RESPIN_NAME)) -j 6
-
-# make signoff builds the base to GDS and every revision of the stepping
-# by its ECOs on the base, runs the project's own checks, then the sign-off
-# command on the base and the two revisions of release 1.3, one after the
-# other: two whole runs side by side took more than the machine's 47 GB,
-# and one was killed. The revisions of releases 1.1 and 1.2 are built to
-# compare them with release 1.2 (check-respin-release); SIGNOFF_1_1=1 and
-# SIGNOFF_1_2=1 also run their own checks and their sign-off. A failure of
-# any fails the target, after all have run.
-SIGNOFF_1_1 ?= 0
-SIGNOFF_1_2 ?= 0
-SIGNOFF_REVISIONS := $(if $(filter 1,$(SIGNOFF_1_1)),$(REVISIONS_1_1)) $(if $(filter 1,$(SIGNOFF_1_2)),$(REVISIONS_1_2)) \
-  $(REVISIONS_1_3)
-SIGNOFF_CONFIGS := $(CONFIG) $(foreach revision,$(SIGNOFF_REVISIONS),$(REVISION_CONFIG_$(call revision_name,$($(revision)))))
+# make signoff builds the design to GDS, runs the project's own checks and
+# then the sign-off command. A failure of any fails the target, after all
+# have run.
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault check-layout check-layout-fault \
   check-clock check-clock-fault xcheck xcheck-fault scan-sim scan-sim-fault \
-  prove-first-pending prove-first-pending-fault respin-gates check-base-release check-base-release-fault \
-  check-respin-release check-respin-release-fault equiv fanout-report check-fanout-fault \
-  grant-latency-revisions check-grant-latency-fault
+  prove-first-pending prove-first-pending-fault equiv check-fanout check-fanout-fault \
+  check-grant-latency check-grant-latency-fault
 SIGNOFF_SCRIPT_ARGS := SCAN_NETLIST=$(LAYOUT_DIR)/final.v
-RESPIN_SCRIPTS := check-layout scan-sim check-base-layers check-base-layers-fault respin-spare-map fanout-report
-RESPIN_SCRIPT_ARGS = LAYOUT_CHECK_DEF=$(RESPIN_ECO_DIR)/final.def SCAN_NETLIST=$(RESPIN_ECO_DIR)/final.v \
-  SCAN_TAG=_respin_$(RESPIN_NAME) BASE_GDS=$(LAYOUT_DIR)/final.gds RESPIN_GDS=$(RESPIN_ECO_DIR)/final.gds \
-  CHECKS_DIR=build/$(TOP)/checks/respin_$(RESPIN_NAME) FANOUT_LAYOUT=$(RESPIN_ECO_DIR) \
-  FANOUT_DIR=build/$(TOP)/fanout/respin_$(RESPIN_NAME)
-# The respin's last ECO step, as respin-layout made it
-RESPIN_LAST = $(lastword $(RESPIN_APPLIED))
-RESPIN_BEFORE = $(subst $(space),+,$(filter-out $(RESPIN_LAST),$(RESPIN_APPLIED)))
-RESPIN_ECO_ARGS = ECO_NAME=respin/eco_$(RESPIN_NAME) ECO_PATCH=$(RESPIN_LAST) ECO_ORIGIN=$(LAYOUT_DIR) \
-  $(if $(RESPIN_BEFORE),ECO_BASE=$(RESPIN_DIR)/eco_$(RESPIN_BEFORE) ECO_BASE_SOURCE=$(RESPIN_DIR)/eco_$(RESPIN_BEFORE)/source)
 SIGNOFF_THREADS ?= 6
-# SIGNOFF_FLAGS=--release holds the runs to the release bars
+# SIGNOFF_FLAGS=--release holds the run to the release bars
 SIGNOFF_FLAGS ?=
-
-# The grant latency report on the base and every revision of the stepping
-.PHONY: grant-latency-revisions
-grant-latency-revisions:
-	@status=0; \
-	echo "=== base"; $(MAKE) --no-print-directory grant-latency-report || status=1; \
-	$(foreach revision,$(REVISIONS_1_1) $(REVISIONS_1_2) $(REVISIONS_1_3),\
-	  echo "=== $(call revision_name,$($(revision)))"; \
-	  $(MAKE) --no-print-directory grant-latency-report \
-	    GRANT_LATENCY_LAYOUT=$(RESPIN_DIR)/eco_$(call revision_name,$($(revision))) || status=1;) \
-	exit $$status
-
-# The own checks of one respin, the one that RESPIN_WITH names
-.PHONY: respin-scripts
-respin-scripts:
-	@status=0; \
-	for script in $(RESPIN_SCRIPTS); do \
-	  echo "=== $$script on the respin $(RESPIN_NAME)"; \
-	  $(MAKE) --no-print-directory $$script $(RESPIN_SCRIPT_ARGS) || status=1; \
-	done; \
-	echo "=== respin-eco-equiv-synth on the respin $(RESPIN_NAME)"; \
-	$(MAKE) --no-print-directory respin-eco-equiv-synth $(RESPIN_ECO_ARGS) || status=1; \
-	exit $$status
 
 signoff: final
 	@status=0; \
-	$(foreach revision,$(REVISIONS_1_1) $(REVISIONS_1_2) $(REVISIONS_1_3),\
-	  echo "=== respin $($(revision)), $$(date -u +%H:%M:%S)"; \
-	  $(MAKE) --no-print-directory respin RESPIN_WITH="$($(revision))" || status=1;) \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$script, $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_ARGS) || status=1; \
 	done; \
-	$(foreach revision,$(SIGNOFF_REVISIONS),\
-	  $(MAKE) --no-print-directory respin-scripts RESPIN_WITH="$($(revision))" || status=1;) \
 	mkdir -p build/signoff; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  echo "=== signoff run $$config, $$(date -u +%H:%M:%S)"; \
-	  signoff run $$config -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$$name.log 2>&1 || status=1; \
-	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  log=build/signoff/$$(basename $$config .toml).log; \
-	  echo "=== $$log"; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $$log || tail -n 20 $$log; \
-	done; \
+	echo "=== signoff run $(CONFIG), $$(date -u +%H:%M:%S)"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(TOP).log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' build/signoff/$(TOP).log || tail -n 20 build/signoff/$(TOP).log; \
 	exit $$status
 
 # Continuous integration

@@ -2,7 +2,7 @@
 
 LAYOUT_DIR ?= build/ulpa/layout
 LAYOUT_NETLIST ?= build/ulpa/synth/ulpa.v
-LAYOUT_SDC ?= constraints/ulpa_func.sdc constraints/ulpa_layout.sdc
+LAYOUT_SDC ?= constraints/ulpa_func.sdc constraints/ulpa_grant_latency.sdc constraints/ulpa_layout.sdc
 LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC="$(LAYOUT_SDC)" LAYOUT_DIR=$(LAYOUT_DIR)
 
 floorplan_inputs = flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl \
@@ -98,8 +98,8 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
 check-floorplan: $(LAYOUT_DIR)/2_place.odb
 	python3 checks/floorplan_check.py --layout-dir $(LAYOUT_DIR)
 
-# Spare map of the routed layout, with the cells that a respin DEF
-# (SPARE_MAP_RESPIN) or a list of cell names (SPARE_MAP_USED) takes
+# Spare map of the routed layout, with the cells that a later metal change
+# (SPARE_MAP_RESPIN, its DEF) or a list of cell names (SPARE_MAP_USED) takes
 SPARE_MAP_DEF ?= $(LAYOUT_DIR)/final.def
 SPARE_MAP_RESPIN ?=
 SPARE_MAP_USED ?=
@@ -117,17 +117,6 @@ spare-map:
 	  --picture $(SPARE_MAP_PICTURE) | tee $(SPARE_MAP_DIR)/spare_map.rst
 
 
-# The spare map of the respin, with the wires of the nets that its ECO
-# steps changed
-.PHONY: respin-spare-map
-respin-spare-map:
-	@mkdir -p $(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)
-	@applied=; for patch in $(RESPIN_APPLIED); do \
-	  applied=$${applied:+$$applied+}$$patch; cat $(RESPIN_DIR)/eco_$$applied/eco_nets.txt || exit 1; \
-	done | sort -u > $(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)/nets.txt
-	@$(MAKE) --no-print-directory spare-map SPARE_MAP_RESPIN=$(RESPIN_ECO_DIR)/final.def \
-	  SPARE_MAP_WIRES=$(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)/nets.txt SPARE_MAP_DIR=$(SPARE_MAP_DIR)/respin_$(RESPIN_NAME)
-
 # The small routed picture at the head of the README
 $(LAYOUT_DIR)/final_small.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_WIDTH=640 PICTURE_FILE=$@ LAYOUT_DIR=$(LAYOUT_DIR) \
@@ -136,13 +125,6 @@ $(LAYOUT_DIR)/final_small.png: $(LAYOUT_DIR)/final.gds flow/picture.tcl
 
 .PHONY: picture-small
 picture-small: $(LAYOUT_DIR)/final_small.png
-
-# The respin's routed picture, drawn as the base's
-.PHONY: respin-picture
-respin-picture:
-	@mkdir -p $(RESPIN_ECO_DIR)/logs
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final LAYOUT_DIR=$(RESPIN_ECO_DIR) $(OPENROAD) -exit flow/picture.tcl \
-	  > $(RESPIN_ECO_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(RESPIN_ECO_DIR)/logs/picture_final.log; exit 1; }
 
 # Widest nets of a routed revision at SS, with a fanout limit on the signal
 # nets. FANOUT_LAYOUT names the revision, whose files are no prerequisites,
