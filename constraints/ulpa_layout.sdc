@@ -27,3 +27,8 @@ set decision_flops [get_cells {
   u_trimmer.end_pending*}]
 set_clock_uncertainty -setup 160 [get_pins -of_objects $decision_flops -filter "direction == input && is_clock"]
 set_max_delay 870 -ignore_clock_latency -from [get_clocks clk_grant] -to $decision_flops
+
+# Fanout
+# The block's limit on signal nets (doc/plan.rst, Fanout). The clock, reset,
+# scan and test trees are built to bounds of their own.
+set_max_fanout 48 [current_design]

@@ -10,7 +10,7 @@ proc setting {name default} {
 # Files
 set design ulpa
 set netlist [setting NETLIST build/ulpa/synth/ulpa.v]
-set sdc_files [setting SDC {constraints/ulpa_func.sdc constraints/ulpa_layout.sdc}]
+set sdc_files [setting SDC {constraints/ulpa_func.sdc constraints/ulpa_grant_latency.sdc constraints/ulpa_layout.sdc}]
 set layout_dir [setting LAYOUT_DIR build/ulpa/layout]
 set report_dir $layout_dir/reports
 file mkdir $layout_dir $report_dir
@@ -121,6 +121,14 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 40
 set clock_cluster_diameter 60
 set clock_max_skew 30
+
+# Write synchronizer stage 1
+# Five RVT x2 buffers give stage 1 about 110 ps more clock latency at SS
+# (45 ps at FF), against the 67 ps that the grant latency bound lacked on a
+# tree that ends every leaf alike (doc/plan.rst, Grant latency and
+# throughput). Stage 1 to stage 2 still has most of a cycle.
+set sync_delay_buffer BUFx2_ASAP7_75t_R
+set sync_delay_count 5
 
 # Macro clock gates
 set macro_clock_pin clk

@@ -57,6 +57,21 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
 
+# Write synchronizer stage 1
+# The grant latency bound wants the new write pointer in stage 1 at the
+# first core edge after the grant edge, which the pointer's clock-to-output
+# and the stage's setup miss on a balanced tree. Stage 1 therefore takes its
+# clock later, through a chain of buffers in front of its clock pins.
+set stage1_clock_pins [get_pins {u_grant_cdc.u_write_sync.stage1*/CLK}]
+if {[llength $stage1_clock_pins] == 0} {
+  error "no clock pin of the write synchronizer's stage 1"
+}
+for {set index 0} {$index < $sync_delay_count} {incr index} {
+  insert_buffer -buffer_cell $sync_delay_buffer -load_pins $stage1_clock_pins -load_pins_on_diff_nets \
+    -buffer_name sync_delay -net_name sync_delay
+}
+detailed_placement
+
 # Clock latency now counts, and the port budgets follow the tree
 set ::clock_tree_built 1
 foreach sdc $sdc_files {
