@@ -123,12 +123,14 @@ set clock_cluster_diameter 60
 set clock_max_skew 30
 
 # Write synchronizer stage 1
-# Five RVT x2 buffers give stage 1 about 110 ps more clock latency at SS
-# (45 ps at FF), against the 67 ps that the grant latency bound lacked on a
-# tree that ends every leaf alike (doc/plan.rst, Grant latency and
-# throughput). Stage 1 to stage 2 still has most of a cycle.
+# The write pointer's registers and stage 1 become SLVT, and two RVT x2
+# buffers give stage 1 about 50 ps more clock latency at SS, against the
+# 67 ps that the grant latency bound lacked on a tree that ends every leaf
+# alike. Five buffers met the bound by 53 ps but took the register skew to
+# 154 ps, over the tree's bound of 100 ps.
+set sync_flop_master SDFHx1_ASAP7_75t_SL
 set sync_delay_buffer BUFx2_ASAP7_75t_R
-set sync_delay_count 5
+set sync_delay_count 2
 
 # Macro clock gates
 set macro_clock_pin clk

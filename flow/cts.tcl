@@ -60,11 +60,21 @@ clock_tree_synthesis \
 # Write synchronizer stage 1
 # The grant latency bound wants the new write pointer in stage 1 at the
 # first core edge after the grant edge, which the pointer's clock-to-output
-# and the stage's setup miss on a balanced tree. Stage 1 therefore takes its
-# clock later, through a chain of buffers in front of its clock pins.
+# and the stage's setup miss on a balanced tree. The pointer and stage 1 get
+# SLVT flops, and stage 1 takes its clock later, through a chain of buffers
+# in front of its clock pins.
 set stage1_clock_pins [get_pins {u_grant_cdc.u_write_sync.stage1*/CLK}]
 if {[llength $stage1_clock_pins] == 0} {
   error "no clock pin of the write synchronizer's stage 1"
+}
+foreach pattern {u_grant_cdc.write_gray* u_grant_cdc.u_write_sync.stage1*} {
+  foreach cell [get_cells $pattern] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {![string match SDFHx1_* [[$inst getMaster] getName]]} {
+      error "[$inst getName] is no scan flop"
+    }
+    $inst swapMaster [$db findMaster $sync_flop_master]
+  }
 }
 for {set index 0} {$index < $sync_delay_count} {incr index} {
   insert_buffer -buffer_cell $sync_delay_buffer -load_pins $stage1_clock_pins -load_pins_on_diff_nets \
