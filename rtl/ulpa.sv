@@ -214,6 +214,8 @@ module ulpa #(
   logic                         fetch_valid;
   logic [7:0]                   fetch_row;
   logic                         fetch_accept;
+  logic                         handback_return;
+  logic [3:0]                   handback_words;
 
   // Trimmer to status, status to context
   logic              leave_valid;
@@ -444,6 +446,7 @@ module ulpa #(
     .load_desc_head         (load_desc_head),
     .load_poll_pdu_count    (load_poll_pdu_count),
     .load_poll_byte_count   (load_poll_byte_count),
+    .commit_valid           (commit_valid),
     .commit_select          (commit_select),
     .commit_taken           (commit_taken),
     .commit_bytes           (commit_bytes),
@@ -462,6 +465,10 @@ module ulpa #(
     .fetch_valid            (fetch_valid),
     .fetch_row              (fetch_row),
     .fetch_accept           (fetch_accept),
+    .leave_valid            (leave_valid),
+    .leave_channel          (leave_channel),
+    .handback_return        (handback_return),
+    .handback_words         (handback_words),
     .drd_valid              (drd_valid),
     .drd_row                (drd_row),
     .drd_accept             (drd_accept),
@@ -554,6 +561,8 @@ module ulpa #(
     .fetch_accept          (fetch_accept),
     .drd_words             (drd_words),
     .drd_words_valid       (drd_words_valid),
+    .handback_return       (handback_return),
+    .handback_words        (handback_words),
     .cmd_valid             (cmd_valid),
     .cmd_ready             (cmd_ready),
     .cmd_end               (cmd_end),

@@ -102,6 +102,7 @@ module ulpa_context #(
   output logic [19:0]                   load_poll_byte_count,
 
   // Commits from ulpa_status
+  input  logic                          commit_valid,
   input  logic [NUM_CHANNELS-1:0]       commit_select,
   input  logic [9:0]                    commit_taken,
   input  logic [15:0]                   commit_bytes,
@@ -118,10 +119,15 @@ module ulpa_context #(
   input  logic [2:0]                    commit_ahead_count,
   input  logic [4:0][13:0]              commit_ahead_len,
 
-  // Descriptor fetches of the trimmer
+  // Descriptor fetches of the trimmer, and the returns of a visit that
+  // has left
   input  logic                          fetch_valid,
   input  logic [7:0]                    fetch_row,
   output logic                          fetch_accept,
+  input  logic                          leave_valid,
+  input  logic [CH_W-1:0]               leave_channel,
+  input  logic                          handback_return,
+  input  logic [3:0]                    handback_words,
 
   // Descriptor read port
   output logic                          drd_valid,
@@ -817,6 +823,8 @@ module ulpa_context #(
           table_channel <= CH_W'(c);
         end
       end
+    end else if (leave_valid & ~table_busy) begin
+      table_channel <= leave_channel;
     end else if (table_req & table_fresh & ~table_wanted_q) begin
       table_busy <= 1'b0;
       table_req  <= 1'b0;
@@ -858,8 +866,12 @@ module ulpa_context #(
   end
 
   // Returned row
-  assign table_return       = table_pipe[2] & drd_words_valid & ~table_commit_hit;
-  assign table_count_return = (table_to > table_committed) ? table_to - table_committed : 3'd0;
+  logic       fetch_return;
+  logic [2:0] fetch_count_return;
+  logic [3:0] fetch_fill;
+
+  assign fetch_return       = table_pipe[2] & drd_words_valid & ~table_commit_hit;
+  assign fetch_count_return = (table_to > table_committed) ? table_to - table_committed : 3'd0;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -867,9 +879,52 @@ module ulpa_context #(
       logic [2:0] position;
       offset        = 2'(k) - table_head_low;
       position      = {1'b0, offset};
-      table_fill[k] = (position >= table_from) & (position >= table_committed) & (position < table_to);
+      fetch_fill[k] = (position >= table_from) & (position >= table_committed) & (position < table_to);
     end
   end
+
+  // Rows of a visit that has left
+  // The trimmer's fetches still in flight when a visit hands its channel
+  // back return up to three cycles later. While the table engine is idle it
+  // points at that channel, and the returns go into the slots that the
+  // hand-back left open, from the new head on and in descriptor order, so
+  // the table grows by what they bring. A return of the commit's own cycle
+  // joins the commit.
+  logic       handback_active;
+  logic       handback_hit;
+  logic [3:0] handback_open;
+  logic [3:0] handback_open_now;
+  logic [3:0] handback_open_next;
+  logic [3:0] handback_fill;
+  logic [2:0] handback_count;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] position;
+      position             = 2'(k) - commit_desc_head[1:0];
+      handback_open_now[k] = commit_valid ? ({1'b0, position} >= commit_ahead_table) : handback_open[k];
+    end
+  end
+
+  assign handback_fill      = handback_words & handback_open_now;
+  assign handback_hit       = handback_active & handback_return;
+  assign handback_open_next = handback_open_now & ~(handback_hit ? handback_fill : 4'd0);
+  assign handback_count     = 3'd4 - 3'(handback_open_next[0]) - 3'(handback_open_next[1])
+                            - 3'(handback_open_next[2]) - 3'(handback_open_next[3]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      handback_active <= 1'b0;
+      handback_open   <= '0;
+    end else begin
+      handback_active <= leave_valid ? ~table_busy & ~table_go : handback_active & ~table_go;
+      handback_open   <= handback_open_next;
+    end
+  end
+
+  assign table_return       = fetch_return | handback_hit;
+  assign table_count_return = handback_hit ? handback_count : fetch_count_return;
+  assign table_fill         = handback_hit ? handback_fill : fetch_fill;
 
   // Descriptor read port: the trimmer's fetches come first
   assign drd_valid    = fetch_valid | (table_req & table_wanted_q & table_fresh);

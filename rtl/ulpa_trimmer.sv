@@ -89,6 +89,8 @@ module ulpa_trimmer #(
   input  logic                         fetch_accept,
   input  logic [255:0]                 drd_words,
   input  logic                         drd_words_valid,
+  output logic                         handback_return,
+  output logic [3:0]                   handback_words,
 
   // Commands to the assembler
   output logic                         cmd_valid,
@@ -1522,6 +1524,23 @@ module ulpa_trimmer #(
   // before the switch is known.
   assign fetch_arrive = fetch_pipe[2].valid & drd_words_valid & visit & (fetch_pipe[2].tag == visit_tag);
   assign fetch_return = fetch_arrive & ~switch_in;
+
+  // Returns of the visit that left last go to the context until the tag
+  // moves on again. They carry the tag just before the present one, which
+  // no other fetch can carry before that.
+  logic handback_live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      handback_live <= 1'b0;
+    end else begin
+      handback_live <= leave_valid | (handback_live & ~(restart | finish_exit | switch_in));
+    end
+  end
+
+  assign handback_return = fetch_pipe[2].valid & drd_words_valid & handback_live
+                         & (fetch_pipe[2].tag + 2'd1 == visit_tag);
+  assign handback_words  = fetch_pipe[2].words;
 
   always_ff @(posedge clk) begin
     if (rst) begin
