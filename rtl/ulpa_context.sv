@@ -736,6 +736,18 @@ module ulpa_context #(
   assign table_above = ~(table_pick_q | (table_pick_q - 1'b1));
   assign table_go    = ~table_busy & table_pick_valid;
 
+  // Count of the table channel, 0 in reset as table_count_live takes it
+  logic [2:0] table_count_now;
+
+  always_comb begin
+    table_count_now = '0;
+    for (int c = 0; c < NC; c++) begin
+      if (table_sel[c] & ~rst) begin
+        table_count_now = table_count[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       table_staged_live <= '0;
@@ -745,14 +757,13 @@ module ulpa_context #(
       table_size_live   <= '0;
     end else begin
       table_staged_live <= '0;
-      table_count_live  <= '0;
+      table_count_live  <= table_count_now;
       table_head_live   <= '0;
       table_base_live   <= '0;
       table_size_live   <= '0;
       for (int c = 0; c < NC; c++) begin
         if (table_sel[c]) begin
           table_staged_live <= staged[c];
-          table_count_live  <= table_count[c];
           table_head_live   <= desc_head[c];
           table_base_live   <= desc_base[c];
           table_size_live   <= desc_size[c];
@@ -865,13 +876,16 @@ module ulpa_context #(
     end
   end
 
-  // Returned row
+  // Returned row. A hand-back during the fetch may already have set a
+  // larger count, which the return keeps.
   logic       fetch_return;
+  logic [2:0] fetch_count_fetched;
   logic [2:0] fetch_count_return;
   logic [3:0] fetch_fill;
 
-  assign fetch_return       = table_pipe[2] & drd_words_valid & ~table_commit_hit;
-  assign fetch_count_return = (table_to > table_committed) ? table_to - table_committed : 3'd0;
+  assign fetch_return        = table_pipe[2] & drd_words_valid & ~table_commit_hit;
+  assign fetch_count_fetched = (table_to > table_committed) ? table_to - table_committed : 3'd0;
+  assign fetch_count_return  = (table_count_now > fetch_count_fetched) ? table_count_now : fetch_count_fetched;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
