@@ -201,12 +201,11 @@ BENCH_FILES := tb/ulpa_model_pkg.sv tb/ulpa_tb.sv
 # also takes (+then=table_refill)
 DIRECTED_TESTS += cut_seven_bytes table_refill
 
-# Runs that fail on the released RTL: bubbles inside a MAC PDU of long
-# subPDUs. The first three come from the review of the run-ahead hand-back
-# (doc/design_review.rst, R16 to R18), the last from the trace of a grant
-# that returns to a channel in its second round (doc/status.rst). They are
-# listed in signoff/pending and wait for a functional change.
-DIRECTED_MISSES := handback_in_flight return_after_handback publish_after_load round_two_return
+# Bubbles inside a MAC PDU of long subPDUs, which the released RTL leaves
+# and revision 2.0 mends. The first three come from the review of the
+# run-ahead hand-back (Design review, R16 to R18), the last from the trace
+# of a grant that returns to a channel in its second round (R23).
+DIRECTED_TESTS += handback_in_flight return_after_handback publish_after_load round_two_return
 
 # A grant that stops on a head PDU stored within the model's publish margin
 # before it, swept over that margin. With the underrun flag it also checks
@@ -219,8 +218,9 @@ DIRECTED_TESTS += publish_margin_stop
 DIRECTED_TESTS += credit_back_to_back
 
 # A switch into a channel whose head is a cut rest, in round one and in
-# round two (doc/design_review.rst, R20)
-DIRECTED_MISSES += switch_cut_rest switch_cut_rest_round_two
+# round two (Design review, R20). Revision 2.0 mends round one only.
+DIRECTED_TESTS += switch_cut_rest
+DIRECTED_MISSES := switch_cut_rest_round_two
 
 # Short subPDUs and queued grants at random, every bubble held against the
 # throughput rules (+seed=n for another draw, +strict=reason to withdraw one
