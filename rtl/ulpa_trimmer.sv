@@ -1047,6 +1047,7 @@ module ulpa_trimmer #(
   logic [17:0] r_take;
   logic        bj_left;
   logic        more;
+  logic        filled;
 
   assign r_in     = idle ? g_bytes : remaining;
   assign decide   = (start | (state == RUN)) & visit & cur_valid & cmd_room;
@@ -1057,14 +1058,20 @@ module ulpa_trimmer #(
   assign bj_left  = $signed(visit_bj) > $signed({11'd0, cur.size});
   assign more     = visit_left > 10'd1;
 
+  // A grant that its takes filled exactly stops in the cycle after the last
+  // take. Otherwise it waits to visit the next channel only to stop there,
+  // and that read can wait for the channel's round-one commit.
+  assign filled = (state == RUN) & ~visit & (remaining == '0) & cmd_room;
+
   assign take  = decide & fits;
   assign cut   = decide & ~fits & cut_fits;
-  assign stop  = (decide & ~fits & ~cut_fits) | ((start | (state == RUN)) & ~visit & nothing_left & cmd_room);
+  assign stop  = (decide & ~fits & ~cut_fits) | ((start | (state == RUN)) & ~visit & nothing_left & cmd_room)
+               | filled;
   assign stay  = take & more & (visit_round2 | bj_left | cont_ok);
   assign leave = take & ~stay;
 
   assign cont_in   = take & more & ~visit_round2 & ~bj_left & cont_ok;
-  assign promote   = (state != FINISH) & ~visit & slot_valid & ~slot_empty;
+  assign promote   = (state != FINISH) & ~visit & slot_valid & ~slot_empty & ~filled;
   assign finish_exit = (state == FINISH) & (~end_pending | cmd_room);
   assign switch_in = (leave & slot_valid & ~slot_empty) | promote;
 
