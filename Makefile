@@ -229,8 +229,10 @@ DIRECTED_MISSES += scratch_bubbles
 
 # Two causes that its trace found: a queued grant whose first channel leaves
 # at the first decision before the second channel is read, and a grant that
-# round one fills exactly and that still waits for a round-two read
-DIRECTED_MISSES += start_switch round_two_end
+# round one fills exactly and that still waited for a round-two read, which
+# revision 2.0 mends
+DIRECTED_MISSES += start_switch
+DIRECTED_TESTS += round_two_end
 
 # Grants lost behind counts of earlier losses, each count taking an entry
 # of the grant FIFO while the one before it waits behind a grant
