@@ -89,6 +89,8 @@ module ulpa_trimmer #(
   input  logic                         fetch_accept,
   input  logic [255:0]                 drd_words,
   input  logic                         drd_words_valid,
+  output logic                         handback_return,
+  output logic [3:0]                   handback_words,
 
   // Commands to the assembler
   output logic                         cmd_valid,
@@ -448,6 +450,22 @@ module ulpa_trimmer #(
     logic [19:0]      byte_count;
   } read_t;
 
+  // A read's table with one more length, as a publish adds it to the
+  // context's table
+  function automatic read_t table_add(input read_t read, input logic [13:0] length);
+    read_t added;
+    added = read;
+    added.table_len[2'(read.desc_head[1:0] + read.table_count[1:0])] = length;
+    if (read.table_count == 3'd0) begin
+      added.head_len = length;
+    end
+    if (read.table_count == 3'd1) begin
+      added.second_len = length;
+    end
+    added.table_count = read.table_count + 3'd1;
+    return added;
+  endfunction
+
   // A channel to read
   typedef struct packed {
     logic [NC-1:0]   select;
@@ -543,6 +561,7 @@ module ulpa_trimmer #(
   logic            switch_in;
   logic            cont_ok;
   logic            cont_in;
+  logic            cont_skip;
   logic            nothing_more;
   logic            slot_valid;
   logic            slot_empty;
@@ -578,6 +597,18 @@ module ulpa_trimmer #(
   assign pub_slot[1] = seen_valid & slot_full[1] & (seen_channel == slot_queue[1].channel);
   assign pub_load    = seen_valid & (seen_channel == next_channel);
 
+  // A publish that continues a queued read's table goes into it, as the
+  // context puts it into its own table
+  logic [1:0] pub_table;
+  logic       pub_load_table;
+
+  for (genvar i = 0; i < 2; i++) begin : g_pub_table
+    assign pub_table[i] = pub_slot[i] & ~slot_queue[i].table_count[2]
+                        & (slot_queue[i].staged == {7'd0, slot_queue[i].table_count});
+  end
+
+  assign pub_load_table = pub_load & ~load_table_count[2] & (load_staged == {7'd0, load_table_count});
+
   // A channel is read only after its last commit has applied, and never
   // while an earlier read of it is still on its way to the visit.
   logic next_hazard;
@@ -591,14 +622,23 @@ module ulpa_trimmer #(
 
   // When the channel that follows the visit in round one is the same
   // channel in round two, the visit goes on instead of leaving and coming
-  // back; its round-two entry is taken off the queue.
-  assign cont_ok = next_valid[0] & next_same & next_round2 & ~visit_round2 & (slot_full == '0);
+  // back; its round-two entry is taken off the queue. A head entry of a
+  // channel emptied in this grant leaves the queue in this same cycle, so
+  // the entry behind it is then the one that follows, and both go.
+  assign cont_ok = ((next_valid[0] & next_same & next_round2)
+                    | (next_head_dead & next_valid[1] & next_queue[1].round2
+                       & (next_queue[1].channel == visit_channel)))
+                 & ~visit_round2 & (slot_full == '0);
 
   // Reads go into the queue while it had room at the start of the cycle,
-  // and the producer fills its queue the same way, so neither waits on the
-  // decision of the cycle.
-  assign load_go   = next_valid[0] & ~next_head_dead & ~slot_full[1] & ~next_hazard & ~restart;
+  // or into the room that a pop of a full queue leaves. Such a read moves
+  // up a cycle later with its cut head PDU worked out, where it would
+  // otherwise go straight to the head and start its visit without a
+  // decision. The producer fills its queue as it stood at the start of the
+  // cycle, so it does not wait on the decision.
+  assign load_go   = next_valid[0] & ~next_head_dead & (~slot_full[1] | slot_pop) & ~next_hazard & ~restart;
   assign next_pop  = load_go | cont_in | (next_head_dead & ~restart);
+  assign cont_skip = cont_in & next_head_dead;
 
   // A read that finds its channel empty is dropped at the head of the queue
   assign slot_empty = slot.staged == '0;
@@ -691,6 +731,9 @@ module ulpa_trimmer #(
     load_read.desc_head   = load_desc_head;
     load_read.pdu_count   = load_poll_pdu_count;
     load_read.byte_count  = load_poll_byte_count;
+    if (pub_load_table) begin
+      load_read = table_add(load_read, seen_length);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -701,9 +744,12 @@ module ulpa_trimmer #(
       slot_full <= '0;
     end else begin
       logic    push;
+      read_t   oldest;
       read_t   held;
       push = load_go;
-      held = slot_queue[1];
+      oldest = pub_table[0] ? table_add(slot_queue[0], seen_length) : slot_queue[0];
+      oldest.staged = oldest.staged + (pub_slot[0] ? 10'd1 : 10'd0);
+      held = pub_table[1] ? table_add(slot_queue[1], seen_length) : slot_queue[1];
       held.staged = held.staged + (pub_slot[1] ? 10'd1 : 10'd0);
       if (slot_pop) begin
         if (slot_full[1]) begin
@@ -715,8 +761,8 @@ module ulpa_trimmer #(
           slot_queue[0] <= load_read;
         end
       end else begin
-        slot_queue[0].staged <= slot_queue[0].staged + (pub_slot[0] ? 10'd1 : 10'd0);
-        slot_queue[1].staged <= held.staged;
+        slot_queue[0] <= oldest;
+        slot_queue[1] <= held;
         if (push & slot_full[0]) begin
           slot_full[1]  <= 1'b1;
           slot_queue[1] <= load_read;
@@ -972,7 +1018,7 @@ module ulpa_trimmer #(
       if (next_pop) begin
         next_queue[0] <= next_valid[1] ? next_queue[1] : prod_next;
         next_queue[1] <= prod_next;
-        next_valid[0] <= next_valid[1] | prod_push;
+        next_valid[0] <= (next_valid[1] & ~cont_skip) | prod_push;
         next_valid[1] <= next_valid[1] & prod_push;
       end else if (prod_push & next_valid[0]) begin
         next_queue[1] <= prod_next;
@@ -1001,6 +1047,7 @@ module ulpa_trimmer #(
   logic [17:0] r_take;
   logic        bj_left;
   logic        more;
+  logic        filled;
 
   assign r_in     = idle ? g_bytes : remaining;
   assign decide   = (start | (state == RUN)) & visit & cur_valid & cmd_room;
@@ -1011,14 +1058,20 @@ module ulpa_trimmer #(
   assign bj_left  = $signed(visit_bj) > $signed({11'd0, cur.size});
   assign more     = visit_left > 10'd1;
 
+  // A grant that its takes filled exactly stops in the cycle after the last
+  // take. Otherwise it waits to visit the next channel only to stop there,
+  // and that read can wait for the channel's round-one commit.
+  assign filled = (state == RUN) & ~visit & (remaining == '0) & cmd_room;
+
   assign take  = decide & fits;
   assign cut   = decide & ~fits & cut_fits;
-  assign stop  = (decide & ~fits & ~cut_fits) | ((start | (state == RUN)) & ~visit & nothing_left & cmd_room);
+  assign stop  = (decide & ~fits & ~cut_fits) | ((start | (state == RUN)) & ~visit & nothing_left & cmd_room)
+               | filled;
   assign stay  = take & more & (visit_round2 | bj_left | cont_ok);
   assign leave = take & ~stay;
 
   assign cont_in   = take & more & ~visit_round2 & ~bj_left & cont_ok;
-  assign promote   = (state != FINISH) & ~visit & slot_valid & ~slot_empty;
+  assign promote   = (state != FINISH) & ~visit & slot_valid & ~slot_empty & ~filled;
   assign finish_exit = (state == FINISH) & (~end_pending | cmd_room);
   assign switch_in = (leave & slot_valid & ~slot_empty) | promote;
 
@@ -1522,6 +1575,23 @@ module ulpa_trimmer #(
   // before the switch is known.
   assign fetch_arrive = fetch_pipe[2].valid & drd_words_valid & visit & (fetch_pipe[2].tag == visit_tag);
   assign fetch_return = fetch_arrive & ~switch_in;
+
+  // Returns of the visit that left last go to the context until the tag
+  // moves on again. They carry the tag just before the present one, which
+  // no other fetch can carry before that.
+  logic handback_live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      handback_live <= 1'b0;
+    end else begin
+      handback_live <= leave_valid | (handback_live & ~(restart | finish_exit | switch_in));
+    end
+  end
+
+  assign handback_return = fetch_pipe[2].valid & drd_words_valid & handback_live
+                         & (fetch_pipe[2].tag + 2'd1 == visit_tag);
+  assign handback_words  = fetch_pipe[2].words;
 
   always_ff @(posedge clk) begin
     if (rst) begin
