@@ -188,6 +188,7 @@ module ulpa #(
   logic [NUM_CHANNELS-1:0]      chan_credit;
   logic [NUM_CHANNELS-1:0][3:0] chan_priority;
   logic                         priority_changed;
+  logic [CH_W-1:0]              priority_channel;
   logic                         grant_start;
   logic [NUM_CHANNELS-1:0]      load_select;
   logic [5:0]                   load_lcid;
@@ -421,6 +422,7 @@ module ulpa #(
     .chan_credit            (chan_credit),
     .chan_priority          (chan_priority),
     .priority_changed       (priority_changed),
+    .priority_channel       (priority_channel),
     .grant_start            (grant_start),
     .load_select            (load_select),
     .load_lcid              (load_lcid),
@@ -501,6 +503,7 @@ module ulpa #(
     .cfg_allow             (cfg_allow),
     .cfg_applied           (set_valid | geo_valid),
     .priority_changed      (priority_changed),
+    .priority_channel      (priority_channel),
     .chan_enable           (chan_enable),
     .chan_staged           (chan_staged),
     .chan_credit           (chan_credit),

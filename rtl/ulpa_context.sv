@@ -75,6 +75,7 @@ module ulpa_context #(
   output logic [NUM_CHANNELS-1:0]       chan_credit,
   output logic [NUM_CHANNELS-1:0][3:0]  chan_priority,
   output logic                          priority_changed,
+  output logic [CH_W-1:0]               priority_channel,
   input  logic                          grant_start,
 
   // Channel load for the trimmer
@@ -924,7 +925,9 @@ module ulpa_context #(
     end
   end
 
-  // A priority change reorders the channels
+  // A priority change moves its channel in the trimmer's order. The field
+  // registers may take the next packet in the cycle after the pulse, so the
+  // channel is kept beside the change.
   logic set_priority_old_diff;
 
   always_comb begin
@@ -937,8 +940,10 @@ module ulpa_context #(
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_changed <= 1'b0;
+      priority_channel <= '0;
     end else begin
       priority_changed <= set_priority_old_diff;
+      priority_channel <= set_channel;
     end
   end
 
