@@ -1658,11 +1658,24 @@ module ulpa_trimmer #(
     end
   end
 
+  // Each event waits until its change reaches the first-choice snapshot,
+  // and the reload reads the snapshot of the edge after the count ends.
+  // The last commit of a grant writes Bj an edge after the end, the
+  // context registers its credit an edge later and three stages follow,
+  // so the snapshot is exact 5 edges after the end and a wait of 4 serves.
+  // A settings packet would need only 3, but it keeps 5 so that a packet
+  // with the priority unchanged is not quicker than a priority move, whose
+  // new order reaches the snapshot 6 edges after the packet. The
+  // first-choice registers reset with the context, so a reset waits for
+  // nothing.
   always_ff @(posedge clk) begin
     if (rst) begin
       rearm      <= 1'b1;
-      rearm_wait <= 3'd5;
-    end else if (cfg_applied | finish_exit) begin
+      rearm_wait <= '0;
+    end else if (finish_exit) begin
+      rearm      <= 1'b1;
+      rearm_wait <= 3'd4;
+    end else if (cfg_applied) begin
       rearm      <= 1'b1;
       rearm_wait <= 3'd5;
     end else if (sort_busy) begin
