@@ -2990,8 +2990,9 @@ module ulpa_tb;
     // data, then a grant sampled 0 to 45 core cycles after it, which finds
     // the grant FIFO empty, the trimmer idle and the output free. The
     // channel before holds one PDU, and the first beat must transfer within
-    // 12 core edges of the grant edge. The same packet with the priority
-    // unchanged runs beside it at each offset, for comparison. Then bursts
+    // 12 core edges of the grant edge. A packet that changes only the PBR
+    // step, with the priority unchanged, runs beside it at each offset, for
+    // comparison. Then bursts
     // of settings packets back to back, with the model checking the subPDU
     // order of the grants after each, and a core reset halfway.
     // With bound_only the sweep holds every grant to the 12 edges. Otherwise
@@ -3034,6 +3035,8 @@ module ulpa_tb;
           longint sampled;
           if (kind < 2)
             moved.level = (kind == 0) ? pick(8, 15) : pick(0, 7);
+          else
+            moved.pbr = (moved.pbr == 100) ? 3000 : 100;
           levels[kind] = moved.level;
           void'(send_sdu(first.channel, pick(1, 200)));
           wait_idle("priority change fill");
@@ -3158,6 +3161,95 @@ module ulpa_tb;
       if (late[2] > 0 && !bound_only)
         $display("priority_change_latency: %0d grants after the packet with the priority unchanged came after the 12th edge, the latest on edge %0d (settings_packet_latency judges them)",
                  late[2], late_max[2]);
+    endtask
+
+    // A grant sampled 0 to 9 grant cycles after the last beat of the MAC
+    // PDU before it, with the status packets of the grants before it in
+    // progress. The grant before waited in the grant FIFO behind one more,
+    // so the trimmer ends it and re-arms just ahead of the new grant. The
+    // new grant finds the grant FIFO empty, the trimmer idle and the output
+    // free, so every one is held to the 12 core edges.
+    task run_grant_end_latency();
+      plan_t p;
+      int late;
+      int late_max;
+      int late_gap;
+      int gap_max[int];
+      p = basic_plan(pick(0, num_channels - 1), 16, 8);
+      p.level = 0;
+      p.pbr = 0;
+      p.bucket = 0;
+      configure_channel(p);
+      pdu_ready_percent = 100;
+      wait_idle("grant end set-up");
+      late = 0;
+      late_max = 0;
+      late_gap = 0;
+
+      for (int trial = 0; trial < 160; trial++) begin
+        int waited;
+        int edges;
+        int gap;
+        longint last_beat;
+        longint sampled;
+        realtime target;
+        repeat (pick(2, 6))
+          if (fits(p.channel, 12))
+            void'(send_sdu(p.channel, pick(1, 12)));
+        wait_idle("grant end fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+
+        // Two grants back to back, the second behind the first in the FIFO
+        // and in every other trial of one beat
+        push_grant(pick(13, 40));
+        push_grant((trial % 2 == 0) ? pick(13, 16) : pick(13, 40));
+
+        // The last beat of the second shows a cycle before it transfers
+        waited = 0;
+        while (!(grant_queue.size() == 0 && !grant_presenting && pending_grants.size() == 1
+                 && pdu_valid === 1'b1 && pdu_last === 1'b1 && pdu_kind === 1'b0)) begin
+          tick();
+          count_wait("grant end pair", waited);
+        end
+        last_beat = cycle + 1;
+
+        // The grant edge in the core cycle `trial / 2 % 10` after that beat, or
+        // the first one after it, with the grant driven on the falling edge
+        // before it
+        target = grant_edge_time + grant_period;
+        while (cycle_at(target) < last_beat + trial / 2 % 10 || target - grant_half <= $realtime)
+          target += grant_period;
+        if (target - grant_period + 0.05 > $realtime)
+          #(target - grant_period + 0.05 - $realtime);
+        push_grant(pick(13, 40));
+        waited = 0;
+        while (grant_queue.size() > 0 || grant_presenting) begin
+          tick();
+          count_wait("grant end grant", waited);
+        end
+        sampled = pending_grants[$].g0_cycle;
+        wait_idle("grant end grant");
+        edges = int'(mac_first_cycle - sampled);
+        gap = int'(sampled - last_beat);
+        if (!gap_max.exists(gap) || edges > gap_max[gap])
+          gap_max[gap] = edges;
+        if (edges > 12) begin
+          late++;
+          if (edges > late_max) begin
+            late_max = edges;
+            late_gap = gap;
+          end
+        end
+        if (verbose)
+          $display("grant_end_latency: grant sampled %0d core cycles after the last beat before it, first beat on core edge %0d",
+                   gap, edges);
+      end
+      foreach (gap_max[gap])
+        $display("grant_end_latency: grants sampled %2d core cycles after the last beat before them, first beat on core edge %0d at the latest",
+                 gap, gap_max[gap]);
+      if (late > 0)
+        fail($sformatf("first beat after the 12th core edge for %0d grants that followed the end of a grant, the latest on edge %0d for a grant %0d cycles after the last beat before it",
+                       late, late_max, late_gap));
     endtask
 
     task run_status();
@@ -4886,6 +4978,7 @@ module ulpa_tb;
       "credit_back_to_back": bench.run_credit_back_to_back();
       "priority_change_latency": bench.run_priority_change_latency(0);
       "settings_packet_latency": bench.run_priority_change_latency(1);
+      "grant_end_latency": bench.run_grant_end_latency();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
       "handback_in_flight": bench.run_handback_in_flight();
       "return_after_handback": bench.run_return_after_handback();
