@@ -237,10 +237,13 @@ DIRECTED_MISSES += start_switch round_two_end
 DIRECTED_TESTS += grant_fifo_marks
 
 # A settings packet that changes one channel's priority, with a grant
-# sampled 0 to 45 cycles after it, held against the same packet with the
-# priority unchanged. The released trimmer re-ranks every channel, one a
-# cycle, before the next grant may start.
-DIRECTED_MISSES += priority_change_latency
+# sampled 0 to 45 cycles after it, held against a packet that changes only
+# the PBR step. The trimmer moves the one channel in its order.
+DIRECTED_TESTS += priority_change_latency
+
+# A grant sampled 0 to 9 cycles after the last beat of the grant before,
+# which the trimmer ended just ahead of it, held to the 12 edges
+DIRECTED_TESTS += grant_end_latency
 
 # The same sweep held to the 12 edges alone: a grant sampled within 8
 # cycles of any settings packet misses them while the trimmer takes the

@@ -9,4 +9,5 @@ gds = "build/ulpa/layout/final.gds"
 [[extra_bench]]
 top = "ulpa_tb"
 files = ["tb/ulpa_model_pkg.sv", "tb/ulpa_tb.sv"]
-plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=underrun_flag"]
+plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=underrun_flag",
+  "+test=grant_end_latency"]
