@@ -3063,7 +3063,7 @@ module ulpa_tb;
         for (int kind = 0; kind < 2; kind++)
           if (edges[kind] - edges[2] > extra)
             extra = edges[kind] - edges[2];
-        $display("priority_change_latency: grant %2d cycles after the packet, first beat on core edge %0d (priority lowered to %0d), %0d (raised to %0d), %0d (unchanged)",
+        $display("priority_change_latency: grant %2d cycles after the packet, first beat on core edge %0d (priority lowered to %0d), %0d (raised to %0d), %0d (PBR step changed)",
                  offset, edges[0], levels[0], edges[1], levels[1], edges[2]);
       end
       $display("priority_change_latency: a priority change took at most %0d core edges more than the packet with the priority unchanged",
