@@ -189,6 +189,7 @@ module ulpa #(
   logic [NUM_CHANNELS-1:0][3:0] chan_priority;
   logic                         priority_changed;
   logic [CH_W-1:0]              priority_channel;
+  logic                         set_credit_same;
   logic                         grant_start;
   logic [NUM_CHANNELS-1:0]      load_select;
   logic [5:0]                   load_lcid;
@@ -423,6 +424,7 @@ module ulpa #(
     .chan_priority          (chan_priority),
     .priority_changed       (priority_changed),
     .priority_channel       (priority_channel),
+    .set_credit_same        (set_credit_same),
     .grant_start            (grant_start),
     .load_select            (load_select),
     .load_lcid              (load_lcid),
@@ -502,6 +504,10 @@ module ulpa #(
     .g_pop                 (g_pop),
     .cfg_allow             (cfg_allow),
     .cfg_applied           (set_valid | geo_valid),
+    .cfg_settings          (set_valid),
+    .cfg_channel           (set_channel),
+    .cfg_priority          (set_priority),
+    .cfg_credit_same       (set_credit_same),
     .priority_changed      (priority_changed),
     .priority_channel      (priority_channel),
     .chan_enable           (chan_enable),

@@ -76,6 +76,7 @@ module ulpa_context #(
   output logic [NUM_CHANNELS-1:0][3:0]  chan_priority,
   output logic                          priority_changed,
   output logic [CH_W-1:0]               priority_channel,
+  output logic                          set_credit_same,
   input  logic                          grant_start,
 
   // Channel load for the trimmer
@@ -944,6 +945,45 @@ module ulpa_context #(
     end else begin
       priority_changed <= set_priority_old_diff;
       priority_channel <= set_channel;
+    end
+  end
+
+  // Whether a settings packet keeps its channel's credit and cap
+  // The trimmer lets a grant start in the cycle after a packet that changes
+  // nothing it has armed. Bj grows at that start from the cap registered
+  // before the packet, so the cap must not change either.
+  logic [20:0]        set_bj;
+  logic               set_enable_old;
+  logic               set_credit_old;
+  logic               set_capped_old;
+  logic signed [22:0] set_excess;
+  logic signed [21:0] set_reach;
+  logic               set_credit_new;
+
+  always_comb begin
+    set_bj         = '0;
+    set_enable_old = 1'b0;
+    set_credit_old = 1'b0;
+    set_capped_old = 1'b0;
+    for (int c = 0; c < NC; c++) begin
+      set_bj         |= bj[c] & {21{set_channel == CH_W'(c)}};
+      set_enable_old |= enable[c] & (set_channel == CH_W'(c));
+      set_credit_old |= credit[c] & (set_channel == CH_W'(c));
+      set_capped_old |= bj_capped[c] & (set_channel == CH_W'(c));
+    end
+  end
+
+  assign set_excess     = $signed({{2{set_bj[20]}}, set_bj}) + $signed({7'd0, set_pbr_step})
+                        + $signed(~{3'd0, set_bucket_size});
+  assign set_reach      = $signed({set_bj[20], set_bj}) + $signed({6'd0, set_pbr_step}) - 22'sd1;
+  assign set_credit_new = ~set_excess[22] ? (set_bucket_size != '0) : ~set_reach[21];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_credit_same <= 1'b0;
+    end else begin
+      set_credit_same <= ((set_enable & set_credit_new) == (set_enable_old & set_credit_old))
+                       & (~set_excess[22] == set_capped_old);
     end
   end
 

@@ -25,6 +25,10 @@ module ulpa_trimmer #(
   // Configuration
   output logic                         cfg_allow,
   input  logic                         cfg_applied,
+  input  logic                         cfg_settings,
+  input  logic [CH_W-1:0]              cfg_channel,
+  input  logic [3:0]                   cfg_priority,
+  input  logic                         cfg_credit_same,
   input  logic                         priority_changed,
   input  logic [CH_W-1:0]              priority_channel,
 
@@ -180,6 +184,16 @@ module ulpa_trimmer #(
       below = below | (below << step);
     end
     return mask & ~below;
+  endfunction
+
+  // Highest set bit, through a log-depth prefix OR of the bits above
+  function automatic logic [NC-1:0] highest(input logic [NC-1:0] mask);
+    logic [NC-1:0] above;
+    above = mask >> 1;
+    for (int step = 1; step < NC; step = step * 2) begin
+      above = above | (above >> step);
+    end
+    return mask & ~above;
   endfunction
 
   // The set bits and every bit above them, through a log-depth prefix OR
@@ -403,6 +417,11 @@ module ulpa_trimmer #(
   logic       rearm;
   logic [2:0] rearm_wait;
   logic       restart;
+  logic       settled;
+  logic       settled_last;
+  logic       cfg_check;
+  logic       cfg_quiet;
+  logic       cfg_reject;
   logic       armed;
   logic       armed_any;
   logic       cmd_room;
@@ -857,7 +876,7 @@ module ulpa_trimmer #(
                       & (prod_round2 ? ((new_round1 == '0) & ((new_round2 & ~after_last) == '0))
                                      : ((new_round1 & ~after_last) == '0));
 
-  assign merge_cond  = (state == IDLE) & ~rearm & snap_changed & snap_merge;
+  assign merge_cond  = (state == IDLE) & ~rearm & snap_changed & snap_merge & settled & settled_last;
   assign reload_cond = (state == IDLE) & ~sort_busy & ~cfg_applied & (rearm_wait == '0)
                      & (rearm | (snap_changed & ~snap_merge));
 
@@ -1602,7 +1621,9 @@ module ulpa_trimmer #(
 
   // Grant control
 
-  assign armed = (state == IDLE) & ~rearm & (rearm_wait == '0) & ~sort_busy & ~cfg_applied
+  // Every event sets rearm but a settings packet that cfg_reject lets
+  // through, so rearm alone tells whether the armed choice holds
+  assign armed = (state == IDLE) & ~rearm & ~cfg_applied & ~cfg_reject
                & (armed_any ? (visit & cur_valid) : 1'b1);
   assign start = g_valid & armed & cmd_room;
 
@@ -1658,16 +1679,53 @@ module ulpa_trimmer #(
     end
   end
 
+  // Settings packets that leave the armed choice as it is
+  // A packet for a channel with nothing staged, whose enable, credit and
+  // cap stay as they were, changes neither the armed sets nor the first
+  // channel with credit, so the armed grant may start in the next cycle. A
+  // priority change also moves the channel in the order, which leaves every
+  // armed rank in place only when the channel stays behind the last armed
+  // channel. The checks are registered in the packet's cycle, the context's
+  // credit check beside them, and a packet that fails them sets rearm a
+  // cycle later.
+  logic [NC-1:0]   armed_last;
+  logic [CH_W-1:0] armed_last_channel;
+  logic [3:0]      cfg_priority_old;
+  logic            cfg_behind;
+  logic            cfg_quiet_now;
+
+  assign armed_last         = highest(armed_round2);
+  assign armed_last_channel = order[encode(armed_last)];
+  assign cfg_priority_old   = chan_priority[cfg_channel];
+  assign cfg_behind = (armed_round2 == '0)
+                    | (({cfg_priority_old, cfg_channel} > {chan_priority[armed_last_channel], armed_last_channel})
+                       & ({cfg_priority, cfg_channel} > {chan_priority[armed_last_channel], armed_last_channel}));
+  assign cfg_quiet_now = cfg_settings & ~chan_staged[cfg_channel] & ~rearm & (rearm_wait == '0) & ~sort_busy
+                       & ((cfg_priority == cfg_priority_old) | cfg_behind);
+
+  assign settled    = (rearm_wait == '0) & ~sort_busy & ~cfg_applied;
+  assign cfg_reject = cfg_check & ~(cfg_quiet & cfg_credit_same);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_check    <= 1'b0;
+      cfg_quiet    <= 1'b0;
+      settled_last <= 1'b0;
+    end else begin
+      cfg_check    <= cfg_applied;
+      cfg_quiet    <= cfg_quiet_now;
+      settled_last <= settled;
+    end
+  end
+
   // Each event waits until its change reaches the first-choice snapshot,
   // and the reload reads the snapshot of the edge after the count ends.
   // The last commit of a grant writes Bj an edge after the end, the
   // context registers its credit an edge later and three stages follow,
   // so the snapshot is exact 5 edges after the end and a wait of 4 serves.
-  // A settings packet would need only 3, but it keeps 5 so that a packet
-  // with the priority unchanged is not quicker than a priority move, whose
-  // new order reaches the snapshot 6 edges after the packet. The
-  // first-choice registers reset with the context, so a reset waits for
-  // nothing.
+  // Merges wait one edge more, since they take the snapshot of the cycle
+  // in which the count ends. The first-choice registers reset with the
+  // context, so a reset waits for nothing.
   always_ff @(posedge clk) begin
     if (rst) begin
       rearm      <= 1'b1;
@@ -1676,17 +1734,17 @@ module ulpa_trimmer #(
       rearm      <= 1'b1;
       rearm_wait <= 3'd4;
     end else if (cfg_applied) begin
-      rearm      <= 1'b1;
       rearm_wait <= 3'd5;
-    end else if (sort_busy) begin
-      // A written order reaches the first-choice snapshot two edges later
-      rearm      <= 1'b1;
-      rearm_wait <= (rearm_wait > 3'd1) ? rearm_wait - 3'd1 : 3'd1;
     end else begin
-      if (rearm_wait != '0) begin
+      if (sort_busy) begin
+        // A written order reaches the first-choice snapshot two edges later
+        rearm_wait <= (rearm_wait > 3'd1) ? rearm_wait - 3'd1 : 3'd1;
+      end else if (rearm_wait != '0) begin
         rearm_wait <= rearm_wait - 3'd1;
       end
-      if (restart) begin
+      if (cfg_reject) begin
+        rearm <= 1'b1;
+      end else if (restart) begin
         rearm <= 1'b0;
       end
     end
