@@ -3252,6 +3252,76 @@ module ulpa_tb;
                        late, late_max, late_gap));
     endtask
 
+    // Settings packets beside grants on six channels. Before each packet
+    // every channel but the packet's own gets data, and the packet changes
+    // that empty channel's priority, its PBR step and bucket, or nothing.
+    // In every third trial the packet's channel has data too, and the
+    // packet also gives it a new LCID. Each grant, of up to 1500 bytes, is
+    // sampled 0 to 12 core cycles after its packet. The trimmer lets a
+    // grant start at once after a packet that leaves its armed choice as it
+    // is, so the model checks the subPDU order and the underrun flag of
+    // every grant, and the grants within 12 core edges are counted.
+    task run_settings_beside_grants();
+      int list[$];
+      int quick;
+      int total;
+      channel_list(6, list);
+      foreach (list[i]) begin
+        plan_t p;
+        p = basic_plan(list[i], 16, 8);
+        p.level = pick(0, 15);
+        p.pbr = chance(30) ? 0 : pick(50, 600);
+        p.bucket = p.pbr * pick(1, 4);
+        configure_channel(p);
+      end
+      pdu_ready_percent = 100;
+      wait_idle("settings beside grants set-up");
+      quick = 0;
+      total = 0;
+
+      for (int trial = 0; trial < 120; trial++) begin
+        int c;
+        int edges;
+        longint packet;
+        longint sampled;
+        plan_t p;
+        c = list[trial % list.size()];
+        push_grant(2500);
+        wait_idle("settings beside grants drain");
+        foreach (list[i])
+          if (list[i] != c || trial % 3 == 2)
+            repeat (pick(1, 2))
+              if (fits(list[i], 120))
+                void'(send_sdu(list[i], pick(1, 120)));
+        wait_idle("settings beside grants fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+
+        p = plans[c];
+        if (trial % 3 == 2)
+          p.lcid = take_lcid();
+        case (pick(0, 3))
+          0, 1: p.level = pick(0, 15);
+          2: begin
+            p.pbr = chance(40) ? 0 : pick(50, 600);
+            p.bucket = p.pbr * pick(1, 4);
+          end
+          default: ;
+        endcase
+        packet_then_grant(c, plan_settings(p, 1), pick(100, 1500), pick(0, 12), packet, sampled);
+        plans[c] = p;
+        wait_idle("settings beside grants grant");
+        edges = int'(mac_first_cycle - sampled);
+        total++;
+        if (edges <= 12)
+          quick++;
+        if (verbose)
+          $display("settings_beside_grants: grant %0d cycles after the packet, first beat on core edge %0d",
+                   sampled - packet, edges);
+      end
+      $display("settings_beside_grants: %0d of %0d grants had their first beat within 12 core edges",
+               quick, total);
+    endtask
+
     task run_status();
       int waited;
       int list[$];
@@ -4979,6 +5049,7 @@ module ulpa_tb;
       "priority_change_latency": bench.run_priority_change_latency(0);
       "settings_packet_latency": bench.run_priority_change_latency(1);
       "grant_end_latency": bench.run_grant_end_latency();
+      "settings_beside_grants": bench.run_settings_beside_grants();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
       "handback_in_flight": bench.run_handback_in_flight();
       "return_after_handback": bench.run_return_after_handback();
