@@ -205,7 +205,9 @@ DIRECTED_TESTS += cut_seven_bytes table_refill
 # subPDUs. The first three come from the review of the run-ahead hand-back
 # (doc/design_review.rst, R16 to R18), the last from the trace of a grant
 # that returns to a channel in its second round (doc/status.rst). They are
-# listed in signoff/pending and wait for a functional change.
+# listed in signoff/pending and wait for a functional change. The first two
+# pass since the trimmer re-arms a cycle sooner after a grant, which moves
+# their queued grants off the fetches that they met; the faults remain.
 DIRECTED_MISSES := handback_in_flight return_after_handback publish_after_load round_two_return
 
 # A grant that stops on a head PDU stored within the model's publish margin
@@ -245,10 +247,13 @@ DIRECTED_TESTS += priority_change_latency
 # which the trimmer ended just ahead of it, held to the 12 edges
 DIRECTED_TESTS += grant_end_latency
 
-# The same sweep held to the 12 edges alone: a grant sampled within 8
-# cycles of any settings packet misses them while the trimmer takes the
-# new settings into its first choice
-DIRECTED_MISSES += settings_packet_latency
+# The same sweep held to the 12 edges alone. A grant may start in the
+# cycle after a packet that leaves the trimmer's armed choice as it is.
+DIRECTED_TESTS += settings_packet_latency
+
+# Settings packets for empty and loaded channels with grants 0 to 12
+# cycles after them, every grant checked against the model
+DIRECTED_TESTS += settings_beside_grants
 
 .PHONY: directed-misses
 directed-misses:

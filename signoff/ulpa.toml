@@ -10,4 +10,4 @@ gds = "build/ulpa/layout/final.gds"
 top = "ulpa_tb"
 files = ["tb/ulpa_model_pkg.sv", "tb/ulpa_tb.sv"]
 plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=underrun_flag",
-  "+test=grant_end_latency"]
+  "+test=grant_end_latency", "+test=settings_beside_grants"]
