@@ -1623,8 +1623,8 @@ module ulpa_trimmer #(
 
   // Every event sets rearm but a settings packet that cfg_reject lets
   // through, so rearm alone tells whether the armed choice holds
-  assign armed = (state == IDLE) & ~rearm & ~cfg_applied & ~cfg_reject
-               & (armed_any ? (visit & cur_valid) : 1'b1);
+  assign armed = ~cfg_reject & ~cfg_applied & ~rearm & (state == IDLE)
+               & (~armed_any | (visit & cur_valid));
   assign start = g_valid & armed & cmd_room;
 
   assign g_pop       = start;
