@@ -25,7 +25,12 @@ module ulpa_trimmer #(
   // Configuration
   output logic                         cfg_allow,
   input  logic                         cfg_applied,
+  input  logic                         cfg_settings,
+  input  logic [CH_W-1:0]              cfg_channel,
+  input  logic [3:0]                   cfg_priority,
+  input  logic                         cfg_credit_same,
   input  logic                         priority_changed,
+  input  logic [CH_W-1:0]              priority_channel,
 
   // Channel vectors from the context
   input  logic [NUM_CHANNELS-1:0]      chan_enable,
@@ -183,6 +188,26 @@ module ulpa_trimmer #(
     return mask & ~below;
   endfunction
 
+  // Highest set bit, through a log-depth prefix OR of the bits above
+  function automatic logic [NC-1:0] highest(input logic [NC-1:0] mask);
+    logic [NC-1:0] above;
+    above = mask >> 1;
+    for (int step = 1; step < NC; step = step * 2) begin
+      above = above | (above >> step);
+    end
+    return mask & ~above;
+  endfunction
+
+  // The set bits and every bit above them, through a log-depth prefix OR
+  function automatic logic [NC-1:0] from_lowest(input logic [NC-1:0] mask);
+    logic [NC-1:0] reach;
+    reach = mask;
+    for (int step = 1; step < NC; step = step * 2) begin
+      reach = reach | (reach << step);
+    end
+    return reach;
+  endfunction
+
   function automatic logic [CH_W-1:0] encode(input logic [NC-1:0] onehot);
     logic [CH_W-1:0] index;
     index = '0;
@@ -195,35 +220,31 @@ module ulpa_trimmer #(
   // Channel order
 
   // order[r] is the channel of rank r: priority first, then channel number.
-  // A priority change re-ranks every channel, one a cycle, in a pipeline that
-  // compares, counts and then writes.
+  // A priority change moves its one channel, in a pipeline that reads the
+  // new key, counts the channels ahead of it, finds its old rank and then
+  // writes. The entries between the old rank and the new one shift by one
+  // toward the old, so the move takes four cycles whatever the channel
+  // count. Packets apply two cycles apart at the soonest, so the next move
+  // reads the order after this one's write.
   logic [NC-1:0][CH_W-1:0] order;
-  logic                    sort_run;
-  logic [CH_W-1:0]         sort_channel;
-  logic                    sort_load;
-  logic [CH_W-1:0]         sort_load_channel;
-  logic [NC-1:0]           sort_less;
+  logic [NC-1:0][CH_W-1:0] order_above;
+  logic [NC-1:0][CH_W-1:0] order_below;
   logic                    sort_key_valid;
   logic [CH_W-1:0]         sort_key_channel;
   logic [3:0]              sort_key;
+  logic                    sort_load;
+  logic [CH_W-1:0]         sort_load_channel;
+  logic [NC-1:0]           sort_less;
   logic                    sort_busy;
   logic [CH_W:0]           sort_rank;
   logic                    sort_store;
   logic [CH_W-1:0]         sort_store_channel;
-  logic [NC-1:0]           sort_store_rank;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sort_run     <= 1'b0;
-      sort_channel <= '0;
-    end else if (priority_changed) begin
-      sort_run     <= 1'b1;
-      sort_channel <= '0;
-    end else if (sort_run) begin
-      sort_run     <= sort_channel != CH_W'(NC - 1);
-      sort_channel <= sort_channel + 1'b1;
-    end
-  end
+  logic [NC-1:0]           sort_old_at;
+  logic [NC-1:0]           sort_old_from;
+  logic [NC-1:0]           sort_new_from;
+  logic [NC-1:0]           sort_at;
+  logic [NC-1:0]           sort_pull;
+  logic [NC-1:0]           sort_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -234,10 +255,10 @@ module ulpa_trimmer #(
       sort_load_channel <= '0;
       sort_less         <= '0;
     end else begin
-      sort_key_valid    <= sort_run & ~priority_changed;
-      sort_key_channel  <= sort_channel;
-      sort_key          <= chan_priority[sort_channel];
-      sort_load         <= sort_key_valid & ~priority_changed;
+      sort_key_valid    <= priority_changed;
+      sort_key_channel  <= priority_channel;
+      sort_key          <= chan_priority[priority_channel];
+      sort_load         <= sort_key_valid;
       sort_load_channel <= sort_key_channel;
       for (int d = 0; d < NC; d++) begin
         sort_less[d] <= (chan_priority[d] < sort_key)
@@ -253,19 +274,32 @@ module ulpa_trimmer #(
     end
   end
 
+  // Old rank and the ranks from the new one on
   always_ff @(posedge clk) begin
     if (rst) begin
       sort_store         <= 1'b0;
       sort_store_channel <= '0;
-      sort_store_rank    <= '0;
+      sort_old_at        <= '0;
+      sort_new_from      <= '0;
     end else begin
       sort_store         <= sort_load;
       sort_store_channel <= sort_load_channel;
       for (int r = 0; r < NC; r++) begin
-        sort_store_rank[r] <= sort_rank == (CH_W+1)'(r);
+        sort_old_at[r]   <= order[r] == sort_load_channel;
+        sort_new_from[r] <= sort_rank <= (CH_W+1)'(r);
       end
     end
   end
+
+  // Move: the channel at its new rank, the ranks from the old one up to the
+  // new one take the entry above, and those after the new one up to the
+  // old one take the entry below
+  assign order_above   = order >> CH_W;
+  assign order_below   = order << CH_W;
+  assign sort_old_from = from_lowest(sort_old_at);
+  assign sort_at     = sort_new_from & ~(sort_new_from << 1);
+  assign sort_pull   = sort_old_from & ~sort_new_from;
+  assign sort_push   = (sort_new_from & ~sort_old_from) << 1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,14 +308,18 @@ module ulpa_trimmer #(
       end
     end else if (sort_store) begin
       for (int r = 0; r < NC; r++) begin
-        if (sort_store_rank[r]) begin
+        if (sort_at[r]) begin
           order[r] <= sort_store_channel;
+        end else if (sort_pull[r]) begin
+          order[r] <= order_above[r];
+        end else if (sort_push[r]) begin
+          order[r] <= order_below[r];
         end
       end
     end
   end
 
-  assign sort_busy = sort_run | sort_key_valid | sort_load | sort_store | priority_changed;
+  assign sort_busy = priority_changed | sort_key_valid | sort_load | sort_store;
 
   // First-choice pipeline
 
@@ -381,6 +419,11 @@ module ulpa_trimmer #(
   logic       rearm;
   logic [2:0] rearm_wait;
   logic       restart;
+  logic       settled;
+  logic       settled_last;
+  logic       cfg_check;
+  logic       cfg_quiet;
+  logic       cfg_reject;
   logic       armed;
   logic       armed_any;
   logic       cmd_room;
@@ -879,7 +922,7 @@ module ulpa_trimmer #(
                       & (prod_round2 ? ((new_round1 == '0) & ((new_round2 & ~after_last) == '0))
                                      : ((new_round1 & ~after_last) == '0));
 
-  assign merge_cond  = (state == IDLE) & ~rearm & snap_changed & snap_merge;
+  assign merge_cond  = (state == IDLE) & ~rearm & snap_changed & snap_merge & settled & settled_last;
   assign reload_cond = (state == IDLE) & ~sort_busy & ~cfg_applied & (rearm_wait == '0)
                      & (rearm | (snap_changed & ~snap_merge));
 
@@ -921,8 +964,8 @@ module ulpa_trimmer #(
   end
 
   // The rank search result is turned into a channel before it is
-  // registered. The order changes only while a sort runs, and the reload
-  // after every sort drops what the producer handed out meanwhile.
+  // registered. The order changes only by a priority move, and the reload
+  // after every move drops what the producer handed out meanwhile.
   logic [CH_W-1:0] prod_pick_rank;
   logic [CH_W-1:0] prod_pick_channel;
 
@@ -1648,8 +1691,10 @@ module ulpa_trimmer #(
 
   // Grant control
 
-  assign armed = (state == IDLE) & ~rearm & (rearm_wait == '0) & ~sort_busy & ~cfg_applied
-               & (armed_any ? (visit & cur_valid) : 1'b1);
+  // Every event sets rearm but a settings packet that cfg_reject lets
+  // through, so rearm alone tells whether the armed choice holds
+  assign armed = ~cfg_reject & ~cfg_applied & ~rearm & (state == IDLE)
+               & (~armed_any | (visit & cur_valid));
   assign start = g_valid & armed & cmd_room;
 
   assign g_pop       = start;
@@ -1704,18 +1749,72 @@ module ulpa_trimmer #(
     end
   end
 
+  // Settings packets that leave the armed choice as it is
+  // A packet for a channel with nothing staged, whose enable, credit and
+  // cap stay as they were, changes neither the armed sets nor the first
+  // channel with credit, so the armed grant may start in the next cycle. A
+  // priority change also moves the channel in the order, which leaves every
+  // armed rank in place only when the channel stays behind the last armed
+  // channel. The checks are registered in the packet's cycle, the context's
+  // credit check beside them, and a packet that fails them sets rearm a
+  // cycle later.
+  logic [NC-1:0]   armed_last;
+  logic [CH_W-1:0] armed_last_channel;
+  logic [3:0]      cfg_priority_old;
+  logic            cfg_behind;
+  logic            cfg_quiet_now;
+
+  assign armed_last         = highest(armed_round2);
+  assign armed_last_channel = order[encode(armed_last)];
+  assign cfg_priority_old   = chan_priority[cfg_channel];
+  assign cfg_behind = (armed_round2 == '0)
+                    | (({cfg_priority_old, cfg_channel} > {chan_priority[armed_last_channel], armed_last_channel})
+                       & ({cfg_priority, cfg_channel} > {chan_priority[armed_last_channel], armed_last_channel}));
+  assign cfg_quiet_now = cfg_settings & ~chan_staged[cfg_channel] & ~rearm & (rearm_wait == '0) & ~sort_busy
+                       & ((cfg_priority == cfg_priority_old) | cfg_behind);
+
+  assign settled    = (rearm_wait == '0) & ~sort_busy & ~cfg_applied;
+  assign cfg_reject = cfg_check & ~(cfg_quiet & cfg_credit_same);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_check    <= 1'b0;
+      cfg_quiet    <= 1'b0;
+      settled_last <= 1'b0;
+    end else begin
+      cfg_check    <= cfg_applied;
+      cfg_quiet    <= cfg_quiet_now;
+      settled_last <= settled;
+    end
+  end
+
+  // Each event waits until its change reaches the first-choice snapshot,
+  // and the reload reads the snapshot of the edge after the count ends.
+  // The last commit of a grant writes Bj an edge after the end, the
+  // context registers its credit an edge later and three stages follow,
+  // so the snapshot is exact 5 edges after the end and a wait of 4 serves.
+  // Merges wait one edge more, since they take the snapshot of the cycle
+  // in which the count ends. The first-choice registers reset with the
+  // context, so a reset waits for nothing.
   always_ff @(posedge clk) begin
     if (rst) begin
       rearm      <= 1'b1;
-      rearm_wait <= 3'd5;
-    end else if (cfg_applied | sort_busy | finish_exit) begin
+      rearm_wait <= '0;
+    end else if (finish_exit) begin
       rearm      <= 1'b1;
+      rearm_wait <= 3'd4;
+    end else if (cfg_applied) begin
       rearm_wait <= 3'd5;
     end else begin
-      if (rearm_wait != '0) begin
+      if (sort_busy) begin
+        // A written order reaches the first-choice snapshot two edges later
+        rearm_wait <= (rearm_wait > 3'd1) ? rearm_wait - 3'd1 : 3'd1;
+      end else if (rearm_wait != '0) begin
         rearm_wait <= rearm_wait - 3'd1;
       end
-      if (restart) begin
+      if (cfg_reject) begin
+        rearm <= 1'b1;
+      end else if (restart) begin
         rearm <= 1'b0;
       end
     end
