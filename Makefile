@@ -191,6 +191,12 @@ DIRECTED_TESTS += settings_packet_latency
 # cycles after them, every grant checked against the model
 DIRECTED_TESTS += settings_beside_grants
 
+# The same 12-edge sweep after packets that the trimmer makes wait for a
+# reload: settings of the channel with data, credit changes and priority
+# moves across it for empty channels, geometry, and the second of two
+# packets. The RTL has no fix for them.
+DIRECTED_MISSES += settings_packet_any_latency
+
 .PHONY: directed-misses
 directed-misses:
 	@$(MAKE) --no-print-directory directed DIRECTED_TESTS="$(DIRECTED_MISSES)"

@@ -2950,21 +2950,34 @@ module ulpa_tb;
     // A configuration packet that transfers `offset` core cycles before its
     // grant is sampled. Not every core cycle holds a grant edge, so the
     // grant edge is chosen first and the packet is queued to meet it.
+    // A lead packet, where one is given, transfers four cycles before the
+    // timed one, which is as soon as ingress takes the second of a pair.
     task packet_then_grant(int channel, logic [127:0] word, int bytes, int offset,
-                           output longint packet, output longint sampled);
+                           output longint packet, output longint sampled,
+                           input int lead_channel = -1, input logic [127:0] lead_word = '0);
       realtime target;
       longint target_cycle;
       int waited;
+      int lead;
+      lead = (lead_channel >= 0) ? 4 : 0;
       target = grant_edge_time + grant_period;
-      while (cycle_at(target) < cycle + offset + 3)
+      while (cycle_at(target) < cycle + offset + lead + 3)
         target += grant_period;
       target_cycle = cycle_at(target);
       config_cycle = -1;
       fork
         begin
           // Queued after an edge, the packet transfers on the next one
+          if (lead > 0) begin
+            while (cycle < target_cycle - offset - lead - 1)
+              tick();
+            send_config(lead_channel, lead_word);
+          end
           while (cycle < target_cycle - offset - 1)
             tick();
+          if (lead > 0 && config_cycle != target_cycle - offset - lead)
+            fail($sformatf("bench fault: lead packet at cycle %0d, planned %0d",
+                           config_cycle, target_cycle - offset - lead));
           send_config(channel, word);
         end
         begin
@@ -3161,6 +3174,178 @@ module ulpa_tb;
       if (late[2] > 0 && !bound_only)
         $display("priority_change_latency: %0d grants after the packet with the priority unchanged came after the 12th edge, the latest on edge %0d (settings_packet_latency judges them)",
                  late[2], late_max[2]);
+    endtask
+
+    // Settings and geometry packets that the trimmer does not let through
+    // at once, each followed by a grant sampled 0 to 10 core cycles after
+    // it and held to the 12 edges. One channel holds a PDU, two empty ones
+    // take the packets, and a fourth stays disabled. The first kind, which
+    // moves an empty channel among the channels behind the data, is the
+    // quick case and shows that the sweep itself can meet the bound.
+    task run_settings_packet_any_latency();
+      localparam int KINDS = 10;
+      localparam int OFFSETS = 11;
+      plan_t data;
+      plan_t empty;
+      plan_t flip;
+      int list[$];
+      int disabled;
+      int empty_ring;
+      int empty_descs;
+      int data_pbr[2];
+      int flip_pbr;
+      int flip_bucket;
+      int edges[KINDS][OFFSETS];
+      int misses;
+      string kinds[KINDS];
+      string row;
+      kinds = '{"quiet: empty channel kept behind the data",
+                "PBR step of the channel with data",
+                "priority of the channel with data",
+                "credit on for an empty channel",
+                "credit off for an empty channel",
+                "empty channel moved ahead of the data",
+                "empty channel moved back behind the data",
+                "geometry for an enabled channel, ignored",
+                "geometry for a disabled channel, applied",
+                "second of two quiet packets"};
+
+      // Channels
+      channel_list(4, list);
+      data = basic_plan(list[0], 16, 8);
+      data.level = pick(4, 7);
+      data_pbr[0] = pick(100, 600);
+      data_pbr[1] = pick(1500, 3000);
+      data.pbr = data_pbr[0];
+      data.bucket = 6000;
+      empty = basic_plan(list[1], 16, 8);
+      empty.level = pick(12, 15);
+      flip = basic_plan(list[2], 16, 8);
+      flip.level = pick(12, 15);
+      flip.pbr = 0;
+      flip.bucket = 0;
+      flip_pbr = pick(100, 600);
+      flip_bucket = flip_pbr * pick(1, 4);
+      disabled = list[3];
+      configure_channel(data);
+      empty_ring = ring_cursor;
+      empty_descs = desc_cursor;
+      configure_channel(empty);
+      configure_channel(flip);
+      pdu_ready_percent = 100;
+      wait_idle("any packet set-up");
+
+      for (int offset = 0; offset < OFFSETS; offset++)
+        for (int kind = 0; kind < KINDS; kind++) begin
+          int channel;
+          int lead_channel;
+          int level;
+          logic [127:0] word;
+          logic [127:0] lead_word;
+          longint packet;
+          longint sampled;
+          void'(send_sdu(data.channel, pick(1, 200)));
+          wait_idle("any packet fill");
+          tick(int'(PUBLISH_MARGIN) + 8);
+
+          lead_channel = -1;
+          lead_word = '0;
+          case (kind)
+            0, 6: begin
+              do level = pick(12, 15); while (level == empty.level);
+              empty.level = level;
+            end
+            1: data.pbr = (data.pbr == data_pbr[0]) ? data_pbr[1] : data_pbr[0];
+            2: begin
+              do level = pick(4, 7); while (level == data.level);
+              data.level = level;
+            end
+            3: begin
+              flip.pbr = flip_pbr;
+              flip.bucket = flip_bucket;
+            end
+            4: begin
+              flip.pbr = 0;
+              flip.bucket = 0;
+            end
+            5: empty.level = pick(0, 3);
+            9: begin
+              do level = pick(12, 15); while (level == empty.level);
+              empty.level = level;
+              lead_channel = empty.channel;
+              lead_word = plan_settings(empty, 1);
+              do level = pick(12, 15); while (level == empty.level);
+              empty.level = level;
+            end
+            default: ;
+          endcase
+          case (kind)
+            1, 2: begin
+              channel = data.channel;
+              word = plan_settings(data, 1);
+            end
+            3, 4: begin
+              channel = flip.channel;
+              word = plan_settings(flip, 1);
+            end
+            7: begin
+              channel = empty.channel;
+              word = geometry_word(empty_ring, empty.ring_units, empty_descs, empty.desc_units, empty.sn_next);
+            end
+            8: begin
+              // A ring of no lines overlaps no other ring
+              channel = disabled;
+              word = geometry_word(0, 0, 0, 0, 0);
+            end
+            default: begin
+              channel = empty.channel;
+              word = plan_settings(empty, 1);
+            end
+          endcase
+
+          packet_then_grant(channel, word, pick(20, 300), offset, packet, sampled, lead_channel, lead_word);
+          plans[data.channel] = data;
+          plans[empty.channel] = empty;
+          plans[flip.channel] = flip;
+          wait_idle("any packet grant");
+          edges[kind][offset] = int'(mac_first_cycle - sampled);
+          if (verbose)
+            $display("settings_packet_any_latency: %s, grant %0d cycles after the packet, first beat on core edge %0d",
+                     kinds[kind], offset, edges[kind][offset]);
+
+          // The rest of a cut PDU
+          if (model.channel[data.channel].pdus.size() > 0) begin
+            push_grant(20000);
+            wait_idle("any packet drain");
+          end
+        end
+
+      // Table of first-beat edges
+      row = "";
+      for (int offset = 0; offset < OFFSETS; offset++)
+        row = {row, $sformatf(" %3d", offset)};
+      $display("settings_packet_any_latency: %-42s%s", "grant cycles after the packet", row);
+      for (int kind = 0; kind < KINDS; kind++) begin
+        row = "";
+        for (int offset = 0; offset < OFFSETS; offset++)
+          row = {row, $sformatf(" %3d", edges[kind][offset])};
+        $display("settings_packet_any_latency: %-42s%s", kinds[kind], row);
+      end
+
+      misses = 0;
+      for (int kind = 0; kind < KINDS; kind++) begin
+        row = "";
+        for (int offset = 0; offset < OFFSETS; offset++)
+          if (edges[kind][offset] > 12) begin
+            row = {row, (row == "") ? "" : ", ", $sformatf("%0d cycles after it on edge %0d", offset, edges[kind][offset])};
+            misses++;
+          end
+        if (row != "")
+          fail($sformatf("first beat after the 12th core edge for grants after a packet of kind '%s': %s",
+                         kinds[kind], row));
+      end
+      $display("settings_packet_any_latency: %0d of %0d grants had their first beat after the 12th core edge",
+               misses, KINDS * OFFSETS);
     endtask
 
     // A grant sampled 0 to 9 grant cycles after the last beat of the MAC
@@ -5048,6 +5233,7 @@ module ulpa_tb;
       "credit_back_to_back": bench.run_credit_back_to_back();
       "priority_change_latency": bench.run_priority_change_latency(0);
       "settings_packet_latency": bench.run_priority_change_latency(1);
+      "settings_packet_any_latency": bench.run_settings_packet_any_latency();
       "grant_end_latency": bench.run_grant_end_latency();
       "settings_beside_grants": bench.run_settings_beside_grants();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
