@@ -1,4 +1,4 @@
-# Settings that the base and the respin share: the macro, allowed
+# Settings that every configuration of the design takes: the macro, allowed
 # structures, modes, crossings, scan and coverage exclusions
 
 [[macro]]
@@ -11,7 +11,7 @@ reason = "the SDU stream's empty count on the last beat follows from sdu_length,
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ulpa_func.sdc"]
+sdc = ["constraints/ulpa_func.sdc", "constraints/ulpa_grant_latency.sdc"]
 
 [[mode]]
 name = "shift"
