@@ -516,7 +516,9 @@ the output register, or later up to its transfer.
    * - ``[31:16]``
      - Status packet sequence number, wrapping; the first after a core
        reset is 0
-   * - ``[127:32]``
+   * - ``[32]``
+     - Staging underrun (`Staging-underrun flag`_)
+   * - ``[127:33]``
      - Spare, read 0
 
 .. list-table:: Beats 2 onwards: two channels a beat, channel ``2k`` in ``[63:0]`` and ``2k + 1`` in ``[127:64]`` of beat ``k + 2``
@@ -628,13 +630,12 @@ Chains 0 to 14 hold ``clk_core`` flops and chain 15 ``clk_grant`` flops. The
 scan flops invert, so a chain's output is its input inverted once for every
 flop that the chain holds.
 
-Next stepping
--------------
+Underrun flag and padding rule
+------------------------------
 
-The next stepping is a metal-only respin that changes two behaviours of
-the block described above. Everything else stays as it is. The padding rule
-still needs interoperability approval, so the stepping must also work with
-the underrun flag alone.
+The staging-underrun flag is part of the block. The padding rule still
+needs interoperability approval and is not: the block cuts segments down
+to 1 data byte, and the rule would come as a metal change on spare cells.
 
 Staging-underrun flag
 ~~~~~~~~~~~~~~~~~~~~~
@@ -656,23 +657,9 @@ grant of 0 bytes, a grant lost to a full FIFO and a grant lost in a reset
 are never trimmed, so they never underrun. The MAC PDU is built exactly as
 before, and the other channels are served as usual.
 
-The flag is sticky. It is reported in a spare bit of beat 1 of the status
-packet, which then reads as follows.
-
-.. list-table:: Beat 1 in the next stepping
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - ``[15:0]``
-     - Grants lost to a full grant FIFO, wrapping
-   * - ``[31:16]``
-     - Status packet sequence number, wrapping
-   * - ``[32]``
-     - Staging underrun: at least one grant has underrun since beat 1 of
-       the previous status packet was sampled
-   * - ``[127:33]``
-     - Spare, read 0
+The flag is sticky. Bit 32 of beat 1 of the status packet reports it: at
+least one grant has underrun since beat 1 of the previous status packet was
+sampled.
 
 An underrun sets the flag. Beat 1 is sampled in the cycle in which it
 enters the output register, and the flag is cleared in that same cycle. When
@@ -691,7 +678,7 @@ A core reset clears the flag. A grant reset leaves it as it is.
 Padding rule
 ~~~~~~~~~~~~
 
-A cut must now leave at least 8 data bytes in its segment. The cut of
+With the rule, a cut must leave at least 8 data bytes in its segment. The cut of
 `Taking, cutting and stopping`_ becomes:
 
 * **cut**: otherwise, when ``R >= m + h + 8`` with ``m = 2`` if
@@ -702,12 +689,12 @@ A smaller ``R`` is a stop, so the grant ends and its ``R`` bytes become
 padding. The take is unchanged, so a PDU or the rest of one that fits whole
 is taken even when it has fewer than 8 data bytes. With a 2-byte MAC
 subheader the cut needs exactly ``R >= h + 10``. One byte less, at
-``R = h + 9``, leaves the space to padding where the base cuts a segment of
+``R = h + 9``, leaves the space to padding where the block without it cuts a segment of
 7 data bytes.
 
 The rule never acts where the subheader takes 3 bytes. That needs ``R``
 above 257, and every cut there has at least 250 data bytes. The edge
-between the two subheader sizes is therefore as in the base. At
+between the two subheader sizes is therefore as without it. At
 ``R = 257`` a cut has a 2-byte subheader and ``L = 255``, and at
 ``R = 258`` it has a 3-byte subheader (``F = 1``) with ``L = 255`` again.
 
@@ -716,8 +703,8 @@ between the two subheader sizes is therefore as in the base. At
 
    * - ``R``
      - ``h``
-     - Next stepping
-     - Base
+     - With the padding rule
+     - Without it
    * - 11
      - 2
      - padding of 11 bytes
