@@ -214,12 +214,13 @@ middle and a cut segment resumed.
 The three faults are all throughput faults. The MAC PDU bytes stay right,
 but a bubble appears inside a MAC PDU of subPDUs of 16 bytes or more, which
 the interface specification (section Throughput and latency) does not
-allow. Each is kept as a directed run that fails on the released RTL
-(``make directed-misses``), listed in signoff/pending. The base has taped
-out, so a fix can go only into the metal stepping, on spare cells, or wait
-for an all-layer revision. The gate counts below are those of each fix's
-logic alone in spare kinds (``make all-layer-gates`` and ``make
-respin-units``, runs/stepping_fixes.rst).
+allow. Each is kept as a directed run that fails on the first base's RTL
+(``make directed``). The first base has taped out, so a fix could
+go only into its metal stepping, on spare cells, or into an all-layer
+revision. Revision 2.0 is that revision: its RTL takes the fixes below
+that the Fix column names, and it is laid out anew. The gate counts are
+those of each fix's logic alone in spare kinds, as measured for the
+stepping (runs/stepping_fixes.rst).
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +241,11 @@ respin-units``, runs/stepping_fixes.rst).
        took 7 ready cycles for 5 beats. In a scratch pattern of short
        subPDUs and queued grants 71 of 1,200 MAC PDUs had a bubble.
      - serious
-     - Waits for an all-layer revision. ``eco/all_layer/handback_in_flight.patch``
-       passes the rows of the visit that left last on to the context,
-       which fills the slots that the hand-back left open. Its logic takes
-       118 gates and 6 flops of the spare kinds.
-     - ``handback_in_flight``, fails
+     - Fixed in revision 2.0. The rows of the visit that left last pass on
+       to the context, which fills the slots that the hand-back left open
+       (``eco/all_layer/handback_in_flight.patch``, 118 gates and 6 flops
+       of the spare kinds, too many for the metal stepping).
+     - ``handback_in_flight``, fails on the first base, passes
    * - R17
      - A run-ahead table fetch issued in the cycle of a commit of its
        channel, or up to two cycles before it, returns after the commit
@@ -254,13 +255,16 @@ respin-units``, runs/stepping_fixes.rst).
        next visit runs short and a 80-byte MAC PDU took 7 ready cycles for
        5 beats.
      - minor
-     - Waits for an all-layer revision. ``eco/all_layer/return_after_handback.patch``
-       keeps the larger of the two counts in 14 gates, and its ECO maps
+     - Fixed in revision 2.0: a fetch of the table engine that returns
+       after the commit keeps the larger of the two counts. For the
+       stepping, ``eco/all_layer/return_after_handback.patch`` took 14 gates, and its ECO mapped
        and routes, but the channel's count reaches the comparison through
        the existing 24-to-1 selection at 861 ps, and the new count, with
        29 loads on one spare OR2, missed setup by 232 ps in the router's
        timing. A faster selection needs about 70 more gates.
-     - ``return_after_handback``, fails
+     - ``return_after_handback``, fails on the first base, passes. With
+       R16 mended the run passes without this fix too, though the case
+       still occurs twice in it
    * - R18
      - A channel already loaded into the trimmer's read queue keeps the
        table that it had when loaded, and publishes after that do not
@@ -268,11 +272,11 @@ respin-units``, runs/stepping_fixes.rst).
        context holds 4, and a 96-byte MAC PDU took 9 ready cycles for 6
        beats. The fault predates both changes.
      - minor
-     - Waits for an all-layer revision. ``eco/all_layer/publish_after_load.patch``
-       writes a publish that continues a queued read's table into that
-       read, which takes 14-bit lengths into 174 table flops: 788 gates of
-       the spare kinds.
-     - ``publish_after_load``, fails
+     - Fixed in revision 2.0. A publish that continues a queued read's
+       table is written into that read, which takes 14-bit lengths into
+       174 table flops (``eco/all_layer/publish_after_load.patch``, 788
+       gates of the spare kinds).
+     - ``publish_after_load``, fails on the first base, passes
 
 Analysis for the metal stepping
 -------------------------------
@@ -308,8 +312,8 @@ tree, whose run stays a listed miss.
        from 0 to 1 and the SDU sent in the next cycle was judged with 0
        free descriptors where the channel's counter held 1.
      - serious
-     - Waits for an all-layer revision. ``eco/all_layer/credit_release.patch``
-       takes the free counts from the channel's counters less the
+     - Fixed in revision 2.0, whose ingress takes the free counts from
+       the channel's counters less the
        allocations in flight. It needs no new register, but it replaces
        46 registers of running sums and their selections by new logic of
        314 gates of the spare kinds. The smallest exact form for the
@@ -317,9 +321,9 @@ tree, whose run stays a listed miss.
        channel's release of the cycle before to the carried counts: 121
        gates of the spare kinds and a flop, whose 12-bit addition would
        stand in series with the path into the carried counts, 93.3 ps
-       short of a cycle on the routed base.
-     - ``credit_back_to_back``, fails on the released RTL and every
-       revision, passes with the patch
+       short of a cycle on the routed first base.
+     - ``credit_back_to_back``, fails on the first base and every
+       revision of its stepping, passes on revision 2.0
    * - R20
      - A grant that switches into a channel whose head is the rest of a
        cut PDU stalls one cycle when the channel's read reached the head
@@ -331,16 +335,17 @@ tree, whose run stays a listed miss.
        (``switch_cut_rest``), and behind a channel that goes on into round
        two (``switch_cut_rest_round_two``), 52 of 80 MAC PDUs in each.
      - minor
-     - Waits for an all-layer revision. The round-one case needs a read
-       to take the room that a pop of a full queue leaves
-       (``eco/all_layer/switch_cut_rest.patch``, 1 gate). In the netlist
+     - Round one fixed in revision 2.0: a read takes the room that a pop
+       of a full queue leaves (``eco/all_layer/switch_cut_rest.patch``, 1
+       gate). For the stepping, in the netlist
        that room term is shared with the other terms of the read queue's
        enables, and the trial map left 6 of 700 registers behind it
        different from the patched RTL, so it was not forced. The
        round-two case needs the entry worked out from the load in the
        same cycle, 85 gates and about 0.4 ns more than the clock period
-       (a trial synthesis outside the repository).
-     - ``switch_cut_rest`` and ``switch_cut_rest_round_two``, fail
+       (a trial synthesis outside the repository), and stays open.
+     - ``switch_cut_rest`` passes on revision 2.0,
+       ``switch_cut_rest_round_two`` fails
    * - R21
      - A grant that stops on a head PDU stored less than the model's
        publish margin of 100 cycles before it failed as a MAC PDU
@@ -383,12 +388,12 @@ tree, whose run stays a listed miss.
        the head is its own round-two entry, so it leaves and comes back
        four cycles later.
      - minor
-     - Waits for an all-layer revision. ``eco/all_layer/round_two_return.patch``
-       also lets the visit go on past a dead head (21 gates of the spare
-       kinds). The dead-head term has no net of its own in the netlist,
+     - Fixed in revision 2.0: the visit also goes on past a dead head
+       (``eco/all_layer/round_two_return.patch``, 21 gates of the spare
+       kinds). For the stepping, the dead-head term has no net of its own in the netlist,
        and rebuilding it from the queue's channel select and the emptied
        channels takes about 48 gates more.
-     - ``round_two_return``, fails
+     - ``round_two_return``, fails on the first base, passes
    * - R24
      - A queued grant starts once its first channel is read. If that
        channel leaves at its first decision, the second channel's read
@@ -402,8 +407,10 @@ tree, whose run stays a listed miss.
        channel in round two, whose read waits for its round-one commit, so
        the last beat comes a cycle late.
      - minor
-     - Open, no fix written.
-     - ``round_two_end``, 6 of 6 grants, fails
+     - Fixed in revision 2.0: a grant left with no remaining bytes stops
+       in the next cycle instead of visiting another channel only to stop
+       there. The stop is worked out from registers alone.
+     - ``round_two_end``, 6 of 6 grants on the first base, passes
    * - R26
      - Descriptor writes of one-beat SDUs hold the descriptor port, so a
        visit's own fetches wait and it runs out of lengths. R16 hides it
@@ -421,8 +428,10 @@ tree, whose run stays a listed miss.
        at a grant's first leave into an empty read queue (78), R24 (21)
        and a publish at a commit (1).
      - as its causes
-     - Open until every cause that it reaches is fixed; none of them is
-       in the metal stepping.
+     - Open until every cause that it reaches is fixed. On revision 2.0 it
+       finds 5 such bubbles at seed 1, 3 at seed 2, 11 at seed 3, 26 at
+       seed 4 and 3 at seed 5, at seed 4 all at the first beat after a
+       switch into a cut rest at the grant's first leave.
      - ``scratch_bubbles``, fails
 
 R21 is a fault of the testbench's model, not of the design. R22 is a fault
@@ -441,9 +450,9 @@ Faults found after release 1.2
 
 Three faults of the RTL and one constraint that did not hold a requirement
 came to light after release 1.2, each with a directed run. They are in the
-base, so every revision carries them unless a fix of the stepping mends
-them. Only R28 fits the stepping's rules, and the revisions of release 1.3
-carry its fix.
+first base, so every revision of its stepping carries them unless a fix of
+the stepping mends them. Only R28 fits the stepping's rules, and the
+revisions of release 1.3 carry its fix. Revision 2.0 takes all four.
 
 .. list-table::
    :header-rows: 1
@@ -463,14 +472,14 @@ carry its fix.
        and three counts behind it filled the FIFO, and every grant of the
        next bursts was lost.
      - minor
-     - Fixed in the stepping. ``eco/grant_marks.patch`` writes a count
-       only while no marked entry is among the occupied ones, worked out
-       from the two pointers and the entries' mark bits without a
-       register, since the spare flops all sit on ``clk_core`` leaves. The
-       four entries then hold grants and at most one count. 21 gates of
-       the spare kinds alone, 23 on spare cells of 7 groups.
-     - ``grant_fifo_marks``, fails on the base and the revisions of
-       releases 1.1 and 1.2
+     - Fixed in revision 2.0 and in the stepping's revisions of release
+       1.3. A count is written only while no marked entry is among the
+       occupied ones, worked out from the two pointers and the entries'
+       mark bits. The four entries then hold grants and at most one
+       count. The stepping took it as ``eco/grant_marks.patch``, 23 gates
+       on spare cells of 7 groups.
+     - ``grant_fifo_marks``, fails on the first base and the revisions of
+       releases 1.1 and 1.2, passes
    * - R29
      - After a settings packet that changes a channel's priority, the
        first beat of the next MAC PDU came up to 31 core edges after the
@@ -478,12 +487,14 @@ carry its fix.
        channel, one a cycle, and no grant could start until the re-rank
        ended and the first channels were read again.
      - minor
-     - Waits for an all-layer revision. ``eco/all_layer/priority_rerank.patch``
-       moves only the changed channel, in four cycles at any channel
-       count: its new rank from one comparison against every channel, its
-       old place from the order table, and the entries in between shifted
-       by one. 1,083 gates of the spare kinds and 23 flops.
-     - ``priority_change_latency``, fails, passes with the patch
+     - Fixed in revision 2.0, which moves only the changed channel, in
+       four cycles at any channel count: its new rank from one comparison
+       against every channel, its old place from the order table, and the
+       entries in between shifted by one
+       (``eco/all_layer/priority_rerank.patch``, 1,083 gates of the spare
+       kinds and 23 flops). The grant waits for the move only where the
+       move changes the loaded first choice (R30).
+     - ``priority_change_latency``, fails on the first base, passes
    * - R30
      - A grant sampled within 7 cycles after any settings packet, with
        the priority changed or not, gets its first beat after the 12th
@@ -492,10 +503,20 @@ carry its fix.
        then reloads it before a grant may start. Found by the sweep of
        ``priority_change_latency``.
      - minor
-     - Open, no fix written. The interface specification makes no
-       exception for a settings packet, so either a grant that close to
-       a packet goes ahead of it or the reload must fit in the bound.
-     - ``settings_packet_latency``, fails, also with the fix of R29
+     - Partly fixed in revision 2.0. The trimmer keeps its loaded first
+       choice and lets a grant start in the cycle after a packet that
+       leaves that choice as it is: the packet's channel has nothing
+       staged, keeps its enable, credit and Bj cap, and stays behind the
+       last loaded channel. Any other settings packet still makes the
+       trimmer reload first, and a grant sampled d = 0 to 7 cycles after
+       it gets its first beat on edge 20 - d. The same wait after a
+       grant's end (rearm_wait of 5, set also by ``finish_exit``) gave a
+       first beat on the 13th edge; the choice is settled 4 cycles after
+       the end, and revision 2.0 waits 4. No run shows that 3 would be
+       too few.
+     - ``settings_packet_latency``, ``grant_end_latency`` and
+       ``settings_beside_grants`` pass on revision 2.0;
+       ``settings_packet_any_latency`` (ten packet kinds), fails
    * - R31
      - The write pointer of the grant FIFO was bounded only by the
        crossing's 1000 ps with the clock latencies ignored, so a layout
@@ -506,9 +527,12 @@ carry its fix.
      - minor
      - The bound stands in ``constraints/ulpa_grant_latency.sdc``: 0 ps
        between the clock edges at the ports, counted with the clock
-       latencies. Every revision misses it, by 66.8 ps at SS on the
-       routed base: the grant tree is 141 ps shorter than the core tree
-       at the synchronizer, against 104 ps of clock to output, a 25 ps
-       clear gate, 36 ps of setup and 30 ps of uncertainty. A metal change
-       cannot take that out, so it waits for an all-layer revision.
-     - ``make grant-latency-revisions``, ``check-grant-latency``, fails
+       latencies. The first base and its stepping miss it by 66.8 ps at
+       SS: the grant tree is 141 ps shorter than the core tree at the
+       synchronizer, against 104 ps of clock to output, a 25 ps clear
+       gate, 36 ps of setup and 30 ps of uncertainty. Revision 2.0 meets
+       it: the sign-off's func mode reads the bound, the pointer and
+       stage 1 are SLVT flops, and stage 1 takes its clock through two
+       more buffers (doc/plan.rst, Clock tree).
+     - ``check-grant-latency``, and the sign-off's slack check, pass on
+       revision 2.0

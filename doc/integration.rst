@@ -171,52 +171,36 @@ self-test. The document "Design for testability (DFT) overview", section
 BIST: logic and memory, describes the march tests that a chip-level memory
 test would apply.
 
-The metal-only respin
----------------------
+Revisions
+---------
 
-The respin changes two behaviours, which the interface specification
-describes in its section Next stepping: beat 1 of the status packet
-carries the staging-underrun flag in bit 32, and a cut leaves at least 8
-data bytes in its segment, so that a smaller rest of a grant becomes
-padding. Release 1.2 adds one fix to the flag: a grant that passes over
-its first channel with credit now sets the flag even when a PDU reached
-that channel in the few cycles before the grant (doc/design_review.rst,
-R22). Release 1.3 adds the repair of the grant FIFO's count entries, so a
-count of lost grants no longer takes an entry while an earlier count waits
-(R28). The uplink encoder and the software that reads status see these
-changes, and the PHY sees fewer grants lost under overload; the fabric and
-the cipher engine see none. Ports, pins,
-outline, supply straps, placement and clock tree are those of the base,
-and so are the port budgets and the clock latencies within 1 ps, so a chip
-built around the base takes the respin's GDS and timing models in their
-place.
+The design in rtl/ is revision 2.0, an all-layer revision of the first
+base that is laid out anew on the same outline, pins and supply straps.
+Against the first base, integrators see these changes:
 
-There are six revisions of the stepping, each built by its ECOs on the
-base and signed off by a configuration of its own.
+* Beat 1 of the status packet carries the staging-underrun flag in bit 32
+  (interface specification, Status packets), with the fix of R22
+  (doc/design_review.rst).
+* The grant FIFO holds four grants and at most one count of lost grants,
+  so fewer grants are lost under overload (R28).
+* Ingress no longer drops an SDU that the fabric sent within the bound of
+  the status packets (R19), and the bubbles of R16 to R18, R20 in round
+  one, R23 and R25 are gone.
+* A priority change no longer delays the next grant by a re-rank of every
+  channel (R29), and a settings packet that leaves the trimmer's loaded
+  first choice as it is no longer delays it at all (R30, partly).
+* The port budgets, latencies and timing models are those of the new
+  layout (Hand-off views).
 
-=========================================  ==============================  ==================================
-Patches (``make respin RESPIN_WITH=...``)  Configuration                   Use
-=========================================  ==============================  ==================================
-underrun_flag publish_margin_stop          ulpa_respin_1_3.toml            release 1.3, no padding rule
-grant_marks
-underrun_flag publish_margin_stop          ulpa_respin_1_3_padding.toml    release 1.3, with the padding rule
-grant_marks padding_rule (the default)
-underrun_flag publish_margin_stop          ulpa_respin_fixes.toml          tape-out without the padding rule
-underrun_flag publish_margin_stop          ulpa_respin_fixes_padding.toml  tape-out with the padding rule
-padding_rule
-underrun_flag                              ulpa_respin_flag.toml           release 1.1, flag alone
-underrun_flag padding_rule                 ulpa_respin.toml                release 1.1, both changes
-=========================================  ==============================  ==================================
+Cuts leave as few as 1 data byte, as in the first base: the padding rule
+is not in revision 2.0. It still awaits the operator's approval and would
+follow as a metal change on revision 2.0's spare cells.
 
-The stepping to tape out is one of the two revisions of release 1.2 until
-the release run of release 1.3 signs off its two revisions, which then
-take their place. The
-padding rule still awaits an interoperability approval: with it, the
-stepping takes ``ulpa_respin_fixes_padding``, and without it
-``ulpa_respin_fixes``, which differs from the base only in status beat 1
-and cuts segments as the base does, down to 1 data byte. The revisions
-of release 1.1 stay buildable and signed off as they were, but they lose
-the report of R22's underruns.
+The first base and its metal stepping (releases 1.0 to 1.3: the flag
+alone, the flag with the padding rule, both with the fix of R22, and both
+with the count repair of R28) build and sign off at commit 4a9959a, with
+``make signoff`` there. Their scripts and patches stay in eco/, flow/ and
+tools/, outside the build of this revision.
 
 Hand-off views
 --------------

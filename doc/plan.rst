@@ -229,9 +229,10 @@ latency run's largest is therefore 12, and a status beat already on its way
 out adds nothing, because the output takes no status beat once the first
 command is up, and the last one has left by C4. So the bound has no edge
 to spare. The write pointer must reach stage 1 before the first core edge
-after G0 at any phase, which constraints/ulpa_grant_latency.sdc bounds, and
-the routed revisions miss by 66.8 ps at SS (doc/status.rst). The latency
-run reports ``FIGURE grant_latency_cycles`` with a goal of 12.
+after G0 at any phase, which constraints/ulpa_grant_latency.sdc bounds in
+the functional mode. The layout meets that bound with SLVT flops and a
+later clock at stage 1 (Clock tree). The latency run reports ``FIGURE
+grant_latency_cycles`` with a goal of 12.
 
 Inside a MAC PDU the block sends one beat in each cycle with ``pdu_ready``
 high while every subPDU is 16 bytes or more. The trimmer decides one PDU a
@@ -336,7 +337,10 @@ but it is 1.8 points over the 52% of the plan, because the cells, taps and
 macros grew by 1,175 um2 (3.5%) after R7. The base already has the largest
 die that the goal allows. A core 53% full would need 65,136 um2, 1.6% more
 than the base has, so the base misses the 53% that the goal was sized for.
-The miss is listed here and waits for an all-layer revision.
+Revision 2.0 keeps that outline, and its fixes add about 3,200 cells, so
+it places at 53.3%, reaches 54.1% after the tree and 54.4% after routing
+(build of commit 106e05a). That is still inside the checks' band and the
+die area goal, and the miss of the 53% stays listed (doc/status.rst).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -461,6 +465,19 @@ the registers, because a gate hung on an upper net of the tree loads that
 net and moves its arrival, and the gate itself adds about 65 ps at SS.
 ``clk_grant`` gets a small tree in the west strip for its 111 flops.
 
+Stage 1 of the write pointer's synchronizer is the one register with a
+clock of its own making. The grant latency bound asks for the new pointer
+there before the first core edge after the grant edge, counted with the
+clock latencies. On a balanced tree the core clock reaches stage 1 about
+200 ps after the grant clock reaches the pointer, which the pointer's
+clock to output (104 ps), the clear gate (25 ps), the setup (36 ps) and
+the uncertainty (30 ps) overrun by 67 ps. The layout therefore makes the
+pointer's three flops and stage 1 SLVT and puts two RVT x2 buffers in
+front of stage 1's clock pins after the tree. Stage 1 then takes its
+clock about 58 ps after the mean at SS, within the skew bound below, and
+the bound holds with 49.6 ps to spare at SS and 31.6 ps at FF (build of
+106e05a). Stage 2 still has most of a cycle.
+
 The tree is held to these bounds at SS, by the project's clock check:
 
 =================================  =========================================
@@ -503,13 +520,11 @@ The macro arrays themselves are not covered by scan.
 Fanout
 ------
 
-Neither the Liberty files nor the SDC set a fanout limit, and the layout's
-repair runs without one. Repair thus bounds a net only by the slew and
-capacitance limits of its driver, and splits a wide net further only where
-timing asks, so the sign-off's fanout item has nothing to judge. The block
-keeps a limit of its own instead, 48 sinks on a signal net, which
-``make check-fanout`` holds on a routed revision (``make fanout-report``
-writes the report alone).
+Neither the Liberty files nor the functional SDC set a fanout limit, so
+the sign-off's fanout item has nothing to judge. The block keeps a limit
+of its own, 48 sinks on a signal net, which the layout's SDC gives repair
+(``set_max_fanout 48``) and ``make check-fanout`` holds on the routed
+layout (``make fanout-report`` writes the report alone).
 
 At SS every pin may see at most 320 ps of slew, and an output may drive
 46 fF for each unit of drive strength. The slew limit comes first. An x2
@@ -532,30 +547,11 @@ Its widest nets hang on BUFx8 and BUFx12f buffers, up to 109 sinks
 (``net809``, 128.4 fF, 72.3 ps), and its SE pins load it with 1.20 fF a
 sink.
 
-The figures are from the fanout reports of the base and of both respins
-(the underrun flag alone, and both changes) built at commit 412f850, and
-the release run R1.1 printed the same reports. The
-base misses the limit on 33 signal nets of 49 to 63 sinks. The respins
-have the same 33 nets with the same figures, because the nets that their
-changes touch are narrow. The five widest are:
-
-==============  =====  =================  ======================  =========  =========
-Net             Sinks  Driver             Cell                    Load (fF)  Slew (ps)
-==============  =====  =================  ======================  =========  =========
-``_065700_``    63     ``_159909_``       INVx6_ASAP7_75t_R       33.8       109.4
-``_086817_``    63     ``_180686_``       AND2x6_ASAP7_75t_R      33.3       96.4
-``net15684``    63     ``rebuffer15684``  INVx5_ASAP7_75t_SL      35.2       90.5
-``net18108``    63     ``rebuffer18108``  BUFx10_ASAP7_75t_R      41.7       82.0
-``net27721``    63     ``rebuffer31283``  INVx8_ASAP7_75t_SL      42.1       71.4
-==============  =====  =================  ======================  =========  =========
-
-Each of the 33 is driven by an x3 cell or a stronger one and keeps its
-slew at 119.9 ps or less (``net19161``, BUFx3, 53 sinks), so they miss only
-the count. The worst slew of any pin is 234.2 ps, at ``rebuffer5348/A``, in
-all three revisions. The released constraints stay as they are, so these
-nets are listed here and wait for an all-layer revision. Its constraints
-can set ``set_max_fanout 48``, so that repair splits the 33 nets, and the
-scan-enable nets over 48 with them, since an SDC limit reaches every net.
+In revision 2.0 repair splits every signal net to 48 sinks at most. The
+widest are 48-sink nets such as ``_040564_`` (INVx4, 34.1 fF, 132.1 ps of
+slew at SS), and check-fanout passes (build of 106e05a). The first base,
+whose layout had no limit, left 33 signal nets of 49 to 63 sinks, each
+driven by an x3 cell or stronger and at 119.9 ps of slew or less.
 
 Respin readiness
 ----------------
@@ -572,6 +568,10 @@ match the base GDS. The changes are:
   highest-priority eligible channel empty, reported in bit 32 of status
   beat 1 (a spare bit that reads 0 in the base), and cleared when that
   beat is sent.
+
+Revision 2.0 carries the flag in its RTL and is laid out with the same
+spare groups and the same reserve on the trimmer's loop, so that the
+padding rule can still follow as a metal change of its layout.
 
 The base RTL already keeps the terms that each change needs on registers
 that its logic reads. These are the space after the last whole PDU, and the
@@ -636,11 +636,14 @@ Run               What it does
                   MAC PDUs.
 ================  ============================================================
 
-Five directed runs stand in an extra bench of the sign-off configuration,
+The directed runs stand in an extra bench of the sign-off configuration,
 because the bench allows twelve runs: ``segment_rest16``,
-``publish_trim``, ``half_ready`` and ``short_between`` on throughput, and
+``publish_trim``, ``half_ready`` and ``short_between`` on throughput,
 ``gate_hold``, which opens every clock gate with scan enable while the
-block is idle. ``make directed`` runs them alone.
+block is idle, and one run for each fault that the design review found
+and revision 2.0 mends (doc/design_review.rst), 21 in all. ``make
+directed`` runs them alone, and ``make directed-misses`` the four that
+still fail (doc/status.rst).
 
 The ordering and replay rules of a channel's PDUs across grants are
 model-checked by ``make model`` before the trimmer and status RTL is

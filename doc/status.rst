@@ -9,79 +9,52 @@ scripts also stand in signoff/pending under the script's name.
 Open items
 ----------
 
-* Throughput faults without a fix in the stepping. In some traffic a MAC
-  PDU of subPDUs of 16 bytes or more gets one or two empty ready cycles,
-  which the interface specification (section Throughput and latency) does
-  not allow. The MAC PDU bytes stay right. They are R16 to R18, R20 and
-  R23 to R26 in doc/design_review.rst, and the seeded scratch run
-  ``scratch_bubbles`` (R27) finds 23 such bubbles in 1,200 MAC PDUs at
-  seed 1. Each has a directed run that fails on the released RTL and on
-  every revision (``make directed-misses``). Their fixes are in
-  eco/all_layer or not yet written, and wait for an all-layer revision,
-  since none meets the metal stepping's rules (runs/stepping_fixes.rst).
-  The workload still measures 16.0 bytes a cycle, because its traffic
-  does not reach them. Behind short subPDUs the same faults can leave
-  more than the one empty ready cycle that the specification allows for
-  each such subPDU (``scratch_bubbles`` meets them among short subPDUs, but
-  does not count that case apart).
-* Credit rule (R19, serious). Ingress can drop a one-beat SDU that the
-  fabric sent within the bound of the status packets, when SDUs to one
-  channel follow each other with at most one free cycle and a release
-  falls between them. ``credit_back_to_back`` fails on the released RTL
-  and every revision. The fix (eco/all_layer/credit_release.patch) needs
-  314 gates of the spare kinds, and its smallest exact form for the
-  stepping (eco/all_layer/credit_release_stepping.patch) 121 and a flop,
-  with a 12-bit addition in series with a path that has 93.3 ps of slack,
-  so it waits for an all-layer revision.
-  Until then a fabric that keeps one free cycle plus one beat between
-  SDUs to one channel stays within what ingress admits; this was not run
-  as a check of its own.
-* Grant FIFO counts (R28). The base and the revisions of releases 1.1
-  and 1.2 write a count of lost grants into any free entry of the grant
-  FIFO, also while an earlier count still waits behind a grant, so under
-  overload grants are lost while the FIFO holds only one or two grants.
-  ``grant_fifo_marks`` fails on them. The revisions of release 1.3 mend it
-  (eco/grant_marks.patch, 23 spare gates).
-* Grant latency after a settings packet (R29, R30). After a packet that
-  changes a channel's priority, the first beat comes up to 31 core edges
-  after the grant at 24 channels and 38 at 32, because the trimmer
-  re-ranks every channel first (``priority_change_latency``). The fix
-  (eco/all_layer/priority_rerank.patch) moves only the changed channel in
-  four cycles but needs 1,083 gates of the spare kinds and 23 flops, so it
-  waits for an all-layer revision. A grant sampled within 7 cycles after
-  any settings packet still gets its first beat on up to the 20th edge,
-  also with that fix (``settings_packet_latency``); no fix is written.
-* Grant latency at the synchronizer (R31). The grant FIFO's write pointer
-  must reach its first synchronizer stage before the first ``clk_core``
-  edge after the grant edge for the latency of 12 core cycles to hold at
-  every phase of the two clocks. Every revision misses that bound
-  (constraints/ulpa_grant_latency.sdc) by 66.8 ps at SS and 17.2 ps at
-  FF, so a grant whose edge falls just before a core edge can take one
-  edge more than the latency run gives. The sign-off modes
-  keep the released crossing bound; ``make grant-latency-revisions``
-  reports the bound on every revision, and it waits for an all-layer
-  revision.
-* The revisions of release 1.1 carry R22 (a missed underrun report for a
-  grant that met a PDU stored 6 or 7 cycles before it), which the
-  revisions with the fix mend. ``publish_margin_stop`` fails on them.
-* The block's fanout limit of 48 sinks on signal nets is missed by 33 nets
-  of 49 to 63 sinks in every revision (doc/plan.rst, Fanout). Each is
-  driven by an x3 cell or stronger and keeps its slew at 119.9 ps or less.
-  The released constraints stay as they are, so the limit waits for an
-  all-layer revision.
-* Utilization after routing is 53.8%, within the checks' band of 52 +- 3
+These hold for revision 2.0, the design in rtl/. The first base and its
+stepping, at commit 4a9959a, carry more (doc/integration.rst).
+
+* Grant latency after a settings packet (R30, partly open). A grant
+  sampled 0 to 7 cycles after a settings packet that changes the
+  trimmer's loaded first choice gets its first beat on edge 20 - d, since
+  the trimmer reloads that choice before the grant may start. That is a
+  packet for a channel with staged data, one that turns a channel's
+  credit on or off, a priority move across the loaded channels, any
+  geometry packet and the second of two packets close together
+  (``settings_packet_any_latency``, ten kinds, the same at 24, 28 and 32
+  channels). A packet that leaves the loaded choice as it is no longer
+  delays a grant (``settings_packet_latency``). The interface
+  specification makes no exception for a packet, so either such a grant
+  must go ahead of the packet or the reload must fit in the bound. Both
+  change the trimmer's arming, and neither is written.
+* Throughput faults without a fix. A switch into a cut rest in round two
+  (R20, ``switch_cut_rest_round_two``), a queued grant whose first channel
+  leaves at its first decision before the second channel is read (R24,
+  ``start_switch``), and the switch into a cut rest at a grant's first
+  leave, which ``scratch_bubbles`` (R27) still meets: 5 bubbles that the
+  specification does not allow at seed 1 and 26 at seed 4, against 23 and
+  40 on the first base. The MAC PDU bytes stay right.
+* Utilization after routing is 54.4%, within the checks' band of 52 +- 3
   points and with the die area goal met, but over the 53% at which the
-  outline was sized (doc/plan.rst, Utilization). The outline is frozen
-  with the base.
-* Setup at placement: -97.9 ps with ideal clocks against the -50 ps set
-  for trial placements (runs/placement.rst). Timing repair starts after
-  the clock tree, and the routed design meets timing.
+  outline was sized (doc/plan.rst, Utilization). The outline stays that of
+  the first base.
+* Setup at placement is -204.1 ps with ideal clocks, against the -50 ps
+  set for trial placements (runs/revision_2_0.rst). Timing repair starts
+  after the clock tree, and the routed design meets timing.
+* The padding rule is not in revision 2.0. It still awaits the operator's
+  approval, and its metal-only ECO, which the first base's stepping made
+  on spare cells, has not been made on revision 2.0's layout. Its spare
+  groups and the 130 ps reserve on the trimmer's decision registers are
+  in place.
 
 Known weaknesses
 ----------------
 
 Mutants
 ~~~~~~~
+
+The proofs below were made on the first base's RTL. Revision 2.0 changed
+the trimmer and the grant FIFO, and neither ``make prove-mutant-16`` nor
+``make prove-mutant-90`` was run on it; the mutant figures of revision
+2.0 are those of its release run (runs/revision_2_0.rst).
 
 At the release bars of 1.0, five mutants survived the design's twelve runs:
 0 (the assembler's ``~head_pad`` stuck at 0), 16 (a reset value of the
@@ -185,8 +158,21 @@ Other weaknesses
   one, and the allowances are generous: the one bubble after a lone short
   subPDU that ends a beat is allowed but not required. Its trace
   (``make trace-bubbles``) names only the first cause where two meet, and
-  was checked only against the known faults' runs. Seed 4 stops early on
-  a model mismatch of the ingress drop (R19).
+  was checked only against the known faults' runs.
+* The changes of revision 2.0 had no design review of their own. Each
+  fix comes with the directed run that shows its fault, and the whole
+  bench, the directed runs and the bench at 28 and 32 channels pass.
+* After a grant's end the trimmer now waits 4 cycles before it reloads
+  its first choice, which is when the last commit has reached the
+  choice. No run fails with 3, so no run holds that cycle in place.
+* With R16 mended, ``return_after_handback`` passes without the fix of
+  R17 too, although the case that it was written for still occurs twice
+  in it. No other run shows R17 alone.
+* ``settings_beside_grants`` holds the quick start after a settings
+  packet against the model in mixed traffic. It failed on three trial
+  versions of the trimmer that each dropped one of the quick start's
+  conditions, but passes on the first base too, since a slow start is
+  not wrong.
 * The ECO map of the fix (flow/eco_logic.py) finds nets by their values
   on random states, so a signal that those states leave constant cannot
   be found; the proof of the result is sign-off's equivalence of the
@@ -205,6 +191,15 @@ from the trace of the workload's last bubble. a6a160a mends the trimmer's
 hand-off of lengths that return in its own cycle, from the failing respin
 run recorded in runs/signoff_checks.rst. 22e4fb6 keeps ``cut_fits`` as a
 net of its own, so that the padding rule's metal-only ECO has one net to
-move. The respin's changes are patches in eco/ and leave rtl/ as it is.
-8ce9d53 and a6a160a got a review of their own (doc/design_review.rst,
+move. The stepping's changes were patches in eco/ and left rtl/ as it
+was. 8ce9d53 and a6a160a got a review of their own (doc/design_review.rst,
 Review of the RTL changes after the freeze).
+
+Revision 2.0 changes the RTL for a new layout, each change for a failing
+directed run. The underrun flag, its fix (R22) and the grant FIFO's count
+rule (R28) come from the stepping's patches, and the credit fix (R19) and
+the priority move (R29) from eco/all_layer, as written. The five bubble
+fixes (R16 to R18, R20 in round one, R23) are those patches merged by
+hand where they overlapped. The stop of a grant that round one fills
+(R25) and the trimmer's quick start after a settings packet and shorter
+wait after a grant (R30) are new.
