@@ -1,9 +1,9 @@
 # Hand-off views of a routed revision, included by tools/tools.mk
 
-# The base comes from the layout folder. A later revision names its own
+# The design comes from the layout folder. Another layout names its own
 # folder and a name, and the layout folder is only read.
 VIEWS_LAYOUT ?= $(LAYOUT_DIR)
-VIEWS_NAME ?= base
+VIEWS_NAME ?= 2.0
 VIEWS_DIR := build/$(TOP)/views/$(VIEWS_NAME)
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 4
@@ -29,7 +29,7 @@ VIEWS_CHECKS := $(VIEWS_WORK)/lef.check $(VIEWS_WORK)/liberty.check \
 .PHONY: views views-revision views-fault
 
 views:
-	$(MAKE) --no-print-directory views-revision VIEWS_NAME=base VIEWS_LAYOUT=$(LAYOUT_DIR)
+	$(MAKE) --no-print-directory views-revision VIEWS_NAME=2.0 VIEWS_LAYOUT=$(LAYOUT_DIR)
 
 views-revision: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	@cat $(VIEWS_CHECKS)
