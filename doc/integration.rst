@@ -206,34 +206,22 @@ Hand-off views
 --------------
 
 The chip takes the block as a hard macro. ``make views`` writes the views
-of the seven revisions into ``build/ulpa/views/<name>/``: ``base``,
-``respin_1_3_padding`` and ``respin_1_3`` (those of release 1.3),
-``respin_fixes_padding`` and ``respin_fixes`` (the two revisions with the
-fix), ``respin`` and ``respin_flag`` (those of release 1.1). It only reads
-the layout folders: the base from ``build/ulpa/layout``, each respin from
-the folder of its last ECO step, ``build/ulpa/respin/eco_<patches>`` with
-the revision's patches joined by ``+``. Take the set of the revision that
-is taped out. One revision alone is built by::
+of revision 2.0 into ``build/ulpa/views/2.0/``, and only reads the layout
+folder ``build/ulpa/layout``. The views of another routed layout are built
+by::
 
     make views-revision VIEWS_LAYOUT=<layout folder> VIEWS_NAME=<name>
 
 The views are written in router sessions of four threads at most, with a
-session of its own for each timing model and each standalone SDC. For the
-five revisions the target took 4 min 35 s on the build of the release run
-R1.2, beside its own checks, with exit status 0. ``make views-fault``, run
-there on the revision with the flag and the fix, shows that each check
-below fails on a broken view.
+session of its own for each timing model and each standalone SDC. The
+target took 2 min 53 s. ``make views-fault`` shows that each check below
+fails on a broken view (every broken view failed its check on the same
+build).
 
 The figures in this section come from ``make views`` on the build of the
-release run R1.2 (runs/release_1_2.rst), the clean clone of commit 343be0d
-that rebuilt the base layout R15 and the four respins, unless a paragraph
-names R1.0 or R13, earlier runs. The views of the two revisions of release
-1.3 have not been written on a release build yet. The views of the base and of the two
-revisions of release 1.1 gave the same figures as on the build of R1.1.
-The five revisions have the same
-outline, pins, supply straps, cells and clock tree, so their abstracts
-hold the same shapes, and their models differ only where the changed nets
-run.
+layout run R19 (runs/revision_2_0.rst), whose layout inputs are those of
+the commits after it. The views of the first base and its stepping are
+described at commit 4a9959a.
 
 =============================  ==============================================
 File                           Content
@@ -263,8 +251,8 @@ The abstract blocks every layer from M1 to M7 over the whole outline, so
 the chip routes over the block on M8 and M9 only and joins the supply
 straps on M7 from above. The signal pins are the layout's own shapes on M4
 (west edge) and M5 (north edge). The check compares the abstract with the
-netlist's ports. On all five revisions it found the 360.4 x 181.2 um outline,
-all 499 signal pins and 34 straps each of VDD and VSS on M7.
+netlist's ports. It found the 360.4 x 181.2 um outline, all 499 signal
+pins and 34 straps each of VDD and VSS on M7.
 
 Note that the pins lie inside the obstruction of their own layer. The
 abstract has not yet been routed to in a chip, so the first chip route
@@ -281,7 +269,7 @@ with its own driver. Each corner also has a session of its own, because
 with both corners loaded the fast model gets the slow clock-to-output and
 hides hold misses at the chip.
 
-Both models of each revision have all 499 ports, 154 clock-to-output arcs
+Both models have all 499 ports, 154 clock-to-output arcs
 (each with a late and an early table), 321 setup and 319 hold checks. The
 combinational arcs run from ``ks_valid`` to ``sdu_ready``, from
 ``sdu_valid`` to ``ks_ready``, and from ``sdu_first`` and ``sdu_kind`` to
@@ -290,18 +278,19 @@ both readies. Examples, with no clock slew and no load outside the block:
 ======================================  ============  ============
 Figure (ps)                             SS            FF
 ======================================  ============  ============
-``clk_core`` to ``pdu_valid``, late     527.3         324.3
-``clk_core`` tree latency, min to max   227 to 259    154 to 181
-``clk_grant`` tree latency, min to max  65 to 70      45 to 48
+``clk_core`` to ``pdu_valid``, late     483.2         286.5
+``clk_core`` tree latency, min to max   215 to 294    143 to 189
+``clk_grant`` tree latency, min to max  62 to 66      43 to 45
 ======================================  ============  ============
 
 The check holds every clock-to-output arc of the FF model under its SS
-twin. On all five revisions the ratio ran from 0.546 to 0.617 over the
-154 arcs, with a median of 0.598, and the figures above are the same for
-all five.
-On R13 ``clk_core`` to ``pdu_valid`` was also timed flat on the routed
-block without the derates, and it agreed with both tables of the models within
-0.3 ps at both corners; that was not repeated on R15.
+twin. The ratio ran from 0.515 to 0.610 over the 154 arcs, with a median
+of 0.597. The latest ``clk_core`` latency is that of stage 1 of the write
+pointer's synchronizer, which takes its clock later on purpose (doc/plan.rst,
+Clock tree). On the first base's layout R13 ``clk_core`` to ``pdu_valid``
+was also timed flat without the derates, and it agreed with both tables of
+the models within 0.3 ps at both corners; that was not repeated on
+revision 2.0.
 
 The models have these limits:
 
@@ -332,33 +321,21 @@ comment above the budgets names the register and gives both times.
 ======  ========================  ========================
 Corner  ``clk_core`` (ps)         ``clk_grant`` (ps)
 ======  ========================  ========================
-SS      234.1 early, 273.8 late   73.5 early, 88.1 late
-TT      183.9 early, 214.4 late   57.1 early, 68.0 late
-FF      158.2 early, 183.0 late   48.6 early, 57.2 late
+SS      225.1 early, 264.2 late   70.1 early, 84.2 late
+TT      177.3 early, 206.8 late   54.5 early, 64.7 late
+FF      152.2 early, 177.6 late   46.4 early, 54.4 late
 ======  ========================  ========================
 
 As an example, the SDU inputs have 400 ps outside the block. At SS the
-standalone file of the base sets their late input delay to 673.8 ps, so the
-data must reach the pins 673.8 ps after the clock edge reaches
-``clk_core``. The respins' files name other reference registers, whose
-arrivals lie within 1 ps of these.
+standalone file sets their late input delay to 664.2 ps, so the data must
+reach the pins 664.2 ps after the clock edge reaches ``clk_core``.
 
 Each standalone file is read again in a router session that never loads
 the sign-off's files, and its slack at every port is held against that of the
-project's SDC. On all five revisions, every input and the two ready
-outputs agreed within 0.01 ps in both modes and at all three corners (660
-of the 932 port slacks in the functional mode). The registered outputs
-read worse in the functional mode by up to these figures:
-
-==========================  ========  ========  ========
-Revision                    SS (ps)   TT (ps)   FF (ps)
-==========================  ========  ========  ========
-Base                        22.6      13.1      16.8
-Flag and fix                13.9      10.4      20.2
-Flag, fix and padding rule  13.9      10.4      20.2
-Flag alone                  13.9      16.6      8.6
-Both changes                22.2      10.4      8.6
-==========================  ========  ========  ========
+project's SDC. Every input and the two ready outputs agreed within
+0.01 ps in both modes and at all three corners (660 of the 932 port
+slacks in the functional mode). The registered outputs read worse in the
+functional mode by up to 25.0 ps at SS, 9.8 ps at TT and 7.9 ps at FF.
 
 They read worse because the timer gives a path a common-path credit against the reference
 register, which a number cannot carry. The standalone files are therefore
@@ -366,8 +343,8 @@ a little pessimistic on the outputs and never optimistic, and the worst
 port slacks were equal.
 
 The sign-off picks its reference registers in its own sessions, and in a
-run on R13 it chose other registers. On the router's timing their arrivals
-differ from the written ones by 0.7 ps at most.
+run on the first base's R13 it chose other registers, whose arrivals
+differed from the written ones by 0.7 ps at most.
 
 Parasitics
 ~~~~~~~~~~
@@ -375,15 +352,16 @@ Parasitics
 The SPEF is extracted as in the sign-off, with the platform's rules and
 the cut resistances of the layout settings. The platform has one set of
 rules, so one extraction serves SS, TT and FF, and the three files are the
-same file. On R13 it equalled the extraction of the layout's own route
-report byte for byte; that was not compared again on R15. The block has no metal above M7, so the missing
+same file. On the first base's R13 it equalled the extraction of the
+layout's own route report byte for byte; that was not compared again. The
+block has no metal above M7, so the missing
 resistance of M8 and M9 in the platform does not touch it.
 
 Netlists
 ~~~~~~~~
 
-``ulpa.v`` has the 137,587 instances of R15 and of each respin, its 20
-SRAMs and the 245 spare groups included,
+``ulpa.v`` has the 139,155 instances of R19, its 20 SRAMs and the 245
+spare groups included,
 and no fill, decap or tap cell. It serves simulation, equivalence and
 flat timing. ``ulpa_pg.v`` keeps all cells with their VDD and VSS
 connections, for LVS and power, and equals the layout's own netlist with

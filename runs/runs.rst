@@ -282,6 +282,42 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 53.8%, 137,567 cells
+   * - R16
+     - 10949dd (revision 2.0, first RTL), 7265177; five buffers at stage 1
+     - GDS
+     - -15.6 (router)
+     - -0.02
+     - +1.2
+     -
+     - 0
+     - 53%; check-clock failed (skew 153.7 ps)
+   * - R17
+     - 10949dd, 36d2312; SLVT pointer and stage 1, two buffers
+     - GDS
+     - -21.9 (router, ECO stage, feedthroughs)
+     - -0.04
+     - +4.3
+     -
+     - 0
+     - check-clock passed (skew 79.0 ps)
+   * - R18
+     - a96e8b1 (bubble fixes), 36d2312
+     - GDS
+     - -8.5 (router, feedthroughs)
+     - -0.01
+     - +2.3
+     -
+     - 0
+     - 117,818 synthesized cells
+   * - R19
+     - cee292b (revision 2.0), 36d2312
+     - GDS
+     - -8.7 (router, feedthroughs)
+     - -0.02
+     - +0.2
+     - 2 tracks
+     - 0
+     - 54.4%, 139,135 cells
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -308,3 +344,9 @@ without the padding rule, which ended with ``SIGNOFF PASS
 ulpa_respin_1_3: 29 passed`` and wrote that configuration's row of
 signoff.csv; it took 2 h 0 min beside the own checks of both revisions of
 release 1.3 (runs/stepping_1_3.rst).
+
+R16 to R19 are the layouts of revision 2.0, recorded in revision_2_0.rst.
+Their WNS is the router's on its own extraction, at SS (R17's from the
+ECO stage's report), hold is the ECO stage's at FF but for R19's, which is
+the extracted one, and only the two ready feedthroughs are below zero on
+R17 to R19.
