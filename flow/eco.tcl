@@ -36,6 +36,18 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Slew and load on the routed wires
+# The test controls are constants in both modes, so the timer carries no
+# slew onto the nets behind them and repair leaves them alone, while the
+# sign-off's slew check still judges them. On run R19 an INVx1 behind
+# test_mode drove a 112 um net of 5 sinks at 364 ps at SS, over the limit of
+# 320 ps. Their case analysis is lifted for one more repair on the extracted
+# wires, with a margin for the difference between the two extractions.
+set eco_slew_margin 10
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
@@ -58,4 +70,6 @@ write_db $layout_dir/5_3_eco.odb
 # Reports
 read_extracted_parasitics $layout_dir/5_3_eco.spef
 report_corner_slack $report_dir/5_3_eco_timing.rpt
+unset_case_analysis [get_ports {test_mode scan_en}]
+report_check_types -max_slew -max_capacitance -max_count 10 -scenes SS > $report_dir/5_3_eco_slew.rpt
 report_design_area > $report_dir/5_3_eco_area.rpt
