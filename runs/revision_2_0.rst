@@ -80,3 +80,48 @@ Router violations, antennas            0, 0          0, 0
 The commits after cee292b change no input of the layout, only the
 testbench, the Makefile's lists, the sign-off configuration and the
 documents, so W13 below judged the R19 build.
+
+W13: sign-off and record on R19
+-------------------------------
+
+``signoff run signoff/ulpa.toml -j 8 --only bench,size,layout,timing
+--record`` on the build of R19 took 1 h 17 min and wrote the 15 figures of
+``ulpa`` in runs/signoff.csv. Every group passed but one item of the
+electrical check::
+
+    PASS  slack        36 of 36 items passed, 1998 s
+    PASS  exceptions   3 of 3 items passed, 4617 s
+    FAIL  electrical   11 of 13 items passed, 1985 s
+    electrical slew/func/SS fail 6 pins over; worst _182059_/A2 0.3636 ns (at most 0.32), _143419_/A1 0.3636 ns (at most 0.32)
+    electrical slew/shift/SS fail 6 pins over; worst _182059_/A2 0.3636 ns (at most 0.32), _143419_/A1 0.3636 ns (at most 0.32)
+
+Setup was met by 14.45 ps (``u_trimmer.window[33]`` to
+``u_trimmer.margin[12]`` at SS), and with the grant latency bound in the
+functional mode the write pointer's path into stage 1 was the worst setup
+path at TT (+38.7 ps) and FF (+33.7 ps). Hold was met by 6.6 ps (shift,
+FF, the grant reset synchronizer). IR drop was 0.347% on VDD and power
+87.45 mW.
+
+The six pins hang on ``net1372``, an INVx1 (``rebuffer1372``) that timing
+repair had put on a 112 um net of 5 sinks behind ``test_mode``, through
+two more buffers. Both modes hold ``test_mode`` constant, so the router's
+timer carried no slew onto the net, repair never saw it, and the router's
+own slew report did not list it. Sign-off judges slew on such nets too.
+
+R20: the ECO stage repairs them
+-------------------------------
+
+The ECO stage (flow/eco.tcl, commit 3bdf1ba) now lifts the case analysis
+of ``test_mode`` and ``scan_en`` for one ``repair_design`` on the
+extracted wires, with a 10% margin on slew and load. On R19's routed
+database it found 2 slew violations and inserted 2 buffers; the stages
+before it are R19's, unchanged. With the case lifted, the worst slew at SS
+is now 269.9 ps, and ``_182059_/A2`` reads 237.5 ps::
+
+    _191563_/B2                           320.00  269.92   50.08 (MET)
+    _182059_/A2                           320.00  237.50   82.50 (MET)
+
+The router's timing after the ECO stage is that of R19 (-8.9 ps on the
+ready feedthroughs, +1.1 ps of hold at FF), and the grant latency bound,
+the clock check, utilization and the fanout report are unchanged. Two
+buffers stay inside the record's 2% on every figure that W13 wrote.

@@ -318,6 +318,25 @@ router's count. Utilization counts cells, taps and macros over the core.
      - 2 tracks
      - 0
      - 54.4%, 139,135 cells
+   * - W13
+     - the build of R19, ``signoff run signoff/ulpa.toml -j 8 --only
+       bench,size,layout,timing --record``
+     - GDS, revision 2.0
+     - +14.5 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     -
+     - 0
+     - failed electrical: slew of one net behind test_mode
+   * - R20
+     - 3bdf1ba, the ECO stage on R19's routed database
+     - GDS
+     - -8.9 (router, feedthroughs)
+     - -0.02
+     - +1.1
+     -
+     - 0
+     - 2 buffers added; 54.4%
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -345,7 +364,8 @@ ulpa_respin_1_3: 29 passed`` and wrote that configuration's row of
 signoff.csv; it took 2 h 0 min beside the own checks of both revisions of
 release 1.3 (runs/stepping_1_3.rst).
 
-R16 to R19 are the layouts of revision 2.0, recorded in revision_2_0.rst.
+R16 to R20 are the layouts of revision 2.0, and W13 its sign-off run that
+wrote the record, all in revision_2_0.rst.
 Their WNS is the router's on its own extraction, at SS (R17's from the
 ECO stage's report), hold is the ECO stage's at FF but for R19's, which is
 the extracted one, and only the two ready feedthroughs are below zero on
