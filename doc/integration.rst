@@ -219,8 +219,8 @@ fails on a broken view (every broken view failed its check on the same
 build).
 
 The figures in this section come from ``make views`` on the build of the
-layout run R19 (runs/revision_2_0.rst), whose layout inputs are those of
-the commits after it. The views of the first base and its stepping are
+layout run R20 (runs/revision_2_0.rst), whose final DEF and netlist the
+release run's build of the same sources matched byte for byte. The views of the first base and its stepping are
 described at commit 4a9959a.
 
 =============================  ==============================================
@@ -278,7 +278,7 @@ both readies. Examples, with no clock slew and no load outside the block:
 ======================================  ============  ============
 Figure (ps)                             SS            FF
 ======================================  ============  ============
-``clk_core`` to ``pdu_valid``, late     483.2         286.5
+``clk_core`` to ``pdu_valid``, late     483.3         286.6
 ``clk_core`` tree latency, min to max   215 to 294    143 to 189
 ``clk_grant`` tree latency, min to max  62 to 66      43 to 45
 ======================================  ============  ============
@@ -321,21 +321,21 @@ comment above the budgets names the register and gives both times.
 ======  ========================  ========================
 Corner  ``clk_core`` (ps)         ``clk_grant`` (ps)
 ======  ========================  ========================
-SS      225.1 early, 264.2 late   70.1 early, 84.2 late
+SS      224.3 early, 265.0 late   70.1 early, 84.2 late
 TT      177.3 early, 206.8 late   54.5 early, 64.7 late
-FF      152.2 early, 177.6 late   46.4 early, 54.4 late
+FF      152.9 early, 176.9 late   46.3 early, 54.4 late
 ======  ========================  ========================
 
 As an example, the SDU inputs have 400 ps outside the block. At SS the
-standalone file sets their late input delay to 664.2 ps, so the data must
-reach the pins 664.2 ps after the clock edge reaches ``clk_core``.
+standalone file sets their late input delay to 665.0 ps, so the data must
+reach the pins 665.0 ps after the clock edge reaches ``clk_core``.
 
 Each standalone file is read again in a router session that never loads
 the sign-off's files, and its slack at every port is held against that of the
 project's SDC. Every input and the two ready outputs agreed within
 0.01 ps in both modes and at all three corners (660 of the 932 port
 slacks in the functional mode). The registered outputs read worse in the
-functional mode by up to 25.0 ps at SS, 9.8 ps at TT and 7.9 ps at FF.
+functional mode by up to 13.2 ps at SS, 9.8 ps at TT and 7.9 ps at FF.
 
 They read worse because the timer gives a path a common-path credit against the reference
 register, which a number cannot carry. The standalone files are therefore
@@ -360,7 +360,7 @@ resistance of M8 and M9 in the platform does not touch it.
 Netlists
 ~~~~~~~~
 
-``ulpa.v`` has the 139,155 instances of R19, its 20 SRAMs and the 245
+``ulpa.v`` has the 139,156 instances of R20, its 20 SRAMs and the 245
 spare groups included,
 and no fill, decap or tap cell. It serves simulation, equivalence and
 flat timing. ``ulpa_pg.v`` keeps all cells with their VDD and VSS

@@ -35,7 +35,7 @@ of each standard cell to the centre of the nearest free group.
    :width: 800
    :alt: Spare groups of revision 2.0 over the cell density, all free
 
-The picture is revision 2.0 as laid out by run R19 (commit cee292b,
+The picture is revision 2.0 as laid out by run R20 (commit 3bdf1ba,
 runs/revision_2_0.rst), drawn by the command above. Grey is the cell
 density, the boxes are the macros and thin lines bound the regions. Blue
 squares are free groups; none is used yet. The black cross is the centre
@@ -47,7 +47,7 @@ Groups by region
 The trimmer loop row gives the farthest of the 18 loop registers instead
 of a cell of an area. The macro halo is the 2 um halo band above the macro
 block, which no region holds. The figures are those of ``make spare-map``
-on the build of R19.
+on the build of R20.
 
 ============  ======  ===========  =====  ==========  ==================
 Region        Groups  Free groups  Cells  Kinds free  Farthest cell (um)
@@ -71,7 +71,7 @@ channel beside that column, against its edge, so the outer channels hold
 four groups and the three inner ones six. The farthest cell of the core is
 a channel cell, 22.4 um from a group.
 
-``make check-layout`` on R19 prints ``5 passed, 0 failed``, with these two
+``make check-layout`` on R20 prints ``5 passed, 0 failed``, with these two
 lines::
 
    PASS spares: 245 groups, 2.07% of the cell area, every cell within 22.4 um, trimmer loop 2.2 and 2.3 um away
