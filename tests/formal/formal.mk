@@ -24,9 +24,11 @@ prove-first-pending:
 # are ready, a bounded search of 12 cycles must find a start with no push.
 prove-first-pending-fault:
 	$(call formal_copy,fault)
-	@sed -i 's/& (armed_any ? (visit & cur_valid) : 1.b1);/;/' $(FORMAL_DIR)/fault/ulpa_trimmer.sv
+	@grep -q '& (~armed_any | (visit & cur_valid));' $(FORMAL_DIR)/fault/ulpa_trimmer.sv \
+	  || { echo "prove-first-pending-fault: no guard to remove in the trimmer"; exit 1; }
+	@sed -i 's/& (~armed_any | (visit & cur_valid));/;/' $(FORMAL_DIR)/fault/ulpa_trimmer.sv
 	@sed -i 's/^mode prove/mode bmc/; s/^depth 4/depth 12/' $(FORMAL_DIR)/fault/first_pending.sby
-	@grep -q 'armed_any ? (visit & cur_valid)' $(FORMAL_DIR)/fault/ulpa_trimmer.sv \
+	@grep -q '~armed_any | (visit & cur_valid)' $(FORMAL_DIR)/fault/ulpa_trimmer.sv \
 	  && { echo "prove-first-pending-fault: the guard was not removed"; exit 1; } || true
 	@(cd $(FORMAL_DIR)/fault && sby -f first_pending.sby > sby.log 2>&1); \
 	grep -E 'DONE|failed' $(FORMAL_DIR)/fault/sby.log | tail -2; \
