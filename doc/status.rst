@@ -53,8 +53,9 @@ Mutants
 
 The proofs below were made on the first base's RTL. Revision 2.0 changed
 the trimmer and the grant FIFO, and neither ``make prove-mutant-16`` nor
-``make prove-mutant-90`` was run on it; the mutant figures of revision
-2.0 are those of its release run (runs/revision_2_0.rst).
+``make prove-mutant-90`` was run on it. In the release run R2.0
+(runs/release_2_0.rst) the same three survived, 0, 16 and 90, with
+mutant 96 of the control draw proved equivalent by the sign-off.
 
 At the release bars of 1.0, five mutants survived the design's twelve runs:
 0 (the assembler's ``~head_pad`` stuck at 0), 16 (a reset value of the

@@ -337,6 +337,15 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 2 buffers added; 54.4%
+   * - R2.0
+     - a8ed7a7, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+     - GDS, revision 2.0
+     - +14.5 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     -
+     - 0
+     - 54.4%, 139,136 cells; SIGNOFF PASS
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -365,7 +374,8 @@ signoff.csv; it took 2 h 0 min beside the own checks of both revisions of
 release 1.3 (runs/stepping_1_3.rst).
 
 R16 to R20 are the layouts of revision 2.0, and W13 its sign-off run that
-wrote the record, all in revision_2_0.rst.
+wrote the record, all in revision_2_0.rst. The release run R2.0 is in
+release_2_0.rst.
 Their WNS is the router's on its own extraction, at SS (R17's from the
 ECO stage's report), hold is the ECO stage's at FF but for R19's, which is
 the extracted one, and only the two ready feedthroughs are below zero on
