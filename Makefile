@@ -191,11 +191,24 @@ DIRECTED_TESTS += settings_packet_latency
 # cycles after them, every grant checked against the model
 DIRECTED_TESTS += settings_beside_grants
 
-# The same 12-edge sweep after packets that the trimmer makes wait for a
-# reload: settings of the channel with data, credit changes and priority
-# moves across it for empty channels, geometry, and the second of two
-# packets. The RTL has no fix for them.
+# The same 12-edge sweep after packets of every kind, priority moves across
+# the channel with data among them, which the trimmer makes wait for a
+# reload. The RTL has no fix for the priority moves.
 DIRECTED_MISSES += settings_packet_any_latency
+
+# The sweep after the packets that leave the trimmer's armed sets and the
+# order of its armed ranks as they are, held to the 12 edges: settings of
+# the channel with data (PBR step, LCID, polling), credit changes of an
+# empty channel, geometry, and the second of two packets
+DIRECTED_TESTS += settings_packet_kept_latency
+
+# Settings packets whose new fields go into the trimmer's loaded reads and
+# visit: PBR step, bucket at the cap, LCID and polling of each of three
+# loaded channels, and such a packet at every step of a reload. Credit
+# turned on and off for an empty channel ahead of the data, with the
+# underrun flag held to the model, and a staged channel disabled and
+# enabled. Every grant is checked against the model.
+DIRECTED_TESTS += settings_loaded_fields settings_during_reload credit_flip_underrun enable_flip_staged
 
 .PHONY: directed-misses
 directed-misses:

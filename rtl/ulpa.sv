@@ -190,6 +190,8 @@ module ulpa #(
   logic                         priority_changed;
   logic [CH_W-1:0]              priority_channel;
   logic                         set_credit_same;
+  logic                         set_credit_next;
+  logic [21:0]                  set_bj_grown;
   logic                         grant_start;
   logic [NUM_CHANNELS-1:0]      load_select;
   logic [5:0]                   load_lcid;
@@ -427,6 +429,8 @@ module ulpa #(
     .priority_changed       (priority_changed),
     .priority_channel       (priority_channel),
     .set_credit_same        (set_credit_same),
+    .set_credit_next        (set_credit_next),
+    .set_bj_grown           (set_bj_grown),
     .grant_start            (grant_start),
     .load_select            (load_select),
     .load_lcid              (load_lcid),
@@ -515,6 +519,14 @@ module ulpa #(
     .cfg_channel           (set_channel),
     .cfg_priority          (set_priority),
     .cfg_credit_same       (set_credit_same),
+    .cfg_credit_next       (set_credit_next),
+    .cfg_bj_grown          (set_bj_grown),
+    .cfg_enable            (set_enable),
+    .cfg_lcid              (set_lcid),
+    .cfg_pbr_step          (set_pbr_step),
+    .cfg_bucket_size       (set_bucket_size),
+    .cfg_poll_pdu          (set_poll_pdu),
+    .cfg_poll_byte         (set_poll_byte),
     .priority_changed      (priority_changed),
     .priority_channel      (priority_channel),
     .chan_enable           (chan_enable),

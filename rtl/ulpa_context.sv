@@ -77,6 +77,8 @@ module ulpa_context #(
   output logic                          priority_changed,
   output logic [CH_W-1:0]               priority_channel,
   output logic                          set_credit_same,
+  output logic                          set_credit_next,
+  output logic [21:0]                   set_bj_grown,
   input  logic                          grant_start,
 
   // Channel load for the trimmer
@@ -1047,12 +1049,24 @@ module ulpa_context #(
   assign set_reach      = $signed({set_bj[20], set_bj}) + $signed({6'd0, set_pbr_step}) - 22'sd1;
   assign set_credit_new = ~set_excess[22] ? (set_bucket_size != '0) : ~set_reach[21];
 
+  // The credit bit and the grown Bj after the packet, for the trimmer's
+  // copies of the channel: its first-choice stage takes the credit bit an
+  // edge before the context's own register has it, and its loaded reads of
+  // the channel take the new settings in place.
+  logic signed [21:0] set_sum;
+
+  assign set_sum = $signed({set_bj[20], set_bj}) + $signed({6'd0, set_pbr_step});
+
   always_ff @(posedge clk) begin
     if (rst) begin
       set_credit_same <= 1'b0;
+      set_credit_next <= 1'b0;
+      set_bj_grown    <= '0;
     end else begin
       set_credit_same <= ((set_enable & set_credit_new) == (set_enable_old & set_credit_old))
                        & (~set_excess[22] == set_capped_old);
+      set_credit_next <= set_enable & set_credit_new;
+      set_bj_grown    <= ~set_excess[22] ? {2'b00, set_bucket_size} : set_sum;
     end
   end
 

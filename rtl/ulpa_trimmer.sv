@@ -29,6 +29,14 @@ module ulpa_trimmer #(
   input  logic [CH_W-1:0]              cfg_channel,
   input  logic [3:0]                   cfg_priority,
   input  logic                         cfg_credit_same,
+  input  logic                         cfg_credit_next,
+  input  logic [21:0]                  cfg_bj_grown,
+  input  logic                         cfg_enable,
+  input  logic [5:0]                   cfg_lcid,
+  input  logic [15:0]                  cfg_pbr_step,
+  input  logic [19:0]                  cfg_bucket_size,
+  input  logic [7:0]                   cfg_poll_pdu,
+  input  logic [19:0]                  cfg_poll_byte,
   input  logic                         priority_changed,
   input  logic [CH_W-1:0]              priority_channel,
 
@@ -321,11 +329,58 @@ module ulpa_trimmer #(
 
   assign sort_busy = priority_changed | sort_key_valid | sort_load | sort_store;
 
+  // A settings packet, held for the cycle after it, in which its new
+  // settings go into the trimmer's loaded copies of the channel
+  typedef struct packed {
+    logic [CH_W-1:0] channel;
+    logic [5:0]      lcid;
+    logic [15:0]     pbr_step;
+    logic [19:0]     bucket_size;
+    logic [7:0]      poll_pdu;
+    logic [19:0]     poll_byte;
+  } cfg_held_t;
+
+  cfg_held_t     cfg_held;
+  logic [NC-1:0] cfg_held_rank;
+  logic          cfg_patch;
+  logic          cfg_loose;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_patch     <= 1'b0;
+      cfg_held      <= '0;
+      cfg_held_rank <= '0;
+    end else begin
+      cfg_patch <= cfg_applied & cfg_settings;
+      if (cfg_applied & cfg_settings) begin
+        for (int r = 0; r < NC; r++) begin
+          cfg_held_rank[r] <= order[r] == cfg_channel;
+        end
+        cfg_held.channel     <= cfg_channel;
+        cfg_held.lcid        <= cfg_lcid;
+        cfg_held.pbr_step    <= cfg_pbr_step;
+        cfg_held.bucket_size <= cfg_bucket_size;
+        cfg_held.poll_pdu    <= cfg_poll_pdu;
+        cfg_held.poll_byte   <= cfg_poll_byte;
+      end
+    end
+  end
+
   // First-choice pipeline
 
   // Stage 1: channels that can take part
   logic [NC-1:0] credit_vec;
   logic [NC-1:0] staged_vec;
+
+  // A settings packet's credit bit reaches the context's register two
+  // edges after the packet. For a packet that may change it without a
+  // reload, it goes into stage 1 and stage 2 an edge after the packet, and
+  // stage 3 takes it from stage 2's input, so that the first channel with
+  // credit is exact two edges after the packet. Such a packet finds no
+  // priority move in progress, so the channel's rank holds meanwhile.
+  logic cfg_credit_fix;
+
+  assign cfg_credit_fix = cfg_patch & cfg_loose;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -333,13 +388,20 @@ module ulpa_trimmer #(
       staged_vec <= '0;
     end else begin
       credit_vec <= chan_enable & chan_credit;
+      if (cfg_credit_fix) begin
+        credit_vec[cfg_held.channel] <= cfg_credit_next;
+      end
       staged_vec <= chan_enable & chan_staged;
     end
   end
 
   // Stage 2: the same, in rank order
   logic [NC-1:0] credit_rank;
+  logic [NC-1:0] credit_rank_in;
   logic [NC-1:0] staged_rank;
+
+  assign credit_rank_in = cfg_credit_fix ? ((credit_rank & ~cfg_held_rank) | (cfg_held_rank & {NC{cfg_credit_next}}))
+                        : credit_rank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -347,7 +409,7 @@ module ulpa_trimmer #(
       staged_rank <= '0;
     end else begin
       for (int r = 0; r < NC; r++) begin
-        credit_rank[r] <= credit_vec[order[r]];
+        credit_rank[r] <= (cfg_credit_fix & cfg_held_rank[r]) ? cfg_credit_next : credit_vec[order[r]];
         staged_rank[r] <= staged_vec[order[r]];
       end
     end
@@ -368,8 +430,8 @@ module ulpa_trimmer #(
   logic            any_round1;
   logic            any_round2;
 
-  assign round1_rank         = credit_rank & staged_rank;
-  assign first_credit_onehot = lowest(credit_rank);
+  assign round1_rank         = credit_rank_in & staged_rank;
+  assign first_credit_onehot = lowest(credit_rank_in);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -386,7 +448,7 @@ module ulpa_trimmer #(
       snap_round1         <= round1_rank;
       snap_round2         <= staged_rank;
       first_credit        <= encode(first_credit_onehot);
-      first_credit_valid  <= credit_rank != '0;
+      first_credit_valid  <= credit_rank_in != '0;
       first_credit_staged <= (first_credit_onehot & staged_rank) != '0;
       first_round1        <= encode(lowest(round1_rank));
       first_round2        <= encode(lowest(staged_rank));
@@ -509,6 +571,22 @@ module ulpa_trimmer #(
     return added;
   endfunction
 
+  // A read with a settings packet's new fields, if it is of the packet's
+  // channel. Bj and its cap stay: a packet that would change the cap makes
+  // the trimmer reload.
+  function automatic read_t settings_patch(input read_t read, input cfg_held_t held);
+    read_t patched;
+    patched = read;
+    if (read.channel == held.channel) begin
+      patched.lcid        = held.lcid;
+      patched.pbr_step    = held.pbr_step;
+      patched.bucket_size = held.bucket_size;
+      patched.poll_pdu    = held.poll_pdu;
+      patched.poll_byte   = held.poll_byte;
+    end
+    return patched;
+  endfunction
+
   // A channel to read
   typedef struct packed {
     logic [NC-1:0]   select;
@@ -601,6 +679,8 @@ module ulpa_trimmer #(
   logic            stay;
   logic            leave;
   logic            promote;
+  logic            patch_slot;
+  logic            patch_visit;
   logic            switch_in;
   logic            cont_ok;
   logic            cont_in;
@@ -630,6 +710,12 @@ module ulpa_trimmer #(
   logic            pub_load;
 
   assign slot         = slot_queue[0];
+
+  // The settings packet's channel in the oldest read or in the visit, in
+  // the cycle in which its new fields go in. Neither a switch nor a start
+  // uses them then.
+  assign patch_slot  = cfg_patch & slot_full[0] & (slot_queue[0].channel == cfg_held.channel);
+  assign patch_visit = cfg_patch & visit & (visit_channel == cfg_held.channel);
   assign slot_valid   = slot_full[0];
   assign next_channel = next_queue[0].channel;
   assign next_rank    = next_queue[0].rank;
@@ -794,6 +880,11 @@ module ulpa_trimmer #(
       oldest.staged = oldest.staged + (pub_slot[0] ? 10'd1 : 10'd0);
       held = pub_table[1] ? table_add(slot_queue[1], seen_length) : slot_queue[1];
       held.staged = held.staged + (pub_slot[1] ? 10'd1 : 10'd0);
+      // Reads pushed from now on find the new settings in the context
+      if (cfg_patch) begin
+        oldest = settings_patch(oldest, cfg_held);
+        held   = settings_patch(held, cfg_held);
+      end
       if (slot_pop) begin
         if (slot_full[1]) begin
           slot_queue[0] <= held;
@@ -1114,7 +1205,7 @@ module ulpa_trimmer #(
   assign leave = take & ~stay;
 
   assign cont_in   = take & more & ~visit_round2 & ~bj_left & cont_ok;
-  assign promote   = (state != FINISH) & ~visit & slot_valid & ~slot_empty & ~filled;
+  assign promote   = (state != FINISH) & ~visit & slot_valid & ~slot_empty & ~filled & ~patch_slot;
   assign finish_exit = (state == FINISH) & (~end_pending | cmd_room);
   assign switch_in = (leave & slot_valid & ~slot_empty) | promote;
 
@@ -1466,8 +1557,22 @@ module ulpa_trimmer #(
       visit_head_low      <= slot.desc_head[1:0];
       visit_data_line     <= slot_data_line;
       visit_data_byte     <= slot_data_byte;
+    end else if (patch_visit) begin
+      visit_lcid          <= cfg_held.lcid;
+      visit_poll_pdu_last <= cfg_held.poll_pdu - 8'd1;
+      visit_poll_pdu_on   <= cfg_held.poll_pdu != '0;
+      visit_poll_byte     <= cfg_held.poll_byte;
     end
   end
+
+  // The visit's Bj and byte-poll room with a settings packet's new fields.
+  // Between grants the visit holds them as it entered, grown.
+  logic [20:0] patch_poll_room;
+  logic [21:0] patch_poll_limit;
+
+  assign patch_poll_room  = {1'b0, cfg_held.poll_byte} - {1'b0, visit_byte_count};
+  assign patch_poll_limit = {patch_poll_room[20], patch_poll_room} + {19'd0, rlc_size}
+                          + ((visit_so != '0) ? 22'd4 : 22'd2);
 
   // Running state of the visit
   always_ff @(posedge clk) begin
@@ -1516,6 +1621,10 @@ module ulpa_trimmer #(
         visit_taken      <= visit_taken + 10'd1;
         visit_bytes      <= after_bytes;
       end
+      if (patch_visit) begin
+        visit_bj        <= {{3{cfg_bj_grown[21]}}, cfg_bj_grown};
+        visit_poll_room <= patch_poll_room;
+      end
       visit_staged <= visit_staged + (pub_visit ? 10'd1 : 10'd0);
       visit_left   <= visit_left - (take ? 10'd1 : 10'd0) + (pub_visit ? 10'd1 : 10'd0);
     end
@@ -1535,6 +1644,8 @@ module ulpa_trimmer #(
       visit_poll_limit <= slot_poll_limit;
     end else if (take) begin
       visit_poll_limit <= after_poll_limit;
+    end else if (patch_visit) begin
+      visit_poll_limit <= patch_poll_limit;
     end
   end
 
@@ -1691,9 +1802,9 @@ module ulpa_trimmer #(
 
   // Grant control
 
-  // Every event sets rearm but a settings packet that cfg_reject lets
-  // through, so rearm alone tells whether the armed choice holds
-  assign armed = ~cfg_reject & ~cfg_applied & ~rearm & (state == IDLE)
+  // Every event sets rearm but a packet that cfg_reject lets through, so
+  // rearm alone tells whether the armed choice holds
+  assign armed = ~cfg_reject & ~cfg_applied & ~rearm & ~cfg_hold & (state == IDLE)
                & (~armed_any | (visit & cur_valid));
   assign start = g_valid & armed & cmd_room;
 
@@ -1749,20 +1860,32 @@ module ulpa_trimmer #(
     end
   end
 
-  // Settings packets that leave the armed choice as it is
-  // A packet for a channel with nothing staged, whose enable, credit and
-  // cap stay as they were, changes neither the armed sets nor the first
-  // channel with credit, so the armed grant may start in the next cycle. A
-  // priority change also moves the channel in the order, which leaves every
-  // armed rank in place only when the channel stays behind the last armed
-  // channel. The checks are registered in the packet's cycle, the context's
-  // credit check beside them, and a packet that fails them sets rearm a
-  // cycle later.
+  // Packets that leave the armed choice as it is
+  // A settings packet for a channel with nothing staged changes neither the
+  // armed sets nor the order of the armed ranks when its priority stays, or
+  // when the channel stays behind the last armed channel. One whose credit
+  // and cap also stay lets the armed grant start in the next cycle. One
+  // that changes the credit, with the priority kept, moves only the first
+  // channel with credit, which the first-choice stages show two edges after
+  // the packet; the grant waits for that, as the underrun flag is taken
+  // from it.
+  // A settings packet for a staged channel that keeps its enable, priority,
+  // credit and cap leaves the sets as they are; its new fields go into the
+  // loaded reads and the visit in the cycle after the packet, and the grant
+  // may start in the cycle after that.
+  // A geometry packet applies only to a channel that is disabled and
+  // empty, which no armed set or loaded read holds.
+  // The checks are registered in the packet's cycle, the context's credit
+  // check beside them, and a packet that fails them sets rearm a cycle
+  // later. A priority move in progress is one that passed them, since a
+  // failed one has set rearm by the time the next packet applies.
   logic [NC-1:0]   armed_last;
   logic [CH_W-1:0] armed_last_channel;
   logic [3:0]      cfg_priority_old;
   logic            cfg_behind;
   logic            cfg_quiet_now;
+  logic            cfg_loose_now;
+  logic            cfg_hold;
 
   assign armed_last         = highest(armed_round2);
   assign armed_last_channel = order[encode(armed_last)];
@@ -1770,20 +1893,35 @@ module ulpa_trimmer #(
   assign cfg_behind = (armed_round2 == '0)
                     | (({cfg_priority_old, cfg_channel} > {chan_priority[armed_last_channel], armed_last_channel})
                        & ({cfg_priority, cfg_channel} > {chan_priority[armed_last_channel], armed_last_channel}));
-  assign cfg_quiet_now = cfg_settings & ~chan_staged[cfg_channel] & ~rearm & (rearm_wait == '0) & ~sort_busy
-                       & ((cfg_priority == cfg_priority_old) | cfg_behind);
+  assign cfg_quiet_now = ~rearm
+                       & (~cfg_settings
+                          | (~chan_staged[cfg_channel] & ((cfg_priority == cfg_priority_old) | cfg_behind))
+                          | (chan_staged[cfg_channel] & (cfg_enable == chan_enable[cfg_channel])
+                             & (cfg_priority == cfg_priority_old)));
+  // Whether a change of credit or cap may pass: a channel with nothing
+  // staged whose priority stays, with no move in progress, since the
+  // credit bit goes in at the channel's rank in the order; or a geometry
+  // packet
+  assign cfg_loose_now = ~cfg_settings
+                       | (~chan_staged[cfg_channel] & (cfg_priority == cfg_priority_old) & ~sort_busy);
 
   assign settled    = (rearm_wait == '0) & ~sort_busy & ~cfg_applied;
-  assign cfg_reject = cfg_check & ~(cfg_quiet & cfg_credit_same);
+  assign cfg_reject = cfg_check & ~(cfg_quiet & (cfg_credit_same | cfg_loose));
+
+  // The grant waits in the cycle of the new fields when they go into the
+  // visit or the oldest read, or when the packet changes a credit bit
+  assign cfg_hold = patch_visit | patch_slot | (cfg_patch & ~cfg_credit_same);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_check    <= 1'b0;
       cfg_quiet    <= 1'b0;
+      cfg_loose    <= 1'b0;
       settled_last <= 1'b0;
     end else begin
       cfg_check    <= cfg_applied;
       cfg_quiet    <= cfg_quiet_now;
+      cfg_loose    <= cfg_loose_now;
       settled_last <= settled;
     end
   end
@@ -1803,7 +1941,7 @@ module ulpa_trimmer #(
     end else if (finish_exit) begin
       rearm      <= 1'b1;
       rearm_wait <= 3'd4;
-    end else if (cfg_applied) begin
+    end else if (cfg_applied & cfg_settings) begin
       rearm_wait <= 3'd5;
     end else begin
       if (sort_busy) begin

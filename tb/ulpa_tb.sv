@@ -3182,9 +3182,15 @@ module ulpa_tb;
     // take the packets, and a fourth stays disabled. The first kind, which
     // moves an empty channel among the channels behind the data, is the
     // quick case and shows that the sweep itself can meet the bound.
-    task run_settings_packet_any_latency();
-      localparam int KINDS = 10;
+    // mended = 0: kinds 0 to 9. mended = 1: the kinds whose packets leave the
+    // armed sets and the order of the armed ranks as they are, and kind 10.
+    task run_settings_packet_any_latency(bit mended);
+      localparam int KINDS = 11;
       localparam int OFFSETS = 11;
+      localparam string NAME_ANY = "settings_packet_any_latency";
+      localparam string NAME_KEPT = "settings_packet_kept_latency";
+      string name;
+      int run_kinds[$];
       plan_t data;
       plan_t empty;
       plan_t flip;
@@ -3208,7 +3214,13 @@ module ulpa_tb;
                 "empty channel moved back behind the data",
                 "geometry for an enabled channel, ignored",
                 "geometry for a disabled channel, applied",
-                "second of two quiet packets"};
+                "second of two quiet packets",
+                "LCID and polling of the channel with data"};
+      name = mended ? NAME_KEPT : NAME_ANY;
+      if (mended)
+        run_kinds = '{0, 1, 3, 4, 7, 8, 9, 10};
+      else
+        run_kinds = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
 
       // Channels
       channel_list(4, list);
@@ -3236,7 +3248,8 @@ module ulpa_tb;
       wait_idle("any packet set-up");
 
       for (int offset = 0; offset < OFFSETS; offset++)
-        for (int kind = 0; kind < KINDS; kind++) begin
+        foreach (run_kinds[k]) begin
+          int kind;
           int channel;
           int lead_channel;
           int level;
@@ -3244,6 +3257,7 @@ module ulpa_tb;
           logic [127:0] lead_word;
           longint packet;
           longint sampled;
+          kind = run_kinds[k];
           void'(send_sdu(data.channel, pick(1, 200)));
           wait_idle("any packet fill");
           tick(int'(PUBLISH_MARGIN) + 8);
@@ -3277,10 +3291,16 @@ module ulpa_tb;
               do level = pick(12, 15); while (level == empty.level);
               empty.level = level;
             end
+            10: begin
+              // A poll on the first PDU by either count, or none
+              data.lcid = take_lcid();
+              data.poll_pdu = chance(50) ? 0 : pick(1, 2);
+              data.poll_byte = chance(50) ? 0 : pick(20, 400);
+            end
             default: ;
           endcase
           case (kind)
-            1, 2: begin
+            1, 2, 10: begin
               channel = data.channel;
               word = plan_settings(data, 1);
             end
@@ -3310,8 +3330,8 @@ module ulpa_tb;
           wait_idle("any packet grant");
           edges[kind][offset] = int'(mac_first_cycle - sampled);
           if (verbose)
-            $display("settings_packet_any_latency: %s, grant %0d cycles after the packet, first beat on core edge %0d",
-                     kinds[kind], offset, edges[kind][offset]);
+            $display("%s: %s, grant %0d cycles after the packet, first beat on core edge %0d",
+                     name, kinds[kind], offset, edges[kind][offset]);
 
           // The rest of a cut PDU
           if (model.channel[data.channel].pdus.size() > 0) begin
@@ -3324,16 +3344,20 @@ module ulpa_tb;
       row = "";
       for (int offset = 0; offset < OFFSETS; offset++)
         row = {row, $sformatf(" %3d", offset)};
-      $display("settings_packet_any_latency: %-42s%s", "grant cycles after the packet", row);
-      for (int kind = 0; kind < KINDS; kind++) begin
+      $display("%s: %-42s%s", name, "grant cycles after the packet", row);
+      foreach (run_kinds[k]) begin
+        int kind;
+        kind = run_kinds[k];
         row = "";
         for (int offset = 0; offset < OFFSETS; offset++)
           row = {row, $sformatf(" %3d", edges[kind][offset])};
-        $display("settings_packet_any_latency: %-42s%s", kinds[kind], row);
+        $display("%s: %-42s%s", name, kinds[kind], row);
       end
 
       misses = 0;
-      for (int kind = 0; kind < KINDS; kind++) begin
+      foreach (run_kinds[k]) begin
+        int kind;
+        kind = run_kinds[k];
         row = "";
         for (int offset = 0; offset < OFFSETS; offset++)
           if (edges[kind][offset] > 12) begin
@@ -3344,8 +3368,8 @@ module ulpa_tb;
           fail($sformatf("first beat after the 12th core edge for grants after a packet of kind '%s': %s",
                          kinds[kind], row));
       end
-      $display("settings_packet_any_latency: %0d of %0d grants had their first beat after the 12th core edge",
-               misses, KINDS * OFFSETS);
+      $display("%s: %0d of %0d grants had their first beat after the 12th core edge",
+               name, misses, run_kinds.size() * OFFSETS);
     endtask
 
     // A grant sampled 0 to 9 grant cycles after the last beat of the MAC
@@ -3505,6 +3529,273 @@ module ulpa_tb;
       end
       $display("settings_beside_grants: %0d of %0d grants had their first beat within 12 core edges",
                quick, total);
+    endtask
+
+    // Settings packets for one of three channels with PDUs loaded, each
+    // changing its LCID, its polling or its PBR step with credit and cap
+    // kept, and a grant 0 to 6 cycles after it. The packet's channel is the
+    // first, second or third in the order, so that the new fields meet the
+    // visit and both queued reads. Every grant is checked against the
+    // model: the new PBR step decides how far a channel goes in round one,
+    // byte polling shows within a channel's PDUs and in a cut segment.
+    // Before each packet a grant with a small bucket limits every Bj, and
+    // one kind of packet moves the bucket of a channel held at its cap.
+    task run_settings_loaded_fields();
+      int list[$];
+      plan_t chans[3];
+      int quick;
+      int total;
+      channel_list(3, list);
+      for (int i = 0; i < 3; i++) begin
+        chans[i] = basic_plan(list[i], 32, 16);
+        chans[i].level = 4 * i + pick(0, 3);
+        chans[i].pbr = pick(40, 120);
+        chans[i].bucket = 30000;
+        configure_channel(chans[i]);
+      end
+      pdu_ready_percent = 100;
+      wait_idle("loaded fields set-up");
+      quick = 0;
+      total = 0;
+
+      for (int trial = 0; trial < 72; trial++) begin
+        longint packet;
+        longint sampled;
+        int edges;
+        int t;
+        int kind;
+        int bytes;
+        // Bj held to a few hundred bytes by a small bucket for one grant,
+        // so that the PBR step decides how far each channel goes
+        t = trial % 3;
+        kind = (trial / 3) % 4;
+        for (int i = 0; i < 3; i++) begin
+          plan_t low;
+          low = chans[i];
+          low.bucket = pick(100, 400);
+          send_config(low.channel, plan_settings(low, 1));
+          plans[low.channel] = low;
+          if (i == t && kind == 3)
+            chans[i].bucket = low.bucket;
+        end
+        wait_idle("loaded fields small bucket");
+        push_grant(pick(20, 60));
+        wait_idle("loaded fields cap");
+        // The packet's channel keeps its small bucket for kind 3
+        for (int i = 0; i < 3; i++)
+          if (i != t || kind != 3) begin
+            send_config(chans[i].channel, plan_settings(chans[i], 1));
+            plans[chans[i].channel] = chans[i];
+          end
+        for (int i = 0; i < 3; i++)
+          repeat (pick(2, 4))
+            if (fits(chans[i].channel, 150))
+              void'(send_sdu(chans[i].channel, pick(20, 150)));
+        wait_idle("loaded fields fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+
+        case (kind)
+          0: chans[t].pbr = (chans[t].pbr > 300) ? pick(40, 120) : pick(600, 1500);
+          1: begin
+            chans[t].poll_pdu = chance(40) ? 0 : pick(1, 4);
+            chans[t].poll_byte = chance(25) ? 0 : pick(60, 400);
+          end
+          2: begin
+            chans[t].lcid = take_lcid();
+            chans[t].pbr = (chans[t].pbr > 300) ? pick(40, 120) : pick(600, 1500);
+            chans[t].poll_byte = chance(25) ? 0 : pick(60, 400);
+          end
+          default: begin
+            // Bj stays at the cap, which moves
+            chans[t].bucket = pick(40, chans[t].bucket + chans[t].pbr);
+          end
+        endcase
+        // A poll change of the first channel meets a cut of its first PDU
+        if (kind == 1 && t == 0)
+          bytes = pick(30, 160);
+        else
+          bytes = chance(40) ? pick(40, 300) : pick(300, 2000);
+        packet_then_grant(chans[t].channel, plan_settings(chans[t], 1), bytes, pick(0, 6), packet, sampled);
+        plans[chans[t].channel] = chans[t];
+        wait_idle("loaded fields grant");
+        if (kind == 3) begin
+          chans[t].bucket = 30000;
+          send_config(chans[t].channel, plan_settings(chans[t], 1));
+          plans[chans[t].channel] = chans[t];
+        end
+        wait_idle("loaded fields bucket back");
+        edges = int'(mac_first_cycle - sampled);
+        total++;
+        if (edges <= 12)
+          quick++;
+        if (verbose)
+          $display("settings_loaded_fields: grant %0d cycles after the packet, first beat on core edge %0d",
+                   sampled - packet, edges);
+
+        // Drain the channels
+        push_grant(20000);
+        wait_idle("loaded fields drain");
+      end
+      $display("settings_loaded_fields: %0d of %0d grants had their first beat within 12 core edges",
+               quick, total);
+    endtask
+
+    // Credit of an empty channel ahead of the channel with data turned on
+    // and off by settings packets, with a grant 0 to 6 cycles after each.
+    // The model decides every grant's underrun from the packet's credit,
+    // and the status packets' flag is held to it.
+    task run_credit_flip_underrun();
+      int list[$];
+      plan_t empty;
+      plan_t data;
+      int flags;
+      channel_list(2, list);
+      empty = basic_plan(list[0], 16, 8);
+      empty.level = pick(0, 3);
+      empty.pbr = 0;
+      empty.bucket = 0;
+      data = basic_plan(list[1], 16, 8);
+      data.level = pick(8, 11);
+      data.pbr = 2000;
+      data.bucket = 30000;
+      configure_channel(empty);
+      configure_channel(data);
+      pdu_ready_percent = 100;
+      wait_idle("credit flip set-up");
+      flags = 0;
+
+      for (int trial = 0; trial < 42; trial++) begin
+        longint packet;
+        longint sampled;
+        void'(send_sdu(data.channel, pick(1, 200)));
+        wait_idle("credit flip fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+        if (empty.pbr == 0) begin
+          empty.pbr = pick(100, 600);
+          empty.bucket = empty.pbr * 2;
+          flags++;
+        end else begin
+          empty.pbr = 0;
+          empty.bucket = 0;
+        end
+        packet_then_grant(empty.channel, plan_settings(empty, 1), pick(20, 300), (trial / 2) % 7, packet, sampled);
+        plans[empty.channel] = empty;
+        wait_idle("credit flip grant");
+        if (model.channel[data.channel].pdus.size() > 0) begin
+          push_grant(20000);
+          wait_idle("credit flip drain");
+        end
+      end
+      $display("credit_flip_underrun: %0d grants after a packet that gave the empty channel credit", flags);
+    endtask
+
+    // A channel with data and no credit ahead of a second channel with
+    // data, disabled and enabled again by settings packets that keep
+    // everything else, with a grant 0 to 6 cycles after each. A disabled
+    // channel takes no part in the grant however much it holds.
+    task run_enable_flip_staged();
+      int list[$];
+      plan_t flip;
+      plan_t data;
+      channel_list(2, list);
+      flip = basic_plan(list[0], 16, 8);
+      flip.level = pick(0, 3);
+      flip.pbr = 0;
+      flip.bucket = 0;
+      data = basic_plan(list[1], 16, 8);
+      data.level = pick(8, 11);
+      data.pbr = 2000;
+      data.bucket = 30000;
+      configure_channel(flip);
+      configure_channel(data);
+      pdu_ready_percent = 100;
+      wait_idle("enable flip set-up");
+      for (int trial = 0; trial < 42; trial++) begin
+        longint packet;
+        longint sampled;
+        bit enable;
+        enable = trial % 2;
+        if (!enable)
+          repeat (pick(1, 3))
+            if (fits(flip.channel, 120))
+              void'(send_sdu(flip.channel, pick(1, 120)));
+        repeat (pick(1, 2))
+          if (fits(data.channel, 120))
+            void'(send_sdu(data.channel, pick(1, 120)));
+        wait_idle("enable flip fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+        packet_then_grant(flip.channel, plan_settings(flip, enable), pick(60, 600), (trial / 2) % 7, packet, sampled);
+        plans[flip.channel] = flip;
+        wait_idle("enable flip grant");
+        if (model.channel[data.channel].pdus.size() > 0 || (enable && model.channel[flip.channel].pdus.size() > 0)) begin
+          push_grant(20000);
+          wait_idle("enable flip drain");
+        end
+      end
+    endtask
+
+    // A settings packet for the first channel, which holds several PDUs,
+    // 2 to 17 cycles after a packet that makes the trimmer reload (a
+    // priority change of the second channel, which holds data too), so
+    // that it meets the reload at every step: the read of the first channel
+    // on its way to the visit among them. Every grant is checked against
+    // the model.
+    task run_settings_during_reload();
+      int list[$];
+      plan_t first;
+      plan_t second;
+      channel_list(2, list);
+      first = basic_plan(list[0], 32, 16);
+      first.level = pick(0, 3);
+      first.pbr = 4000;
+      first.bucket = 30000;
+      second = basic_plan(list[1], 32, 16);
+      second.level = pick(8, 11);
+      second.pbr = 4000;
+      second.bucket = 30000;
+      configure_channel(first);
+      configure_channel(second);
+      pdu_ready_percent = 100;
+      wait_idle("during reload set-up");
+      for (int trial = 0; trial < 64; trial++) begin
+        int waited;
+        int level;
+        repeat (pick(2, 4))
+          if (fits(first.channel, 150))
+            void'(send_sdu(first.channel, pick(20, 150)));
+        repeat (pick(1, 2))
+          if (fits(second.channel, 150))
+            void'(send_sdu(second.channel, pick(20, 150)));
+        wait_idle("during reload fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+        do level = pick(8, 11); while (level == second.level);
+        second.level = level;
+        config_cycle = -1;
+        send_config(second.channel, plan_settings(second, 1));
+        plans[second.channel] = second;
+        waited = 0;
+        while (config_cycle < 0) begin
+          tick();
+          count_wait("during reload first packet", waited);
+        end
+        tick(trial % 16);
+        first.lcid = take_lcid();
+        first.poll_pdu = chance(50) ? 0 : pick(1, 3);
+        first.poll_byte = chance(50) ? 0 : pick(60, 300);
+        config_cycle = -1;
+        send_config(first.channel, plan_settings(first, 1));
+        plans[first.channel] = first;
+        waited = 0;
+        while (config_cycle < 0) begin
+          tick();
+          count_wait("during reload second packet", waited);
+        end
+        tick(pick(0, 3));
+        push_grant(pick(100, 1200));
+        wait_idle("during reload grant");
+        push_grant(20000);
+        wait_idle("during reload drain");
+      end
     endtask
 
     task run_status();
@@ -5233,7 +5524,12 @@ module ulpa_tb;
       "credit_back_to_back": bench.run_credit_back_to_back();
       "priority_change_latency": bench.run_priority_change_latency(0);
       "settings_packet_latency": bench.run_priority_change_latency(1);
-      "settings_packet_any_latency": bench.run_settings_packet_any_latency();
+      "settings_packet_any_latency": bench.run_settings_packet_any_latency(0);
+      "settings_packet_kept_latency": bench.run_settings_packet_any_latency(1);
+      "settings_loaded_fields": bench.run_settings_loaded_fields();
+      "credit_flip_underrun": bench.run_credit_flip_underrun();
+      "enable_flip_staged": bench.run_enable_flip_staged();
+      "settings_during_reload": bench.run_settings_during_reload();
       "grant_end_latency": bench.run_grant_end_latency();
       "settings_beside_grants": bench.run_settings_beside_grants();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
