@@ -492,8 +492,8 @@ revisions of release 1.3 carry its fix. Revision 2.0 takes all four.
        against every channel, its old place from the order table, and the
        entries in between shifted by one
        (``eco/all_layer/priority_rerank.patch``, 1,083 gates of the spare
-       kinds and 23 flops). The grant waits for the move only where the
-       move changes the loaded first choice (R30).
+       kinds and 23 flops). The grant waits for the move where the move
+       crosses the armed channels (R30).
      - ``priority_change_latency``, fails on the first base, passes
    * - R30
      - A grant sampled within 7 cycles after any settings packet, with
@@ -503,20 +503,30 @@ revisions of release 1.3 carry its fix. Revision 2.0 takes all four.
        then reloads it before a grant may start. Found by the sweep of
        ``priority_change_latency``.
      - minor
-     - Partly fixed in revision 2.0. The trimmer keeps its loaded first
-       choice and lets a grant start in the cycle after a packet that
-       leaves that choice as it is: the packet's channel has nothing
-       staged, keeps its enable, credit and Bj cap, and stays behind the
-       last loaded channel. Any other settings packet still makes the
-       trimmer reload first, and a grant sampled d = 0 to 7 cycles after
-       it gets its first beat on edge 20 - d. The same wait after a
-       grant's end (rearm_wait of 5, set also by ``finish_exit``) gave a
-       first beat on the 13th edge; the choice is settled 4 cycles after
-       the end, and revision 2.0 waits 4. No run shows that 3 would be
-       too few.
-     - ``settings_packet_latency``, ``grant_end_latency`` and
-       ``settings_beside_grants`` pass on revision 2.0;
-       ``settings_packet_any_latency`` (ten packet kinds), fails
+     - Partly fixed in revisions 2.0 and 2.1. The trimmer keeps its armed
+       first choice through a packet that leaves its armed sets and the
+       order of its armed ranks as they are, and a grant starts at most
+       two cycles after the packet: a packet for a channel with nothing
+       staged that keeps its priority or stays behind the last armed
+       channel (with a credit or cap change, when the priority stays, the
+       credit bit goes into the first-choice stages at once); a packet
+       for a staged channel that keeps its enable, priority, credit and
+       cap, whose new LCID, PBR step, bucket and polling go into the
+       loaded reads and the visit; any geometry packet; and the second of
+       two such packets. A priority move across the armed channels, and a
+       packet that changes the enable, credit or cap of a staged channel,
+       still make the trimmer reload first, and a grant sampled d = 0 to
+       7 cycles after it gets its first beat on edge 20 - d. The same
+       wait after a grant's end (rearm_wait of 5, set also by
+       ``finish_exit``) gave a first beat on the 13th edge; the choice is
+       settled 4 cycles after the end, and the trimmer waits 4.
+     - ``settings_packet_latency``, ``settings_packet_kept_latency``,
+       ``grant_end_latency``, ``settings_beside_grants``,
+       ``settings_loaded_fields``, ``settings_during_reload``,
+       ``credit_flip_underrun`` and ``enable_flip_staged`` pass on
+       revision 2.1; ``settings_packet_kept_latency`` fails on revision
+       2.0; ``settings_packet_any_latency`` fails on its three
+       priority-move kinds
    * - R31
      - The write pointer of the grant FIFO was bounded only by the
        crossing's 1000 ps with the clock latencies ignored, so a layout

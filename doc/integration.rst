@@ -158,9 +158,8 @@ Test
 
 In functional operation ``test_mode`` and ``scan_en`` are tied low. For
 shift, both are high and both clocks run at 10 ns. Chains 0 to 14 are clocked by
-``clk_core`` and hold 1,545 or 1,546 flops each on the routed base (0, 1,
-3, 5, 7, 9, 11 and 13 hold 1,545), and chain 15 is clocked by
-``clk_grant`` and holds 111. The scan flops invert, so a chain's output is its input
+``clk_core`` and hold 1,553 flops each on the routed revision 2.1 (chain
+0 holds 1,552), and chain 15 is clocked by ``clk_grant`` and holds 111. The scan flops invert, so a chain's output is its input
 inverted once for each flop in the chain. The hand-off netlist gives the
 exact lengths. Only the functional and shift modes are timed. A capture
 cycle (``test_mode`` high, ``scan_en`` low) uses the functional paths and
@@ -174,8 +173,10 @@ test would apply.
 Revisions
 ---------
 
-The design in rtl/ is revision 2.0, an all-layer revision of the first
+The design in rtl/ is revision 2.1, an all-layer revision of the first
 base that is laid out anew on the same outline, pins and supply straps.
+Revision 2.0, which came before it, differs from it only in the trimmer's
+arming after settings packets (R30), and builds at commit 70e0f93.
 Against the first base, integrators see these changes:
 
 * Beat 1 of the status packet carries the staging-underrun flag in bit 32
@@ -187,14 +188,16 @@ Against the first base, integrators see these changes:
   the status packets (R19), and the bubbles of R16 to R18, R20 in round
   one, R23 and R25 are gone.
 * A priority change no longer delays the next grant by a re-rank of every
-  channel (R29), and a settings packet that leaves the trimmer's loaded
-  first choice as it is no longer delays it at all (R30, partly).
+  channel (R29), and a settings packet that leaves the trimmer's armed
+  sets and the order of its armed ranks as they are no longer delays it
+  beyond the 12 edges (R30, partly: a priority move across the armed
+  channels still does).
 * The port budgets, latencies and timing models are those of the new
   layout (Hand-off views).
 
 Cuts leave as few as 1 data byte, as in the first base: the padding rule
-is not in revision 2.0. It still awaits the operator's approval and would
-follow as a metal change on revision 2.0's spare cells.
+is not in revision 2.1. It still awaits the operator's approval and would
+follow as a metal change on revision 2.1's spare cells.
 
 The first base and its metal stepping (releases 1.0 to 1.3: the flag
 alone, the flag with the padding rule, both with the fix of R22, and both
@@ -206,7 +209,7 @@ Hand-off views
 --------------
 
 The chip takes the block as a hard macro. ``make views`` writes the views
-of revision 2.0 into ``build/ulpa/views/2.0/``, and only reads the layout
+of revision 2.1 into ``build/ulpa/views/2.1/``, and only reads the layout
 folder ``build/ulpa/layout``. The views of another routed layout are built
 by::
 
@@ -214,13 +217,12 @@ by::
 
 The views are written in router sessions of four threads at most, with a
 session of its own for each timing model and each standalone SDC. The
-target took 2 min 53 s. ``make views-fault`` shows that each check below
+target took 2 min 57 s. ``make views-fault`` shows that each check below
 fails on a broken view (every broken view failed its check on the same
 build).
 
 The figures in this section come from ``make views`` on the build of the
-layout run R20 (runs/revision_2_0.rst), whose final DEF and netlist the
-release run's build of the same sources matched byte for byte. The views of the first base and its stepping are
+layout run R21 (runs/revision_2_1.rst), the first layout of revision 2.1. The views of the first base and its stepping are
 described at commit 4a9959a.
 
 =============================  ==============================================
@@ -278,19 +280,19 @@ both readies. Examples, with no clock slew and no load outside the block:
 ======================================  ============  ============
 Figure (ps)                             SS            FF
 ======================================  ============  ============
-``clk_core`` to ``pdu_valid``, late     483.3         286.6
-``clk_core`` tree latency, min to max   215 to 294    143 to 189
-``clk_grant`` tree latency, min to max  62 to 66      43 to 45
+``clk_core`` to ``pdu_valid``, late     439.2         270.3
+``clk_core`` tree latency, min to max   217 to 296    146 to 193
+``clk_grant`` tree latency, min to max  61 to 65      42 to 45
 ======================================  ============  ============
 
 The check holds every clock-to-output arc of the FF model under its SS
-twin. The ratio ran from 0.515 to 0.610 over the 154 arcs, with a median
+twin. The ratio ran from 0.490 to 0.624 over the 154 arcs, with a median
 of 0.597. The latest ``clk_core`` latency is that of stage 1 of the write
 pointer's synchronizer, which takes its clock later on purpose (doc/plan.rst,
 Clock tree). On the first base's layout R13 ``clk_core`` to ``pdu_valid``
 was also timed flat without the derates, and it agreed with both tables of
 the models within 0.3 ps at both corners; that was not repeated on
-revision 2.0.
+revisions 2.0 and 2.1.
 
 The models have these limits:
 
@@ -321,21 +323,21 @@ comment above the budgets names the register and gives both times.
 ======  ========================  ========================
 Corner  ``clk_core`` (ps)         ``clk_grant`` (ps)
 ======  ========================  ========================
-SS      224.3 early, 265.0 late   70.1 early, 84.2 late
-TT      177.3 early, 206.8 late   54.5 early, 64.7 late
-FF      152.9 early, 176.9 late   46.3 early, 54.4 late
+SS      224.1 early, 263.2 late   69.5 early, 83.6 late
+TT      176.9 early, 205.5 late   54.0 early, 64.1 late
+FF      152.2 early, 175.7 late   45.9 early, 53.9 late
 ======  ========================  ========================
 
 As an example, the SDU inputs have 400 ps outside the block. At SS the
-standalone file sets their late input delay to 665.0 ps, so the data must
-reach the pins 665.0 ps after the clock edge reaches ``clk_core``.
+standalone file sets their late input delay to 663.2 ps, so the data must
+reach the pins 663.2 ps after the clock edge reaches ``clk_core``.
 
 Each standalone file is read again in a router session that never loads
 the sign-off's files, and its slack at every port is held against that of the
 project's SDC. Every input and the two ready outputs agreed within
 0.01 ps in both modes and at all three corners (660 of the 932 port
 slacks in the functional mode). The registered outputs read worse in the
-functional mode by up to 13.2 ps at SS, 9.8 ps at TT and 7.9 ps at FF.
+functional mode by up to 22.3 ps at SS, 19.6 ps at TT and 8.2 ps at FF.
 
 They read worse because the timer gives a path a common-path credit against the reference
 register, which a number cannot carry. The standalone files are therefore
@@ -360,7 +362,7 @@ resistance of M8 and M9 in the platform does not touch it.
 Netlists
 ~~~~~~~~
 
-``ulpa.v`` has the 139,156 instances of R20, its 20 SRAMs and the 245
+``ulpa.v`` has the 140,612 instances of R21, its 20 SRAMs and the 245
 spare groups included,
 and no fill, decap or tap cell. It serves simulation, equivalence and
 flat timing. ``ulpa_pg.v`` keeps all cells with their VDD and VSS

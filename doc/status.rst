@@ -9,22 +9,23 @@ scripts also stand in signoff/pending under the script's name.
 Open items
 ----------
 
-These hold for revision 2.0, the design in rtl/. The first base and its
+These hold for revision 2.1, the design in rtl/. The first base and its
 stepping, at commit 4a9959a, carry more (doc/integration.rst).
 
 * Grant latency after a settings packet (R30, partly open). A grant
-  sampled 0 to 7 cycles after a settings packet that changes the
-  trimmer's loaded first choice gets its first beat on edge 20 - d, since
-  the trimmer reloads that choice before the grant may start. That is a
-  packet for a channel with staged data, one that turns a channel's
-  credit on or off, a priority move across the loaded channels, any
-  geometry packet and the second of two packets close together
-  (``settings_packet_any_latency``, ten kinds, the same at 24, 28 and 32
-  channels). A packet that leaves the loaded choice as it is no longer
-  delays a grant (``settings_packet_latency``). The interface
-  specification makes no exception for a packet, so either such a grant
-  must go ahead of the packet or the reload must fit in the bound. Both
-  change the trimmer's arming, and neither is written.
+  sampled 0 to 7 cycles after a settings packet that moves a channel's
+  priority across the trimmer's armed channels, or that changes the
+  enable, credit or Bj cap of a channel with staged data, gets its first
+  beat on edge 20 - d, since the trimmer reloads its first choice and the
+  order of its armed ranks before the grant may start
+  (``settings_packet_any_latency`` fails on its three priority-move
+  kinds; the enable, credit and cap changes of a staged channel have no
+  latency sweep of their own). Every other packet no longer delays a grant
+  beyond the 12 edges (``settings_packet_latency``,
+  ``settings_packet_kept_latency``). The interface specification makes no
+  exception for a packet. A reload cannot fit in the bound, so a mend
+  would move the armed ranks in place with the order, or load the moved
+  channel at once; neither is written.
 * Throughput faults without a fix. A switch into a cut rest in round two
   (R20, ``switch_cut_rest_round_two``), a queued grant whose first channel
   leaves at its first decision before the second channel is read (R24,
@@ -163,9 +164,13 @@ Other weaknesses
 * The changes of revision 2.0 had no design review of their own. Each
   fix comes with the directed run that shows its fault, and the whole
   bench, the directed runs and the bench at 28 and 32 channels pass.
-* After a grant's end the trimmer now waits 4 cycles before it reloads
-  its first choice, which is when the last commit has reached the
-  choice. No run fails with 3, so no run holds that cycle in place.
+* After a grant's end the trimmer waits 4 cycles before it reloads its
+  first choice, which is when the last commit has reached the choice.
+  No run holds that cycle in place: scratch copies with a wait of 3 and
+  of 2 passed every directed run. Read from the RTL, the trimmer then
+  compares the choice that it loaded with the settled one and loads again
+  before a queued grant can start, so a shorter wait would cost latency,
+  not order; that reading is not proved.
 * With R16 mended, ``return_after_handback`` passes without the fix of
   R17 too, although the case that it was written for still occurs twice
   in it. No other run shows R17 alone.
