@@ -52,11 +52,15 @@ Known weaknesses
 Mutants
 ~~~~~~~
 
-The proofs below were made on the first base's RTL. Revision 2.0 changed
-the trimmer and the grant FIFO, and neither ``make prove-mutant-16`` nor
-``make prove-mutant-90`` was run on it. In the release run R2.0
-(runs/release_2_0.rst) the same three survived, 0, 16 and 90, with
-mutant 96 of the control draw proved equivalent by the sign-off.
+The proofs below were made on the first base's RTL. Revisions 2.0 and
+2.1 changed the trimmer and the grant FIFO. ``make prove-mutant-90``
+proved 90 again on revision 2.1's RTL, and its fault twin failed as
+required (runs/revision_2_1.rst). ``make prove-mutant-16`` was not run on
+either revision: its miter connects the ports of the first base's trimmer,
+and the trimmer has gained configuration ports since. The same three
+survived the sign-off's mutant check on revision 2.1's RTL (W14), 0, 16
+and 90, with one mutant of the control draw proved equivalent by the
+sign-off.
 
 At the release bars of 1.0, five mutants survived the design's twelve runs:
 0 (the assembler's ``~head_pad`` stuck at 0), 16 (a reset value of the
