@@ -88,3 +88,19 @@ uncertainty on them), read by the router on R21's final database and
 extraction at SS. check-floorplan, check-layout, check-clock,
 check-grant-latency and check-fanout passed on the build of R21, and
 ``make views`` (2 min 57 s) and ``make views-fault`` passed on it.
+
+W15: sign-off timing on R21
+---------------------------
+
+``signoff run signoff/ulpa.toml -j 6 --only slack,electrical,clocks`` on
+the build of R21, beside other work::
+
+    PASS  electrical   13 of 13 items passed, 2117 s
+    PASS  slack        36 of 36 items passed, 2121 s
+
+In the sign-off's reports the worst setup path is the feedthrough from
+``sdu_first`` to ``sdu_ready`` at SS (+25.3 ps; W13 on revision 2.0 read
++14.45 ps, on the trimmer's margin), and the worst hold is +8.4 ps at FF,
+inside the trimmer's new byte-poll room register. The clocks check had
+not ended after 53 minutes and was stopped, so that the release run's
+sign-off run would not share the memory; the release run judges it.
