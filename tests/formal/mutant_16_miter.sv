@@ -8,6 +8,19 @@ module mutant_16_miter #(
   input  logic g_valid,
   input  logic [17:0] g_bytes,
   input  logic cfg_applied,
+  input  logic cfg_settings,
+  input  logic [CH_W-1:0] cfg_channel,
+  input  logic [3:0] cfg_priority,
+  input  logic cfg_credit_same,
+  input  logic cfg_credit_next,
+  input  logic [21:0] cfg_bj_grown,
+  input  logic cfg_enable,
+  input  logic [5:0] cfg_lcid,
+  input  logic [15:0] cfg_pbr_step,
+  input  logic [19:0] cfg_bucket_size,
+  input  logic [7:0] cfg_poll_pdu,
+  input  logic [19:0] cfg_poll_byte,
+  input  logic [CH_W-1:0] priority_channel,
   input  logic priority_changed,
   input  logic [NUM_CHANNELS-1:0] chan_enable,
   input  logic [NUM_CHANNELS-1:0] chan_staged,
@@ -94,6 +107,19 @@ module mutant_16_miter #(
     .g_valid (g_valid),
     .g_bytes (g_bytes),
     .cfg_applied (cfg_applied),
+    .cfg_settings (cfg_settings),
+    .cfg_channel (cfg_channel),
+    .cfg_priority (cfg_priority),
+    .cfg_credit_same (cfg_credit_same),
+    .cfg_credit_next (cfg_credit_next),
+    .cfg_bj_grown (cfg_bj_grown),
+    .cfg_enable (cfg_enable),
+    .cfg_lcid (cfg_lcid),
+    .cfg_pbr_step (cfg_pbr_step),
+    .cfg_bucket_size (cfg_bucket_size),
+    .cfg_poll_pdu (cfg_poll_pdu),
+    .cfg_poll_byte (cfg_poll_byte),
+    .priority_channel (priority_channel),
     .priority_changed (priority_changed),
     .chan_enable (chan_enable),
     .chan_staged (chan_staged),
@@ -177,6 +203,19 @@ module mutant_16_miter #(
     .g_valid (g_valid),
     .g_bytes (g_bytes),
     .cfg_applied (cfg_applied),
+    .cfg_settings (cfg_settings),
+    .cfg_channel (cfg_channel),
+    .cfg_priority (cfg_priority),
+    .cfg_credit_same (cfg_credit_same),
+    .cfg_credit_next (cfg_credit_next),
+    .cfg_bj_grown (cfg_bj_grown),
+    .cfg_enable (cfg_enable),
+    .cfg_lcid (cfg_lcid),
+    .cfg_pbr_step (cfg_pbr_step),
+    .cfg_bucket_size (cfg_bucket_size),
+    .cfg_poll_pdu (cfg_poll_pdu),
+    .cfg_poll_byte (cfg_poll_byte),
+    .priority_channel (priority_channel),
     .priority_changed (priority_changed),
     .chan_enable (chan_enable),
     .chan_staged (chan_staged),
@@ -372,6 +411,15 @@ module mutant_16_miter #(
         if (u_design.cur_valid) assert (u_design.cur == u_mutant.cur);
         if (u_design.nxt_valid) assert (u_design.nxt == u_mutant.nxt);
         if (u_design.cur_valid) assert (u_design.margin == u_mutant.margin);
+        // Fields that a settings packet rewrites in the visit, which the
+        // mutant's early visit of channel 0 may take too
+        assert (u_design.visit_lcid == u_mutant.visit_lcid);
+        assert (u_design.visit_poll_pdu_last == u_mutant.visit_poll_pdu_last);
+        assert (u_design.visit_poll_pdu_on == u_mutant.visit_poll_pdu_on);
+        assert (u_design.visit_poll_byte == u_mutant.visit_poll_byte);
+        assert (u_design.visit_bj == u_mutant.visit_bj);
+        assert (u_design.visit_poll_room == u_mutant.visit_poll_room);
+        assert (u_design.visit_poll_limit == u_mutant.visit_poll_limit);
         // Every window entry of a known position holds the same length
         for (int k = 0; k < 16; k++) begin
           if (window_known[k]) begin

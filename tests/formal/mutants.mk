@@ -15,7 +15,7 @@ MUTANT_90_SED  := s/(flush_request & ~write_clear)/(1'b0 \& ~write_clear)/
 MUTANT_90_TEXT := \(1'b0 & ~write_clear\)
 
 # Trimmer registers that the miter compares under conditions of its own
-MUTANT_16_FREE := visit,visit_staged,visit_left,known,fetch_pos,fetch_rel,fetch_ahead,window,cur,nxt,cur_valid,nxt_valid,head_pos,read_pos,read_slot,read_known,read_in_flight,read_cut_head,margin,queue_now,data_signed,fetch_pipe
+MUTANT_16_FREE := visit,visit_staged,visit_left,known,fetch_pos,fetch_rel,fetch_ahead,window,cur,nxt,cur_valid,nxt_valid,head_pos,read_pos,read_slot,read_known,read_in_flight,read_cut_head,margin,queue_now,data_signed,fetch_pipe,visit_lcid,visit_poll_pdu_last,visit_poll_pdu_on,visit_poll_byte,visit_bj,visit_poll_room,visit_poll_limit
 
 # Faults for the miters' own check: a reset value of an output register
 # inverted, which the ports must show right after a reset
