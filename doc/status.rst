@@ -55,9 +55,10 @@ Mutants
 The proofs below were made on the first base's RTL. Revisions 2.0 and
 2.1 changed the trimmer and the grant FIFO. ``make prove-mutant-90``
 proved 90 again on revision 2.1's RTL, and its fault twin failed as
-required (runs/revision_2_1.rst). ``make prove-mutant-16`` was not run on
-either revision: its miter connects the ports of the first base's trimmer,
-and the trimmer has gained configuration ports since. The same three
+required (runs/revision_2_1.rst). ``make prove-mutant-16``, whose miter now
+takes the trimmer's configuration ports of both revisions, passed its base
+case on revision 2.1's RTL, but the induction timed out at 29 minutes, so
+16 is undecided there. The same three
 survived the sign-off's mutant check on revision 2.1's RTL (W14), 0, 16
 and 90, with one mutant of the control draw proved equivalent by the
 sign-off.

@@ -51,8 +51,10 @@ control draw proved equivalent.
 ``make prove-mutant-90`` proved survivor 90 equal at the grant FIFO's
 ports again on this RTL (k-induction, 42 s), its fault twin failed on the
 port as required (``make prove-mutant-fault-90``), and ``make
-prove-assumptions`` passed. Survivor 16's miter still connects the ports
-of the first base's trimmer, so it was not run.
+prove-assumptions`` passed. Survivor 16's miter was brought to the
+trimmer's current ports (0fcfb39); ``make prove-mutant-16`` then passed
+its base case, and the induction of depth 1 timed out at 29 minutes
+(undecided), run beside the release run.
 
 R21: layout
 -----------
