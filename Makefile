@@ -210,6 +210,22 @@ DIRECTED_TESTS += settings_packet_kept_latency
 # enabled. Every grant is checked against the model.
 DIRECTED_TESTS += settings_loaded_fields settings_during_reload credit_flip_underrun enable_flip_staged
 
+# Pairs of packets four cycles apart (loaded fields, a credit flip ahead of
+# the data, a priority move behind it, geometry), the pair's grant held to
+# 12 edges; packets just after a grant's MAC PDU; a publish to the packet's
+# channel in the cycle of its new fields; random settings of six channels.
+# Every grant is checked against the model.
+DIRECTED_TESTS += settings_pair_loaded settings_after_grant_end settings_publish_race settings_random_mix
+
+# A PDU for an empty channel ahead of the data, then 30 settings packets
+# four cycles apart that each pass the trimmer's checks, for the channel
+# with data or for an empty channel behind it. Every packet restarts the
+# settle count, so the PDU is never merged into the armed sets, and the
+# grant after the chain, sampled more than 100 cycles after the PDU was
+# stored, leaves it out. They pass on revision 2.0, where the second
+# packet of such a chain made the trimmer reload.
+DIRECTED_MISSES += settings_chain_publish settings_chain_publish_behind
+
 .PHONY: directed-misses
 directed-misses:
 	@$(MAKE) --no-print-directory directed DIRECTED_TESTS="$(DIRECTED_MISSES)"

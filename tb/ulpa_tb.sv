@@ -3798,6 +3798,510 @@ module ulpa_tb;
       end
     endtask
 
+    // +seed=n gives the stimulus of a run another start
+    function void reseed();
+      int seed;
+      if ($value$plusargs("seed=%d", seed))
+        stimulus = new(64'h9e37_79b9_7f4a_7c15 + 64'h0000_0100_0000_01b3 * seed);
+    endfunction
+
+    // Bj of each data channel pinned to a few hundred bytes by one grant
+    // under a small bucket and a large PBR step, which lifts a Bj left
+    // below 0 by the grant before, then the settings put back, so that a
+    // change of the PBR step keeps the credit and the cap
+    task pin_bj(plan_t chans[$], string label);
+      foreach (chans[i]) begin
+        plan_t low;
+        low = chans[i];
+        low.pbr = 60000;
+        low.bucket = pick(100, 400);
+        send_config(low.channel, plan_settings(low, 1));
+        plans[low.channel] = low;
+      end
+      wait_idle({label, " small bucket"});
+      push_grant(pick(20, 60));
+      wait_idle({label, " cap"});
+      foreach (chans[i]) begin
+        send_config(chans[i].channel, plan_settings(chans[i], 1));
+        plans[chans[i].channel] = chans[i];
+      end
+      wait_idle({label, " bucket back"});
+    endtask
+
+    // A new LCID, PBR step, polling or group for a data channel, credit and
+    // cap kept
+    function void new_loaded_fields(ref plan_t p);
+      case (pick(0, 2))
+        0: p.pbr = (p.pbr > 300) ? pick(40, 120) : pick(600, 1500);
+        1: begin
+          p.poll_pdu = chance(40) ? 0 : pick(1, 4);
+          p.poll_byte = chance(25) ? 0 : pick(60, 400);
+        end
+        default: begin
+          p.lcid = take_lcid();
+          p.lcg = pick(0, 7);
+          p.pbr = (p.pbr > 300) ? pick(40, 120) : pick(600, 1500);
+          p.poll_byte = chance(25) ? 0 : pick(60, 400);
+        end
+      endcase
+    endfunction
+
+    // Two packets four cycles apart, as soon as ingress takes the second of
+    // a pair, then a grant 0 to 6 cycles after the second. Three channels
+    // with data; an empty channel ahead of them whose credit the packets
+    // turn on and off; an empty channel behind them that the packets move
+    // among the levels behind the data; a disabled channel for geometry.
+    // Each packet is one of these kinds, and the two may be for the same
+    // channel. Every grant is checked against the model, and the grants
+    // after a pair that the trimmer claims to keep its armed choice through
+    // (all but a credit change after a priority move) are held to 12 core
+    // edges.
+    task run_settings_pair_loaded();
+      localparam int KINDS = 4;
+      string kinds[KINDS];
+      int list[$];
+      plan_t chans[$];
+      plan_t ahead;
+      plan_t behind;
+      int disabled;
+      int checked;
+      int late;
+      reseed();
+      kinds = '{"loaded fields of a data channel", "credit flip of the empty channel ahead",
+                "priority move behind the data", "geometry of a disabled channel"};
+      channel_list(6, list);
+      for (int i = 0; i < 3; i++) begin
+        plan_t p;
+        p = basic_plan(list[i], 32, 16);
+        p.level = 2 + 3 * i + pick(0, 2);
+        p.pbr = pick(40, 120);
+        p.bucket = 30000;
+        configure_channel(p);
+        chans.push_back(p);
+      end
+      ahead = basic_plan(list[3], 16, 8);
+      ahead.level = pick(0, 1);
+      ahead.pbr = 0;
+      ahead.bucket = 0;
+      configure_channel(ahead);
+      behind = basic_plan(list[4], 16, 8);
+      behind.level = pick(12, 15);
+      configure_channel(behind);
+      disabled = list[5];
+      pdu_ready_percent = 100;
+      wait_idle("pair set-up");
+      checked = 0;
+      late = 0;
+
+      for (int trial = 0; trial < 64; trial++) begin
+        int kind[2];
+        int target[2];
+        int channel[2];
+        logic [127:0] word[2];
+        longint packet;
+        longint sampled;
+        int edges;
+        int level;
+        bit claimed;
+        pin_bj(chans, "pair");
+        foreach (chans[i])
+          repeat (pick(2, 4))
+            if (fits(chans[i].channel, 150))
+              void'(send_sdu(chans[i].channel, pick(20, 150)));
+        wait_idle("pair fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+
+        kind[0] = pick(0, KINDS - 1);
+        kind[1] = pick(0, KINDS - 1);
+        for (int k = 0; k < 2; k++) begin
+          target[k] = pick(0, 2);
+          if (k == 1 && kind[0] == 0 && chance(50))
+            target[1] = target[0];
+          case (kind[k])
+            0: begin
+              new_loaded_fields(chans[target[k]]);
+              channel[k] = chans[target[k]].channel;
+              word[k] = plan_settings(chans[target[k]], 1);
+            end
+            1: begin
+              if (ahead.pbr == 0) begin
+                ahead.pbr = pick(100, 600);
+                ahead.bucket = ahead.pbr * pick(1, 3);
+              end else begin
+                ahead.pbr = 0;
+                ahead.bucket = 0;
+              end
+              channel[k] = ahead.channel;
+              word[k] = plan_settings(ahead, 1);
+            end
+            2: begin
+              do level = pick(12, 15); while (level == behind.level);
+              behind.level = level;
+              channel[k] = behind.channel;
+              word[k] = plan_settings(behind, 1);
+            end
+            default: begin
+              channel[k] = disabled;
+              word[k] = geometry_word(0, 0, 0, 0, 0);
+            end
+          endcase
+        end
+        claimed = !(kind[0] == 2 && kind[1] == 1);
+        packet_then_grant(channel[1], word[1], chance(40) ? pick(40, 300) : pick(300, 2000),
+                          pick(0, 6), packet, sampled, channel[0], word[0]);
+        foreach (chans[i])
+          plans[chans[i].channel] = chans[i];
+        plans[ahead.channel] = ahead;
+        plans[behind.channel] = behind;
+        wait_idle("pair grant");
+        edges = int'(mac_first_cycle - sampled);
+        if (verbose)
+          $display("settings_pair_loaded: %s then %s, grant %0d cycles after, first beat on core edge %0d",
+                   kinds[kind[0]], kinds[kind[1]], sampled - packet, edges);
+        if (claimed) begin
+          checked++;
+          if (edges > 12) begin
+            late++;
+            fail($sformatf("first beat on core edge %0d for a grant %0d cycles after a pair '%s' then '%s'",
+                           edges, sampled - packet, kinds[kind[0]], kinds[kind[1]]));
+          end
+        end
+        push_grant(20000);
+        wait_idle("pair drain");
+      end
+      $display("settings_pair_loaded: %0d of %0d held grants had their first beat after the 12th core edge",
+               late, checked);
+    endtask
+
+    // A settings packet 0 to 9 cycles after the last beat of a grant, then
+    // a grant 0 to 4 cycles after the packet. The packet gives a data
+    // channel new loaded fields, or turns the credit of the empty channel
+    // ahead on or off. Every grant and status packet is checked against the
+    // model. The bench sends settings only once the MAC PDU before has
+    // ended, by which time the trimmer has re-armed after the grant, so the
+    // packets meet the loads of the reload rather than the wait for it.
+    task run_settings_after_grant_end();
+      int list[$];
+      plan_t chans[$];
+      plan_t ahead;
+      reseed();
+      channel_list(4, list);
+      for (int i = 0; i < 3; i++) begin
+        plan_t p;
+        p = basic_plan(list[i], 32, 16);
+        p.level = 2 + 3 * i + pick(0, 2);
+        p.pbr = pick(40, 120);
+        p.bucket = 30000;
+        configure_channel(p);
+        chans.push_back(p);
+      end
+      ahead = basic_plan(list[3], 16, 8);
+      ahead.level = pick(0, 1);
+      ahead.pbr = 0;
+      ahead.bucket = 0;
+      configure_channel(ahead);
+      pdu_ready_percent = 100;
+      wait_idle("after end set-up");
+
+      for (int trial = 0; trial < 60; trial++) begin
+        int waited;
+        int c;
+        int t;
+        int lcg;
+        longint last_beat;
+        pin_bj(chans, "after end");
+        foreach (chans[i])
+          repeat (pick(2, 4))
+            if (fits(chans[i].channel, 150))
+              void'(send_sdu(chans[i].channel, pick(20, 150)));
+        wait_idle("after end fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+
+        // A grant that leaves data in every channel
+        push_grant(pick(20, 120));
+        waited = 0;
+        while (!(grant_queue.size() == 0 && !grant_presenting && pending_grants.size() == 1
+                 && pdu_valid === 1'b1 && pdu_last === 1'b1 && pdu_kind === 1'b0)) begin
+          tick();
+          count_wait("after end grant", waited);
+        end
+        last_beat = cycle + 1;
+        while (cycle < last_beat + trial % 10)
+          tick();
+        t = pick(0, 2);
+        if (trial % 2 == 0) begin
+          // The group stays: the model moves a channel's bytes to its new
+          // group as the packet transfers, before the status packet of the
+          // grant before has gone out
+          lcg = chans[t].lcg;
+          new_loaded_fields(chans[t]);
+          chans[t].lcg = lcg;
+          c = chans[t].channel;
+          config_cycle = -1;
+          send_config(c, plan_settings(chans[t], 1));
+          plans[c] = chans[t];
+        end else begin
+          if (ahead.pbr == 0) begin
+            ahead.pbr = pick(100, 600);
+            ahead.bucket = ahead.pbr * 2;
+          end else begin
+            ahead.pbr = 0;
+            ahead.bucket = 0;
+          end
+          c = ahead.channel;
+          config_cycle = -1;
+          send_config(c, plan_settings(ahead, 1));
+          plans[c] = ahead;
+        end
+        waited = 0;
+        while (config_cycle < 0) begin
+          tick();
+          count_wait("after end packet", waited);
+        end
+        tick(pick(0, 4));
+        push_grant(chance(40) ? pick(40, 300) : pick(300, 2000));
+        wait_idle("after end second grant");
+        push_grant(20000);
+        wait_idle("after end drain");
+      end
+    endtask
+
+    // An SDU for the packet's channel queued just ahead of the packet, so
+    // that its publish lands a few cycles before or after the packet: the
+    // first data channel (the visit), the second (a queued read), or the
+    // empty channel ahead, whose credit the packet turns on or off as it
+    // gets its first PDU. A grant 0 to 6 cycles after the packet. Every
+    // grant and status packet is checked against the model.
+    task run_settings_publish_race();
+      int list[$];
+      plan_t chans[$];
+      plan_t ahead;
+      reseed();
+      channel_list(4, list);
+      for (int i = 0; i < 3; i++) begin
+        plan_t p;
+        p = basic_plan(list[i], 32, 16);
+        p.level = 2 + 3 * i + pick(0, 2);
+        p.pbr = pick(40, 120);
+        p.bucket = 30000;
+        configure_channel(p);
+        chans.push_back(p);
+      end
+      ahead = basic_plan(list[3], 32, 16);
+      ahead.level = pick(0, 1);
+      ahead.pbr = 0;
+      ahead.bucket = 0;
+      configure_channel(ahead);
+      pdu_ready_percent = 100;
+      wait_idle("publish race set-up");
+
+      for (int trial = 0; trial < 60; trial++) begin
+        int waited;
+        int t;
+        int c;
+        logic [127:0] word;
+        pin_bj(chans, "publish race");
+        foreach (chans[i])
+          repeat (pick(1, 3))
+            if (fits(chans[i].channel, 150))
+              void'(send_sdu(chans[i].channel, pick(20, 150)));
+        wait_idle("publish race fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+
+        t = trial % 3;
+        if (t < 2) begin
+          new_loaded_fields(chans[t]);
+          c = chans[t].channel;
+          word = plan_settings(chans[t], 1);
+        end else begin
+          if (ahead.pbr == 0) begin
+            ahead.pbr = pick(100, 600);
+            ahead.bucket = ahead.pbr * 2;
+          end else begin
+            ahead.pbr = 0;
+            ahead.bucket = 0;
+          end
+          c = ahead.channel;
+          word = plan_settings(ahead, 1);
+        end
+        if (fits(c, 200))
+          void'(send_sdu(c, pick(1, 200)));
+        config_cycle = -1;
+        send_config(c, word);
+        if (t < 2)
+          plans[c] = chans[t];
+        else
+          plans[c] = ahead;
+        waited = 0;
+        while (config_cycle < 0) begin
+          tick();
+          count_wait("publish race packet", waited);
+        end
+        tick(pick(0, 6));
+        push_grant(chance(40) ? pick(40, 300) : pick(300, 2000));
+        wait_idle("publish race grant");
+        push_grant(20000);
+        wait_idle("publish race drain");
+      end
+    endtask
+
+    // Random settings of six channels, one to three packets at a time as
+    // fast as ingress takes them, each with new fields of any kind (LCID,
+    // group, PBR step, bucket, polling, priority, enable) or geometry for a
+    // disabled channel, with SDUs queued before them, and a grant 0 to 6
+    // cycles after the last. Every grant and status packet is checked
+    // against the model.
+    task run_settings_random_mix();
+      int list[$];
+      plan_t chans[$];
+      int disabled;
+      reseed();
+      channel_list(7, list);
+      for (int i = 0; i < 6; i++) begin
+        plan_t p;
+        p = basic_plan(list[i], 24, 12);
+        p.level = pick(0, 15);
+        p.pbr = chance(20) ? 0 : pick(20, 2000);
+        p.bucket = chance(10) ? 0 : p.pbr * pick(1, 4) + pick(0, 500);
+        configure_channel(p);
+        chans.push_back(p);
+      end
+      disabled = list[6];
+      pdu_ready_percent = 100;
+      wait_idle("random mix set-up");
+
+      for (int trial = 0; trial < 150; trial++) begin
+        int waited;
+        int count;
+        foreach (chans[i])
+          if (chans[i].channel % 3 != trial % 3 || chance(30))
+            repeat (pick(0, 3))
+              if (fits(chans[i].channel, 200))
+                void'(send_sdu(chans[i].channel, pick(1, 200)));
+        if (chance(50)) begin
+          wait_idle("random mix fill");
+          tick(pick(0, int'(PUBLISH_MARGIN) + 8));
+        end
+        count = pick(1, 3);
+        config_cycle = -1;
+        for (int k = 0; k < count; k++) begin
+          int t;
+          t = pick(0, 5);
+          if (chance(8)) begin
+            send_config(disabled, geometry_word(0, 0, 0, 0, 0));
+          end else begin
+            case (pick(0, 9))
+              0: chans[t].lcid = take_lcid();
+              1: chans[t].lcg = pick(0, 7);
+              2, 3: chans[t].pbr = chance(15) ? 0 : pick(20, 2000);
+              4, 5: chans[t].bucket = chance(10) ? 0 : pick(1, 6000);
+              6: begin
+                chans[t].poll_pdu = chance(40) ? 0 : pick(1, 4);
+                chans[t].poll_byte = chance(30) ? 0 : pick(30, 600);
+              end
+              7: chans[t].level = pick(0, 15);
+              default: ;
+            endcase
+            // Now and then a channel is off for a while
+            send_config(chans[t].channel, plan_settings(chans[t], !chance(10)));
+          end
+        end
+        waited = 0;
+        while (sdu_queue.size() > 0 || sdu_presenting) begin
+          tick();
+          count_wait("random mix packets", waited);
+        end
+        foreach (chans[i])
+          plans[chans[i].channel] = chans[i];
+        tick(pick(0, 6));
+        push_grant(chance(40) ? pick(20, 300) : pick(300, 3000));
+        wait_idle("random mix grant");
+        // Channels left off are turned on again
+        foreach (chans[i])
+          if (!model.channel[chans[i].channel].enable)
+            send_config(chans[i].channel, plan_settings(chans[i], 1));
+        wait_idle("random mix enable");
+        if (trial % 10 == 9) begin
+          push_grant(30000);
+          wait_idle("random mix drain");
+        end
+      end
+    endtask
+
+    // A PDU for a channel with nothing staged, ahead of the data and with
+    // credit, then a chain of 30 settings packets as fast as ingress takes
+    // them, each for the channel with data (a new LCID), or with behind set
+    // for an empty channel behind the data (a new PBR step, credit kept).
+    // A grant is sampled 0 to 3 cycles after the last packet, more than 100
+    // cycles after the new PDU was stored, so the model holds the grant to
+    // visit that channel first.
+    task run_settings_chain_publish(bit to_behind);
+      int list[$];
+      plan_t data;
+      plan_t fresh;
+      plan_t behind;
+      reseed();
+      channel_list(3, list);
+      data = basic_plan(list[0], 32, 16);
+      data.level = 8;
+      data.pbr = 4000;
+      data.bucket = 30000;
+      fresh = basic_plan(list[1], 32, 16);
+      fresh.level = 2;
+      fresh.pbr = 4000;
+      fresh.bucket = 30000;
+      behind = basic_plan(list[2], 16, 8);
+      behind.level = 14;
+      behind.pbr = 500;
+      behind.bucket = 30000;
+      configure_channel(data);
+      configure_channel(fresh);
+      configure_channel(behind);
+      pdu_ready_percent = 100;
+      wait_idle("chain set-up");
+      // Bj of every channel well above 0
+      push_grant(20);
+      wait_idle("chain growth");
+
+      for (int trial = 0; trial < 24; trial++) begin
+        int waited;
+        longint first_packet;
+        repeat (pick(2, 4))
+          if (fits(data.channel, 150))
+            void'(send_sdu(data.channel, pick(20, 150)));
+        wait_idle("chain fill");
+        tick(int'(PUBLISH_MARGIN) + 8);
+        void'(send_sdu(fresh.channel, pick(1, 12)));
+        for (int k = 0; k < 30; k++) begin
+          if (!to_behind) begin
+            data.lcid = take_lcid();
+            send_config(data.channel, plan_settings(data, 1));
+          end else begin
+            behind.pbr = (behind.pbr == 500) ? 700 : 500;
+            send_config(behind.channel, plan_settings(behind, 1));
+          end
+        end
+        first_packet = -1;
+        waited = 0;
+        while (sdu_queue.size() > 0 || sdu_presenting) begin
+          tick();
+          if (first_packet < 0 && config_cycle >= 0)
+            first_packet = config_cycle;
+          count_wait("chain packets", waited);
+        end
+        plans[data.channel] = data;
+        plans[behind.channel] = behind;
+        tick(pick(0, 3));
+        if (verbose)
+          $display("settings_chain_publish: trial %0d, packets from cycle %0d to %0d, grant pushed at cycle %0d",
+                   trial, first_packet, config_cycle, cycle);
+        push_grant(pick(200, 400));
+        wait_idle("chain grant");
+        push_grant(20000);
+        wait_idle("chain drain");
+      end
+    endtask
+
     task run_status();
       int waited;
       int list[$];
@@ -5530,6 +6034,12 @@ module ulpa_tb;
       "credit_flip_underrun": bench.run_credit_flip_underrun();
       "enable_flip_staged": bench.run_enable_flip_staged();
       "settings_during_reload": bench.run_settings_during_reload();
+      "settings_pair_loaded": bench.run_settings_pair_loaded();
+      "settings_after_grant_end": bench.run_settings_after_grant_end();
+      "settings_publish_race": bench.run_settings_publish_race();
+      "settings_random_mix": bench.run_settings_random_mix();
+      "settings_chain_publish": bench.run_settings_chain_publish(0);
+      "settings_chain_publish_behind": bench.run_settings_chain_publish(1);
       "grant_end_latency": bench.run_grant_end_latency();
       "settings_beside_grants": bench.run_settings_beside_grants();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
