@@ -219,12 +219,10 @@ DIRECTED_TESTS += settings_pair_loaded settings_after_grant_end settings_publish
 
 # A PDU for an empty channel ahead of the data, then 30 settings packets
 # four cycles apart that each pass the trimmer's checks, for the channel
-# with data or for an empty channel behind it. Every packet restarts the
-# settle count, so the PDU is never merged into the armed sets, and the
-# grant after the chain, sampled more than 100 cycles after the PDU was
-# stored, leaves it out. They pass on revision 2.0, where the second
-# packet of such a chain made the trimmer reload.
-DIRECTED_MISSES += settings_chain_publish settings_chain_publish_behind
+# with data or for an empty channel behind it, and a grant sampled more
+# than 100 cycles after the PDU was stored, which must take it. A packet
+# that passes no longer restarts the settle count that merges wait for.
+DIRECTED_TESTS += settings_chain_publish settings_chain_publish_behind
 
 .PHONY: directed-misses
 directed-misses:

@@ -1944,7 +1944,12 @@ module ulpa_trimmer #(
     end else if (cfg_applied & cfg_settings) begin
       rearm_wait <= 3'd5;
     end else begin
-      if (sort_busy) begin
+      // A settings packet that passed changes no armed set, so merges need
+      // not wait for its count; a priority move behind the armed channels
+      // still holds them until its order reaches the snapshot
+      if (cfg_patch & ~cfg_reject) begin
+        rearm_wait <= sort_busy ? 3'd1 : 3'd0;
+      end else if (sort_busy) begin
         // A written order reaches the first-choice snapshot two edges later
         rearm_wait <= (rearm_wait > 3'd1) ? rearm_wait - 3'd1 : 3'd1;
       end else if (rearm_wait != '0) begin
