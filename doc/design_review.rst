@@ -546,3 +546,55 @@ revisions of release 1.3 carry its fix. Revision 2.0 takes all four.
        more buffers (doc/plan.rst, Clock tree).
      - ``check-grant-latency``, and the sign-off's slack check, pass on
        revision 2.0
+
+Review of revision 2.1's arming change
+--------------------------------------
+
+Revision 2.1 lets a grant start right after a settings packet that keeps
+the trimmer's armed sets (R30). We reviewed that change on its own, with
+directed runs aimed at its cases: packets for the channel in each loaded
+read, during a reload and a merge, two packets four cycles apart, a
+publish to the packet's channel in the cycle of its new fields, and
+random settings of six channels. One fault came to light, and revision
+2.1 mends it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R32
+     - A chain of settings packets four cycles apart, each passing the
+       trimmer's checks, kept a PDU that was published before the chain
+       out of the armed sets, and the grant after the chain, sampled more
+       than 100 cycles after the PDU was stored, left it out, served a
+       channel of lower priority first and flagged an underrun. Every
+       settings packet restarted the settle count of 5 that merges wait
+       for, while a grant may start a cycle or two after a passing
+       packet.
+     - minor
+     - Fixed in revision 2.1: a packet that passes clears the count in the
+       cycle of its check, or leaves it at 1 while a priority move behind
+       the armed channels is in progress. A rejected packet keeps the
+       count before its reload.
+     - ``settings_chain_publish`` and ``settings_chain_publish_behind``
+       fail on the first build of revision 2.1 (cc98b6b) and pass now;
+       ``settings_pair_loaded``, ``settings_after_grant_end``,
+       ``settings_publish_race`` and ``settings_random_mix`` pass on both
+
+Two questions stay open from that review. A passing packet still holds a
+merge that is due for about three cycles, and a grant may start before
+it, so a PDU stored 9 cycles before the grant, which the interface
+specification says the grant is certain to see, might be passed over
+right after such a packet; the testbench's model lets a grant pass over
+a PDU for 100 cycles, so no run holds the 9. And a settings packet that
+changes a channel's LCG while the status packet of the grant before is
+going out fails the status check on revision 2.0 too: the model moves
+the channel's buffered bytes to the new LCG at the packet's transfer,
+while the block applies the packet some cycles later. The interface
+specification does not say which is meant, and the runs keep the LCG
+unchanged there.
