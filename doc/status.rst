@@ -169,6 +169,19 @@ Other weaknesses
 * The changes of revision 2.0 had no design review of their own. Each
   fix comes with the directed run that shows its fault, and the whole
   bench, the directed runs and the bench at 28 and 32 channels pass.
+  Revision 2.1's arming change had one, which found R32 (doc/design_review.rst,
+  Review of revision 2.1's arming change).
+* A settings packet that passes the trimmer's checks holds a merge that is
+  due for about three cycles, and a grant may start before the merge. No
+  run shows whether a PDU stored 9 cycles before such a grant, which the
+  interface specification says the grant is certain to see, is always
+  taken, since the testbench's model lets a grant pass over a PDU for 100
+  cycles.
+* A settings packet that changes a channel's LCG while a status packet is
+  going out fails the status check: the model moves the channel's bytes to
+  the new LCG at the packet's transfer, the block when it applies the
+  packet. The interface specification does not say which is meant, and the
+  runs keep the LCG unchanged there.
 * After a grant's end the trimmer waits 4 cycles before it reloads its
   first choice, which is when the last commit has reached the choice.
   No run holds that cycle in place: scratch copies with a wait of 3 and

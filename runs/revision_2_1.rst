@@ -17,7 +17,12 @@ cc98b6b     new settings go into the trimmer's loaded reads and visit; a
             credit change of a channel with nothing staged goes into the
             first-choice stages at once; geometry packets and the second of
             two packets no longer make the trimmer reload
+278d61c     and a packet that passes no longer restarts the settle count
+            that merges wait for (R32, found by the review of cc98b6b)
 ==========  ===================================================================
+
+R21 below is the layout of cc98b6b. The release run R2.1 builds 278d61c,
+whose change is one more term in the trimmer's settle count.
 
 Synthesis gave 118,812 cells (revision 2.0: 117,985) and 22,915 registers
 (22,791).
