@@ -217,12 +217,12 @@ by::
 
 The views are written in router sessions of four threads at most, with a
 session of its own for each timing model and each standalone SDC. The
-target took 2 min 57 s. ``make views-fault`` shows that each check below
+target took about 3 minutes. ``make views-fault`` shows that each check below
 fails on a broken view (every broken view failed its check on the same
 build).
 
 The figures in this section come from ``make views`` on the build of the
-layout run R21 (runs/revision_2_1.rst), the first layout of revision 2.1. The views of the first base and its stepping are
+release run R2.1 (runs/release_2_1.rst), commit 278d61c. The views of the first base and its stepping are
 described at commit 4a9959a.
 
 =============================  ==============================================
@@ -280,14 +280,14 @@ both readies. Examples, with no clock slew and no load outside the block:
 ======================================  ============  ============
 Figure (ps)                             SS            FF
 ======================================  ============  ============
-``clk_core`` to ``pdu_valid``, late     439.2         270.3
-``clk_core`` tree latency, min to max   217 to 296    146 to 193
-``clk_grant`` tree latency, min to max  61 to 65      42 to 45
+``clk_core`` to ``pdu_valid``, late     458.6         289.0
+``clk_core`` tree latency, min to max   211 to 292    141 to 187
+``clk_grant`` tree latency, min to max  95 to 100     67 to 70
 ======================================  ============  ============
 
 The check holds every clock-to-output arc of the FF model under its SS
-twin. The ratio ran from 0.490 to 0.624 over the 154 arcs, with a median
-of 0.597. The latest ``clk_core`` latency is that of stage 1 of the write
+twin. The ratio ran from 0.554 to 0.630 over the 154 arcs, with a median
+of 0.594. The latest ``clk_core`` latency is that of stage 1 of the write
 pointer's synchronizer, which takes its clock later on purpose (doc/plan.rst,
 Clock tree). On the first base's layout R13 ``clk_core`` to ``pdu_valid``
 was also timed flat without the derates, and it agreed with both tables of
@@ -323,21 +323,21 @@ comment above the budgets names the register and gives both times.
 ======  ========================  ========================
 Corner  ``clk_core`` (ps)         ``clk_grant`` (ps)
 ======  ========================  ========================
-SS      224.1 early, 263.2 late   69.5 early, 83.6 late
-TT      176.9 early, 205.5 late   54.0 early, 64.1 late
-FF      152.2 early, 175.7 late   45.9 early, 53.9 late
+SS      220.7 early, 259.6 late   101.8 early, 120.0 late
+TT      173.1 early, 202.7 late   80.6 early, 94.1 late
+FF      148.6 early, 172.6 late   69.5 early, 80.4 late
 ======  ========================  ========================
 
 As an example, the SDU inputs have 400 ps outside the block. At SS the
-standalone file sets their late input delay to 663.2 ps, so the data must
-reach the pins 663.2 ps after the clock edge reaches ``clk_core``.
+standalone file sets their late input delay to 659.6 ps, so the data must
+reach the pins 659.6 ps after the clock edge reaches ``clk_core``.
 
 Each standalone file is read again in a router session that never loads
 the sign-off's files, and its slack at every port is held against that of the
 project's SDC. Every input and the two ready outputs agreed within
 0.01 ps in both modes and at all three corners (660 of the 932 port
 slacks in the functional mode). The registered outputs read worse in the
-functional mode by up to 22.3 ps at SS, 19.6 ps at TT and 8.2 ps at FF.
+functional mode by up to 20.6 ps at SS, 9.7 ps at TT and 12.6 ps at FF.
 
 They read worse because the timer gives a path a common-path credit against the reference
 register, which a number cannot carry. The standalone files are therefore
@@ -362,7 +362,7 @@ resistance of M8 and M9 in the platform does not touch it.
 Netlists
 ~~~~~~~~
 
-``ulpa.v`` has the 140,612 instances of R21, its 20 SRAMs and the 245
+``ulpa.v`` has the 142,057 instances of R2.1's build, its 20 SRAMs and the 245
 spare groups included,
 and no fill, decap or tap cell. It serves simulation, equivalence and
 flat timing. ``ulpa_pg.v`` keeps all cells with their VDD and VSS

@@ -346,6 +346,43 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 54.4%, 139,136 cells; SIGNOFF PASS
+   * - W14
+     - cc98b6b, ``signoff run signoff/ulpa.toml -j 6 --only
+       lock,design,bench,mutants,coverage``
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - all five passed; mutants 28/30, 19/20
+   * - R21
+     - cc98b6b (revision 2.1, first layout)
+     - GDS
+     - -13.9 (router, feedthrough)
+     - -0.02
+     - +4.0
+     - 19 spots
+     - 0
+     - 54.5%, 140,592 cells
+   * - W15
+     - the build of R21, ``--only slack,electrical,clocks``
+     - GDS
+     - +25.3 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - slack and electrical passed; clocks stopped
+   * - R2.1
+     - 278d61c, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+     - GDS, revision 2.1
+     - +12.5 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     -
+     - 0
+     - 54.9%, 142,037 cells; SIGNOFF FAIL on the record alone
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -375,7 +412,9 @@ release 1.3 (runs/stepping_1_3.rst).
 
 R16 to R20 are the layouts of revision 2.0, and W13 its sign-off run that
 wrote the record, all in revision_2_0.rst. The release run R2.0 is in
-release_2_0.rst.
+release_2_0.rst. W14, R21 and W15 are revision 2.1's checks and
+first layout, in revision_2_1.rst, and R2.1 its release run, in
+release_2_1.rst.
 Their WNS is the router's on its own extraction, at SS (R17's from the
 ECO stage's report), hold is the ECO stage's at FF but for R19's, which is
 the extracted one, and only the two ready feedthroughs are below zero on
