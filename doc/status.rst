@@ -33,16 +33,20 @@ stepping, at commit 4a9959a, carry more (doc/integration.rst).
   leave, which ``scratch_bubbles`` (R27) still meets: 5 bubbles that the
   specification does not allow at seed 1 and 26 at seed 4, against 23 and
   40 on the first base. The MAC PDU bytes stay right.
-* Utilization after routing is 54.4%, within the checks' band of 52 +- 3
+* Revision 2.1 is not signed off: its release run R2.1 failed the record
+  check alone, on the count of endpoints under an exception (11,105
+  against revision 2.0's 11,103 in runs/signoff.csv), since the record was
+  not renewed before the run (runs/release_2_1.rst).
+* Utilization after routing is 54.9%, within the checks' band of 52 +- 3
   points and with the die area goal met, but over the 53% at which the
   outline was sized (doc/plan.rst, Utilization). The outline stays that of
   the first base.
-* Setup at placement is -204.1 ps with ideal clocks, against the -50 ps
-  set for trial placements (runs/revision_2_0.rst). Timing repair starts
+* Setup at placement is -222.0 ps with ideal clocks, against the -50 ps
+  set for trial placements (runs/release_2_1.rst). Timing repair starts
   after the clock tree, and the routed design meets timing.
-* The padding rule is not in revision 2.0. It still awaits the operator's
+* The padding rule is not in revision 2.1. It still awaits the operator's
   approval, and its metal-only ECO, which the first base's stepping made
-  on spare cells, has not been made on revision 2.0's layout. Its spare
+  on spare cells, has not been made on revision 2.1's layout. Its spare
   groups and the 130 ps reserve on the trimmer's decision registers are
   in place.
 
@@ -57,11 +61,13 @@ The proofs below were made on the first base's RTL. Revisions 2.0 and
 proved 90 again on revision 2.1's RTL, and its fault twin failed as
 required (runs/revision_2_1.rst). ``make prove-mutant-16``, whose miter now
 takes the trimmer's configuration ports of both revisions, passed its base
-case on revision 2.1's RTL, but the induction timed out at 29 minutes, so
-16 is undecided there. The same three
-survived the sign-off's mutant check on revision 2.1's RTL (W14), 0, 16
-and 90, with one mutant of the control draw proved equivalent by the
-sign-off.
+case on revision 2.1's RTL (278d61c), and its induction passed after
+1 h 25 min with a time-out of 7,000 s, so 16 is proved there. In the
+release run R2.1 the sign-off's mutant check left 0, 16, 90 and, in the
+control draw, 98 (the quick start after a settings packet for a channel
+with nothing staged turned off). 98 only costs latency; the design's own
+bench sends no packet just before a grant, and ``settings_packet_latency``
+and ``settings_packet_kept_latency`` of the extra bench each fail on it.
 
 At the release bars of 1.0, five mutants survived the design's twelve runs:
 0 (the assembler's ``~head_pad`` stuck at 0), 16 (a reset value of the

@@ -49,7 +49,9 @@ Some lines::
     PASS grant latency SS: worst slack 30.0 ps on the write pointer into stage 1
     PASS grant latency FF: worst slack 11.4 ps on the write pointer into stage 1
 
-The grant tree is one buffer deeper than on revision 2.0 (insertion
+The placement read -222.0 ps of setup with ideal clocks before repair (the
+router's report of the placement stage), and timing repair after the tree
+took it out. The grant tree is one buffer deeper than on revision 2.0 (insertion
 137.0 ps at SS against 86.4 ps on R21), which takes 20 ps from the grant
 latency bound. The router read the padding reserve on this build as
 +43.5 ps beyond the 130 ps on the trimmer's decision registers (layout

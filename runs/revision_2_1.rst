@@ -59,7 +59,8 @@ port as required (``make prove-mutant-fault-90``), and ``make
 prove-assumptions`` passed. Survivor 16's miter was brought to the
 trimmer's current ports (0fcfb39); ``make prove-mutant-16`` then passed
 its base case, and the induction of depth 1 timed out at 29 minutes
-(undecided), run beside the release run.
+(undecided). On 278d61c, with the time-out raised to 7,000 s (129bc14),
+the induction passed after 1 h 25 min, run beside the release run.
 
 R21: layout
 -----------
