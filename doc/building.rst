@@ -9,7 +9,7 @@ of its own and reruns only when the content of its inputs changes.
 Revisions
 ---------
 
-The checkout builds revision 2.0, the design in rtl/, with its layout
+The checkout builds revision 2.1, the design in rtl/, with its layout
 (``make final``) and its sign-off configuration ``signoff/ulpa.toml``.
 ``make signoff`` builds it to GDS, runs the project's own checks and then
 the sign-off command. The times are in the README.
@@ -55,10 +55,10 @@ Target                              What it does
 ``make model``                      the Murphi models (outside CI)
 ``make prove-first-pending``        the proof that a grant starts only in a cycle
                                     that pushes a command (outside CI, seconds)
-``make prove-mutants``              miter proofs of the surviving mutants of the first
-                                    base (outside CI; not run on revision 2.0)
+``make prove-mutants``              miter proofs of the surviving mutants (outside CI;
+                                    16 and 90 proved on revision 2.1, 0 undecided)
 ``make prove-assumptions``          proofs of the miters' assumptions on neighbour
-                                    units (outside CI; not run on revision 2.0)
+                                    units (outside CI; passed on revision 2.1)
 ``make head-wait``                  the assembler alone under random traffic: no plan
                                     of the head command alone waits (outside CI,
                                     seconds)

@@ -339,8 +339,10 @@ die that the goal allows. A core 53% full would need 65,136 um2, 1.6% more
 than the base has, so the base misses the 53% that the goal was sized for.
 Revision 2.0 keeps that outline, and its fixes add about 3,200 cells, so
 it places at 53.3%, reaches 54.1% after the tree and 54.4% after routing
-(build of commit 106e05a). That is still inside the checks' band and the
-die area goal, and the miss of the 53% stays listed (doc/status.rst).
+(build of commit 106e05a). Revision 2.1 adds about 1,700 more and reaches
+54.9% after routing (release run R2.1). That is still inside the checks'
+band and the die area goal, and the miss of the 53% stays listed
+(doc/status.rst).
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -641,9 +643,9 @@ because the bench allows twelve runs: ``segment_rest16``,
 ``publish_trim``, ``half_ready`` and ``short_between`` on throughput,
 ``gate_hold``, which opens every clock gate with scan enable while the
 block is idle, and one run for each fault that the design review found
-and revision 2.0 mends (doc/design_review.rst), 21 in all. ``make
-directed`` runs them alone, and ``make directed-misses`` the four that
-still fail (doc/status.rst).
+and revisions 2.0 and 2.1 mend (doc/design_review.rst), 28 in all. ``make
+directed`` runs them alone with four more on settings packets, and ``make
+directed-misses`` the four that still fail (doc/status.rst).
 
 The ordering and replay rules of a channel's PDUs across grants are
 model-checked by ``make model`` before the trimmer and status RTL is
