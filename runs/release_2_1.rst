@@ -107,3 +107,7 @@ pictures were drawn. Not judged by this run: the directed runs that still
 fail (``make directed-misses``, signoff/pending), the padding rule, which
 revision 2.1 does not carry, and the bench at 28 and 32 channels, which
 passed on 278d61c (``make bench-channels``).
+
+CI on a clean clone of 12d24b2 (``bash .ci/run`` with an empty HOME, the
+commits after it change documents, run records and a proof's time-out):
+``11 passed, 0 failed``, exit status 0, 20:03 to 20:26 UTC.
