@@ -224,6 +224,12 @@ DIRECTED_TESTS += settings_pair_loaded settings_after_grant_end settings_publish
 # that passes no longer restarts the settle count that merges wait for.
 DIRECTED_TESTS += settings_chain_publish settings_chain_publish_behind
 
+# A one-beat SDU for the first channel in LCP order, a packet that passes
+# the trimmer's checks 5 to 8 cycles after its beat, and a grant sampled 9
+# to 11 cycles after the beat, which must start with the new PDU. Revision
+# 2.1 leaves it out of some of these grants. +no_packet keeps the timing.
+DIRECTED_TESTS += settings_publish_margin
+
 .PHONY: directed-misses
 directed-misses:
 	@$(MAKE) --no-print-directory directed DIRECTED_TESTS="$(DIRECTED_MISSES)"

@@ -4302,6 +4302,221 @@ module ulpa_tb;
       end
     endtask
 
+    // A one-beat SDU for the first channel in LCP order, a settings packet
+    // that the trimmer lets pass 5 to 8 cycles after the beat, and a grant
+    // sampled 9 to 11 cycles after the beat, which is certain to see the
+    // new PDU and must start with it. The second channel holds a PDU stored
+    // long before, the third is empty and the fourth stays disabled.
+    // +no_packet keeps the timing and leaves the packets out.
+    task run_settings_publish_margin();
+      localparam int KINDS = 5;
+      localparam int TRIALS = 3;
+      localparam int FIRST_DELAY = 5;
+      localparam int DELAYS = 4;
+      localparam int FIRST_GAP = 9;
+      localparam int GAPS = 3;
+      string kinds[KINDS];
+      plan_t first;
+      plan_t loaded;
+      plan_t empty;
+      int disabled;
+      int list[$];
+      bit no_packet;
+      int misses[KINDS][DELAYS][GAPS];
+      int missed;
+      int total;
+      string row;
+      kinds = '{"new LCID of the loaded channel",
+                "new polling of the loaded channel",
+                "new PBR step of the empty channel",
+                "new priority of the empty channel, kept behind",
+                "geometry for a disabled channel"};
+      reseed();
+      no_packet = $test$plusargs("no_packet");
+      foreach (misses[k, d, g])
+        misses[k][d][g] = 0;
+
+      // Channels
+      channel_list(4, list);
+      first = basic_plan(list[0], 16, 8);
+      first.level = 0;
+      first.pbr = 3000;
+      first.bucket = 6000;
+      first.pdcp_sn18 = 0;
+      first.rlc_sn18 = 0;
+      loaded = basic_plan(list[1], 16, 8);
+      loaded.level = 1;
+      loaded.pbr = 3000;
+      loaded.bucket = 6000;
+      loaded.pdcp_sn18 = 0;
+      loaded.rlc_sn18 = 0;
+      empty = basic_plan(list[2], 16, 8);
+      empty.level = 4;
+      empty.pbr = 3000;
+      empty.bucket = 6000;
+      disabled = list[3];
+      configure_channel(first);
+      configure_channel(loaded);
+      configure_channel(empty);
+      pdu_ready_percent = 100;
+      wait_idle("publish margin set-up");
+
+      for (int trial = 0; trial < TRIALS; trial++)
+        for (int kind = 0; kind < KINDS; kind++)
+          for (int delay = FIRST_DELAY; delay < FIRST_DELAY + DELAYS; delay++)
+            for (int gap = FIRST_GAP; gap < FIRST_GAP + GAPS; gap++) begin
+              plan_t next_loaded;
+              plan_t next_empty;
+              int channel;
+              int level;
+              int lcid;
+              int bytes;
+              int length;
+              int waited;
+              logic [127:0] word;
+              realtime target;
+              longint sampled_plan;
+              longint beat_plan;
+              longint sampled;
+              ulpa_pdu pdu;
+              observed_subpdu_t found[$];
+
+              void'(send_sdu(loaded.channel, 96));
+              wait_idle("publish margin fill");
+              tick(int'(PUBLISH_MARGIN) + 8);
+
+              // The packet
+              next_loaded = loaded;
+              next_empty = empty;
+              case (kind)
+                0: begin
+                  do lcid = take_lcid(); while (lcid == first.lcid || lcid == empty.lcid || lcid == loaded.lcid);
+                  next_loaded.lcid = lcid;
+                end
+                1: begin
+                  next_loaded.poll_pdu = (loaded.poll_pdu == 0) ? pick(1, 4) : 0;
+                  next_loaded.poll_byte = (loaded.poll_byte == 0) ? pick(60, 400) : 0;
+                end
+                2: next_empty.pbr = (empty.pbr == 3000) ? pick(100, 2000) : 3000;
+                3: begin
+                  do level = pick(2, 15); while (level == empty.level);
+                  next_empty.level = level;
+                end
+                default: ;
+              endcase
+              case (kind)
+                0, 1: begin
+                  channel = loaded.channel;
+                  word = plan_settings(next_loaded, 1);
+                end
+                2, 3: begin
+                  channel = empty.channel;
+                  word = plan_settings(next_empty, 1);
+                end
+                default: begin
+                  // A ring of no lines overlaps no other ring
+                  channel = disabled;
+                  word = geometry_word(0, 0, 0, 0, pick(0, 4095));
+                end
+              endcase
+              bytes = 233 + pick(-8, 8);
+              length = pick(1, 12);
+
+              // The grant edge is chosen first, and the beat and the packet
+              // are queued one edge ahead of their planned cycles
+              target = grant_edge_time + grant_period;
+              while (cycle_at(target) < cycle + gap + 3)
+                target += grant_period;
+              sampled_plan = cycle_at(target);
+              beat_plan = sampled_plan - gap;
+              config_cycle = -1;
+              fork
+                begin
+                  while (cycle < beat_plan - 1)
+                    tick();
+                  void'(send_sdu(first.channel, length));
+                  while (cycle < beat_plan + delay - 1)
+                    tick();
+                  if (!no_packet)
+                    send_config(channel, word);
+                end
+                begin
+                  #(target - grant_period + 0.05 - $realtime);
+                  push_grant(bytes);
+                end
+              join
+              waited = 0;
+              while (pending_grants.size() == 0) begin
+                tick();
+                count_wait("publish margin grant", waited);
+              end
+              sampled = pending_grants[0].g0_cycle;
+              if (model.channel[first.channel].pdus.size() != 1) begin
+                fail($sformatf("bench fault: channel %0d holds %0d PDUs at the grant, planned 1",
+                               first.channel, model.channel[first.channel].pdus.size()));
+                return;
+              end
+              pdu = model.channel[first.channel].pdus[0];
+              if (pdu.stored_cycle != beat_plan || sampled != sampled_plan
+                  || config_cycle != (no_packet ? -1 : beat_plan + delay))
+                fail($sformatf("bench fault: beat at cycle %0d, packet at %0d and grant at %0d, planned %0d, %0d and %0d",
+                               pdu.stored_cycle, config_cycle, sampled, beat_plan,
+                               no_packet ? -1 : beat_plan + delay, sampled_plan));
+              if (!no_packet) begin
+                loaded = next_loaded;
+                empty = next_empty;
+                plans[loaded.channel] = loaded;
+                plans[empty.channel] = empty;
+              end
+              wait_idle("publish margin grant");
+
+              // The new PDU must lead the MAC PDU
+              model.parse(mac_bytes, found);
+              if (found.size() == 0 || found[0].lcid != first.lcid || found[0].sn != pdu.rlc_sn) begin
+                misses[kind][delay - FIRST_DELAY][gap - FIRST_GAP]++;
+                if (verbose || misses[kind][delay - FIRST_DELAY][gap - FIRST_GAP] == 1)
+                  $display("settings_publish_margin: %s %0d cycles after the beat, grant of %0d bytes sampled %0d cycles after it: first subPDU %s, not channel %0d's PDU (LCID %0d, SN %0d)",
+                           kinds[kind], delay, bytes, gap,
+                           (found.size() == 0) ? "none" : $sformatf("LCID %0d SN %0d", found[0].lcid, found[0].sn),
+                           first.channel, first.lcid, pdu.rlc_sn);
+              end
+              margin_drain('{first.channel, loaded.channel});
+            end
+
+      // Misses by packet cycle and grant cycle after the beat
+      row = "";
+      for (int delay = FIRST_DELAY; delay < FIRST_DELAY + DELAYS; delay++)
+        for (int gap = FIRST_GAP; gap < FIRST_GAP + GAPS; gap++)
+          row = {row, $sformatf(" %5s", $sformatf("%0d/%0d", delay, gap))};
+      $display("settings_publish_margin: %-46s%s", "misses, packet/grant cycles after the beat", row);
+      missed = 0;
+      total = 0;
+      foreach (kinds[kind]) begin
+        string timings;
+        int count;
+        row = "";
+        timings = "";
+        count = 0;
+        for (int d = 0; d < DELAYS; d++)
+          for (int g = 0; g < GAPS; g++) begin
+            row = {row, $sformatf(" %5s", $sformatf("%0d/%0d", misses[kind][d][g], TRIALS))};
+            count += misses[kind][d][g];
+            if (misses[kind][d][g] > 0)
+              timings = {timings, (timings == "") ? "" : ", ",
+                         $sformatf("%0d/%0d", FIRST_DELAY + d, FIRST_GAP + g)};
+          end
+        $display("settings_publish_margin: %-46s%s", kinds[kind], row);
+        if (count > 0)
+          fail($sformatf("%0d of %0d grants sampled 9 to 11 cycles after a one-beat SDU to channel %0d left its PDU out after a packet of kind '%s'%s, at packet/grant cycles %s",
+                         count, TRIALS * DELAYS * GAPS, first.channel, kinds[kind],
+                         no_packet ? " (packet left out)" : "", timings));
+        missed += count;
+        total += TRIALS * DELAYS * GAPS;
+      end
+      $display("settings_publish_margin: %0d of %0d grants left out the PDU that they were certain to see%s",
+               missed, total, no_packet ? ", packets left out" : "");
+    endtask
+
     task run_status();
       int waited;
       int list[$];
@@ -6040,6 +6255,7 @@ module ulpa_tb;
       "settings_random_mix": bench.run_settings_random_mix();
       "settings_chain_publish": bench.run_settings_chain_publish(0);
       "settings_chain_publish_behind": bench.run_settings_chain_publish(1);
+      "settings_publish_margin": bench.run_settings_publish_margin();
       "grant_end_latency": bench.run_grant_end_latency();
       "settings_beside_grants": bench.run_settings_beside_grants();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
