@@ -483,6 +483,7 @@ module ulpa_trimmer #(
   logic       restart;
   logic       settled;
   logic       settled_last;
+  logic       snap_owed;
   logic       cfg_check;
   logic       cfg_quiet;
   logic       cfg_reject;
@@ -1013,8 +1014,9 @@ module ulpa_trimmer #(
                       & (prod_round2 ? ((new_round1 == '0) & ((new_round2 & ~after_last) == '0))
                                      : ((new_round1 & ~after_last) == '0));
 
-  assign merge_cond  = (state == IDLE) & ~rearm & snap_changed & snap_merge & settled & settled_last;
-  assign reload_cond = (state == IDLE) & ~sort_busy & ~cfg_applied & (rearm_wait == '0)
+  assign merge_cond  = (state == IDLE) & ~rearm & snap_changed & snap_merge & settled & settled_last
+                     & ~cfg_applied & ~cfg_reject;
+  assign reload_cond = (state == IDLE) & ~sort_busy & ~cfg_applied & ~cfg_reject & (rearm_wait == '0)
                      & (rearm | (snap_changed & ~snap_merge));
 
   always_ff @(posedge clk) begin
@@ -1026,12 +1028,15 @@ module ulpa_trimmer #(
       merge_round2 <= '0;
       merge_round2_flag <= 1'b0;
     end else begin
-      reload_due   <= (reload_cond | (merge_due & ~merge_fresh & (state == IDLE))) & ~restart & ~merge;
-      merge_due    <= merge_cond & ~restart & ~merge;
-      merge_mask   <= prod_round2 ? (new_round2 & after_last) : new_round1;
-      merge_round1 <= new_round1;
-      merge_round2 <= new_round2;
-      merge_round2_flag <= prod_round2;
+      reload_due   <= (reload_cond | (merge_due & ~merge_fresh & (state == IDLE)) | (reload_due & cfg_applied))
+                    & ~restart & ~merge;
+      merge_due    <= (merge_cond | (merge_due & cfg_applied)) & ~restart & ~merge;
+      if (~(merge_due & cfg_applied)) begin
+        merge_mask   <= prod_round2 ? (new_round2 & after_last) : new_round1;
+        merge_round1 <= new_round1;
+        merge_round2 <= new_round2;
+        merge_round2_flag <= prod_round2;
+      end
     end
   end
 
@@ -1804,7 +1809,7 @@ module ulpa_trimmer #(
 
   // Every event sets rearm but a packet that cfg_reject lets through, so
   // rearm alone tells whether the armed choice holds
-  assign armed = ~cfg_reject & ~cfg_applied & ~rearm & ~cfg_hold & (state == IDLE)
+  assign armed = ~cfg_reject & ~cfg_applied & ~rearm & ~cfg_hold & ~snap_owed & (state == IDLE)
                & (~armed_any | (visit & cur_valid));
   assign start = g_valid & armed & cmd_room;
 
@@ -1905,7 +1910,7 @@ module ulpa_trimmer #(
   assign cfg_loose_now = ~cfg_settings
                        | (~chan_staged[cfg_channel] & (cfg_priority == cfg_priority_old) & ~sort_busy);
 
-  assign settled    = (rearm_wait == '0) & ~sort_busy & ~cfg_applied;
+  assign settled    = (rearm_wait == '0) & ~sort_busy;
   assign cfg_reject = cfg_check & ~(cfg_quiet & (cfg_credit_same | cfg_loose));
 
   // The grant waits in the cycle of the new fields when they go into the
@@ -1926,6 +1931,19 @@ module ulpa_trimmer #(
     end
   end
 
+  // Snapshot changes held back
+  // A change of the armed sets whose reload or merge a packet or a
+  // priority move holds back keeps the grant from starting until it is
+  // made, so that a grant sampled late enough to see a new PDU takes it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_owed <= 1'b0;
+    end else begin
+      snap_owed <= (state == IDLE) & ~rearm & snap_changed & ~restart & ~merge
+                 & ((~reload_cond & ~merge_cond) | snap_owed);
+    end
+  end
+
   // Each event waits until its change reaches the first-choice snapshot,
   // and the reload reads the snapshot of the edge after the count ends.
   // The last commit of a grant writes Bj an edge after the end, the
@@ -1941,14 +1959,11 @@ module ulpa_trimmer #(
     end else if (finish_exit) begin
       rearm      <= 1'b1;
       rearm_wait <= 3'd4;
-    end else if (cfg_applied & cfg_settings) begin
-      rearm_wait <= 3'd5;
     end else begin
-      // A settings packet that passed changes no armed set, so merges need
-      // not wait for its count; a priority move behind the armed channels
-      // still holds them until its order reaches the snapshot
-      if (cfg_patch & ~cfg_reject) begin
-        rearm_wait <= sort_busy ? 3'd1 : 3'd0;
+      // A settings packet that passed changes no armed set, so only one
+      // that failed waits for its change to reach the snapshot
+      if (cfg_patch & cfg_reject) begin
+        rearm_wait <= 3'd4;
       end else if (sort_busy) begin
         // A written order reaches the first-choice snapshot two edges later
         rearm_wait <= (rearm_wait > 3'd1) ? rearm_wait - 3'd1 : 3'd1;
