@@ -22,6 +22,14 @@ package ulpa_model_pkg;
   // Cycles after an SDU's last beat by which its PDU is surely published
   localparam longint PUBLISH_MARGIN = 100;
 
+  // Cycles after an SDU's last beat from which a grant is certain to see
+  // its PDU when no assembler read can hold the PDU's writes, one more when
+  // the PDU takes a line more than the SDU has beats
+  localparam longint SURE_MARGIN = 9;
+
+  // Cycles after the last beat in which a read can still hold those writes
+  localparam longint WRITE_WINDOW = 8;
+
   // Stored cycle of a PDU whose last beat has not arrived
   localparam longint NOT_STORED = 64'sd1 <<< 60;
 
@@ -213,12 +221,14 @@ package ulpa_model_pkg;
     int      pdcp_sn;
     octets_t rlc_sdu;
     longint  stored_cycle;
+    longint  margin;
     bit      seen;
 
     function new(int id, int channel);
       this.id = id;
       this.channel = channel;
       stored_cycle = NOT_STORED;
+      margin = PUBLISH_MARGIN;
       seen = 0;
     endfunction
   endclass
@@ -579,7 +589,7 @@ package ulpa_model_pkg;
             continue;
           if (head_stops(c, remaining))
             return 1;
-          if (order[k] != skip && (pdu.seen || pdu.stored_cycle + PUBLISH_MARGIN <= grant_cycle))
+          if (order[k] != skip && (pdu.seen || pdu.stored_cycle + pdu.margin <= grant_cycle))
             return 0;
         end
       return 1;
@@ -605,7 +615,7 @@ package ulpa_model_pkg;
       pdu = c.pdus[0];
       if (pdu.seen)
         return 1;
-      if (pdu.stored_cycle + PUBLISH_MARGIN <= grant_cycle) begin
+      if (pdu.stored_cycle + pdu.margin <= grant_cycle) begin
         pdu.seen = 1;
         return 1;
       end
@@ -642,7 +652,7 @@ package ulpa_model_pkg;
       pdu = c.pdus[1];
       if (pdu.seen)
         return 1;
-      if (pdu.stored_cycle + PUBLISH_MARGIN <= grant_cycle) begin
+      if (pdu.stored_cycle + pdu.margin <= grant_cycle) begin
         pdu.seen = 1;
         return 1;
       end
@@ -675,7 +685,7 @@ package ulpa_model_pkg;
           continue;
         if (c.pdus.size() == 0 || c.pdus[0].stored_cycle >= end_cycle)
           return UNDERRUN;
-        if (c.pdus[0].seen || c.pdus[0].stored_cycle + PUBLISH_MARGIN <= grant_cycle)
+        if (c.pdus[0].seen || c.pdus[0].stored_cycle + c.pdus[0].margin <= grant_cycle)
           return NO_UNDERRUN;
         return MAYBE_UNDERRUN;
       end

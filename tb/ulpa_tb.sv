@@ -309,6 +309,7 @@ module ulpa_tb;
 
   // Fabric view
   sdu_record sdu_records[int];
+  ulpa_pdu   writing_pdus[$];
   int        next_sdu_id;
   int        pending_lines[CHANNEL_SLOTS];
   int        pending_descs[CHANNEL_SLOTS];
@@ -458,6 +459,13 @@ module ulpa_tb;
       ingress_edge();
       output_edge();
 
+      // PDUs whose writes a read may have held keep the wide margin
+      while (writing_pdus.size() > 0 && writing_pdus[0].stored_cycle + WRITE_WINDOW < cycle)
+        void'(writing_pdus.pop_front());
+      if (pending_grants.size() > 0 || mac_active)
+        foreach (writing_pdus[i])
+          writing_pdus[i].margin = PUBLISH_MARGIN;
+
       // Grants that never show up
       if (pending_grants.size() > 0 && !mac_active && idle_ready_cycles > GIVE_UP_CYCLES) begin
         while (pending_grants.size() > 0) begin
@@ -474,6 +482,7 @@ module ulpa_tb;
 
     function void core_reset_begins();
       model.reset();
+      writing_pdus.delete();
       pending_grants.delete();
       underruns.delete();
       mac_active = 0;
@@ -606,8 +615,11 @@ module ulpa_tb;
         endcase
       end
       if (s.last) begin
-        if (r.admitted)
+        if (r.admitted) begin
           r.pdu.stored_cycle = cycle;
+          r.pdu.margin = SURE_MARGIN + ((r.pdu.lines > beats_for(r.length)) ? 1 : 0);
+          writing_pdus.push_back(r.pdu);
+        end
         sdu_records.delete(s.id);
       end
     endfunction
