@@ -183,6 +183,12 @@ DIRECTED_TESTS += priority_change_latency
 # which the trimmer ended just ahead of it, held to the 12 edges
 DIRECTED_TESTS += grant_end_latency
 
+# A grant that finds the block idle and takes a short PDU of the first
+# channel whole, with the next channel served in round two only, held to
+# the 12 edges over SDU sizes, channel numbers and grant phases. The same
+# grants with that channel in round one are the control.
+DIRECTED_TESTS += round_two_next_latency
+
 # The same sweep held to the 12 edges alone. A grant may start in the
 # cycle after a packet that leaves the trimmer's armed choice as it is.
 DIRECTED_TESTS += settings_packet_latency

@@ -3461,6 +3461,162 @@ module ulpa_tb;
                        late, late_max, late_gap));
     endtask
 
+    // A grant that finds the block idle, with a PDU of 1 to 9 bytes on the
+    // first channel in LCP order and one of 100 to 300 bytes on the next,
+    // held to the 12 core edges. The next channel has no PBR step and no
+    // bucket, so its Bj never rises above 0 and it is served in round two
+    // only. The grant takes the short PDU whole, so the first channel
+    // leaves at its first decision and the grant moves on to the next
+    // channel's round-two read. In the control part that channel gets
+    // credit and round one.
+    task run_round_two_next_latency();
+      localparam int PAIRS = 8;
+      localparam string NAME = "round_two_next_latency";
+      string parts[2];
+      int part_trials[2];
+      int late[2];
+      int worst[2];
+      string worst_case[2];
+      int table_edges[2][2][10];
+      int phases[2][10];
+      parts = '{"next channel in round two", "next channel in round one"};
+      part_trials = '{18, 9};
+      late = '{0, 0};
+      worst = '{0, 0};
+      worst_case = '{"", ""};
+      foreach (table_edges[part, side, size])
+        table_edges[part][side][size] = 0;
+      foreach (phases[part, bin])
+        phases[part][bin] = 0;
+
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        plan_t first;
+        plan_t second;
+        int list[$];
+        int low;
+        int high;
+        int side;
+
+        // Channels at both ends first, then at random, the next channel
+        // above the first in even pairs and below it in odd ones
+        if (pair > 0)
+          retire_channels();
+        channel_list(2, list);
+        low = (list[0] < list[1]) ? list[0] : list[1];
+        high = (list[0] < list[1]) ? list[1] : list[0];
+        if (pair < 2) begin
+          low = 0;
+          high = num_channels - 1;
+        end
+        side = pair % 2;
+        first = basic_plan(side ? high : low, 16, 8);
+        first.level = 0;
+        first.pbr = 2000;
+        first.bucket = 4000;
+        second = basic_plan(side ? low : high, 16, 8);
+        second.level = 1;
+        second.pbr = 0;
+        second.bucket = 0;
+        configure_channel(first);
+        configure_channel(second);
+        pdu_ready_percent = 100;
+        wait_idle("round two next set-up");
+
+        for (int part = 0; part < 2; part++) begin
+          if (part == 1) begin
+            second.pbr = 2000;
+            second.bucket = 4000;
+            send_config(second.channel, plan_settings(second, 1));
+            plans[second.channel] = second;
+            wait_idle("round two next credit");
+
+            // Round two left the second channel's Bj below 0, so grants
+            // without data raise it above 0 before the first measured grant
+            while (model.channel[second.channel].bj <= 0) begin
+              push_grant(40);
+              wait_idle("round two next credit");
+            end
+          end
+
+          for (int trial = 0; trial < part_trials[part]; trial++) begin
+            grant_record_t g;
+            int waited;
+            int sdu;
+            int bytes;
+            int phase;
+            int edges;
+            sdu = trial % 9 + 1;
+            bytes = pick(40, 300);
+            phase = (trial + 3 * pair) % 10;
+            void'(send_sdu(first.channel, sdu));
+            void'(send_sdu(second.channel, pick(100, 300)));
+            wait_idle("round two next fill");
+
+            // Published, then 45 quiet cycles
+            tick(int'(PUBLISH_MARGIN) + 45);
+
+            push_grant(bytes, 0, phase);
+            waited = 0;
+            while (grant_queue.size() > 0 || grant_presenting) begin
+              tick();
+              count_wait("round two next grant", waited);
+            end
+            g = pending_grants[$];
+            if (pending_grants.size() != 1 || g.behind_status)
+              fail($sformatf("bench fault: the grant of %0d bytes found %0d grants pending or a status packet in progress",
+                             bytes, pending_grants.size() - 1));
+            wait_idle("round two next grant");
+            edges = int'(mac_first_cycle - g.g0_cycle);
+            phases[part][int'($floor(g.phase * 10.0)) % 10]++;
+            if (edges > table_edges[part][side][sdu])
+              table_edges[part][side][sdu] = edges;
+            if (edges > 12)
+              late[part]++;
+            if (edges > worst[part]) begin
+              worst[part] = edges;
+              worst_case[part] = $sformatf("SDU of %0d bytes on channel %0d, next channel %0d, grant of %0d bytes at phase %0.3f",
+                                           sdu, first.channel, second.channel, bytes, g.phase);
+            end
+            if (verbose)
+              $display("%s: %s, channels %0d and %0d, SDU of %0d bytes, grant of %0d bytes at phase %0.3f, first beat on core edge %0d",
+                       NAME, parts[part], first.channel, second.channel, sdu, bytes, g.phase, edges);
+
+            // The rest of the cut PDU
+            if (model.channel[first.channel].pdus.size() + model.channel[second.channel].pdus.size() > 0) begin
+              push_grant(320);
+              wait_idle("round two next drain");
+            end
+            if (model.channel[first.channel].pdus.size() + model.channel[second.channel].pdus.size() > 0)
+              fail("bench fault: the drain grant left a PDU");
+          end
+        end
+      end
+
+      // Worst edge by SDU size
+      for (int part = 0; part < 2; part++)
+        for (int side = 0; side < 2; side++) begin
+          string row;
+          row = "";
+          for (int sdu = 1; sdu <= 9; sdu++)
+            row = {row, $sformatf(" %3d", table_edges[part][side][sdu])};
+          $display("%s: %s, next channel %s, SDU of 1 to 9 bytes:%s", NAME, parts[part],
+                   side ? "below" : "above", row);
+        end
+
+      for (int part = 0; part < 2; part++) begin
+        int covered;
+        covered = 0;
+        for (int bin = 0; bin < 10; bin++)
+          if (phases[part][bin] > 0)
+            covered++;
+        $display("%s: %s, %0d grants over %0d of 10 phase bins, %0d after the 12th core edge, the latest on edge %0d (%s)",
+                 NAME, parts[part], PAIRS * part_trials[part], covered, late[part], worst[part], worst_case[part]);
+        if (late[part] > 0)
+          fail($sformatf("first beat after the 12th core edge for %0d of %0d grants with the %s, the latest on edge %0d (%s)",
+                         late[part], PAIRS * part_trials[part], parts[part], worst[part], worst_case[part]));
+      end
+    endtask
+
     // Settings packets beside grants on six channels. Before each packet
     // every channel but the packet's own gets data, and the packet changes
     // that empty channel's priority, its PBR step and bucket, or nothing.
@@ -6041,6 +6197,7 @@ module ulpa_tb;
       "settings_chain_publish": bench.run_settings_chain_publish(0);
       "settings_chain_publish_behind": bench.run_settings_chain_publish(1);
       "grant_end_latency": bench.run_grant_end_latency();
+      "round_two_next_latency": bench.run_round_two_next_latency();
       "settings_beside_grants": bench.run_settings_beside_grants();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
       "handback_in_flight": bench.run_handback_in_flight();
