@@ -529,6 +529,7 @@ module ulpa_trimmer #(
     logic [CH_W-1:0]  channel;
     logic [CH_W-1:0]  rank;
     logic             round2;
+    logic             behind;
     logic             grow;
     logic [5:0]       lcid;
     logic             sn18;
@@ -606,8 +607,9 @@ module ulpa_trimmer #(
   next_t [1:0]     next_queue;
   next_t           prod_next;
   logic [CH_W-1:0] next_channel;
-  logic [CH_W-1:0] next_rank;
   logic            next_round2;
+  logic            next_behind;
+  next_t           load_next;
 
   // Read channels, oldest first; the visit enters the oldest
   logic [1:0]      slot_full;
@@ -691,6 +693,9 @@ module ulpa_trimmer #(
   logic            slot_drop;
   logic            slot_pop;
   logic            load_go;
+  logic            load_ahead;
+  logic            ahead_hazard;
+  logic            slot_behind;
   logic            next_pop;
   logic            prod_issue;
   logic            prod_turn;
@@ -718,13 +723,12 @@ module ulpa_trimmer #(
   assign patch_visit = cfg_patch & visit & (visit_channel == cfg_held.channel);
   assign slot_valid   = slot_full[0];
   assign next_channel = next_queue[0].channel;
-  assign next_rank    = next_queue[0].rank;
   assign next_round2  = next_queue[0].round2;
 
   assign pub_visit   = seen_valid & visit & (seen_channel == visit_channel);
   assign pub_slot[0] = seen_valid & slot_full[0] & (seen_channel == slot_queue[0].channel);
   assign pub_slot[1] = seen_valid & slot_full[1] & (seen_channel == slot_queue[1].channel);
-  assign pub_load    = seen_valid & (seen_channel == next_channel);
+  assign pub_load    = seen_valid & (seen_channel == load_next.channel);
 
   // A publish that continues a queued read's table goes into it, as the
   // context puts it into its own table
@@ -753,11 +757,13 @@ module ulpa_trimmer #(
   // channel in round two, the visit goes on instead of leaving and coming
   // back; its round-two entry is taken off the queue. A head entry of a
   // channel emptied in this grant leaves the queue in this same cycle, so
-  // the entry behind it is then the one that follows, and both go.
+  // the entry behind it is then the one that follows, and both go. Reads
+  // made behind the round-two entry may wait in the read queue, as they
+  // follow it.
   assign cont_ok = ((next_valid[0] & next_same & next_round2)
                     | (next_head_dead & next_valid[1] & next_queue[1].round2
                        & (next_queue[1].channel == visit_channel)))
-                 & ~visit_round2 & (slot_full == '0);
+                 & ~visit_round2 & slot_behind;
 
   // Reads go into the queue while it had room at the start of the cycle,
   // or into the room that a pop of a full queue leaves. Such a read moves
@@ -774,7 +780,7 @@ module ulpa_trimmer #(
   assign slot_drop  = slot_valid & slot_empty;
   assign slot_pop   = switch_in | slot_drop;
 
-  assign load_select = next_queue[0].select;
+  assign load_select = load_next.select;
 
   // Producer: the next rank of the current round
   assign prod_onehot = lowest(prod_mask);
@@ -830,12 +836,39 @@ module ulpa_trimmer #(
                       & (~prod_ready | ((prod_next.select & emptied) != '0))
                       & prod_round2 & ((prod_mask & ~emptied_rank) == '0);
 
+  // Read ahead
+  // While a visit in round one has its own round-two entry at the head of
+  // the queue, the entry behind it is read instead. A visit that empties
+  // its channel then switches straight into that read, and one that goes
+  // on into round two finds it waiting after it, as the order of round two
+  // wants. next_behind follows the head a cycle late, so the choice of the
+  // read comes from a flop. Such reads go only behind others of their kind
+  // and never to an emptied channel.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_behind <= 1'b0;
+    end else begin
+      next_behind <= next_valid[0] & next_same & next_round2 & ~visit_round2 & ~next_head_dead
+                   & ~leave & ~cont_in & ~restart & ~finish_exit;
+    end
+  end
+
+  assign ahead_hazard = (visit & (next_queue[1].channel == visit_channel))
+                      | (slot_full[0] & (next_queue[1].channel == slot_queue[0].channel))
+                      | (slot_full[1] & (next_queue[1].channel == slot_queue[1].channel))
+                      | (commit_valid & (next_queue[1].channel == commit_channel))
+                      | ((next_queue[1].select & emptied) != '0);
+  assign slot_behind  = (~slot_full[0] | slot_queue[0].behind) & (~slot_full[1] | slot_queue[1].behind);
+  assign load_ahead   = next_behind & next_valid[1] & ~slot_full[1] & slot_behind & ~ahead_hazard & ~restart;
+  assign load_next    = next_behind ? next_queue[1] : next_queue[0];
+
   // Read queue
   always_comb begin
     load_read             = '0;
-    load_read.channel     = next_channel;
-    load_read.rank        = next_rank;
-    load_read.round2      = next_round2;
+    load_read.channel     = load_next.channel;
+    load_read.rank        = load_next.rank;
+    load_read.round2      = load_next.round2;
+    load_read.behind      = next_behind;
     load_read.grow        = state == IDLE;
     load_read.lcid        = load_lcid;
     load_read.sn18        = load_rlc_sn18;
@@ -875,7 +908,7 @@ module ulpa_trimmer #(
       logic    push;
       read_t   oldest;
       read_t   held;
-      push = load_go;
+      push = load_go | load_ahead;
       oldest = pub_table[0] ? table_add(slot_queue[0], seen_length) : slot_queue[0];
       oldest.staged = oldest.staged + (pub_slot[0] ? 10'd1 : 10'd0);
       held = pub_table[1] ? table_add(slot_queue[1], seen_length) : slot_queue[1];
@@ -1152,8 +1185,10 @@ module ulpa_trimmer #(
       if (next_pop) begin
         next_queue[0] <= next_valid[1] ? next_queue[1] : prod_next;
         next_queue[1] <= prod_next;
-        next_valid[0] <= (next_valid[1] & ~cont_skip) | prod_push;
+        next_valid[0] <= (next_valid[1] & ~cont_skip & ~load_ahead) | prod_push;
         next_valid[1] <= next_valid[1] & prod_push;
+      end else if (load_ahead) begin
+        next_valid[1] <= 1'b0;
       end else if (prod_push & next_valid[0]) begin
         next_queue[1] <= prod_next;
         next_valid[1] <= 1'b1;
