@@ -187,6 +187,11 @@ DIRECTED_TESTS += grant_end_latency
 # cycle after a packet that leaves the trimmer's armed choice as it is.
 DIRECTED_TESTS += settings_packet_latency
 
+# Grants sampled in the core cycle after the one-beat MAC PDU of a grant
+# before, on a channel of short subPDUs, while the trimmer still re-arms from
+# that grant's end. 500 of them, each held to the 12 edges.
+DIRECTED_TESTS += grant_end_short_latency
+
 # Settings packets for empty and loaded channels with grants 0 to 12
 # cycles after them, every grant checked against the model
 DIRECTED_TESTS += settings_beside_grants

@@ -3461,6 +3461,178 @@ module ulpa_tb;
                        late, late_max, late_gap));
     endtask
 
+    // Pairs of grants on one channel of short subPDUs (7 to 15 bytes). The
+    // first grant takes one beat, which leaves the output while the trimmer
+    // still re-arms from the end of that grant. The second is sampled within
+    // the core cycle after that beat, and finds the grant FIFO empty, the
+    // trimmer idle and no MAC PDU beat in the output, so it is held to the
+    // 12 core edges. Where no grant edge falls in that cycle, the second
+    // grant takes the next edge and is held the same way.
+    task run_grant_end_short_latency();
+      plan_t p;
+      int pairs;
+      int attempts;
+      int late;
+      int late_max;
+      int next_late;
+      int next_max;
+      int bin_pairs[10];
+      int bin_late[10];
+      int edge_count[int];
+      string row;
+      p = basic_plan(pick(0, num_channels - 1), 16, 8);
+      p.level = 0;
+      p.pbr = 2000;
+      p.bucket = 4000;
+      p.pdcp_sn18 = 0;
+      p.rlc_sn18 = 0;
+      configure_channel(p);
+      pdu_ready_percent = 100;
+      wait_idle("short grant end set-up");
+      pairs = 0;
+      attempts = 0;
+      late = 0;
+      late_max = 0;
+      next_late = 0;
+      next_max = 0;
+      foreach (bin_pairs[i]) begin
+        bin_pairs[i] = 0;
+        bin_late[i] = 0;
+      end
+
+      while (pairs < 500) begin
+        int waited;
+        int edges;
+        int bin;
+        int first_beat_subpdus;
+        bit same_cycle;
+        longint beat_cycle;
+        longint sampled;
+        realtime beat_time;
+        realtime target;
+        real phase;
+        string broken;
+        observed_subpdu_t list[$];
+        attempts++;
+
+        // Stock for a few pairs, published before the first grant. A pair
+        // takes at most 56 bytes, eight subPDUs of 7 bytes.
+        if (model.channel[p.channel].pdus.size() < 10) begin
+          for (int i = 0; i < 40 && fits(p.channel, 9); i++)
+            void'(send_sdu(p.channel, pick(1, 9)));
+          wait_idle("short grant end fill");
+          tick(int'(PUBLISH_MARGIN) + 8);
+        end
+
+        // The first grant, of one beat
+        push_grant(pick(13, 16));
+        waited = 0;
+        while (!(grant_queue.size() == 0 && !grant_presenting && pending_grants.size() == 1
+                 && pdu_valid === 1'b1 && pdu_kind === 1'b0 && pdu_first === 1'b1 && pdu_last === 1'b1)) begin
+          tick();
+          count_wait("short grant end first", waited);
+        end
+        beat_cycle = cycle + 1;
+        beat_time = core_edge_time + core_period;
+
+        // The second grant on the first grant edge after that beat, driven
+        // on the falling grant edge before it
+        target = grant_edge_time + grant_period;
+        while (target <= beat_time)
+          target += grant_period;
+        same_cycle = cycle_at(target) == beat_cycle;
+        if (target - grant_period + 0.05 > $realtime)
+          #(target - grant_period + 0.05 - $realtime);
+        push_grant(pick(13, 40));
+
+        // Conditions of the 12-edge rule, one step of the time precision
+        // after G0. No core edge falls that close behind a grant edge.
+        #(target + 0.01 - $realtime);
+        broken = "";
+        if (pending_grants.size() != 1 || pending_grants[0].edge_time < target - 0.005
+            || pending_grants[0].edge_time > target + 0.005)
+          broken = {broken, " not the only grant in flight"};
+        if (mac_active || (pdu_valid === 1'b1 && pdu_kind === 1'b0))
+          broken = {broken, " a MAC PDU beat in the output"};
+        if (pdu_ready !== 1'b1)
+          broken = {broken, " pdu_ready low"};
+        if (sdu_presenting || sdu_queue.size() > 0 || ks_presenting || ks_queue.size() > 0)
+          broken = {broken, " SDU traffic"};
+        if (broken != "") begin
+          fail($sformatf("bench fault: second grant at %0.3f ns sampled with%s", target, broken));
+          return;
+        end
+        sampled = pending_grants[0].g0_cycle;
+        phase = (target - beat_time) / core_period;
+        wait_idle("short grant end second");
+
+        edges = int'(mac_first_cycle - sampled);
+        model.parse(mac_bytes, list);
+        first_beat_subpdus = 0;
+        foreach (list[i])
+          if (list[i].offset < 16)
+            first_beat_subpdus++;
+        if (verbose)
+          $display("grant_end_short_latency: grant of %0d bytes at %0.3f ns, %0.2f cycles after the beat on core edge %0d, first beat on core edge %0d after it with %0d subPDUs",
+                   mac_bytes.size(), target, phase, beat_cycle, edges, first_beat_subpdus);
+
+        if (!same_cycle) begin
+          if (edges > 12)
+            next_late++;
+          if (edges > next_max)
+            next_max = edges;
+          continue;
+        end
+        pairs++;
+        bin = int'($floor(phase * 10.0));
+        bin_pairs[bin]++;
+        if (edge_count.exists(edges))
+          edge_count[edges]++;
+        else
+          edge_count[edges] = 1;
+        if (edges > 12) begin
+          late++;
+          bin_late[bin]++;
+          if (edges > late_max)
+            late_max = edges;
+
+          // The first few in full, the rest in the count
+          if (late <= 8)
+            fail($sformatf("grant of %0d bytes sampled at %0.3f ns, %0.0f ps after the one-beat MAC PDU before it on core edge %0d: first beat on core edge %0d after G0, %0d subPDUs starting in it",
+                           mac_bytes.size(), target, 1000.0 * (target - beat_time), beat_cycle, edges,
+                           first_beat_subpdus));
+        end
+      end
+
+      // Late grants by the tenth of the core cycle in which G0 fell
+      row = "";
+      for (int i = 0; i < 10; i++)
+        row = {row, $sformatf(" %3d", i)};
+      $display("grant_end_short_latency: %-44s%s", "G0 in tenth of the cycle after the beat", row);
+      row = "";
+      for (int i = 0; i < 10; i++)
+        row = {row, $sformatf(" %3d", bin_pairs[i])};
+      $display("grant_end_short_latency: %-44s%s", "grants", row);
+      row = "";
+      for (int i = 0; i < 10; i++)
+        row = {row, $sformatf(" %3d", bin_late[i])};
+      $display("grant_end_short_latency: %-44s%s", "first beat after the 12th core edge", row);
+      row = "";
+      foreach (edge_count[edges])
+        row = {row, (row == "") ? "" : ", ", $sformatf("edge %0d: %0d", edges, edge_count[edges])};
+      $display("grant_end_short_latency: first beats %s", row);
+      $display("grant_end_short_latency: %0d of %0d grants sampled in the core cycle after the beat before were late, the latest on core edge %0d",
+               late, pairs, late_max);
+      $display("grant_end_short_latency: %0d of %0d grants sampled in the cycle after that were late, first beats on core edge %0d at the latest",
+               next_late, attempts - pairs, next_max);
+      if (late > 0)
+        fail($sformatf("first beat after the 12th core edge for %0d of %0d grants sampled in the core cycle after a one-beat MAC PDU, the latest on edge %0d",
+                       late, pairs, late_max));
+      if (next_late > 0)
+        fail($sformatf("first beat after the 12th core edge for %0d of %0d grants sampled in the second core cycle after a one-beat MAC PDU, the latest on edge %0d",
+                       next_late, attempts - pairs, next_max));
+    endtask
+
     // Settings packets beside grants on six channels. Before each packet
     // every channel but the packet's own gets data, and the packet changes
     // that empty channel's priority, its PBR step and bucket, or nothing.
@@ -6041,6 +6213,7 @@ module ulpa_tb;
       "settings_chain_publish": bench.run_settings_chain_publish(0);
       "settings_chain_publish_behind": bench.run_settings_chain_publish(1);
       "grant_end_latency": bench.run_grant_end_latency();
+      "grant_end_short_latency": bench.run_grant_end_short_latency();
       "settings_beside_grants": bench.run_settings_beside_grants();
       "cut_seven_bytes": bench.run_cut_seven_bytes();
       "handback_in_flight": bench.run_handback_in_flight();
