@@ -312,9 +312,13 @@ module ulpa_context #(
   // Emptiness and the grown bucket
   // Whether Bj would reach the bucket size and whether the grown Bj is
   // positive are registered every cycle. Bj changes only by commits, which
-  // end at least a few cycles before the next grant starts.
+  // end at least a few cycles before the next grant starts. A commit's
+  // channel takes its credit bit from the committed Bj at the commit's own
+  // edge, so that the trimmer's first-choice snapshot is exact an edge
+  // sooner after a grant.
   logic [NC-1:0] bj_capped;
   logic [NC-1:0] credit;
+  logic          commit_credit;
 
   for (genvar c = 0; c < NC; c++) begin : g_derived
     logic signed [21:0] sum;
@@ -339,7 +343,11 @@ module ulpa_context #(
         credit[c]    <= 1'b0;
       end else begin
         bj_capped[c] <= ~excess[22];
-        credit[c]    <= ~excess[22] ? (bucket_size[c] != '0) : ~reach[21];
+        if (commit_sel[c]) begin
+          credit[c] <= commit_credit;
+        end else begin
+          credit[c] <= ~excess[22] ? (bucket_size[c] != '0) : ~reach[21];
+        end
       end
     end
   end
@@ -1074,6 +1082,26 @@ module ulpa_context #(
   logic [20:0] bj_floor;
 
   assign bj_floor = ($signed(commit_bj) < -25'sd1048576) ? 21'h100000 : commit_bj[20:0];
+
+  // Credit bit of the committed Bj
+  logic [15:0]        commit_pbr_step;
+  logic [19:0]        commit_bucket_size;
+  logic signed [22:0] commit_excess;
+  logic signed [21:0] commit_reach;
+
+  always_comb begin
+    commit_pbr_step    = '0;
+    commit_bucket_size = '0;
+    for (int c = 0; c < NC; c++) begin
+      commit_pbr_step    |= pbr_step[c] & {16{commit_sel[c]}};
+      commit_bucket_size |= bucket_size[c] & {20{commit_sel[c]}};
+    end
+  end
+
+  assign commit_excess = $signed({{2{bj_floor[20]}}, bj_floor}) + $signed({7'd0, commit_pbr_step})
+                       + $signed(~{3'd0, commit_bucket_size});
+  assign commit_reach  = $signed({bj_floor[20], bj_floor}) + $signed({6'd0, commit_pbr_step}) - 22'sd1;
+  assign commit_credit = ~commit_excess[22] ? (commit_bucket_size != '0) : ~commit_reach[21];
 
   // Geometry packets
   // A packet is judged in the cycle of its pulse and applied at the next

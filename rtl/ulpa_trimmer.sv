@@ -1928,9 +1928,12 @@ module ulpa_trimmer #(
 
   // Each event waits until its change reaches the first-choice snapshot,
   // and the reload reads the snapshot of the edge after the count ends.
-  // The last commit of a grant writes Bj an edge after the end, the
-  // context registers its credit an edge later and three stages follow,
-  // so the snapshot is exact 5 edges after the end and a wait of 4 serves.
+  // The last commit of a grant writes Bj and the staged count an edge after
+  // the end, and the context registers the channel's credit from the
+  // committed Bj at that same edge. Three stages follow, so the snapshot is
+  // exact 4 edges after the end and a wait of 3 serves. Bj grows at the
+  // start, an edge before the end at the soonest, so its credit is in by
+  // then too.
   // Merges wait one edge more, since they take the snapshot of the cycle
   // in which the count ends. The first-choice registers reset with the
   // context, so a reset waits for nothing.
@@ -1940,7 +1943,7 @@ module ulpa_trimmer #(
       rearm_wait <= '0;
     end else if (finish_exit) begin
       rearm      <= 1'b1;
-      rearm_wait <= 3'd4;
+      rearm_wait <= 3'd3;
     end else if (cfg_applied & cfg_settings) begin
       rearm_wait <= 3'd5;
     end else begin
