@@ -154,14 +154,13 @@ DIRECTED_TESTS += publish_margin_stop
 DIRECTED_TESTS += credit_back_to_back
 
 # A switch into a channel whose head is a cut rest, in round one and in
-# round two (Design review, R20). Revision 2.0 mends round one only.
-DIRECTED_TESTS += switch_cut_rest
-DIRECTED_MISSES := switch_cut_rest_round_two
+# round two (Design review, R20)
+DIRECTED_TESTS += switch_cut_rest switch_cut_rest_round_two
 
 # Short subPDUs and queued grants at random, every bubble held against the
 # throughput rules (+seed=n for another draw, +strict=reason to withdraw one
 # allowance). It meets the faults above and others together.
-DIRECTED_MISSES += scratch_bubbles
+DIRECTED_MISSES := scratch_bubbles
 
 # Two causes that its trace found: a queued grant whose first channel leaves
 # at the first decision before the second channel is read, and a grant that
@@ -231,14 +230,13 @@ DIRECTED_TESTS += settings_pair_loaded settings_after_grant_end settings_publish
 # A PDU for an empty channel ahead of the data, then 30 settings packets
 # four cycles apart that each pass the trimmer's checks, for the channel
 # with data or for an empty channel behind it, and a grant sampled more
-# than 100 cycles after the PDU was stored, which must take it. A packet
-# that passes no longer restarts the settle count that merges wait for.
+# than 100 cycles after the PDU was stored, which must take it.
 DIRECTED_TESTS += settings_chain_publish settings_chain_publish_behind
 
 # A one-beat SDU for the first channel in LCP order, a packet that passes
 # the trimmer's checks 5 to 8 cycles after its beat, and a grant sampled 9
-# to 11 cycles after the beat, which must start with the new PDU. Revision
-# 2.1 leaves it out of some of these grants. +no_packet keeps the timing.
+# to 11 cycles after the beat, which must start with the new PDU.
+# +no_packet leaves the packet out and keeps the timing.
 DIRECTED_TESTS += settings_publish_margin
 
 .PHONY: directed-misses
