@@ -341,11 +341,13 @@ tree, whose run stays a listed miss.
        that room term is shared with the other terms of the read queue's
        enables, and the trial map left 6 of 700 registers behind it
        different from the patched RTL, so it was not forced. The
-       round-two case needs the entry worked out from the load in the
+       round-two case needed the entry worked out from the load in the
        same cycle, 85 gates and about 0.4 ns more than the clock period
-       (a trial synthesis outside the repository), and stays open.
+       (a trial synthesis outside the repository). Round two is fixed in
+       revision 2.2 by the read ahead of R35, which puts the read in the
+       queue before the visit goes on into round two.
      - ``switch_cut_rest`` passes on revision 2.0,
-       ``switch_cut_rest_round_two`` fails
+       ``switch_cut_rest_round_two`` on revision 2.2
    * - R21
      - A grant that stops on a head PDU stored less than the model's
        publish margin of 100 cycles before it failed as a MAC PDU
@@ -503,7 +505,7 @@ revisions of release 1.3 carry its fix. Revision 2.0 takes all four.
        then reloads it before a grant may start. Found by the sweep of
        ``priority_change_latency``.
      - minor
-     - Partly fixed in revisions 2.0 and 2.1. The trimmer keeps its armed
+     - Partly fixed in revisions 2.0 to 2.2. The trimmer keeps its armed
        first choice through a packet that leaves its armed sets and the
        order of its armed ranks as they are, and a grant starts at most
        two cycles after the packet: a packet for a channel with nothing
@@ -517,9 +519,7 @@ revisions of release 1.3 carry its fix. Revision 2.0 takes all four.
        packet that changes the enable, credit or cap of a staged channel,
        still make the trimmer reload first, and a grant sampled d = 0 to
        7 cycles after it gets its first beat on edge 20 - d. The same
-       wait after a grant's end (rearm_wait of 5, set also by
-       ``finish_exit``) gave a first beat on the 13th edge; the choice is
-       settled 4 cycles after the end, and the trimmer waits 4.
+       wait after a grant's end is R34.
      - ``settings_packet_latency``, ``settings_packet_kept_latency``,
        ``grant_end_latency``, ``settings_beside_grants``,
        ``settings_loaded_fields``, ``settings_during_reload``,
@@ -577,24 +577,83 @@ random settings of six channels. One fault came to light, and revision
        for, while a grant may start a cycle or two after a passing
        packet.
      - minor
-     - Fixed in revision 2.1: a packet that passes clears the count in the
-       cycle of its check, or leaves it at 1 while a priority move behind
-       the armed channels is in progress. A rejected packet keeps the
-       count before its reload.
+     - Fixed in revision 2.1. Since revision 2.2 only a packet that
+       fails the trimmer's checks sets the count (R33).
      - ``settings_chain_publish`` and ``settings_chain_publish_behind``
        fail on the first build of revision 2.1 (cc98b6b) and pass now;
        ``settings_pair_loaded``, ``settings_after_grant_end``,
        ``settings_publish_race`` and ``settings_random_mix`` pass on both
 
-Two questions stay open from that review. A passing packet still holds a
-merge that is due for about three cycles, and a grant may start before
-it, so a PDU stored 9 cycles before the grant, which the interface
-specification says the grant is certain to see, might be passed over
-right after such a packet; the testbench's model lets a grant pass over
-a PDU for 100 cycles, so no run holds the 9. And a settings packet that
+That review left two questions. The first, whether a grant may pass
+over a PDU that it is certain to see right after a passing packet, is
+R33 below. The second stays open: a settings packet that
 changes a channel's LCG while the status packet of the grant before is
 going out fails the status check on revision 2.0 too: the model moves
 the channel's buffered bytes to the new LCG at the packet's transfer,
 while the block applies the packet some cycles later. The interface
 specification does not say which is meant, and the runs keep the LCG
 unchanged there.
+
+Faults found in revision 2.1
+----------------------------
+
+Three faults of revision 2.1's RTL, each with a directed run that fails on
+revision 2.1 and passes on revision 2.2. The model of the testbench now
+holds the 9-cycle rule of the interface specification (Admission and
+drops): a grant sampled 9 or more cycles after an SDU's last beat (10
+with the extra line) must take the PDU, unless a grant was in flight
+within 8 cycles after that beat, when a read may have held the PDU's
+writes and the model keeps its wide margin of 100 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - A grant sampled 9 to 11 cycles after the one-beat SDU of the first
+       channel in LCP order, just after a settings packet that passed the
+       trimmer's checks, left that channel's new PDU out. The packet
+       dropped a reload or merge that was due in its cycle, and its
+       settle count of 5 held the next one for two more cycles, while
+       the armed choice stayed valid and the grant started from it.
+     - minor
+     - Fixed in revision 2.2. Only a packet that fails the checks sets
+       the settle count, of 4 from the cycle of the check. A reload or
+       merge that is due in a packet's cycle is made in the next, and
+       ``snap_owed`` keeps a grant from starting while a packet or a
+       priority move holds back a reload or merge that a change of the
+       first-choice snapshot needs.
+     - ``settings_publish_margin`` (57 of 180 grants on revision 2.1) and
+       ``settings_random_mix`` with the model's 9-cycle rule
+   * - R34
+     - A grant sampled in the core cycle after the one-beat MAC PDU of the
+       grant before got its first beat on the 13th edge when that beat
+       held two or three short subPDUs. After a grant's end the trimmer
+       waited for its first-choice snapshot to be exact, 5 edges after
+       the end, and the first channel was read again 9 edges after it.
+     - minor
+     - Fixed in revision 2.2. The context registers the credit bit of
+       the committed channel from the committed Bj at the commit's own
+       edge, so the snapshot is exact 4 edges after the end, and the
+       trimmer waits 3.
+     - ``grant_end_short_latency`` (31 of 500 grants late at 24
+       channels, 29 at 28 and 27 at 32 on revision 2.1)
+   * - R35
+     - A grant that found the block idle got its first beat on the 13th
+       or 14th edge when it took a short PDU of the first channel whole
+       and the next channel was served in round two only. While the
+       trimmer visited the first channel, its own round-two entry headed
+       the queue of channels to read, so the next channel was read only
+       after the grant had left the first one.
+     - minor
+     - Fixed in revision 2.2. While a visit in round one has its own
+       round-two entry at the head of the queue, the entry behind it is
+       read ahead. Such reads are marked, and a visit that goes on into
+       round two still comes before them.
+     - ``round_two_next_latency`` (138 of 144 grants late on revision
+       2.1); ``switch_cut_rest_round_two`` (R20)

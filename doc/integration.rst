@@ -158,8 +158,8 @@ Test
 
 In functional operation ``test_mode`` and ``scan_en`` are tied low. For
 shift, both are high and both clocks run at 10 ns. Chains 0 to 14 are clocked by
-``clk_core`` and hold 1,553 flops each on the routed revision 2.1 (chain
-0 holds 1,552), and chain 15 is clocked by ``clk_grant`` and holds 111. The scan flops invert, so a chain's output is its input
+``clk_core`` and hold 1,553 flops each on the routed revision 2.2
+(chains 4, 9 and 14 hold 1,554), and chain 15 is clocked by ``clk_grant`` and holds 111. The scan flops invert, so a chain's output is its input
 inverted once for each flop in the chain. The hand-off netlist gives the
 exact lengths. Only the functional and shift modes are timed. A capture
 cycle (``test_mode`` high, ``scan_en`` low) uses the functional paths and
@@ -173,11 +173,12 @@ test would apply.
 Revisions
 ---------
 
-The design in rtl/ is revision 2.1, an all-layer revision of the first
+The design in rtl/ is revision 2.2, an all-layer revision of the first
 base that is laid out anew on the same outline, pins and supply straps.
-Revision 2.0, which came before it, differs from it only in the trimmer's
-arming after settings packets (R30), and builds at commit 70e0f93.
-Against the first base, integrators see these changes:
+Revision 2.0 builds at commit 70e0f93, and revision 2.1, which differs
+from revision 2.2 in the trimmer and the context's credit bit of a commit
+(R33 to R35), at commit 32b1e75. Against the first base, integrators see
+these changes:
 
 * Beat 1 of the status packet carries the staging-underrun flag in bit 32
   (interface specification, Status packets), with the fix of R22
@@ -185,13 +186,15 @@ Against the first base, integrators see these changes:
 * The grant FIFO holds four grants and at most one count of lost grants,
   so fewer grants are lost under overload (R28).
 * Ingress no longer drops an SDU that the fabric sent within the bound of
-  the status packets (R19), and the bubbles of R16 to R18, R20 in round
-  one, R23 and R25 are gone.
+  the status packets (R19), and the bubbles of R16 to R18, R20, R23 and
+  R25 are gone.
 * A priority change no longer delays the next grant by a re-rank of every
   channel (R29), and a settings packet that leaves the trimmer's armed
   sets and the order of its armed ranks as they are no longer delays it
   beyond the 12 edges (R30, partly: a priority move across the armed
-  channels still does).
+  channels still does). Nor do a grant's end (R34) and a next channel in
+  round two (R35), and a grant sampled 9 cycles after an SDU's last beat
+  takes its PDU also right after a settings packet (R33).
 * The port budgets, latencies and timing models are those of the new
   layout (Hand-off views).
 
@@ -209,7 +212,7 @@ Hand-off views
 --------------
 
 The chip takes the block as a hard macro. ``make views`` writes the views
-of revision 2.1 into ``build/ulpa/views/2.1/``, and only reads the layout
+of revision 2.2 into ``build/ulpa/views/2.2/``, and only reads the layout
 folder ``build/ulpa/layout``. The views of another routed layout are built
 by::
 
@@ -221,9 +224,10 @@ target took about 3 minutes. ``make views-fault`` shows that each check below
 fails on a broken view (every broken view failed its check on the same
 build).
 
-The figures in this section come from ``make views`` on the build of the
-release run R2.1 (runs/release_2_1.rst), commit 278d61c. The views of the first base and its stepping are
-described at commit 4a9959a.
+The figures in this section come from ``make views`` on the build of
+revision 2.2's layout R22 (runs/revision_2_2.rst), whose final DEF is the
+one that the release run builds. The views of the first base and its
+stepping are described at commit 4a9959a.
 
 =============================  ==============================================
 File                           Content
@@ -280,19 +284,19 @@ both readies. Examples, with no clock slew and no load outside the block:
 ======================================  ============  ============
 Figure (ps)                             SS            FF
 ======================================  ============  ============
-``clk_core`` to ``pdu_valid``, late     458.6         289.0
-``clk_core`` tree latency, min to max   211 to 292    141 to 187
-``clk_grant`` tree latency, min to max  95 to 100     67 to 70
+``clk_core`` to ``pdu_valid``, late     439.8         268.4
+``clk_core`` tree latency, min to max   196 to 272    131 to 175
+``clk_grant`` tree latency, min to max  65 to 70      45 to 48
 ======================================  ============  ============
 
 The check holds every clock-to-output arc of the FF model under its SS
-twin. The ratio ran from 0.554 to 0.630 over the 154 arcs, with a median
-of 0.594. The latest ``clk_core`` latency is that of stage 1 of the write
+twin. The ratio ran from 0.502 to 0.615 over the 154 arcs, with a median
+of 0.593. The latest ``clk_core`` latency is that of stage 1 of the write
 pointer's synchronizer, which takes its clock later on purpose (doc/plan.rst,
 Clock tree). On the first base's layout R13 ``clk_core`` to ``pdu_valid``
 was also timed flat without the derates, and it agreed with both tables of
 the models within 0.3 ps at both corners; that was not repeated on
-revisions 2.0 and 2.1.
+revisions 2.0 to 2.2.
 
 The models have these limits:
 
@@ -362,7 +366,7 @@ resistance of M8 and M9 in the platform does not touch it.
 Netlists
 ~~~~~~~~
 
-``ulpa.v`` has the 142,057 instances of R2.1's build, its 20 SRAMs and the 245
+``ulpa.v`` has the 143,508 instances of R22's build, its 20 SRAMs and the 245
 spare groups included,
 and no fill, decap or tap cell. It serves simulation, equivalence and
 flat timing. ``ulpa_pg.v`` keeps all cells with their VDD and VSS

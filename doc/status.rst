@@ -9,7 +9,7 @@ scripts also stand in signoff/pending under the script's name.
 Open items
 ----------
 
-These hold for revision 2.1, the design in rtl/. The first base and its
+These hold for revision 2.2, the design in rtl/. The first base and its
 stepping, at commit 4a9959a, carry more (doc/integration.rst).
 
 * Grant latency after a settings packet (R30, partly open). A grant
@@ -26,13 +26,12 @@ stepping, at commit 4a9959a, carry more (doc/integration.rst).
   exception for a packet. A reload cannot fit in the bound, so a mend
   would move the armed ranks in place with the order, or load the moved
   channel at once; neither is written.
-* Throughput faults without a fix. A switch into a cut rest in round two
-  (R20, ``switch_cut_rest_round_two``), a queued grant whose first channel
+* Throughput faults without a fix. A queued grant whose first channel
   leaves at its first decision before the second channel is read (R24,
   ``start_switch``), and the switch into a cut rest at a grant's first
-  leave, which ``scratch_bubbles`` (R27) still meets: 5 bubbles that the
-  specification does not allow at seed 1 and 26 at seed 4, against 23 and
-  40 on the first base. The MAC PDU bytes stay right.
+  leave, which ``scratch_bubbles`` (R27) still meets: 3 bubbles that the
+  specification does not allow in 2 of 1,200 MAC PDUs at seed 1, against
+  23 on the first base. The MAC PDU bytes stay right.
 * Revision 2.1 is not signed off: its release run R2.1 failed the record
   check alone, on the count of endpoints under an exception (11,105
   against revision 2.0's 11,103 in runs/signoff.csv), since the record was
@@ -176,25 +175,35 @@ Other weaknesses
   fix comes with the directed run that shows its fault, and the whole
   bench, the directed runs and the bench at 28 and 32 channels pass.
   Revision 2.1's arming change had one, which found R32 (doc/design_review.rst,
-  Review of revision 2.1's arming change).
-* A settings packet that passes the trimmer's checks holds a merge that is
-  due for about three cycles, and a grant may start before the merge. No
-  run shows whether a PDU stored 9 cycles before such a grant, which the
-  interface specification says the grant is certain to see, is always
-  taken, since the testbench's model lets a grant pass over a PDU for 100
-  cycles.
+  Review of revision 2.1's arming change). Revision 2.2's three changes
+  had none; each comes with the run that shows its fault.
+* The model holds the 9-cycle rule of the interface specification only
+  where no grant was in flight within 8 cycles after the SDU's last beat;
+  there it keeps the margin of 100 cycles, since an assembler read may
+  have held the PDU's writes. The 8 cycles are a safe bound read from the
+  RTL, not a figure of the specification, which counts the held cycles
+  themselves.
 * A settings packet that changes a channel's LCG while a status packet is
   going out fails the status check: the model moves the channel's bytes to
   the new LCG at the packet's transfer, the block when it applies the
   packet. The interface specification does not say which is meant, and the
   runs keep the LCG unchanged there.
-* After a grant's end the trimmer waits 4 cycles before it reloads its
-  first choice, which is when the last commit has reached the choice.
-  No run holds that cycle in place: scratch copies with a wait of 3 and
-  of 2 passed every directed run. Read from the RTL, the trimmer then
-  compares the choice that it loaded with the settled one and loads again
-  before a queued grant can start, so a shorter wait would cost latency,
-  not order; that reading is not proved.
+* After a grant's end the trimmer waits 3 cycles before it reloads its
+  first choice, which is when the last commit, whose credit bit the
+  context now registers at the commit's edge, has reached the choice. No
+  run holds that cycle in place: a scratch copy with the wait of 3 and
+  without the context's early credit bit passed every directed run,
+  while a monitor of the snapshot, not kept in the bench, counted 29
+  reloads from an inexact snapshot in ``scratch_bubbles`` and one in
+  ``settings_random_mix`` on it, and none on the design.
+* A settings packet may apply in the cycle after a commit, when the
+  context's registered cap flag still follows the Bj before the commit.
+  The trimmer has set its re-arm by then, so the packet fails its checks
+  and a reload follows; that this is harmless is read from the RTL, not
+  proved.
+* The bubble trace (``make trace-bubbles``) logs reads by ``load_go``
+  only, so it does not show the reads that the trimmer makes ahead of its
+  visit's own round-two entry.
 * With R16 mended, ``return_after_handback`` passes without the fix of
   R17 too, although the case that it was written for still occurs twice
   in it. No other run shows R17 alone.
@@ -233,3 +242,10 @@ fixes (R16 to R18, R20 in round one, R23) are those patches merged by
 hand where they overlapped. The stop of a grant that round one fills
 (R25) and the trimmer's quick start after a settings packet and shorter
 wait after a grant (R30) are new.
+
+Revision 2.1 changes the trimmer's arming after settings packets (R30,
+R32), and revision 2.2 mends R33 to R35 (doc/design_review.rst, Faults
+found in revision 2.1), each for a failing directed run: the trimmer's
+reloads and merges around a packet, the context's credit bit of a commit
+with the trimmer's wait after a grant, and the trimmer's read ahead of
+its visit's own round-two entry.

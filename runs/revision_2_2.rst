@@ -1,0 +1,92 @@
+Revision 2.2
+============
+
+Revision 2.2 is revision 2.1 with three repairs of the trimmer and one of
+the context (doc/design_review.rst, Faults found in revision 2.1). The
+layout is made anew by the same scripts, on the same outline, pins and
+supply grid.
+
+RTL
+---
+
+==========  ===================================================================
+Commit      Content
+==========  ===================================================================
+465c3a5     R33: only a settings packet that fails the trimmer's checks sets
+            the settle count; a reload or merge due in a packet's cycle is
+            made in the next; ``snap_owed`` holds a grant while a reload or
+            merge that the snapshot needs is held back
+895b1fd     R35: the channel behind the visit's own round-two entry is read
+            ahead
+dc8cca4     R34: the context registers the credit bit of a commit at the
+            commit's edge, and the trimmer waits 3 cycles after a grant's
+            end instead of 4
+530ba14     the three merged
+==========  ===================================================================
+
+Each repair came with a directed run that fails on revision 2.1 (commit
+32b1e75) and passes on revision 2.2:
+
+==========================  =================================  ============
+Run                         Revision 2.1                       Revision 2.2
+==========================  =================================  ============
+``settings_publish_margin``  57 of 180 grants left the PDU out  0
+``grant_end_short_latency``  31 of 500 grants on edge 13        0, edge 12
+                             (29 at 28 channels, 27 at 32)      at the latest
+``round_two_next_latency``   138 of 144 grants on edge 13       0, edge 11
+                             or 14                              at the latest
+==========================  =================================  ============
+
+The model of the testbench now holds the 9-cycle rule of the interface
+specification wherever no read can have held the PDU's writes (eea8743).
+With it ``settings_random_mix`` fails on revision 2.1 as well, on a grant
+that left out a PDU stored 11 cycles before it, just after two packets.
+
+``make directed`` passes all 36 runs on 530ba14. ``make directed-misses``
+fails on ``scratch_bubbles`` (3 bubbles that the specification does not
+allow in 2 of 1,200 MAC PDUs at seed 1, against 6 in 5 on revision 2.1),
+``start_switch`` (unchanged) and ``settings_packet_any_latency`` (edge 20 -
+d after its three priority-move kinds, unchanged).
+``switch_cut_rest_round_two`` passes with the read ahead of R35 and is no
+longer a miss. ``make bench`` (design and bench, 16 of 16 items) and ``make
+bench-channels`` (every run at 28 and 32 channels) pass, and the sign-off's
+coverage check passed on the RTL (lines 100.0% and branches 99.7% by the
+design's own bench).
+
+Synthesis gave 119,678 cells (revision 2.1: 119,682) and 22,919 registers
+(22,915).
+
+R22: layout
+-----------
+
+``make final`` on ff7cff9, 8 threads, 9 min 53 s from synthesis to GDS.
+Before repair the placement read -416.3 ps with ideal clocks: synthesis
+built the adder that grows Bj into the visit (``slot_queue`` to
+``visit_bj``) as a chain of RVT full adders, where revision 2.1's
+synthesis had LVT ones. Repair after the tree took it out (-9.9 ps after
+the tree, -9.1 ps at global route). The router's timing after the ECO
+stage had only the two ready feedthroughs below zero (``ks_ready`` -7.5 ps,
+``sdu_ready`` -5.8 ps, without reconvergence credit), and hold +2.3 ps at
+FF; 0 router violations.
+
+=====================================  ============  ============  ============
+Figure (build of R22)                  R2.1          R22 (2.2)     Check
+=====================================  ============  ============  ============
+Grant latency bound, SS / FF           +30.0 / +11.4 +36.7 / +19.4 check-grant-latency
+Clock insertion, max at SS             355.1 ps      344.8 ps      check-clock, 400
+Register skew at SS                    75.3 ps       69.2 ps       check-clock, 100
+Macro clocks against the mean, SS      -14.1 to +0.8 -24.3 to +7.2 check-clock, +-60
+Widest signal net                      48 sinks      48 sinks      check-fanout, 48
+Utilization after routing              54.9%         54.8%         check-layout, 52 +- 3
+Standard cells placed                  142,037       143,488       check-layout
+SLVT share                             12.7%         11.4%         check-layout, 35%
+Spares, farthest cell                  22.3 um       22.4 um       check-layout
+Padding reserve beyond 130 ps          +43.5 ps      +21.0 ps      router, layout SDC
+=====================================  ============  ============  ============
+
+The padding reserve is the worst setup slack into the trimmer's decision
+registers with the layout constraints (160 ps of setup uncertainty on
+them), read by the router on R22's final database and extraction at SS
+(``make route-timing``, ``u_trimmer.state[1]``). check-layout, check-clock,
+check-grant-latency and check-fanout passed on the build of R22, and
+``make views`` passed on it.
