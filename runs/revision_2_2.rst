@@ -90,3 +90,20 @@ them), read by the router on R22's final database and extraction at SS
 (``make route-timing``, ``u_trimmer.state[1]``). check-layout, check-clock,
 check-grant-latency and check-fanout passed on the build of R22, and
 ``make views`` passed on it.
+
+W16: the record
+---------------
+
+``signoff run signoff/ulpa.toml -j 12 --only bench,size,layout,timing
+--record`` on the build of R22, 1 h 25 min, beside other work. Every group
+that ran passed, and the run wrote the 15 figures of the ``ulpa`` row of
+runs/signoff.csv::
+
+    PASS  slack        36 of 36 items passed, 2050 s
+    PASS  clocks       16 of 16 items passed, 5078 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.015603 hold_slack_ns=0.007758 timed_endpoints=96049 exceptions=17 excepted_endpoints=11121 ...
+
+The worst setup slack is +15.6 ps (func at SS; +27.2 ps at TT and +22.2 ps
+at FF) and the worst hold +7.8 ps. The endpoints under an exception are
+11,121 (revision 2.1: 11,105), and the synthesized cells 119,678.

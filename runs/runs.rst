@@ -383,6 +383,25 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 54.9%, 142,037 cells; SIGNOFF FAIL on the record alone
+   * - R22
+     - ff7cff9 (revision 2.2)
+     - GDS
+     - -7.5 (router, feedthrough)
+     - -0.01
+     - +2.3
+     -
+     - 0
+     - 54.8%, 143,488 cells
+   * - W16
+     - the build of R22, ``signoff run signoff/ulpa.toml -j 12 --only
+       bench,size,layout,timing --record``
+     - GDS, revision 2.2
+     - +15.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     -
+     - 0
+     - 16 groups passed; the record of revision 2.2 written
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -414,7 +433,8 @@ R16 to R20 are the layouts of revision 2.0, and W13 its sign-off run that
 wrote the record, all in revision_2_0.rst. The release run R2.0 is in
 release_2_0.rst. W14, R21 and W15 are revision 2.1's checks and
 first layout, in revision_2_1.rst, and R2.1 its release run, in
-release_2_1.rst.
+release_2_1.rst. R22 and W16 are revision 2.2's layout and the sign-off
+run that wrote its record, in revision_2_2.rst.
 Their WNS is the router's on its own extraction, at SS (R17's from the
 ECO stage's report), hold is the ECO stage's at FF but for R19's, which is
 the extracted one, and only the two ready feedthroughs are below zero on

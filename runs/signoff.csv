@@ -1,19 +1,19 @@
 name,figure,value
 ulpa,bench_grant_latency_cycles,12
 ulpa,bench_pdu_bytes_per_cycle,16
-ulpa,cell_area_um2,20601.7
+ulpa,cell_area_um2,20881.6
 ulpa,core_area_um2,64127.8
 ulpa,die_area_um2,65304.5
-ulpa,excepted_endpoints,11103
+ulpa,excepted_endpoints,11121
 ulpa,exceptions,17
-ulpa,hold_slack_ns,0.0066
+ulpa,hold_slack_ns,0.007758
 ulpa,max_delays_ns,1
 ulpa,period_ns,1
-ulpa,power_mw,87.4529
-ulpa,setup_slack_ns,0.01445
-ulpa,synth_cells,117985
-ulpa,timed_endpoints,95538
-ulpa,wire_length_um,1.16249e+06
+ulpa,power_mw,87.646
+ulpa,setup_slack_ns,0.015603
+ulpa,synth_cells,119678
+ulpa,timed_endpoints,96049
+ulpa,wire_length_um,1.18231e+06
 ulpa_respin,bench_grant_latency_cycles,12
 ulpa_respin,bench_pdu_bytes_per_cycle,16
 ulpa_respin,cell_area_um2,20260.5
