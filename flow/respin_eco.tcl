@@ -3,6 +3,10 @@
 # route (changed nets only, all other wires held as special wiring), finish
 # (the spliced DEF as the new layout) and paths (setup through the moved pins)
 
+# The paths step may time another corner than the slow one
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set stage_corners [list $::env(CORNER)]
+}
 source [file join [file dirname [info script]] setup.tcl]
 
 set step [setting ECO_STEP connect]
