@@ -197,20 +197,24 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	mv $@.new $@
 
 # Setup through the moved pins, in the base and the respin, with the
-# functional constraints alone and with the layout's reserve
-ECO_FUNC_SDC = $(if $(ECO_LAYOUT_REV),$(ECO_DIR)/constraints/$(FUNC_SDC),$(FUNC_SDC))
-ECO_PATHS := $(foreach layout,base final,$(foreach sdc,func layout,$(ECO_DIR)/paths/$(layout)_$(sdc).sum))
+# functional constraints alone (those of sign-off's func mode, the layout
+# SDC without its additions) and with the layout's reserve, at SS and FF
+ECO_FUNC_SDC = $(filter-out %/$(TOP)_layout.sdc,$(ECO_SDC))
+ECO_PATH_CORNERS ?= SS FF
+ECO_PATHS := $(foreach corner,$(ECO_PATH_CORNERS),$(foreach layout,base final,\
+  $(foreach sdc,func layout,$(ECO_DIR)/paths/$(layout)_$(sdc)_$(corner).sum)))
 
 define eco_paths_rule
-$(ECO_DIR)/paths/$(1)_$(2).sum: $(ECO_DIR)/$(1).odb $(ECO_DIR)/plan.tcl $(ECO_DIR)/constraints/done flow/respin_eco.tcl
+$(ECO_DIR)/paths/$(1)_$(2)_$(4).sum: $(ECO_DIR)/$(1).odb $(ECO_DIR)/plan.tcl $(ECO_DIR)/constraints/done flow/respin_eco.tcl
 	@mkdir -p $$(@D) $(ECO_DIR)/logs
-	ECO_STEP=paths LAYOUT_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_DIR)/plan.tcl SDC="$$($(3))" ECO_PATHS_DB=$$< \
+	ECO_STEP=paths CORNER=$(4) LAYOUT_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_DIR)/plan.tcl SDC="$$($(3))" ECO_PATHS_DB=$$< \
 	  ECO_PATHS_OUT=$$(basename $$@) \
-	  $$(PNR) flow/respin_eco.tcl > $(ECO_DIR)/logs/paths_$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/paths_$(1)_$(2).log; exit 1; }
+	  $$(PNR) flow/respin_eco.tcl > $(ECO_DIR)/logs/paths_$(1)_$(2)_$(4).log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/logs/paths_$(1)_$(2)_$(4).log; exit 1; }
 endef
-$(foreach layout,base final,$(eval $(call eco_paths_rule,$(layout),func,ECO_FUNC_SDC)))
-$(foreach layout,base final,$(eval $(call eco_paths_rule,$(layout),layout,ECO_SDC)))
+$(foreach corner,$(ECO_PATH_CORNERS),$(foreach layout,base final,\
+  $(eval $(call eco_paths_rule,$(layout),func,ECO_FUNC_SDC,$(corner)))\
+  $(eval $(call eco_paths_rule,$(layout),layout,ECO_SDC,$(corner)))))
 
 .PHONY: respin-eco respin-eco-timing respin-eco-paths respin-eco-held respin-eco-held-fault respin-eco-map-fault \
   respin-eco-equiv respin-eco-equiv-synth respin-eco-equiv-synth-fault respin-eco-equiv-base respin-eco-equiv-fault respin-eco-base-layers
