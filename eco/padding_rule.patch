@@ -1,7 +1,7 @@
 diff --git a/rtl/ulpa_trimmer.sv b/rtl/ulpa_trimmer.sv
 --- a/rtl/ulpa_trimmer.sv
 +++ b/rtl/ulpa_trimmer.sv
-@@ -1003,7 +1003,10 @@
+@@ -1226,7 +1226,10 @@
    assign r_in     = idle ? g_bytes : remaining;
    assign decide   = (start | (state == RUN)) & visit & cur_valid & cmd_room;
    assign fits     = idle ? (g_bytes >= {4'd0, cur.total}) : ~margin[18];
@@ -16,7 +16,7 @@ diff --git a/rtl/ulpa_trimmer.sv b/rtl/ulpa_trimmer.sv
 diff --git a/tb/ulpa_model_pkg.sv b/tb/ulpa_model_pkg.sv
 --- a/tb/ulpa_model_pkg.sv
 +++ b/tb/ulpa_model_pkg.sv
-@@ -29,7 +29,7 @@
+@@ -38,7 +38,7 @@
  
    // Changes of the next stepping, off for the base RTL
    localparam bit UNDERRUN_FLAG = 1'b1;
@@ -28,7 +28,7 @@ diff --git a/tb/ulpa_model_pkg.sv b/tb/ulpa_model_pkg.sv
 diff --git a/tb/ulpa_tb.sv b/tb/ulpa_tb.sv
 --- a/tb/ulpa_tb.sv
 +++ b/tb/ulpa_tb.sv
-@@ -3162,6 +3162,122 @@
+@@ -6347,6 +6347,122 @@
        flag_step("request after a core reset", 0);
      endtask
  
@@ -151,7 +151,7 @@ diff --git a/tb/ulpa_tb.sv b/tb/ulpa_tb.sv
    endclass
  
    ulpa_bench bench = new();
-@@ -3381,6 +3497,7 @@
+@@ -6619,6 +6735,7 @@
        "short_between": bench.run_short_between();
        "gate_hold":    bench.run_gate_hold();
        "underrun_flag": bench.run_underrun_flag();
@@ -162,7 +162,7 @@ diff --git a/tb/ulpa_tb.sv b/tb/ulpa_tb.sv
 diff --git a/Makefile b/Makefile
 --- a/Makefile
 +++ b/Makefile
-@@ -171,6 +171,7 @@
+@@ -129,6 +129,7 @@
  
  # Runs of the next stepping
  DIRECTED_TESTS += underrun_flag
@@ -177,5 +177,5 @@ diff --git a/signoff/ulpa.toml b/signoff/ulpa.toml
  [[extra_bench]]
  top = "ulpa_tb"
  files = ["tb/ulpa_model_pkg.sv", "tb/ulpa_tb.sv"]
--plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=underrun_flag"]
-+plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=underrun_flag", "+test=padding_rule"]
+-plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=cut_seven_bytes", "+test=table_refill", "+test=underrun_flag", "+test=publish_margin_stop", "+test=credit_back_to_back", "+test=grant_fifo_marks", "+test=handback_in_flight", "+test=return_after_handback", "+test=publish_after_load", "+test=round_two_return", "+test=switch_cut_rest", "+test=switch_cut_rest_round_two", "+test=round_two_end", "+test=priority_change_latency", "+test=grant_end_latency", "+test=grant_end_short_latency", "+test=round_two_next_latency", "+test=settings_packet_latency", "+test=settings_beside_grants", "+test=settings_packet_kept_latency", "+test=settings_loaded_fields", "+test=settings_during_reload", "+test=credit_flip_underrun", "+test=enable_flip_staged", "+test=settings_chain_publish", "+test=settings_chain_publish_behind", "+test=settings_publish_margin"]
++plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=cut_seven_bytes", "+test=table_refill", "+test=underrun_flag", "+test=padding_rule", "+test=publish_margin_stop", "+test=credit_back_to_back", "+test=grant_fifo_marks", "+test=handback_in_flight", "+test=return_after_handback", "+test=publish_after_load", "+test=round_two_return", "+test=switch_cut_rest", "+test=switch_cut_rest_round_two", "+test=round_two_end", "+test=priority_change_latency", "+test=grant_end_latency", "+test=grant_end_short_latency", "+test=round_two_next_latency", "+test=settings_packet_latency", "+test=settings_beside_grants", "+test=settings_packet_kept_latency", "+test=settings_loaded_fields", "+test=settings_during_reload", "+test=credit_flip_underrun", "+test=enable_flip_staged", "+test=settings_chain_publish", "+test=settings_chain_publish_behind", "+test=settings_publish_margin"]
