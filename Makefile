@@ -43,6 +43,7 @@ $(STAMPS)/synth_$(NUM_CHANNELS).sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(call content_stamp,NUM_CHANNELS=$(NUM_CHANNELS) $(TOOL_VERSIONS))
 
 include tools/tools.mk
+include tools/padding.mk
 -include flow/layout.mk
 -include model/model.mk
 include checks/checks.mk
@@ -273,6 +274,83 @@ directed: $(DIRECTED_DIR)/fakeram_256x64.v $(CELL_MODELS)
 	done; \
 	test $$status -eq 0
 
+# A copy of the tracked files with patches applied in order: folder,
+# patches. A patch that needs fuzz or leaves a reject fails the copy.
+TRACKED_FILES ?= git ls-files -z
+define respin_tree
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(TRACKED_FILES) | xargs -0 cp --parents -t $(1)
+	@for patch in $(2); do \
+	  echo "patch eco/$$patch.patch in $(1)"; \
+	  (cd $(1) && patch -s -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
+	    < $(CURDIR)/eco/$$patch.patch) || { echo "eco/$$patch.patch does not apply"; rm -rf $(1); exit 1; }; \
+	done
+	@echo "$(2)" > $(1)/eco/applied
+endef
+
+# The design file of a patched tree, with every source path into the tree
+define respin_design
+import json, sys
+tree, out = sys.argv[1], sys.argv[2]
+design = json.load(open(f"{tree}/design.json"))
+into = lambda path: f"{tree}/{path}"
+design["files"] = [into(path) for path in design["files"]]
+design["inc"] = [into(path) for path in design["inc"]]
+design["bench"]["files"] = [into(path) for path in design["bench"]["files"]]
+design["bench"]["inc"] = [into(path) for path in design["bench"]["inc"]]
+design["spec"] = into(design["spec"])
+design["model"] = into(design["model"])
+json.dump(design, open(out, "w"), indent=2)
+print(f"{out}: the design file of {tree}")
+endef
+export respin_design
+
+# The padding rule's revision: the patched tree and its design file, the
+# ECO on the routed layout with its GDS, the layers below M1 against the
+# base and the synthesis of the patched RTL, all in build/ulpa/padding
+PADDING_TREE := $(ECO_DIR)/tree
+PADDING_DESIGN := $(ECO_DIR)/design.json
+PADDING_CONFIG := signoff/$(TOP)_padding.toml
+
+.PHONY: padding padding-tree padding-design padding-bench
+padding-tree:
+	$(call respin_tree,$(PADDING_TREE),$(PADDING_PATCH))
+
+padding-design: padding-tree
+	@python3 -c "$$respin_design" $(PADDING_TREE) $(PADDING_DESIGN)
+
+padding: padding-design final
+	@$(MAKE) --no-print-directory respin-eco respin-eco-base-layers respin-eco-synth
+
+# The patched tree's directed runs, padding_rule among them
+padding-bench: padding-tree
+	@$(MAKE) -C $(PADDING_TREE) --no-print-directory directed
+
+# The spare map of the padding rule's layout, with the wires of the nets
+# that its ECO changed
+PADDING_SPARE_DIR := build/$(TOP)/spare_map/padding
+PADDING_SPARE_PICTURE ?= $(PADDING_SPARE_DIR)/spares_padding.png
+
+.PHONY: padding-spare-map
+padding-spare-map:
+	@$(MAKE) --no-print-directory spare-map SPARE_MAP_RESPIN=$(ECO_DIR)/final.def SPARE_MAP_WIRES=$(ECO_DIR)/eco_nets.txt \
+	  SPARE_MAP_DIR=$(PADDING_SPARE_DIR) SPARE_MAP_PICTURE=$(PADDING_SPARE_PICTURE)
+
+# The same tree with the base RTL must fail padding_rule, since the base
+# still cuts a segment where the rule pads
+PADDING_FAULT_TREE := $(ECO_DIR)/fault_tree
+
+.PHONY: padding-bench-fault
+padding-bench-fault:
+	$(call respin_tree,$(PADDING_FAULT_TREE),$(PADDING_PATCH))
+	@cp --parents -t $(PADDING_FAULT_TREE) $(RTL_FILES)
+	@if $(MAKE) -C $(PADDING_FAULT_TREE) --no-print-directory directed DIRECTED_TESTS=padding_rule \
+	    > $(PADDING_FAULT_TREE)/directed.log 2>&1; then \
+	  echo "padding-bench-fault: padding_rule passed on the base RTL"; exit 1; \
+	fi
+	@grep -m 3 '^BENCH FAIL' $(PADDING_FAULT_TREE)/directed.log
+	@grep -q '^padding_rule: FAIL' $(PADDING_FAULT_TREE)/directed.log
+
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) -j 8 --early $(PLACED_DEF) --out build/signoff/early
 
@@ -291,6 +369,28 @@ SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--release holds the run to the release bars
 SIGNOFF_FLAGS ?=
 
+# After the base, the padding rule's revision: make padding, its own
+# checks and its sign-off run, which waits for the base's since two whole
+# runs side by side take more than the machine's memory. SIGNOFF_PADDING=0
+# leaves it out.
+SIGNOFF_PADDING ?= 1
+PADDING_SCRIPTS := padding-bench padding-bench-fault check-layout scan-sim check-base-layers check-base-layers-fault \
+  padding-spare-map respin-eco-held respin-eco-held-fault respin-eco-map-fault respin-eco-paths \
+  respin-eco-equiv-synth respin-eco-equiv-synth-fault
+PADDING_SCRIPT_ARGS = LAYOUT_CHECK_DEF=$(ECO_DIR)/final.def SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_TAG=_padding \
+  CHECKS_DIR=$(ECO_DIR)/checks
+
+define signoff_padding
+	echo "=== padding, $$(date -u +%H:%M:%S)"; $(MAKE) --no-print-directory padding || status=1; \
+	for script in $(PADDING_SCRIPTS); do \
+	  echo "=== $$script on the padding rule, $$(date -u +%H:%M:%S)"; \
+	  $(MAKE) --no-print-directory $$script $(PADDING_SCRIPT_ARGS) || status=1; \
+	done; \
+	echo "=== signoff run $(PADDING_CONFIG), $$(date -u +%H:%M:%S)"; \
+	signoff run $(PADDING_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(TOP)_padding.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' build/signoff/$(TOP)_padding.log || tail -n 20 build/signoff/$(TOP)_padding.log;
+endef
+
 signoff: final
 	@status=0; \
 	for script in $(SIGNOFF_SCRIPTS); do \
@@ -300,6 +400,7 @@ signoff: final
 	echo "=== signoff run $(CONFIG), $$(date -u +%H:%M:%S)"; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/$(TOP).log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' build/signoff/$(TOP).log || tail -n 20 build/signoff/$(TOP).log; \
+	$(if $(filter 1,$(SIGNOFF_PADDING)),$(signoff_padding)) \
 	exit $$status
 
 # Continuous integration

@@ -90,3 +90,44 @@ check-floorplan-fault: $(LAYOUT_DIR)/2_place.odb
 	@$(call run_floorplan_fault,placed_swapped_pins,pins: )
 	@python3 tests/cases/alter_def.py $(PLACED_DEF) $(CHECKS_DIR)/placed_far_macro.def --move-far '$(FLOORPLAN_FAULT_MACRO)'
 	@$(call run_floorplan_fault,placed_far_macro,macros: )
+
+# Layers below M1 of a metal-only change against the base GDS, flattened.
+# The klayout module is imported, so the interpreter must be one that has it.
+BASE_GDS ?= $(LAYOUT_DIR)/final.gds
+RESPIN_GDS ?= $(ECO_DIR)/final.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+BASE_LAYERS = $(KLAYOUT_PYTHON) checks/base_layers.py --top $(TOP) --platform $(ASAP7_PLATFORM) \
+  --threads $(CHECK_THREADS)
+
+.PHONY: check-base-layers check-base-layers-fault
+
+check-base-layers:
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; $(BASE_LAYERS) --base $(BASE_GDS) --respin $(RESPIN_GDS) | tee $(CHECKS_DIR)/base_layers.log
+
+# The base against itself must pass, and a copy of the changed layout (of
+# the base when none is named) with one cell moved by one site must fail on
+# its placement and on at least one layer.
+BASE_FAULT_INSTANCE ?= spare_0_flop_0
+BASE_FAULT_GDS := $(CHECKS_DIR)/moved_cell.gds
+SITE_LEF ?= $(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+check-base-layers-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(BASE_LAYERS) --base $(BASE_GDS) --respin $(BASE_GDS) > $(CHECKS_DIR)/base_layers_self.log; \
+	self_status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/base_layers_self.log; \
+	if [ $$self_status -ne 0 ] || ! grep -q '^PASS base layers' $(CHECKS_DIR)/base_layers_self.log; then \
+	  echo "check-base-layers-fault: the base GDS against itself did not pass"; exit 1; \
+	fi
+	@$(KLAYOUT_PYTHON) tests/cases/move_cell_gds.py $(or $(RESPIN_GDS),$(BASE_GDS)) $(BASE_FAULT_GDS) --top $(TOP) \
+	  --instance '$(BASE_FAULT_INSTANCE)' --site-lef $(SITE_LEF)
+	@$(BASE_LAYERS) --base $(BASE_GDS) --respin $(BASE_FAULT_GDS) > $(CHECKS_DIR)/base_layers_moved.log; \
+	moved_status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/base_layers_moved.log; \
+	if [ $$moved_status -eq 0 ] || ! grep -q '^FAIL base layers' $(CHECKS_DIR)/base_layers_moved.log \
+	    || ! grep -q '^FAIL instance placements: ' $(CHECKS_DIR)/base_layers_moved.log \
+	    || ! grep -qE '^FAIL .* [0-9]+/[0-9]+: [0-9]+ differences' $(CHECKS_DIR)/base_layers_moved.log; then \
+	  echo "check-base-layers-fault: the moved cell was not caught"; exit 1; \
+	fi
+	@rm -f $(BASE_FAULT_GDS)
+
