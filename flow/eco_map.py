@@ -735,6 +735,40 @@ def map_design(design, wanted, capacity, limit, tight):
     return best["gates"]
 
 
+def direct_root(gates, per_group):
+    """An inverter that complements the output of a NOR or NAND gate becomes the OR or AND
+    of that gate's inputs, so that the readers of either polarity pass one gate after the
+    inputs instead of two. The gate taken from one more spare group is cheaper than the
+    second stage on the latest path."""
+    dual = {"NOR2": "OR2", "NAND2": "AND2"}
+    producer = {output: (kind, literals) for kind, literals, output in gates}
+    changed = []
+    for kind, literals, output in gates:
+        source = producer.get((output[0], not output[1])) if kind == "INV" else None
+        if source is None:
+            changed.append((kind, literals, output))
+            continue
+        source_kind, source_literals = source
+        if source_kind in dual:
+            pins = source_literals
+        elif source_kind == "OAI22" and source_literals[0] == source_literals[2] and source_literals[1] == source_literals[3]:
+            source_kind, pins = "NOR2", source_literals[:2]
+        elif source_kind == "OAI22" and source_literals[0] == source_literals[1] and source_literals[2] == source_literals[3]:
+            source_kind, pins = "NAND2", source_literals[1:3]
+        elif source_kind == "AOI22" and source_literals[0] == source_literals[1] and source_literals[2] == source_literals[3]:
+            source_kind, pins = "NOR2", source_literals[1:3]
+        elif source_kind == "AOI22" and source_literals[0] == source_literals[2] and source_literals[1] == source_literals[3]:
+            source_kind, pins = "NAND2", source_literals[:2]
+        else:
+            changed.append((kind, literals, output))
+            continue
+        if dual[source_kind] not in per_group:
+            changed.append((kind, literals, output))
+            continue
+        changed.append((dual[source_kind], list(pins), output))
+    return changed
+
+
 def random_state(reference, sources, count, generator):
     """Random values of source bits. Each word draws a density for each pattern, so that short
     values and wide ones both occur."""
@@ -876,6 +910,9 @@ def main():
     parser.add_argument("--signal", required=True, help="RTL net whose function changes")
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE of the netlist")
     parser.add_argument("--gate-limit", type=int, default=29)
+    parser.add_argument("--direct-root", action="store_true",
+                        help="build a root read in both polarities from the root gate's inputs twice, "
+                             "not through an inverter after it")
     parser.add_argument("--patterns", type=int, default=8192)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--plan", help="Tcl plan for the layout step")
@@ -1392,6 +1429,10 @@ def main():
                 break
         if gates is None:
             return None
+        if args.direct_root:
+            gates = direct_root(gates, per_group)
+            group_count = max(group_count, *(-(-count // per_group[kind]) for kind, count
+                                             in collections.Counter(gate[0] for gate in gates).items()))
         net_of = {(index, negated): net for index, signal in enumerate(design.signals)
                   for negated, net in signal["nets"].items()}
         plan = []
