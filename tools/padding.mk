@@ -8,5 +8,9 @@ PADDING_DIR := build/$(TOP)/padding
 # checkout, in the padding rule's own folder
 ECO_NAME ?= padding
 ECO_PATCH ?= $(PADDING_PATCH)
+
+# The new compare's readers of either polarity take one gate after its
+# last inputs, not a NOR and an inverter, at the cost of one more group
+ECO_MAP_FLAGS ?= --direct-root
 RESPIN_DIR := build/$(TOP)/respin
 include tools/respin_eco.mk

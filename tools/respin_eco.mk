@@ -18,9 +18,10 @@ ECO_REAL := $(BUILD)/$(TOP)/$(ECO_NAME)
 ECO_LAYOUT_REV ?=
 ECO_SDC = $(if $(ECO_LAYOUT_REV),$(addprefix $(ECO_DIR)/constraints/,$(LAYOUT_SDC)),$(LAYOUT_SDC))
 ECO_ENV = LAYOUT_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_DIR)/plan.tcl SDC="$(ECO_SDC)"
+ECO_MAP_FLAGS ?=
 ECO_MAP = python3 flow/eco_map.py --netlist $(ECO_DIR)/base.v $(addprefix --liberty ,$(CELL_LIBS)) \
   --base $(ECO_DIR)/reference/base.json --patched $(ECO_DIR)/reference/patched.json --top $(TOP) \
-  --signal $(ECO_SIGNAL) --constant scan_en=0
+  --signal $(ECO_SIGNAL) --constant scan_en=0 $(ECO_MAP_FLAGS)
 # The base RTL must be that of the base layout: the revision ECO_BASE_REV
 # when given, else the copy that the last synthesis read, which is newer
 # than the layout once the RTL has moved on. No rule here starts synthesis.
