@@ -1354,9 +1354,14 @@ def main():
     note(f"old comparison: {len(parts)} of the {len(inside)} nets of its cone read value and operand, "
          f"and gates outside read them on {len(moves)} pins")
     readers = {move[0] for move in moves}
+    # The pin left behind is one on the old signal itself that reaches the
+    # most registers. A pin whose gate is masked wherever the two compares
+    # differ would pass the registers' check and prove nothing.
     if args.fault == "pins" and len(moves) > 1:
-        note(f"fault: {moves[0][0]}/{moves[0][1]} stays on {moves[0][2]}")
-        moves = moves[1:]
+        left = max(range(len(moves)), key=lambda number: (
+            moves[number][4] and not moves[number][3], len(affected_registers(netlist, {moves[number][0]})), -number))
+        note(f"fault: {moves[left][0]}/{moves[left][1]} stays on {moves[left][2]}")
+        moves = moves[:left] + moves[left + 1:]
 
     # Kinds of a spare group
     groups = collections.defaultdict(dict)
