@@ -281,11 +281,13 @@ define eco_map_fault
 	fi
 endef
 
+ECO_MAP_FAULTS ?= gate pins derived
+
 respin-eco-map-fault: $(ECO_DIR)/slacks.txt $(ECO_MAP_INPUTS)
 	@mkdir -p $(ECO_DIR)/faults
-	$(call eco_map_fault,gate,proof)
-	$(call eco_map_fault,pins,registers)
-	$(call eco_map_fault,derived,behind the cut)
+	$(if $(filter gate,$(ECO_MAP_FAULTS)),$(call eco_map_fault,gate,proof))
+	$(if $(filter pins,$(ECO_MAP_FAULTS)),$(call eco_map_fault,pins,registers))
+	$(if $(filter derived,$(ECO_MAP_FAULTS)),$(call eco_map_fault,derived,behind the cut))
 
 # Equivalence in functional mode: the new netlist with the patched RTL, the
 # base netlist with its own RTL, and the base netlist with the patched RTL,
