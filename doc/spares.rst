@@ -141,3 +141,9 @@ The worst path of each runs from the grant FIFO's read count
 block's worst setup at SS is the ``ks_ready`` feedthrough in both layouts
 (-7.5 ps in the base, -6.3 ps with the change), which the router reads
 without the reconvergence credit that sign-off gives.
+
+Sign-off's own timing of the stepping (``signoff/ulpa_padding.toml``,
+groups equiv, parasitics, slack and electrical) passes. In the func mode
+the command registers behind the moved pins keep +49.2 ps at SS and
++484.4 ps at FF, and the block's worst setup is +15.6 ps at SS, on
+``u_context.credit[23]``, away from the change. Hold is +7.8 ps.
