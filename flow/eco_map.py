@@ -735,6 +735,40 @@ def map_design(design, wanted, capacity, limit, tight):
     return best["gates"]
 
 
+def direct_root(gates, per_group):
+    """An inverter that complements the output of a NOR or NAND gate becomes the OR or AND
+    of that gate's inputs, so that the readers of either polarity pass one gate after the
+    inputs instead of two. The gate taken from one more spare group is cheaper than the
+    second stage on the latest path."""
+    dual = {"NOR2": "OR2", "NAND2": "AND2"}
+    producer = {output: (kind, literals) for kind, literals, output in gates}
+    changed = []
+    for kind, literals, output in gates:
+        source = producer.get((output[0], not output[1])) if kind == "INV" else None
+        if source is None:
+            changed.append((kind, literals, output))
+            continue
+        source_kind, source_literals = source
+        if source_kind in dual:
+            pins = source_literals
+        elif source_kind == "OAI22" and source_literals[0] == source_literals[2] and source_literals[1] == source_literals[3]:
+            source_kind, pins = "NOR2", source_literals[:2]
+        elif source_kind == "OAI22" and source_literals[0] == source_literals[1] and source_literals[2] == source_literals[3]:
+            source_kind, pins = "NAND2", source_literals[1:3]
+        elif source_kind == "AOI22" and source_literals[0] == source_literals[1] and source_literals[2] == source_literals[3]:
+            source_kind, pins = "NOR2", source_literals[1:3]
+        elif source_kind == "AOI22" and source_literals[0] == source_literals[2] and source_literals[1] == source_literals[3]:
+            source_kind, pins = "NAND2", source_literals[:2]
+        else:
+            changed.append((kind, literals, output))
+            continue
+        if dual[source_kind] not in per_group:
+            changed.append((kind, literals, output))
+            continue
+        changed.append((dual[source_kind], list(pins), output))
+    return changed
+
+
 def random_state(reference, sources, count, generator):
     """Random values of source bits. Each word draws a density for each pattern, so that short
     values and wide ones both occur."""
@@ -876,6 +910,9 @@ def main():
     parser.add_argument("--signal", required=True, help="RTL net whose function changes")
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE of the netlist")
     parser.add_argument("--gate-limit", type=int, default=29)
+    parser.add_argument("--direct-root", action="store_true",
+                        help="build a root read in both polarities from the root gate's inputs twice, "
+                             "not through an inverter after it")
     parser.add_argument("--patterns", type=int, default=8192)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--plan", help="Tcl plan for the layout step")
@@ -1317,9 +1354,14 @@ def main():
     note(f"old comparison: {len(parts)} of the {len(inside)} nets of its cone read value and operand, "
          f"and gates outside read them on {len(moves)} pins")
     readers = {move[0] for move in moves}
+    # The pin left behind is one on the old signal itself that reaches the
+    # most registers. A pin whose gate is masked wherever the two compares
+    # differ would pass the registers' check and prove nothing.
     if args.fault == "pins" and len(moves) > 1:
-        note(f"fault: {moves[0][0]}/{moves[0][1]} stays on {moves[0][2]}")
-        moves = moves[1:]
+        left = max(range(len(moves)), key=lambda number: (
+            moves[number][4] and not moves[number][3], len(affected_registers(netlist, {moves[number][0]})), -number))
+        note(f"fault: {moves[left][0]}/{moves[left][1]} stays on {moves[left][2]}")
+        moves = moves[:left] + moves[left + 1:]
 
     # Kinds of a spare group
     groups = collections.defaultdict(dict)
@@ -1392,6 +1434,10 @@ def main():
                 break
         if gates is None:
             return None
+        if args.direct_root:
+            gates = direct_root(gates, per_group)
+            group_count = max(group_count, *(-(-count // per_group[kind]) for kind, count
+                                             in collections.Counter(gate[0] for gate in gates).items()))
         net_of = {(index, negated): net for index, signal in enumerate(design.signals)
                   for negated, net in signal["nets"].items()}
         plan = []
