@@ -9,7 +9,7 @@ of its own and reruns only when the content of its inputs changes.
 Revisions
 ---------
 
-The checkout builds revision 2.1, the design in rtl/, with its layout
+The checkout builds revision 2.2, the design in rtl/, with its layout
 (``make final``) and its sign-off configuration ``signoff/ulpa.toml``.
 ``make signoff`` builds it to GDS, runs the project's own checks and then
 the sign-off command. The times are in the README.

@@ -339,8 +339,9 @@ die that the goal allows. A core 53% full would need 65,136 um2, 1.6% more
 than the base has, so the base misses the 53% that the goal was sized for.
 Revision 2.0 keeps that outline, and its fixes add about 3,200 cells, so
 it places at 53.3%, reaches 54.1% after the tree and 54.4% after routing
-(build of commit 106e05a). Revision 2.1 adds about 1,700 more and reaches
-54.9% after routing (release run R2.1). That is still inside the checks'
+(build of commit 106e05a). Revisions 2.1 and 2.2 add about 4,400 more and
+reach 54.8% after routing (build of R22, runs/revision_2_2.rst). That is
+still inside the checks'
 band and the die area goal, and the miss of the 53% stays listed
 (doc/status.rst).
 
@@ -477,8 +478,8 @@ the uncertainty (30 ps) overrun by 67 ps. The layout therefore makes the
 pointer's three flops and stage 1 SLVT and puts two RVT x2 buffers in
 front of stage 1's clock pins after the tree. Stage 1 then takes its
 clock about 58 ps after the mean at SS, within the skew bound below, and
-the bound holds with 49.6 ps to spare at SS and 31.6 ps at FF (build of
-106e05a). Stage 2 still has most of a cycle.
+the bound holds with 36.7 ps to spare at SS and 19.4 ps at FF (build of
+R22). Stage 2 still has most of a cycle.
 
 The tree is held to these bounds at SS, by the project's clock check:
 
@@ -549,9 +550,9 @@ Its widest nets hang on BUFx8 and BUFx12f buffers, up to 109 sinks
 (``net809``, 128.4 fF, 72.3 ps), and its SE pins load it with 1.20 fF a
 sink.
 
-In revision 2.0 repair splits every signal net to 48 sinks at most. The
-widest are 48-sink nets such as ``_040564_`` (INVx4, 34.1 fF, 132.1 ps of
-slew at SS), and check-fanout passes (build of 106e05a). The first base,
+In revisions 2.0 to 2.2 repair splits every signal net to 48 sinks at
+most. The widest are 48-sink nets such as ``_027550_`` (INVx5, 31.7 fF,
+134.9 ps of slew at SS), and check-fanout passes (build of R22). The first base,
 whose layout had no limit, left 33 signal nets of 49 to 63 sinks, each
 driven by an x3 cell or stronger and at 119.9 ps of slew or less.
 
@@ -643,9 +644,9 @@ because the bench allows twelve runs: ``segment_rest16``,
 ``publish_trim``, ``half_ready`` and ``short_between`` on throughput,
 ``gate_hold``, which opens every clock gate with scan enable while the
 block is idle, and one run for each fault that the design review found
-and revisions 2.0 and 2.1 mend (doc/design_review.rst), 28 in all. ``make
+and revisions 2.0 to 2.2 mend (doc/design_review.rst), 32 in all. ``make
 directed`` runs them alone with four more on settings packets, and ``make
-directed-misses`` the four that still fail (doc/status.rst).
+directed-misses`` the three that still fail (doc/status.rst).
 
 The ordering and replay rules of a channel's PDUs across grants are
 model-checked by ``make model`` before the trimmer and status RTL is
