@@ -199,8 +199,10 @@ these changes:
   layout (Hand-off views).
 
 Cuts leave as few as 1 data byte, as in the first base: the padding rule
-is not in revision 2.1. It still awaits the operator's approval and would
-follow as a metal change on revision 2.1's spare cells.
+is not in revision 2.2's RTL. It awaits the operator's approval, and
+``make padding`` builds it as a metal-only stepping on revision 2.2's
+spare cells (doc/spares.rst, The padding rule's stepping), with its own
+sign-off configuration ``signoff/ulpa_padding.toml``.
 
 The first base and its metal stepping (releases 1.0 to 1.3: the flag
 alone, the flag with the padding rule, both with the fix of R22, and both

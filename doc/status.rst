@@ -32,22 +32,20 @@ stepping, at commit 4a9959a, carry more (doc/integration.rst).
   leave, which ``scratch_bubbles`` (R27) still meets: 3 bubbles that the
   specification does not allow in 2 of 1,200 MAC PDUs at seed 1, against
   23 on the first base. The MAC PDU bytes stay right.
-* Revision 2.1 is not signed off: its release run R2.1 failed the record
-  check alone, on the count of endpoints under an exception (11,105
-  against revision 2.0's 11,103 in runs/signoff.csv), since the record was
-  not renewed before the run (runs/release_2_1.rst).
-* Utilization after routing is 54.9%, within the checks' band of 52 +- 3
+* Utilization after routing is 54.8%, within the checks' band of 52 +- 3
   points and with the die area goal met, but over the 53% at which the
   outline was sized (doc/plan.rst, Utilization). The outline stays that of
   the first base.
-* Setup at placement is -222.0 ps with ideal clocks, against the -50 ps
-  set for trial placements (runs/release_2_1.rst). Timing repair starts
-  after the clock tree, and the routed design meets timing.
-* The padding rule is not in revision 2.1. It still awaits the operator's
-  approval, and its metal-only ECO, which the first base's stepping made
-  on spare cells, has not been made on revision 2.1's layout. Its spare
-  groups and the 130 ps reserve on the trimmer's decision registers are
-  in place.
+* Setup at placement is -416.3 ps with ideal clocks, against the -50 ps
+  set for trial placements (runs/revision_2_2.rst, R22): synthesis built
+  the adder that grows Bj into the visit from RVT full adders. Timing
+  repair starts after the clock tree, and the routed design meets timing.
+* The padding rule is not in revision 2.2's RTL; it awaits the operator's
+  approval. Its metal-only stepping on revision 2.2's spare cells is made
+  (``make padding``, doc/spares.rst). It is not signed off yet. The stepping spends
+  156.4 ps at its worst moved pin, 26.4 ps more than the 130 ps that the
+  layout keeps on the trimmer's decision registers for it, and meets
+  timing in the func mode.
 
 Known weaknesses
 ----------------
@@ -55,18 +53,19 @@ Known weaknesses
 Mutants
 ~~~~~~~
 
-The proofs below were made on the first base's RTL. Revisions 2.0 and
-2.1 changed the trimmer and the grant FIFO. ``make prove-mutant-90``
-proved 90 again on revision 2.1's RTL, and its fault twin failed as
-required (runs/revision_2_1.rst). ``make prove-mutant-16``, whose miter now
-takes the trimmer's configuration ports of both revisions, passed its base
-case on revision 2.1's RTL (278d61c), and its induction passed after
-1 h 25 min with a time-out of 7,000 s, so 16 is proved there. In the
-release run R2.1 the sign-off's mutant check left 0, 16, 90 and, in the
-control draw, 98 (the quick start after a settings packet for a channel
-with nothing staged turned off). 98 only costs latency; the design's own
-bench sends no packet just before a grant, and ``settings_packet_latency``
-and ``settings_packet_kept_latency`` of the extra bench each fail on it.
+The proofs below were made on the first base's RTL. Revisions 2.0 to 2.2
+changed the trimmer and the grant FIFO. ``make prove-mutant-90`` proved 90
+again on revision 2.2's RTL. ``make prove-mutant-16``, whose miter takes
+the trimmer's configuration ports, passed on revision 2.1's RTL (278d61c)
+after 1 h 25 min; on revision 2.2's RTL it passed its base case and timed
+out in its induction after 7,000 s, run at low priority beside two
+layouts, so that mutant is undecided on revision 2.2. In the release run
+R2.2 the sign-off's mutant check left 0, 17 (the same reset value of
+``visit``, which earlier draws numbered 16), 90 and, in the control draw,
+98 (the quick start after a settings packet for a channel with nothing
+staged turned off). 98 only costs latency; the design's own bench sends no
+packet just before a grant, and ``settings_packet_latency`` and
+``settings_packet_kept_latency`` of the extra bench each fail on it.
 
 At the release bars of 1.0, five mutants survived the design's twelve runs:
 0 (the assembler's ``~head_pad`` stuck at 0), 16 (a reset value of the

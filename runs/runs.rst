@@ -402,6 +402,16 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 16 groups passed; the record of revision 2.2 written
+   * - R2.2
+     - 9a720c5, ``make signoff SIGNOFF_FLAGS=--release
+       SIGNOFF_THREADS=12`` on a clean clone
+     - GDS, revision 2.2
+     - +15.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     -
+     - 0
+     - 54.8%, 143,488 cells; SIGNOFF PASS
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -434,7 +444,8 @@ wrote the record, all in revision_2_0.rst. The release run R2.0 is in
 release_2_0.rst. W14, R21 and W15 are revision 2.1's checks and
 first layout, in revision_2_1.rst, and R2.1 its release run, in
 release_2_1.rst. R22 and W16 are revision 2.2's layout and the sign-off
-run that wrote its record, in revision_2_2.rst.
+run that wrote its record, in revision_2_2.rst, and R2.2 its release
+run, in release_2_2.rst.
 Their WNS is the router's on its own extraction, at SS (R17's from the
 ECO stage's report), hold is the ECO stage's at FF but for R19's, which is
 the extracted one, and only the two ready feedthroughs are below zero on
