@@ -12,15 +12,21 @@ Revisions
 The checkout builds revision 2.2, the design in rtl/, with its layout
 (``make final``) and its sign-off configuration ``signoff/ulpa.toml``.
 ``make signoff`` builds it to GDS, runs the project's own checks and then
-the sign-off command. The times are in the README.
+the sign-off command, and after the base the same for the padding rule's
+metal-only stepping on revision 2.2's spare cells (``make padding``,
+``signoff/ulpa_padding.toml``; ``SIGNOFF_PADDING=0`` leaves it out). The
+times are in the README.
 
 The first base and the six revisions of its metal stepping (releases 1.0
 to 1.3) build at commit 4a9959a, where ``make signoff`` builds them all.
 Their patches (eco/, eco/all_layer), ECO scripts (flow/respin_eco.tcl and
 the flow/eco_*.py maps), make includes (tools/respin.mk,
 tools/respin_eco.mk) and sign-off configurations (signoff/ulpa_respin*.toml)
-stay in this checkout for reference. No target here reads them, and the
-patches no longer apply to rtl/, which already holds their changes.
+stay in this checkout for reference. The padding rule's stepping reuses
+eco/padding_rule.patch, brought to revision 2.2, with flow/respin_eco.tcl,
+flow/eco_map.py and tools/respin_eco.mk (through tools/padding.mk); no
+other target reads them, and the other patches no longer apply to rtl/,
+which already holds their changes.
 
 Make targets
 ------------
@@ -56,9 +62,11 @@ Target                              What it does
 ``make prove-first-pending``        the proof that a grant starts only in a cycle
                                     that pushes a command (outside CI, seconds)
 ``make prove-mutants``              miter proofs of the surviving mutants (outside CI;
-                                    16 and 90 proved on revision 2.1, 0 undecided)
+                                    90 proved on revision 2.2, 16 on revision 2.1 and
+                                    timed out on revision 2.2, 0 undecided)
 ``make prove-assumptions``          proofs of the miters' assumptions on neighbour
-                                    units (outside CI; passed on revision 2.1)
+                                    units (outside CI; passed on revision 2.1, not run
+                                    on revision 2.2)
 ``make head-wait``                  the assembler alone under random traffic: no plan
                                     of the head command alone waits (outside CI,
                                     seconds)
