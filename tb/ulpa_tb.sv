@@ -1503,6 +1503,7 @@ module ulpa_tb;
         case (follower)
           "short_between": run_short_between();
           "table_refill":  run_table_refill();
+          "settings_packet_kept_latency": run_settings_packet_any_latency(1);
           default:         fail($sformatf("unknown follower %s", follower));
         endcase
       end
