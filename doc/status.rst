@@ -63,9 +63,12 @@ layouts, so that mutant is undecided on revision 2.2. In the release run
 R2.2 the sign-off's mutant check left 0, 17 (the same reset value of
 ``visit``, which earlier draws numbered 16), 90 and, in the control draw,
 98 (the quick start after a settings packet for a channel with nothing
-staged turned off). 98 only costs latency; the design's own bench sends no
-packet just before a grant, and ``settings_packet_latency`` and
-``settings_packet_kept_latency`` of the extra bench each fail on it.
+staged turned off). 98 only costs latency. The design's own bench of R2.2
+sent no packet just before a grant; since f3c9ad2 its latency run goes on
+with the sweep of ``settings_packet_kept_latency`` (``+then=``), which
+fails on a scratch copy with 98 applied (first beat on edge 20 - d after
+four packet kinds) and passes on the RTL. No release run has judged that
+bench yet.
 
 At the release bars of 1.0, five mutants survived the design's twelve runs:
 0 (the assembler's ``~head_pad`` stuck at 0), 16 (a reset value of the

@@ -86,7 +86,8 @@ equal again on this RTL. ``make prove-mutant-16`` passed its base case on
 this RTL and timed out in its induction after 7,000 s, run at low priority
 beside the layouts, so 17 is undecided on revision 2.2. 98 is caught by
 ``settings_packet_latency`` and ``settings_packet_kept_latency`` of the
-extra bench, which the release bars do not count.
+extra bench, which the release bars do not count; after this run,
+f3c9ad2 added the second of these to the design's latency run.
 
 Not judged by this run: the directed runs that still fail (``make
 directed-misses``, signoff/pending), the bench at 28 and 32 channels,
