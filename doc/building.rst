@@ -65,8 +65,7 @@ Target                              What it does
                                     90 proved on revision 2.2, 16 on revision 2.1 and
                                     timed out on revision 2.2, 0 undecided)
 ``make prove-assumptions``          proofs of the miters' assumptions on neighbour
-                                    units (outside CI; passed on revision 2.1, not run
-                                    on revision 2.2)
+                                    units (outside CI; passed on revision 2.2)
 ``make head-wait``                  the assembler alone under random traffic: no plan
                                     of the head command alone waits (outside CI,
                                     seconds)
