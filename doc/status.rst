@@ -203,6 +203,12 @@ Other weaknesses
   The trimmer has set its re-arm by then, so the packet fails its checks
   and a reload follows; that this is harmless is read from the RTL, not
   proved.
+* The fault twin of the padding stepping's equivalence
+  (``respin-eco-equiv-synth-fault``, the base's synthesis against the
+  patched RTL) ends with no answer (exit 2) rather than a proved
+  difference; the target counts any failure as caught, so the twin shows
+  only that the proof does not pass there. The ECO leaves one buffer
+  output without a load (``net29429``), where a moved pin used to read it.
 * The bubble trace (``make trace-bubbles``) logs reads by ``load_go``
   only, so it does not show the reads that the trimmer makes ahead of its
   visit's own round-two entry.

@@ -107,3 +107,40 @@ runs/signoff.csv::
 The worst setup slack is +15.6 ps (func at SS; +27.2 ps at TT and +22.2 ps
 at FF) and the worst hold +7.8 ps. The endpoints under an exception are
 11,121 (revision 2.1: 11,105), and the synthesized cells 119,678.
+
+The padding rule's stepping
+---------------------------
+
+``make padding`` makes the padding rule's metal-only change on revision
+2.2's routed layout (doc/spares.rst, The padding rule's stepping). It ran
+on a clean clone of aeb6222, beside the release run R2.2: ``make final
+LAYOUT_THREADS=6 SYNTH_THREADS=6`` from 00:34 to 00:54 UTC, whose final
+DEF is R22's byte for byte, then ``make padding`` with the same threads to
+01:13. The stepping's DEF is byte for byte that of an earlier build of the
+same change. The own scripts of ``make signoff``'s padding part then
+passed, each fault twin failing its bad input:
+
+=============================  ==================================================
+Script                         Result
+=============================  ==================================================
+padding-bench                  37 directed runs pass on the patched tree,
+                               ``padding_rule`` among them
+padding-bench-fault            ``padding_rule`` fails on the base RTL
+check-layout                   5 passed on the stepping's DEF
+scan-sim                       every chain shifts on the stepping's netlist
+check-base-layers              15 layers below M1 and 341,184 placements
+                               identical to the base, 370 s
+check-base-layers-fault        a moved cell fails 14 layers
+respin-eco-held                341,184 components, 501 pins and 143,885 nets
+                               as in the base, 39 of them rerouted
+respin-eco-held-fault          a moved cell and a moved wire each fail
+respin-eco-map-fault           a wrong gate and a pin left behind each fail
+                               the map's proof or its register check
+respin-eco-paths               setup through the four moved pins +29.1 ps at
+                               SS and +473.7 ps at FF at the worst
+respin-eco-equiv-synth         the patched RTL's synthesis equals that RTL
+respin-eco-equiv-synth-fault   no answer (exit 2) for the base's synthesis
+                               against the patched RTL, counted as caught
+=============================  ==================================================
+
+@@W17@@
