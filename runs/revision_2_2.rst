@@ -143,4 +143,6 @@ respin-eco-equiv-synth-fault   no answer (exit 2) for the base's synthesis
                                against the patched RTL, counted as caught
 =============================  ==================================================
 
-@@W17@@
+W17, a whole sign-off run of ``signoff/ulpa_padding.toml`` with
+``--record`` on that clone, started at 02:05 UTC after R2.2; the command
+refuses ``--release`` together with ``--record``.
