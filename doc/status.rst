@@ -42,7 +42,10 @@ stepping, at commit 4a9959a, carry more (doc/integration.rst).
   repair starts after the clock tree, and the routed design meets timing.
 * The padding rule is not in revision 2.2's RTL; it awaits the operator's
   approval. Its metal-only stepping on revision 2.2's spare cells is made
-  (``make padding``, doc/spares.rst). It is not signed off yet. The stepping spends
+  (``make padding``, doc/spares.rst). Its whole sign-off run W17 with ``--record`` ended with ``SIGNOFF PASS
+  ulpa_padding`` (runs/revision_2_2.rst); it was not a release run, since
+  the command refuses the release bars while it writes the record, and no
+  release run of the stepping has compared that record yet. The stepping spends
   156.4 ps at its worst moved pin, 26.4 ps more than the 130 ps that the
   layout keeps on the trimmer's decision registers for it, and meets
   timing in the func mode.

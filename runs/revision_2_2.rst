@@ -143,6 +143,25 @@ respin-eco-equiv-synth-fault   no answer (exit 2) for the base's synthesis
                                against the patched RTL, counted as caught
 =============================  ==================================================
 
-W17, a whole sign-off run of ``signoff/ulpa_padding.toml`` with
-``--record`` on that clone, started at 02:05 UTC after R2.2; the command
-refuses ``--release`` together with ``--record``.
+W17: the stepping's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ulpa_padding.toml -j 14 --record`` on that clone,
+after R2.2, from 02:05 to 03:30 UTC. The command refuses ``--release``
+together with ``--record``, and the configuration had no record yet, so
+this run wrote it and is not a release run::
+
+    PASS  frozen       7 of 7 items passed, 1342 s
+    PASS  mutants      2 of 2 items passed, 1246 s
+    PASS  lvs          7 of 7 items passed, 1870 s
+    PASS  drc          3 of 3 items passed, 3473 s
+    PASS  clocks       16 of 16 items passed, 5065 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ulpa_padding: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+No cell was added, moved or resized, and 39 nets were rerouted. Setup
++15.6 ps and hold +7.8 ps, as on the base, 87.68 mW, IR drop 0.390%,
+mutants 28 of 30 and 19 of 20, lines 2,501 of 2,501 and branches 963 of
+964. A release run of the stepping, which would compare this record, has
+not been made.

@@ -412,6 +412,16 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 54.8%, 143,488 cells; SIGNOFF PASS
+   * - W17
+     - aeb6222, ``make padding``, then ``signoff run
+       signoff/ulpa_padding.toml -j 14 --record`` on a clean clone
+     - GDS, padding rule's stepping on revision 2.2
+     - +15.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     -
+     - 0
+     - 18 spare gates, 39 nets; SIGNOFF PASS, record written
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -445,7 +455,8 @@ release_2_0.rst. W14, R21 and W15 are revision 2.1's checks and
 first layout, in revision_2_1.rst, and R2.1 its release run, in
 release_2_1.rst. R22 and W16 are revision 2.2's layout and the sign-off
 run that wrote its record, in revision_2_2.rst, and R2.2 its release
-run, in release_2_2.rst.
+run, in release_2_2.rst. W17, the padding rule's stepping on revision 2.2,
+is in revision_2_2.rst.
 Their WNS is the router's on its own extraction, at SS (R17's from the
 ECO stage's report), hold is the ECO stage's at FF but for R19's, which is
 the extracted one, and only the two ready feedthroughs are below zero on

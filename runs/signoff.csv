@@ -14,6 +14,21 @@ ulpa,setup_slack_ns,0.015603
 ulpa,synth_cells,119678
 ulpa,timed_endpoints,96049
 ulpa,wire_length_um,1.18231e+06
+ulpa_padding,bench_grant_latency_cycles,12
+ulpa_padding,bench_pdu_bytes_per_cycle,16
+ulpa_padding,cell_area_um2,20881.6
+ulpa_padding,core_area_um2,64127.8
+ulpa_padding,die_area_um2,65304.5
+ulpa_padding,excepted_endpoints,11121
+ulpa_padding,exceptions,17
+ulpa_padding,hold_slack_ns,0.007758
+ulpa_padding,max_delays_ns,1
+ulpa_padding,period_ns,1
+ulpa_padding,power_mw,87.6827
+ulpa_padding,setup_slack_ns,0.015603
+ulpa_padding,synth_cells,120310
+ulpa_padding,timed_endpoints,96049
+ulpa_padding,wire_length_um,1.18264e+06
 ulpa_respin,bench_grant_latency_cycles,12
 ulpa_respin,bench_pdu_bytes_per_cycle,16
 ulpa_respin,cell_area_um2,20260.5
