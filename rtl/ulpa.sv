@@ -187,8 +187,6 @@ module ulpa #(
   logic [NUM_CHANNELS-1:0]      chan_staged;
   logic [NUM_CHANNELS-1:0]      chan_credit;
   logic [NUM_CHANNELS-1:0][3:0] chan_priority;
-  logic                         priority_changed;
-  logic [CH_W-1:0]              priority_channel;
   logic                         set_credit_same;
   logic                         set_credit_next;
   logic [21:0]                  set_bj_grown;
@@ -426,8 +424,6 @@ module ulpa #(
     .chan_staged            (chan_staged),
     .chan_credit            (chan_credit),
     .chan_priority          (chan_priority),
-    .priority_changed       (priority_changed),
-    .priority_channel       (priority_channel),
     .set_credit_same        (set_credit_same),
     .set_credit_next        (set_credit_next),
     .set_bj_grown           (set_bj_grown),
@@ -527,8 +523,6 @@ module ulpa #(
     .cfg_bucket_size       (set_bucket_size),
     .cfg_poll_pdu          (set_poll_pdu),
     .cfg_poll_byte         (set_poll_byte),
-    .priority_changed      (priority_changed),
-    .priority_channel      (priority_channel),
     .chan_enable           (chan_enable),
     .chan_staged           (chan_staged),
     .chan_credit           (chan_credit),

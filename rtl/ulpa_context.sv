@@ -74,8 +74,6 @@ module ulpa_context #(
   output logic [NUM_CHANNELS-1:0]       chan_staged,
   output logic [NUM_CHANNELS-1:0]       chan_credit,
   output logic [NUM_CHANNELS-1:0][3:0]  chan_priority,
-  output logic                          priority_changed,
-  output logic [CH_W-1:0]               priority_channel,
   output logic                          set_credit_same,
   output logic                          set_credit_next,
   output logic [21:0]                   set_bj_grown,
@@ -1002,28 +1000,6 @@ module ulpa_context #(
       load_desc_head       |= desc_head[c] & {10{load_sel[c]}};
       load_poll_pdu_count  |= poll_pdu_count[c] & {8{load_sel[c]}};
       load_poll_byte_count |= poll_byte_count[c] & {20{load_sel[c]}};
-    end
-  end
-
-  // A priority change moves its channel in the trimmer's order. The field
-  // registers may take the next packet in the cycle after the pulse, so the
-  // channel is kept beside the change.
-  logic set_priority_old_diff;
-
-  always_comb begin
-    set_priority_old_diff = 1'b0;
-    for (int c = 0; c < NC; c++) begin
-      set_priority_old_diff |= set_sel[c] & (lc_priority[c] != set_priority);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      priority_changed <= 1'b0;
-      priority_channel <= '0;
-    end else begin
-      priority_changed <= set_priority_old_diff;
-      priority_channel <= set_channel;
     end
   end
 

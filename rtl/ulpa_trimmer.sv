@@ -37,8 +37,6 @@ module ulpa_trimmer #(
   input  logic [19:0]                  cfg_bucket_size,
   input  logic [7:0]                   cfg_poll_pdu,
   input  logic [19:0]                  cfg_poll_byte,
-  input  logic                         priority_changed,
-  input  logic [CH_W-1:0]              priority_channel,
 
   // Channel vectors from the context
   input  logic [NUM_CHANNELS-1:0]      chan_enable,
@@ -196,16 +194,6 @@ module ulpa_trimmer #(
     return mask & ~below;
   endfunction
 
-  // Highest set bit, through a log-depth prefix OR of the bits above
-  function automatic logic [NC-1:0] highest(input logic [NC-1:0] mask);
-    logic [NC-1:0] above;
-    above = mask >> 1;
-    for (int step = 1; step < NC; step = step * 2) begin
-      above = above | (above >> step);
-    end
-    return mask & ~above;
-  endfunction
-
   // The set bits and every bit above them, through a log-depth prefix OR
   function automatic logic [NC-1:0] from_lowest(input logic [NC-1:0] mask);
     logic [NC-1:0] reach;
@@ -228,96 +216,99 @@ module ulpa_trimmer #(
   // Channel order
 
   // order[r] is the channel of rank r: priority first, then channel number.
-  // A priority change moves its one channel, in a pipeline that reads the
-  // new key, counts the channels ahead of it, finds its old rank and then
-  // writes. The entries between the old rank and the new one shift by one
-  // toward the old, so the move takes four cycles whatever the channel
-  // count. Packets apply two cycles apart at the soonest, so the next move
-  // reads the order after this one's write.
+  // A settings packet that changes a priority moves its one channel in the
+  // cycle after the packet. In the packet's cycle every rank learns whether
+  // its channel keys below the new key. The other channels keep their order
+  // among themselves, so with the moved channel left out those below form a
+  // prefix of the ranks, and the new rank needs no count. Packets apply two
+  // cycles apart at the soonest, so the next packet reads the order after
+  // this one's move. Every register that holds ranks takes the same move at
+  // the same edge (rank_move, rank_remap), so the first-choice stages and
+  // the armed state stay exact across it.
   logic [NC-1:0][CH_W-1:0] order;
   logic [NC-1:0][CH_W-1:0] order_above;
   logic [NC-1:0][CH_W-1:0] order_below;
-  logic                    sort_key_valid;
-  logic [CH_W-1:0]         sort_key_channel;
-  logic [3:0]              sort_key;
-  logic                    sort_load;
-  logic [CH_W-1:0]         sort_load_channel;
-  logic [NC-1:0]           sort_less;
+  logic [NC-1:0]           key_less;
+  logic [NC-1:0]           rank_less;
+  logic [NC-1:0]           move_old_at;
+  logic [NC-1:0]           move_old_from;
+  logic [NC-1:0]           move_new_from;
+  logic                    move_now;
   logic                    sort_busy;
-  logic [CH_W:0]           sort_rank;
-  logic                    sort_store;
-  logic [CH_W-1:0]         sort_store_channel;
+  logic [CH_W-1:0]         sort_channel;
   logic [NC-1:0]           sort_old_at;
   logic [NC-1:0]           sort_old_from;
   logic [NC-1:0]           sort_new_from;
   logic [NC-1:0]           sort_at;
   logic [NC-1:0]           sort_pull;
   logic [NC-1:0]           sort_push;
+  logic [NC-1:0]           sort_up;
+  logic [NC-1:0]           sort_down;
+  logic [CH_W-1:0]         sort_rank;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sort_key_valid    <= 1'b0;
-      sort_key_channel  <= '0;
-      sort_key          <= '0;
-      sort_load         <= 1'b0;
-      sort_load_channel <= '0;
-      sort_less         <= '0;
-    end else begin
-      sort_key_valid    <= priority_changed;
-      sort_key_channel  <= priority_channel;
-      sort_key          <= chan_priority[priority_channel];
-      sort_load         <= sort_key_valid;
-      sort_load_channel <= sort_key_channel;
-      for (int d = 0; d < NC; d++) begin
-        sort_less[d] <= (chan_priority[d] < sort_key)
-                      | ((chan_priority[d] == sort_key) & (CH_W'(d) < sort_key_channel));
-      end
-    end
-  end
+  assign move_now = cfg_applied & cfg_settings & (cfg_priority != chan_priority[cfg_channel]);
 
   always_comb begin
-    sort_rank = '0;
     for (int d = 0; d < NC; d++) begin
-      sort_rank = sort_rank + (CH_W+1)'(sort_less[d]);
+      key_less[d] = (chan_priority[d] < cfg_priority)
+                  | ((chan_priority[d] == cfg_priority) & (CH_W'(d) < cfg_channel));
+    end
+    for (int r = 0; r < NC; r++) begin
+      move_old_at[r] = order[r] == cfg_channel;
+      rank_less[r]   = key_less[order[r]];
+    end
+    move_old_from = from_lowest(move_old_at);
+    // Ranks from the new one on: below the old rank a rank is its own
+    // channel's, from it on the channel above it takes the rank
+    for (int r = 0; r < NC; r++) begin
+      if (move_old_from[r]) begin
+        move_new_from[r] = (r == NC - 1) ? 1'b1 : ~rank_less[r + 1];
+      end else begin
+        move_new_from[r] = ~rank_less[r];
+      end
     end
   end
 
-  // Old rank and the ranks from the new one on
+  // The move's ranks are zero in every other cycle, so that the moves below
+  // leave every rank as it is then
   always_ff @(posedge clk) begin
     if (rst) begin
-      sort_store         <= 1'b0;
-      sort_store_channel <= '0;
-      sort_old_at        <= '0;
-      sort_new_from      <= '0;
+      sort_busy     <= 1'b0;
+      sort_channel  <= '0;
+      sort_old_at   <= '0;
+      sort_old_from <= '0;
+      sort_new_from <= '0;
     end else begin
-      sort_store         <= sort_load;
-      sort_store_channel <= sort_load_channel;
-      for (int r = 0; r < NC; r++) begin
-        sort_old_at[r]   <= order[r] == sort_load_channel;
-        sort_new_from[r] <= sort_rank <= (CH_W+1)'(r);
-      end
+      sort_busy     <= move_now;
+      sort_channel  <= cfg_channel;
+      sort_old_at   <= move_now ? move_old_at : '0;
+      sort_old_from <= move_now ? move_old_from : '0;
+      sort_new_from <= move_now ? move_new_from : '0;
     end
   end
 
   // Move: the channel at its new rank, the ranks from the old one up to the
   // new one take the entry above, and those after the new one up to the
-  // old one take the entry below
-  assign order_above   = order >> CH_W;
-  assign order_below   = order << CH_W;
-  assign sort_old_from = from_lowest(sort_old_at);
+  // old one take the entry below. sort_up and sort_down are the old ranks
+  // that go down and up by one.
+  assign order_above = order >> CH_W;
+  assign order_below = order << CH_W;
   assign sort_at     = sort_new_from & ~(sort_new_from << 1);
   assign sort_pull   = sort_old_from & ~sort_new_from;
   assign sort_push   = (sort_new_from & ~sort_old_from) << 1;
+  assign sort_up     = sort_pull << 1;
+  assign sort_down   = sort_new_from & ~sort_old_from;
+  assign sort_rank   = encode(sort_at);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int r = 0; r < NC; r++) begin
         order[r] <= CH_W'(r);
       end
-    end else if (sort_store) begin
+    end else if (sort_busy) begin
       for (int r = 0; r < NC; r++) begin
         if (sort_at[r]) begin
-          order[r] <= sort_store_channel;
+          order[r] <= sort_channel;
         end else if (sort_pull[r]) begin
           order[r] <= order_above[r];
         end else if (sort_push[r]) begin
@@ -327,7 +318,60 @@ module ulpa_trimmer #(
     end
   end
 
-  assign sort_busy = priority_changed | sort_key_valid | sort_load | sort_store;
+  // A set of ranks after the move
+  function automatic logic [NC-1:0] rank_move(input logic [NC-1:0] ranks, input logic [NC-1:0] old_at,
+                                              input logic [NC-1:0] at, input logic [NC-1:0] pull,
+                                              input logic [NC-1:0] push);
+    logic [NC-1:0] moved;
+    logic          mover;
+    mover = (ranks & old_at) != '0;
+    for (int r = 0; r < NC; r++) begin
+      if (at[r]) begin
+        moved[r] = mover;
+      end else if (pull[r]) begin
+        moved[r] = (r == NC - 1) ? 1'b0 : ranks[r + 1];
+      end else if (push[r]) begin
+        moved[r] = (r == 0) ? 1'b0 : ranks[r - 1];
+      end else begin
+        moved[r] = ranks[r];
+      end
+    end
+    return moved;
+  endfunction
+
+  // One rank after the move
+  function automatic logic [CH_W-1:0] rank_remap(input logic [CH_W-1:0] rank, input logic [NC-1:0] old_at,
+                                                 input logic [NC-1:0] up, input logic [NC-1:0] down,
+                                                 input logic [CH_W-1:0] to);
+    if (old_at[rank]) begin
+      return to;
+    end else if (up[rank]) begin
+      return rank - CH_W'(1);
+    end else if (down[rank]) begin
+      return rank + CH_W'(1);
+    end
+    return rank;
+  endfunction
+
+  function automatic logic [NC-1:0] moved(input logic [NC-1:0] ranks);
+    return rank_move(ranks, sort_old_at, sort_at, sort_pull, sort_push);
+  endfunction
+
+  function automatic logic [CH_W-1:0] remapped(input logic [CH_W-1:0] rank);
+    return rank_remap(rank, sort_old_at, sort_up, sort_down, sort_rank);
+  endfunction
+
+  // The ranks after a rank, after the move: the rank itself moves, and the
+  // set is again every rank above it
+  function automatic logic [NC-1:0] after_move(input logic [NC-1:0] after);
+    logic [NC-1:0] last;
+    logic [NC-1:0] last_moved;
+    for (int r = 0; r < NC; r++) begin
+      last[r] = ~after[r] & ((r == NC - 1) ? 1'b1 : after[r + 1]);
+    end
+    last_moved = moved(last);
+    return from_lowest(last_moved) & ~last_moved;
+  endfunction
 
   // A settings packet, held for the cycle after it, in which its new
   // settings go into the trimmer's loaded copies of the channel
@@ -376,8 +420,9 @@ module ulpa_trimmer #(
   // edges after the packet. For a packet that may change it without a
   // reload, it goes into stage 1 and stage 2 an edge after the packet, and
   // stage 3 takes it from stage 2's input, so that the first channel with
-  // credit is exact two edges after the packet. Such a packet finds no
-  // priority move in progress, so the channel's rank holds meanwhile.
+  // credit is exact two edges after the packet. The bit goes in at the
+  // channel's rank before the packet, and a priority move of the same
+  // packet carries it to the new rank with the rest.
   logic cfg_credit_fix;
 
   assign cfg_credit_fix = cfg_patch & cfg_loose;
@@ -397,27 +442,39 @@ module ulpa_trimmer #(
 
   // Stage 2: the same, in rank order
   logic [NC-1:0] credit_rank;
+  logic [NC-1:0] credit_rank_fix;
   logic [NC-1:0] credit_rank_in;
   logic [NC-1:0] staged_rank;
+  logic [NC-1:0] staged_rank_in;
+  logic [NC-1:0] credit_rank_next;
+  logic [NC-1:0] staged_rank_next;
 
-  assign credit_rank_in = cfg_credit_fix ? ((credit_rank & ~cfg_held_rank) | (cfg_held_rank & {NC{cfg_credit_next}}))
-                        : credit_rank;
+  assign credit_rank_fix = cfg_credit_fix ? ((credit_rank & ~cfg_held_rank) | (cfg_held_rank & {NC{cfg_credit_next}}))
+                         : credit_rank;
+  assign credit_rank_in  = moved(credit_rank_fix);
+  assign staged_rank_in  = moved(staged_rank);
+
+  always_comb begin
+    for (int r = 0; r < NC; r++) begin
+      credit_rank_next[r] = (cfg_credit_fix & cfg_held_rank[r]) ? cfg_credit_next : credit_vec[order[r]];
+      staged_rank_next[r] = staged_vec[order[r]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_rank <= '0;
       staged_rank <= '0;
     end else begin
-      for (int r = 0; r < NC; r++) begin
-        credit_rank[r] <= (cfg_credit_fix & cfg_held_rank[r]) ? cfg_credit_next : credit_vec[order[r]];
-        staged_rank[r] <= staged_vec[order[r]];
-      end
+      credit_rank <= moved(credit_rank_next);
+      staged_rank <= moved(staged_rank_next);
     end
   end
 
   // Stage 3: first ranks. The first channel with credit and whether it has
   // staged data are kept on their own registers, because the first choice
-  // is taken from them whenever that channel is staged.
+  // is taken from them whenever that channel is staged. Its inputs are in
+  // the ranks after a move of the cycle.
   logic [NC-1:0]   round1_rank;
   logic [NC-1:0]   first_credit_onehot;
   logic [NC-1:0]   snap_round1;
@@ -430,7 +487,7 @@ module ulpa_trimmer #(
   logic            any_round1;
   logic            any_round2;
 
-  assign round1_rank         = credit_rank_in & staged_rank;
+  assign round1_rank         = credit_rank_in & staged_rank_in;
   assign first_credit_onehot = lowest(credit_rank_in);
 
   always_ff @(posedge clk) begin
@@ -446,14 +503,14 @@ module ulpa_trimmer #(
       any_round2          <= 1'b0;
     end else begin
       snap_round1         <= round1_rank;
-      snap_round2         <= staged_rank;
+      snap_round2         <= staged_rank_in;
       first_credit        <= encode(first_credit_onehot);
       first_credit_valid  <= credit_rank_in != '0;
-      first_credit_staged <= (first_credit_onehot & staged_rank) != '0;
+      first_credit_staged <= (first_credit_onehot & staged_rank_in) != '0;
       first_round1        <= encode(lowest(round1_rank));
-      first_round2        <= encode(lowest(staged_rank));
+      first_round2        <= encode(lowest(staged_rank_in));
       any_round1          <= round1_rank != '0;
-      any_round2          <= staged_rank != '0;
+      any_round2          <= staged_rank_in != '0;
     end
   end
 
@@ -812,7 +869,7 @@ module ulpa_trimmer #(
       emptied_rank <= '0;
     end else begin
       emptied      <= dying;
-      emptied_rank <= dying_rank;
+      emptied_rank <= moved(dying_rank);
     end
   end
 
@@ -867,7 +924,7 @@ module ulpa_trimmer #(
   always_comb begin
     load_read             = '0;
     load_read.channel     = load_next.channel;
-    load_read.rank        = load_next.rank;
+    load_read.rank        = remapped(load_next.rank);
     load_read.round2      = load_next.round2;
     load_read.behind      = next_behind;
     load_read.grow        = state == IDLE;
@@ -914,6 +971,8 @@ module ulpa_trimmer #(
       oldest.staged = oldest.staged + (pub_slot[0] ? 10'd1 : 10'd0);
       held = pub_table[1] ? table_add(slot_queue[1], seen_length) : slot_queue[1];
       held.staged = held.staged + (pub_slot[1] ? 10'd1 : 10'd0);
+      oldest.rank = remapped(oldest.rank);
+      held.rank   = remapped(held.rank);
       // Reads pushed from now on find the new settings in the context
       if (cfg_patch) begin
         oldest = settings_patch(oldest, cfg_held);
@@ -1049,7 +1108,7 @@ module ulpa_trimmer #(
 
   assign merge_cond  = (state == IDLE) & ~rearm & snap_changed & snap_merge & settled & settled_last
                      & ~cfg_applied & ~cfg_reject;
-  assign reload_cond = (state == IDLE) & ~sort_busy & ~cfg_applied & ~cfg_reject & (rearm_wait == '0)
+  assign reload_cond = (state == IDLE) & ~cfg_applied & ~cfg_reject & (rearm_wait == '0)
                      & (rearm | (snap_changed & ~snap_merge));
 
   always_ff @(posedge clk) begin
@@ -1061,14 +1120,19 @@ module ulpa_trimmer #(
       merge_round2 <= '0;
       merge_round2_flag <= 1'b0;
     end else begin
-      reload_due   <= (reload_cond | (merge_due & ~merge_fresh & (state == IDLE)) | (reload_due & cfg_applied))
+      reload_due   <= (reload_cond | (merge_due & ~merge_fresh & (state == IDLE))
+                       | (reload_due & (cfg_applied | sort_busy)))
                     & ~restart & ~merge;
-      merge_due    <= (merge_cond | (merge_due & cfg_applied)) & ~restart & ~merge;
-      if (~(merge_due & cfg_applied)) begin
-        merge_mask   <= prod_round2 ? (new_round2 & after_last) : new_round1;
-        merge_round1 <= new_round1;
-        merge_round2 <= new_round2;
+      merge_due    <= (merge_cond | (merge_due & (cfg_applied | sort_busy))) & ~restart & ~merge;
+      if (~(merge_due & (cfg_applied | sort_busy))) begin
+        merge_mask   <= moved(prod_round2 ? (new_round2 & after_last) : new_round1);
+        merge_round1 <= moved(new_round1);
+        merge_round2 <= moved(new_round2);
         merge_round2_flag <= prod_round2;
+      end else begin
+        merge_mask   <= moved(merge_mask);
+        merge_round1 <= moved(merge_round1);
+        merge_round2 <= moved(merge_round2);
       end
     end
   end
@@ -1088,13 +1152,13 @@ module ulpa_trimmer #(
       empties_rank  <= '0;
     end else begin
       empties_valid <= visit_empties;
-      empties_rank  <= visit_rank;
+      empties_rank  <= remapped(visit_rank);
     end
   end
 
   // The rank search result is turned into a channel before it is
-  // registered. The order changes only by a priority move, and the reload
-  // after every move drops what the producer handed out meanwhile.
+  // registered, with the order of the cycle; a move of the cycle renumbers
+  // the rank as it is registered.
   logic [CH_W-1:0] prod_pick_rank;
   logic [CH_W-1:0] prod_pick_channel;
 
@@ -1112,10 +1176,13 @@ module ulpa_trimmer #(
       prod_ready        <= 1'b1;
       prod_next.select  <= NC'(1) << prod_pick_channel;
       prod_next.channel <= prod_pick_channel;
-      prod_next.rank    <= prod_pick_rank;
+      prod_next.rank    <= remapped(prod_pick_rank);
       prod_next.round2  <= prod_round2;
-    end else if (prod_push) begin
-      prod_ready <= 1'b0;
+    end else begin
+      if (prod_push) begin
+        prod_ready <= 1'b0;
+      end
+      prod_next.rank <= remapped(prod_next.rank);
     end
   end
 
@@ -1157,6 +1224,8 @@ module ulpa_trimmer #(
     end else begin
       logic [NC-1:0] mask;
       logic [NC-1:0] second;
+      next_t [1:0]   queued;
+      next_t         handed;
       mask   = prod_mask;
       second = round2_mask;
       if (prod_issue) begin
@@ -1173,32 +1242,41 @@ module ulpa_trimmer #(
       if (prod_turn) begin
         mask = second;
       end
-      prod_mask   <= mask;
-      round2_mask <= second;
+      prod_mask   <= moved(mask);
+      round2_mask <= moved(second);
       if (prod_turn) begin
         prod_round2 <= 1'b1;
       end
       if (merge) begin
         armed_round1 <= armed_round1 | merge_round1;
         armed_round2 <= armed_round2 | merge_round2;
+      end else begin
+        armed_round1 <= moved(armed_round1);
+        armed_round2 <= moved(armed_round2);
       end
-      if (prod_issue) begin
-        after_last <= ~((prod_onehot << 1) - NC'(1));
-      end
+      after_last <= after_move(prod_issue ? ~((prod_onehot << 1) - NC'(1)) : after_last);
 
       // Queue of channels to read
+      queued[0] = next_queue[0];
+      queued[1] = next_queue[1];
+      handed    = prod_next;
+      queued[0].rank = remapped(queued[0].rank);
+      queued[1].rank = remapped(queued[1].rank);
+      handed.rank    = remapped(handed.rank);
+      next_queue[0] <= queued[0];
+      next_queue[1] <= queued[1];
       if (next_pop) begin
-        next_queue[0] <= next_valid[1] ? next_queue[1] : prod_next;
-        next_queue[1] <= prod_next;
+        next_queue[0] <= next_valid[1] ? queued[1] : handed;
+        next_queue[1] <= handed;
         next_valid[0] <= (next_valid[1] & ~cont_skip & ~load_ahead) | prod_push;
         next_valid[1] <= next_valid[1] & prod_push;
       end else if (load_ahead) begin
         next_valid[1] <= 1'b0;
       end else if (prod_push & next_valid[0]) begin
-        next_queue[1] <= prod_next;
+        next_queue[1] <= handed;
         next_valid[1] <= 1'b1;
       end else if (prod_push) begin
-        next_queue[0] <= prod_next;
+        next_queue[0] <= handed;
         next_valid[0] <= 1'b1;
       end
     end
@@ -1569,7 +1647,6 @@ module ulpa_trimmer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       visit_channel       <= '0;
-      visit_rank          <= '0;
       visit_lcid          <= '0;
       visit_sn18          <= 1'b0;
       visit_ring_base     <= '0;
@@ -1584,7 +1661,6 @@ module ulpa_trimmer #(
       visit_data_byte     <= '0;
     end else if (switch_in) begin
       visit_channel       <= slot.channel;
-      visit_rank          <= slot.rank;
       visit_lcid          <= slot.lcid;
       visit_sn18          <= slot.sn18;
       visit_ring_base     <= slot.ring_base;
@@ -1602,6 +1678,14 @@ module ulpa_trimmer #(
       visit_poll_pdu_last <= cfg_held.poll_pdu - 8'd1;
       visit_poll_pdu_on   <= cfg_held.poll_pdu != '0;
       visit_poll_byte     <= cfg_held.poll_byte;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      visit_rank <= '0;
+    end else begin
+      visit_rank <= remapped(switch_in ? slot.rank : visit_rank);
     end
   end
 
@@ -1901,56 +1985,47 @@ module ulpa_trimmer #(
   end
 
   // Packets that leave the armed choice as it is
-  // A settings packet for a channel with nothing staged changes neither the
-  // armed sets nor the order of the armed ranks when its priority stays, or
-  // when the channel stays behind the last armed channel. One whose credit
-  // and cap also stay lets the armed grant start in the next cycle. One
-  // that changes the credit, with the priority kept, moves only the first
-  // channel with credit, which the first-choice stages show two edges after
-  // the packet; the grant waits for that, as the underrun flag is taken
-  // from it.
-  // A settings packet for a staged channel that keeps its enable, priority,
-  // credit and cap leaves the sets as they are; its new fields go into the
-  // loaded reads and the visit in the cycle after the packet, and the grant
-  // may start in the cycle after that.
+  // A settings packet for a channel with nothing staged changes no armed
+  // set, and a priority move of it renumbers the armed ranks in place. One
+  // whose credit and cap stay lets the armed grant start in the next cycle,
+  // or in the cycle after that when it moves the channel. One that changes
+  // the credit moves only the first channel with credit, which the
+  // first-choice stages show two edges after the packet; the grant waits
+  // for that, as the underrun flag is taken from it.
+  // A settings packet for a staged channel that keeps its enable, credit
+  // and cap leaves the sets as they are; its new fields go into the loaded
+  // reads and the visit in the cycle after the packet, and the grant may
+  // start in the cycle after that. A priority move of it passes when no
+  // other armed channel lies between its old rank and its new one, so that
+  // the armed channels keep their order among themselves.
   // A geometry packet applies only to a channel that is disabled and
   // empty, which no armed set or loaded read holds.
   // The checks are registered in the packet's cycle, the context's credit
   // check beside them, and a packet that fails them sets rearm a cycle
-  // later. A priority move in progress is one that passed them, since a
-  // failed one has set rearm by the time the next packet applies.
-  logic [NC-1:0]   armed_last;
-  logic [CH_W-1:0] armed_last_channel;
-  logic [3:0]      cfg_priority_old;
-  logic            cfg_behind;
+  // later.
+  logic [NC-1:0]   cfg_between;
+  logic            cfg_cross;
   logic            cfg_quiet_now;
   logic            cfg_loose_now;
   logic            cfg_hold;
 
-  assign armed_last         = highest(armed_round2);
-  assign armed_last_channel = order[encode(armed_last)];
-  assign cfg_priority_old   = chan_priority[cfg_channel];
-  assign cfg_behind = (armed_round2 == '0)
-                    | (({cfg_priority_old, cfg_channel} > {chan_priority[armed_last_channel], armed_last_channel})
-                       & ({cfg_priority, cfg_channel} > {chan_priority[armed_last_channel], armed_last_channel}));
+  assign cfg_between   = ((move_old_from & ~move_new_from) << 1) | (move_new_from & ~move_old_from);
+  assign cfg_cross     = ((move_old_at & armed_round2) != '0) & ((cfg_between & armed_round2) != '0);
   assign cfg_quiet_now = ~rearm
-                       & (~cfg_settings
-                          | (~chan_staged[cfg_channel] & ((cfg_priority == cfg_priority_old) | cfg_behind))
-                          | (chan_staged[cfg_channel] & (cfg_enable == chan_enable[cfg_channel])
-                             & (cfg_priority == cfg_priority_old)));
+                       & (~cfg_settings | ~chan_staged[cfg_channel]
+                          | ((cfg_enable == chan_enable[cfg_channel]) & ~cfg_cross));
   // Whether a change of credit or cap may pass: a channel with nothing
-  // staged whose priority stays, with no move in progress, since the
-  // credit bit goes in at the channel's rank in the order; or a geometry
-  // packet
-  assign cfg_loose_now = ~cfg_settings
-                       | (~chan_staged[cfg_channel] & (cfg_priority == cfg_priority_old) & ~sort_busy);
+  // staged, since the credit bit goes in at the channel's rank in the
+  // order; or a geometry packet
+  assign cfg_loose_now = ~cfg_settings | ~chan_staged[cfg_channel];
 
-  assign settled    = (rearm_wait == '0) & ~sort_busy;
+  assign settled    = rearm_wait == '0;
   assign cfg_reject = cfg_check & ~(cfg_quiet & (cfg_credit_same | cfg_loose));
 
   // The grant waits in the cycle of the new fields when they go into the
-  // visit or the oldest read, or when the packet changes a credit bit
-  assign cfg_hold = patch_visit | patch_slot | (cfg_patch & ~cfg_credit_same);
+  // visit or the oldest read, when the packet changes a credit bit, and in
+  // the cycle of a move, whose first-choice stages are exact an edge later
+  assign cfg_hold = patch_visit | patch_slot | (cfg_patch & ~cfg_credit_same) | sort_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2002,9 +2077,6 @@ module ulpa_trimmer #(
       // that failed waits for its change to reach the snapshot
       if (cfg_patch & cfg_reject) begin
         rearm_wait <= 3'd4;
-      end else if (sort_busy) begin
-        // A written order reaches the first-choice snapshot two edges later
-        rearm_wait <= (rearm_wait > 3'd1) ? rearm_wait - 3'd1 : 3'd1;
       end else if (rearm_wait != '0) begin
         rearm_wait <= rearm_wait - 3'd1;
       end
