@@ -188,6 +188,7 @@ module ulpa #(
   logic [NUM_CHANNELS-1:0]      chan_credit;
   logic [NUM_CHANNELS-1:0][3:0] chan_priority;
   logic                         set_credit_same;
+  logic                         set_capped_next;
   logic                         set_credit_next;
   logic [21:0]                  set_bj_grown;
   logic                         grant_start;
@@ -425,6 +426,7 @@ module ulpa #(
     .chan_credit            (chan_credit),
     .chan_priority          (chan_priority),
     .set_credit_same        (set_credit_same),
+    .set_capped_next        (set_capped_next),
     .set_credit_next        (set_credit_next),
     .set_bj_grown           (set_bj_grown),
     .grant_start            (grant_start),
@@ -515,6 +517,7 @@ module ulpa #(
     .cfg_channel           (set_channel),
     .cfg_priority          (set_priority),
     .cfg_credit_same       (set_credit_same),
+    .cfg_capped_next       (set_capped_next),
     .cfg_credit_next       (set_credit_next),
     .cfg_bj_grown          (set_bj_grown),
     .cfg_enable            (set_enable),

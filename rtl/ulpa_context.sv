@@ -75,6 +75,7 @@ module ulpa_context #(
   output logic [NUM_CHANNELS-1:0]       chan_credit,
   output logic [NUM_CHANNELS-1:0][3:0]  chan_priority,
   output logic                          set_credit_same,
+  output logic                          set_capped_next,
   output logic                          set_credit_next,
   output logic [21:0]                   set_bj_grown,
   input  logic                          grant_start,
@@ -1003,14 +1004,12 @@ module ulpa_context #(
     end
   end
 
-  // Whether a settings packet keeps its channel's credit and cap
+  // A settings packet's credit bit and cap, before and after it
   // The trimmer lets a grant start in the cycle after a packet that changes
-  // nothing it has armed. Bj grows at that start from the cap registered
-  // before the packet, so the cap must not change either.
+  // nothing it has armed, and takes a new cap into its loaded reads.
   logic [20:0]        set_bj;
   logic               set_enable_old;
   logic               set_credit_old;
-  logic               set_capped_old;
   logic signed [22:0] set_excess;
   logic signed [21:0] set_reach;
   logic               set_credit_new;
@@ -1019,12 +1018,10 @@ module ulpa_context #(
     set_bj         = '0;
     set_enable_old = 1'b0;
     set_credit_old = 1'b0;
-    set_capped_old = 1'b0;
     for (int c = 0; c < NC; c++) begin
       set_bj         |= bj[c] & {21{set_channel == CH_W'(c)}};
       set_enable_old |= enable[c] & (set_channel == CH_W'(c));
       set_credit_old |= credit[c] & (set_channel == CH_W'(c));
-      set_capped_old |= bj_capped[c] & (set_channel == CH_W'(c));
     end
   end
 
@@ -1033,10 +1030,11 @@ module ulpa_context #(
   assign set_reach      = $signed({set_bj[20], set_bj}) + $signed({6'd0, set_pbr_step}) - 22'sd1;
   assign set_credit_new = ~set_excess[22] ? (set_bucket_size != '0) : ~set_reach[21];
 
-  // The credit bit and the grown Bj after the packet, for the trimmer's
-  // copies of the channel: its first-choice stage takes the credit bit an
-  // edge before the context's own register has it, and its loaded reads of
-  // the channel take the new settings in place.
+  // The credit bit, the cap and the grown Bj after the packet, for the
+  // trimmer's copies of the channel: its first-choice stage takes the
+  // credit bit an edge before the context's own register has it, and its
+  // loaded reads of the channel take the new settings and cap in place.
+  // set_credit_same compares the credit bit alone.
   logic signed [21:0] set_sum;
 
   assign set_sum = $signed({set_bj[20], set_bj}) + $signed({6'd0, set_pbr_step});
@@ -1044,11 +1042,12 @@ module ulpa_context #(
   always_ff @(posedge clk) begin
     if (rst) begin
       set_credit_same <= 1'b0;
+      set_capped_next <= 1'b0;
       set_credit_next <= 1'b0;
       set_bj_grown    <= '0;
     end else begin
-      set_credit_same <= ((set_enable & set_credit_new) == (set_enable_old & set_credit_old))
-                       & (~set_excess[22] == set_capped_old);
+      set_credit_same <= (set_enable & set_credit_new) == (set_enable_old & set_credit_old);
+      set_capped_next <= ~set_excess[22];
       set_credit_next <= set_enable & set_credit_new;
       set_bj_grown    <= ~set_excess[22] ? {2'b00, set_bucket_size} : set_sum;
     end

@@ -29,6 +29,7 @@ module ulpa_trimmer #(
   input  logic [CH_W-1:0]              cfg_channel,
   input  logic [3:0]                   cfg_priority,
   input  logic                         cfg_credit_same,
+  input  logic                         cfg_capped_next,
   input  logic                         cfg_credit_next,
   input  logic [21:0]                  cfg_bj_grown,
   input  logic                         cfg_enable,
@@ -630,13 +631,14 @@ module ulpa_trimmer #(
     return added;
   endfunction
 
-  // A read with a settings packet's new fields, if it is of the packet's
-  // channel. Bj and its cap stay: a packet that would change the cap makes
-  // the trimmer reload.
-  function automatic read_t settings_patch(input read_t read, input cfg_held_t held);
+  // A read with a settings packet's new fields and cap, if it is of the
+  // packet's channel. Bj stays: packets apply only between grants, and a
+  // read made then grows Bj from the cap at the start.
+  function automatic read_t settings_patch(input read_t read, input cfg_held_t held, input logic capped);
     read_t patched;
     patched = read;
     if (read.channel == held.channel) begin
+      patched.bj_capped   = capped;
       patched.lcid        = held.lcid;
       patched.pbr_step    = held.pbr_step;
       patched.bucket_size = held.bucket_size;
@@ -954,6 +956,10 @@ module ulpa_trimmer #(
     if (pub_load_table) begin
       load_read = table_add(load_read, seen_length);
     end
+    // The context registers the new cap an edge after this one
+    if (cfg_patch & (load_next.channel == cfg_held.channel)) begin
+      load_read.bj_capped = cfg_capped_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -975,8 +981,8 @@ module ulpa_trimmer #(
       held.rank   = remapped(held.rank);
       // Reads pushed from now on find the new settings in the context
       if (cfg_patch) begin
-        oldest = settings_patch(oldest, cfg_held);
-        held   = settings_patch(held, cfg_held);
+        oldest = settings_patch(oldest, cfg_held, cfg_capped_next);
+        held   = settings_patch(held, cfg_held, cfg_capped_next);
       end
       if (slot_pop) begin
         if (slot_full[1]) begin
@@ -1987,15 +1993,15 @@ module ulpa_trimmer #(
   // Packets that leave the armed choice as it is
   // A settings packet for a channel with nothing staged changes no armed
   // set, and a priority move of it renumbers the armed ranks in place. One
-  // whose credit and cap stay lets the armed grant start in the next cycle,
+  // whose credit bit stays lets the armed grant start in the next cycle,
   // or in the cycle after that when it moves the channel. One that changes
   // the credit moves only the first channel with credit, which the
   // first-choice stages show two edges after the packet; the grant waits
   // for that, as the underrun flag is taken from it.
-  // A settings packet for a staged channel that keeps its enable, credit
-  // and cap leaves the sets as they are; its new fields go into the loaded
-  // reads and the visit in the cycle after the packet, and the grant may
-  // start in the cycle after that. A priority move of it passes when no
+  // A settings packet for a staged channel that keeps its enable and credit
+  // bit leaves the sets as they are; its new fields and cap go into the
+  // loaded reads and the visit in the cycle after the packet, and the grant
+  // may start in the cycle after that. A priority move of it passes when no
   // other armed channel lies between its old rank and its new one, so that
   // the armed channels keep their order among themselves.
   // A geometry packet applies only to a channel that is disabled and
@@ -2014,7 +2020,7 @@ module ulpa_trimmer #(
   assign cfg_quiet_now = ~rearm
                        & (~cfg_settings | ~chan_staged[cfg_channel]
                           | ((cfg_enable == chan_enable[cfg_channel]) & ~cfg_cross));
-  // Whether a change of credit or cap may pass: a channel with nothing
+  // Whether a change of the credit bit may pass: a channel with nothing
   // staged, since the credit bit goes in at the channel's rank in the
   // order; or a geometry packet
   assign cfg_loose_now = ~cfg_settings | ~chan_staged[cfg_channel];
