@@ -1504,6 +1504,7 @@ module ulpa_tb;
           "short_between": run_short_between();
           "table_refill":  run_table_refill();
           "settings_packet_kept_latency": run_settings_packet_any_latency(1);
+          "settings_packet_any_latency": run_settings_packet_any_latency(0);
           default:         fail($sformatf("unknown follower %s", follower));
         endcase
       end
@@ -3189,14 +3190,14 @@ module ulpa_tb;
                  late[2], late_max[2]);
     endtask
 
-    // Settings and geometry packets that the trimmer does not let through
-    // at once, each followed by a grant sampled 0 to 10 core cycles after
-    // it and held to the 12 edges. One channel holds a PDU, two empty ones
+    // Settings and geometry packets of every kind around one channel with
+    // data, each followed by a grant sampled 0 to 10 core cycles after it
+    // and held to the 12 edges. One channel holds a PDU, two empty ones
     // take the packets, and a fourth stays disabled. The first kind, which
     // moves an empty channel among the channels behind the data, is the
     // quick case and shows that the sweep itself can meet the bound.
-    // mended = 0: kinds 0 to 9. mended = 1: the kinds whose packets leave the
-    // armed sets and the order of the armed ranks as they are, and kind 10.
+    // mended = 0: every kind. mended = 1: the kinds whose packets leave the
+    // armed sets and the numbers of the armed ranks as they are.
     task run_settings_packet_any_latency(bit mended);
       localparam int KINDS = 11;
       localparam int OFFSETS = 11;
@@ -3233,7 +3234,7 @@ module ulpa_tb;
       if (mended)
         run_kinds = '{0, 1, 3, 4, 7, 8, 9, 10};
       else
-        run_kinds = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+        run_kinds = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
 
       // Channels
       channel_list(4, list);
@@ -3383,6 +3384,155 @@ module ulpa_tb;
       end
       $display("%s: %0d of %0d grants had their first beat after the 12th core edge",
                name, misses, run_kinds.size() * OFFSETS);
+    endtask
+
+    // Settings packets for channels with staged data, each followed by a
+    // grant sampled 0 to 10 core cycles after it and held to the 12 edges.
+    // Two channels hold a PDU each, the first ahead of the second in LCP
+    // order. The first kind moves the second channel among the channels
+    // behind the first and is the control.
+    // mended = 0: every kind. mended = 1: the kinds that leave the armed
+    // sets and their order as they are: the control and the two cap
+    // changes, whose cap goes into the loaded reads.
+    task run_settings_staged_latency(bit mended);
+      localparam int KINDS = 9;
+      localparam int OFFSETS = 11;
+      string NAME;
+      int run_kinds[$];
+      plan_t first;
+      plan_t second;
+      int list[$];
+      int edges[KINDS][OFFSETS];
+      int misses;
+      int first_bucket;
+      string kinds[KINDS];
+      string row;
+      kinds = '{"second channel kept behind the first",
+                "second channel moved ahead of the first",
+                "second channel moved back behind it",
+                "credit off for the first channel",
+                "credit on again for the first channel",
+                "bucket of the first channel set to 1 byte",
+                "bucket of the first channel set back",
+                "first channel disabled",
+                "first channel enabled again"};
+      NAME = mended ? "settings_staged_kept_latency" : "settings_staged_latency";
+      if (mended)
+        run_kinds = '{0, 5, 6};
+      else
+        run_kinds = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
+
+      channel_list(2, list);
+      first = basic_plan(list[0], 16, 8);
+      first.level = pick(4, 5);
+      first.pbr = pick(100, 600);
+      first.bucket = 6000;
+      first_bucket = first.bucket;
+      second = basic_plan(list[1], 16, 8);
+      second.level = pick(8, 11);
+      second.pbr = pick(100, 600);
+      second.bucket = 6000;
+      configure_channel(first);
+      configure_channel(second);
+      pdu_ready_percent = 100;
+      wait_idle("staged packet set-up");
+
+      for (int offset = 0; offset < OFFSETS; offset++)
+        foreach (run_kinds[k]) begin
+          int kind;
+          int channel;
+          int level;
+          bit enable;
+          logic [127:0] word;
+          longint packet;
+          longint sampled;
+          kind = run_kinds[k];
+          // A disabled channel keeps its PDU
+          if (model.channel[first.channel].pdus.size() == 0)
+            void'(send_sdu(first.channel, pick(1, 200)));
+          if (model.channel[second.channel].pdus.size() == 0)
+            void'(send_sdu(second.channel, pick(1, 200)));
+          wait_idle("staged packet fill");
+          tick(int'(PUBLISH_MARGIN) + 8);
+
+          enable = 1;
+          channel = first.channel;
+          case (kind)
+            0: begin
+              do level = pick(8, 11); while (level == second.level);
+              second.level = level;
+              channel = second.channel;
+            end
+            1: begin
+              second.level = pick(0, 3);
+              channel = second.channel;
+            end
+            2: begin
+              second.level = pick(8, 11);
+              channel = second.channel;
+            end
+            3: begin
+              first.pbr = 0;
+              first.bucket = 0;
+            end
+            4: begin
+              first.pbr = pick(100, 600);
+              first.bucket = first_bucket;
+            end
+            5: first.bucket = 1;
+            6: first.bucket = first_bucket;
+            7: enable = 0;
+            default: ;
+          endcase
+          word = plan_settings((channel == first.channel) ? first : second, enable);
+
+          packet_then_grant(channel, word, pick(20, 300), offset, packet, sampled);
+          plans[first.channel] = first;
+          plans[second.channel] = second;
+          wait_idle("staged packet grant");
+          edges[kind][offset] = int'(mac_first_cycle - sampled);
+          if (verbose)
+            $display("%s: %s, grant %0d cycles after the packet, first beat on core edge %0d",
+                     NAME, kinds[kind], offset, edges[kind][offset]);
+
+          // The rest of the PDUs of the enabled channels
+          while ((kind != 7 && model.channel[first.channel].pdus.size() > 0)
+                 || model.channel[second.channel].pdus.size() > 0) begin
+            push_grant(20000);
+            wait_idle("staged packet drain");
+          end
+        end
+
+      // Table of first-beat edges
+      row = "";
+      for (int offset = 0; offset < OFFSETS; offset++)
+        row = {row, $sformatf(" %3d", offset)};
+      $display("%s: %-42s%s", NAME, "grant cycles after the packet", row);
+      foreach (run_kinds[k]) begin
+        int kind;
+        kind = run_kinds[k];
+        row = "";
+        for (int offset = 0; offset < OFFSETS; offset++)
+          row = {row, $sformatf(" %3d", edges[kind][offset])};
+        $display("%s: %-42s%s", NAME, kinds[kind], row);
+      end
+
+      misses = 0;
+      foreach (run_kinds[k]) begin
+        int kind;
+        kind = run_kinds[k];
+        row = "";
+        for (int offset = 0; offset < OFFSETS; offset++)
+          if (edges[kind][offset] > 12) begin
+            row = {row, (row == "") ? "" : ", ", $sformatf("%0d cycles after it on edge %0d", offset, edges[kind][offset])};
+            misses++;
+          end
+        if (row != "")
+          fail($sformatf("first beat after the 12th core edge for grants after a packet of kind '%s': %s",
+                         kinds[kind], row));
+      end
+      $display("%s: %0d of %0d grants had their first beat after the 12th core edge",
+               NAME, misses, run_kinds.size() * OFFSETS);
     endtask
 
     // A grant sampled 0 to 9 grant cycles after the last beat of the MAC
@@ -6585,6 +6735,8 @@ module ulpa_tb;
       "priority_change_latency": bench.run_priority_change_latency(0);
       "settings_packet_latency": bench.run_priority_change_latency(1);
       "settings_packet_any_latency": bench.run_settings_packet_any_latency(0);
+      "settings_staged_latency": bench.run_settings_staged_latency(0);
+      "settings_staged_kept_latency": bench.run_settings_staged_latency(1);
       "settings_packet_kept_latency": bench.run_settings_packet_any_latency(1);
       "settings_loaded_fields": bench.run_settings_loaded_fields();
       "credit_flip_underrun": bench.run_credit_flip_underrun();
