@@ -202,16 +202,23 @@ DIRECTED_TESTS += grant_end_short_latency
 # cycles after them, every grant checked against the model
 DIRECTED_TESTS += settings_beside_grants
 
-# The same 12-edge sweep after packets of every kind, priority moves across
-# the channel with data among them, which the trimmer makes wait for a
-# reload. The RTL has no fix for the priority moves.
-DIRECTED_MISSES += settings_packet_any_latency
+# The same 12-edge sweep after packets of every kind around one channel
+# with data: its settings and priority, credit changes of an empty channel,
+# empty channels moved ahead of it and back behind it, geometry, and the
+# second of two packets
+DIRECTED_TESTS += settings_packet_any_latency
 
-# The sweep after the packets that leave the trimmer's armed sets and the
-# order of its armed ranks as they are, held to the 12 edges: settings of
-# the channel with data (PBR step, LCID, polling), credit changes of an
-# empty channel, geometry, and the second of two packets
+# The kinds of that sweep that leave the numbers of the armed ranks as
+# they are
 DIRECTED_TESTS += settings_packet_kept_latency
+
+# The sweep after packets for two channels with staged data. The kept run
+# holds a priority move behind the first channel and cap changes of it to
+# the 12 edges. The whole run adds moves across the first channel, credit
+# and enable changes of it, which the trimmer makes wait for a reload; the
+# RTL has no fix for them.
+DIRECTED_TESTS += settings_staged_kept_latency
+DIRECTED_MISSES += settings_staged_latency
 
 # Settings packets whose new fields go into the trimmer's loaded reads and
 # visit: PBR step, bucket at the cap, LCID and polling of each of three

@@ -31,7 +31,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=settings_packet_kept_latency",
+      "+test=latency +then=settings_packet_any_latency",
       "+test=core_reset",
       "+test=grant_reset",
       "+test=overflow",

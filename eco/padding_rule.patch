@@ -1,7 +1,20 @@
+diff --git a/Makefile b/Makefile
+index 0434dda..c12c54d 100644
+--- a/Makefile
++++ b/Makefile
+@@ -129,6 +129,7 @@ DIRECTED_TESTS := segment_rest16 publish_trim half_ready short_between gate_hold
+ 
+ # Runs of the next stepping
+ DIRECTED_TESTS += underrun_flag
++DIRECTED_TESTS += padding_rule
+ 
+ DIRECTED_DIR := $(SIM_DIR)/directed
+ BENCH_FILES := tb/ulpa_model_pkg.sv tb/ulpa_tb.sv
 diff --git a/rtl/ulpa_trimmer.sv b/rtl/ulpa_trimmer.sv
+index f691fbd..f81ed67 100644
 --- a/rtl/ulpa_trimmer.sv
 +++ b/rtl/ulpa_trimmer.sv
-@@ -1226,7 +1226,10 @@
+@@ -1310,7 +1310,10 @@ module ulpa_trimmer #(
    assign r_in     = idle ? g_bytes : remaining;
    assign decide   = (start | (state == RUN)) & visit & cur_valid & cmd_room;
    assign fits     = idle ? (g_bytes >= {4'd0, cur.total}) : ~margin[18];
@@ -13,10 +26,21 @@ diff --git a/rtl/ulpa_trimmer.sv b/rtl/ulpa_trimmer.sv
    assign cut_long = r_in > 18'd257;
    assign r_take   = idle ? g_bytes - {4'd0, cur.total} : margin[17:0];
    assign bj_left  = $signed(visit_bj) > $signed({11'd0, cur.size});
+diff --git a/signoff/ulpa.toml b/signoff/ulpa.toml
+index 82133a4..88d7844 100644
+--- a/signoff/ulpa.toml
++++ b/signoff/ulpa.toml
+@@ -9,4 +9,4 @@ gds = "build/ulpa/layout/final.gds"
+ [[extra_bench]]
+ top = "ulpa_tb"
+ files = ["tb/ulpa_model_pkg.sv", "tb/ulpa_tb.sv"]
+-plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=cut_seven_bytes", "+test=table_refill", "+test=underrun_flag", "+test=publish_margin_stop", "+test=credit_back_to_back", "+test=grant_fifo_marks", "+test=handback_in_flight", "+test=return_after_handback", "+test=publish_after_load", "+test=round_two_return", "+test=switch_cut_rest", "+test=switch_cut_rest_round_two", "+test=round_two_end", "+test=priority_change_latency", "+test=grant_end_latency", "+test=grant_end_short_latency", "+test=round_two_next_latency", "+test=settings_packet_latency", "+test=settings_beside_grants", "+test=settings_packet_kept_latency", "+test=settings_packet_any_latency", "+test=settings_staged_kept_latency", "+test=settings_loaded_fields", "+test=settings_during_reload", "+test=credit_flip_underrun", "+test=enable_flip_staged", "+test=settings_chain_publish", "+test=settings_chain_publish_behind", "+test=settings_publish_margin"]
++plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=cut_seven_bytes", "+test=table_refill", "+test=underrun_flag", "+test=padding_rule", "+test=publish_margin_stop", "+test=credit_back_to_back", "+test=grant_fifo_marks", "+test=handback_in_flight", "+test=return_after_handback", "+test=publish_after_load", "+test=round_two_return", "+test=switch_cut_rest", "+test=switch_cut_rest_round_two", "+test=round_two_end", "+test=priority_change_latency", "+test=grant_end_latency", "+test=grant_end_short_latency", "+test=round_two_next_latency", "+test=settings_packet_latency", "+test=settings_beside_grants", "+test=settings_packet_kept_latency", "+test=settings_packet_any_latency", "+test=settings_staged_kept_latency", "+test=settings_loaded_fields", "+test=settings_during_reload", "+test=credit_flip_underrun", "+test=enable_flip_staged", "+test=settings_chain_publish", "+test=settings_chain_publish_behind", "+test=settings_publish_margin"]
 diff --git a/tb/ulpa_model_pkg.sv b/tb/ulpa_model_pkg.sv
+index 67a6092..fe0b4f6 100644
 --- a/tb/ulpa_model_pkg.sv
 +++ b/tb/ulpa_model_pkg.sv
-@@ -38,7 +38,7 @@
+@@ -38,7 +38,7 @@ package ulpa_model_pkg;
  
    // Changes of the next stepping, off for the base RTL
    localparam bit UNDERRUN_FLAG = 1'b1;
@@ -26,9 +50,10 @@ diff --git a/tb/ulpa_model_pkg.sv b/tb/ulpa_model_pkg.sv
    // Fewest data bytes in a cut segment
    localparam int CUT_MIN_DATA = PADDING_RULE ? 8 : 1;
 diff --git a/tb/ulpa_tb.sv b/tb/ulpa_tb.sv
+index fb85594..74b029c 100644
 --- a/tb/ulpa_tb.sv
 +++ b/tb/ulpa_tb.sv
-@@ -6347,6 +6347,122 @@
+@@ -6498,6 +6498,122 @@ module ulpa_tb;
        flag_step("request after a core reset", 0);
      endtask
  
@@ -151,7 +176,7 @@ diff --git a/tb/ulpa_tb.sv b/tb/ulpa_tb.sv
    endclass
  
    ulpa_bench bench = new();
-@@ -6619,6 +6735,7 @@
+@@ -6772,6 +6888,7 @@ module ulpa_tb;
        "short_between": bench.run_short_between();
        "gate_hold":    bench.run_gate_hold();
        "underrun_flag": bench.run_underrun_flag();
@@ -159,23 +184,3 @@ diff --git a/tb/ulpa_tb.sv b/tb/ulpa_tb.sv
        default:        bench.fail($sformatf("unknown test %s", test_name));
      endcase
      bench.finish_run();
-diff --git a/Makefile b/Makefile
---- a/Makefile
-+++ b/Makefile
-@@ -129,6 +129,7 @@
- 
- # Runs of the next stepping
- DIRECTED_TESTS += underrun_flag
-+DIRECTED_TESTS += padding_rule
- 
- DIRECTED_DIR := $(SIM_DIR)/directed
- BENCH_FILES := tb/ulpa_model_pkg.sv tb/ulpa_tb.sv
-diff --git a/signoff/ulpa.toml b/signoff/ulpa.toml
---- a/signoff/ulpa.toml
-+++ b/signoff/ulpa.toml
-@@ -9,4 +9,4 @@
- [[extra_bench]]
- top = "ulpa_tb"
- files = ["tb/ulpa_model_pkg.sv", "tb/ulpa_tb.sv"]
--plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=cut_seven_bytes", "+test=table_refill", "+test=underrun_flag", "+test=publish_margin_stop", "+test=credit_back_to_back", "+test=grant_fifo_marks", "+test=handback_in_flight", "+test=return_after_handback", "+test=publish_after_load", "+test=round_two_return", "+test=switch_cut_rest", "+test=switch_cut_rest_round_two", "+test=round_two_end", "+test=priority_change_latency", "+test=grant_end_latency", "+test=grant_end_short_latency", "+test=round_two_next_latency", "+test=settings_packet_latency", "+test=settings_beside_grants", "+test=settings_packet_kept_latency", "+test=settings_loaded_fields", "+test=settings_during_reload", "+test=credit_flip_underrun", "+test=enable_flip_staged", "+test=settings_chain_publish", "+test=settings_chain_publish_behind", "+test=settings_publish_margin"]
-+plusargs = ["+test=segment_rest16", "+test=publish_trim", "+test=half_ready", "+test=short_between", "+test=gate_hold", "+test=cut_seven_bytes", "+test=table_refill", "+test=underrun_flag", "+test=padding_rule", "+test=publish_margin_stop", "+test=credit_back_to_back", "+test=grant_fifo_marks", "+test=handback_in_flight", "+test=return_after_handback", "+test=publish_after_load", "+test=round_two_return", "+test=switch_cut_rest", "+test=switch_cut_rest_round_two", "+test=round_two_end", "+test=priority_change_latency", "+test=grant_end_latency", "+test=grant_end_short_latency", "+test=round_two_next_latency", "+test=settings_packet_latency", "+test=settings_beside_grants", "+test=settings_packet_kept_latency", "+test=settings_loaded_fields", "+test=settings_during_reload", "+test=credit_flip_underrun", "+test=enable_flip_staged", "+test=settings_chain_publish", "+test=settings_chain_publish_behind", "+test=settings_publish_margin"]
