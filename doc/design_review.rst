@@ -489,13 +489,12 @@ revisions of release 1.3 carry its fix. Revision 2.0 takes all four.
        channel, one a cycle, and no grant could start until the re-rank
        ended and the first channels were read again.
      - minor
-     - Fixed in revision 2.0, which moves only the changed channel, in
-       four cycles at any channel count: its new rank from one comparison
-       against every channel, its old place from the order table, and the
-       entries in between shifted by one
-       (``eco/all_layer/priority_rerank.patch``, 1,083 gates of the spare
-       kinds and 23 flops). The grant waits for the move where the move
-       crosses the armed channels (R30).
+     - Fixed in revision 2.0, which moves only the changed channel
+       instead of re-ranking them all. Since revision 2.3 the move takes
+       the cycle after the packet: the packet's cycle compares the new
+       key with every channel's and finds the old and new ranks without a
+       count, and every register that holds ranks takes the same move at
+       the same edge, so the armed state stays exact (R30).
      - ``priority_change_latency``, fails on the first base, passes
    * - R30
      - A grant sampled within 7 cycles after any settings packet, with
@@ -505,28 +504,34 @@ revisions of release 1.3 carry its fix. Revision 2.0 takes all four.
        then reloads it before a grant may start. Found by the sweep of
        ``priority_change_latency``.
      - minor
-     - Partly fixed in revisions 2.0 to 2.2. The trimmer keeps its armed
+     - Partly fixed in revisions 2.0 to 2.3. The trimmer keeps its armed
        first choice through a packet that leaves its armed sets and the
-       order of its armed ranks as they are, and a grant starts at most
-       two cycles after the packet: a packet for a channel with nothing
-       staged that keeps its priority or stays behind the last armed
-       channel (with a credit or cap change, when the priority stays, the
-       credit bit goes into the first-choice stages at once); a packet
-       for a staged channel that keeps its enable, priority, credit and
-       cap, whose new LCID, PBR step, bucket and polling go into the
-       loaded reads and the visit; any geometry packet; and the second of
-       two such packets. A priority move across the armed channels, and a
-       packet that changes the enable, credit or cap of a staged channel,
-       still make the trimmer reload first, and a grant sampled d = 0 to
-       7 cycles after it gets its first beat on edge 20 - d. The same
-       wait after a grant's end is R34.
+       order of its armed channels as they are, and a grant starts at
+       most two cycles after the packet: any packet for a channel with
+       nothing staged, a priority move among them (the armed ranks are
+       renumbered in place) and a credit change (the credit bit goes into
+       the first-choice stages at once); a packet for a staged channel
+       that keeps its enable and credit bit, whose new LCID, PBR step,
+       bucket, cap and polling go into the loaded reads and the visit, and
+       whose priority move passes when no other armed channel lies
+       between its old and new rank; any geometry packet; and the second
+       of two such packets. A priority move of a staged channel across
+       another armed channel, and a packet that changes the enable or the
+       credit bit of a staged channel, change the order in which the
+       loaded channels are visited; the trimmer reloads first, and a grant
+       sampled d = 0 to 7 cycles after it gets its first beat on edge
+       20 - d. A reload cannot fit in the 12 edges. The same wait after a
+       grant's end is R34.
      - ``settings_packet_latency``, ``settings_packet_kept_latency``,
        ``grant_end_latency``, ``settings_beside_grants``,
        ``settings_loaded_fields``, ``settings_during_reload``,
        ``credit_flip_underrun`` and ``enable_flip_staged`` pass on
        revision 2.1; ``settings_packet_kept_latency`` fails on revision
-       2.0; ``settings_packet_any_latency`` fails on its three
-       priority-move kinds
+       2.0; ``settings_packet_any_latency`` (every kind around one
+       channel with data) and ``settings_staged_kept_latency`` (a move
+       behind a second staged channel and cap changes of it) fail on
+       revision 2.2 and pass on 2.3; ``settings_staged_latency`` fails
+       on 2.3 on its six kinds that change the visiting order
    * - R31
      - The write pointer of the grant FIFO was bounded only by the
        crossing's 1000 ps with the clock latencies ignored, so a layout
@@ -551,7 +556,7 @@ Review of revision 2.1's arming change
 --------------------------------------
 
 Revision 2.1 lets a grant start right after a settings packet that keeps
-the trimmer's armed sets (R30). We reviewed that change on its own, with
+the trimmer's armed sets (R30). That change was reviewed on its own, with
 directed runs aimed at its cases: packets for the channel in each loaded
 read, during a reload and a merge, two packets four cycles apart, a
 publish to the packet's channel in the cycle of its new fields, and
