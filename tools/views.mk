@@ -3,7 +3,7 @@
 # The design comes from the layout folder. Another layout names its own
 # folder and a name, and the layout folder is only read.
 VIEWS_LAYOUT ?= $(LAYOUT_DIR)
-VIEWS_NAME ?= 2.2
+VIEWS_NAME ?= 2.3
 VIEWS_DIR := build/$(TOP)/views/$(VIEWS_NAME)
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 4
@@ -29,7 +29,7 @@ VIEWS_CHECKS := $(VIEWS_WORK)/lef.check $(VIEWS_WORK)/liberty.check \
 .PHONY: views views-revision views-fault
 
 views:
-	$(MAKE) --no-print-directory views-revision VIEWS_NAME=2.2 VIEWS_LAYOUT=$(LAYOUT_DIR)
+	$(MAKE) --no-print-directory views-revision VIEWS_NAME=2.3 VIEWS_LAYOUT=$(LAYOUT_DIR)
 
 views-revision: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	@cat $(VIEWS_CHECKS)
