@@ -1,7 +1,7 @@
 # The routed block at one corner, for the view sessions
 
 source [file join [file dirname [info script]] config.tcl]
-set views_dir [setting VIEWS_DIR build/ulpa/views/2.2]
+set views_dir [setting VIEWS_DIR build/ulpa/views/2.3]
 set view_name [setting VIEW_NAME $design]
 set stage_corners [setting CORNER $timing_corner]
 
