@@ -376,11 +376,11 @@ SIGNOFF_THREADS ?= 6
 # SIGNOFF_FLAGS=--release holds the run to the release bars
 SIGNOFF_FLAGS ?=
 
-# After the base, the padding rule's revision: make padding, its own
-# checks and its sign-off run, which waits for the base's since two whole
-# runs side by side take more than the machine's memory. SIGNOFF_PADDING=0
-# leaves it out.
-SIGNOFF_PADDING ?= 1
+# SIGNOFF_PADDING=1 adds, after the base, the padding rule's revision: make
+# padding, its own checks and its sign-off run, which waits for the base's
+# since two whole runs side by side take more than the machine's memory.
+# It is off by default: the stepping on this revision has no record yet.
+SIGNOFF_PADDING ?= 0
 PADDING_SCRIPTS := padding-bench padding-bench-fault check-layout scan-sim check-base-layers check-base-layers-fault \
   padding-spare-map respin-eco-held respin-eco-held-fault respin-eco-map-fault respin-eco-paths \
   respin-eco-equiv-synth respin-eco-equiv-synth-fault
