@@ -9,23 +9,26 @@ scripts also stand in signoff/pending under the script's name.
 Open items
 ----------
 
-These hold for revision 2.2, the design in rtl/. The first base and its
+These hold for revision 2.3, the design in rtl/. The first base and its
 stepping, at commit 4a9959a, carry more (doc/integration.rst).
 
 * Grant latency after a settings packet (R30, partly open). A grant
-  sampled 0 to 7 cycles after a settings packet that moves a channel's
-  priority across the trimmer's armed channels, or that changes the
-  enable, credit or Bj cap of a channel with staged data, gets its first
-  beat on edge 20 - d, since the trimmer reloads its first choice and the
-  order of its armed ranks before the grant may start
-  (``settings_packet_any_latency`` fails on its three priority-move
-  kinds; the enable, credit and cap changes of a staged channel have no
-  latency sweep of their own). Every other packet no longer delays a grant
-  beyond the 12 edges (``settings_packet_latency``,
-  ``settings_packet_kept_latency``). The interface specification makes no
-  exception for a packet. A reload cannot fit in the bound, so a mend
-  would move the armed ranks in place with the order, or load the moved
-  channel at once; neither is written.
+  sampled 0 to 7 cycles after a settings packet for a channel with staged
+  data that moves its priority across another armed channel, or that
+  changes its enable or its credit bit, gets its first beat on edge
+  20 - d: such a packet changes the order in which the trimmer visits the
+  channels it has already loaded, so the trimmer reloads its first choice
+  before the grant may start (``settings_staged_latency`` fails on its
+  six kinds of that sort, 48 of 99 grants late). Every other packet no
+  longer delays a grant beyond the 12 edges: priority moves of channels
+  with nothing staged and of a staged channel that passes no other armed
+  channel are made in place, and a cap change of a staged channel goes
+  into its loaded reads (``settings_packet_any_latency``,
+  ``settings_staged_kept_latency``). The interface specification makes
+  no exception for a packet. Even the shortest reload, from the packet to
+  a visit of the new first channel, takes more than the bound allows; a
+  mend would have to keep the loaded reads and change the visiting order
+  in place, or hold a second first choice loaded, and is not written.
 * Throughput faults without a fix. A queued grant whose first channel
   leaves at its first decision before the second channel is read (R24,
   ``start_switch``), and the switch into a cut rest at a grant's first
@@ -260,3 +263,12 @@ found in revision 2.1), each for a failing directed run: the trimmer's
 reloads and merges around a packet, the context's credit bit of a commit
 with the trimmer's wait after a grant, and the trimmer's read ahead of
 its visit's own round-two entry.
+
+Revision 2.3 changes the trimmer's priority move and the context's
+credit check of a settings packet (R30), each for a failing directed run
+(``settings_packet_any_latency``, ``settings_staged_kept_latency``): the
+move takes the cycle after the packet and renumbers every rank register
+with the order, and a cap change of a staged channel goes into the
+trimmer's loaded reads. The change had no design review of its own; the
+directed runs, the bench and the bench at 28 and 32 channels pass, and
+the packet runs passed at seeds 2 to 7.
