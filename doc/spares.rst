@@ -33,10 +33,10 @@ of each standard cell to the centre of the nearest free group.
 
 .. image:: images/spares.png
    :width: 800
-   :alt: Spare groups of revision 2.2 over the cell density, all free
+   :alt: Spare groups of revision 2.3 over the cell density, all free
 
-The picture is revision 2.2 as laid out by R22 (runs/revision_2_2.rst),
-whose final DEF the release run builds, drawn by the command above. Grey is the cell
+The picture is revision 2.3 as laid out by R23 (runs/revision_2_3.rst),
+drawn by the command above. Grey is the cell
 density, the boxes are the macros and thin lines bound the regions. Blue
 squares are free groups; none is used yet. The black cross is the centre
 of the trimmer's loop registers, where the padding rule would land.
@@ -47,21 +47,21 @@ Groups by region
 The trimmer loop row gives the farthest of the 18 loop registers instead
 of a cell of an area. The macro halo is the 2 um halo band above the macro
 block, which no region holds. The figures are those of ``make spare-map``
-on the build of R22.
+on the build of R23.
 
 ============  ======  ===========  =====  ==========  ==================
 Region        Groups  Free groups  Cells  Kinds free  Farthest cell (um)
 ============  ======  ===========  =====  ==========  ==================
 channels      26      26           338    11 of 11    22.4
 west strip    42      42           546    11 of 11    10.6
-north band    175     175          2275   11 of 11    10.1
-trimmer loop  2       2            26     11 of 11    7.9
-macro halo    0       0            0      none        11.1
+north band    175     175          2275   11 of 11    9.9
+trimmer loop  2       2            26     11 of 11    5.0
+macro halo    0       0            0      none        11.2
 whole core    245     245          3185   11 of 11    22.4
 ============  ======  ===========  =====  ==========  ==================
 
-The two trimmer groups, ``spare_243`` and ``spare_244``, stand 2.2 um
-from the centre of the loop's 18 registers, at (122.6, 112.2) um.
+The two trimmer groups, ``spare_243`` and ``spare_244``, stand 2.5 and
+2.1 um from the centre of the loop's 18 registers, at (130.0, 112.9) um.
 
 The channels hold 26 groups instead of ten. Placement pairs each bottom
 macro with every other one less than two channel widths away, so besides
@@ -71,11 +71,11 @@ channel beside that column, against its edge, so the outer channels hold
 four groups and the three inner ones six. The farthest cell of the core is
 a channel cell, 22.4 um from a group.
 
-``make check-layout`` on the build of R22 prints ``5 passed, 0
+``make check-layout`` on the build of R23 prints ``5 passed, 0
 failed``, with these two lines::
 
-   PASS spares: 245 groups, 2.04% of the cell area, every cell within 22.4 um, trimmer loop 2.2 and 2.2 um away
-   PASS spare flops: 490 on ungated clk_core leaves, 490 on scan chains, of 490 in 245 groups; 222 leaves, 16 chains of 23409 flops traced from scan_in to scan_out
+   PASS spares: 245 groups, 2.04% of the cell area, every cell within 22.4 um, trimmer loop 2.1 and 2.5 um away
+   PASS spare flops: 490 on ungated clk_core leaves, 490 on scan chains, of 490 in 245 groups; 222 leaves, 16 chains of 23388 flops traced from scan_in to scan_out
 
 The spare maps of the first base's stepping, with the groups that each of
 its revisions used, are those of commit 4a9959a.
