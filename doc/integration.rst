@@ -173,12 +173,14 @@ test would apply.
 Revisions
 ---------
 
-The design in rtl/ is revision 2.2, an all-layer revision of the first
+The design in rtl/ is revision 2.3, an all-layer revision of the first
 base that is laid out anew on the same outline, pins and supply straps.
-Revision 2.0 builds at commit 70e0f93, and revision 2.1, which differs
-from revision 2.2 in the trimmer and the context's credit bit of a commit
-(R33 to R35), at commit 32b1e75. Against the first base, integrators see
-these changes:
+Revision 2.2, which differs from revision 2.3 in the trimmer's priority
+move and its handling of a cap change (R30), builds and signs off at
+commit 9a720c5. Revision 2.0 builds at commit 70e0f93, and revision 2.1,
+which differs from revision 2.2 in the trimmer and the context's credit
+bit of a commit (R33 to R35), at commit 32b1e75. Against the first base,
+integrators see these changes:
 
 * Beat 1 of the status packet carries the staging-underrun flag in bit 32
   (interface specification, Status packets), with the fix of R22
@@ -189,18 +191,19 @@ these changes:
   the status packets (R19), and the bubbles of R16 to R18, R20, R23 and
   R25 are gone.
 * A priority change no longer delays the next grant by a re-rank of every
-  channel (R29), and a settings packet that leaves the trimmer's armed
-  sets and the order of its armed ranks as they are no longer delays it
-  beyond the 12 edges (R30, partly: a priority move across the armed
-  channels still does). Nor do a grant's end (R34) and a next channel in
+  channel (R29), and a settings packet that leaves the order in which the
+  trimmer visits its armed channels as it is no longer delays it beyond
+  the 12 edges (R30, partly: a packet for a channel with data that moves
+  it across another armed channel, or changes its enable or credit bit,
+  still does, up to the 20th edge). Nor do a grant's end (R34) and a next channel in
   round two (R35), and a grant sampled 9 cycles after an SDU's last beat
   takes its PDU also right after a settings packet (R33).
 * The port budgets, latencies and timing models are those of the new
   layout (Hand-off views).
 
 Cuts leave as few as 1 data byte, as in the first base: the padding rule
-is not in revision 2.2's RTL. It awaits the operator's approval, and
-``make padding`` builds it as a metal-only stepping on revision 2.2's
+is not in revision 2.3's RTL. It awaits the operator's approval, and
+``make padding`` builds it as a metal-only stepping on revision 2.3's
 spare cells (doc/spares.rst, The padding rule's stepping), with its own
 sign-off configuration ``signoff/ulpa_padding.toml``.
 

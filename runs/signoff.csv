@@ -1,19 +1,19 @@
 name,figure,value
 ulpa,bench_grant_latency_cycles,12
 ulpa,bench_pdu_bytes_per_cycle,16
-ulpa,cell_area_um2,20881.6
+ulpa,cell_area_um2,20894.9
 ulpa,core_area_um2,64127.8
 ulpa,die_area_um2,65304.5
-ulpa,excepted_endpoints,11121
+ulpa,excepted_endpoints,11125
 ulpa,exceptions,17
-ulpa,hold_slack_ns,0.007758
+ulpa,hold_slack_ns,0.000476
 ulpa,max_delays_ns,1
 ulpa,period_ns,1
-ulpa,power_mw,87.646
-ulpa,setup_slack_ns,0.015603
-ulpa,synth_cells,119678
-ulpa,timed_endpoints,96049
-ulpa,wire_length_um,1.18231e+06
+ulpa,power_mw,87.5837
+ulpa,setup_slack_ns,0.00213
+ulpa,synth_cells,120986
+ulpa,timed_endpoints,95969
+ulpa,wire_length_um,1.23478e+06
 ulpa_padding,bench_grant_latency_cycles,12
 ulpa_padding,bench_pdu_bytes_per_cycle,16
 ulpa_padding,cell_area_um2,20881.6
