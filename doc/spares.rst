@@ -89,61 +89,58 @@ The padding rule (eco/padding_rule.patch) changes the trimmer's
 checkout and writes the stepping to ``build/ulpa/padding``, with its GDS,
 the patched tree and the synthesis of the patched RTL. The map finds the
 kept net ``u_trimmer.cut_fits`` and its complement, proves the new compare
-over all 2,097,152 assignments of its 21 cut bits, and moves the four pins
-that read the old compare: ``_200733_/A1`` to the new complement, and
-``_200735_/B``, ``_200740_/A`` and ``_211950_/A1`` to the new signal.
+over all 2,097,152 assignments of its 21 cut bits, and moves the two pins
+that read the old compare: ``_209204_/A2`` to the new complement and
+``_204573_/B`` to the new signal. The inverter ``_160864_``, which gave
+the old complement to ``_209204_/A2``, is left without a load.
 
-The new compare takes 18 gates from four groups: both trimmer groups,
-``spare_99`` (4.6 um from the loop registers) and ``spare_100`` (9.0 um).
-The fourth group gives the OR2 that drives the three pins of the new
-signal. With three groups the map drove them through a NOR and an
-inverter, and setup through ``_200740_/A`` missed by 20.4 ps at SS. The
-ECO changes 39 nets and routes 6 of them anew, with no router violation
-and no antenna fault, and every cell, pin, supply wire and other net stays
-as in the base.
+The new compare takes 17 gates from three groups: both trimmer groups and
+``spare_99`` in the north band. The ECO changes 36 nets and routes 5 of
+them anew, with no router violation and no antenna fault, and every cell,
+pin, supply wire and other net stays as in the base.
 
 .. image:: images/spares_padding.png
    :width: 800
-   :alt: Spare groups of revision 2.2 with the padding rule: four groups at the trimmer's loop used, all others free
+   :alt: Spare groups of revision 2.3 with the padding rule: three groups at the trimmer's loop used, all others free
 
-The picture is drawn by ``make padding-spare-map`` on the build of this
-checkout. Red squares are the used groups and orange lines the wires of
-the changed nets. The table below is that run's.
+The picture is drawn by ``make padding-spare-map`` on a build of this
+revision whose final DEF is R23's (runs/revision_2_3.rst). Red squares are
+the used groups and orange lines the wires of the changed nets. The table
+below is that run's.
 
-============  ======  ===========  ==========  =======================================================  ==================
-Region        Groups  Free groups  Used cells  Used by kind                                             Farthest cell (um)
-============  ======  ===========  ==========  =======================================================  ==================
-channels      26      26           0           none                                                     22.4
-west strip    42      42           0           none                                                     10.6
-north band    175     173          6           1 AOI22, 1 INV, 1 NOR2, 1 OAI22, 2 OR2                   15.7
-trimmer loop  2       0            12          2 AND2, 2 AOI22, 1 INV, 1 NAND2, 2 NOR2, 2 OAI22, 2 OR2  14.6
-whole core    245     241          18          2 AND2, 3 AOI22, 2 INV, 1 NAND2, 3 NOR2, 3 OAI22, 4 OR2  22.4
-============  ======  ===========  ==========  =======================================================  ==================
+============  ======  ===========  ==========  ===============================================================  ==================
+Region        Groups  Free groups  Used cells  Used by kind                                                     Farthest cell (um)
+============  ======  ===========  ==========  ===============================================================  ==================
+channels      26      26           0           none                                                             22.4
+west strip    42      42           0           none                                                             10.6
+north band    175     174          1           1 AND2                                                           12.9
+trimmer loop  2       0            16          2 AND2, 2 AOI22, 3 INV, 2 NAND2, 2 NOR2, 2 OAI22, 2 OR2, 1 XOR2  9.8
+whole core    245     242          17          3 AND2, 2 AOI22, 3 INV, 2 NAND2, 2 NOR2, 2 OAI22, 2 OR2, 1 XOR2  22.4
+============  ======  ===========  ==========  ===============================================================  ==================
 
 Setup through the moved pins, by the router on its extraction with the
-constraints of sign-off's func mode, is given below. The layout's
-constraints keep 130 ps more at the decision registers, and the change
-spends 156.4 ps of the 185.5 ps that the base left at ``_200740_/A``, so
-the layout's own bound there is missed by 100.9 ps while the func mode
-holds.
+constraints of sign-off's func mode (``make respin-eco-paths``), is given
+below. The layout's constraints keep 130 ps more at the decision
+registers, and the change spends 112.9 ps of the 186.6 ps that the base
+left at ``_209204_/A2``, so it stays within that reserve. The layout's
+own bound, which counts the reserve on top, reads -56.3 ps there after
+the change, and the func mode holds.
 
 ========================  ==============  ==============  ==============  ==============
 Pin                       Base, SS        Padding, SS     Base, FF        Padding, FF
 ========================  ==============  ==============  ==============  ==============
-``_200733_/A1``           +232.2 ps       +33.6 ps        +550.9 ps       +476.1 ps
-``_200735_/B``            +277.9 ps       +99.9 ps        +589.0 ps       +527.6 ps
-``_200740_/A``            +185.5 ps       +29.1 ps        +532.5 ps       +473.7 ps
-``_211950_/A1``           +207.5 ps       +49.1 ps        +538.0 ps       +482.7 ps
+``_209204_/A2``           +186.6 ps       +73.7 ps        +523.2 ps       +482.5 ps
+``_204573_/B``            +239.5 ps       +130.0 ps       +560.1 ps       +523.0 ps
 ========================  ==============  ==============  ==============  ==============
 
 The worst path of each runs from the grant FIFO's read count
-(``u_grant_cdc.read_count[1]``) into the trimmer's command register. The
-block's worst setup at SS is the ``ks_ready`` feedthrough in both layouts
-(-7.5 ps in the base, -6.3 ps with the change), which the router reads
-without the reconvergence credit that sign-off gives.
+(``u_grant_cdc.read_count[1]``) into the trimmer's command and cut
+registers. The block's worst setup at SS is the ``ks_ready`` feedthrough
+in both layouts (-9.0 ps), which the router reads without the
+reconvergence credit that sign-off gives.
 
-Sign-off's own timing of the stepping (``signoff/ulpa_padding.toml``,
-groups equiv, parasitics, slack and electrical) passes. In the func mode
-the command registers behind the moved pins keep +49.2 ps at SS and
-+484.4 ps at FF, and the block's worst setup is +15.6 ps at SS, on
-``u_context.credit[23]``, away from the change. Hold is +7.8 ps.
+On revision 2.3 the stepping's own scripts passed (runs/revision_2_3.rst);
+its sign-off run with ``--record``, which would write its record, has not
+been made, so ``make signoff`` leaves it out by default. On revision 2.2
+the stepping took 18 gates of four groups and was signed off by W17
+(runs/revision_2_2.rst).
