@@ -158,8 +158,8 @@ Test
 
 In functional operation ``test_mode`` and ``scan_en`` are tied low. For
 shift, both are high and both clocks run at 10 ns. Chains 0 to 14 are clocked by
-``clk_core`` and hold 1,553 flops each on the routed revision 2.2
-(chains 4, 9 and 14 hold 1,554), and chain 15 is clocked by ``clk_grant`` and holds 111. The scan flops invert, so a chain's output is its input
+``clk_core`` and hold 1,552 flops each on the routed revision 2.3
+(chains 0, 5 and 10 hold 1,551), and chain 15 is clocked by ``clk_grant`` and holds 111. The scan flops invert, so a chain's output is its input
 inverted once for each flop in the chain. The hand-off netlist gives the
 exact lengths. Only the functional and shift modes are timed. A capture
 cycle (``test_mode`` high, ``scan_en`` low) uses the functional paths and
@@ -217,7 +217,7 @@ Hand-off views
 --------------
 
 The chip takes the block as a hard macro. ``make views`` writes the views
-of revision 2.2 into ``build/ulpa/views/2.2/``, and only reads the layout
+of revision 2.3 into ``build/ulpa/views/2.3/``, and only reads the layout
 folder ``build/ulpa/layout``. The views of another routed layout are built
 by::
 
@@ -229,9 +229,9 @@ target took about 3 minutes. ``make views-fault`` shows that each check below
 fails on a broken view (every broken view failed its check on the same
 build).
 
-The figures in this section come from ``make views`` on the build of
-revision 2.2's layout R22 (runs/revision_2_2.rst), whose final DEF is the
-one that the release run builds. The views of the first base and its
+The figures in this section come from ``make views`` on a build of
+revision 2.3 whose final DEF is that of its layout R23
+(runs/revision_2_3.rst). The views of the first base and its
 stepping are described at commit 4a9959a.
 
 =============================  ==============================================
@@ -289,19 +289,19 @@ both readies. Examples, with no clock slew and no load outside the block:
 ======================================  ============  ============
 Figure (ps)                             SS            FF
 ======================================  ============  ============
-``clk_core`` to ``pdu_valid``, late     439.8         268.4
-``clk_core`` tree latency, min to max   196 to 272    131 to 175
-``clk_grant`` tree latency, min to max  65 to 70      45 to 48
+``clk_core`` to ``pdu_valid``, late     485.1         281.7
+``clk_core`` tree latency, min to max   217 to 296    145 to 191
+``clk_grant`` tree latency, min to max  43 to 48      30 to 34
 ======================================  ============  ============
 
 The check holds every clock-to-output arc of the FF model under its SS
-twin. The ratio ran from 0.502 to 0.615 over the 154 arcs, with a median
-of 0.593. The latest ``clk_core`` latency is that of stage 1 of the write
+twin. The ratio ran from 0.518 to 0.605 over the 154 arcs, with a median
+of 0.592. The latest ``clk_core`` latency is that of stage 1 of the write
 pointer's synchronizer, which takes its clock later on purpose (doc/plan.rst,
 Clock tree). On the first base's layout R13 ``clk_core`` to ``pdu_valid``
 was also timed flat without the derates, and it agreed with both tables of
 the models within 0.3 ps at both corners; that was not repeated on
-revisions 2.0 to 2.2.
+revisions 2.0 to 2.3.
 
 The models have these limits:
 
@@ -332,21 +332,21 @@ comment above the budgets names the register and gives both times.
 ======  ========================  ========================
 Corner  ``clk_core`` (ps)         ``clk_grant`` (ps)
 ======  ========================  ========================
-SS      220.7 early, 259.6 late   101.8 early, 120.0 late
-TT      173.1 early, 202.7 late   80.6 early, 94.1 late
-FF      148.6 early, 172.6 late   69.5 early, 80.4 late
+SS      226.4 early, 265.3 late   63.4 early, 75.4 late
+TT      177.5 early, 206.6 late   47.0 early, 55.5 late
+FF      152.0 early, 176.0 late   38.7 early, 45.3 late
 ======  ========================  ========================
 
 As an example, the SDU inputs have 400 ps outside the block. At SS the
-standalone file sets their late input delay to 659.6 ps, so the data must
-reach the pins 659.6 ps after the clock edge reaches ``clk_core``.
+standalone file sets their late input delay to 665.3 ps, so the data must
+reach the pins 665.3 ps after the clock edge reaches ``clk_core``.
 
 Each standalone file is read again in a router session that never loads
 the sign-off's files, and its slack at every port is held against that of the
 project's SDC. Every input and the two ready outputs agreed within
 0.01 ps in both modes and at all three corners (660 of the 932 port
 slacks in the functional mode). The registered outputs read worse in the
-functional mode by up to 20.6 ps at SS, 9.7 ps at TT and 12.6 ps at FF.
+functional mode by up to 17.3 ps at SS, 12.9 ps at TT and 15.7 ps at FF.
 
 They read worse because the timer gives a path a common-path credit against the reference
 register, which a number cannot carry. The standalone files are therefore
@@ -371,7 +371,7 @@ resistance of M8 and M9 in the platform does not touch it.
 Netlists
 ~~~~~~~~
 
-``ulpa.v`` has the 143,508 instances of R22's build, its 20 SRAMs and the 245
+``ulpa.v`` has the 142,932 instances of R23's build, its 20 SRAMs and the 245
 spare groups included,
 and no fill, decap or tap cell. It serves simulation, equivalence and
 flat timing. ``ulpa_pg.v`` keeps all cells with their VDD and VSS
