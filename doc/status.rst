@@ -39,19 +39,25 @@ stepping, at commit 4a9959a, carry more (doc/integration.rst).
   points and with the die area goal met, but over the 53% at which the
   outline was sized (doc/plan.rst, Utilization). The outline stays that of
   the first base.
-* Setup at placement is -416.3 ps with ideal clocks, against the -50 ps
-  set for trial placements (runs/revision_2_2.rst, R22): synthesis built
-  the adder that grows Bj into the visit from RVT full adders. Timing
-  repair starts after the clock tree, and the routed design meets timing.
-* The padding rule is not in revision 2.2's RTL; it awaits the operator's
-  approval. Its metal-only stepping on revision 2.2's spare cells is made
-  (``make padding``, doc/spares.rst). Its whole sign-off run W17 with ``--record`` ended with ``SIGNOFF PASS
-  ulpa_padding`` (runs/revision_2_2.rst); it was not a release run, since
-  the command refuses the release bars while it writes the record, and no
-  release run of the stepping has compared that record yet. The stepping spends
-  156.4 ps at its worst moved pin, 26.4 ps more than the 130 ps that the
-  layout keeps on the trimmer's decision registers for it, and meets
-  timing in the func mode.
+* Setup at placement is -206.4 ps with ideal clocks, against the -50 ps
+  set for trial placements (runs/revision_2_3.rst, R23; revision 2.2 had
+  -416.3 ps, from an RVT adder into the visit's Bj). Timing repair starts
+  after the clock tree, and the routed design meets timing.
+* The routed design meets timing with little margin: setup +2.1 ps (func
+  at SS, a channel's LCG register into the context's LCG totals) and hold
+  +0.5 ps (shift at FF, ``rst_grant_n`` into the grant clock's reset
+  synchronizer), with the sign-off's OCV and uncertainty counted (W18).
+  Revision 2.2 had +15.6 and +7.8 ps. No repair was made on this layout.
+* The padding rule is not in revision 2.3's RTL; it awaits the operator's
+  approval. Its metal-only stepping on revision 2.3's spare cells is made
+  (``make padding``, doc/spares.rst) and its own scripts pass
+  (runs/revision_2_3.rst), but its sign-off run, which would write its
+  record, has not been made on revision 2.3, so ``make signoff`` leaves it
+  out by default. On revision 2.2 it was signed off by W17 with
+  ``--record``, which the command does not allow together with the
+  release bars. On revision 2.3 it spends 112.9 ps at its worst moved
+  pin, within the 130 ps that the layout keeps on the trimmer's decision
+  registers for it, and meets timing in the func mode.
 
 Known weaknesses
 ----------------
@@ -213,8 +219,8 @@ Other weaknesses
   (``respin-eco-equiv-synth-fault``, the base's synthesis against the
   patched RTL) ends with no answer (exit 2) rather than a proved
   difference; the target counts any failure as caught, so the twin shows
-  only that the proof does not pass there. The ECO leaves one buffer
-  output without a load (``net29429``), where a moved pin used to read it.
+  only that the proof does not pass there. The ECO leaves one inverter
+  (``_160864_``) without a load, where a moved pin used to read it.
 * The bubble trace (``make trace-bubbles``) logs reads by ``load_go``
   only, so it does not show the reads that the trimmer makes ahead of its
   visit's own round-two entry.
