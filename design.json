@@ -31,13 +31,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency +then=settings_packet_any_latency",
+      "+test=latency +then=settings_packet_any_latency +then2=settings_staged_kept_latency",
       "+test=core_reset",
       "+test=grant_reset",
       "+test=overflow",
       "+test=poll",
       "+test=short +then=short_between",
-      "+test=config +then=table_refill",
+      "+test=config +then=table_refill +then2=enable_flip_staged",
       "+test=segment",
       "+test=backpressure",
       "+test=release",

@@ -1494,20 +1494,27 @@ module ulpa_tb;
         plans[c] = '{default: 0};
     endtask
 
+    task run_follower(string follower);
+      retire_channels();
+      case (follower)
+        "short_between": run_short_between();
+        "table_refill":  run_table_refill();
+        "settings_packet_kept_latency": run_settings_packet_any_latency(1);
+        "settings_packet_any_latency": run_settings_packet_any_latency(0);
+        "settings_staged_kept_latency": run_settings_staged_latency(1);
+        "enable_flip_staged": run_enable_flip_staged();
+        default:         fail($sformatf("unknown follower %s", follower));
+      endcase
+    endtask
+
     task finish_run();
       string follower;
 
-      // A second scenario, named by +then=
-      if ($value$plusargs("then=%s", follower)) begin
-        retire_channels();
-        case (follower)
-          "short_between": run_short_between();
-          "table_refill":  run_table_refill();
-          "settings_packet_kept_latency": run_settings_packet_any_latency(1);
-          "settings_packet_any_latency": run_settings_packet_any_latency(0);
-          default:         fail($sformatf("unknown follower %s", follower));
-        endcase
-      end
+      // A second and a third scenario, named by +then= and +then2=
+      if ($value$plusargs("then=%s", follower))
+        run_follower(follower);
+      if ($value$plusargs("then2=%s", follower))
+        run_follower(follower);
 
       checkpoint("end of run");
       $display("run %s: %0d grants, %0d status packets, %0d SDUs, %0d core cycles",
@@ -3422,7 +3429,12 @@ module ulpa_tb;
       else
         run_kinds = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
 
+      // Every other channel stays disabled at the last priority, so that the
+      // two channels take ranks 0 and 1 of the order
       channel_list(2, list);
+      for (int c = 0; c < num_channels; c++)
+        if (c != list[0] && c != list[1])
+          send_config(c, settings_word(0, 0, 0, 0, 15, 0, 0, 0, 0, 0));
       first = basic_plan(list[0], 16, 8);
       first.level = pick(4, 5);
       first.pbr = pick(100, 600);
