@@ -19,7 +19,7 @@ stepping, at commit 4a9959a, carry more (doc/integration.rst).
   20 - d: such a packet changes the order in which the trimmer visits the
   channels it has already loaded, so the trimmer reloads its first choice
   before the grant may start (``settings_staged_latency`` fails on its
-  six kinds of that sort, 48 of 99 grants late). Every other packet no
+  six kinds of that sort, 46 of 99 grants late). Every other packet no
   longer delays a grant beyond the 12 edges: priority moves of channels
   with nothing staged and of a staged channel that passes no other armed
   channel are made in place, and a cap change of a staged channel goes
@@ -65,22 +65,25 @@ Known weaknesses
 Mutants
 ~~~~~~~
 
-The proofs below were made on the first base's RTL. Revisions 2.0 to 2.2
+The proofs below were made on the first base's RTL. Revisions 2.0 to 2.3
 changed the trimmer and the grant FIFO. ``make prove-mutant-90`` proved 90
-again on revision 2.2's RTL. ``make prove-mutant-16``, whose miter takes
-the trimmer's configuration ports, passed on revision 2.1's RTL (278d61c)
-after 1 h 25 min; on revision 2.2's RTL it passed its base case and timed
-out in its induction after 7,000 s, run at low priority beside two
-layouts, so that mutant is undecided on revision 2.2. In the release run
-R2.2 the sign-off's mutant check left 0, 17 (the same reset value of
-``visit``, which earlier draws numbered 16), 90 and, in the control draw,
-98 (the quick start after a settings packet for a channel with nothing
-staged turned off). 98 only costs latency. The design's own bench of R2.2
-sent no packet just before a grant; since f3c9ad2 its latency run goes on
-with the sweep of ``settings_packet_kept_latency`` (``+then=``), which
-fails on a scratch copy with 98 applied (first beat on edge 20 - d after
-four packet kinds) and passes on the RTL. No release run has judged that
-bench yet.
+again on revision 2.2's RTL, and the grant FIFO's file is unchanged since.
+``make prove-mutant-16``, whose miter takes the trimmer's configuration
+ports, passed on revision 2.3's RTL (1 h 35 min; on revision 2.2 it had
+timed out under load). In the release run R2.3 the sign-off's mutant
+check left 0, 17 (the same reset value of ``visit``, which earlier draws
+numbered 16), 18 and 22, and in the control draw 90. 18 (bit 0 of
+``cfg_between`` stuck at 1) makes a false crossing whenever rank 1 holds
+an armed channel and only costs latency; 22 (the staged-channel condition
+of ``cfg_quiet_now`` stuck at 1) lets a disable or a crossing move of a
+staged channel pass without a reload, which the extra bench catches. The
+design's own bench of R2.3 sent no packet for a staged channel; since
+4fc0a4c its latency run goes on with ``settings_staged_kept_latency`` and
+its config run with ``enable_flip_staged`` (``+then2=``), which fail on
+scratch copies with 18 and 22 applied and pass on the RTL. No release run
+has judged that bench yet. Coverage of R2.3 leaves the hold of the merge
+masks while a packet applies with a merge due (trimmer lines 1138 to
+1141), which no run of the design's bench reaches.
 
 At the release bars of 1.0, five mutants survived the design's twelve runs:
 0 (the assembler's ``~head_pad`` stuck at 0), 16 (a reset value of the

@@ -45,10 +45,12 @@ Run                               Revision 2.2                      Revision 2.3
 in which the trimmer visits its loaded channels (a staged channel moved
 across another armed one and back, its credit bit off and on, its enable
 off and on), fails on revision 2.3 on those six kinds: 48 of 99 grants get
-their first beat on edge 20 - d for d = 0 to 7. It is a listed miss
+their first beat on edge 20 - d for d = 0 to 7 (46 of 99 since 4fc0a4c,
+which parks the other channels at the last priority). It is a listed miss
 (``make directed-misses``, signoff/pending).
 
-``make directed`` passes all 38 runs on c5a623e. ``make directed-misses``
+``make directed`` passes all 38 runs on c5a623e, and at seeds 8 and 9 on
+40a2c17. ``make directed-misses``
 fails on ``scratch_bubbles``, ``start_switch`` and
 ``settings_staged_latency``. Runs at other seeds: on the move alone
 (2cbe8f7) ``settings_random_mix``, ``settings_beside_grants``,

@@ -422,6 +422,35 @@ router's count. Utilization counts cells, taps and macros over the core.
      -
      - 0
      - 18 spare gates, 39 nets; SIGNOFF PASS, record written
+   * - R23
+     - c5a623e (revision 2.3)
+     - GDS
+     - -9.0 (router, feedthrough)
+     - -0.02
+     - -0.5 (router, feedthrough)
+     -
+     - 0
+     - 54.8%, 142,912 cells
+   * - W18
+     - the build of R23, ``signoff run signoff/ulpa.toml -j 12 --only
+       bench,size,layout,timing --record``
+     - GDS, revision 2.3
+     - +2.1 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     -
+     - 0
+     - 16 groups passed; the record of revision 2.3 written
+   * - R2.3
+     - 40a2c17, ``make signoff SIGNOFF_FLAGS=--release
+       SIGNOFF_THREADS=12`` on a clean clone
+     - GDS, revision 2.3
+     - +2.1 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     -
+     - 0
+     - 54.8%, 142,912 cells; SIGNOFF PASS
 
 Runs P2 and P3 read RTL that was being edited and was committed later in a
 changed form, so they cannot be repeated exactly. S1 is recorded in
@@ -456,7 +485,9 @@ first layout, in revision_2_1.rst, and R2.1 its release run, in
 release_2_1.rst. R22 and W16 are revision 2.2's layout and the sign-off
 run that wrote its record, in revision_2_2.rst, and R2.2 its release
 run, in release_2_2.rst. W17, the padding rule's stepping on revision 2.2,
-is in revision_2_2.rst.
+is in revision_2_2.rst. R23 and W18 are revision 2.3's layout and the sign-off
+run that wrote its record, in revision_2_3.rst, and R2.3 its release run,
+in release_2_3.rst.
 Their WNS is the router's on its own extraction, at SS (R17's from the
 ECO stage's report), hold is the ECO stage's at FF but for R19's, which is
 the extracted one, and only the two ready feedthroughs are below zero on
