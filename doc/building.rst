@@ -9,13 +9,20 @@ of its own and reruns only when the content of its inputs changes.
 Revisions
 ---------
 
-The checkout builds revision 2.2, the design in rtl/, with its layout
+The checkout builds revision 2.3, the design in rtl/, with its layout
 (``make final``) and its sign-off configuration ``signoff/ulpa.toml``.
 ``make signoff`` builds it to GDS, runs the project's own checks and then
-the sign-off command, and after the base the same for the padding rule's
-metal-only stepping on revision 2.2's spare cells (``make padding``,
-``signoff/ulpa_padding.toml``; ``SIGNOFF_PADDING=0`` leaves it out). The
-times are in the README.
+the sign-off command. ``SIGNOFF_PADDING=1`` adds, after the base, the same
+for the padding rule's metal-only stepping on revision 2.3's spare cells
+(``make padding``, ``signoff/ulpa_padding.toml``), whose record on this
+revision is not written yet. Revision 2.2 builds and signs off at commit
+9a720c5. The times are in the README.
+
+Stages are redone when the content of their inputs changes, and the
+command line, with its thread count, is one of them: a target run with
+another ``LAYOUT_THREADS`` than the layout was built with rebuilds the
+layout from the floorplan. Use the same thread count in a build folder
+that another run is reading.
 
 The first base and the six revisions of its metal stepping (releases 1.0
 to 1.3) build at commit 4a9959a, where ``make signoff`` builds them all.
@@ -23,7 +30,7 @@ Their patches (eco/, eco/all_layer), ECO scripts (flow/respin_eco.tcl and
 the flow/eco_*.py maps), make includes (tools/respin.mk,
 tools/respin_eco.mk) and sign-off configurations (signoff/ulpa_respin*.toml)
 stay in this checkout for reference. The padding rule's stepping reuses
-eco/padding_rule.patch, brought to revision 2.2, with flow/respin_eco.tcl,
+eco/padding_rule.patch, brought to revision 2.3, with flow/respin_eco.tcl,
 flow/eco_map.py and tools/respin_eco.mk (through tools/padding.mk); no
 other target reads them, and the other patches no longer apply to rtl/,
 which already holds their changes.
@@ -62,8 +69,8 @@ Target                              What it does
 ``make prove-first-pending``        the proof that a grant starts only in a cycle
                                     that pushes a command (outside CI, seconds)
 ``make prove-mutants``              miter proofs of the surviving mutants (outside CI;
-                                    90 proved on revision 2.2, 16 on revision 2.1 and
-                                    timed out on revision 2.2, 0 undecided)
+                                    90 proved on revision 2.2, 16 on revision 2.3,
+                                    0 undecided)
 ``make prove-assumptions``          proofs of the miters' assumptions on neighbour
                                     units (outside CI; passed on revision 2.2)
 ``make head-wait``                  the assembler alone under random traffic: no plan
