@@ -112,5 +112,6 @@ and 1208).
 
 Not judged by this run: the directed runs that still fail (``make
 directed-misses``, signoff/pending), the bench at 28 and 32 channels,
-which passed on c5a623e (``make bench-channels``), and the padding rule's
+which passed on c5a623e and again on 4fc0a4c with the new scenarios
+(``make bench-channels``), and the padding rule's
 stepping, which has a configuration of its own (runs/revision_2_3.rst).
