@@ -80,8 +80,9 @@ staged channel pass without a reload, which the extra bench catches. The
 design's own bench of R2.3 sent no packet for a staged channel; since
 4fc0a4c its latency run goes on with ``settings_staged_kept_latency`` and
 its config run with ``enable_flip_staged`` (``+then2=``), which fail on
-scratch copies with 18 and 22 applied and pass on the RTL. No release run
-has judged that bench yet. Coverage of R2.3 leaves the hold of the merge
+scratch copies with 18 and 22 applied and pass on the RTL, and CI's
+mutant check on 4fc0a4c left only 0 and 17 (28 of 30). No release run has
+judged that bench yet. Coverage of R2.3 leaves the hold of the merge
 masks while a packet applies with a merge due (trimmer lines 1138 to
 1141), which no run of the design's bench reaches.
 

@@ -100,8 +100,11 @@ so 18 and 22 survived them; the extra bench catches 22
 adds ``settings_staged_kept_latency`` to the design's latency run and
 ``enable_flip_staged`` to its config run, and makes the former put its two
 channels at ranks 0 and 1. On scratch copies the latency run then fails
-with 18 and the config run with 22, and both pass on the RTL; no release
-run has judged that bench.
+with 18 and the config run with 22, and both pass on the RTL. CI on a
+clean clone of 4fc0a4c (``bash .ci/run`` with an empty HOME, 08:38 to
+09:18 UTC, 11 passed, 0 failed) ran the sign-off's mutant check with that
+bench: 28 of 30 caught, 0 and 17 left, and 90 in control. No release run
+has judged that bench.
 
 Coverage leaves four lines and five branches: the hold of the merge masks
 while a packet or a move applies with a merge due (trimmer lines 1138 to
